@@ -1,0 +1,406 @@
+Greenling-DFE specification
+===========================
+
+Greenling-DFE is the equalizer of a single-carrier microwave backhaul modem with a
+20 MHz channel and up to 1024-QAM. It takes complex 10-bit samples at two per symbol
+and forms one soft symbol per 8-cycle slot from 24 fractionally spaced taps on the
+samples, 8 taps on their conjugates and 8 symbol-spaced feedback tap pairs on past
+decisions. It slices square 16- to 1024-QAM and adapts every coefficient by
+signed-error delayed LMS, blind (multimodulus) after reset and decision directed once
+the averaged error power falls below a threshold. The block is hardened in IHP SG13G2
+as one flat block named ``dfe`` with a 137.5 MHz core clock, eight 256x32 two-port
+SRAMs and about 33,000 standard cells.
+
+This document is the reference for the RTL, the bit-exact Python model
+(``model/dfe_model.py``) and the testbench. Ports and registers are listed in the
+interface description, and placement and supply in the integration notes.
+
+Parameters and names
+--------------------
+
+========================  ===============================================
+Item                      Value
+========================  ===============================================
+Top module                ``dfe``
+Tap lanes                 ``LANES`` = 4 (3 is supported)
+Core clock                ``core_clk`` on port ``clk``, 7.2727 ns
+Configuration clock       ``cfg_clk`` on port ``cfg_clk``, 20 ns, asynchronous
+Resets                    ``rst_n`` (core), ``cfg_rst_n`` (configuration), active low
+Modes                     ``func``, ``shift``
+SRAM                      ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind ``dfe_sram``
+Clock gate                ``dfe_clock_gate`` around ``sg13g2_slgcp_1``
+Synchronizer              ``dfe_sync`` (two flip-flop stages)
+Reset synchronizer        ``dfe_reset_sync``
+========================  ===============================================
+
+Number formats
+--------------
+
+Every value is two's complement. A format Qm.f has m integer bits including the sign
+and f fractional bits, and an integer ``v`` in that format stands for ``v * 2**-f``.
+``>>>`` is an arithmetic shift right, which truncates towards minus infinity.
+``sat_N(v)`` clamps ``v`` to the range of an N-bit signed integer.
+
+===============================  =========  =====================================
+Quantity                         Format     Notes
+===============================  =========  =====================================
+Input sample (each part)         Q1.9       ports ``smp_i``, ``smp_q``
+Coefficient (each part)          Q2.18      20 bits, FFE and feedback alike
+Decision value for feedback      Q1.9       ``(2*k+1) << (9-b)``
+Product coefficient x sample     Q3.27      exact, 30 bits
+Slicer input ``z``               Q2.14      16 bits, port ``sym_soft_*``
+Decision index ``k``             5 bits     port ``sym_dec_*``
+Slicer error ``e_dd``            Q3.14      exact, 17 bits
+Error output                     Q1.11      port ``err_*``, ``sat_12(e_dd >>> 3)``
+Averaged error power ``P``       U2.22      24 bits unsigned
+Mode threshold                   U2.14      16 bits unsigned
+===============================  =========  =====================================
+
+Samples and symbols
+-------------------
+
+Samples are numbered ``x[0], x[1], ...`` in the order in which ``smp_valid`` delivers
+them after the core reset ends. Pairs are formed by count: pair ``n`` is
+``(x[2n], x[2n+1])``, and symbol ``n`` is computed in the slot that consumes pair
+``n``. The sample at tap position ``p`` for symbol ``n`` is
+
+    ``S_n(p) = x[2n + 1 - p]``,  with ``x[k] = 0`` for ``k < 0``.
+
+Position 0 is the newest sample. Slots are numbered by the symbols that they consume,
+so "slot ``n``" is the run slot in which pair ``n`` enters the lanes. Stall slots
+carry no number and change no state.
+
+Tap map
+-------
+
+Each lane holds eight words. A word is one tap: either a direct tap ``w(p)``, which
+multiplies ``S(p)``, or a conjugate tap ``v(p)``, which multiplies ``conj(S(p))``.
+Every conjugate tap sits in the same lane as the direct tap of its position. The
+conjugate taps are consecutive and centred on the cursor.
+
+With ``LANES`` = 4 (24 direct taps at positions 0 to 23, conjugate taps at 8 to 15,
+cursor at position 12):
+
+======  ===================  ===================
+Lane    Words 0-3            Words 4-7
+======  ===================  ===================
+0       w(0) w(1) w(2) w(3)  w(4) w(5) w(6) w(7)
+1       w(8) to w(11)        v(8) to v(11)
+2       w(12) to w(15)       v(12) to v(15)
+3       w(16) to w(19)       w(20) to w(23)
+======  ===================  ===================
+
+With ``LANES`` = 3 (18 direct taps at 0 to 17, conjugate taps at 8 to 13, cursor at
+position 11):
+
+======  ===================  ==================================
+Lane    Words 0-3            Words 4-7
+======  ===================  ==================================
+0       w(0) to w(3)         w(4) to w(7)
+1       w(8) to w(11)        v(8) to v(11)
+2       w(12) to w(15)       w(16) w(17) v(12) v(13)
+======  ===================  ==================================
+
+After the core reset the cursor tap is 1.0 (``w = 2**18 + 0j``) and every other
+coefficient, conjugate and feedback coefficients included, is zero.
+
+Equalizer output
+----------------
+
+Complex products are formed part by part and are exact:
+
+* direct tap: ``re = wr*sr - wi*si``, ``im = wr*si + wi*sr``
+* conjugate tap: ``re = vr*sr + vi*si``, ``im = vi*sr - vr*si``
+
+The feedback section holds ``b(k)`` and ``c(k)`` for ``k`` = 1 to 8, which multiply
+the decision ``d(n-k)`` and its conjugate in the same way as a direct and a conjugate
+tap. ``d(m)`` is the decision value of symbol ``m`` in Q1.9, and ``d(m) = 0`` for
+``m < 0``. For symbol ``n``, with every product in Q3.27:
+
+* ``F(n)`` is the exact sum of all FFE products (direct and conjugate).
+* ``G(n)`` is the exact sum of the feedback products for ``k`` = 2 to 8.
+* ``H(n)`` is the feedback product for ``k`` = 1.
+* ``A(n) = (F(n) + G(n)) >>> 13`` and ``B(n) = H(n) >>> 13``, both exact otherwise.
+* ``z(n) = sat_16(A(n) + B(n))`` for each part, in Q2.14.
+
+The split between ``A`` and ``B`` follows the hardware, in which ``B`` is the only
+term in the decision loop.
+
+Slicer
+------
+
+The QAM order sets ``b``, the number of bits per axis:
+
+==========  ===========  =====  ========================  ==================
+``qam``     Order        ``b``  Levels per axis           ``gamma`` (Q2.14)
+==========  ===========  =====  ========================  ==================
+0           16-QAM       2      ``±1, ±3`` x 2**-2        8396
+1           64-QAM       3      ``±1 .. ±7`` x 2**-3      9472
+2           256-QAM      4      ``±1 .. ±15`` x 2**-4     9740
+3           1024-QAM     5      ``±1 .. ±31`` x 2**-5     9808
+==========  ===========  =====  ========================  ==================
+
+The levels fill the range ``(-1, 1)`` for every order, so the average symbol power is
+close to 2/3 at every order. ``gamma`` is the dispersion constant of one axis,
+``E[s**4] / E[s**2]``, truncated to Q2.14.
+
+For each part of ``z``:
+
+* ``k = clamp(z >>> (15 - b), -2**(b-1), 2**(b-1) - 1)``, the decision index
+  (sign-extended to 5 bits on ``sym_dec_*``)
+* decision value in Q2.14: ``D = (2*k + 1) << (14 - b)``
+* decision value in Q1.9 for the feedback: ``d = (2*k + 1) << (9 - b)``
+* decision-directed error: ``e_dd = z - D`` (Q3.14, exact)
+* multimodulus error: ``q = (z*z) >>> 14``, ``e_mma = (z * (q - gamma)) >>> 14``
+  (Q4.14, exact)
+
+Error power and mode
+--------------------
+
+The instantaneous error power of symbol ``n`` is
+``pw(n) = min((e_dd_re**2 + e_dd_im**2) >>> 14, 65535)`` in U2.14. The averaged power
+``P`` is 24 bits with 22 fractional bits and is reset to ``2**24 - 1``. After symbol
+``n`` is sliced:
+
+    ``P <- P + (((pw(n) << 8) - P) >>> 8)``
+
+The mode is blind after the core reset. ``mode(n)`` is the mode that applies to symbol
+``n``. With the threshold ``T`` (16 bits, U2.14) in effect when symbol ``n`` is sliced,
+the new ``P`` gives ``mode(n+1)``:
+
+* blind to decision directed when ``P < T << 8``
+* decision directed to blind when ``P >= T << 9``
+* otherwise ``mode(n+1) = mode(n)``
+
+The update error of symbol ``n`` is ``e(n) = e_dd(n)`` in decision-directed mode and
+``e_mma(n)`` in blind mode.
+
+Error quantizer
+---------------
+
+Each part of ``e(n)`` (an integer ``E`` with 14 fractional bits) is reduced to a sign
+``s``, a zero flag and an exponent ``j`` in 0 to 14:
+
+* ``E = 0`` gives zero, and the part contributes nothing to any update.
+* otherwise ``m = |E|``, ``p = floor(log2(m))`` and ``j = clamp(14 - p, 0, 14)``,
+  so the part stands for ``s * 2**-j``.
+
+Coefficient updates
+-------------------
+
+The step size is a power of two. Register field ``mu`` (4 bits) gives the step
+``2**-(9 + mu)``. For one part of the error with sign ``s``, exponent ``j`` and zero
+flag, and a Q1.9 regressor part ``r``, the update term is
+
+    ``t(r) = 0`` if the part is zero, else ``(r >>> (mu + j))``, negated when ``s`` is negative.
+
+The negation follows the shift. With ``t_re`` built from the real part of the error and
+``t_im`` from the imaginary part, the updates are:
+
+=====================  =====================================================
+Coefficient            New value (each part saturated to 20 bits)
+=====================  =====================================================
+direct ``w`` on ``r``  ``re - (t_re(rr) + t_im(ri))``, ``im + (t_re(ri) - t_im(rr))``
+conjugate ``v``        ``re + (t_im(ri) - t_re(rr))``, ``im - (t_im(rr) + t_re(ri))``
+=====================  =====================================================
+
+These are ``w - mu*e*conj(r)`` and ``v - mu*e*r`` with the quantized error.
+
+Adaptation schedule
+-------------------
+
+The adaptation delay is two slots for every coefficient:
+
+* FFE: the words read in slot ``n`` are written back updated with the error of symbol
+  ``n-2`` and the regressor ``S_{n-2}(p)``, with ``mu_ffe`` and ``freeze`` as they
+  stand in slot ``n``. So ``w_{n+1}(p) = upd(w_n(p), e(n-2), S_{n-2}(p))``, where
+  ``w_n`` is the value used for symbol ``n``.
+* Feedback: ``b_{n+1}(k) = upd(b_n(k), e(n-2), d(n-2-k))`` and likewise ``c``, with
+  ``mu_fbe`` and ``freeze`` as they stand in slot ``n+1``. ``b_n`` is the value used
+  for symbol ``n``.
+* There is no update while ``n-2 < 0``.
+* When ``freeze`` is set, no coefficient changes, except as below.
+* Conjugate and feedback coefficients are held at zero in blind mode. When
+  ``mode(n-2)`` is blind, the update that would use ``e(n-2)`` writes zero to every
+  conjugate and feedback coefficient, whatever ``freeze`` is. So they are cleared on
+  any return to blind mode, and adapt only with the decision-directed error.
+* Direct FFE taps adapt in both modes.
+
+Holding the conjugate taps at zero in blind mode keeps both outputs from locking to
+the same transmitted component when the blind start meets a rotated constellation.
+
+Settings and slots
+------------------
+
+A setting written through the register port is taken by the core at a slot boundary,
+so it applies to whole slots. "The settings of slot ``m``" are those taken at or
+before the boundary that opens slot ``m``. Symbol ``n`` is sliced in slot ``n+1`` and
+uses the QAM order and threshold of slot ``n+1`` for its decision, its errors, its
+power and its mode. The FFE words read in slot ``n`` use ``mu_ffe`` and ``freeze`` of
+slot ``n``. The feedback update made in slot ``n+1`` uses ``mu_fbe`` and ``freeze``
+of slot ``n+1``. Each value travels with its word or symbol through the pipeline, so
+a change never splits one symbol's work.
+
+A setting taken while the block is stalled applies from the next run slot. A
+testbench that stops the sample stream, writes a register and waits for
+``reg_ack`` before it resumes therefore knows the slot exactly: it is the slot of the
+first pair sent after the acknowledge.
+
+Slot timeline
+-------------
+
+The block works in slots of eight core cycles numbered 0 to 7. A register "visible in
+cycle c" was loaded by the clock edge that opens cycle c. Each slot consumes one
+sample pair when it runs.
+
+Lane schedule (every lane in step, for symbol ``n`` in slot ``n``):
+
+=================  ==================================================================
+Cycle              Event
+=================  ==================================================================
+c (0 to 7)         the SRAM read of word c is clocked (address visible in cycle c-1)
+c+1                word c visible in the read capture register
+c+2, c+3           products, then accumulation
+c+6                write data of word c visible (coefficient update and shifted sample)
+c+7                the SRAM write of word c is clocked
+slot n+1, 3        lane accumulator closed and visible
+=================  ==================================================================
+
+Word c is written 7 cycles after its read, so words 1 to 7 are written in cycles 0 to
+6 of the next slot. Every write lands before the next read of its word, and no word is
+read and written in the same cycle. A word's sample field holds ``S_n(p)`` when it is
+read in slot ``n`` and is written with ``S_n(p-2)``, which becomes ``S_{n+1}(p)``. The
+samples move by the following links:
+
+* Lane 0 takes ``S_n(0)`` and ``S_n(1)`` from the current pair, held in the lane for
+  the slot, and writes them into words 2 and 3. Its words 0 and 1 keep a zero sample
+  field.
+* A word at position ``p`` takes its new sample ``S_n(p-2)`` from the word two
+  positions up in its own lane, or, for the first two positions of a lane, from the
+  write data of the previous lane's last two positions (its words 6 and 7), which
+  carry ``S_n(p0-2)`` and ``S_n(p0-1)`` in cycles 4 and 5 of slot ``n``, through one
+  register.
+* The update of the word at position ``p`` in slot ``n`` needs ``S_{n-2}(p)``, which is
+  ``S_n(p+4)``, the sample read four positions deeper: from the same lane, from the
+  next lane's words 0 to 3 through registers that hold them until use, or, past the last lane, from a tail
+  of four registers that keeps the last two positions of the two previous slots.
+
+Output slot (symbol ``n`` in slot ``n+1``):
+
+=================  ==================================================================
+Cycle              Event
+=================  ==================================================================
+4                  lane sum of ``F(n)`` visible
+5                  ``A(n)`` visible (lane sum plus feedback taps 2 to 8)
+6                  ``z(n)`` visible (``A(n) + B(n)``), the slicer input register
+7                  decision, ``e_dd(n)`` visible
+0 of slot n+2      ``B(n+1)`` visible (first feedback tap pair on ``d(n)``), outputs
+                   of symbol n on the ports with ``sym_valid`` and ``err_valid``
+1, 2 of slot n+2   multimodulus error
+3 of slot n+2      quantized error ``e(n)`` visible, used by the words read in slot n+2
+=================  ==================================================================
+
+The decision loop holds three registers (slicer input, decision, first-tap product),
+so a decision reaches the next symbol's slicer input through three register stages.
+
+Stall and clock gating
+----------------------
+
+``slot_run`` is decided in cycle 7 of every slot from the input FIFO and registered by
+the edge that opens the next slot. A slot runs when the FIFO holds a whole pair at
+that decision and the lanes have finished their initialization. ``slot_run`` is the
+enable term of every clock gate and the memory, read and write enable of every SRAM
+during the whole slot, and it controls the eight edges that close the slot's cycles 0
+to 7. In a stall slot every register of the lanes, the feedback section, the slicer and
+error unit and the output stage holds, and no SRAM is accessed. Only the input stage,
+the slot counter, the stall control and the register file run.
+
+The output valids are ungated. They clear on every edge and are set only on the edge
+that carries a new symbol, so every symbol is delivered exactly once. The pipeline
+advances only in run slots. The outputs of symbol ``n`` are loaded by the edge that
+closes run slot ``n+1`` and appear in cycle 0 of the slot that follows it, run or
+stall. So ``N`` pairs give ``N-1`` output symbols, and the output of a run is
+bit-identical with and without input gaps.
+
+Input stage
+-----------
+
+Each core cycle with ``smp_valid`` high delivers one sample. The FIFO holds eight
+samples (four pairs) and gives up a pair at the edge that opens a run slot. A sample
+is dropped when eight samples are held at the edge that delivers it and no pair leaves
+at that edge. A dropped sample sets the sticky overflow flag, and pairing continues by
+count. After the core reset the FIFO
+is empty and the pair count restarts at zero.
+
+Initialization
+--------------
+
+After the core reset each lane writes its eight words with the initial coefficients
+and zero samples, under an init enable that is ORed into its clock-gate and SRAM
+enables. ``slot_run`` stays low until every lane has finished, and the FIFO keeps the
+samples that arrive meanwhile. The averaged error power starts at ``2**24 - 1``, the
+mode is blind, and the feedback section, the decision history and the pipeline are
+cleared.
+
+Register map
+------------
+
+The register port runs on ``cfg_clk``. Addresses are 4 bits and data 16 bits.
+
+=======  ==========  ======  =========  ==============================================
+Address  Name        Access  Reset      Fields
+=======  ==========  ======  =========  ==============================================
+0x0      ``CTRL``    RW      0x0000     [1:0] ``qam``, [2] ``freeze``
+0x1      ``STEP``    RW      0x0022     [3:0] ``mu_ffe``, [7:4] ``mu_fbe``
+0x2      ``THRESH``  RW      0x0300     [15:0] mode threshold ``T`` (U2.14)
+0x8      ``STATUS``  R/W1C   0x0000     [0] decision-directed mode, [1] FIFO overflow
+                                        (sticky, write 1 to clear), [2] init done
+0x9      ``POWER``   R       0xFFFF     [15:0] ``P >>> 8`` (U2.14)
+=======  ==========  ======  =========  ==============================================
+
+Unused bits read as zero. Other addresses read as zero and ignore writes.
+
+A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and holding them until ``reg_ack`` is high for one ``cfg_clk`` cycle.
+``reg_rdata`` is valid in that cycle. The next request may start in the cycle after
+``reg_ack``. A write to ``CTRL``, ``STEP``, ``THRESH`` or ``STATUS`` and a read of
+``STATUS`` or ``POWER`` are core accesses: they cross into the core by a four-phase
+level handshake whose idle state is the reset state of both ends, and ``reg_ack``
+returns only after the core has taken the value (a write) or the snapshot has been
+taken at a slot boundary (a read). Back-to-back writes therefore can't be lost or torn.
+Reads of ``CTRL``, ``STEP`` and ``THRESH`` return the held value without a crossing.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through ``dfe_reset_sync``.
+``test_mode`` bypasses the reset synchronizers for scan.
+
+* Core reset alone. The core returns to its reset state (coefficients,
+  FIFO, pipeline, power, mode), ``smp_valid`` is ignored, and no output valid is set.
+  The register file keeps every setting. A core access requested while the core is in
+  reset is not acknowledged until the core has left reset. When the core reset ends,
+  every held setting is loaded into the core before the first slot runs, and the
+  pending access then completes.
+* Configuration reset alone. The register file returns to its reset values and does
+  not acknowledge any request while in reset. The core first stops taking settings
+  through a two-stage synchronizer, so it keeps its old settings complete, and only
+  then are the held values cleared. A short reset is stretched until this is done.
+  When the configuration reset ends, all settings, now at their reset values, are
+  loaded into the core together at one slot boundary. The sample path runs on
+  throughout.
+* Each reset port is released through a two-stage synchronizer, so its domain leaves
+  reset at the second rising edge of its clock after the port rises. A sample
+  presented with ``smp_valid`` at that edge or earlier is ignored, and the first sample
+  counted is one presented at the third edge or later. A register request is a level
+  held until ``reg_ack``, so one raised in the first ``cfg_clk`` cycle after
+  ``cfg_rst_n`` or ``rst_n`` rises waits and is then served normally.
+
+Modes
+-----
+
+In ``shift`` both clock ports carry the tester's 25 MHz shift clock. Chains 0 to 6
+hold the ``clk`` registers and chain 7 the ``cfg_clk`` registers. ``scan_en`` drives
+the test enable of every clock gate, so the gates are open in shift and work normally
+in capture. ``test_mode`` only bypasses the reset synchronizers. ``scan_en`` and
+``test_mode`` are held low in ``func``.
