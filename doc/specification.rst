@@ -358,7 +358,9 @@ Address  Name        Access  Reset      Fields
 0x9      ``POWER``   R       0xFFFF     [15:0] ``P >>> 8`` (U2.14)
 =======  ==========  ======  =========  ==============================================
 
-Unused bits read as zero. Other addresses read as zero and ignore writes.
+Unused bits read as zero. Other addresses read as zero and ignore writes. When a
+clear of the overflow flag is taken at the same edge as a new overflow, the flag stays
+set.
 
 A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` and holding them until ``reg_ack`` is high for one ``cfg_clk`` cycle.
