@@ -76,7 +76,8 @@ Tap map
 Each lane holds eight words. A word is one tap: either a direct tap ``w(p)``, which
 multiplies ``S(p)``, or a conjugate tap ``v(p)``, which multiplies ``conj(S(p))``.
 Every conjugate tap sits in the same lane as the direct tap of its position. The
-conjugate taps are consecutive and centred on the cursor.
+conjugate taps are consecutive and placed around the cursor, four positions before it
+and four from it on with four lanes, three and three with three lanes.
 
 With ``LANES`` = 4 (24 direct taps at positions 0 to 23, conjugate taps at 8 to 15,
 cursor at position 12):
@@ -169,7 +170,7 @@ The mode is blind after the core reset. ``mode(n)`` is the mode that applies to 
 the new ``P`` gives ``mode(n+1)``:
 
 * blind to decision directed when ``P < T << 8``
-* decision directed to blind when ``P >= T << 9``
+* decision directed to blind when ``P >= T << 9``, compared at full width (25 bits)
 * otherwise ``mode(n+1) = mode(n)``
 
 The update error of symbol ``n`` is ``e(n) = e_dd(n)`` in decision-directed mode and
@@ -217,7 +218,8 @@ The adaptation delay is two slots for every coefficient:
   ``w_n`` is the value used for symbol ``n``.
 * Feedback: ``b_{n+1}(k) = upd(b_n(k), e(n-2), d(n-2-k))`` and likewise ``c``, with
   ``mu_fbe`` and ``freeze`` as they stand in slot ``n+1``. ``b_n`` is the value used
-  for symbol ``n``.
+  for symbol ``n``. The update in slot ``n+1`` needs the decisions ``d(n-3)`` to
+  ``d(n-10)``, so the decision history holds ten decisions besides the newest.
 * There is no update while ``n-2 < 0``.
 * When ``freeze`` is set, no coefficient changes, except as below.
 * Conjugate and feedback coefficients are held at zero in blind mode. When
@@ -358,7 +360,9 @@ Address  Name        Access  Reset      Fields
 0x9      ``POWER``   R       0xFFFF     [15:0] ``P >>> 8`` (U2.14)
 =======  ==========  ======  =========  ==============================================
 
-Unused bits read as zero. Other addresses read as zero and ignore writes. When a
+Unused bits read as zero. Other addresses read as zero and ignore writes. In
+``STATUS`` only bit 1 can be written (1 clears it), and writes to ``POWER`` are
+ignored. The core reset clears the overflow flag. When a
 clear of the overflow flag is taken at the same edge as a new overflow, the flag stays
 set.
 
