@@ -376,6 +376,150 @@ returns only after the core has taken the value (a write) or the snapshot has be
 taken at a slot boundary (a read). Back-to-back writes therefore can't be lost or torn.
 Reads of ``CTRL``, ``STEP`` and ``THRESH`` return the held value without a crossing.
 
+Register file and crossings
+---------------------------
+
+The register file holds every setting twice. The held value sits in the
+configuration domain and is written by the port. The core copy sits in the core
+domain and is what the hub uses (``core_qam``, ``core_freeze``, ``core_mu_ffe``,
+``core_mu_fbe``, ``core_thresh``). The core copy is loaded from the held values
+only at a slot boundary, that is at the ``clk`` edge that ends a cycle with
+``slot_last`` high, and always as a whole: every load copies all five fields
+together, so the core never holds a mixture of two writes.
+
+Three kinds of event cross between the domains:
+
+=================  ==========================================================
+Crossing           Purpose
+=================  ==========================================================
+take handshake     a write or a snapshot read, and the load after a
+                   configuration reset
+reload handshake   the load of every held value after a core reset
+run handshake      stops the core from loading while the configuration side
+                   is in reset
+=================  ==========================================================
+
+Each is a four-phase level handshake whose idle state is the reset state of both
+ends. Every control signal crosses through a ``dfe_sync`` and comes straight from
+a flip-flop. The held values, the overflow clear request and the status snapshot
+cross as held data. They are captured only under an enable that follows from a
+synchronizer out of their own domain, and they are stable for at least two cycles
+of the capturing clock before that enable can rise.
+
+Take handshake
+~~~~~~~~~~~~~~
+
+A core access (a write of ``CTRL``, ``STEP``, ``THRESH`` or ``STATUS``, a read of
+``STATUS`` or ``POWER``) starts only when the handshake is idle. In that cycle the
+written field of the held value is updated and the request is raised. The core
+sees the request through its synchronizer and serves it at the next slot boundary.
+It loads all held values, samples ``status_dd``, ``status_overflow``,
+``status_init_done`` and ``status_power`` into the snapshot, and pulses
+``core_overflow_clear`` if the access was a ``STATUS`` write with bit 1 set. Its
+acknowledge returns through a synchronizer, and ``reg_ack`` is raised with the
+snapshot field in ``reg_rdata`` for a read. The request then falls, the core
+drops its acknowledge, and the handshake is idle again once that has crossed back.
+
+The held values do not change between the request and the take, so two writes
+can never be lost or torn. A read of ``CTRL``, ``STEP`` or ``THRESH`` returns the
+held value at once, and after a write has been acknowledged the held value and
+the core copy are equal.
+
+Port timing
+~~~~~~~~~~~
+
+Cycles count ``cfg_clk`` cycles. The request is first visible in cycle 0 and is
+sampled at the edge that ends it. The figures hold for RTL simulation. In
+silicon a synchronizer that resolves late adds one cycle of its own clock, which
+can move a take to the next slot boundary.
+
+=================================================  ===========================
+Case                                               ``reg_ack`` high in cycle
+=================================================  ===========================
+held-value access (reads of ``CTRL``, ``STEP``,    1
+``THRESH``, any access to other addresses,
+writes of ``POWER``)
+core access, handshake idle                        4 to 7
+core access requested in the cycle after the       5 to 9
+previous core access's ``reg_ack``
+=================================================  ===========================
+
+The handshake is idle from the third cycle after the ``reg_ack`` of a core access.
+Held-value accesses are served while the handshake returns to idle, so one every
+two cycles is possible at any time. A testbench should allow 12 cycles for a core
+access when neither domain is in reset, which covers late synchronizer resolution.
+
+Core-side signals
+~~~~~~~~~~~~~~~~~
+
+=========================  ===================================================
+Signal                     Behaviour
+=========================  ===================================================
+``core_*`` settings        reset to the register reset values by the core
+                           reset, change only at a slot boundary, all together
+``core_settings_loaded``   low from the core reset until the reload, high from
+                           the slot boundary that reloads the held values
+``core_overflow_clear``    high for exactly the cycle after the slot boundary
+                           of the take (cycle 0 of the new slot), only for a
+                           ``STATUS`` write with bit 1 set, once per write
+``status_*``               sampled at the slot boundary of the take, so the
+                           values of cycle 7 of that slot are returned
+=========================  ===================================================
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` is asserted asynchronously, and the port drops ``reg_ack`` and
+ignores requests at once. The held values have no asynchronous reset and keep
+their contents at first. The core learns of the reset through its run
+synchronizer and stops loading. A write whose take coincides with the reset is
+therefore either taken whole or not at all, and the core keeps its old settings or
+the complete new value. The core reports that it has stopped through a
+synchronizer back, and only then are the held values cleared to their reset
+values. The internal reset is stretched until this has happened, so a short pulse
+has the same effect as a long one.
+
+When the stretched reset ends, one take loads all reset values into the core
+together at one slot boundary. A pending core access is served after that load.
+The sample path and the core settings are not disturbed in between. For a request
+that is held across the release, cycle 0 below is the cycle in which ``cfg_rst_n``
+rises.
+
+=================================================  ===========================
+Request held across the release                    ``reg_ack`` high in cycle
+=================================================  ===========================
+held-value access                                  6
+core access                                        at most 22
+=================================================  ===========================
+
+Core reset
+~~~~~~~~~~
+
+The core reset clears the core copy to the reset values and sets a reload
+request, which stays set until the core has reloaded. The configuration side
+therefore sees a core reset of any length. It drops any take request that is in
+flight, keeps the held values still and grants the reload. After the core reset
+ends, the core loads every held value at the first slot boundary at which it sees
+the grant, and ``core_settings_loaded`` rises there. The grant is seen from the
+third ``clk`` edge after ``core_rst_n`` rises. If the slot counter restarts with
+the core reset, the reload falls on the first slot boundary after a reset with
+``rst_n`` low for 30 ns or longer, and on the first or the second after a
+shorter pulse.
+
+The register file keeps every setting. A core access is not acknowledged while the
+configuration side sees the core in reset. A core access requested during the core
+reset is held and acknowledged only after the core has left reset and reloaded.
+A core access requested in the first ``cfg_clk`` cycle after ``rst_n`` rises is
+acknowledged by cycle 16.
+
+A core access whose take happened just before the core reset may still be
+acknowledged up to the third ``cfg_clk`` edge after ``rst_n`` falls, because its
+acknowledge was already crossing. The write then stands in the held value and is
+part of the reload, and a read returns the snapshot taken before the reset.
+
+Both resets together behave as the two sequences above. The reload and the load
+after the configuration reset happen once both domains are out of reset.
+
 Resets
 ------
 

@@ -1,0 +1,154 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value step} {
+  return [format %.3f [expr {round($value / $step) * $step}]]
+}
+
+# outline
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_length [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_width [expr {[$sram_master_db getHeight] / double($dbu)}]
+set srams [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  $inst getName
+}]]
+set sram_area [expr {[llength $srams] * $sram_length * $sram_width}]
+set core_target [expr {($cell_area_estimate + $sram_area) / $utilization}]
+set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
+set core_height [expr {sqrt($core_target / ($aspect_ratio * $l_share))}]
+set core_width [expr {$aspect_ratio * $core_height}]
+
+set margin_x [snap 10.0 $site_width]
+set margin_y [snap 10.0 $row_height]
+set die_width [snap [expr {$core_width + 2 * $margin_x}] $site_width]
+set die_height [expr {[snap $core_height $row_height] + 2 * $margin_y}]
+set notch_x [snap [expr {$die_width * (1.0 - $notch_width_share)}] $site_width]
+set notch_y [expr {$margin_y + [snap [expr {$die_height * (1.0 - $notch_height_share) - $margin_y}] $row_height]}]
+puts [format "outline: die %.2f x %.2f um, notch corner (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set core_notch_x [expr {$notch_x - $margin_x}]
+set core_notch_y [expr {$notch_y - $margin_y}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_notch_y $core_notch_x $core_notch_y \
+    $core_notch_x $core_y1 $core_x0 $core_y1]
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# notch keep-out for tools that read only the bounding box
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+      [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+  }
+}
+
+# lane row: SRAMs upright in pairs, pins facing the channel between them,
+# lane 0 at the east end under the notch, the last lane at the west edge
+set lane_area_estimate 90000.0
+set lane_fill 0.70
+set channel_width [snap [expr {$lane_area_estimate / ($lane_fill * $sram_length)}] $site_width]
+set back_gap [snap 4.8 $site_width]
+set lane_pitch [expr {2 * $sram_width + $channel_width + $back_gap}]
+
+set pairs [dict create]
+foreach inst_name $srams {
+  regexp {\[(\d+)\\?\]} $inst_name -> lane
+  dict lappend pairs $lane $inst_name
+}
+set lanes [dict size $pairs]
+dict for {lane pair} $pairs {
+  if {[llength $pair] != 2 || $lane >= $lanes} {
+    error "floorplan: lane $lane has SRAMs {$pair}"
+  }
+  set x [expr {$core_x0 + ($lanes - 1 - $lane) * $lane_pitch}]
+  place_inst -name [lindex $pair 0] -location [list [snap $x $site_width] $core_y0] -orientation R90 -status FIRM
+  set x [expr {$x + $sram_width + $channel_width}]
+  place_inst -name [lindex $pair 1] -location [list [snap $x $site_width] $core_y0] -orientation MXR90 -status FIRM
+}
+set lanes_east [expr {$core_x0 + $lanes * $lane_pitch - $back_gap}]
+puts "lanes: $lanes, channel $channel_width um, lane row ends at x $lanes_east"
+
+# each lane's named cells (registers and clock gates) are held to its own channel, because
+# the placer otherwise drags the lanes east toward the notch pins, a channel away from
+# their SRAMs. The unnamed logic follows its registers.
+set lane_height $sram_length
+set lane_groups [dict create]
+dict for {lane pair} $pairs {
+  set x0 [expr {$core_x0 + ($lanes - 1 - $lane) * $lane_pitch + $sram_width + $sram_halo}]
+  set x1 [expr {$x0 + $channel_width - 2 * $sram_halo}]
+  set region [odb::dbRegion_create $block "lane$lane"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($core_y0 + $lane_height) * $dbu)}]
+  dict set lane_groups $lane [odb::dbGroup_create $region "lane$lane"]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} continue
+  if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    [dict get $lane_groups $lane] addInst $inst
+  }
+}
+dict for {lane group} $lane_groups {
+  puts "lane $lane region: [llength [$group getInsts]] cells"
+}
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 20
+
+# pins
+set pin_depth 0.8
+
+proc place_pin_row {ports layer x y dx dy} {
+  foreach port $ports {
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $::pin_size($layer) -placed_status
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+  }
+  return $names
+}
+
+set pin_size(Metal2) [list 0.20 $pin_depth]
+set pin_size(Metal3) [list $pin_depth 0.20]
+set pin_size(Metal4) [list 0.20 $pin_depth]
+
+# samples from the recovery block arrive on the notch's west edge
+place_pin_row [ports_matching {smp_valid smp_i* smp_q*}] Metal3 \
+  [expr {$notch_x - $pin_depth / 2}] [expr {$notch_y + 20.16}] 0 2.52
+
+# slicer error leaves on the notch's south edge
+place_pin_row [ports_matching {err_valid err_i* err_q*}] Metal2 \
+  [expr {$notch_x + 20.16}] [expr {$notch_y - $pin_depth / 2}] 2.88 0
+
+# soft symbols leave on the south edge beside the output corridor
+set sym_ports [ports_matching {sym_valid sym_soft_i* sym_soft_q* sym_dec_i* sym_dec_q*}]
+set sym_start [snap [expr {($lanes_east + $core_x1 - 2.88 * [llength $sym_ports]) / 2}] $site_width]
+place_pin_row $sym_ports Metal2 $sym_start [expr {$pin_depth / 2}] 2.88 0
+
+# west edge of the northwest arm, from the top: register port, clocks and resets, test
+set west_x [expr {$pin_depth / 2}]
+set west_top [snap [expr {$die_height - 60.0}] 0.42]
+place_pin_row [ports_matching {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] Metal3 $west_x $west_top 0 -2.52
+place_pin_row [ports_matching {cfg_clk cfg_rst_n clk rst_n}] Metal3 $west_x [expr {$west_top - 150.12}] 0 -10.08
+place_pin_row [ports_matching {test_mode scan_en scan_in* scan_out*}] Metal3 $west_x [expr {$west_top - 210.0}] 0 -2.52

@@ -1,0 +1,68 @@
+set design dfe
+set build $::env(BUILD)
+set threads $::env(THREADS)
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $sram_views/lef/$sram_master.lef
+
+set cell_libs(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_libs(typical) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_libs(slow) $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
+set sram_libs(fast) $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib
+set sram_libs(typical) $sram_views/lib/${sram_master}_typ_1p20V_25C.lib
+
+set sdc_func constraints/func.sdc
+
+# synthesis
+set rtl_files $::env(RTL_FILES)
+
+# latches and clock gates come only from the RTL wrappers
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
+  sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_slgcp_1 sg13g2_decap_4 sg13g2_decap_8}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set site CoreSite
+set utilization 0.52
+
+# standard cells after scan and placement repair. Three lanes synthesize to 694,583 um2 of
+# cells, and scan and repair grew four lanes from 811,091 to 911,252 um2 (x1.1235), which
+# gives about 0.78 mm2. The outline is fixed from the measured area at RTL freeze.
+set synthesized_cell_area 694583
+set placement_growth 1.1235
+set cell_area_estimate [expr {$synthesized_cell_area * $placement_growth}]
+set aspect_ratio 1.4
+set notch_width_share 0.35
+set notch_height_share 0.40
+set sram_halo 10.0
+
+# routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set clock_layers Metal3-Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# placement
+set placement_density 0.60
+
+# clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set sram_clock_advance 1.0
+
+# timing repair
+# setup repair stays off until the RTL is pipelined for its clock, because at 12 ns of
+# negative slack it only grows the area. Hold is repaired regardless of setup misses.
+set repair_setup 0
+set hold_margin 0.03
+set hold_options [expr {$repair_setup ? {} : {-allow_setup_violations}}]
+
+# filler cells only: the decap cells break Metal1 spacing next to some cells
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

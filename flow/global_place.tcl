@@ -1,0 +1,23 @@
+source flow/dfe/setup.tcl
+source flow/libraries.tcl
+
+read_db $build/2_floorplan.odb
+read_constraints $sdc_func
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+
+global_placement -density $placement_density
+
+source flow/scan.tcl
+
+# every endpoint is constrained and the grid reaches every supply pin
+utl::teeStringBegin
+check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set problems [string trim [utl::teeStringEnd]]
+if {$problems ne ""} {
+  error "constraints: $problems"
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build/3_global.odb

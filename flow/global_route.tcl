@@ -1,0 +1,41 @@
+source flow/dfe/setup.tcl
+source flow/libraries.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+set_dont_use $dont_use
+
+# crowding Metal2 slows the detailed router most
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+if {$repair_setup} {
+  repair_timing -setup -skip_pin_swap
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_tns -digits 3 > $build/reports/5_1_grt_summary.txt
+report_worst_slack -max -digits 3 >> $build/reports/5_1_grt_summary.txt
+report_worst_slack -min -digits 3 >> $build/reports/5_1_grt_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/5_1_grt_summary.txt
+utl::redirectFileAppendBegin $build/reports/5_1_grt_summary.txt
+report_design_area
+utl::redirectFileEnd
+
+write_db $build/5_1_grt.odb

@@ -1,0 +1,88 @@
+module dfe_quantizer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        slot_run,
+  input  logic [2:0]  slot_cycle,
+  input  logic [3:0]  mu_ffe,
+  input  logic        freeze,
+  input  logic        decision_valid,
+  input  logic        decision_dd,
+  input  logic [16:0] error_re,
+  input  logic [16:0] error_im,
+  input  logic [17:0] mma_re,
+  input  logic [17:0] mma_im,
+  output logic        upd_valid,
+  output logic        upd_dd,
+  output logic        upd_zero_re,
+  output logic        upd_neg_re,
+  output logic [3:0]  upd_exp_re,
+  output logic        upd_zero_im,
+  output logic        upd_neg_im,
+  output logic [3:0]  upd_exp_im,
+  output logic [3:0]  upd_mu,
+  output logic        upd_freeze
+);
+
+  logic        bundle_clk;
+  logic [17:0] selected_re;
+  logic [17:0] selected_im;
+  logic        zero_re;
+  logic        neg_re;
+  logic [3:0]  exp_re;
+  logic        zero_im;
+  logic        neg_im;
+  logic [3:0]  exp_im;
+
+  assign selected_re = decision_dd ? 18'($signed(error_re)) : mma_re;
+  assign selected_im = decision_dd ? 18'($signed(error_im)) : mma_im;
+
+  dfe_quantizer_axis u_axis_re (
+    .value(selected_re),
+    .zero(zero_re),
+    .negative(neg_re),
+    .exponent(exp_re)
+  );
+
+  dfe_quantizer_axis u_axis_im (
+    .value(selected_im),
+    .zero(zero_im),
+    .negative(neg_im),
+    .exponent(exp_im)
+  );
+
+  // update bundle, held from cycle 3 to cycle 2 of the next slot
+  dfe_clock_gate u_bundle_gate (
+    .clk(clk),
+    .enable(slot_run && slot_cycle == 3'd2),
+    .test_enable(scan_en),
+    .gated_clk(bundle_clk)
+  );
+
+  always_ff @(posedge bundle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_dd <= 1'b0;
+      upd_zero_re <= 1'b1;
+      upd_neg_re <= 1'b0;
+      upd_exp_re <= 4'd0;
+      upd_zero_im <= 1'b1;
+      upd_neg_im <= 1'b0;
+      upd_exp_im <= 4'd0;
+      upd_mu <= 4'd0;
+      upd_freeze <= 1'b0;
+    end else begin
+      upd_valid <= decision_valid;
+      upd_dd <= decision_dd;
+      upd_zero_re <= zero_re;
+      upd_neg_re <= neg_re;
+      upd_exp_re <= exp_re;
+      upd_zero_im <= zero_im;
+      upd_neg_im <= neg_im;
+      upd_exp_im <= exp_im;
+      upd_mu <= mu_ffe;
+      upd_freeze <= freeze;
+    end
+  end
+
+endmodule

@@ -1,0 +1,875 @@
+`timescale 1ns/1ps
+
+module dfe_tb;
+
+  localparam int SAMPLE_DEPTH = 16384;
+  localparam int SYMBOL_DEPTH = 8192;
+  localparam int EVENT_DEPTH = 1024;
+  localparam int SLOT = 8;
+  localparam int DRAIN_SLOTS = 6;
+  localparam int ERROR_LIMIT = 4;
+  localparam int REG_TIMEOUT = 400;
+  localparam int CFG_RESET_LEAD = 4;
+  localparam int STALL_WINDOW_SLOTS = 240;
+  localparam real CORE_MHZ = 137.5;
+
+  localparam logic [3:0] CTRL = 4'h0;
+  localparam logic [3:0] STEP = 4'h1;
+  localparam logic [3:0] THRESH = 4'h2;
+  localparam logic [3:0] STATUS = 4'h8;
+  localparam logic [3:0] POWER = 4'h9;
+
+  localparam logic [15:0] CTRL_RESET = 16'h0000;
+  localparam logic [15:0] STEP_RESET = 16'h0022;
+  localparam logic [15:0] THRESH_RESET = 16'h0300;
+  localparam logic [15:0] CTRL_BITS = 16'h0007;
+  localparam logic [15:0] STEP_BITS = 16'h00ff;
+  localparam logic [15:0] STATUS_MODE = 16'h0001;
+  localparam logic [15:0] STATUS_OVERFLOW = 16'h0002;
+  localparam logic [15:0] STATUS_INIT_DONE = 16'h0004;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n;
+  logic smp_valid;
+  logic [9:0] smp_i;
+  logic [9:0] smp_q;
+  logic sym_valid;
+  logic [15:0] sym_soft_i;
+  logic [15:0] sym_soft_q;
+  logic [4:0] sym_dec_i;
+  logic [4:0] sym_dec_q;
+  logic err_valid;
+  logic [11:0] err_i;
+  logic [11:0] err_q;
+  logic reg_req;
+  logic reg_we;
+  logic [3:0] reg_addr;
+  logic [15:0] reg_wdata;
+  logic reg_ack;
+  logic [15:0] reg_rdata;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  dfe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .smp_valid(smp_valid),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .sym_valid(sym_valid),
+    .sym_soft_i(sym_soft_i),
+    .sym_soft_q(sym_soft_q),
+    .sym_dec_i(sym_dec_i),
+    .sym_dec_q(sym_dec_q),
+    .err_valid(err_valid),
+    .err_i(err_i),
+    .err_q(err_q),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef enum {STEADY, RANDOM, SWEEP} pattern_t;
+
+  string test_name;
+  string case_name;
+  real clk_period;
+  longint cycle = 0;
+  longint watchdog = 60000;
+  int errors = 0;
+  bit judging = 1'b0;
+  int accesses;
+  int writes;
+  int cfg_resets_in_traffic;
+  int unsigned random_state;
+  pattern_t pattern;
+  bit junk_idle;
+
+  logic [20:0] sample_mem [SAMPLE_DEPTH];
+  logic [67:0] expect_mem [SYMBOL_DEPTH];
+  logic [40:0] event_mem [EVENT_DEPTH];
+  int pairs;
+  int symbols;
+  int events;
+  int next_event;
+  int paused_at;
+  logic [15:0] held [3];
+
+  bit port_busy;
+  bit port_chained;
+
+  bit compare_values;
+  bit hold_armed;
+  int received;
+  int checked;
+  int symbol_limit;
+  int stall_slots;
+  longint last_valid_cycle;
+  logic [65:0] last_output;
+  longint valid_cycle [SYMBOL_DEPTH];
+  realtime valid_time [SYMBOL_DEPTH];
+  bit rst_n_seen;
+
+  // clocks
+  initial begin
+    clk_period = 7.2727;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk starts off the core clock grid so that the two edges drift past each other
+  initial begin
+    #3.1;
+    forever #10.0 cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog)
+      fatal($sformatf("watchdog expired after %0d core cycles", cycle));
+  end
+
+  // reporting
+  task automatic finish_run();
+    $display("SUMMARY %s: case %s, %0d symbols checked, %0d mismatches or errors, %0d stall slots seen, %0d register accesses",
+             test_name, case_name, checked, errors, stall_slots, accesses);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %s: %s (cycle %0d, %0.1f ns)", test_name, message, cycle, $realtime);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endtask
+
+  task automatic fatal(input string message);
+    errors++;
+    $display("ERROR %s: %s (cycle %0d, %0.1f ns)", test_name, message, cycle, $realtime);
+    finish_run();
+  endtask
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // case files
+  function automatic int event_pair(input int index);
+    return int'(event_mem[index][39:24]);
+  endfunction
+
+  function automatic int event_kind(input int index);
+    return int'(event_mem[index][23:20]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    int count;
+    base = {"tests/cases/", name};
+    case_name = name;
+    foreach (sample_mem[k]) sample_mem[k] = '1;
+    foreach (expect_mem[k]) expect_mem[k] = '1;
+    foreach (event_mem[k]) event_mem[k] = '1;
+    $readmemh({base, ".smp.hex"}, sample_mem);
+    $readmemh({base, ".exp.hex"}, expect_mem);
+    $readmemh({base, ".evt.hex"}, event_mem);
+
+    count = 0;
+    while (count < SAMPLE_DEPTH && !sample_mem[count][20])
+      count++;
+    if (count == 0 || count % 2 != 0 || count == SAMPLE_DEPTH)
+      fatal($sformatf("%s.smp.hex holds %0d samples, which is not a whole number of pairs within the bench's depth", name, count));
+    pairs = count / 2;
+
+    symbols = 0;
+    while (symbols < SYMBOL_DEPTH && !expect_mem[symbols][67])
+      symbols++;
+    if (symbols != pairs - 1)
+      fatal($sformatf("%s.exp.hex holds %0d symbols for %0d pairs, expected %0d", name, symbols, pairs, pairs - 1));
+
+    events = 0;
+    while (events < EVENT_DEPTH && !event_mem[events][40] && event_mem[events][39:24] != 16'hffff) begin
+      if (event_kind(events) < 1 || event_kind(events) > 3)
+        fatal($sformatf("%s.evt.hex line %0d has unknown kind %0d", name, events, event_kind(events)));
+      if (event_pair(events) > pairs || (events > 0 && event_pair(events) < event_pair(events - 1)))
+        fatal($sformatf("%s.evt.hex line %0d is out of order or beyond the last pair", name, events));
+      events++;
+    end
+    if (events == EVENT_DEPTH || event_mem[events][40])
+      fatal($sformatf("%s.evt.hex has no end line", name));
+
+    next_event = 0;
+    paused_at = 0;
+    symbol_limit = symbols;
+    received = 0;
+    watchdog = cycle + 30000 + 24 * pairs + 1000 * events;
+    $display("case %s: %0d pairs, %0d events", name, pairs, events);
+  endtask
+
+  // register port
+  task automatic reg_access(input bit write, input logic [3:0] addr, input logic [15:0] wdata,
+                            output logic [15:0] rdata, input bit chain);
+    int waited;
+    string kind;
+    kind = write ? "write" : "read";
+    @(negedge cfg_clk);
+    if (port_chained && reg_ack)
+      fail("reg_ack stayed high in the cycle after the acknowledge");
+    port_busy = 1'b1;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fatal($sformatf("no reg_ack for a %s of address 0x%h within %0d cfg_clk cycles", kind, addr, REG_TIMEOUT));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    accesses++;
+    port_chained = chain;
+    if (!chain) begin
+      @(negedge cfg_clk);
+      reg_req = 1'b0;
+      reg_we = 1'b0;
+      reg_addr = 4'h0;
+      reg_wdata = 16'h0000;
+      if (reg_ack)
+        fail("reg_ack stayed high in the cycle after the acknowledge");
+      port_busy = 1'b0;
+    end
+  endtask
+
+  task automatic reg_write(input logic [3:0] addr, input logic [15:0] data, input bit chain = 1'b0);
+    logic [15:0] unused;
+    reg_access(1'b1, addr, data, unused, chain);
+  endtask
+
+  task automatic reg_read(input logic [3:0] addr, output logic [15:0] data, input bit chain = 1'b0);
+    reg_access(1'b0, addr, 16'h0000, data, chain);
+  endtask
+
+  task automatic reg_expect(input logic [3:0] addr, input logic [15:0] expected, input logic [15:0] mask,
+                            input string what, input bit chain = 1'b0);
+    logic [15:0] data;
+    reg_read(addr, data, chain);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: address 0x%h read 0x%h, expected 0x%h under mask 0x%h", what, addr, data, expected, mask));
+  endtask
+
+  task automatic note_write(input logic [3:0] addr, input logic [15:0] data);
+    case (addr)
+      CTRL: held[0] = data & CTRL_BITS;
+      STEP: held[1] = data & STEP_BITS;
+      THRESH: held[2] = data;
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_held(input string what);
+    reg_expect(CTRL, held[0], 16'hffff, what, 1'b1);
+    reg_expect(STEP, held[1], 16'hffff, what, 1'b1);
+    reg_expect(THRESH, held[2], 16'hffff, what, 1'b0);
+  endtask
+
+  task automatic wait_init(input string what);
+    logic [15:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(STATUS, status);
+      polls++;
+      if ((status & ~STATUS_INIT_DONE) != 16'h0000)
+        fail($sformatf("%s: STATUS read 0x%h before the first symbol", what, status));
+      if (polls > 40)
+        fatal($sformatf("%s: STATUS never showed init done", what));
+    end while ((status & STATUS_INIT_DONE) == 16'h0000);
+  endtask
+
+  task automatic final_status(input logic [15:0] overflow);
+    reg_expect(STATUS, STATUS_INIT_DONE | overflow, ~STATUS_MODE, "STATUS at the end of the run");
+  endtask
+
+  always @(negedge cfg_clk) begin
+    if (judging && reg_ack === 1'b1) begin
+      if (!port_busy)
+        fail("reg_ack without a request");
+      if (!cfg_rst_n)
+        fail("reg_ack during the configuration reset");
+    end
+  end
+
+  // sample driver
+  task automatic idle_cycle();
+    @(negedge clk);
+    smp_valid = 1'b0;
+    if (junk_idle)
+      {smp_i, smp_q} = 20'(random_next());
+  endtask
+
+  task automatic sample_cycle(input logic [19:0] value);
+    @(negedge clk);
+    smp_valid = 1'b1;
+    {smp_i, smp_q} = value;
+  endtask
+
+  task automatic send_pair(input int pair, input int idle_before, input int idle_between);
+    repeat (idle_before) idle_cycle();
+    sample_cycle(sample_mem[2 * pair][19:0]);
+    repeat (idle_between) idle_cycle();
+    sample_cycle(sample_mem[2 * pair + 1][19:0]);
+    repeat (idle_between < 6 ? 6 - idle_between : 1) idle_cycle();
+  endtask
+
+  // output checker
+  function automatic string show(input logic [65:0] value);
+    return $sformatf("soft %h/%h dec %h/%h err %h/%h", value[65:50], value[49:34], value[33:29], value[28:24],
+                     value[23:12], value[11:0]);
+  endfunction
+
+  always @(negedge clk) begin
+    logic [65:0] output_now;
+    int gap;
+    output_now = {sym_soft_i, sym_soft_q, sym_dec_i, sym_dec_q, err_i, err_q};
+    if (judging && (!rst_n || !rst_n_seen)) begin
+      hold_armed = 1'b0;
+      last_valid_cycle = -1;
+      if (!rst_n && !rst_n_seen && (sym_valid !== 1'b0 || err_valid !== 1'b0))
+        fail("output valid set during the core reset");
+    end else if (judging) begin
+      if (sym_valid !== err_valid)
+        fail($sformatf("sym_valid %b and err_valid %b differ", sym_valid, err_valid));
+      if (sym_valid === 1'b1) begin
+        if (last_valid_cycle >= 0) begin
+          gap = int'(cycle - last_valid_cycle);
+          if (gap < SLOT)
+            fail($sformatf("symbol %0d delivered %0d cycles after the previous one", received, gap));
+          else if (gap % SLOT != 0)
+            fail($sformatf("symbol %0d is off the slot grid, %0d cycles after the previous one", received, gap));
+          else
+            stall_slots += gap / SLOT - 1;
+        end
+        last_valid_cycle = cycle;
+        if (received < SYMBOL_DEPTH) begin
+          valid_cycle[received] = cycle;
+          valid_time[received] = $realtime;
+        end
+        if (received >= symbol_limit)
+          fail($sformatf("symbol %0d delivered beyond the %0d of case %s", received, symbol_limit, case_name));
+        else if (compare_values) begin
+          checked++;
+          if (output_now !== expect_mem[received][65:0])
+            fail($sformatf("case %s symbol %0d: got %s, expected %s", case_name, received, show(output_now),
+                           show(expect_mem[received][65:0])));
+        end
+        received++;
+        last_output = output_now;
+        hold_armed = 1'b1;
+      end else if (hold_armed && output_now !== last_output)
+        fail($sformatf("outputs changed between valids after symbol %0d: %s, held %s", received - 1,
+                       show(output_now), show(last_output)));
+    end
+    rst_n_seen = rst_n;
+  end
+
+  // sample gaps
+  task automatic random_gaps(output int idle_before, output int idle_between);
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 70)
+      idle_before = 0;
+    else if (pick < 85)
+      idle_before = random_range(1, 7);
+    else if (pick < 95)
+      idle_before = random_range(8, 15);
+    else if (pick < 99)
+      idle_before = random_range(16, 47);
+    else
+      idle_before = random_range(48, 96);
+    pick = random_range(0, 99);
+    if (pick < 85)
+      idle_between = 0;
+    else if (pick < 97)
+      idle_between = random_range(1, 5);
+    else
+      idle_between = random_range(8, 40);
+  endtask
+
+  // blocks 0 to 7 move a one-slot gap through every cycle of the slot, blocks 8 to 15 add runs of stalls
+  task automatic sweep_gaps(input int pair, output int idle_before, output int idle_between);
+    int block;
+    int step;
+    block = pair / 16;
+    step = pair % 16;
+    idle_before = 0;
+    idle_between = 0;
+    if (block < 8) begin
+      case (step)
+        4: idle_before = SLOT;
+        8: idle_between = SLOT + block;
+        11: idle_between = block % 6;
+        14: idle_before = 1;
+        default: ;
+      endcase
+    end else if (block < 16) begin
+      case (step)
+        4: idle_before = SLOT * (2 + block % 4);
+        8, 10, 12: idle_before = SLOT;
+        14: idle_before = 3;
+        default: ;
+      endcase
+    end
+  endtask
+
+  // case player
+  task automatic drain(input int pair);
+    if (pair > 0) begin
+      repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+      if (compare_values && received != pair - 1)
+        fail($sformatf("case %s: %0d symbols delivered after %0d pairs and a drain, expected %0d", case_name,
+                       received, pair, pair - 1));
+    end
+  endtask
+
+  task automatic cfg_reset_pause();
+    if (cfg_rst_n) begin
+      cfg_rst_n = 1'b0;
+      repeat (4) @(negedge cfg_clk);
+    end
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    reg_expect(STEP, STEP_RESET, 16'hffff, "first access after the configuration reset", 1'b1);
+    reg_expect(CTRL, CTRL_RESET, 16'hffff, "CTRL after the configuration reset", 1'b1);
+    reg_expect(THRESH, THRESH_RESET, 16'hffff, "THRESH after the configuration reset", 1'b1);
+    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE, "STATUS after the configuration reset");
+    held[0] = CTRL_RESET;
+    held[1] = STEP_RESET;
+    held[2] = THRESH_RESET;
+
+    // the reset values reach the core at a slot boundary that no acknowledge marks
+    repeat (8 * SLOT) idle_cycle();
+  endtask
+
+  task automatic serve_events(input int pair);
+    int kind;
+    logic [3:0] addr;
+    logic [15:0] data;
+    bit chain;
+    drain(pair);
+    paused_at = pair;
+    while (next_event < events && event_pair(next_event) == pair) begin
+      kind = event_kind(next_event);
+      addr = event_mem[next_event][19:16];
+      data = event_mem[next_event][15:0];
+      chain = kind != 3 && next_event + 1 < events && event_pair(next_event + 1) == pair &&
+              event_kind(next_event + 1) != 3;
+      case (kind)
+        1: begin
+          reg_write(addr, data, chain);
+          note_write(addr, data);
+          writes++;
+        end
+        2: reg_expect(addr, data, 16'hffff, $sformatf("case %s read before pair %0d", case_name, pair), chain);
+        default: cfg_reset_pause();
+      endcase
+      next_event++;
+    end
+  endtask
+
+  task automatic play(input int first, input int last);
+    int idle_before;
+    int idle_between;
+    for (int pair = first; pair < last; pair++) begin
+      if (next_event < events && event_pair(next_event) == pair)
+        serve_events(pair);
+      else if (cfg_rst_n && next_event < events && event_kind(next_event) == 3 &&
+               event_pair(next_event) - pair == CFG_RESET_LEAD && pair > paused_at) begin
+        cfg_rst_n = 1'b0;
+        cfg_resets_in_traffic++;
+      end
+      case (pattern)
+        RANDOM: random_gaps(idle_before, idle_between);
+        SWEEP: sweep_gaps(pair, idle_before, idle_between);
+        default: begin
+          idle_before = 0;
+          idle_between = 0;
+        end
+      endcase
+      send_pair(pair, idle_before, idle_between);
+    end
+  endtask
+
+  task automatic finish_case(input int last);
+    if (next_event < events && event_pair(next_event) == last)
+      serve_events(last);
+    else
+      drain(last);
+    if (compare_values && received != last - 1)
+      fail($sformatf("case %s: %0d symbols delivered for %0d pairs", case_name, received, last));
+  endtask
+
+  task automatic run_case(input string name, input pattern_t gaps);
+    load_case(name);
+    pattern = gaps;
+    play(0, pairs);
+    finish_case(pairs);
+    final_status(16'h0000);
+  endtask
+
+  // both resets start high and fall after a few cycles, because a simulated asynchronous clear acts only on
+  // its falling edge and a register behind a closed clock gate sees no clock edge during the reset
+  task automatic power_up();
+    repeat (4) @(negedge cfg_clk);
+    rst_n = 1'b0;
+    #(clk_period * 0.4);
+    cfg_rst_n = 1'b0;
+    repeat (12) @(negedge clk);
+    judging = 1'b1;
+    repeat (4) @(negedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    reg_expect(CTRL, CTRL_RESET, 16'hffff, "first access after power-up", 1'b1);
+    reg_expect(STEP, STEP_RESET, 16'hffff, "STEP after power-up", 1'b1);
+    reg_expect(THRESH, THRESH_RESET, 16'hffff, "THRESH after power-up");
+    wait_init("power-up");
+    reg_expect(POWER, 16'hffff, 16'hffff, "POWER after power-up");
+    held[0] = CTRL_RESET;
+    held[1] = STEP_RESET;
+    held[2] = THRESH_RESET;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int middle;
+    int low;
+    int high;
+    real rate;
+    realtime stall_start;
+    realtime stall_end;
+    load_case("workload");
+    pattern = STEADY;
+    junk_idle = 1'b0;
+    middle = pairs / 2;
+    play(0, middle);
+
+    repeat (24 * SLOT) idle_cycle();
+    stall_start = $realtime;
+    repeat ((STALL_WINDOW_SLOTS - 32) * SLOT) idle_cycle();
+    stall_end = $realtime;
+    repeat (8 * SLOT) idle_cycle();
+
+    play(middle, pairs);
+    finish_case(pairs);
+    final_status(16'h0000);
+
+    low = paused_at + 8;
+    high = middle - 2;
+    if (paused_at >= middle || high - low < 500)
+      fatal($sformatf("case workload leaves only symbols %0d to %0d gap-free before the stall", low, high));
+    rate = real'(high - low) * CORE_MHZ / real'(valid_cycle[high] - valid_cycle[low]);
+    $display("FIGURE throughput_msym_s %0.6f", rate);
+    $display("FIGURE busy_start_ns %0.3f", valid_time[low + 16]);
+    $display("FIGURE busy_end_ns %0.3f", valid_time[high - 4]);
+    $display("FIGURE stall_start_ns %0.3f", stall_start);
+    $display("FIGURE stall_end_ns %0.3f", stall_end);
+    if (rate < CORE_MHZ / SLOT)
+      fail($sformatf("throughput %0.6f Msym/s is below one symbol per slot", rate));
+  endtask
+
+  task automatic run_gaps();
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9e3779b9 ^ seed;
+    run_case("gaps", RANDOM);
+    if (stall_slots < 200)
+      fail($sformatf("random gaps gave only %0d stall slots", stall_slots));
+  endtask
+
+  task automatic run_stalls();
+    int last;
+    load_case("gaps");
+    pattern = SWEEP;
+    last = pairs < 320 ? pairs : 320;
+    symbol_limit = last - 1;
+    play(0, last);
+    finish_case(last);
+    final_status(16'h0000);
+    if (stall_slots < 40)
+      fail($sformatf("the stall sweep gave only %0d stall slots", stall_slots));
+  endtask
+
+  // samples count again from the third rising edge after rst_n rises
+  task automatic restart_core(input bit first_access);
+    @(negedge clk);
+    rst_n = 1'b1;
+    smp_valid = 1'b1;
+    {smp_i, smp_q} = 20'(random_next());
+    fork
+      begin
+        sample_cycle(20'(random_next()));
+        sample_cycle(sample_mem[0][19:0]);
+        sample_cycle(sample_mem[1][19:0]);
+        idle_cycle();
+      end
+      if (first_access) begin
+        @(posedge cfg_clk);
+        reg_expect(POWER, 16'hffff, 16'hffff, "first access after the core reset");
+      end
+    join
+  endtask
+
+  task automatic run_core_reset();
+    int reset_pair;
+    int delivered;
+    int last_event;
+    bit released;
+    logic [15:0] status;
+    logic [15:0] saved [3];
+    load_case("core_reset_a");
+    pattern = STEADY;
+    last_event = events > 0 ? event_pair(events - 1) : 0;
+    reset_pair = last_event + 24 > pairs * 2 / 3 ? last_event + 24 : pairs * 2 / 3;
+    if (reset_pair > pairs - 4)
+      fatal($sformatf("case core_reset_a has no room for a reset after its last event at pair %0d", last_event));
+    play(0, reset_pair);
+    $display("core reset at pair %0d of core_reset_a after %0d writes", reset_pair, writes);
+
+    // reset falls between the two samples of a pair and the stream runs on into it
+    sample_cycle(sample_mem[2 * reset_pair][19:0]);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    fork
+      repeat (6) begin
+        sample_cycle(20'(random_next()));
+        sample_cycle(20'(random_next()));
+        repeat (6) idle_cycle();
+      end
+      expect_held("settings held through the core reset");
+    join
+    delivered = received;
+    if (delivered < reset_pair - 4 || delivered > reset_pair - 1)
+      fail($sformatf("%0d symbols of core_reset_a delivered before the reset at pair %0d", delivered, reset_pair));
+
+    load_case("core_reset_b");
+    for (int index = 0; index < events && event_pair(index) == 0; index++)
+      if (event_kind(index) != 2)
+        fatal("case core_reset_b changes a setting before its first pair, where the core reset leaves no pause");
+
+    restart_core(1'b1);
+    wait_init("core reset");
+    expect_held("settings after the core reset");
+    saved = held;
+
+    // reads listed before the first pair see the same state after it, since one pair slices no symbol
+    serve_events(0);
+    play(1, pairs);
+    finish_case(pairs);
+    final_status(16'h0000);
+
+    // segment b again, with no core access from the reset until its second slot has run, so that only the
+    // reload after the reset can bring the held settings into the core
+    reg_write(CTRL, saved[0], 1'b1);
+    reg_write(STEP, saved[1], 1'b1);
+    reg_write(THRESH, saved[2]);
+    held = saved;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (24) idle_cycle();
+    received = 0;
+    restart_core(1'b0);
+    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+    next_event = 0;
+    while (next_event < events && event_pair(next_event) < 2)
+      next_event++;
+    paused_at = 0;
+    play(1, pairs);
+    finish_case(pairs);
+
+    // a core access raised during a core reset waits until the core has left it
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    released = 1'b0;
+    fork
+      begin
+        repeat (40) idle_cycle();
+        rst_n = 1'b1;
+        released = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge cfg_clk);
+        reg_read(STATUS, status);
+        if (!released)
+          fail("STATUS read acknowledged during the core reset");
+        if ((status & ~STATUS_INIT_DONE) != 16'h0000)
+          fail($sformatf("STATUS read 0x%h across the core reset, expected blind mode and no overflow", status));
+      end
+    join
+    reg_expect(POWER, 16'hffff, 16'hffff, "POWER after the second core reset", 1'b1);
+    expect_held("settings after the second core reset");
+  endtask
+
+  task automatic run_cfg_reset();
+    run_case("cfg_reset", STEADY);
+    if (cfg_resets_in_traffic == 0)
+      fail("case cfg_reset gave no room to assert the configuration reset while samples flow");
+  endtask
+
+  task automatic run_regs();
+    logic [15:0] power;
+    logic [15:0] data;
+    run_case("regs", STEADY);
+
+    // unused addresses and bits
+    for (int addr = 0; addr < 16; addr++)
+      if (addr > 2 && addr != 8 && addr != 9) begin
+        reg_write(4'(addr), 16'hffff, 1'b1);
+        reg_expect(4'(addr), 16'h0000, 16'hffff, "unused address", 1'b1);
+      end
+    expect_held("settings after writes to unused addresses");
+    reg_write(CTRL, 16'hffff, 1'b1);
+    reg_expect(CTRL, CTRL_BITS, 16'hffff, "CTRL written with ones", 1'b1);
+    reg_write(STEP, 16'hffff, 1'b1);
+    reg_expect(STEP, STEP_BITS, 16'hffff, "STEP written with ones", 1'b1);
+    reg_write(THRESH, 16'ha5c3, 1'b1);
+    reg_expect(THRESH, 16'ha5c3, 16'hffff, "THRESH written", 1'b1);
+    reg_write(CTRL, held[0], 1'b1);
+    reg_write(STEP, held[1], 1'b1);
+    reg_write(THRESH, held[2], 1'b1);
+    expect_held("settings restored");
+
+    // POWER is read-only and holds while no slot runs
+    reg_read(POWER, power, 1'b1);
+    reg_write(POWER, ~power, 1'b1);
+    reg_read(POWER, data);
+    if (data !== power)
+      fail($sformatf("POWER read 0x%h after a write, 0x%h before", data, power));
+  endtask
+
+  task automatic run_overflow();
+    int prefix;
+    int resume;
+    int first;
+    load_case("gaps");
+    pattern = STEADY;
+    prefix = 200;
+    if (pairs < 600)
+      fatal("case gaps is too short for the overflow run");
+    symbol_limit = prefix - 1;
+    play(0, prefix);
+    finish_case(prefix);
+    final_status(16'h0000);
+
+    // which samples are dropped depends on the slot phase, so symbols from here on are counted and not compared
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+
+    // a sample on every cycle fills the four-pair FIFO within a few slots
+    for (int k = 0; k < 64; k++)
+      sample_cycle(sample_mem[2 * prefix + k][19:0]);
+    drain(1);
+    reg_expect(STATUS, STATUS_OVERFLOW, STATUS_OVERFLOW, "STATUS after the overflow", 1'b1);
+    reg_expect(STATUS, STATUS_OVERFLOW, STATUS_OVERFLOW, "STATUS overflow is sticky", 1'b1);
+    reg_write(STATUS, 16'h0000, 1'b1);
+    reg_expect(STATUS, STATUS_OVERFLOW, STATUS_OVERFLOW, "STATUS after writing zero", 1'b1);
+    reg_write(STATUS, STATUS_OVERFLOW, 1'b1);
+    reg_expect(STATUS, 16'h0000, STATUS_OVERFLOW, "STATUS after writing one to clear");
+
+    first = received;
+    resume = prefix + 40;
+    for (int pair = resume; pair < resume + 200; pair++)
+      send_pair(pair, 0, 0);
+    drain(1);
+    if (received - first < 199)
+      fail($sformatf("%0d symbols delivered for 200 pairs after the overflow", received - first));
+    for (int k = first + 4; k < received; k++)
+      if (valid_cycle[k] - valid_cycle[k - 1] != longint'(SLOT))
+        fail($sformatf("symbol %0d after the overflow came %0d cycles after the previous one", k,
+                       valid_cycle[k] - valid_cycle[k - 1]));
+    final_status(16'h0000);
+  endtask
+
+  initial begin
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    smp_valid = 1'b0;
+    smp_i = 10'h000;
+    smp_q = 10'h000;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 4'h0;
+    reg_wdata = 16'h0000;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    accesses = 0;
+    writes = 0;
+    stall_slots = 0;
+    cfg_resets_in_traffic = 0;
+    random_state = 32'h2545f491;
+    port_busy = 1'b0;
+    port_chained = 1'b0;
+    junk_idle = 1'b1;
+    compare_values = 1'b1;
+    hold_armed = 1'b0;
+    received = 0;
+    checked = 0;
+    symbol_limit = 0;
+    last_valid_cycle = -1;
+    last_output = '0;
+    rst_n_seen = 1'b0;
+    pattern = STEADY;
+    case_name = "none";
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "gaps": run_gaps();
+      "stalls": run_stalls();
+      "orders": run_case("orders", STEADY);
+      "blind_dd": run_case("blind_dd", STEADY);
+      "freeze_step": run_case("freeze_step", STEADY);
+      "regs": run_regs();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "overflow": run_overflow();
+      "fullscale": run_case("fullscale", STEADY);
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
