@@ -22,7 +22,7 @@ Parameters and names
 Item                      Value
 ========================  ===============================================
 Top module                ``dfe``
-Tap lanes                 ``LANES`` = 4 (3 is supported)
+Tap lanes                 ``LANES`` = 3, set from the first synthesis (4 is supported)
 Core clock                ``core_clk`` on port ``clk``, 7.2727 ns
 Configuration clock       ``cfg_clk`` on port ``cfg_clk``, 20 ns, asynchronous
 Resets                    ``rst_n`` (core), ``cfg_rst_n`` (configuration), active low

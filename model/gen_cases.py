@@ -347,9 +347,13 @@ def build(lanes, only):
     return files
 
 
+# the lane count of the RTL's default parameter
+LANES = 3
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the test cases of the dfe testbench.")
-    parser.add_argument("--lanes", type=int, choices=(3, 4), default=4)
+    parser.add_argument("--lanes", type=int, choices=(3, 4), default=LANES)
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     parser.add_argument("--only", nargs="*", help="case names to build")
     parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")

@@ -289,7 +289,7 @@ def test_slot_model_matches_symbol_reference(lanes):
 # committed vectors
 
 def committed_matches(name):
-    files = gen_cases.build(4, [name])
+    files = gen_cases.build(gen_cases.LANES, [name])
     return all((gen_cases.CASES / file).read_text() == "\n".join(lines) + "\n"
                for file, lines in files.items() if file.startswith(name + "."))
 
