@@ -47,7 +47,7 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
 	$(call inputs,$< flow/floorplan.tcl flow/libraries.tcl flow/dfe/setup.tcl flow/dfe/floorplan.tcl constraints/func.sdc)
 
 $(BUILD)/global.inputs: $(BUILD)/floorplan.inputs FORCE
-	$(call inputs,$< flow/global_place.tcl flow/scan.tcl constraints/func.sdc)
+	$(call inputs,$< flow/global_place.tcl flow/dfe/place.tcl flow/scan.tcl constraints/func.sdc)
 
 $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
 	$(call inputs,$< flow/detail_place.tcl)

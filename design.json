@@ -14,26 +14,47 @@
     "rtl/dfe_feedback.sv",
     "rtl/dfe_slicer_axis.sv",
     "rtl/dfe_slicer.sv",
-    "rtl/dfe_mma.sv",
+    "rtl/dfe_error.sv",
     "rtl/dfe_quantizer_axis.sv",
     "rtl/dfe_quantizer.sv",
-    "rtl/dfe_power.sv",
     "rtl/dfe_output.sv",
     "rtl/dfe_regfile.sv",
     "rtl/dfe.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dfe_tb",
-    "files": ["tb/dfe_tb.sv"],
+    "files": [
+      "tb/dfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
@@ -51,9 +72,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dfe_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dfe/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_msym_s", "claimed": 17.1875},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dfe/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_msym_s",
+    "claimed": 17.1875
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -68,7 +68,8 @@ Register port
 
 A request starts when ``reg_req`` is high while the port is idle. ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` must be held with ``reg_req`` until the cycle in which
-``reg_ack`` is high. That cycle ends the request, and ``reg_rdata`` is valid in it. A
+``reg_ack`` is high. That cycle ends the request, and ``reg_rdata`` is valid in it. ``reg_rdata`` then
+holds the data of that read until the next read is acknowledged. A
 new request may start in the next cycle. The minimum spacing is one request every
 two ``cfg_clk`` cycles for a held register read, and longer for core accesses, which
 wait for the crossing and for a slot boundary.

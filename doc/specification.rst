@@ -255,37 +255,10 @@ The block works in slots of eight core cycles numbered 0 to 7. A register "visib
 cycle c" was loaded by the clock edge that opens cycle c. Each slot consumes one
 sample pair when it runs.
 
-Lane schedule (every lane in step, for symbol ``n`` in slot ``n``):
-
-=================  ==================================================================
-Cycle              Event
-=================  ==================================================================
-c (0 to 7)         the SRAM read of word c is clocked (address visible in cycle c-1)
-c+1                word c visible in the read capture register
-c+2, c+3           products, then accumulation
-c+6                write data of word c visible (coefficient update and shifted sample)
-c+7                the SRAM write of word c is clocked
-slot n+1, 3        lane accumulator closed and visible
-=================  ==================================================================
-
-Word c is written 7 cycles after its read, so words 1 to 7 are written in cycles 0 to
-6 of the next slot. Every write lands before the next read of its word, and no word is
-read and written in the same cycle. A word's sample field holds ``S_n(p)`` when it is
-read in slot ``n`` and is written with ``S_n(p-2)``, which becomes ``S_{n+1}(p)``. The
-samples move by the following links:
-
-* Lane 0 takes ``S_n(0)`` and ``S_n(1)`` from the current pair, held in the lane for
-  the slot, and writes them into words 2 and 3. Its words 0 and 1 keep a zero sample
-  field.
-* A word at position ``p`` takes its new sample ``S_n(p-2)`` from the word two
-  positions up in its own lane, or, for the first two positions of a lane, from the
-  write data of the previous lane's last two positions (its words 6 and 7), which
-  carry ``S_n(p0-2)`` and ``S_n(p0-1)`` in cycles 4 and 5 of slot ``n``, through one
-  register.
-* The update of the word at position ``p`` in slot ``n`` needs ``S_{n-2}(p)``, which is
-  ``S_n(p+4)``, the sample read four positions deeper: from the same lane, from the
-  next lane's words 0 to 3 through registers that hold them until use, or, past the last lane, from a tail
-  of four registers that keeps the last two positions of the two previous slots.
+Every lane reads word ``c`` of its eight words in cycle ``c`` of slot ``n`` and writes it
+back seven cycles later, so words 1 to 7 are written in cycles 0 to 6 of the next
+slot. The lane accumulators close in cycle 3 of slot ``n+1``. The section on the tap
+lanes gives the schedule of every word.
 
 Output slot (symbol ``n`` in slot ``n+1``):
 
@@ -304,6 +277,250 @@ Cycle              Event
 
 The decision loop holds three registers (slicer input, decision, first-tap product),
 so a decision reaches the next symbol's slicer input through three register stages.
+
+Tap lanes
+---------
+
+Each lane holds eight words in its pair of SRAMs and runs the same schedule in every
+run slot. It reads word ``c`` in cycle ``c``, multiplies its coefficient by its sample,
+adds the complex product into the lane accumulator, and writes the word back seven
+cycles after the read with the updated coefficient and the sample of the position two
+above. All lanes run in step, for ``LANES`` = 3 and 4 alike.
+
+Word layout
+~~~~~~~~~~~
+
+Word ``c`` of a lane is at address ``c`` of both SRAMs of the lane. Port A of each
+SRAM only reads and port B only writes. Addresses 8 to 255 are never accessed.
+
+=========  ==========  ===================================================
+Bits       SRAM        Field
+=========  ==========  ===================================================
+19:0       real        coefficient, real part (Q2.18)
+29:20      real        sample, real part (Q1.9)
+31:30      real        spare, written as zero
+51:32      imaginary   coefficient, imaginary part (Q2.18)
+61:52      imaginary   sample, imaginary part (Q1.9)
+63:62      imaginary   spare, written as zero
+=========  ==========  ===================================================
+
+Slot counter and phases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane, and the lane array for its tail and lane sum, keeps its own copy of the
+slot counter. The copy is reset by the core reset, whose release reaches every
+register at the same edge, and then counts freely, so it always equals the input
+stage's counter (``slot_cycle``), which the lanes use only in an assertion. The cycle
+decodes are registered one-hot phases, and every select in front of a multiplier, an
+adder, a link or a write register is registered a cycle ahead of its use. No counter or
+decode drives loads outside its own lane. Registers that are replicated on purpose
+have ``_copy`` in their names, which keeps synthesis from merging them.
+
+Word schedule
+~~~~~~~~~~~~~
+
+The table gives, for the words read in slot ``n``, the edge that reads or writes the
+SRAM and the cycle in which each stage is visible. "n+1:2" is cycle 2 of the next run
+slot. The address and enables of an SRAM access are visible in the cycle before its
+edge.
+
+====  =========  =======  ======  ==========  ===========  =========  ==========  ==========
+Word  Read edge  Capture  Digits  Carry-save  Accumulated  Lower sum  Write data  Write edge
+      (opens)                                                                     (opens)
+====  =========  =======  ======  ==========  ===========  =========  ==========  ==========
+0     n:0        n:1      n:2     n:3         n:4          n:5        n:6         n:7
+1     n:1        n:2      n:3     n:4         n:5          n:6        n:7         n+1:0
+2     n:2        n:3      n:4     n:5         n:6          n:7        n+1:0       n+1:1
+3     n:3        n:4      n:5     n:6         n:7          n+1:0      n+1:1       n+1:2
+4     n:4        n:5      n:6     n:7         n+1:0        n+1:1      n+1:2       n+1:3
+5     n:5        n:6      n:7     n+1:0       n+1:1        n+1:2      n+1:3       n+1:4
+6     n:6        n:7      n+1:0   n+1:1       n+1:2        n+1:3      n+1:4       n+1:5
+7     n:7        n+1:0    n+1:1   n+1:2       n+1:3        n+1:4      n+1:5       n+1:6
+====  =========  =======  ======  ==========  ===========  =========  ==========  ==========
+
+The edge that opens cycle 0 of slot ``n`` closes the previous slot, so the read of
+word 0 is enabled by the previous run slot, or by the initialization for the first run
+slot. The SRAM holds its read data while it is not enabled, as the macro's model does,
+and the capture register takes word 0 at the edge that opens cycle 1 of slot ``n``
+however many stall slots lie between. No address is read and written at the same
+edge, and every write lands at least one edge before the next read of its word.
+
+The sample of a captured word is recoded into five radix-4 Booth digits per part. The
+digits are registered a cycle after the capture, in one copy for the lower and one for
+the upper half of the rows that they select, beside two copies of the coefficient, one
+for each part of the product. The imaginary sample is recoded twice, negated for the
+real part of a direct tap and for the imaginary part of a conjugate tap, so that
+
+* real part: ``cr * sr + ci * (±si)``, minus for a direct tap
+* imaginary part: ``cr * (±si) + ci * sr``, minus for a conjugate tap
+
+are each the sum of ten Booth rows. The rows, their carry bits and one constant for
+all their sign extensions are reduced by full adders to a sum and a carry word of 34
+bits, which are registered.
+
+The accumulator adds both words to itself (or to zero for word 0) modulo ``2**34``,
+which is exact because every partial sum of a slot fits in 34 bits. It is kept as two
+17-bit halves and the carry out of the lower half, which is added into the upper half
+one cycle later, so no carry runs through all 34 bits in the accumulator loop. The
+accumulator starts with word 0 in cycle 4. Its last step for slot ``n``, made in cycle
+2 of slot ``n+1``, is also loaded, with the pending carry added, into the lane's
+closed-sum register, which holds the lane's share of ``F(n)`` from cycle 3 of slot
+``n+1`` to cycle 2 of the next run slot. The accumulator thus stays beside its adder,
+and the closed sum can be placed near the lane sum adder. The lane sum register takes
+the sum of the ``LANES`` closed sums at the edge that opens cycle 4 and holds ``F(n)``
+from cycle 4 of slot ``n+1`` to cycle 3 of the next run slot. In the first run slot
+after the core reset the lane sum is zero.
+
+The update of word ``c`` takes two cycles. The regressor ``S_{n-2}(p) = S_n(p+4)`` is
+registered at the edge that opens cycle ``c+4``, already shifted right by ``mu``. In
+cycle ``c+4`` the two terms of each part are shifted right by their exponents ``j``
+and signed, and the lower ten bits of the coefficient are added to them. The two
+shifts give ``r >>> (mu + j)`` exactly, and a shift past 9 leaves only sign bits, so no
+adder or clamp is needed. In cycle ``c+5`` the upper ten bits of the coefficient, plus
+the carry of the lower sum less the sign extensions of the terms (-2 to +2), are
+placed above the lower sum, and the result is saturated to 20 bits.
+
+Each lane registers the bundle as it arrives, with no logic in front, at the edge that
+opens cycle 4 of slot ``n``, and holds it to cycle 3 of slot ``n+1``, exactly the
+cycles in which the terms of words 0 to 7 are formed. Only the shift by ``mu`` of word
+0, made in cycle 3, takes ``mu`` straight from the bundle input.
+
+In a synthesis of one lane without wires at the slow corner, with the clock
+uncertainty and 5% derate, every register-to-register stage of the lane has more than
+2.5 ns of slack. The read capture has 1.3 ns with ideal clocks, before the SRAM clock
+advance.
+
+Sample movement
+~~~~~~~~~~~~~~~
+
+The sample field of every word read in slot ``n`` holds ``S_n(p)``, and the word is
+written with ``S_n(p-2)``. A lane takes samples from five kinds of source.
+
+==================  ========================================================
+Source              Contents
+==================  ========================================================
+word k written      the sample field written into word ``k = c+4`` of the
+                    lane in slot ``n-1``, which is ``S_n(p+4)``, from the
+                    write register in cycle ``c+2`` through one register
+word k delayed      the sample of word ``k = c-2`` of the lane, delayed from
+                    its capture by the sample pipeline registers
+head first, second  lane 0: ``S_n(0)`` and ``S_n(1)`` from the pair, taken at
+                    the edge that opens cycle 1. Other lanes: the write-data
+                    samples of words 6 and 7 of the previous lane, taken at the
+                    edges that open cycles 5 and 6
+hold k              the read-capture sample of word ``k`` of the next lane,
+                    taken at the edge that opens cycle ``k+2`` and kept to
+                    cycle ``k+9``
+zero                lane 0 words 0 and 1 keep a zero sample field
+==================  ========================================================
+
+Lane 0 multiplies words 0 and 1 by the head samples ``S_n(0)`` and ``S_n(1)``. Their
+sample fields are zero, so the head sample is ORed into the captured sample in the
+cycles of their capture. Every other word is multiplied by its own sample field.
+
+With ``LANES`` = 4:
+
+======  ======  ========  ====================  ==========================
+Lane    Word    Tap       Regressor             New sample
+======  ======  ========  ====================  ==========================
+0       0-3     w(0-3)    word c+4 written      zero, zero, head first,
+                                                head second
+0       4-7     w(4-7)    hold 0-3              word c-2 delayed
+1       0-3     w(8-11)   hold 0-3              head first, head second,
+                                                word c-2 delayed (2, 3)
+1       4-7     v(8-11)   hold 0-3              head first, head second,
+                                                word c-2 delayed (6, 7)
+2       0-3     w(12-15)  hold 0-3              as lane 1
+2       4-7     v(12-15)  hold 0-3              as lane 1
+3       0-3     w(16-19)  word c+4 written      head first, head second,
+                                                word c-2 delayed (2, 3)
+3       4-7     w(20-23)  hold 0-3 (tail)       word c-2 delayed
+======  ======  ========  ====================  ==========================
+
+With ``LANES`` = 3 lanes 0 and 1 are as above, and lane 2 is:
+
+======  ========  ====================  ==========================
+Word    Tap       Regressor             New sample
+======  ========  ====================  ==========================
+0, 1    w(12-13)  word c+4 written      head first, head second
+2-5     w(14-17)  hold 0-3 (tail)       word c-2 delayed
+6, 7    v(12-13)  word c-2 delayed      head first, head second
+======  ========  ====================  ==========================
+
+Tail
+~~~~
+
+Past the last lane a tail of four registers keeps the samples of the last two direct
+positions ``q`` and ``q+1`` of the two previous slots. It stands in for a further lane
+at positions ``P`` to ``P+3`` and feeds the hold registers of the last lane.
+
+=========  ====================  ====================  =======================
+``LANES``  Positions ``q, q+1``  Taken from words      ``P`` (hold 0 to 3)
+=========  ====================  ====================  =======================
+4          22, 23                6, 7 of lane 3        24
+3          16, 17                4, 5 of lane 2        18
+=========  ====================  ====================  =======================
+
+The first pair of tail registers shifts at the edge after the read capture of
+position ``q`` (cycle 0 for ``LANES`` = 4, cycle 6 for ``LANES`` = 3) and the second
+pair one edge later for ``q+1``. In cycles 1 to 4 the last lane's hold registers see
+``S_{n-1}(q)``, ``S_{n-1}(q+1)``, ``S_{n-2}(q)`` and ``S_{n-2}(q+1)``, which are
+``S_n(P)`` to ``S_n(P+3)``, through a one-hot select registered a cycle ahead.
+
+Register groups and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane register group has its own clock gate. Its enable is ``slot_run`` of the
+lane ANDed with the phase in which the group loads, so a stall slot clocks no lane
+register of these groups and enables no SRAM. The pipeline gate also opens for the
+initialization slot.
+
+=====================  ================  =============================================
+Group                  Bits              Loads at the edge that opens
+=====================  ================  =============================================
+pipeline               802 (lane 0:      every cycle of a run slot
+                       842, last lane:
+                       822)
+bundle                 18                cycle 4
+closed sum             68                cycle 3
+head (lane 0)          40                cycle 1
+head (other lanes)     2 x 20            cycles 5 and 6
+hold 0 to 3            4 x 20            cycles 2 to 5
+tail first, second     2 x 40            cycles 0 and 1 (``LANES`` = 4), 6 and 7 (3)
+lane sum               72                cycle 4
+=====================  ================  =============================================
+
+The slot counter copy, the phases, the initialization state, the flag of a completed
+run slot and the selects registered a cycle ahead (37 bits in each lane, 17 in the
+lane array) run on the ungated clock. They depend only on the counter and on registers
+that hold in a stall slot, so in every run cycle they hold the values of that cycle.
+
+The read enable of a lane's SRAMs is ``slot_run``. The write enable is ``slot_run``
+in cycles 6 and 7, and in cycles 0 to 5 only once the lane has completed a run slot
+since the core reset, so the first run slot writes only its own words 0 and 1.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the core reset each lane waits for cycle 7 and then spends one slot writing its
+words. The writes are made at the edges that open cycles 2 to 7 of that slot and
+cycles 0 and 1 of the next, in the order of words 3 to 7, 0, 1 and 2, with the initial
+coefficient and a zero sample. The edge that opens cycle 0 of the next slot also reads
+word 0 for the first run slot. ``init_done`` is visible from cycle 2 of the slot after
+the initialization slot, so the first run slot can be the one after that.
+
+All lane registers have the asynchronous reset. Only the registers on the ungated
+clock depend on it. Every gated register is loaded before its value can reach an SRAM
+or the lane sum.
+
+Checks
+~~~~~~
+
+The lane RTL asserts that its slot counter equals the input stage's, that no address
+is read and written at the same edge, that no gate or SRAM enable is active in a stall
+slot after initialization, and that every update uses the bundle registered in the
+slot of its word's read. The lane array asserts that its counter equals the input
+stage's and that the ``slot_run`` copies agree.
 
 Stall and clock gating
 ----------------------
@@ -368,7 +585,8 @@ set.
 
 A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` and holding them until ``reg_ack`` is high for one ``cfg_clk`` cycle.
-``reg_rdata`` is valid in that cycle. The next request may start in the cycle after
+``reg_rdata`` is valid in that cycle, and it holds the data of the last read until the
+next read is acknowledged. The next request may start in the cycle after
 ``reg_ack``. A write to ``CTRL``, ``STEP``, ``THRESH`` or ``STATUS`` and a read of
 ``STATUS`` or ``POWER`` are core accesses: they cross into the core by a four-phase
 level handshake whose idle state is the reset state of both ends, and ``reg_ack``

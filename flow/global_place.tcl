@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 
 global_placement -density $placement_density
+source flow/dfe/place.tcl
 
 source flow/scan.tcl
 

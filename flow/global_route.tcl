@@ -9,7 +9,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use
 
-# crowding Metal2 slows the detailed router most
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -76,9 +76,10 @@ module dfe #(
   logic             decision_valid;
   logic [4:0]       decision_re;
   logic [4:0]       decision_im;
-  logic [1:0]       decision_qam;
   logic             decision_dd;
-  logic [1:0]       decision_tag;
+  logic [5:0]       slice_odd_re;
+  logic [5:0]       slice_odd_im;
+  logic [2:0]       slice_tag;
   logic [16:0]      error_re;
   logic [16:0]      error_im;
   logic [17:0]      mma_re;
@@ -121,6 +122,7 @@ module dfe #(
   ) u_stall (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slot_last(slot_last),
     .run_decision(run_decision),
     .lane_run(lane_run),
@@ -162,13 +164,12 @@ module dfe #(
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
+    .qam(core_qam),
     .lane_sum_re(lane_sum_re),
     .lane_sum_im(lane_sum_im),
-    .decision_valid(decision_valid),
-    .decision_re(decision_re),
-    .decision_im(decision_im),
-    .decision_qam(decision_qam),
-    .decision_tag(decision_tag),
+    .slice_odd_re(slice_odd_re),
+    .slice_odd_im(slice_odd_im),
+    .slice_tag(slice_tag),
     .upd_valid(upd_valid),
     .upd_dd(upd_dd),
     .upd_zero_re(upd_zero_re),
@@ -209,36 +210,29 @@ module dfe #(
     .decision_valid(decision_valid),
     .decision_re(decision_re),
     .decision_im(decision_im),
-    .decision_qam(decision_qam),
     .decision_dd(decision_dd),
-    .decision_tag(decision_tag),
+    .slice_odd_re(slice_odd_re),
+    .slice_odd_im(slice_odd_im),
+    .slice_tag(slice_tag),
     .error_re(error_re),
     .error_im(error_im)
   );
 
-  dfe_mma u_mma (
+  dfe_error u_error (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
     .qam(core_qam),
+    .thresh(core_thresh),
     .z_re(z_re),
     .z_im(z_im),
-    .mma_re(mma_re),
-    .mma_im(mma_im)
-  );
-
-  dfe_power u_power (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .scan_en(scan_en),
-    .slot_run(hub_run),
-    .slot_cycle(slot_cycle),
-    .thresh(core_thresh),
     .decision_valid(decision_valid),
     .error_re(error_re),
     .error_im(error_im),
+    .mma_re(mma_re),
+    .mma_im(mma_im),
     .dd(dd),
     .power(power)
   );

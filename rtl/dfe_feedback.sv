@@ -4,13 +4,12 @@ module dfe_feedback (
   input  logic        scan_en,
   input  logic        slot_run,
   input  logic [2:0]  slot_cycle,
+  input  logic [1:0]  qam,
   input  logic [35:0] lane_sum_re,
   input  logic [35:0] lane_sum_im,
-  input  logic        decision_valid,
-  input  logic [4:0]  decision_re,
-  input  logic [4:0]  decision_im,
-  input  logic [1:0]  decision_qam,
-  input  logic [1:0]  decision_tag,
+  input  logic [5:0]  slice_odd_re,
+  input  logic [5:0]  slice_odd_im,
+  input  logic [2:0]  slice_tag,
   input  logic        upd_valid,
   input  logic        upd_dd,
   input  logic        upd_zero_re,
@@ -47,32 +46,93 @@ module dfe_feedback (
     logic [3:0] exp_im;
   } error_t;
 
-  logic        end_clk;
-  logic        presum_clk;
-  logic        taps_clk;
-  logic        sum_clk;
-  logic        started;
-  decision_t   history [10];
-  error_t      error;
-  logic [19:0] coef_b_re [8];
-  logic [19:0] coef_b_im [8];
-  logic [19:0] coef_c_re [8];
-  logic [19:0] coef_c_im [8];
-  logic [639:0] coefficient_state;
-  logic [139:0] history_state;
+  logic [2:0]   cycle;
+  logic [2:0]   read_tap;
+  logic [2:0]   read_depth;
+  logic         read_slicer;
+  logic [2:0]   update_tap;
+  logic [3:0]   update_depth;
+  logic         end_clk;
+  logic         tap_clk;
+  logic         product_clk;
+  logic         sum_clk;
+  logic         total_clk;
+  logic         update_clk;
+  logic         started;
+  decision_t    history [10];
+  error_t       error;
+  logic [79:0]  coefficient [8];
+  logic [79:0]  new_coefficient;
+  logic [7:0]   write;
 
-  // slot end group: history, error copy, first tap product
+  // local copy of the slot counter and tap selects, registered a cycle ahead
+  function automatic logic [2:0] read_tap_of(input logic [2:0] step);
+    case (step)
+      3'd3: read_tap_of = 3'd1;
+      3'd4: read_tap_of = 3'd2;
+      3'd5: read_tap_of = 3'd3;
+      3'd6: read_tap_of = 3'd0;
+      3'd7: read_tap_of = 3'd4;
+      3'd0: read_tap_of = 3'd5;
+      3'd1: read_tap_of = 3'd6;
+      default: read_tap_of = 3'd7;
+    endcase
+  endfunction
+
+  // the history shifts at the slot end, between the reads of taps 5 and 6
+  function automatic logic [2:0] read_depth_of(input logic [2:0] step);
+    case (step)
+      3'd3: read_depth_of = 3'd0;
+      3'd4: read_depth_of = 3'd1;
+      3'd5: read_depth_of = 3'd2;
+      3'd7: read_depth_of = 3'd3;
+      3'd0: read_depth_of = 3'd5;
+      3'd1: read_depth_of = 3'd6;
+      default: read_depth_of = 3'd7;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] update_tap_of(input logic [2:0] step);
+    case (step)
+      3'd0: update_tap_of = 3'd1;
+      3'd1: update_tap_of = 3'd2;
+      3'd2: update_tap_of = 3'd3;
+      3'd3: update_tap_of = 3'd0;
+      default: update_tap_of = step;
+    endcase
+  endfunction
+
+  logic [2:0] next_cycle;
+  assign next_cycle = slot_cycle + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= 3'd0;
+      read_tap <= read_tap_of(3'd0);
+      read_depth <= read_depth_of(3'd0);
+      read_slicer <= 1'b0;
+      update_tap <= update_tap_of(3'd0);
+    end else begin
+      cycle <= next_cycle;
+      read_tap <= read_tap_of(next_cycle);
+      read_depth <= read_depth_of(next_cycle);
+      read_slicer <= next_cycle == 3'd6;
+      update_tap <= update_tap_of(next_cycle);
+    end
+  end
+
+  // tap k uses d(n-2-k), two entries deeper than its index
+  assign update_depth = {1'b0, update_tap} + 4'd2;
+
+  // slot end group: history and error copy
   dfe_clock_gate u_end_gate (
     .clk(clk),
-    .enable(slot_run && slot_cycle == 3'd7),
+    .enable(slot_run && cycle == 3'd7),
     .test_enable(scan_en),
     .gated_clk(end_clk)
   );
 
-  decision_t newest;
-  assign newest.odd_re = decision_valid ? {decision_re, 1'b1} : 6'd0;
-  assign newest.odd_im = decision_valid ? {decision_im, 1'b1} : 6'd0;
-  assign newest.qam = decision_qam;
+  decision_t tap_decision;
 
   always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,202 +144,111 @@ module dfe_feedback (
     end else begin
       started <= 1'b1;
       error <= {upd_valid, upd_dd, upd_zero_re, upd_neg_re, upd_exp_re, upd_zero_im, upd_neg_im, upd_exp_im};
-      history[0] <= newest;
+      history[0] <= tap_decision;
       for (int index = 1; index < 10; index++) begin
         history[index] <= history[index-1];
       end
     end
   end
 
-  // first tap pair, in the decision loop
+  // tap register: one tap pair and its decision per cycle, tap 1 with the new decision in cycle 6
   logic signed [20:0] presum [4];
-  logic signed [27:0] loop_re;
-  logic signed [27:0] loop_im;
-  logic [3:0]         loop_shift;
+  logic [2:0]         tap_tag;
+  logic [79:0]        read;
+  decision_t          read_decision;
 
-  dfe_clock_gate u_presum_gate (
+  assign read = coefficient[read_tap];
+  assign read_decision = read_slicer ? {slice_odd_re, slice_odd_im, qam} : history[{1'b0, read_depth}];
+
+  dfe_clock_gate u_tap_gate (
     .clk(clk),
-    .enable(slot_run && slot_cycle == 3'd6),
+    .enable(slot_run),
     .test_enable(scan_en),
-    .gated_clk(presum_clk)
+    .gated_clk(tap_clk)
   );
 
-  always_ff @(posedge presum_clk or negedge rst_n) begin
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 4; index++) begin
         presum[index] <= 21'sd0;
       end
+      tap_decision <= '0;
+      tap_tag <= 3'd0;
     end else begin
-      presum[0] <= $signed(coef_b_re[0]) + $signed(coef_c_re[0]);
-      presum[1] <= $signed(coef_c_im[0]) - $signed(coef_b_im[0]);
-      presum[2] <= $signed(coef_b_im[0]) + $signed(coef_c_im[0]);
-      presum[3] <= $signed(coef_b_re[0]) - $signed(coef_c_re[0]);
+      presum[0] <= $signed(read[79:60]) + $signed(read[39:20]);
+      presum[1] <= $signed(read[19:0]) - $signed(read[59:40]);
+      presum[2] <= $signed(read[59:40]) + $signed(read[19:0]);
+      presum[3] <= $signed(read[79:60]) - $signed(read[39:20]);
+      tap_decision <= read_decision;
+      tap_tag <= slice_tag;
     end
   end
 
-  assign loop_re = presum[0] * $signed(newest.odd_re) + presum[1] * $signed(newest.odd_im);
-  assign loop_im = presum[2] * $signed(newest.odd_re) + presum[3] * $signed(newest.odd_im);
-  assign loop_shift = 4'd6 + {2'd0, decision_qam};
+  // one multiplier pair for all taps: b d + c conj(d), with b + c and c - b formed ahead
+  logic signed [27:0] tap_re;
+  logic signed [27:0] tap_im;
+  logic [3:0]         loop_shift;
+  logic [2:0]         tap_shift;
 
+  assign tap_re = presum[0] * $signed(tap_decision.odd_re) + presum[1] * $signed(tap_decision.odd_im);
+  assign tap_im = presum[2] * $signed(tap_decision.odd_re) + presum[3] * $signed(tap_decision.odd_im);
+  assign loop_shift = 4'd6 + {2'd0, tap_decision.qam};
+  assign tap_shift = 3'd7 - {1'b0, tap_decision.qam};
+
+  // first tap product B = H >>> 13, the third register of the decision loop
   always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_re <= 18'd0;
       b_im <= 18'd0;
       b_tag <= 3'd0;
     end else begin
-      b_re <= 18'(loop_re >>> loop_shift);
-      b_im <= 18'(loop_im >>> loop_shift);
-      b_tag <= {decision_valid, decision_tag};
+      b_re <= 18'(tap_re >>> loop_shift);
+      b_im <= 18'(tap_im >>> loop_shift);
+      b_tag <= tap_tag;
     end
   end
 
-  // coefficient updates, one tap pair per cycle
-  logic [2:0]  update_tap;
-  logic [3:0]  update_history;
-  decision_t   update_decision;
-  logic        update_write;
-  logic [19:0] new_b_re;
-  logic [19:0] new_b_im;
-  logic [19:0] new_c_re;
-  logic [19:0] new_c_im;
-
-  always_comb begin
-    case (slot_cycle)
-      3'd0: update_tap = 3'd1;
-      3'd1: update_tap = 3'd2;
-      3'd2: update_tap = 3'd3;
-      3'd3: update_tap = 3'd4;
-      3'd4: update_tap = 3'd5;
-      3'd5: update_tap = 3'd0;
-      3'd6: update_tap = 3'd6;
-      default: update_tap = 3'd7;
-    endcase
-  end
-
-  // tap k uses d(n-2-k), two entries deeper than its index
-  assign update_history = {1'b0, update_tap} + 4'd2;
-  assign update_decision = history[update_history];
-
-  dfe_feedback_update u_update (
-    .b_re(coef_b_re[update_tap]),
-    .b_im(coef_b_im[update_tap]),
-    .c_re(coef_c_re[update_tap]),
-    .c_im(coef_c_im[update_tap]),
-    .odd_re(update_decision.odd_re),
-    .odd_im(update_decision.odd_im),
-    .qam(update_decision.qam),
-    .dd(error.dd),
-    .zero_re(error.zero_re),
-    .neg_re(error.neg_re),
-    .exp_re(error.exp_re),
-    .zero_im(error.zero_im),
-    .neg_im(error.neg_im),
-    .exp_im(error.exp_im),
-    .mu(mu_fbe),
-    .new_b_re(new_b_re),
-    .new_b_im(new_b_im),
-    .new_c_re(new_c_re),
-    .new_c_im(new_c_im)
-  );
-
-  // a freeze holds the taps, but blind mode clears them regardless
-  assign update_write = slot_run && error.valid && (!error.dd || !freeze);
-
-  for (genvar tap = 0; tap < 8; tap++) begin : g_tap
-    logic        tap_clk;
-    logic [19:0] tap_b_re;
-    logic [19:0] tap_b_im;
-    logic [19:0] tap_c_re;
-    logic [19:0] tap_c_im;
-
-    dfe_clock_gate u_coefficient_gate (
-      .clk(clk),
-      .enable(update_write && update_tap == 3'(tap)),
-      .test_enable(scan_en),
-      .gated_clk(tap_clk)
-    );
-
-    always_ff @(posedge tap_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        tap_b_re <= 20'd0;
-        tap_b_im <= 20'd0;
-        tap_c_re <= 20'd0;
-        tap_c_im <= 20'd0;
-      end else begin
-        tap_b_re <= new_b_re;
-        tap_b_im <= new_b_im;
-        tap_c_re <= new_c_re;
-        tap_c_im <= new_c_im;
-      end
-    end
-
-    assign coef_b_re[tap] = tap_b_re;
-    assign coef_b_im[tap] = tap_b_im;
-    assign coef_c_re[tap] = tap_c_re;
-    assign coef_c_im[tap] = tap_c_im;
-    assign coefficient_state[tap*80 +: 80] = {tap_b_re, tap_b_im, tap_c_re, tap_c_im};
-  end
-
-  // taps 2 to 8, one pair per cycle in three stages
-  logic [2:0]         read_tap;
-  logic [3:0]         read_history;
-  logic signed [20:0] tap_presum [4];
-  decision_t          tap_decision;
-  logic signed [27:0] tap_re;
-  logic signed [27:0] tap_im;
+  // taps 2 to 8: products in Q3.27, summed over the slot
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
   logic signed [33:0] sum_re;
   logic signed [33:0] sum_im;
 
-  // the history shifts at the slot end, between the reads of taps 6 and 7
-  always_comb begin
-    case (slot_cycle)
-      3'd3: begin read_tap = 3'd1; read_history = 4'd0; end
-      3'd4: begin read_tap = 3'd2; read_history = 4'd1; end
-      3'd5: begin read_tap = 3'd3; read_history = 4'd2; end
-      3'd6: begin read_tap = 3'd4; read_history = 4'd3; end
-      3'd7: begin read_tap = 3'd5; read_history = 4'd4; end
-      3'd0: begin read_tap = 3'd6; read_history = 4'd6; end
-      default: begin read_tap = 3'd7; read_history = 4'd7; end
-    endcase
-  end
-
-  dfe_clock_gate u_taps_gate (
+  dfe_clock_gate u_product_gate (
     .clk(clk),
-    .enable(slot_run),
+    .enable(slot_run && cycle != 3'd7),
     .test_enable(scan_en),
-    .gated_clk(taps_clk)
+    .gated_clk(product_clk)
   );
 
-  assign tap_re = tap_presum[0] * $signed(tap_decision.odd_re) + tap_presum[1] * $signed(tap_decision.odd_im);
-  assign tap_im = tap_presum[2] * $signed(tap_decision.odd_re) + tap_presum[3] * $signed(tap_decision.odd_im);
-
-  always_ff @(posedge taps_clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        tap_presum[index] <= 21'sd0;
-      end
-      tap_decision <= '0;
       product_re <= 32'sd0;
       product_im <= 32'sd0;
+    end else begin
+      product_re <= 32'(36'(tap_re) <<< tap_shift);
+      product_im <= 32'(36'(tap_im) <<< tap_shift);
+    end
+  end
+
+  // the sum skips cycle 0, which would add tap 4 twice, and tap 8 is added into A directly
+  dfe_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(slot_run && cycle != 3'd0 && cycle != 3'd4),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_re <= 34'sd0;
       sum_im <= 34'sd0;
+    end else if (cycle == 3'd5) begin
+      sum_re <= 34'(product_re);
+      sum_im <= 34'(product_im);
     end else begin
-      tap_presum[0] <= $signed(coef_b_re[read_tap]) + $signed(coef_c_re[read_tap]);
-      tap_presum[1] <= $signed(coef_c_im[read_tap]) - $signed(coef_b_im[read_tap]);
-      tap_presum[2] <= $signed(coef_b_im[read_tap]) + $signed(coef_c_im[read_tap]);
-      tap_presum[3] <= $signed(coef_b_re[read_tap]) - $signed(coef_c_re[read_tap]);
-      tap_decision <= history[read_history];
-      product_re <= 32'(36'(tap_re) <<< (3'd7 - {1'b0, tap_decision.qam}));
-      product_im <= 32'(36'(tap_im) <<< (3'd7 - {1'b0, tap_decision.qam}));
-      if (slot_cycle == 3'd5) begin
-        sum_re <= 34'(product_re);
-        sum_im <= 34'(product_im);
-      end else begin
-        sum_re <= sum_re + 34'(product_re);
-        sum_im <= sum_im + 34'(product_im);
-      end
+      sum_re <= sum_re + 34'(product_re);
+      sum_im <= sum_im + 34'(product_im);
     end
   end
 
@@ -297,17 +266,17 @@ module dfe_feedback (
     end
   endfunction
 
-  assign total_re = 37'($signed(lane_sum_re)) + 37'(sum_re);
-  assign total_im = 37'($signed(lane_sum_im)) + 37'(sum_im);
+  assign total_re = 37'($signed(lane_sum_re)) + 37'(sum_re) + 37'(product_re);
+  assign total_im = 37'($signed(lane_sum_im)) + 37'(sum_im) + 37'(product_im);
 
-  dfe_clock_gate u_sum_gate (
+  dfe_clock_gate u_total_gate (
     .clk(clk),
-    .enable(slot_run && slot_cycle == 3'd4 && started),
+    .enable(slot_run && cycle == 3'd4 && started),
     .test_enable(scan_en),
-    .gated_clk(sum_clk)
+    .gated_clk(total_clk)
   );
 
-  always_ff @(posedge sum_clk or negedge rst_n) begin
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_re <= 20'd0;
@@ -315,24 +284,88 @@ module dfe_feedback (
       a_tag <= 2'd0;
     end else begin
       a_valid <= 1'b1;
-      a_tag <= a_tag + 2'd1;
       a_re <= saturate(24'(total_re >>> 13));
       a_im <= saturate(24'(total_im >>> 13));
+      a_tag <= a_tag + 2'd1;
     end
   end
 
+  // coefficient updates, one tap pair per cycle in two stages
+  dfe_clock_gate u_update_gate (
+    .clk(clk),
+    .enable(slot_run),
+    .test_enable(scan_en),
+    .gated_clk(update_clk)
+  );
+
+  decision_t   update_decision;
+  logic [7:0]  target;
+
+  assign update_decision = history[update_depth];
+
+  // a freeze holds the taps, but blind mode clears them regardless
+  assign target = error.valid && (!error.dd || !freeze) ? 8'd1 << update_tap : 8'd0;
+
+  dfe_feedback_update u_update (
+    .rst_n(rst_n),
+    .update_clk(update_clk),
+    .coefficient(coefficient[update_tap]),
+    .odd_re(update_decision.odd_re),
+    .odd_im(update_decision.odd_im),
+    .qam(update_decision.qam),
+    .target(target),
+    .dd(error.dd),
+    .zero_re(error.zero_re),
+    .neg_re(error.neg_re),
+    .exp_re(error.exp_re),
+    .zero_im(error.zero_im),
+    .neg_im(error.neg_im),
+    .exp_im(error.exp_im),
+    .mu(mu_fbe),
+    .new_coefficient(new_coefficient),
+    .write(write)
+  );
+
+  // tap pairs b(k), c(k) as {b_re, b_im, c_re, c_im}, k = index + 1
+  logic [639:0] coefficient_state;
+
+  for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+    logic        write_clk;
+    logic [79:0] pair;
+
+    dfe_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(slot_run && write[tap]),
+      .test_enable(scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair <= 80'd0;
+      end else begin
+        pair <= new_coefficient;
+      end
+    end
+
+    assign coefficient[tap] = pair;
+    assign coefficient_state[tap*80 +: 80] = pair;
+  end
+
   // a stall slot changes no state
+  logic [139:0] history_state;
+
   for (genvar index = 0; index < 10; index++) begin : g_history_state
     assign history_state[index*14 +: 14] = history[index];
   end
 
-  logic [1190:0] state;
-  assign state = {started, error, history_state, presum[0], presum[1], presum[2], presum[3], b_re, b_im, b_tag,
-                  coefficient_state, tap_presum[0], tap_presum[1], tap_presum[2], tap_presum[3], tap_decision,
-                  product_re, product_im, sum_re, sum_im, a_valid, a_re, a_im, a_tag};
-
-  logic [1190:0] state_before;
+  logic [1117:0] state;
+  logic [1117:0] state_before;
   logic          stalled_before;
+
+  assign state = {started, error, history_state, presum[0], presum[1], presum[2], presum[3], tap_decision, tap_tag,
+                  b_re, b_im, b_tag, product_re, product_im, sum_re, sum_im, a_valid, a_re, a_im, a_tag,
+                  coefficient_state, write};
 
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin

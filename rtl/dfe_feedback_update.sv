@@ -1,11 +1,11 @@
 module dfe_feedback_update (
-  input  logic [19:0] b_re,
-  input  logic [19:0] b_im,
-  input  logic [19:0] c_re,
-  input  logic [19:0] c_im,
+  input  logic        rst_n,
+  input  logic        update_clk,
+  input  logic [79:0] coefficient,
   input  logic [5:0]  odd_re,
   input  logic [5:0]  odd_im,
   input  logic [1:0]  qam,
+  input  logic [7:0]  target,
   input  logic        dd,
   input  logic        zero_re,
   input  logic        neg_re,
@@ -14,16 +14,16 @@ module dfe_feedback_update (
   input  logic        neg_im,
   input  logic [3:0]  exp_im,
   input  logic [3:0]  mu,
-  output logic [19:0] new_b_re,
-  output logic [19:0] new_b_im,
-  output logic [19:0] new_c_re,
-  output logic [19:0] new_c_im
+  output logic [79:0] new_coefficient,
+  output logic [7:0]  write
 );
 
   logic signed [9:0]  regressor_re;
   logic signed [9:0]  regressor_im;
   logic [4:0]         shift_re;
   logic [4:0]         shift_im;
+  logic [79:0]        held;
+  logic               clear;
   logic signed [10:0] term_re_of_re;
   logic signed [10:0] term_re_of_im;
   logic signed [10:0] term_im_of_re;
@@ -57,28 +57,39 @@ module dfe_feedback_update (
     end
   endfunction
 
-  // decision value in Q1.9
+  // first stage: the tap pair, its step terms and the write decision
   assign regressor_re = 10'($signed(odd_re)) <<< (3'd7 - {1'b0, qam});
   assign regressor_im = 10'($signed(odd_im)) <<< (3'd7 - {1'b0, qam});
-
   assign shift_re = {1'b0, mu} + {1'b0, exp_re};
   assign shift_im = {1'b0, mu} + {1'b0, exp_im};
 
-  assign term_re_of_re = term(regressor_re, zero_re, neg_re, shift_re);
-  assign term_re_of_im = term(regressor_im, zero_re, neg_re, shift_re);
-  assign term_im_of_re = term(regressor_re, zero_im, neg_im, shift_im);
-  assign term_im_of_im = term(regressor_im, zero_im, neg_im, shift_im);
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 80'd0;
+      term_re_of_re <= 11'sd0;
+      term_re_of_im <= 11'sd0;
+      term_im_of_re <= 11'sd0;
+      term_im_of_im <= 11'sd0;
+      clear <= 1'b0;
+      write <= 8'd0;
+    end else begin
+      held <= coefficient;
+      term_re_of_re <= term(regressor_re, zero_re, neg_re, shift_re);
+      term_re_of_im <= term(regressor_im, zero_re, neg_re, shift_re);
+      term_im_of_re <= term(regressor_re, zero_im, neg_im, shift_im);
+      term_im_of_im <= term(regressor_im, zero_im, neg_im, shift_im);
+      clear <= !dd;
+      write <= target;
+    end
+  end
 
-  // b - mu e conj(d) and c - mu e d
-  assign sum_b_re = 22'($signed(b_re)) - 22'(term_re_of_re) - 22'(term_im_of_im);
-  assign sum_b_im = 22'($signed(b_im)) + 22'(term_re_of_im) - 22'(term_im_of_re);
-  assign sum_c_re = 22'($signed(c_re)) + 22'(term_im_of_im) - 22'(term_re_of_re);
-  assign sum_c_im = 22'($signed(c_im)) - 22'(term_im_of_re) - 22'(term_re_of_im);
+  // second stage: b - mu e conj(d) and c - mu e d, or zero in blind mode
+  assign sum_b_re = 22'($signed(held[79:60])) - 22'(term_re_of_re) - 22'(term_im_of_im);
+  assign sum_b_im = 22'($signed(held[59:40])) + 22'(term_re_of_im) - 22'(term_im_of_re);
+  assign sum_c_re = 22'($signed(held[39:20])) + 22'(term_im_of_im) - 22'(term_re_of_re);
+  assign sum_c_im = 22'($signed(held[19:0])) - 22'(term_im_of_re) - 22'(term_re_of_im);
 
-  // blind mode clears the feedback taps
-  assign new_b_re = dd ? saturate(sum_b_re) : 20'd0;
-  assign new_b_im = dd ? saturate(sum_b_im) : 20'd0;
-  assign new_c_re = dd ? saturate(sum_c_re) : 20'd0;
-  assign new_c_im = dd ? saturate(sum_c_im) : 20'd0;
+  assign new_coefficient = clear ? 80'd0
+                                 : {saturate(sum_b_re), saturate(sum_b_im), saturate(sum_c_re), saturate(sum_c_im)};
 
 endmodule

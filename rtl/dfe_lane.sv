@@ -23,8 +23,8 @@ module dfe_lane #(
   input  logic [3:0]         upd_exp_im,
   input  logic [3:0]         upd_mu,
   input  logic               upd_freeze,
-  output logic signed [33:0] accumulator_re,
-  output logic signed [33:0] accumulator_im
+  output logic signed [33:0] closed_re,
+  output logic signed [33:0] closed_im
 );
 
   // tap map
@@ -57,9 +57,19 @@ module dfe_lane #(
   endfunction
 
   // sample sources of every word
+  function automatic bit has_own_regressors(input int lane);
+    bit found;
+    found = 1'b0;
+    for (int word = 0; word < 4; word++) begin
+      found = found || tap_position(lane, word + 4) == tap_position(lane, word) + 4;
+    end
+    return found;
+  endfunction
+
   localparam int HEAD_POSITION = (LANE == 0) ? 2 : tap_position(LANE, 0);
   localparam int DOWN_POSITION = (LANE == LANES - 1) ? 6 * LANES : tap_position(LANE + 1, 0);
   localparam int CURSOR_POSITION = (LANES == 4) ? 12 : 11;
+  localparam bit OWN_REGRESSORS = has_own_regressors(LANE);
 
   logic [7:0] conjugate_word;
   logic [7:0] cursor_word;
@@ -87,7 +97,6 @@ module dfe_lane #(
     assign sample_pipe[word] = !ABOVE_HEAD;
     assign sample_second[word] = (POSITION - HEAD_POSITION) % 2 == 1;
   end
-
 
   // own slot counter and phase decodes
   logic [2:0] cycle_copy;
@@ -269,60 +278,74 @@ module dfe_lane #(
     assign hold[index] = value;
   end
 
-  // update bundle of the slot
-  logic       adapt;
+  // update bundle, registered as it arrives with no logic in front, because
+  // it comes from the far end of the block
+  logic       bundle_valid;
+  logic       bundle_dd;
+  logic       bundle_freeze;
+  logic       bundle_zero_re;
+  logic       bundle_zero_im;
+  logic       bundle_negative_re;
+  logic       bundle_negative_im;
+  logic [3:0] bundle_mu;
+  logic [3:0] bundle_exponent_re;
+  logic [3:0] bundle_exponent_im;
+
+  always_ff @(posedge bundle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bundle_valid <= 1'b0;
+      bundle_dd <= 1'b0;
+      bundle_freeze <= 1'b0;
+      bundle_zero_re <= 1'b1;
+      bundle_zero_im <= 1'b1;
+      bundle_negative_re <= 1'b0;
+      bundle_negative_im <= 1'b0;
+      bundle_mu <= 4'd0;
+      bundle_exponent_re <= 4'd0;
+      bundle_exponent_im <= 4'd0;
+    end else begin
+      bundle_valid <= upd_valid;
+      bundle_dd <= upd_dd;
+      bundle_freeze <= upd_freeze;
+      bundle_zero_re <= upd_zero_re;
+      bundle_zero_im <= upd_zero_im;
+      bundle_negative_re <= upd_neg_re;
+      bundle_negative_im <= upd_neg_im;
+      bundle_mu <= upd_mu;
+      bundle_exponent_re <= upd_exp_re;
+      bundle_exponent_im <= upd_exp_im;
+    end
+  end
+
+  // update signs and zero flags, named by error part and regressor part
   logic       clear_conjugate;
   logic       zero_re;
   logic       zero_im;
-  logic       negative_re;
-  logic       negative_im;
-  logic [3:0] shift_re;
-  logic [3:0] shift_im;
-  logic [4:0] shift_sum_re;
-  logic [4:0] shift_sum_im;
+  logic       subtract_rr;
+  logic       subtract_ii;
+  logic       subtract_ri;
+  logic       subtract_ir;
+  logic       term_conjugate;
 
-  assign shift_sum_re = {1'b0, upd_mu} + {1'b0, upd_exp_re};
-  assign shift_sum_im = {1'b0, upd_mu} + {1'b0, upd_exp_im};
-
-  // shifts past 9 are clamped, since a 10-bit regressor shifted by 9 is all
-  // sign bits
-  always_ff @(posedge bundle_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      adapt <= 1'b0;
-      clear_conjugate <= 1'b0;
-      zero_re <= 1'b0;
-      zero_im <= 1'b0;
-      negative_re <= 1'b0;
-      negative_im <= 1'b0;
-      shift_re <= 4'd0;
-      shift_im <= 4'd0;
-    end else begin
-      adapt <= upd_valid && !upd_freeze;
-      clear_conjugate <= upd_valid && !upd_dd;
-      zero_re <= upd_zero_re;
-      zero_im <= upd_zero_im;
-      negative_re <= upd_neg_re;
-      negative_im <= upd_neg_im;
-      shift_re <= (shift_sum_re > 5'd9) ? 4'd9 : shift_sum_re[3:0];
-      shift_im <= (shift_sum_im > 5'd9) ? 4'd9 : shift_sum_im[3:0];
-    end
-  end
+  assign clear_conjugate = bundle_valid && !bundle_dd;
+  assign zero_re = bundle_zero_re || !bundle_valid || bundle_freeze;
+  assign zero_im = bundle_zero_im || !bundle_valid || bundle_freeze;
+  assign subtract_rr = !bundle_negative_re && !zero_re;
+  assign subtract_ii = (term_conjugate ? bundle_negative_im : !bundle_negative_im) && !zero_im;
+  assign subtract_ri = (term_conjugate ? !bundle_negative_re : bundle_negative_re) && !zero_re;
+  assign subtract_ir = !bundle_negative_im && !zero_im;
 
   // selects for the next cycle
   logic [2:0] update_word;
   logic [2:0] next_update_word;
+  logic [2:0] term_word;
   logic [2:0] pick_word;
-  logic       next_conjugate;
-  logic       next_zero_re;
-  logic       next_zero_im;
   logic       next_sample_open;
 
   assign update_word = cycle_copy + 3'd3;
   assign next_update_word = cycle_copy + 3'd4;
-  assign pick_word = cycle_copy + 3'd5;
-  assign next_conjugate = conjugate_word[next_update_word];
-  assign next_zero_re = zero_re || !adapt;
-  assign next_zero_im = zero_im || !adapt;
+  assign term_word = cycle_copy + 3'd5;
+  assign pick_word = cycle_copy + 3'd6;
 
   // zero the write samples of words 3 to 7 before the first run slot, because
   // those words were never read and the next lane takes them as head samples
@@ -330,17 +353,11 @@ module dfe_lane #(
 
   // each copy drives one part or one half of a datapath word
   logic [3:0] restart_copy;
-  logic [1:0] negate_ii_copy;
-  logic [1:0] negate_ri_copy;
-  logic [1:0] own_copy;
-  logic [4:0] other_pick;
+  logic       negate_ii;
+  logic       negate_ri;
+  logic [5:0] pick;
   logic [1:0] force_copy;
   logic       cursor;
-  logic [3:0] term_shift_re_copy [2];
-  logic [3:0] term_shift_im_copy [2];
-  logic       term_zero_re;
-  logic       term_zero_im;
-  logic [3:0] term_subtract;
   logic       take_first;
   logic       take_second;
   logic       take_delayed;
@@ -348,48 +365,37 @@ module dfe_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_copy <= '0;
-      negate_ii_copy <= '0;
-      negate_ri_copy <= '0;
-      own_copy <= '0;
-      other_pick <= '0;
+      negate_ii <= 1'b0;
+      negate_ri <= 1'b0;
+      pick <= '0;
       force_copy <= '0;
       cursor <= 1'b0;
-      for (int index = 0; index < 2; index++) begin
-        term_shift_re_copy[index] <= 4'd0;
-        term_shift_im_copy[index] <= 4'd0;
-      end
-      term_zero_re <= 1'b1;
-      term_zero_im <= 1'b1;
-      term_subtract <= 4'b0000;
+      term_conjugate <= 1'b0;
       take_first <= 1'b0;
       take_second <= 1'b0;
       take_delayed <= 1'b0;
     end else begin
-      // product and accumulator stages
+      // multiplier and accumulator
       restart_copy <= {4{phase[2]}};
-      negate_ii_copy <= {2{!conjugate_word[cycle_copy - 3'd1]}};
-      negate_ri_copy <= {2{conjugate_word[cycle_copy - 3'd1]}};
+      negate_ii <= !conjugate_word[cycle_copy];
+      negate_ri <= conjugate_word[cycle_copy];
 
-      // regressor sources
-      own_copy <= {2{regressor_own[next_update_word]}};
-      other_pick[3:0] <= regressor_pipe[pick_word] ? 4'b0000 : 4'b0001 << hold_index[pick_word];
-      other_pick[4] <= regressor_pipe[pick_word];
-
-      // coefficient terms, with the direct and conjugate signs of the update
-      force_copy <= {2{init_busy_next || (clear_conjugate && next_conjugate)}};
-      cursor <= init_busy_next && cursor_word[next_update_word];
-      for (int index = 0; index < 2; index++) begin
-        term_shift_re_copy[index] <= shift_re;
-        term_shift_im_copy[index] <= shift_im;
+      // regressor source
+      pick <= '0;
+      if (regressor_own[pick_word]) begin
+        pick[5] <= 1'b1;
+      end else if (regressor_pipe[pick_word]) begin
+        pick[4] <= 1'b1;
+      end else begin
+        pick[3:0] <= 4'b0001 << hold_index[pick_word];
       end
-      term_zero_re <= next_zero_re;
-      term_zero_im <= next_zero_im;
-      term_subtract[0] <= !negative_re && !next_zero_re;
-      term_subtract[1] <= (next_conjugate ? negative_im : !negative_im) && !next_zero_im;
-      term_subtract[2] <= (next_conjugate ? !negative_re : negative_re) && !next_zero_re;
-      term_subtract[3] <= !negative_im && !next_zero_im;
 
-      // sample field
+      // update terms
+      term_conjugate <= conjugate_word[term_word];
+
+      // write data
+      force_copy <= {2{init_busy_next || (clear_conjugate && conjugate_word[next_update_word])}};
+      cursor <= init_busy_next && cursor_word[next_update_word];
       take_first <= next_sample_open && !sample_zero[next_update_word] && !sample_pipe[next_update_word]
         && !sample_second[next_update_word];
       take_second <= next_sample_open && !sample_zero[next_update_word] && !sample_pipe[next_update_word]
@@ -398,78 +404,210 @@ module dfe_lane #(
     end
   end
 
-  // multiply
+  // radix-4 booth digits of a 10-bit sample, each as one, two and negative
+  function automatic logic [14:0] booth_digits(input logic [9:0] sample, input logic negate);
+    logic [14:0] digits;
+    logic        lower;
+    for (int digit = 0; digit < 5; digit++) begin
+      lower = (digit == 0) ? 1'b0 : sample[2*digit - 1];
+      digits[3*digit] = sample[2*digit] ^ lower;
+      digits[3*digit + 1] = (sample[2*digit + 1] && !sample[2*digit] && !lower)
+        || (!sample[2*digit + 1] && sample[2*digit] && lower);
+      digits[3*digit + 2] = sample[2*digit + 1] ^ negate;
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [20:0] booth_select(input logic [20:0] wide, input logic [2:0] code);
+    logic [20:0] chosen;
+    chosen = '0;
+    if (code[0]) begin
+      chosen = wide;
+    end
+    if (code[1]) begin
+      chosen = {wide[19:0], 1'b0};
+    end
+    return chosen ^ {21{code[2]}};
+  endfunction
+
+  // rows of one product, sign bits inverted so that no row is sign extended;
+  // a negative digit adds its carry bit at the foot of its row, and each half
+  // of a row takes its digits from its own register copy
+  function automatic logic [5:0][33:0] booth_rows(
+    input logic signed [19:0] coefficient,
+    input logic [14:0]        low_digits,
+    input logic [14:0]        high_digits
+  );
+    logic [5:0][33:0] rows;
+    logic [20:0]      low;
+    logic [20:0]      high;
+    logic [20:0]      chosen;
+    rows[5] = '0;
+    for (int digit = 0; digit < 5; digit++) begin
+      low = booth_select(21'(coefficient), low_digits[3*digit +: 3]);
+      high = booth_select(21'(coefficient), high_digits[3*digit +: 3]);
+      chosen = {!high[20], high[19:11], low[10:0]};
+      rows[digit] = 34'(chosen) << (2 * digit);
+      rows[5][2 * digit] = low_digits[3*digit + 2];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [1:0][33:0] compress(
+    input logic [33:0] first,
+    input logic [33:0] second,
+    input logic [33:0] third
+  );
+    logic [1:0][33:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  // sum of two products in carry-save form, from ten booth rows, two rows of
+  // carry bits and the constant that stands for every sign extension
+  function automatic logic [1:0][33:0] product_pair(
+    input logic signed [19:0] first_coefficient,
+    input logic [29:0]        first_digits,
+    input logic signed [19:0] second_coefficient,
+    input logic [29:0]        second_digits
+  );
+    logic [5:0][33:0]  first_rows;
+    logic [5:0][33:0]  second_rows;
+    logic [11:0][33:0] rows;
+    logic [7:0][33:0]  level_one;
+    logic [5:0][33:0]  level_two;
+    logic [3:0][33:0]  level_three;
+    logic [2:0][33:0]  level_four;
+    first_rows = booth_rows(first_coefficient, first_digits[14:0], first_digits[29:15]);
+    second_rows = booth_rows(second_coefficient, second_digits[14:0], second_digits[29:15]);
+    rows = {second_rows, first_rows};
+    rows[5] = rows[5] | (34'h0 - 34'h0_2aa0_0000);
+    level_one[1:0] = compress(rows[0], rows[1], rows[2]);
+    level_one[3:2] = compress(rows[3], rows[4], rows[5]);
+    level_one[5:4] = compress(rows[6], rows[7], rows[8]);
+    level_one[7:6] = compress(rows[9], rows[10], rows[11]);
+    level_two[1:0] = compress(level_one[0], level_one[1], level_one[2]);
+    level_two[3:2] = compress(level_one[3], level_one[4], level_one[5]);
+    level_two[5:4] = level_one[7:6];
+    level_three[1:0] = compress(level_two[0], level_two[1], level_two[2]);
+    level_three[3:2] = compress(level_two[3], level_two[4], level_two[5]);
+    level_four[1:0] = compress(level_three[0], level_three[1], level_three[2]);
+    level_four[2] = level_three[3];
+    return compress(level_four[0], level_four[1], level_four[2]);
+  endfunction
+
   logic signed [19:0] capture_coefficient_re;
   logic signed [19:0] capture_coefficient_im;
   logic [19:0]        capture_sample;
   logic [19:0]        head_term;
   logic [19:0]        mac_sample;
-  logic signed [9:0]  mac_sample_re;
-  logic signed [9:0]  mac_sample_im;
-  logic signed [9:0]  coefficient_high_re;
-  logic signed [9:0]  coefficient_high_im;
-  logic signed [10:0] coefficient_low_re;
-  logic signed [10:0] coefficient_low_im;
-  logic signed [19:0] high_rr;
-  logic signed [19:0] high_ii;
-  logic signed [19:0] high_ri;
-  logic signed [19:0] high_ir;
-  logic signed [19:0] low_rr;
-  logic signed [19:0] low_ii;
-  logic signed [19:0] low_ri;
-  logic signed [19:0] low_ir;
+  logic [29:0]        digits_rr_copy;
+  logic [29:0]        digits_ir_copy;
+  logic [29:0]        digits_ii_copy;
+  logic [29:0]        digits_ri_copy;
+  logic [39:0]        operand_copy [2];
+  logic [39:0]        coefficient_stage [3:4];
+  logic [19:0]        upper_stage;
+  logic [1:0][33:0]   pair_re;
+  logic [1:0][33:0]   pair_im;
+  logic [33:0]        partial_sum_re;
+  logic [33:0]        partial_carry_re;
+  logic [33:0]        partial_sum_im;
+  logic [33:0]        partial_carry_im;
+  logic [35:0]        accumulator_re;
+  logic [35:0]        accumulator_im;
+  logic [35:0]        accumulate_base_re;
+  logic [35:0]        accumulate_base_im;
+  logic [35:0]        accumulate_next_re;
+  logic [35:0]        accumulate_next_im;
 
   // lane 0 multiplies words 0 and 1 by the pair, and their sample fields are
   // always zero, so the pair is ORed in without a select
   assign mac_sample = capture_sample | head_term;
-  assign mac_sample_re = mac_sample[9:0];
-  assign mac_sample_im = mac_sample[19:10];
   assign read_sample = capture_sample;
 
-  // each 20x10 product is formed as two 10x10 halves that are registered and
-  // joined in the next stage, because a whole product leaves too little slack
-  // in one cycle at the slow corner
-  assign coefficient_high_re = capture_coefficient_re[19:10];
-  assign coefficient_high_im = capture_coefficient_im[19:10];
-  assign coefficient_low_re = {1'b0, capture_coefficient_re[9:0]};
-  assign coefficient_low_im = {1'b0, capture_coefficient_im[9:0]};
+  // the booth digits are registered a cycle after the capture, beside two
+  // copies of the coefficient, one for each part, and the products leave the
+  // next stage in carry-save form for the accumulator
+  assign pair_re = product_pair(operand_copy[0][19:0], digits_rr_copy,
+    operand_copy[0][39:20], digits_ii_copy);
+  assign pair_im = product_pair(operand_copy[1][19:0], digits_ri_copy,
+    operand_copy[1][39:20], digits_ir_copy);
 
-  // complex product and accumulation
-  function automatic logic signed [30:0] join_halves(
-    input logic signed [19:0] high,
-    input logic signed [19:0] low,
-    input logic               negate_high,
-    input logic               negate_low
+  // the accumulator of each part is two 17-bit halves and the carry out of
+  // the lower half, {carry, upper, lower}; the carry is added into the upper
+  // half one cycle later, so no carry runs through all 34 bits in the loop
+  function automatic logic [35:0] accumulate_step(
+    input logic [35:0] state,
+    input logic [33:0] sum,
+    input logic [33:0] carry
   );
-    logic signed [19:0] high_term;
-    logic signed [19:0] low_term;
-    logic signed [30:0] correction;
-    high_term = high ^ {20{negate_high}};
-    low_term = low ^ {20{negate_low}};
-    correction = (negate_high ? 31'sd1024 : 31'sd0) + (negate_low ? 31'sd1 : 31'sd0);
-    return (31'(high_term) <<< 10) + 31'(low_term) + correction;
+    logic [18:0] lower;
+    logic [16:0] upper;
+    lower = 19'(state[16:0]) + 19'(sum[16:0]) + 19'(carry[16:0]);
+    upper = state[33:17] + sum[33:17] + carry[33:17] + 17'(state[35:34]);
+    return {lower[18:17], upper, lower[16:0]};
   endfunction
 
-  logic signed [30:0] mac_re;
-  logic signed [30:0] mac_im;
-  logic signed [30:0] product_re;
-  logic signed [30:0] product_im;
-  logic signed [33:0] accumulate_base_re;
-  logic signed [33:0] accumulate_base_im;
+  // the last step of a slot resolves the carry into the closed sum, with the
+  // upper half formed for each carry value beside the lower half's adder
+  function automatic logic [33:0] closing_step(
+    input logic [35:0] state,
+    input logic [33:0] sum,
+    input logic [33:0] carry
+  );
+    logic [18:0] lower;
+    logic [16:0] upper_plain;
+    logic [16:0] upper_one;
+    logic [16:0] upper_two;
+    logic [16:0] upper;
+    lower = 19'(state[16:0]) + 19'(sum[16:0]) + 19'(carry[16:0]);
+    upper_plain = state[33:17] + sum[33:17] + carry[33:17] + 17'(state[35:34]);
+    upper_one = state[33:17] + sum[33:17] + carry[33:17] + 17'(state[35:34]) + 17'd1;
+    upper_two = state[33:17] + sum[33:17] + carry[33:17] + 17'(state[35:34]) + 17'd2;
+    upper = upper_plain;
+    if (lower[18:17] == 2'd1) begin
+      upper = upper_one;
+    end
+    if (lower[18:17] == 2'd2) begin
+      upper = upper_two;
+    end
+    return {upper, lower[16:0]};
+  endfunction
 
-  // a pair of halves is negated as ~high << 10 plus ~low plus 1025
-  assign mac_re = join_halves(high_rr, low_rr, 1'b0, 1'b0)
-    + join_halves(high_ii, low_ii, negate_ii_copy[1], negate_ii_copy[0]);
-  assign mac_im = join_halves(high_ir, low_ir, 1'b0, 1'b0)
-    + join_halves(high_ri, low_ri, negate_ri_copy[1], negate_ri_copy[0]);
+  assign accumulate_base_re = accumulator_re & {{19{!restart_copy[1]}}, {17{!restart_copy[0]}}};
+  assign accumulate_base_im = accumulator_im & {{19{!restart_copy[3]}}, {17{!restart_copy[2]}}};
+  assign accumulate_next_re = accumulate_step(accumulate_base_re, partial_sum_re, partial_carry_re);
+  assign accumulate_next_im = accumulate_step(accumulate_base_im, partial_sum_im, partial_carry_im);
 
-  for (genvar part = 0; part < 2; part++) begin : g_restart
-    assign accumulate_base_re[part*17 +: 17] = accumulator_re[part*17 +: 17] & {17{!restart_copy[part]}};
-    assign accumulate_base_im[part*17 +: 17] = accumulator_im[part*17 +: 17] & {17{!restart_copy[part + 2]}};
+  // the closed sum of the slot has its own register, so that the accumulator
+  // stays beside its adder and the lane sum reads a register that is free to
+  // sit near the lane sum adder
+  logic close_enable;
+  logic close_clk;
+
+  assign close_enable = slot_run && phase[2];
+
+  dfe_clock_gate u_gate_close (
+    .clk(clk),
+    .enable(close_enable),
+    .test_enable(scan_en),
+    .gated_clk(close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_re <= '0;
+      closed_im <= '0;
+    end else begin
+      closed_re <= closing_step(accumulate_base_re, partial_sum_re, partial_carry_re);
+      closed_im <= closing_step(accumulate_base_im, partial_sum_im, partial_carry_im);
+    end
   end
 
   // coefficient update
-  function automatic logic [21:0] step_term(
+  function automatic logic [10:0] step_term(
     input logic signed [9:0] value,
     input logic [3:0]        shift,
     input logic              zero,
@@ -480,49 +618,86 @@ module dfe_lane #(
     if (zero) begin
       shifted = '0;
     end
-    return 22'(shifted) ^ {22{subtract}};
+    return shifted ^ {11{subtract}};
   endfunction
 
-  function automatic logic [19:0] saturate(input logic signed [21:0] value);
-    logic [19:0] result;
-    result = value[19:0];
-    if (value[21:19] != {3{value[21]}}) begin
-      result = value[21] ? 20'h80000 : 20'h7ffff;
+  // old + first + second + carries in two steps: the lower ten bits are added
+  // first, and the next stage puts old's upper bits plus -2 to +2 above them,
+  // saturated to 20 bits
+  function automatic logic [13:0] update_lower(
+    input logic [9:0]  old_low,
+    input logic [10:0] first,
+    input logic [10:0] second,
+    input logic        first_carry,
+    input logic        second_carry
+  );
+    logic [11:0] lower;
+    lower = 12'(old_low) + 12'(first[9:0]) + 12'(second[9:0]) + 12'(first_carry) + 12'(second_carry);
+    return {first[10], second[10], lower};
+  endfunction
+
+  function automatic logic [19:0] update_upper(
+    input logic signed [9:0] old_high,
+    input logic [13:0]       low_part
+  );
+    logic signed [2:0]  delta;
+    logic signed [11:0] upper;
+    logic [19:0]        result;
+    delta = 3'(low_part[11:10]) - 3'(low_part[13]) - 3'(low_part[12]);
+    upper = 12'(old_high) + 12'(delta);
+    result = {upper[9:0], low_part[9:0]};
+    if (upper > 12'sd511) begin
+      result = 20'h7ffff;
+    end
+    if (upper < -12'sd512) begin
+      result = 20'h80000;
     end
     return result;
   endfunction
 
-  logic [39:0]        coefficient_stage [2:5];
-  logic [19:0]        sample_stage [2:7];
-  logic [19:0]        regressor_other;
-  logic [19:0]        regressor;
-  logic signed [9:0]  regressor_re;
-  logic signed [9:0]  regressor_im;
-  logic signed [19:0] old_re;
-  logic signed [19:0] old_im;
-  logic signed [21:0] sum_re;
-  logic signed [21:0] sum_im;
-  logic [19:0]        new_sample;
+  logic [19:0]       sample_stage [2:7];
+  logic [19:0]       own_regressor;
+  logic [19:0]       regressor;
+  logic signed [9:0] regressor_re;
+  logic signed [9:0] regressor_im;
+  logic [13:0]       low_part_re;
+  logic [13:0]       low_part_im;
+  logic [19:0]       new_sample;
 
-  assign old_re = coefficient_stage[5][19:0];
-  assign old_im = coefficient_stage[5][39:20];
+  // a word that regresses on the word four positions down in its own lane
+  // takes that word's sample from its write in the previous slot, which the
+  // write register holds in cycle c+2
+  if (OWN_REGRESSORS) begin : g_own
+    logic [19:0] written_sample;
 
-  assign regressor[9:0] = own_copy[0] ? capture_sample[9:0] : regressor_other[9:0];
-  assign regressor[19:10] = own_copy[1] ? capture_sample[19:10] : regressor_other[19:10];
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written_sample <= '0;
+      end else begin
+        written_sample <= write_sample;
+      end
+    end
+
+    assign own_regressor = written_sample;
+  end else begin : g_no_own
+    assign own_regressor = '0;
+  end
+
+  // the step 2**-(mu + j) is a shift by mu into the regressor register and a
+  // shift by j after it, which needs no adder or clamp; word 0 takes mu as it
+  // arrives, since the bundle register loads at the same edge
+  logic [19:0] picked_sample;
+  logic [3:0]  step_mu;
+
+  assign picked_sample = ({20{pick[0]}} & hold[0])
+    | ({20{pick[1]}} & hold[1])
+    | ({20{pick[2]}} & hold[2])
+    | ({20{pick[3]}} & hold[3])
+    | ({20{pick[4]}} & sample_stage[5])
+    | ({20{pick[5]}} & own_regressor);
+  assign step_mu = phase[3] ? upd_mu : bundle_mu;
   assign regressor_re = regressor[9:0];
   assign regressor_im = regressor[19:10];
-
-  // subtracted terms as one's complement plus carry
-  assign sum_re = 22'(old_re)
-    + step_term(regressor_re, term_shift_re_copy[0], term_zero_re, term_subtract[0])
-    + step_term(regressor_im, term_shift_im_copy[0], term_zero_im, term_subtract[1])
-    + 22'(term_subtract[0])
-    + 22'(term_subtract[1]);
-  assign sum_im = 22'(old_im)
-    + step_term(regressor_im, term_shift_re_copy[1], term_zero_re, term_subtract[2])
-    + step_term(regressor_re, term_shift_im_copy[1], term_zero_im, term_subtract[3])
-    + 22'(term_subtract[2])
-    + 22'(term_subtract[3]);
 
   assign new_sample = ({20{take_first}} & head_first_q)
     | ({20{take_second}} & head_second_q)
@@ -534,88 +709,101 @@ module dfe_lane #(
       read_address <= 3'd0;
       write_address <= 3'd0;
       head_term <= '0;
-      regressor_other <= '0;
       capture_coefficient_re <= '0;
       capture_coefficient_im <= '0;
       capture_sample <= '0;
-      high_rr <= '0;
-      high_ii <= '0;
-      high_ri <= '0;
-      high_ir <= '0;
-      low_rr <= '0;
-      low_ii <= '0;
-      low_ri <= '0;
-      low_ir <= '0;
-      product_re <= '0;
-      product_im <= '0;
+      digits_rr_copy <= '0;
+      digits_ir_copy <= '0;
+      digits_ii_copy <= '0;
+      digits_ri_copy <= '0;
+      partial_sum_re <= '0;
+      partial_carry_re <= '0;
+      partial_sum_im <= '0;
+      partial_carry_im <= '0;
       accumulator_re <= '0;
       accumulator_im <= '0;
-      for (int stage = 2; stage <= 5; stage++) begin
+      operand_copy[0] <= '0;
+      operand_copy[1] <= '0;
+      for (int stage = 3; stage <= 4; stage++) begin
         coefficient_stage[stage] <= '0;
       end
+      upper_stage <= '0;
       for (int stage = 2; stage <= 7; stage++) begin
         sample_stage[stage] <= '0;
       end
+      regressor <= '0;
+      low_part_re <= '0;
+      low_part_im <= '0;
       write_coefficient_re <= '0;
       write_coefficient_im <= '0;
       write_sample <= '0;
     end else begin
       read_address <= cycle_copy + 3'd2;
       write_address <= update_word;
-      if (LANE == 0) begin
-        head_term <= phase[0] ? head_first : (phase[1] ? head_second_q : 20'h00000);
+      head_term <= '0;
+      if (LANE == 0 && phase[0]) begin
+        head_term <= head_first;
       end
-      regressor_other <= ({20{other_pick[0]}} & hold[0])
-        | ({20{other_pick[1]}} & hold[1])
-        | ({20{other_pick[2]}} & hold[2])
-        | ({20{other_pick[3]}} & hold[3])
-        | ({20{other_pick[4]}} & sample_stage[6]);
+      if (LANE == 0 && phase[1]) begin
+        head_term <= head_second_q;
+      end
 
       // read capture straight from the macro outputs
       capture_coefficient_re <= read_re[19:0];
       capture_coefficient_im <= read_im[19:0];
       capture_sample <= {read_im[29:20], read_re[29:20]};
 
-      high_rr <= coefficient_high_re * mac_sample_re;
-      high_ii <= coefficient_high_im * mac_sample_im;
-      high_ri <= coefficient_high_re * mac_sample_im;
-      high_ir <= coefficient_high_im * mac_sample_re;
-      low_rr <= coefficient_low_re * mac_sample_re;
-      low_ii <= coefficient_low_im * mac_sample_im;
-      low_ri <= coefficient_low_re * mac_sample_im;
-      low_ir <= coefficient_low_im * mac_sample_re;
+      // multiply and accumulate
+      digits_rr_copy <= {2{booth_digits(mac_sample[9:0], 1'b0)}};
+      digits_ir_copy <= {2{booth_digits(mac_sample[9:0], 1'b0)}};
+      digits_ii_copy <= {2{booth_digits(mac_sample[19:10], negate_ii)}};
+      digits_ri_copy <= {2{booth_digits(mac_sample[19:10], negate_ri)}};
+      partial_sum_re <= pair_re[0];
+      partial_carry_re <= pair_re[1];
+      partial_sum_im <= pair_im[0];
+      partial_carry_im <= pair_im[1];
+      accumulator_re <= accumulate_next_re;
+      accumulator_im <= accumulate_next_im;
 
-      product_re <= mac_re;
-      product_im <= mac_im;
-
-      accumulator_re <= accumulate_base_re + 34'(product_re);
-      accumulator_im <= accumulate_base_im + 34'(product_im);
-
-      coefficient_stage[2] <= {capture_coefficient_im, capture_coefficient_re};
+      // delays to the update
+      operand_copy[0] <= {capture_coefficient_im, capture_coefficient_re};
+      operand_copy[1] <= {capture_coefficient_im, capture_coefficient_re};
       sample_stage[2] <= capture_sample;
-      for (int stage = 3; stage <= 5; stage++) begin
-        coefficient_stage[stage] <= coefficient_stage[stage - 1];
-      end
+      coefficient_stage[3] <= operand_copy[0];
+      coefficient_stage[4] <= coefficient_stage[3];
+      upper_stage <= {coefficient_stage[4][39:30], coefficient_stage[4][19:10]};
       for (int stage = 3; stage <= 7; stage++) begin
         sample_stage[stage] <= sample_stage[stage - 1];
       end
 
-      write_coefficient_re <= force_copy[0] ? {1'b0, cursor, 18'h00000} : saturate(sum_re);
-      write_coefficient_im <= force_copy[1] ? 20'h00000 : saturate(sum_im);
+      // update in two steps, subtracted terms as one's complement and carry
+      regressor[9:0] <= signed'(picked_sample[9:0]) >>> step_mu;
+      regressor[19:10] <= signed'(picked_sample[19:10]) >>> step_mu;
+      low_part_re <= update_lower(coefficient_stage[4][9:0],
+        step_term(regressor_re, bundle_exponent_re, zero_re, subtract_rr),
+        step_term(regressor_im, bundle_exponent_im, zero_im, subtract_ii),
+        subtract_rr, subtract_ii);
+      low_part_im <= update_lower(coefficient_stage[4][29:20],
+        step_term(regressor_im, bundle_exponent_re, zero_re, subtract_ri),
+        step_term(regressor_re, bundle_exponent_im, zero_im, subtract_ir),
+        subtract_ri, subtract_ir);
+      write_coefficient_re <= force_copy[0] ? {1'b0, cursor, 18'h00000}
+        : update_upper(upper_stage[9:0], low_part_re);
+      write_coefficient_im <= force_copy[1] ? 20'h00000
+        : update_upper(upper_stage[19:10], low_part_im);
       write_sample <= new_sample;
     end
   end
 
   // slot tags for the bundle check
   logic [1:0] slot_tag;
-  logic [1:0] tag_stage [1:5];
+  logic [1:0] tag_stage [1:4];
   logic [1:0] bundle_tag;
-  logic [1:0] term_tag;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_tag <= 2'd0;
-      for (int stage = 1; stage <= 5; stage++) begin
+      for (int stage = 1; stage <= 4; stage++) begin
         tag_stage[stage] <= 2'd0;
       end
     end else begin
@@ -623,7 +811,7 @@ module dfe_lane #(
         slot_tag <= slot_tag + 2'd1;
       end
       tag_stage[1] <= slot_tag;
-      for (int stage = 2; stage <= 5; stage++) begin
+      for (int stage = 2; stage <= 4; stage++) begin
         tag_stage[stage] <= tag_stage[stage - 1];
       end
     end
@@ -637,14 +825,6 @@ module dfe_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_tag <= 2'd0;
-    end else begin
-      term_tag <= bundle_tag;
-    end
-  end
-
   // assertions
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
@@ -654,9 +834,9 @@ module dfe_lane #(
       access_check: assert (!(read_enable && write_enable && read_address == write_address))
         else $error("lane %0d reads and writes word %0d at one edge", LANE, read_address);
       stall_check: assert (slot_run || !init_done || !(pipe_enable || bundle_enable || head_enable != 2'b00
-          || hold_enable != 4'b0000 || read_enable || write_enable))
+          || hold_enable != 4'b0000 || close_enable || read_enable || write_enable))
         else $error("lane %0d changes state in a stall slot", LANE);
-      bundle_check: assert (!slot_run || !(primed || cycle_copy >= 3'd5) || tag_stage[5] == term_tag)
+      bundle_check: assert (!slot_run || !(primed || cycle_copy >= 3'd4) || tag_stage[4] == bundle_tag)
         else $error("lane %0d updates word %0d with the bundle of another slot", LANE, update_word);
     end
   end

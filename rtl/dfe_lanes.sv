@@ -30,15 +30,14 @@ module dfe_lanes #(
   logic [19:0]        down_sample [LANES];
   logic [19:0]        head_first [LANES];
   logic [19:0]        head_second [LANES];
-  logic signed [33:0] accumulator_re [LANES];
-  logic signed [33:0] accumulator_im [LANES];
+  logic signed [33:0] closed_re [LANES];
+  logic signed [33:0] closed_im [LANES];
   logic [LANES-1:0]   lane_init_done;
   logic [19:0]        tail_sample;
 
   assign head_first[0] = {pair_new_im, pair_new_re};
   assign head_second[0] = {pair_old_im, pair_old_re};
   assign down_sample[LANES - 1] = tail_sample;
-  assign init_done = &lane_init_done;
 
   // lanes and their links
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -76,8 +75,8 @@ module dfe_lanes #(
       .upd_exp_im(upd_exp_im),
       .upd_mu(upd_mu),
       .upd_freeze(upd_freeze),
-      .accumulator_re(accumulator_re[lane]),
-      .accumulator_im(accumulator_im[lane])
+      .closed_re(closed_re[lane]),
+      .closed_im(closed_im[lane])
     );
   end
 
@@ -102,16 +101,19 @@ module dfe_lanes #(
       phase <= 8'b0000_0001;
       tail_pick <= 4'b0000;
       primed <= 1'b0;
+      init_done <= 1'b0;
     end else begin
       cycle_copy <= cycle_next;
       phase <= 8'b0000_0001 << cycle_next;
       tail_pick <= phase[3:0];
       primed <= primed || (slot_run[0] && phase[7]);
+      // registered once more, because the lanes' flags lie far from the input
+      // stage, and it still rises long before the run decision in cycle 7
+      init_done <= &lane_init_done;
     end
   end
 
   // tail behind the last lane
-
   logic        tail_first_enable;
   logic        tail_second_enable;
   logic        tail_first_clk;
@@ -181,8 +183,8 @@ module dfe_lanes #(
     sum_re = '0;
     sum_im = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      sum_re = sum_re + 36'(accumulator_re[lane]);
-      sum_im = sum_im + 36'(accumulator_im[lane]);
+      sum_re = sum_re + 36'(closed_re[lane]);
+      sum_im = sum_im + 36'(closed_im[lane]);
     end
   end
 
@@ -203,7 +205,8 @@ module dfe_lanes #(
     if (rst_n) begin
       cycle_check: assert (cycle_copy == slot_cycle)
         else $error("lane array slot counter differs from the hub");
-      stall_check: assert (slot_run[0] || !init_done || !(tail_first_enable || tail_second_enable || sum_enable))
+      stall_check: assert (slot_run[0] || !init_done
+          || !(tail_first_enable || tail_second_enable || sum_enable))
         else $error("lane array changes state in a stall slot");
       copy_check: assert (slot_run == '0 || slot_run == '1)
         else $error("slot_run copies disagree");

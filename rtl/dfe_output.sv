@@ -88,4 +88,22 @@ module dfe_output (
       else $error("sym_valid and err_valid differ");
   end
 
+  // a stall slot changes no output register
+  logic [65:0] state;
+  logic [65:0] state_before;
+  logic        stalled_before;
+
+  assign state = {sym_soft_i, sym_soft_q, sym_dec_i, sym_dec_q, err_i, err_q};
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (rst_n && stalled_before) begin
+      stall_hold_check: assert (state == state_before)
+        else $error("output register changed in a stall slot");
+    end
+    state_before <= state;
+    stalled_before <= rst_n && !slot_run;
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -85,4 +85,23 @@ module dfe_quantizer (
     end
   end
 
+  // a stall slot changes no state
+  logic [18:0] state;
+  logic [18:0] state_before;
+  logic        stalled_before;
+
+  assign state = {upd_valid, upd_dd, upd_zero_re, upd_neg_re, upd_exp_re, upd_zero_im, upd_neg_im, upd_exp_im, upd_mu,
+                  upd_freeze};
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (rst_n && stalled_before) begin
+      stall_hold_check: assert (state == state_before)
+        else $error("update bundle changed in a stall slot");
+    end
+    state_before <= state;
+    stalled_before <= rst_n && !slot_run;
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -18,9 +18,10 @@ module dfe_slicer (
   output logic        decision_valid,
   output logic [4:0]  decision_re,
   output logic [4:0]  decision_im,
-  output logic [1:0]  decision_qam,
   output logic        decision_dd,
-  output logic [1:0]  decision_tag,
+  output logic [5:0]  slice_odd_re,
+  output logic [5:0]  slice_odd_im,
+  output logic [2:0]  slice_tag,
   output logic [16:0] error_re,
   output logic [16:0] error_im
 );
@@ -86,6 +87,12 @@ module dfe_slicer (
     .error(slice_error_im)
   );
 
+  // the feedback section registers its own copy of the decision, which keeps the loop clear of
+  // the decision register's fanout
+  assign slice_odd_re = z_valid ? {index_re, 1'b1} : 6'd0;
+  assign slice_odd_im = z_valid ? {index_im, 1'b1} : 6'd0;
+  assign slice_tag = {z_valid, z_tag};
+
   dfe_clock_gate u_decision_gate (
     .clk(clk),
     .enable(slot_run && slot_cycle == 3'd6),
@@ -98,18 +105,14 @@ module dfe_slicer (
       decision_valid <= 1'b0;
       decision_re <= 5'd0;
       decision_im <= 5'd0;
-      decision_qam <= 2'd0;
       decision_dd <= 1'b0;
-      decision_tag <= 2'd0;
       error_re <= 17'd0;
       error_im <= 17'd0;
     end else begin
       decision_valid <= z_valid;
       decision_re <= index_re;
       decision_im <= index_im;
-      decision_qam <= qam;
       decision_dd <= dd;
-      decision_tag <= z_tag;
       error_re <= slice_error_re;
       error_im <= slice_error_im;
     end
@@ -124,12 +127,12 @@ module dfe_slicer (
   end
 
   // a stall slot changes no state
-  logic [84:0] state;
-  logic [84:0] state_before;
+  logic [80:0] state;
+  logic [80:0] state_before;
   logic        stalled_before;
 
-  assign state = {z_valid, z_tag, z_re, z_im, decision_valid, decision_re, decision_im, decision_qam, decision_dd,
-                  decision_tag, error_re, error_im};
+  assign state = {z_valid, z_tag, z_re, z_im, decision_valid, decision_re, decision_im, decision_dd, error_re,
+                  error_im};
 
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin

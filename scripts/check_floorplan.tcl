@@ -166,6 +166,24 @@ for {set index 1} {$index < [llength $order]} {incr index} {
   if {$here >= $before} { set east_to_west 0 }
 }
 judge lane_order $east_to_west "lanes $order run from east to west"
+# lane registers and gates in the channel between their own SRAMs
+set named [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} continue
+  if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    dict lappend named $lane [lindex [$inst getLocation] 0]
+  }
+}
+dict for {lane pair} $lanes {
+  set boxes [lsort -integer -index 0 [lmap inst $pair {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+  set x0 [lindex $boxes 0 1]
+  set x1 [lindex $boxes end 0]
+  set xs [expr {[dict exists $named $lane] ? [dict get $named $lane] : {}}]
+  set inside [llength [lmap x $xs {expr {$x >= $x0 && $x < $x1 ? 1 : [continue]}}]]
+  judge lane_${lane}_channel [expr {[llength $xs] > 0 && $inside >= 0.9 * [llength $xs]}] \
+    [format "%d of %d named cells between x %.1f and %.1f um" $inside [llength $xs] [microns $x0] [microns $x1]]
+}
+
 set overlaps 0
 foreach first $srams {
   foreach second $srams {

@@ -2,8 +2,8 @@
 
 module dfe_tb;
 
-  localparam int SAMPLE_DEPTH = 16384;
-  localparam int SYMBOL_DEPTH = 8192;
+  localparam int SAMPLE_DEPTH = 32768;
+  localparam int SYMBOL_DEPTH = 16384;
   localparam int EVENT_DEPTH = 1024;
   localparam int SLOT = 8;
   localparam int DRAIN_SLOTS = 6;
@@ -11,7 +11,12 @@ module dfe_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int CFG_RESET_LEAD = 4;
   localparam int STALL_WINDOW_SLOTS = 240;
+  localparam int CHANGE_DEPTH = 64;
+  localparam int RACED_MINIMUM = 3;
+  localparam int TEST_MODE_PAIRS = 100;
   localparam real CORE_MHZ = 137.5;
+  localparam real CFG_HALF_NS = 10.0;
+  localparam realtime FOREVER = 1.0e15;
 
   localparam logic [3:0] CTRL = 4'h0;
   localparam logic [3:0] STEP = 4'h1;
@@ -110,6 +115,22 @@ module dfe_tb;
 
   bit port_busy;
   bit port_chained;
+  realtime request_time;
+  realtime acknowledge_time;
+  logic [15:0] read_data;
+  bit read_data_known;
+
+  // qam order of every ctrl write, with the window in which the core may take it
+  logic [1:0] base_qam;
+  realtime change_start [CHANGE_DEPTH];
+  realtime change_end [CHANGE_DEPTH];
+  logic [1:0] change_qam [CHANGE_DEPTH];
+  int changes;
+  int sliced;
+
+  bit race_busy;
+  int raced_strict;
+  int raced_loose;
 
   bit compare_values;
   bit hold_armed;
@@ -146,6 +167,8 @@ module dfe_tb;
   task automatic finish_run();
     $display("SUMMARY %s: case %s, %0d symbols checked, %0d mismatches or errors, %0d stall slots seen, %0d register accesses",
              test_name, case_name, checked, errors, stall_slots, accesses);
+    $display("SUMMARY %s: %0d decisions checked against the soft value, %0d raced reads judged and %0d not",
+             test_name, sliced, raced_strict, raced_loose);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -231,6 +254,68 @@ module dfe_tb;
     $display("case %s: %0d pairs, %0d events", name, pairs, events);
   endtask
 
+  // qam order by slot
+  task automatic open_qam(input realtime start, input logic [1:0] qam);
+    if (changes == CHANGE_DEPTH) begin
+      base_qam = change_qam[0];
+      for (int k = 1; k < CHANGE_DEPTH; k++) begin
+        change_start[k - 1] = change_start[k];
+        change_end[k - 1] = change_end[k];
+        change_qam[k - 1] = change_qam[k];
+      end
+      changes--;
+    end
+    change_start[changes] = start;
+    change_end[changes] = FOREVER;
+    change_qam[changes] = qam;
+    changes++;
+  endtask
+
+  task automatic close_qam(input realtime finish);
+    change_end[changes - 1] = finish;
+  endtask
+
+  // a slot opened before the request keeps the old order and one opened after the acknowledge has the new
+  function automatic void slot_qam(input realtime opened, output logic [1:0] earlier, output logic [1:0] later);
+    earlier = base_qam;
+    later = base_qam;
+    for (int k = 0; k < changes; k++) begin
+      if (opened >= change_end[k]) begin
+        earlier = change_qam[k];
+        later = change_qam[k];
+      end else begin
+        if (opened > change_start[k])
+          later = change_qam[k];
+        return;
+      end
+    end
+  endfunction
+
+  // decision index and error output of both parts, from the soft value
+  function automatic bit sliced_by(input logic [65:0] value, input logic [1:0] qam);
+    int bits;
+    int z;
+    int index;
+    int error;
+    int low;
+    int high;
+    bits = int'(qam) + 2;
+    low = -(1 << (bits - 1));
+    high = (1 << (bits - 1)) - 1;
+    for (int part = 0; part < 2; part++) begin
+      z = part == 0 ? int'($signed(value[65:50])) : int'($signed(value[49:34]));
+      index = z >>> (15 - bits);
+      index = index < low ? low : index > high ? high : index;
+      error = (z - (2 * index + 1) * (1 << (14 - bits))) >>> 3;
+      error = error < -2048 ? -2048 : error > 2047 ? 2047 : error;
+      if (part == 0 && (value[33:29] !== 5'(index) || value[23:12] !== 12'(error)))
+        return 1'b0;
+      if (part == 1 && (value[28:24] !== 5'(index) || value[11:0] !== 12'(error)))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // register port
   task automatic reg_access(input bit write, input logic [3:0] addr, input logic [15:0] wdata,
                             output logic [15:0] rdata, input bit chain);
@@ -245,6 +330,9 @@ module dfe_tb;
     reg_we = write;
     reg_addr = addr;
     reg_wdata = wdata;
+    request_time = $realtime;
+    if (write && addr == CTRL)
+      open_qam(request_time, wdata[1:0]);
     waited = 0;
     do begin
       @(negedge cfg_clk);
@@ -253,7 +341,10 @@ module dfe_tb;
         fatal($sformatf("no reg_ack for a %s of address 0x%h within %0d cfg_clk cycles", kind, addr, REG_TIMEOUT));
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+    acknowledge_time = $realtime;
     accesses++;
+    if (write && addr == CTRL)
+      close_qam(acknowledge_time);
     port_chained = chain;
     if (!chain) begin
       @(negedge cfg_clk);
@@ -324,6 +415,17 @@ module dfe_tb;
       if (!cfg_rst_n)
         fail("reg_ack during the configuration reset");
     end
+
+    // reg_rdata holds the last read data until the next read is acknowledged
+    if (!cfg_rst_n) begin
+      read_data_known = 1'b0;
+    end else if (reg_ack === 1'b1 && reg_we === 1'b0) begin
+      read_data = reg_rdata;
+      read_data_known = 1'b1;
+    end else if (judging && read_data_known && reg_rdata !== read_data) begin
+      fail($sformatf("reg_rdata changed from 0x%h to 0x%h without a read", read_data, reg_rdata));
+      read_data = reg_rdata;
+    end
   end
 
   // sample driver
@@ -356,6 +458,8 @@ module dfe_tb;
 
   always @(negedge clk) begin
     logic [65:0] output_now;
+    logic [1:0] qam_before;
+    logic [1:0] qam_after;
     int gap;
     output_now = {sym_soft_i, sym_soft_q, sym_dec_i, sym_dec_q, err_i, err_q};
     if (judging && (!rst_n || !rst_n_seen)) begin
@@ -381,6 +485,11 @@ module dfe_tb;
           valid_cycle[received] = cycle;
           valid_time[received] = $realtime;
         end
+        slot_qam($realtime - clk_period * (SLOT + 0.5), qam_before, qam_after);
+        sliced++;
+        if (!sliced_by(output_now, qam_before) && !sliced_by(output_now, qam_after))
+          fail($sformatf("symbol %0d: %s is not sliced as QAM order %0d%s", received, show(output_now), qam_before,
+                         qam_before == qam_after ? "" : $sformatf(" or %0d", qam_after)));
         if (received >= symbol_limit)
           fail($sformatf("symbol %0d delivered beyond the %0d of case %s", received, symbol_limit, case_name));
         else if (compare_values) begin
@@ -465,6 +574,7 @@ module dfe_tb;
     end
     @(negedge clk);
     cfg_rst_n = 1'b1;
+    open_qam($realtime, CTRL_RESET[1:0]);
     @(posedge cfg_clk);
     reg_expect(STEP, STEP_RESET, 16'hffff, "first access after the configuration reset", 1'b1);
     reg_expect(CTRL, CTRL_RESET, 16'hffff, "CTRL after the configuration reset", 1'b1);
@@ -476,6 +586,31 @@ module dfe_tb;
 
     // the reset values reach the core at a slot boundary that no acknowledge marks
     repeat (8 * SLOT) idle_cycle();
+    close_qam($realtime);
+  endtask
+
+  // A power read alone at its pair is raised while the stream restarts. Its snapshot is taken at a slot boundary
+  // between request and acknowledge, so when the acknowledge comes before the boundary that closes slot pair + 1,
+  // the state is that of slot pair at the latest, and the case's value must be read.
+  task automatic race_power(input int pair, input logic [15:0] expected);
+    logic [15:0] data;
+    realtime captured;
+    realtime closing;
+    race_busy = 1'b1;
+    repeat (random_range(0, 3 * SLOT)) @(negedge clk);
+    reg_read(POWER, data);
+    captured = acknowledge_time - CFG_HALF_NS;
+    wait (received >= pair);
+    closing = valid_time[pair - 1] + clk_period * (SLOT - 0.5);
+    if (captured < closing - 0.5) begin
+      raced_strict++;
+      if (data !== expected)
+        fail($sformatf("case %s: POWER raced against pair %0d read 0x%h, expected 0x%h", case_name, pair, data,
+                       expected));
+    end else begin
+      raced_loose++;
+    end
+    race_busy = 1'b0;
   endtask
 
   task automatic serve_events(input int pair);
@@ -483,6 +618,8 @@ module dfe_tb;
     logic [3:0] addr;
     logic [15:0] data;
     bit chain;
+    bit alone;
+    wait (!race_busy);
     drain(pair);
     paused_at = pair;
     while (next_event < events && event_pair(next_event) == pair) begin
@@ -491,13 +628,24 @@ module dfe_tb;
       data = event_mem[next_event][15:0];
       chain = kind != 3 && next_event + 1 < events && event_pair(next_event + 1) == pair &&
               event_kind(next_event + 1) != 3;
+      alone = !chain && (next_event == 0 || event_pair(next_event - 1) != pair) &&
+              (next_event + 1 == events || event_pair(next_event + 1) != pair);
       case (kind)
         1: begin
           reg_write(addr, data, chain);
           note_write(addr, data);
           writes++;
         end
-        2: reg_expect(addr, data, 16'hffff, $sformatf("case %s read before pair %0d", case_name, pair), chain);
+        2: begin
+          if (alone && addr == POWER && pair >= 8 && pair < pairs) begin
+            race_busy = 1'b1;
+            fork
+              race_power(pair, data);
+            join_none
+          end else begin
+            reg_expect(addr, data, 16'hffff, $sformatf("case %s read before pair %0d", case_name, pair), chain);
+          end
+        end
         default: cfg_reset_pause();
       endcase
       next_event++;
@@ -528,6 +676,7 @@ module dfe_tb;
   endtask
 
   task automatic finish_case(input int last);
+    wait (!race_busy);
     if (next_event < events && event_pair(next_event) == last)
       serve_events(last);
     else
@@ -707,15 +856,45 @@ module dfe_tb;
     #(clk_period * 0.3);
     rst_n = 1'b0;
     repeat (24) idle_cycle();
+
+    // a second reset while the lanes initialize after the first, then the whole segment without a gap from the
+    // first counted sample on, so that the first pairs wait in the FIFO for the end of the initialization
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (12) idle_cycle();
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
     received = 0;
     restart_core(1'b0);
-    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
     next_event = 0;
     while (next_event < events && event_pair(next_event) < 2)
       next_event++;
     paused_at = 0;
     play(1, pairs);
     finish_case(pairs);
+
+    // the reset synchronizers bypassed by test_mode, with no sample before the third edge so that both ways of
+    // counting agree
+    test_mode = 1'b1;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    received = 0;
+    symbol_limit = TEST_MODE_PAIRS - 1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) idle_cycle();
+    sample_cycle(sample_mem[0][19:0]);
+    sample_cycle(sample_mem[1][19:0]);
+    next_event = 0;
+    while (next_event < events && event_pair(next_event) < 2)
+      next_event++;
+    paused_at = 0;
+    play(1, TEST_MODE_PAIRS);
+    finish_case(TEST_MODE_PAIRS);
+    test_mode = 1'b0;
+    symbol_limit = symbols;
 
     // a core access raised during a core reset waits until the core has left it
     #(clk_period * 0.3);
@@ -750,6 +929,8 @@ module dfe_tb;
     logic [15:0] power;
     logic [15:0] data;
     run_case("regs", STEADY);
+    if (raced_strict < RACED_MINIMUM)
+      fail($sformatf("only %0d raced POWER reads were acknowledged early enough to be judged", raced_strict));
 
     // unused addresses and bits
     for (int addr = 0; addr < 16; addr++)
@@ -806,10 +987,18 @@ module dfe_tb;
     reg_write(STATUS, STATUS_OVERFLOW, 1'b1);
     reg_expect(STATUS, 16'h0000, STATUS_OVERFLOW, "STATUS after writing one to clear");
 
+    // qam changes written while the stream runs, which the decisions must follow from whole slots on
     first = received;
     resume = prefix + 40;
-    for (int pair = resume; pair < resume + 200; pair++)
-      send_pair(pair, 0, 0);
+    fork
+      for (int pair = resume; pair < resume + 200; pair++)
+        send_pair(pair, 0, 0);
+      for (int k = 0; k < 8; k++) begin
+        repeat (random_range(6 * SLOT, 16 * SLOT)) @(negedge clk);
+        reg_write(CTRL, k % 2 == 0 ? 16'h0003 : 16'h0000);
+        note_write(CTRL, k % 2 == 0 ? 16'h0003 : 16'h0000);
+      end
+    join
     drain(1);
     if (received - first < 199)
       fail($sformatf("%0d symbols delivered for 200 pairs after the overflow", received - first));
@@ -840,6 +1029,13 @@ module dfe_tb;
     random_state = 32'h2545f491;
     port_busy = 1'b0;
     port_chained = 1'b0;
+    read_data_known = 1'b0;
+    base_qam = CTRL_RESET[1:0];
+    changes = 0;
+    sliced = 0;
+    race_busy = 1'b0;
+    raced_strict = 0;
+    raced_loose = 0;
     junk_idle = 1'b1;
     compare_values = 1'b1;
     hold_armed = 1'b0;

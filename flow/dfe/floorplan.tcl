@@ -60,8 +60,6 @@ foreach layer [$tech getLayers] {
 
 # lane row: SRAMs upright in pairs, pins facing the channel between them,
 # lane 0 at the east end under the notch, the last lane at the west edge
-set lane_area_estimate 90000.0
-set lane_fill 0.70
 set channel_width [snap [expr {$lane_area_estimate / ($lane_fill * $sram_length)}] $site_width]
 set back_gap [snap 4.8 $site_width]
 set lane_pitch [expr {2 * $sram_width + $channel_width + $back_gap}]
@@ -83,30 +81,6 @@ dict for {lane pair} $pairs {
 }
 set lanes_east [expr {$core_x0 + $lanes * $lane_pitch - $back_gap}]
 puts "lanes: $lanes, channel $channel_width um, lane row ends at x $lanes_east"
-
-# each lane's named cells (registers and clock gates) are held to its own channel, because
-# the placer otherwise drags the lanes east toward the notch pins, a channel away from
-# their SRAMs. The unnamed logic follows its registers.
-set lane_height $sram_length
-set lane_groups [dict create]
-dict for {lane pair} $pairs {
-  set x0 [expr {$core_x0 + ($lanes - 1 - $lane) * $lane_pitch + $sram_width + $sram_halo}]
-  set x1 [expr {$x0 + $channel_width - 2 * $sram_halo}]
-  set region [odb::dbRegion_create $block "lane$lane"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($core_y0 + $lane_height) * $dbu)}]
-  dict set lane_groups $lane [odb::dbGroup_create $region "lane$lane"]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} continue
-  if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
-    [dict get $lane_groups $lane] addInst $inst
-  }
-}
-dict for {lane group} $lane_groups {
-  puts "lane $lane region: [llength [$group getInsts]] cells"
-}
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 20
 

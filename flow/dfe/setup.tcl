@@ -31,23 +31,30 @@ set tie_low {sg13g2_tielo L_LO}
 # floorplan
 set site CoreSite
 set utilization 0.52
-
-# standard cells after scan and placement repair. Three lanes synthesize to 694,583 um2 of
-# cells, and scan and repair grew four lanes from 811,091 to 911,252 um2 (x1.1235), which
-# gives about 0.78 mm2. The outline is fixed from the measured area at RTL freeze.
-set synthesized_cell_area 694583
-set placement_growth 1.1235
-set cell_area_estimate [expr {$synthesized_cell_area * $placement_growth}]
 set aspect_ratio 1.4
 set notch_width_share 0.35
 set notch_height_share 0.40
 set sram_halo 10.0
 
+# standard cells after scan and placement repair. Three lanes synthesize to 576,489 um2 of
+# cells, and scan and repair grew four lanes from 811,091 to 911,252 um2 (x1.1235), which
+# gives about 0.65 mm2. The outline is fixed from the measured area at RTL freeze.
+set synthesized_cell_area 576489
+set placement_growth 1.1235
+set cell_area_estimate [expr {$synthesized_cell_area * $placement_growth}]
+
+# one lane synthesizes alone to 95,842 um2 of cells. Its channel is filled to half at
+# placement, because the clock tree, repair and hold buffers land there too.
+set lane_area_estimate [expr {95842 * $placement_growth}]
+set lane_fill 0.50
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set clock_layers Metal3-Metal5
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# the lane channels and the pin edge of lane 0's east SRAM overflowed with 0.65, 0.5 and
+# 0.15 above, so the adjustments stay low and Metal5 keeps its whole capacity over the SRAMs
+set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.0}
 
 # placement
 set placement_density 0.60
