@@ -115,7 +115,7 @@ ci-floorplan: check-floorplan
 ci-floorplan-fails: check-floorplan-fails
 
 ci-bench:
-	signoff run signoff/dfe.toml --only lock,design,bench
+	signoff run signoff/dfe.toml --only lock,design,bench,mutants
 
 ci-early: $(BUILD)/3_global.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_global.odb

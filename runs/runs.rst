@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something, at the slow corner unless noted.
+Slack figures before the clock tree use ideal clocks. A dash means that the stage was
+not reached or the figure not taken.
+
+=====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
+Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     Overflow  DRC    Area (mm2)     Record
+=====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
+1a     four lanes, commit 4cfcb04   placement   -20.46    -22,680     -0.39    --        --     1.54 (synth)   ``r01_first_synthesis``
+1b     as 1a, repair_timing trial   placement   -6.8      -7,780      --       --        --     1.68 placed    ``r01_first_synthesis``
+2a     three lanes, old lanes       placement   -10.28    --          --       --        --     --             ``r02_lane_pipelining``
+2b     three lanes, new lanes       placement   -4.74     -648        --       --        --     1.32 placed    ``r02_lane_pipelining``
+3      three lanes, flow trial      clock tree  -7.09     -1,545      -0.008   --        --     1.32           README picture
+3      as above                     global      --        --          +0.031   0         --     --             --
+                                    route
+=====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
+
+Area is the standard-cell and SRAM area of the database at that stage, six or eight
+SRAMs of 0.0963 mm2 each included. Run 3 used the hub RTL of that time, before the
+hub's error unit was pipelined. Its global route finished with no overflow on any
+layer (Metal2 at 42% and Metal3 at 37% of capacity, 3.3 m of wire) and 40 hold buffers,
+after an earlier attempt had ended with an error after 20 minutes. Detailed routing has
+not completed yet.
