@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 worked concrete cases through it. Each finding below shows its failing case, the fix
 taken into the specification, and the testbench run, assertion or layout run that
-covers it. A row stays open until its covering run exists and passes. The status
-column is kept current with the runs table in ``runs/``.
+covers it. A row stays open until its covering run exists and passes. A row marked
+closed names bench runs that pass bit-exact in Verilator on the RTL of the same commit.
 
 First review
 ------------
@@ -30,7 +30,7 @@ First review
        freeze of its read slot through the update pipeline.
      - Runs ``workload``, ``blind_dd`` and ``freeze_step`` bit-exact against the
        model. Lane assertion that each write uses the error bundle of its read slot.
-     - open
+     - closed, runs pass
    * - 2
      - The output registers load on the edge that opens the next slot. If that slot
        stalls, ``sym_valid`` and ``err_valid`` stay high for 9 cycles and one symbol
@@ -40,7 +40,7 @@ First review
        that carries a new symbol.
      - Runs ``gaps`` and ``stalls`` (each symbol exactly once, stalls at every slot
        position, single and back to back). Hub assertion on single-cycle valids.
-     - open
+     - closed, runs pass
    * - 3
      - Toggle crossings fall out of step when one domain is reset alone, so the core
        slices with a setting that the register does not hold, or a read completes
@@ -51,7 +51,7 @@ First review
        while the core is in reset, and every setting is reloaded when it ends.
      - Runs ``core_reset`` and ``cfg_reset`` in mid-traffic after an odd number of
        writes, with an access in the first cycle after each reset ends.
-     - open
+     - closed, runs pass
    * - 4
      - A second register write 40 ns after the first flips the toggle back unseen,
        or the core samples a field while it changes.
@@ -60,7 +60,7 @@ First review
      - Run ``regs`` (back-to-back writes at the minimum spacing, each checked by
        readback and by its effect). Register-file assertion that a held value is
        stable from request to take.
-     - open
+     - closed, runs pass
    * - 5
      - Feedback taps adapted with the multimodulus error feed wrong decisions into
        the slicer at 1024-QAM and delay the switch to decision-directed mode.
@@ -68,7 +68,7 @@ First review
      - Feedback coefficients are zero in blind mode, adapt with the DD error only
        and are cleared on any return to blind mode.
      - Run ``blind_dd`` bit-exact against the model, which does the same.
-     - open
+     - closed, run passes
    * - 6
      - A 0.5 ns SRAM clock advance leaves about 380 SRAM data and address pins short
        of their hold time at the slow corner.
@@ -145,7 +145,7 @@ Second review
        and are cleared on any return to blind mode, as the feedback taps are.
      - Run ``blind_dd`` (rotated start, return to blind mode) bit-exact against the
        model.
-     - open
+     - closed, run passes
    * - 13
      - A configuration reset just before the core takes a pending setting clears
        the held value bit by bit while the core samples it, so the core can run
@@ -156,4 +156,4 @@ Second review
        are reloaded together when the configuration reset ends.
      - Run ``cfg_reset`` and the register-file assertion that a held value is
        stable from request to take.
-     - open
+     - closed, run passes
