@@ -56,8 +56,8 @@ Outputs
 -------
 
 ``sym_valid`` and ``err_valid`` are high together for exactly one cycle per symbol.
-The data ports hold their value until the next symbol and are only meaningful in the
-valid cycle. Symbol ``n`` is delivered in cycle 0 of the slot that follows run slot
+The data ports are zero after the core reset and hold each symbol's value until the
+next symbol. Symbol ``n`` is delivered in cycle 0 of the slot that follows run slot
 ``n+1``, so the latency from the second sample of pair ``n`` is two run slots plus the
 time the pair waits in the FIFO. Stall slots delay the outputs but never repeat or
 drop one, and the output stream is bit-identical whatever gaps the input has. The

@@ -522,6 +522,182 @@ slot after initialization, and that every update uses the bundle registered in t
 slot of its word's read. The lane array asserts that its counter equals the input
 stage's and that the ``slot_run`` copies agree.
 
+Hub timeline
+------------
+
+The hub works in the same slots as the lanes. A register that is "visible in cycle c"
+was loaded by the edge that opens cycle c. Every hub register is loaded only by edges
+that a run slot controls, except the output valids, the input stage, the stall control
+and the slot counter with its local copies and the tap selects decoded from them.
+Slots are numbered by the pairs that they consume, so symbol ``n`` has its lane slot
+``n`` and its output slot ``n+1``, and a stall slot between them changes nothing.
+
+Input stage and run decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot counter runs freely from 0 after the core reset ends. A cycle with
+``smp_valid`` high delivers its sample at the edge that closes it. The FIFO keeps
+eight samples in four pair places. The sample goes to the next free place unless eight
+samples are held and no pair leaves at that edge, in which case it is dropped and the
+overflow flag is set. A drop and a ``core_overflow_clear`` pulse on the same edge leave
+the flag set.
+
+In cycle 7 of every slot the run decision is formed from the FIFO count visible in
+that cycle, so a sample delivered by the edge that closes cycle 7 does not count:
+
+    ``run = init_done and core_settings_loaded and count >= 2``
+
+The edge that closes cycle 7 loads every copy of ``slot_run`` with the decision. When
+the decision is to run, the same edge moves the oldest pair into the pair register
+(``S_n(1) = x[2n]`` in ``pair_old``, ``S_n(0) = x[2n+1]`` in ``pair_new``), which
+holds it through any stall slots that follow.
+
+Feedback taps
+~~~~~~~~~~~~~
+
+One multiplier pair forms every feedback product. A tap pair is read into a register
+one cycle before its tap register, which is loaded with ``b_re(k) + c_re(k)``,
+``c_im(k) - b_im(k)``, ``b_im(k) + c_im(k)`` and ``b_re(k) - c_re(k)`` and with the
+decision that the tap multiplies. The product of that tap is formed in the following
+cycle. The decision history is shifted by the edge that closes cycle 7, so that in
+run slot ``m`` it holds ``d(m-2)`` to ``d(m-11)``.
+
+For symbol ``n``:
+
+=============================  =====  ================================  ================
+Tap register loaded by the     Tap    Decision                          Product used as
+edge that closes
+=============================  =====  ================================  ================
+cycle 3 of slot n              2      ``d(n-2)``                        ``G(n)``
+cycle 4 of slot n              3      ``d(n-3)``                        ``G(n)``
+cycle 5 of slot n              4      ``d(n-4)``                        ``G(n)``
+cycle 6 of slot n              1      ``d(n-1)``, from the slicer       ``B(n)``
+cycle 7 of slot n              5      ``d(n-5)``                        ``G(n)``
+cycle 0 of slot n+1            6      ``d(n-6)``                        ``G(n)``
+cycle 1 of slot n+1            7      ``d(n-7)``                        ``G(n)``
+cycle 2 of slot n+1            8      ``d(n-8)``                        ``G(n)``
+=============================  =====  ================================  ================
+
+The products of taps 2 to 4 are summed by the edges that close cycles 5 to 7 of slot
+``n``, those of taps 5 to 7 by the edges that close cycles 1 to 3 of slot ``n+1``, and
+the product of tap 8 is added when ``A(n)`` is formed. ``B(n)`` is loaded by the edge
+that closes cycle 7 of slot ``n``.
+
+Decision loop and slicer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==========================================================
+Visible in             Register
+=====================  ==========================================================
+cycle 0 of slot n+1    ``B(n) = H(n) >>> 13``, from the tap register of cycle 6
+cycle 4 of slot n+1    lane sum ``F(n)``
+cycle 5 of slot n+1    ``A(n) = sat_20((F(n) + G(n)) >>> 13)``
+cycle 6 of slot n+1    ``z(n) = sat_16(A(n) + B(n))``, the slicer input register
+cycle 7 of slot n+1    decision ``k(n)``, ``e_dd(n)`` and ``mode(n)``, and ``d(n)``
+                       in the tap register
+cycle 0 of slot n+2    ``B(n+1)``, and the outputs of symbol ``n``
+=====================  ==========================================================
+
+``A`` is saturated to 20 bits, which leaves ``sat_16(A + B)`` unchanged because
+``|B| < 2**17``. The decision loop holds exactly three registers: the slicer input,
+the tap register with ``d(n)``, and ``B(n+1)``. The slicer uses the QAM order of slot
+``n+1``.
+
+The output registers are loaded by the edge that closes cycle 7 of slot ``n+1``, and
+``sym_valid`` and ``err_valid`` are high in the cycle that follows, whether it belongs
+to a run slot or a stall slot. No symbol is delivered by the first run slot after the
+core reset.
+
+Errors, error power and mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One squarer in two stages serves both the multimodulus error and the error power. The
+multimodulus constant is that of slot ``n+1``, and the threshold is taken by the edge
+that closes cycle 7 of slot ``n+1``. For symbol ``n``:
+
+=========================  ================================================================
+Edge that closes           Loads
+=========================  ================================================================
+cycle 6 of slot n+1        squarer first stage, ``z_re``
+cycle 7 of slot n+1        squarer first stage, ``z_im``; ``q_re - gamma``; threshold
+cycle 0 of slot n+2        squarer first stage, ``e_dd_re``; ``q_im - gamma``; ``e_mma_re``
+cycle 1 of slot n+2        squarer first stage, ``e_dd_im``; ``e_dd_re**2``; ``e_mma_im``
+cycle 2 of slot n+2        ``pw(n)``; quantized ``e(n)`` with ``mu_ffe`` and ``freeze`` of
+                           slot n+2 (the update bundle)
+cycle 3 of slot n+2        averaged power ``P`` including ``pw(n)``
+cycle 4 of slot n+2        ``mode(n+1)``
+=========================  ================================================================
+
+The update bundle is visible from cycle 3 of slot ``n+2`` through cycle 2 of slot
+``n+3``. ``mode(n+1)`` is visible from cycle 5 of slot ``n+2`` and is taken with the
+decision of symbol ``n+1`` by the edge that closes cycle 6.
+
+A read of ``STATUS`` or ``POWER`` while the block is stalled after run slot ``m``
+returns ``P`` after the symbols up to ``m-2`` and ``mode(m-1)``. A read before pair
+``m`` therefore sees the readback that the model gives before pair ``m-1``.
+
+Feedback updates
+~~~~~~~~~~~~~~~~
+
+The update of run slot ``n+1`` forms ``b_{n+1}(k)`` and ``c_{n+1}(k)`` from the error
+``e(n-2)``, which the edge that closes cycle 7 of slot ``n`` copies from the update
+bundle, and from ``mu_fbe`` and ``freeze`` of slot ``n+1``. It works on one tap pair
+per cycle in three stages. The regressor is read from the history one cycle ahead
+(in cycle 7 of slot ``n`` for the first tap). The second stage reads the tap pair,
+forms the four step terms and decides the write, and the third stage adds and
+saturates and writes the pair at the edge that closes the next cycle.
+
+=====================  =====  =============  ====================================
+Second stage in cycle  Tap    Regressor      Written by the edge that closes
+=====================  =====  =============  ====================================
+0 of slot n+1          2      ``d(n-4)``     cycle 1
+1                      3      ``d(n-5)``     cycle 2
+2                      4      ``d(n-6)``     cycle 3
+3                      1      ``d(n-3)``     cycle 4
+4                      5      ``d(n-7)``     cycle 5
+5                      6      ``d(n-8)``     cycle 6
+6                      7      ``d(n-9)``     cycle 7
+7                      8      ``d(n-10)``    cycle 0 of slot n+2
+=====================  =====  =============  ====================================
+
+Every tap pair is written after its last read for symbol ``n`` and before its first
+read for symbol ``n+1``. Nothing is written while the error is not valid. When
+``mode(n-2)`` is blind, zero is written to every pair. Otherwise nothing is written
+while ``freeze`` is set.
+
+Clock gates
+~~~~~~~~~~~
+
+Every hub gate has ``scan_en`` as its test enable, and every enable below includes the
+hub copy of ``slot_run`` except those of the input stage and the stall control.
+
+=====================  =======================================  ====================
+Unit                   Register group                           Enabled in cycles
+=====================  =======================================  ====================
+input stage            each FIFO place                          a sample written there
+input stage            pair register                            7, when a slot runs
+stall control          each ``slot_run`` copy                   7
+feedback               history, error copy, ``B``               7
+feedback               tap pair read, tap register, update      every cycle
+                       regressor and second stage
+feedback               tap products                             all but 7
+feedback               sum of taps 2 to 7                       all but 0 and 4
+feedback               ``A``                                    4, after the first slot
+feedback               each tap pair                            the cycle of its write
+slicer                 slicer input ``z``                       5
+slicer                 decision register                        6
+error unit             squarer first stage                      6, 7, 0 and 1
+error unit             ``q - gamma`` and its factor             7 and 0
+error unit             ``e_mma_re``, ``e_mma_im``               0, 1
+error unit             ``e_dd_re**2``, ``pw``, threshold        1, 2, 7
+error unit             ``P``                                    3, for a valid symbol
+quantizer              update bundle                            2
+output stage           output registers                         7, for a valid symbol
+=====================  =======================================  ====================
+
+The mode flag is a single flip-flop with its own enable in cycle 4, and the output
+valids are ungated.
+
 Stall and clock gating
 ----------------------
 
@@ -547,8 +723,8 @@ Input stage
 Each core cycle with ``smp_valid`` high delivers one sample. The FIFO holds eight
 samples (four pairs) and gives up a pair at the edge that opens a run slot. A sample
 is dropped when eight samples are held at the edge that delivers it and no pair leaves
-at that edge. A dropped sample sets the sticky overflow flag, and pairing continues by
-count. After the core reset the FIFO
+at that edge. A dropped sample sets the sticky overflow flag and does not count, so pairs are
+formed from the accepted samples in order. After the core reset the FIFO
 is empty and the pair count restarts at zero.
 
 Initialization
@@ -576,6 +752,11 @@ Address  Name        Access  Reset      Fields
                                         (sticky, write 1 to clear), [2] init done
 0x9      ``POWER``   R       0xFFFF     [15:0] ``P >>> 8`` (U2.14)
 =======  ==========  ======  =========  ==============================================
+
+A snapshot shows the core at one slot boundary. The error power and the mode of a
+symbol are updated two run slots after the slot that consumed its pair, so in a stall
+``POWER`` and the mode bit reflect the symbols up to the third-last one consumed, and
+the last two follow once the stream resumes.
 
 Unused bits read as zero. Other addresses read as zero and ignore writes. In
 ``STATUS`` only bit 1 can be written (1 clears it), and writes to ``POWER`` are

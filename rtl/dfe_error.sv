@@ -17,7 +17,7 @@ module dfe_error (
   output logic [15:0] power
 );
 
-  logic [2:0]         cycle;
+  logic [2:0]         cycle_copy;
   logic               square_clk;
   logic               modulus_clk;
   logic               mma_re_clk;
@@ -47,13 +47,18 @@ module dfe_error (
   logic [23:0]        average;
   logic signed [24:0] difference;
 
-  // local copy of the slot counter
+  // local copy of the slot counter, counting by itself so that synthesis keeps it apart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle <= 3'd0;
+      cycle_copy <= 3'd0;
     end else begin
-      cycle <= slot_cycle + 3'd1;
+      cycle_copy <= cycle_copy + 3'd1;
     end
+  end
+
+  always @(posedge clk) begin
+    copy_check: assert (cycle_copy == slot_cycle)
+      else $error("slot counter copy out of step");
   end
 
   // dispersion constant in Q2.14
@@ -68,7 +73,7 @@ module dfe_error (
 
   // one squarer in two stages serves z_re, z_im, e_re and e_im in cycles 6, 7, 0 and 1
   always_comb begin
-    case (cycle)
+    case (cycle_copy)
       3'd6: square_in = 17'($signed(z_re));
       3'd7: square_in = 17'($signed(z_im));
       3'd0: square_in = error_re;
@@ -82,7 +87,7 @@ module dfe_error (
 
   dfe_clock_gate u_square_gate (
     .clk(clk),
-    .enable(slot_run && (cycle == 3'd6 || cycle == 3'd7 || cycle == 3'd0 || cycle == 3'd1)),
+    .enable(slot_run && (cycle_copy == 3'd6 || cycle_copy == 3'd7 || cycle_copy == 3'd0 || cycle_copy == 3'd1)),
     .test_enable(scan_en),
     .gated_clk(square_clk)
   );
@@ -97,7 +102,7 @@ module dfe_error (
       part_high <= high * high;
       part_cross <= high * $signed({1'b0, low});
       part_low <= low * low;
-      part_gamma <= cycle == 3'd6 || cycle == 3'd7 ? gamma : 18'sd0;
+      part_gamma <= cycle_copy == 3'd6 || cycle_copy == 3'd7 ? gamma : 18'sd0;
     end
   end
 
@@ -107,7 +112,7 @@ module dfe_error (
   // multimodulus error, z (q - gamma) >>> 14, real part in cycle 0 and imaginary part in cycle 1
   dfe_clock_gate u_modulus_gate (
     .clk(clk),
-    .enable(slot_run && (cycle == 3'd7 || cycle == 3'd0)),
+    .enable(slot_run && (cycle_copy == 3'd7 || cycle_copy == 3'd0)),
     .test_enable(scan_en),
     .gated_clk(modulus_clk)
   );
@@ -118,7 +123,7 @@ module dfe_error (
       factor <= 16'sd0;
     end else begin
       modulus <= 18'(square >>> 14);
-      factor <= cycle == 3'd7 ? $signed(z_re) : $signed(z_im);
+      factor <= cycle_copy == 3'd7 ? $signed(z_re) : $signed(z_im);
     end
   end
 
@@ -126,7 +131,7 @@ module dfe_error (
 
   dfe_clock_gate u_mma_re_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd0),
+    .enable(slot_run && cycle_copy == 3'd0),
     .test_enable(scan_en),
     .gated_clk(mma_re_clk)
   );
@@ -141,7 +146,7 @@ module dfe_error (
 
   dfe_clock_gate u_mma_im_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd1),
+    .enable(slot_run && cycle_copy == 3'd1),
     .test_enable(scan_en),
     .gated_clk(mma_im_clk)
   );
@@ -157,7 +162,7 @@ module dfe_error (
   // instantaneous power in U2.14 from e_re**2 and e_im**2
   dfe_clock_gate u_first_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd1),
+    .enable(slot_run && cycle_copy == 3'd1),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
@@ -175,7 +180,7 @@ module dfe_error (
 
   dfe_clock_gate u_instant_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd2),
+    .enable(slot_run && cycle_copy == 3'd2),
     .test_enable(scan_en),
     .gated_clk(instant_clk)
   );
@@ -193,7 +198,7 @@ module dfe_error (
   // threshold of the slot that slices the symbol
   dfe_clock_gate u_thresh_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd7),
+    .enable(slot_run && cycle_copy == 3'd7),
     .test_enable(scan_en),
     .gated_clk(thresh_clk)
   );
@@ -211,7 +216,7 @@ module dfe_error (
 
   dfe_clock_gate u_average_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd3 && instant_valid),
+    .enable(slot_run && cycle_copy == 3'd3 && instant_valid),
     .test_enable(scan_en),
     .gated_clk(average_clk)
   );
@@ -228,7 +233,7 @@ module dfe_error (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dd <= 1'b0;
-    end else if (slot_run && cycle == 3'd4 && instant_valid) begin
+    end else if (slot_run && cycle_copy == 3'd4 && instant_valid) begin
       if (!dd && average < {symbol_thresh, 8'd0}) begin
         dd <= 1'b1;
       end else if (dd && {1'b0, average} >= {symbol_thresh, 9'd0}) begin

@@ -46,7 +46,7 @@ module dfe_feedback (
     logic [3:0] exp_im;
   } error_t;
 
-  logic [2:0]   cycle;
+  logic [2:0]   cycle_copy;
   logic [2:0]   read_tap;
   logic [2:0]   read_depth;
   logic         read_slicer;
@@ -65,16 +65,16 @@ module dfe_feedback (
   logic [79:0]  new_coefficient;
   logic [7:0]   write;
 
-  // local copy of the slot counter and tap selects, registered a cycle ahead
+  // a tap pair is read a cycle before its tap register
   function automatic logic [2:0] read_tap_of(input logic [2:0] step);
     case (step)
-      3'd3: read_tap_of = 3'd1;
-      3'd4: read_tap_of = 3'd2;
-      3'd5: read_tap_of = 3'd3;
-      3'd6: read_tap_of = 3'd0;
-      3'd7: read_tap_of = 3'd4;
-      3'd0: read_tap_of = 3'd5;
-      3'd1: read_tap_of = 3'd6;
+      3'd2: read_tap_of = 3'd1;
+      3'd3: read_tap_of = 3'd2;
+      3'd4: read_tap_of = 3'd3;
+      3'd5: read_tap_of = 3'd0;
+      3'd6: read_tap_of = 3'd4;
+      3'd7: read_tap_of = 3'd5;
+      3'd0: read_tap_of = 3'd6;
       default: read_tap_of = 3'd7;
     endcase
   endfunction
@@ -92,6 +92,20 @@ module dfe_feedback (
     endcase
   endfunction
 
+  // regressor of the tap updated in the next cycle, read before the history shifts in cycle 7
+  function automatic logic [3:0] update_depth_of(input logic [2:0] step);
+    case (step)
+      3'd0: update_depth_of = 4'd4;
+      3'd1: update_depth_of = 4'd5;
+      3'd2: update_depth_of = 4'd2;
+      3'd3: update_depth_of = 4'd6;
+      3'd4: update_depth_of = 4'd7;
+      3'd5: update_depth_of = 4'd8;
+      3'd6: update_depth_of = 4'd9;
+      default: update_depth_of = 4'd2;
+    endcase
+  endfunction
+
   function automatic logic [2:0] update_tap_of(input logic [2:0] step);
     case (step)
       3'd0: update_tap_of = 3'd1;
@@ -102,32 +116,33 @@ module dfe_feedback (
     endcase
   endfunction
 
+  // local copy of the slot counter, counting by itself so that synthesis keeps it apart,
+  // and the tap selects registered a cycle ahead
   logic [2:0] next_cycle;
-  assign next_cycle = slot_cycle + 3'd1;
+  assign next_cycle = cycle_copy + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle <= 3'd0;
+      cycle_copy <= 3'd0;
       read_tap <= read_tap_of(3'd0);
       read_depth <= read_depth_of(3'd0);
       read_slicer <= 1'b0;
       update_tap <= update_tap_of(3'd0);
+      update_depth <= update_depth_of(3'd0);
     end else begin
-      cycle <= next_cycle;
+      cycle_copy <= next_cycle;
       read_tap <= read_tap_of(next_cycle);
       read_depth <= read_depth_of(next_cycle);
       read_slicer <= next_cycle == 3'd6;
       update_tap <= update_tap_of(next_cycle);
+      update_depth <= update_depth_of(next_cycle);
     end
   end
-
-  // tap k uses d(n-2-k), two entries deeper than its index
-  assign update_depth = {1'b0, update_tap} + 4'd2;
 
   // slot end group: history and error copy
   dfe_clock_gate u_end_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd7),
+    .enable(slot_run && cycle_copy == 3'd7),
     .test_enable(scan_en),
     .gated_clk(end_clk)
   );
@@ -157,7 +172,6 @@ module dfe_feedback (
   logic [79:0]        read;
   decision_t          read_decision;
 
-  assign read = coefficient[read_tap];
   assign read_decision = read_slicer ? {slice_odd_re, slice_odd_im, qam} : history[{1'b0, read_depth}];
 
   dfe_clock_gate u_tap_gate (
@@ -169,12 +183,14 @@ module dfe_feedback (
 
   always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read <= 80'd0;
       for (int index = 0; index < 4; index++) begin
         presum[index] <= 21'sd0;
       end
       tap_decision <= '0;
       tap_tag <= 3'd0;
     end else begin
+      read <= coefficient[read_tap];
       presum[0] <= $signed(read[79:60]) + $signed(read[39:20]);
       presum[1] <= $signed(read[19:0]) - $signed(read[59:40]);
       presum[2] <= $signed(read[59:40]) + $signed(read[19:0]);
@@ -216,7 +232,7 @@ module dfe_feedback (
 
   dfe_clock_gate u_product_gate (
     .clk(clk),
-    .enable(slot_run && cycle != 3'd7),
+    .enable(slot_run && cycle_copy != 3'd7),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -234,7 +250,7 @@ module dfe_feedback (
   // the sum skips cycle 0, which would add tap 4 twice, and tap 8 is added into A directly
   dfe_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(slot_run && cycle != 3'd0 && cycle != 3'd4),
+    .enable(slot_run && cycle_copy != 3'd0 && cycle_copy != 3'd4),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -243,7 +259,7 @@ module dfe_feedback (
     if (!rst_n) begin
       sum_re <= 34'sd0;
       sum_im <= 34'sd0;
-    end else if (cycle == 3'd5) begin
+    end else if (cycle_copy == 3'd5) begin
       sum_re <= 34'(product_re);
       sum_im <= 34'(product_im);
     end else begin
@@ -271,7 +287,7 @@ module dfe_feedback (
 
   dfe_clock_gate u_total_gate (
     .clk(clk),
-    .enable(slot_run && cycle == 3'd4 && started),
+    .enable(slot_run && cycle_copy == 3'd4 && started),
     .test_enable(scan_en),
     .gated_clk(total_clk)
   );
@@ -352,6 +368,11 @@ module dfe_feedback (
     assign coefficient_state[tap*80 +: 80] = pair;
   end
 
+  always @(posedge clk) begin
+    copy_check: assert (cycle_copy == slot_cycle)
+      else $error("slot counter copy out of step");
+  end
+
   // a stall slot changes no state
   logic [139:0] history_state;
 
@@ -359,11 +380,11 @@ module dfe_feedback (
     assign history_state[index*14 +: 14] = history[index];
   end
 
-  logic [1117:0] state;
-  logic [1117:0] state_before;
+  logic [1197:0] state;
+  logic [1197:0] state_before;
   logic          stalled_before;
 
-  assign state = {started, error, history_state, presum[0], presum[1], presum[2], presum[3], tap_decision, tap_tag,
+  assign state = {started, error, history_state, read, presum[0], presum[1], presum[2], presum[3], tap_decision, tap_tag,
                   b_re, b_im, b_tag, product_re, product_im, sum_re, sum_im, a_valid, a_re, a_im, a_tag,
                   coefficient_state, write};
 

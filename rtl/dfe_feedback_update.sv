@@ -57,9 +57,18 @@ module dfe_feedback_update (
     end
   endfunction
 
-  // first stage: the tap pair, its step terms and the write decision
-  assign regressor_re = 10'($signed(odd_re)) <<< (3'd7 - {1'b0, qam});
-  assign regressor_im = 10'($signed(odd_im)) <<< (3'd7 - {1'b0, qam});
+  // regressor d in Q1.9, a cycle ahead of the tap pair
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regressor_re <= 10'sd0;
+      regressor_im <= 10'sd0;
+    end else begin
+      regressor_re <= 10'($signed(odd_re)) <<< (3'd7 - {1'b0, qam});
+      regressor_im <= 10'($signed(odd_im)) <<< (3'd7 - {1'b0, qam});
+    end
+  end
+
+  // the tap pair, its step terms and the write decision
   assign shift_re = {1'b0, mu} + {1'b0, exp_re};
   assign shift_im = {1'b0, mu} + {1'b0, exp_im};
 
@@ -83,7 +92,7 @@ module dfe_feedback_update (
     end
   end
 
-  // second stage: b - mu e conj(d) and c - mu e d, or zero in blind mode
+  // written a cycle later: b - mu e conj(d) and c - mu e d, or zero in blind mode
   assign sum_b_re = 22'($signed(held[79:60])) - 22'(term_re_of_re) - 22'(term_im_of_im);
   assign sum_b_im = 22'($signed(held[59:40])) + 22'(term_re_of_im) - 22'(term_im_of_re);
   assign sum_c_re = 22'($signed(held[39:20])) + 22'(term_im_of_im) - 22'(term_re_of_re);
