@@ -9,35 +9,35 @@ in the specification.
 Ports
 -----
 
-==================  ===  =====  ==========  ==============================================
-Port                Dir  Width  Clock       Description
-==================  ===  =====  ==========  ==============================================
-``clk``             in   1                  core clock, 137.5 MHz
-``rst_n``           in   1      async       core reset, active low
-``cfg_clk``         in   1                  configuration clock, 50 MHz
-``cfg_rst_n``       in   1      async       configuration reset, active low
-``smp_valid``       in   1      ``clk``     one sample in this cycle
-``smp_i``           in   10     ``clk``     sample, in-phase part, Q1.9
-``smp_q``           in   10     ``clk``     sample, quadrature part, Q1.9
-``sym_valid``       out  1      ``clk``     one symbol in this cycle
-``sym_soft_i``      out  16     ``clk``     slicer input ``z``, in-phase, Q2.14
-``sym_soft_q``      out  16     ``clk``     slicer input ``z``, quadrature, Q2.14
-``sym_dec_i``       out  5      ``clk``     decision index ``k``, in-phase
-``sym_dec_q``       out  5      ``clk``     decision index ``k``, quadrature
-``err_valid``       out  1      ``clk``     one slicer error in this cycle
-``err_i``           out  12     ``clk``     ``sat_12(e_dd >>> 3)``, in-phase, Q1.11
-``err_q``           out  12     ``clk``     ``sat_12(e_dd >>> 3)``, quadrature, Q1.11
-``reg_req``         in   1      ``cfg_clk`` request, held until ``reg_ack``
-``reg_we``          in   1      ``cfg_clk`` 1 for a write
-``reg_addr``        in   4      ``cfg_clk`` register address
-``reg_wdata``       in   16     ``cfg_clk`` write data
-``reg_ack``         out  1      ``cfg_clk`` one-cycle acknowledge
-``reg_rdata``       out  16     ``cfg_clk`` read data, valid with ``reg_ack``
-``test_mode``       in   1      static      bypasses the reset synchronizers
-``scan_en``         in   1      shift       scan shift enable, opens every clock gate
-``scan_in``         in   8      shift       scan chain inputs
-``scan_out``        out  8      shift       scan chain outputs
-==================  ===  =====  ==========  ==============================================
+==================  ===  =====  ===========  ==============================================
+Port                Dir  Width  Clock        Description
+==================  ===  =====  ===========  ==============================================
+``clk``             in   1                   core clock, 137.5 MHz
+``rst_n``           in   1      async        core reset, active low
+``cfg_clk``         in   1                   configuration clock, 50 MHz
+``cfg_rst_n``       in   1      async        configuration reset, active low
+``smp_valid``       in   1      ``clk``      one sample in this cycle
+``smp_i``           in   10     ``clk``      sample, in-phase part, Q1.9
+``smp_q``           in   10     ``clk``      sample, quadrature part, Q1.9
+``sym_valid``       out  1      ``clk``      one symbol in this cycle
+``sym_soft_i``      out  16     ``clk``      slicer input ``z``, in-phase, Q2.14
+``sym_soft_q``      out  16     ``clk``      slicer input ``z``, quadrature, Q2.14
+``sym_dec_i``       out  5      ``clk``      decision index ``k``, in-phase
+``sym_dec_q``       out  5      ``clk``      decision index ``k``, quadrature
+``err_valid``       out  1      ``clk``      one slicer error in this cycle
+``err_i``           out  12     ``clk``      ``sat_12(e_dd >>> 3)``, in-phase, Q1.11
+``err_q``           out  12     ``clk``      ``sat_12(e_dd >>> 3)``, quadrature, Q1.11
+``reg_req``         in   1      ``cfg_clk``  request, held until ``reg_ack``
+``reg_we``          in   1      ``cfg_clk``  1 for a write
+``reg_addr``        in   4      ``cfg_clk``  register address
+``reg_wdata``       in   16     ``cfg_clk``  write data
+``reg_ack``         out  1      ``cfg_clk``  one-cycle acknowledge
+``reg_rdata``       out  16     ``cfg_clk``  read data, valid with ``reg_ack``
+``test_mode``       in   1      static       bypasses the reset synchronizers
+``scan_en``         in   1      shift        scan shift enable, opens every clock gate
+``scan_in``         in   8      shift        scan chain inputs
+``scan_out``        out  8      shift        scan chain outputs
+==================  ===  =====  ===========  ==============================================
 
 ``test_mode`` and ``scan_en`` must be low in functional operation.
 
