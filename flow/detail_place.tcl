@@ -12,6 +12,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap
 
 detailed_placement
 optimize_mirroring

@@ -12,9 +12,10 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 1b     as 1a, repair_timing trial   placement   -6.8      -7,780      --       --        --     1.68 placed    ``r01_first_synthesis``
 2a     three lanes, old lanes       placement   -10.28    --          --       --        --     --             ``r02_lane_pipelining``
 2b     three lanes, new lanes       placement   -4.74     -648        --       --        --     1.32 placed    ``r02_lane_pipelining``
-3      three lanes, flow trial      clock tree  -7.09     -1,545      -0.008   --        --     1.32           README picture
+3      three lanes, flow trial      clock tree  -7.09     -1,545      -0.008   --        --     1.32           --            
 3      as above                     global      --        --          +0.031   0         --     --             --
                                     route
+4      hub pipelined, 28bf2d6       placement   -0.130    -5.19       -0.545   --        --     1.29 placed    ``r04_trial_gate``
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Area is the standard-cell and SRAM area of the database at that stage, six or eight

@@ -15,16 +15,16 @@ against the latest measured figures, with the run that produced each one.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.2727 ns | worst slack -4.74 ns after placement | run 2, commit cff45eb | open |
-| Trial netlist gate, placed | -0.36 ns (5%) | -4.74 ns (hub error and feedback-update paths) | run 2 | open |
-| Configuration clock | 20 ns | met at placement | run 2 | estimate |
+| Core clock, slow corner | 7.2727 ns | worst slack -0.130 ns after placement, ideal clocks | run 4, commit 28bf2d6 | open until routed |
+| Trial netlist gate, placed | -0.36 ns (5%) | -0.130 ns, TNS -5.19 ns | run 4 | met |
+| Configuration clock | 20 ns | met at placement | run 4 | estimate |
 | Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, commit cff45eb | met |
 | Bit-exact against the model, 4,000 symbols with random gaps | identical | identical in all 11 runs | bench, commit cff45eb | met |
-| Cells | about 33,000 (limit 66,000 x 1.5) | 41,821 with three lanes | run 2 | within the size bar |
-| Utilization over the L | 52% | 48% at the clock tree, outline from an estimate | flow, after run 2 | open, outline not fixed |
+| Cells | about 33,000 (limit 66,000 x 1.5) | 41,132 with three lanes | run 4 | within the size bar |
+| Utilization over the L | 52% | 47% after placement, outline from an estimate | run 4 | open, outline not fixed |
 | Outline | L, 1.4:1, notch 35% x 40% | as derived by the floorplan script | flow | met in the floorplan |
-| SRAM clock advance | about 1.0 ns slow corner | 1.01 to 1.03 ns slow, 0.47 ns fast | clock report after the tree | measured, hold not signed off |
-| Hold, slow and fast | >= 0 | -0.008 ns after the tree, before routing | flow, after run 2 | open |
+| SRAM clock advance | about 1.0 ns slow corner | 1.01 to 1.03 ns slow, 0.47 ns fast | clock report after the tree, run 3 | measured, hold not signed off |
+| Hold, slow and fast | >= 0 | +0.031 ns after global routing with the older hub | run 3 | open |
 | Static IR drop | <= 3% per rail | not measured | | open |
 | Stalled standard-cell power | <= 15% of full load | not measured | | open |
 | DRC, LVS, antennas | clean | not run | | open |
@@ -67,12 +67,15 @@ that ends in SIGNOFF PASS counts as signed off.
 
 ## Status
 
-Figures in the table come from commit cff45eb and the runs in `runs/runs.rst`. The
-picture shows the trial placement after the clock tree (run 3), with the six SRAMs
-standing in lane pairs along the south edge and the notch in the northeast.
+Figures in the table come from commit 28bf2d6 and the runs in `runs/runs.rst`. The
+picture shows the placed trial netlist of run 4, with the six SRAMs standing in lane
+pairs along the south edge, the hub in the band above them and the notch in the
+northeast.
 
 Closed:
 
+* The trial netlist: placed worst slack -0.130 ns against the gate of -0.36 ns at the
+  slow corner (run 4).
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench. All eleven bench runs pass bit-exact, the throughput figure
   is 17.1875 Msym/s, and the mutant check passes.
@@ -83,8 +86,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Placed timing misses the trial gate: -4.74 ns against -0.36 ns, now in the hub's
-  error unit and feedback-update selects (run 2).
 * The first full pass: detailed routing, antennas, fill, GDS and a whole `signoff`
   run have not been completed. DRC, LVS, IR drop and power are not measured.
 * Utilization is 48% on an outline derived from a cell-area estimate; the outline is
