@@ -6,7 +6,7 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# assumed chip grid: TopMetal2 straps run east to west, a supply and a ground strap
+# the chip's TopMetal2 straps are assumed to run east to west, a supply and a ground strap
 # every 300 um from 150 um above the die's south edge
 set chip_pitch 300.0
 set chip_offset 150.0
