@@ -9,14 +9,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $max_signal_layer -verbose 1]
-detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log {*}$route_options
+detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
+write_db $build/5_route.odb
 
-# long nets can still break the antenna rules after routing
+# long nets can still break the antenna rules after routing; the diodes need the
+# filler cells out of the way while they are placed
 set round 1
 while {[check_antennas -report_file $build/reports/5_route_antennas.rpt] && $round <= 3} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $build/reports/5_route_drc.rpt {*}$route_options
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
   incr round
 }
 

@@ -320,3 +320,25 @@ def test_check_reports_an_edited_file(tmp_path, monkeypatch):
     lines[500] = lines[500][:-1] + ("0" if lines[500][-1] != "0" else "1")
     expected.write_text("\n".join(lines) + "\n")
     assert gen_cases.main() == 1
+
+
+# coefficient rails of the fullscale case
+
+def test_fullscale_reaches_coefficient_rails():
+    case = gen_cases.fullscale(gen_cases.LANES)
+    result = run(case.samples, case.events, gen_cases.LANES)
+    rails = gen_cases.coefficient_rails(case, result, gen_cases.LANES)
+    assert rails["ffe", "+"] > 0
+    assert rails["feedback", "+"] > 0
+    assert rails["feedback", "-"] > 0
+
+
+def test_rail_driver_stops_when_no_rail_is_reached(monkeypatch):
+    def silent(driver, size, quadrant, force=False):
+        driver.send((0, 0))
+        return True
+
+    monkeypatch.setattr(gen_cases.Driver, "LIMIT", 200)
+    monkeypatch.setattr(gen_cases.Driver, "steer", silent)
+    with pytest.raises(RuntimeError, match="reached no rail"):
+        gen_cases.fullscale(gen_cases.LANES)

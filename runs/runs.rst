@@ -15,6 +15,8 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 3      three lanes, flow trial      clock tree  -7.09     -1,545      -0.008   --        --     1.32           --            
 3      as above                     global      --        --          +0.031   0         --     --             --
                                     route
+3      as above                     detailed    --        --          --       --        0      --             --
+                                    route
 4      hub pipelined, 28bf2d6       placement   -0.130    -5.19       -0.545   --        --     1.29 placed    ``r04_trial_gate``
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
@@ -22,5 +24,8 @@ Area is the standard-cell and SRAM area of the database at that stage, six or ei
 SRAMs of 0.0963 mm2 each included. Run 3 used the hub RTL of that time, before the
 hub's error unit was pipelined. Its global route finished with no overflow on any
 layer (Metal2 at 42% and Metal3 at 37% of capacity, 3.3 m of wire) and 40 hold buffers,
-after an earlier attempt had ended with an error after 20 minutes. Detailed routing has
-not completed yet.
+after an earlier attempt had ended with an error after 20 minutes. Detailed routing
+then finished in 38 minutes at eight threads (3.6 GB) with no violation, and the router
+reported 22 nets with antenna violations. The stage stopped when the repair diodes
+could not be placed (``DPL-0036 Detailed placement failed``), so no routed database
+was written and no GDS streamed.

@@ -14,6 +14,12 @@ module dfe_tb;
   localparam int CHANGE_DEPTH = 64;
   localparam int RACED_MINIMUM = 3;
   localparam int TEST_MODE_PAIRS = 100;
+
+  // Slot 0 opens at the second edge after rst_n rises, the lanes initialize in slot 1 and the first two run slots
+  // are 3 and 4 when the pairs are there, so symbol 0 is loaded by the edge that closes slot 4.
+  localparam int FIRST_SYMBOL_EDGE = 42;
+  localparam int SYNCHRONIZER_EDGES = 2;
+  localparam int INIT_LAST_CYCLE = 17;
   localparam real CORE_MHZ = 137.5;
   localparam real CFG_HALF_NS = 10.0;
   localparam realtime FOREVER = 1.0e15;
@@ -143,6 +149,7 @@ module dfe_tb;
   longint valid_cycle [SYMBOL_DEPTH];
   realtime valid_time [SYMBOL_DEPTH];
   bit rst_n_seen;
+  longint released_cycle;
 
   // clocks
   initial begin
@@ -488,7 +495,7 @@ module dfe_tb;
         slot_qam($realtime - clk_period * (SLOT + 0.5), qam_before, qam_after);
         sliced++;
         if (!sliced_by(output_now, qam_before) && !sliced_by(output_now, qam_after))
-          fail($sformatf("symbol %0d: %s is not sliced as QAM order %0d%s", received, show(output_now), qam_before,
+          fail($sformatf("symbol %0d: %s is not sliced with qam %0d%s", received, show(output_now), qam_before,
                          qam_before == qam_after ? "" : $sformatf(" or %0d", qam_after)));
         if (received >= symbol_limit)
           fail($sformatf("symbol %0d delivered beyond the %0d of case %s", received, symbol_limit, case_name));
@@ -783,6 +790,7 @@ module dfe_tb;
   task automatic restart_core(input bit first_access);
     @(negedge clk);
     rst_n = 1'b1;
+    released_cycle = cycle;
     smp_valid = 1'b1;
     {smp_i, smp_q} = 20'(random_next());
     fork
@@ -857,11 +865,12 @@ module dfe_tb;
     rst_n = 1'b0;
     repeat (24) idle_cycle();
 
-    // a second reset while the lanes initialize after the first, then the whole segment without a gap from the
-    // first counted sample on, so that the first pairs wait in the FIFO for the end of the initialization
+    // a second reset in the last cycle of the lanes' initialization after the first, then the whole segment
+    // without a gap from the first counted sample on, so that the first pairs wait in the FIFO for the end of the
+    // initialization
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (12) idle_cycle();
+    repeat (INIT_LAST_CYCLE) idle_cycle();
     #(clk_period * 0.3);
     rst_n = 1'b0;
     repeat (8) idle_cycle();
@@ -873,6 +882,9 @@ module dfe_tb;
     paused_at = 0;
     play(1, pairs);
     finish_case(pairs);
+    if (valid_cycle[0] != released_cycle + FIRST_SYMBOL_EDGE)
+      fail($sformatf("symbol 0 after the core reset came with edge %0d after rst_n rose, expected %0d",
+                     valid_cycle[0] - released_cycle, FIRST_SYMBOL_EDGE));
 
     // the reset synchronizers bypassed by test_mode, with no sample before the third edge so that both ways of
     // counting agree
@@ -884,6 +896,7 @@ module dfe_tb;
     symbol_limit = TEST_MODE_PAIRS - 1;
     @(negedge clk);
     rst_n = 1'b1;
+    released_cycle = cycle;
     repeat (2) idle_cycle();
     sample_cycle(sample_mem[0][19:0]);
     sample_cycle(sample_mem[1][19:0]);
@@ -893,6 +906,9 @@ module dfe_tb;
     paused_at = 0;
     play(1, TEST_MODE_PAIRS);
     finish_case(TEST_MODE_PAIRS);
+    if (valid_cycle[0] != released_cycle + FIRST_SYMBOL_EDGE - SYNCHRONIZER_EDGES)
+      fail($sformatf("symbol 0 after the core reset under test_mode came with edge %0d after rst_n rose, expected %0d",
+                     valid_cycle[0] - released_cycle, FIRST_SYMBOL_EDGE - SYNCHRONIZER_EDGES));
     test_mode = 1'b0;
     symbol_limit = symbols;
 
@@ -962,6 +978,10 @@ module dfe_tb;
     int prefix;
     int resume;
     int first;
+    int late;
+    logic [15:0] status;
+    realtime fell;
+    realtime rose;
     load_case("gaps");
     pattern = STEADY;
     prefix = 200;
@@ -1006,6 +1026,44 @@ module dfe_tb;
       if (valid_cycle[k] - valid_cycle[k - 1] != longint'(SLOT))
         fail($sformatf("symbol %0d after the overflow came %0d cycles after the previous one", k,
                        valid_cycle[k] - valid_cycle[k - 1]));
+    final_status(16'h0000);
+
+    // A STATUS read taken just before a core reset is acknowledged by the third cfg_clk edge after rst_n falls and
+    // shows the overflow from before the reset, and one that waits through the reset shows the flag cleared. The
+    // reset falls at a later cycle after each request, so that some acknowledges cross it.
+    late = 0;
+    for (int delay = 4; delay < 20; delay++) begin
+      for (int k = 0; k < 64; k++)
+        sample_cycle(20'(random_next()));
+      drain(1);
+      fork
+        reg_read(STATUS, status);
+        begin
+          wait (port_busy);
+          repeat (delay) @(negedge clk);
+          #(clk_period * 0.3);
+          rst_n = 1'b0;
+          fell = $realtime;
+          repeat (40) idle_cycle();
+          rst_n = 1'b1;
+          rose = $realtime;
+        end
+      join
+      if (acknowledge_time < fell + 7.0 * CFG_HALF_NS) begin
+        if (acknowledge_time > fell)
+          late++;
+        if ((status & (STATUS_OVERFLOW | STATUS_INIT_DONE)) != (STATUS_OVERFLOW | STATUS_INIT_DONE))
+          fail($sformatf("STATUS read 0x%h, acknowledged %0.1f ns after the core reset fell, lost the state before it",
+                         status, acknowledge_time - fell));
+      end else if (acknowledge_time < rose) begin
+        fail($sformatf("STATUS read acknowledged %0.1f ns into the core reset", acknowledge_time - fell));
+      end else if ((status & (STATUS_OVERFLOW | STATUS_MODE)) != 16'h0000) begin
+        fail($sformatf("STATUS read 0x%h across the core reset, expected blind mode and no overflow", status));
+      end
+      wait_init("core reset against a STATUS read");
+    end
+    if (late == 0)
+      fail("no STATUS read was acknowledged after the core reset fell, so the snapshot across it went unchecked");
     final_status(16'h0000);
   endtask
 

@@ -10,5 +10,5 @@ detailed_placement
 filler_placement $fill_cells
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_signal_layer -verbose 1
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/6_eco_antennas.rpt

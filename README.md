@@ -86,8 +86,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* The first full pass: detailed routing, antennas, fill, GDS and a whole `signoff`
-  run have not been completed. DRC, LVS, IR drop and power are not measured.
+* The first full pass: the clock tree, global routing and detailed routing ran on
+  the trial netlist with an older hub (run 3, no overflow, no router violation), but
+  the stage stopped at antenna repair when the diodes could not be placed, so there is
+  no routed database or GDS yet and no whole `signoff` run. DRC, LVS, IR drop and
+  power are not measured.
 * Utilization is 48% on an outline derived from a cell-area estimate; the outline is
   fixed at RTL freeze.
 * Coverage is not yet in CI, and the coefficient clamps are not reached by any run.
