@@ -16,9 +16,9 @@ TIME = /usr/bin/time -a -o $(LOGS)/times.txt -f '$(@F) elapsed %e s, peak %M kB'
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 LOGS = $(BUILD)/logs
 
-.PHONY: synth floorplan global place cts grt route final gds signoff early check-floorplan check-floorplan-fails \
-  clock-report power-sources picture FORCE
-.PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-early
+.PHONY: synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
+  clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails FORCE
+.PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -28,6 +28,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -53,16 +54,19 @@ $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
 	$(call inputs,$< flow/detail_place.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl)
+	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl flow/dfe/repair.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
-	$(call inputs,$< flow/global_route.tcl)
+	$(call inputs,$< flow/global_route.tcl flow/dfe/repair.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
 
-$(BUILD)/final.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/final.tcl flow/dfe/eco.tcl flow/stream.py)
+$(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
+	$(call inputs,$< flow/eco.tcl flow/dfe/repair.tcl)
+
+$(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
+	$(call inputs,$< flow/final.tcl flow/stream.py)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 	$(TIME) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -85,14 +89,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs $(BUILD)/4_cts.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs $(BUILD)/5_1_grt.odb
 	$(TIME) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
-$(BUILD)/6_final.odb: $(BUILD)/final.inputs $(BUILD)/5_route.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
+	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.inputs $(BUILD)/5_3_eco.odb
 	$(TIME) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(TIME) klayout -zz -r flow/stream.py -rd build=$(BUILD) > $(LOGS)/6_stream.log 2>&1 || (tail -20 $(LOGS)/6_stream.log; exit 1)
 
 # continuous integration: every step runs, and the target fails if any of them failed
-CI_STEPS = model cases flow floorplan floorplan-fails bench early
+CI_STEPS = model cases flow floorplan floorplan-fails bench fourstate early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -115,7 +122,9 @@ ci-floorplan: check-floorplan
 ci-floorplan-fails: check-floorplan-fails
 
 ci-bench:
-	signoff run signoff/dfe.toml --only lock,design,bench,mutants
+	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
+
+ci-fourstate: fourstate fourstate-fails
 
 ci-early: $(BUILD)/3_global.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_global.odb
@@ -130,6 +139,16 @@ check-floorplan-fails: $(BUILD)/3_global.odb
 	  status=$$?; grep FAIL $(LOGS)/check_floorplan_fails.log; test $$status -ne 0
 	grep -q '^FAIL pins_sample' $(LOGS)/check_floorplan_fails.log
 	grep -q '^FAIL sram_u_' $(LOGS)/check_floorplan_fails.log
+
+# four-state simulation after reset, on the RTL and a netlist
+NETLIST ?= $(BUILD)/1_synth.v
+fourstate: $(NETLIST)
+	FOURSTATE_WORK=$(BUILD)/fourstate scripts/fourstate.sh
+	FOURSTATE_WORK=$(BUILD)/fourstate scripts/fourstate.sh $(NETLIST)
+
+# the check must fail on a netlist copy whose slot counter has its reset tied off
+fourstate-fails: $(NETLIST)
+	FOURSTATE_WORK=$(BUILD)/fourstate scripts/fourstate.sh --fault $(NETLIST)
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_place.odb
@@ -153,3 +172,65 @@ power-sources: $(BUILD)/6_final.odb
 PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/3_global.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_route.odb $(BUILD)/6_final.odb))
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE=$(BUILD)/reports/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# hand-off views to the modem top, each corner's model in a session of its own
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_VIEWS = $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe.spef \
+  $(HANDOFF)/dfe_func.sdc $(HANDOFF)/dfe_shift.sdc $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.lib)
+
+handoff: $(HANDOFF_VIEWS)
+	$(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check.log 2>&1; status=$$?; grep -E '^FAIL|Error' $(LOGS)/handoff_check.log; test $$status -eq 0
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_check_sdc.tcl > $(LOGS)/handoff_check_$$mode.log 2>&1 || { grep -E '^FAIL|Error' $(LOGS)/handoff_check_$$mode.log; exit 1; }; \
+	done
+	grep -h -E "^(PASS|FAIL)" $(LOGS)/handoff_check.log $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
+
+$(HANDOFF)/dfe.gds: $(BUILD)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe.spef &: $(BUILD)/6_final.odb flow/handoff_abstract.tcl
+	$(TIME) $(OPENROAD) flow/handoff_abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1 || (tail -20 $(LOGS)/handoff_abstract.log; exit 1)
+
+$(HANDOFF)/dfe_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl constraints/func.sdc
+	HANDOFF_CORNER=$* $(TIME) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+
+$(HANDOFF)/dfe_%.sdc: $(BUILD)/6_final.odb flow/handoff_sdc.tcl constraints/%.sdc
+	HANDOFF_MODE=$* $(TIME) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1)
+
+# the checks must fail on a copy with the abstract as written, a fast model from a session
+# with both corners loaded and an SDC that names a missing register
+handoff-fails: $(HANDOFF_VIEWS)
+	$(OPENROAD) flow/handoff_fault.tcl > $(LOGS)/handoff_fault.log 2>&1 || (tail -20 $(LOGS)/handoff_fault.log; exit 1)
+	HANDOFF_DIR=$(BUILD)/handoff_fault $(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/handoff_check_fails.log; test $$status -ne 0
+	grep -q '^FAIL lef_obstructions' $(LOGS)/handoff_check_fails.log
+	grep -q '^FAIL liberty_corners' $(LOGS)/handoff_check_fails.log
+	HANDOFF_DIR=$(BUILD)/handoff_fault HANDOFF_MODE=func $(OPENROAD) flow/handoff_check_sdc.tcl > $(LOGS)/handoff_check_sdc_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/handoff_check_sdc_fails.log; test $$status -ne 0
+	grep -q '^FAIL sdc_func_read' $(LOGS)/handoff_check_sdc_fails.log
+
+# utilization over the L-shaped core, 52% within a point
+UTILIZATION_DB ?= $(BUILD)/6_final.odb
+utilization: $(UTILIZATION_DB)
+	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1; \
+	  status=$$?; grep -E '^(core|standard cells|macros|fill|utilization|PASS|FAIL)|Error' $(LOGS)/utilization.log; test $$status -eq 0
+
+# the script must fail without a database, on a core that is not an L and on a figure far off
+utilization-fails: $(BUILD)/2_floorplan.odb
+	UTILIZATION_DB=$(BUILD)/no_such.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_missing.log 2>&1; test $$? -ne 0
+	grep -q 'no database' $(LOGS)/utilization_missing.log
+	$(OPENROAD) scripts/utilization_fault.tcl > $(LOGS)/utilization_fault.log 2>&1 || (tail -20 $(LOGS)/utilization_fault.log; exit 1)
+	UTILIZATION_DB=$(BUILD)/utilization_notch_fault.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_notch_fault.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL core' $(LOGS)/utilization_notch_fault.log
+	UTILIZATION_DB=$(BUILD)/utilization_area_fault.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_area_fault.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL utilization' $(LOGS)/utilization_area_fault.log
+
+# the clock report must fail without a database and on the placed database, before the tree
+clock-report-fails: $(BUILD)/3_place.odb
+	CLOCK_DB=$(BUILD)/no_such.odb $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_missing.log 2>&1; test $$? -ne 0
+	grep -q 'no database' $(LOGS)/clock_report_missing.log
+	CLOCK_DB=$(BUILD)/3_place.odb CLOCK_REPORT=$(BUILD)/reports/clock_fault.txt $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_fails.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL clock_fanout' $(BUILD)/reports/clock_fault.txt
+	grep -q '^FAIL sram_advance' $(BUILD)/reports/clock_fault.txt

@@ -1,5 +1,6 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
+source flow/dfe/repair.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func

@@ -1,5 +1,6 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
+source flow/dfe/repair.tcl
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -25,7 +26,9 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 
-repair_antennas -iterations 5 -ratio_margin 30
+# one round only: the incremental route after a second round of diodes ran for over 20
+# minutes, disabling the lane clock rules one net at a time, so the router repairs the rest
+repair_antennas -iterations 1 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -10,10 +10,10 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
-write_db $build/5_route.odb
+write_db $build/5_2_route.odb
 
-# long nets can still break the antenna rules after routing; the diodes need the
-# filler cells out of the way while they are placed
+# long nets can still break the antenna rules after routing. The filler cells are taken
+# out while the diodes are placed, or their legalization fails (DPL-0036)
 set round 1
 while {[check_antennas -report_file $build/reports/5_route_antennas.rpt] && $round <= 3} {
   remove_fillers

@@ -45,11 +45,19 @@ for cell in final.each_cell():
         print(f"stream: orphan cell {cell.name}")
         errors += 1
 
-# the notch holds the recovery block, so no layer may reach into it
+# the DEF reader draws the die as its bounding box, so the boundary is drawn again as the L
 with open(os.path.join(build, "6_final.def")) as definition:
     text = definition.read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-outline = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+scale = final.dbu * units
+outline = [(round(int(x) / scale), round(int(y) / scale))
+           for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+boundaries = [index for index in final.layer_indexes() if (final.get_info(index).layer, final.get_info(index).datatype) == (189, 4)]
+for index in boundaries:
+    top.shapes(index).clear()
+top.shapes(boundaries[0] if boundaries else final.layer(189, 4)).insert(pya.Polygon([pya.Point(x, y) for x, y in outline]))
+
+# the notch holds the recovery block, so no layer may reach into it
 if len(outline) != 6:
     print(f"stream: die area has {len(outline)} corners, not an L")
     errors += 1
@@ -58,13 +66,19 @@ else:
     die_y = max(y for x, y in outline)
     notch_x = max(x for x, y in outline if x < die_x)
     notch_y = max(y for x, y in outline if y < die_y)
-    scale = final.dbu * units
-    notch = pya.Box(round(notch_x / scale) + 1, round(notch_y / scale) + 1, round(die_x / scale), round(die_y / scale))
+    notch = pya.Box(notch_x, notch_y, die_x, die_y)
     for layer in final.layer_indexes():
-        touching = top.begin_shapes_rec_overlapping(layer, notch)
-        if not touching.at_end():
-            print(f"stream: layer {final.get_info(layer)} reaches into the notch at {touching.shape().bbox().transformed(touching.trans())}")
-            errors += 1
+        # the search goes by bounding box, which the L outline itself fills
+        shapes = top.begin_shapes_rec_overlapping(layer, notch)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            polygon = pya.Polygon(shape.bbox().enlarged(1)) if shape.is_text() else shape.polygon
+            inside = pya.Region(polygon.transformed(shapes.trans())) & pya.Region(notch)
+            if not inside.is_empty():
+                print(f"stream: layer {final.get_info(layer)} reaches into the notch at {inside.bbox()}")
+                errors += 1
+                break
+            shapes.next()
 
 final.write(os.path.join(build, "6_final.gds"))
 print(f"stream: wrote {os.path.join(build, '6_final.gds')} with {errors} errors")

@@ -235,15 +235,16 @@ def fullscale(lanes):
     driver = Driver(lanes, samples, events)
     rng = random.Random(1902)
 
-    # cursor to its positive rail, blind so that the feedback stays at zero
+    # cursor turned and grown to both rails, blind so that the feedback stays at zero
     driver.write(ADDR_CTRL, 0x0003)
     driver.write(ADDR_STEP, 0x00F0)
     driver.write(ADDR_THRESH, 0x0000)
+    driver.turn_cursor(rng)
     driver.grow_cursor(rng)
 
-    # the ffe is held by the smallest step, and the first conjugate feedback tap of lag 8 is
-    # driven to its positive rail and the direct one, after a return to blind mode, to its
-    # negative rail
+    # the ffe is held by the smallest step while the conjugate feedback tap of lag 8 is driven
+    # to its positive rail and, after a return to blind mode has cleared it, the direct one to
+    # its negative rail
     driver.write(ADDR_CTRL, 0x0000)
     driver.write(ADDR_STEP, 0x000F)
     driver.write(ADDR_THRESH, 0xFFFF)
@@ -303,7 +304,7 @@ class Driver:
     OUTER = 0.56
     INWARD = (1.85, 1.5, 1.12)
     ENOUGH = 64
-    LIMIT = 12000
+    LIMIT = 16000
 
     def __init__(self, lanes, samples, events):
         self.core = SaturationCore(lanes)
@@ -322,9 +323,9 @@ class Driver:
         self.events.append(write(len(self.samples) // 2, addr, data))
         self.registers.write(addr, data)
 
-    def check_limit(self, first, what):
+    def check_limit(self, first, failure):
         if len(self.samples) // 2 - first > self.LIMIT:
-            raise RuntimeError(f"{what} reached no rail within {self.LIMIT} pairs")
+            raise RuntimeError(f"{failure} within {self.LIMIT} pairs")
 
     def send(self, even, odd=(0, 0)):
         self.samples += [even, odd]
@@ -341,7 +342,7 @@ class Driver:
             return 384 * self.plan[n][0], 384 * self.plan[n][1]
         return 0, 0
 
-    # cursor sample that gives z = target, from the taps of today and the samples known so far
+    # cursor sample that gives z = target, from the current taps and the samples sent so far
     def solve(self, target):
         core = self.core
         m = len(self.samples) // 2
@@ -366,20 +367,37 @@ class Driver:
         gain = complex(core.w_re[self.cursor], core.w_im[self.cursor]) / 2 ** 18
         return (target - complex(re, im) / 2 ** 27) / gain
 
-    def steer(self, size, quadrant, force=False):
-        x = self.solve(complex(size * quadrant[0], size * quadrant[1]))
+    def aim(self, target, force=False):
+        x = self.solve(target)
         if max(abs(x.real), abs(x.imag)) > 0.98 and not force:
             return False
-        self.plan[len(self.samples) // 2 + 5] = quadrant
+        self.plan[len(self.samples) // 2 + 5] = (1 if target.real >= 0 else -1, 1 if target.imag >= 0 else -1)
         self.send((code(x.real), code(x.imag)))
         return True
 
+    def steer(self, size, quadrant, force=False):
+        return self.aim(complex(size * quadrant[0], size * quadrant[1]), force)
+
+    # A z of 0.625 + 0.84375j, turned by a multiple of 90 degrees, gives an error of about
+    # -1/8 + 1/16j in its own frame, which turns the cursor clockwise about six times faster
+    # than it grows it. Where the sample would pass 0.98 the cursor is grown instead.
+    TURN = complex(0.625, 0.84375)
+
+    def turn_cursor(self, rng):
+        first = len(self.samples) // 2
+        core = self.core
+        while core.w_im[self.cursor] > -core.w_re[self.cursor]:
+            self.check_limit(first, "the cursor did not turn to -45 degrees")
+            if not self.aim(self.TURN * 1j ** rng.randrange(4)):
+                self.steer(0.6, random_quadrant(rng), force=True)
+
     # With |z| = 0.6 the multimodulus error is about -0.14 for every symbol and grows the
-    # cursor, while the sample shrinks as 0.6 / cursor.
+    # cursor in its own direction, while the sample shrinks as 0.6 / cursor. From -45 degrees
+    # the real part reaches the positive rail and the imaginary part the negative one.
     def grow_cursor(self, rng):
         first = len(self.samples) // 2
-        while self.core.rails["ffe", "+"] < self.ENOUGH:
-            self.check_limit(first, "the cursor")
+        while min(self.core.rails["ffe", "+"], self.core.rails["ffe", "-"]) < self.ENOUGH:
+            self.check_limit(first, "the cursor reached no rail")
             self.steer(0.6, random_quadrant(rng), force=True)
 
     # The tap of lag 8 is pushed by a z whose quadrant follows the decision 8 symbols back.
@@ -391,7 +409,7 @@ class Driver:
     def push_feedback(self, rng, outward, rail):
         first = len(self.samples) // 2
         while self.core.rails["feedback", rail] < self.ENOUGH:
-            self.check_limit(first, f"a feedback tap on the {rail} rail")
+            self.check_limit(first, f"no feedback tap reached the {rail} rail")
             n = len(self.samples) // 2 + 5
             if (n // 8) % 8 == 0:
                 self.steer(self.OUTER, random_quadrant(rng), force=True)

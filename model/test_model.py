@@ -329,16 +329,17 @@ def test_fullscale_reaches_coefficient_rails():
     result = run(case.samples, case.events, gen_cases.LANES)
     rails = gen_cases.coefficient_rails(case, result, gen_cases.LANES)
     assert rails["ffe", "+"] > 0
+    assert rails["ffe", "-"] > 0
     assert rails["feedback", "+"] > 0
     assert rails["feedback", "-"] > 0
 
 
-def test_rail_driver_stops_when_no_rail_is_reached(monkeypatch):
-    def silent(driver, size, quadrant, force=False):
+def test_rail_driver_stops_when_it_makes_no_progress(monkeypatch):
+    def silent(driver, target, force=False):
         driver.send((0, 0))
         return True
 
     monkeypatch.setattr(gen_cases.Driver, "LIMIT", 200)
-    monkeypatch.setattr(gen_cases.Driver, "steer", silent)
-    with pytest.raises(RuntimeError, match="reached no rail"):
+    monkeypatch.setattr(gen_cases.Driver, "aim", silent)
+    with pytest.raises(RuntimeError, match="within 200 pairs"):
         gen_cases.fullscale(gen_cases.LANES)

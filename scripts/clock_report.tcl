@@ -3,6 +3,9 @@ source flow/libraries.tcl
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/4_cts.odb"}]
 set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build/reports/clock.txt"}]
+if {![file isfile $database]} {
+  error "clock_report: no database at '$database'"
+}
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -45,6 +48,7 @@ proc summary {values} {
 }
 
 set lines {}
+set failures {}
 lappend lines "database $database, parasitics [expr {$routed ? {extracted} : {estimated from placement}}]"
 lappend lines ""
 lappend lines [format "%-8s %-6s %8s %8s %8s %8s %8s" clock corner flops min mean max skew]
@@ -70,6 +74,9 @@ foreach corner {slow fast} {
         dict lappend lane_mean $corner,$lane $late
       }
     }
+    if {[llength $arrivals] == 0} {
+      error "clock_report: no arrivals on $clock in $corner"
+    }
     lassign [summary $arrivals] count low mean high skew
     dict set register_mean $corner,$clock $mean
     lappend lines [format "%-8s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner $count $low $mean $high $skew]
@@ -83,7 +90,12 @@ foreach key [lsort -dictionary [dict keys $lane_mean]] {
   lappend lines [format "%-8s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $lane $corner {*}[summary [dict get $lane_mean $key]]]
 }
 
-# SRAM clock advance against the mean of its own lane's registers and of all core registers
+# SRAM clock advance against the mean of its own lane's registers and of all core registers.
+# The slow window is the planned advance within 0.15 ns. At the fast corner the tap's buffers
+# give about half as much, and the lower end there still covers the SRAM inputs' 0.40 ns of
+# hold and 0.05 ns of uncertainty less a register's 0.12 ns clock-to-output.
+set advance_window(slow) [list [expr {$sram_clock_advance - 0.15}] [expr {$sram_clock_advance + 0.15}]]
+set advance_window(fast) {0.35 0.65}
 lappend lines ""
 lappend lines [format "%-60s %-6s %8s %8s %8s %8s" "SRAM clock pin" corner arrival lane all_regs advance]
 set sram_pins 0
@@ -96,11 +108,19 @@ foreach inst [$block getInsts] {
     set pin [get_pins "[$inst getName]/$pin_name"]
     incr sram_pins
     foreach corner {slow fast} {
+      if {![dict exists $lane_mean $corner,$lane]} {
+        error "clock_report: no registers of lane $lane in $corner"
+      }
       set arrival [late_arrival $pin $corner]
       set lane_registers [lindex [summary [dict get $lane_mean $corner,$lane]] 2]
       set all_registers [dict get $register_mean $corner,core_clk]
+      set advance [expr {$lane_registers - $arrival}]
       lappend lines [format "%-60s %-6s %8.3f %8.3f %8.3f %8.3f" [get_full_name $pin] $corner $arrival \
-        $lane_registers $all_registers [expr {$lane_registers - $arrival}]]
+        $lane_registers $all_registers $advance]
+      lassign $advance_window($corner) low high
+      if {$advance < $low || $advance > $high} {
+        lappend failures [format "sram_advance %s %s: %.3f ns, window %.2f to %.2f ns" [get_full_name $pin] $corner $advance $low $high]
+      }
     }
   }
 }
@@ -108,7 +128,48 @@ if {$sram_pins == 0} {
   error "clock_report: no SRAM clock pins"
 }
 
+# fanout of every net of the tree, from the clock ports down through buffers, inverters
+# and clock gates, because Liberty's fanout limit binds the tree too
+set tree_cells {^sg13g2_(buf|inv|dlygate\w*|slgcp)_}
+set pending {}
+foreach port {clk cfg_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set visited [dict create]
+set largest 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set largest [expr {max($largest, [llength $loads])}]
+  if {[llength $loads] > $clock_fanout} {
+    lappend failures "clock_fanout [$net getName]: [llength $loads] loads, limit $clock_fanout"
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![regexp $tree_cells [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+lappend lines ""
+lappend lines "clock tree: [dict size $visited] nets, largest fanout $largest, limit $clock_fanout"
+
+lappend lines ""
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+lappend lines "clock_report: [llength $failures] failed"
+
 set output [open $report w]
 puts $output [join $lines "\n"]
 close $output
 puts [join $lines "\n"]
+if {[llength $failures]} {
+  exit 1
+}

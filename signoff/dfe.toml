@@ -105,3 +105,14 @@ driver = "sg13g2_buf_4"
 [[rebuilt]]
 committed = "signoff/dfe.power.toml"
 built = "build/dfe/dfe.power.toml"
+
+# coverage points out of reach
+[[coverage.exclude]]
+module = "dfe_error"
+text = ["instant <= scaled > 20'd65535"]
+reason = "z lies within -2 to 2 and the outer level is 0.75 or more, so the decision-directed error is at most 1.25 per part and its power at most 3.125 (51200 in U2.14), below the clamp at 65535"
+
+[[coverage.exclude]]
+module = "dfe_feedback"
+text = ["if (value > 24'sd524287)", "else if (value < -24'sd524288)"]
+reason = "A clamps only when the lane sum and feedback taps 2 to 8 reach 32 in one part, which needs about fifteen coefficient parts at the 2.0 rail lined up with full-scale samples and outer decisions. The updates descend on an error that z holds to 1.25, so a coefficient reaches its rail only while the cursor, with a reach of about 2, cancels its term. Steering one part there takes the fullscale case thousands of symbols, so no run of the bench can build fifteen."

@@ -2,8 +2,8 @@
 
 module dfe_tb;
 
-  localparam int SAMPLE_DEPTH = 32768;
-  localparam int SYMBOL_DEPTH = 16384;
+  localparam int SAMPLE_DEPTH = 65536;
+  localparam int SYMBOL_DEPTH = 32768;
   localparam int EVENT_DEPTH = 1024;
   localparam int SLOT = 8;
   localparam int DRAIN_SLOTS = 6;
@@ -1062,6 +1062,7 @@ module dfe_tb;
       end
       wait_init("core reset against a STATUS read");
     end
+    $display("%0d STATUS reads were acknowledged after the core reset fell", late);
     if (late == 0)
       fail("no STATUS read was acknowledged after the core reset fell, so the snapshot across it went unchecked");
     final_status(16'h0000);

@@ -17,7 +17,7 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
   $inst getName
 }]]
 set sram_area [expr {[llength $srams] * $sram_length * $sram_width}]
-set core_target [expr {($cell_area_estimate + $sram_area) / $utilization}]
+set core_target [expr {($cell_area + $sram_area) / $utilization}]
 set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
 set core_height [expr {sqrt($core_target / ($aspect_ratio * $l_share))}]
 set core_width [expr {$aspect_ratio * $core_height}]

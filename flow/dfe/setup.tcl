@@ -36,16 +36,14 @@ set notch_width_share 0.35
 set notch_height_share 0.40
 set sram_halo 10.0
 
-# standard cells after scan and placement repair. Three lanes synthesize to 576,489 um2 of
-# cells, and scan and repair grew four lanes from 811,091 to 911,252 um2 (x1.1235), which
-# gives about 0.65 mm2. The outline is fixed from the measured area at RTL freeze.
-set synthesized_cell_area 576489
-set placement_growth 1.1235
-set cell_area_estimate [expr {$synthesized_cell_area * $placement_growth}]
+# standard cells of the frozen RTL after scan, the clock tree, repair and antenna diodes.
+# Run 5 measured 795,181 um2 after the tree, and global routing added about 1.2% there.
+set cell_area 805000
 
-# one lane synthesizes alone to 95,842 um2 of cells. Its channel is filled to half at
-# placement, because the clock tree, repair and hold buffers land there too.
-set lane_area_estimate [expr {95842 * $placement_growth}]
+# one lane synthesizes alone to 95,842 um2 of cells, and scan and repair grew four lanes
+# by 12.35%. Its channel is filled to half at placement, because the clock tree, repair
+# and hold buffers land there too.
+set lane_area_estimate [expr {95842 * 1.1235}]
 set lane_fill 0.50
 
 # routing
@@ -63,13 +61,6 @@ set placement_density 0.60
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set sram_clock_advance 1.0
-
-# timing repair
-# setup repair stays off until the RTL is pipelined for its clock, because at 12 ns of
-# negative slack it only grows the area. Hold is repaired regardless of setup misses.
-set repair_setup 0
-set hold_margin 0.03
-set hold_options [expr {$repair_setup ? {} : {-allow_setup_violations}}]
 
 # filler cells only: the decap cells break Metal1 spacing next to some cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
