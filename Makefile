@@ -17,7 +17,8 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 LOGS = $(BUILD)/logs
 
 .PHONY: synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
-  clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails FORCE
+  clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails FORCE
+.PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .DELETE_ON_ERROR:
 
@@ -51,13 +52,13 @@ $(BUILD)/global.inputs: $(BUILD)/floorplan.inputs FORCE
 	$(call inputs,$< flow/global_place.tcl flow/dfe/place.tcl flow/scan.tcl constraints/func.sdc)
 
 $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
-	$(call inputs,$< flow/detail_place.tcl)
+	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl flow/dfe/repair.tcl)
+	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
-	$(call inputs,$< flow/global_route.tcl flow/dfe/repair.tcl)
+	$(call inputs,$< flow/global_route.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
@@ -153,9 +154,33 @@ fourstate-fails: $(NETLIST)
 early: $(BUILD)/3_place.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_place.odb
 
+# the whole sign-off from a clean checkout: the command and the project's own checks, each
+# run whatever the others gave
+SIGNOFF_STEPS = command scan-shift fourstate stalled-power utilization clock-report
 signoff: $(BUILD)/6_final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory signoff-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-command: $(BUILD)/6_final.gds
 	$(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || (tail -20 $(LOGS)/power_sources.log; exit 1)
 	signoff run signoff/dfe.toml
+
+signoff-fourstate: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory fourstate NETLIST=$(BUILD)/6_final.v
+
+signoff-utilization: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory utilization
+
+signoff-stalled-power: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory stalled-power
+
+signoff-clock-report: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_final.odb
 
 # skew and insertion delay at the registers, and the SRAM clock advance
 CLOCK_DB ?= $(lastword $(wildcard $(BUILD)/4_cts.odb $(BUILD)/6_final.odb))
@@ -234,3 +259,14 @@ clock-report-fails: $(BUILD)/3_place.odb
 	CLOCK_DB=$(BUILD)/3_place.odb CLOCK_REPORT=$(BUILD)/reports/clock_fault.txt $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_fails.log 2>&1; test $$? -ne 0
 	grep -q '^FAIL clock_fanout' $(BUILD)/reports/clock_fault.txt
 	grep -q '^FAIL sram_advance' $(BUILD)/reports/clock_fault.txt
+
+# stalled standard-cell power against full load, from the busy and stalled windows of the workload run
+stalled-power: $(BUILD)/6_final.odb
+	scripts/stalled_power.sh 2>&1 | tee $(LOGS)/stalled_power.log
+
+# the check must fail on a copy of the final netlist with a buffer chain on the ungated clock
+stalled-power-fails: $(BUILD)/6_final.odb
+	tclsh scripts/stalled_power_fault.tcl $(BUILD)/6_final.v $(BUILD)/power_fault/fault.v
+	POWER_NETLIST=$(BUILD)/power_fault/fault.v POWER_WORK=$(BUILD)/power_fault scripts/stalled_power.sh > $(LOGS)/stalled_power_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/stalled_power_fails.log; test $$status -ne 0
+	grep -q '^FAIL stalled_power: stalled standard-cell power is' $(LOGS)/stalled_power_fails.log

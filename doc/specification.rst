@@ -953,3 +953,71 @@ hold the ``clk`` registers and chain 7 the ``cfg_clk`` registers. ``scan_en`` dr
 the test enable of every clock gate, so the gates are open in shift and work normally
 in capture. ``test_mode`` only bypasses the reset synchronizers. ``scan_en`` and
 ``test_mode`` are held low in ``func``.
+
+Floorplan
+---------
+
+The block is one flat L-shaped macro. The bounding box has an aspect ratio of 1.4 to 1,
+and the northeast notch, which holds the recovery block of the top, takes 35% of the
+width and 40% of the height. The core lies 10 um inside the die on every edge.
+
+The three lanes stand in a row along the south edge, lane 0 at the east end under the
+notch and lane 2 at the west edge. Each lane's two SRAMs are turned upright with their
+pins facing a channel between them, in which the lane's registers are spread in their
+east-west order. The hub (input stage, stall control, feedback, slicer, error unit,
+quantizer and output stage) fills the band above the lanes and the east end beside
+lane 0, and the register file lies at the west edge beside its pins.
+
+Outline
+~~~~~~~
+
+The outline is derived from the measured area so that the standard cells and SRAMs
+fill 52% of the L.
+
+===========================================  =====================
+Quantity                                     Value
+===========================================  =====================
+standard cells after the tree, run 5         795,181 um2
+added at global routing, run 5               about 1.2%
+standard-cell area allowed for               805,000 um2
+SRAMs, 6 x 702.83 x 136.97 um                577,600 um2
+L-shaped core at 52%                         2,658,846 um2
+share of the bounding box in the L           1 - 0.35 x 0.40 = 0.86
+core bounding box                            3,091,681 um2
+core height and width                        1,486.0 x 2,080.4 um
+die, rounded to rows and sites               2,100.48 x 1,508.22 um
+notch corner                                 1,365.12, 903.42 um
+die bounding-box area                        3.168 mm2
+===========================================  =====================
+
+Each lane channel is 306.24 um wide, so that one lane's cells (95,842 um2 after
+synthesis, 12.35% more after scan and repair) fill half of it.
+
+Clocking
+--------
+
+``core_clk`` runs at 137.5 MHz (7.2727 ns) and ``cfg_clk`` at 50 MHz. The two are
+asynchronous and meet only in the register file's four-phase handshakes and the reset
+synchronizers.
+
+The tree of ``core_clk`` is built with leaves of at most eight sinks, because the
+kit's fanout limit of 8 binds the clock nets too. Each clock gate is placed beside its
+register group and is a sink of the root tree, and the tree below it is built as a
+subtree of its own. A buffer that still drives more than eight branches gets one more
+level of buffers.
+
+The SRAMs are clocked early. The tree is built without their clock pins, and each lane's
+pair is then hung, through one buffer, on the tree net whose arrival lies closest to the
+register latency less the advance. The advance covers the SRAMs' hold requirement on
+their address, data and enable pins, which their registers launch at the register
+latency.
+
+=================  ==========  ======================================
+Corner             Advance     Window held by the clock report
+=================  ==========  ======================================
+slow, 1.08 V       1.0 ns      0.85 to 1.15 ns
+fast, 1.32 V       about 0.5   0.35 to 0.65 ns
+=================  ==========  ======================================
+
+Timing repair after the tree reads the constraints again, so the port budgets count
+from the propagated clock.

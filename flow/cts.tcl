@@ -1,6 +1,7 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
+source flow/buffer_chains.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func
@@ -17,9 +18,9 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_design
+repair_design -max_wire_length $max_wire_length
 if {$repair_setup} {
-  repair_timing -setup -skip_pin_swap
+  repair_setup_without_chains
 }
 
 # the scan enable is left free so that hold repair also sees the shift paths

@@ -1,5 +1,6 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
+source flow/buffer_chains.tcl
 
 read_db $build/3_global.odb
 read_constraints $sdc_func
@@ -10,9 +11,9 @@ set_dont_use $dont_use
 # repair leaves nets under case analysis alone, so the scan enable is released while its tree is built
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap
+repair_setup_without_chains
 
 detailed_placement
 optimize_mirroring

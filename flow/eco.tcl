@@ -41,8 +41,9 @@ if {$hold_slack < 0 || $setup_slack < 0} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   set_case_analysis 0 [get_ports scan_en]
+  repair_design -max_wire_length $max_wire_length
   if {$repair_setup} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -skip_buffering
   }
   detailed_placement
 

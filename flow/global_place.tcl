@@ -6,7 +6,9 @@ read_constraints $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 
-global_placement -density $placement_density
+# timing driven, because the lane adders' sums cross to their closed registers, which sit
+# free between the lane and the lane sum adder
+global_placement -density $placement_density -timing_driven
 source flow/dfe/place.tcl
 
 source flow/scan.tcl

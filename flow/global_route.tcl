@@ -1,6 +1,7 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
+source flow/buffer_chains.tcl
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -15,9 +16,14 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
+# repair on global-route parasitics. The incremental route starts after the repair, because
+# started before it, the router's edge usage wrapped round during repair (GRT-0228 in run 6).
 estimate_parasitics -global_routing
+repair_design -max_wire_length $max_wire_length
+# sizing only: buffering strung chains again here, and taking them out after global
+# routing crashes the router (remove_buffers in GlobalRouter::removeNet, run 6)
 if {$repair_setup} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -skip_buffering
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
@@ -29,6 +35,13 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # one round only: the incremental route after a second round of diodes ran for over 20
 # minutes, disabling the lane clock rules one net at a time, so the router repairs the rest
 repair_antennas -iterations 1 -ratio_margin 30
+
+# the diodes load their nets past the fanout limit of 8, so those nets are buffered again
+estimate_parasitics -global_routing
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -2,10 +2,13 @@ include = ["signoff/dfe.limits.toml", "signoff/dfe.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/dfe"
+
 [files]
-synth = "build/dfe/1_synth.v"
-odb = "build/dfe/6_final.odb"
-gds = "build/dfe/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -104,7 +107,7 @@ driver = "sg13g2_buf_4"
 # the feed points follow the outline, so make power-sources writes them from the routed database
 [[rebuilt]]
 committed = "signoff/dfe.power.toml"
-built = "build/dfe/dfe.power.toml"
+built = "$build/dfe.power.toml"
 
 # coverage points out of reach
 [[coverage.exclude]]

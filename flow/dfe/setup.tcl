@@ -57,6 +57,10 @@ set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.0}
 # placement
 set placement_density 0.60
 
+# wires longer than this get buffers at every repair_design, because an xnor2_1 drove a
+# 126 fF wire from lane 0's adder at a 1.7 ns slew, still inside Liberty's limit
+set max_wire_length 400
+
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
