@@ -17,7 +17,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 LOGS = $(BUILD)/logs
 
 .PHONY: synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
-  clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails FORCE
+  clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails scan-shift scan-shift-fails FORCE
 .PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .DELETE_ON_ERROR:
@@ -176,6 +176,9 @@ signoff-fourstate: $(BUILD)/6_final.odb
 signoff-utilization: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory utilization
 
+signoff-scan-shift: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift
+
 signoff-stalled-power: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory stalled-power
 
@@ -270,3 +273,15 @@ stalled-power-fails: $(BUILD)/6_final.odb
 	POWER_NETLIST=$(BUILD)/power_fault/fault.v POWER_WORK=$(BUILD)/power_fault scripts/stalled_power.sh > $(LOGS)/stalled_power_fails.log 2>&1; \
 	  status=$$?; grep FAIL $(LOGS)/stalled_power_fails.log; test $$status -ne 0
 	grep -q '^FAIL stalled_power: stalled standard-cell power is' $(LOGS)/stalled_power_fails.log
+
+# a shift through every scan chain of the final netlist
+scan-shift: $(BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --work $(BUILD)/scan $(BUILD)/6_final.v | tee $(LOGS)/scan_shift.log
+
+# the check must fail on a copy with chain 3 cut and a flop of chain 5 out of shift, and for those faults
+scan-shift-fails: $(BUILD)/6_final.odb
+	python3 scripts/scan_shift_fault.py $(BUILD)/6_final.v $(BUILD)/scan/shift_fault.v
+	python3 scripts/scan_shift.py --work $(BUILD)/scan $(BUILD)/scan/shift_fault.v > $(LOGS)/scan_shift_fails.log; \
+	  status=$$?; grep FAIL $(LOGS)/scan_shift_fails.log; test $$status -ne 0
+	grep -q '^chain 3 .*FAIL  trace stops' $(LOGS)/scan_shift_fails.log
+	grep -q '^chain 5 .*FAIL  expected a shift' $(LOGS)/scan_shift_fails.log

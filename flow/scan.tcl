@@ -17,21 +17,34 @@ proc flop_clock {inst} {
   return [get_name [lindex $clocks 0]]
 }
 
-# a flop whose data comes straight from a flop of the other clock is a synchronizer's first stage
+# a flop whose data comes from a flop of the other clock, directly or through inverters and
+# buffers (a source that resets to one is inverted), is a synchronizer's first stage
+proc source_flop {net} {
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      } else {
+        return [$inst getName]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 set domain [dict create]
 foreach inst $scan_flops {
   dict set domain [$inst getName] [flop_clock $inst]
 }
 set first_stages [dict create]
 foreach inst $scan_flops {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} continue
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set source [[$driver getInst] getName]
-    if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$inst getName]]} {
-      dict set first_stages [$inst getName] 1
-    }
+  set source [source_flop [[$inst findITerm D] getNet]]
+  if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$inst getName]]} {
+    dict set first_stages [$inst getName] 1
   }
 }
 

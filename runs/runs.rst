@@ -18,6 +18,23 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 3      as above                     detailed    --        --          --       --        0      --             --
                                     route
 4      hub pipelined, 28bf2d6       placement   -0.130    -5.19       -0.545   --        --     1.29 placed    ``r04_trial_gate``
+5      5630d94, setup repair after  clock tree  -0.035    -0.095      +0.032   --        --     1.373          ``r05_first_full_pass``
+       the tree, estimated outline
+5      as above                     global      -2.73     -84.4       -0.060   0         --     1.380          ``r05_first_full_pass``
+                                    route
+5      as above                     detailed    --        --          --       --        459    --             ``r05_first_full_pass``
+                                    route,
+                                    stopped
+6a     derived outline              placement   -1.992    -17.8       -0.613   --        --     --             ``r06_derived_outline``
+6b     chains removed               clock tree  -0.544    -3.10       +0.030   --        --     1.370          ``r06_derived_outline``
+6c     second repair sizes only     clock tree  -0.884    -6.05       +0.030   --        --     1.369          ``r06_derived_outline``
+6d     timing-driven placement,     placement   -0.072    -0.389      --       --        --     --             ``r06_derived_outline``
+       400 um wires, ef49e31
+6d     as above                     clock tree  -0.258    -0.874      +0.017   --        --     --             ``r06_derived_outline``
+6d     as above                     global      -3.67     -55.3       -0.463   0         --     1.433          ``r06_derived_outline``
+                                    route
+7      6d with a buf_4 and buf_8    clock tree  -0.551    -1.11       +0.028   --        --     --             ``r07_clock_power``
+       tree
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Area is the standard-cell and SRAM area of the database at that stage, six or eight

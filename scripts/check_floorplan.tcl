@@ -245,10 +245,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set last_is_first_stage 0
   if {[llength $flops]} {
     set last [lindex $flops end]
-    foreach driver [[[$last findITerm D] getNet] getITerms] {
-      if {[$driver isOutputSignal] && [[$driver getInst] findITerm SCD] ne "NULL"} {
-        if {[clock_of [$driver getInst]] ne [clock_of $last]} { set last_is_first_stage 1 }
+    set net [[$last findITerm D] getNet]
+
+    # back through inverters and buffers, since a source that resets to one is inverted
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[regexp {^sg13g2_(inv|buf)_} [[$source getMaster] getName]]} {
+          set next [[$source findITerm A] getNet]
+        } elseif {[$source findITerm SCD] ne "NULL" && [clock_of $source] ne [clock_of $last]} {
+          set last_is_first_stage 1
+        }
       }
+      set net $next
     }
   }
   incr stitched [llength $flops]

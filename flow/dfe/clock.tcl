@@ -12,10 +12,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# leaves of eight at most, because Liberty's fanout limit of 8 binds the tree too
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+# leaves of eight at most, because Liberty's fanout limit of 8 binds the tree too. The
+# trunk above the clock gates never stops, and in run 6 its 240 buf_16 drew over half of
+# the stalled power, so the tree is built from buf_4 and buf_8 with longer segments.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_size $clock_fanout -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers 150 -repair_clock_nets
 
 # a short tree can still hang more than eight branches on its root (sixteen on cfg_clk),
 # so such a buffer gets one more level of buffers, a group of eight loads each
