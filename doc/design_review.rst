@@ -77,7 +77,9 @@ First review
        tree, derived from the SRAM tables, and delay cells for the rest.
      - Post-route hold on every SRAM input at the slow and fast corners in the
        first full pass.
-     - open, needs the first full pass
+     - open. After the tree of run 6 the advance is 0.95 to 1.11 ns slow and 0.44
+       to 0.70 ns fast, and the worst SRAM-input hold slack is +0.245 ns slow and
+       +0.159 ns fast with placement parasitics. No routed figure yet.
    * - 7
      - The 5% gate at placement accepts negative slack before the SRAM advance and
        the tree's skew are charged.
@@ -86,7 +88,9 @@ First review
        first full pass within 2% of the period after the clock tree, with the
        advance in.
      - Post-CTS timing of the first full pass.
-     - open, needs the first full pass
+     - closed by run 5 (-0.035 ns after the tree, slow corner, advance in). On the
+       derived outline, run 6 reads -0.258 ns, a layout miss listed in the open
+       items.
    * - 8
      - ``slot_run`` is low after reset, so the eight initialization writes per lane
        could not happen.
@@ -95,7 +99,9 @@ First review
        low until every lane is done.
      - Four-state simulation after reset. Gate-level runs from random SRAM contents
        with the first symbols checked.
-     - open
+     - open. The four-state run passes on the RTL, the synthesized netlist and the
+       netlists after the tree and global routing. The gate-level runs need the
+       final netlist.
    * - 9
      - With the gates' test enable on ``test_mode`` the gates stay open in capture
        and a stuck enable goes untested.
@@ -103,7 +109,9 @@ First review
      - ``scan_en`` drives the test enable. ``test_mode`` only bypasses the reset
        synchronizers.
      - Scan shift simulation and the case analysis of the ``shift`` mode.
-     - open
+     - open. The scan shift simulation passes on all eight chains of the globally
+       routed netlists of runs 5 and 6. The final netlist and the ``shift`` mode's
+       sign-off timing are not run yet.
    * - 10
      - The multimodulus error (a square, a subtraction and a product) needs 9 to
        10 ns at the slow corner after the slicer input register.
@@ -111,7 +119,9 @@ First review
      - Two cycles for the multimodulus error and one for the quantizer, still ahead
        of the first update that uses it.
      - Placed timing of the trial netlist.
-     - open
+     - closed by run 5: after the tree the worst error-unit path has +0.029 ns at
+       the slow corner. On the derived outline of run 6 one error-unit path reads
+       -0.007 ns after the tree, inside the open setup miss.
    * - 11
      - The three-lane outline at 52% leaves less cell area than three lanes and the
        hub need.
@@ -119,7 +129,8 @@ First review
      - About 1,800 x 1,290 um for three lanes, with lane and hub areas given
        separately.
      - Outline derived from the measured area at RTL freeze.
-     - open
+     - open. The outline is derived from run 5 (3.168 mm2 die), but run 6 ended at
+       54.2% after global routing, and the lane channels are sized again in run 8.
 
 Second review
 -------------

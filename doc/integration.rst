@@ -75,3 +75,20 @@ with a via stack wherever a chip strap crosses a block strap of the same net. Th
 block's static IR drop is signed off from those feed points, and its limit of 3% per
 rail covers the drop inside the block only. The chip's own TopMetal2 grid and bumps
 add their drop on top of it, so the chip budget must leave room for both levels.
+
+Views
+-----
+
+``make handoff`` builds the views from the final database: the GDS, the LEF abstract,
+the netlist without fill cells, the SPEF, the constraints of each mode written flat,
+and Liberty models at the slow, typical and fast corners. Each model is written in an
+OpenROAD session of its own, because with several corners loaded the fast model takes
+the slow clock-to-output and hides hold misses at the top. The models are written
+without the block's own port drivers, since the top adds its own.
+
+The LEF abstract draws the L on the OVERLAP layer and covers Metal1 to TopMetal1 over
+the L only, so the notch and TopMetal2 stay free for the top. The abstract carries no
+antenna values on its pins, so the top should place an antenna diode at each net that
+enters the block. The fast SRAM model is characterized at -55 C, while the cells of
+the fast corner are at -40 C. The views have been built only from a database after the
+clock tree so far, not from a routed one.

@@ -990,8 +990,11 @@ notch corner                                 1,365.12, 903.42 um
 die bounding-box area                        3.168 mm2
 ===========================================  =====================
 
-Each lane channel is 306.24 um wide, so that one lane's cells (95,842 um2 after
-synthesis, 12.35% more after scan and repair) fill half of it.
+The lane row takes the core's width but for a corridor of 130 um at the east end, which
+holds the soft-symbol pins and the output registers. The lane channels share the rest
+equally, 372.96 um each on this outline, because the lanes of run 6 held 136,000 to
+166,000 um2 of cells each and filled channels sized from the synthesized lane area to
+68 to 83%.
 
 Clocking
 --------

@@ -29,6 +29,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/r
 utl::redirectFileAppendBegin $build/reports/6_final_summary.txt
 report_design_area
 utl::redirectFileEnd
+# hold at every SRAM input, at each corner, for the clock advance
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
+foreach corner {slow fast} {
+  report_checks -path_delay min -scene $corner -to $sram_inputs -group_path_count 10 -digits 3 -format end \
+    > $build/reports/6_final_sram_hold_$corner.txt
+}
+
 unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 20 -digits 3 > $build/reports/6_final_hold_scan.txt
 report_worst_slack -min -digits 3 >> $build/reports/6_final_hold_scan.txt

@@ -67,3 +67,37 @@ chain removal then crashed the router::
    2# grt::GlobalRouter::removeNet(odb::dbNet*)
 
 Setup repair after global routing and in the ECO stage was limited to sizing.
+
+Global routing of attempt d then finished with no overflow (Metal2 at 39%, Metal3 at
+37%). The global-route parasitics read -3.67 ns of setup and -0.463 ns of hold, and the
+design area grew to 1.433 mm2, which is 54.2% of the L against the 52% that the outline
+was derived for. The repair at global routing with a 400 um wire limit added 1,290
+buffers.
+
+.. image:: img/run6_global_route.png
+
+The picture shows why detailed routing of this database is slow. The lane channels are
+much fuller than planned, while the strip east of lane 0 under the notch is empty::
+
+  lane 2 channel:             136189 um2 of 201058 um2 (68%)
+  lane 1 channel:             166350 um2 of 201058 um2 (83%)
+  lane 0 channel:             157455 um2 of 201058 um2 (78%)
+  east strip under the notch:   2146 um2 of 282240 um2 (1%)
+  band above the lanes:       346654 um2 of 1041030 um2 (33%)
+
+The channels were sized for one lane's synthesized area with 12% growth filling half
+of them (about 108,000 um2), but each lane now holds 136,000 to 166,000 um2. Detailed
+routing spent over ten minutes at a single thread on one tile of its first iteration.
+The next floorplan should size the channels from the measured lane area and spread the
+330 um of the east strip over them.
+
+Detailed routing of attempt d was stopped after 31 minutes at 40% of its first
+iteration, with 7,346 violations counted so far and one thread busy for the last ten
+minutes, to free the machine for run 8 with wider channels::
+
+    Completing 40% with 7346 violations.
+    elapsed time = 00:21:58, memory = 3366.19 (MB).
+
+The scan shift simulation and the four-state run both passed on the netlist after global
+routing of attempt d (eight chains of 754, 754, 754, 754, 754, 754, 752 and 58 flops;
+no unknown control output in 1,572 core cycles).

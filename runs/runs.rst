@@ -33,9 +33,18 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 6d     as above                     clock tree  -0.258    -0.874      +0.017   --        --     --             ``r06_derived_outline``
 6d     as above                     global      -3.67     -55.3       -0.463   0         --     1.433          ``r06_derived_outline``
                                     route
+6d     as above                     detailed    --        --          --       --        7,346  --             ``r06_derived_outline``
+                                    route,      
+                                    stopped
 7      6d with a buf_4 and buf_8    clock tree  -0.551    -1.11       +0.028   --        --     --             ``r07_clock_power``
        tree
+8      run 7 with the lane          placement   -0.197    -0.734      --       --        --     --             ``r08_lane_channels``
+       channels widened to 373 um
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
+
+Slack at global routing comes from global-route parasitics, which read far worse
+than the tree stage (about 3 ns in runs 5 and 6). The DRC column counts detailed-router
+violations at the iteration where a stopped run ended.
 
 Area is the standard-cell and SRAM area of the database at that stage, six or eight
 SRAMs of 0.0963 mm2 each included. Run 3 used the hub RTL of that time, before the

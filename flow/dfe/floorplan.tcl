@@ -60,16 +60,19 @@ foreach layer [$tech getLayers] {
 
 # lane row: SRAMs upright in pairs, pins facing the channel between them,
 # lane 0 at the east end under the notch, the last lane at the west edge
-set channel_width [snap [expr {$lane_area_estimate / ($lane_fill * $sram_length)}] $site_width]
-set back_gap [snap 4.8 $site_width]
-set lane_pitch [expr {2 * $sram_width + $channel_width + $back_gap}]
-
 set pairs [dict create]
 foreach inst_name $srams {
   regexp {\[(\d+)\\?\]} $inst_name -> lane
   dict lappend pairs $lane $inst_name
 }
 set lanes [dict size $pairs]
+
+# the channels share the core's width, because run 6's lanes held 136,000 to 166,000 um2
+# each and filled channels sized from the synthesized lane area to 68 to 83%
+set back_gap [snap 4.8 $site_width]
+set channel_width [expr {$site_width * floor(($core_x1 - $core_x0 - $output_corridor - $lanes * 2 * $sram_width \
+  - ($lanes - 1) * $back_gap) / $lanes / $site_width)}]
+set lane_pitch [expr {2 * $sram_width + $channel_width + $back_gap}]
 dict for {lane pair} $pairs {
   if {[llength $pair] != 2 || $lane >= $lanes} {
     error "floorplan: lane $lane has SRAMs {$pair}"

@@ -40,11 +40,9 @@ set sram_halo 10.0
 # Run 5 measured 795,181 um2 after the tree, and global routing added about 1.2% there.
 set cell_area 805000
 
-# one lane synthesizes alone to 95,842 um2 of cells, and scan and repair grew four lanes
-# by 12.35%. Its channel is filled to half at placement, because the clock tree, repair
-# and hold buffers land there too.
-set lane_area_estimate [expr {95842 * 1.1235}]
-set lane_fill 0.50
+# the lane row leaves this much of the south edge east of lane 0 to the soft-symbol pins
+# and the output registers, and the lane channels share the rest
+set output_corridor 130.0
 
 # routing
 set min_signal_layer Metal2

@@ -8,27 +8,37 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/layout.png)
+![layout](runs/img/run6_global_route.png)
 
-The block is **not signed off**. The table below gives the specification's targets
-against the latest measured figures, with the run that produced each one.
+The block is **not signed off**. No whole `signoff` run has been made yet, because
+no routed database of the full design exists yet: detailed routing of run 6 was
+stopped in its first iteration, and run 8 with wider lane channels was started in its
+place. The table gives the
+specification's targets against the latest measured figures, with the run that
+produced each one. Runs 5 to 7 used the flow of commits ef49e31 (runs 5 and 6) and
+9c3a169 (run 7).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.2727 ns | worst slack -0.130 ns after placement, ideal clocks | run 4, commit 28bf2d6 | open until routed |
-| Trial netlist gate, placed | -0.36 ns (5%) | -0.130 ns, TNS -5.19 ns | run 4 | met |
-| Configuration clock | 20 ns | met at placement | run 4 | estimate |
-| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, commit cff45eb | met |
-| Bit-exact against the model, 4,000 symbols with random gaps | identical | identical in all 11 runs | bench, commit cff45eb | met |
-| Cells | about 33,000 (limit 66,000 x 1.5) | 41,132 with three lanes | run 4 | within the size bar |
-| Utilization over the L | 52% | 47% after placement, outline from an estimate | run 4 | open, outline not fixed |
-| Outline | L, 1.4:1, notch 35% x 40% | as derived by the floorplan script | flow | met in the floorplan |
-| SRAM clock advance | about 1.0 ns slow corner | 1.01 to 1.03 ns slow, 0.47 ns fast | clock report after the tree, run 3 | measured, hold not signed off |
-| Hold, slow and fast | >= 0 | +0.031 ns after global routing with the older hub | run 3 | open |
+| Core clock, slow corner, after the tree | 7.2727 ns, RTL freeze within 2% (-0.145 ns) | -0.035 ns on the estimated outline; -0.258 ns on the derived outline | runs 5 and 6d | RTL gate met in run 5; open on the derived outline |
+| Core clock, after global routing | slack >= 0 | -3.67 ns with global-route parasitics | run 6d | open, not extracted |
+| Hold, slow and fast | >= 0 | +0.017 ns after the tree; -0.463 ns with global-route parasitics | run 6d | open |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | 0.95 to 1.11 ns slow, 0.44 to 0.70 ns fast after the tree; lane 1 is 0.05 ns over at the fast corner | `make clock-report`, run 6d | open |
+| Hold at the SRAM inputs | >= 0 at both corners | +0.245 ns slow, +0.159 ns fast after the tree, placement parasitics | run 6d | not routed |
+| Clock tree | fanout <= 8, skew and insertion measured | 1,812 nets, largest fanout 8; core_clk at the registers 2.82 to 3.35 ns slow (0.54 ns spread), 1.38 to 1.78 ns fast | `make clock-report`, run 6d | measured |
+| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload` | met |
+| Bit-exact against the model, 4,000 symbols with random gaps | identical | identical in all 11 runs | bench | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage` | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` | met, in CI |
+| Cells | about 33,000 (limit 66,000 x 1.5) | 41,132 after synthesis with three lanes | run 6 | within the size bar |
+| Utilization over the L | 52% | 58.5% after the tree on the estimated outline; 54.2% after global routing on the derived outline | runs 5 and 6d | open |
+| Outline | L, 1.4:1, notch 35% x 40% | die 2,100.48 x 1,508.22 um (3.168 mm2), derived from run 5 | specification, floorplan | derived, not yet a locked limit |
+| Stalled standard-cell power | <= 15% of full load | 16.83% after the tree of run 6, 15.76% with the lighter tree of run 7 (placement parasitics) | `scripts/stalled_power.sh` | open |
 | Static IR drop | <= 3% per rail | not measured | | open |
-| Stalled standard-cell power | <= 15% of full load | not measured | | open |
 | DRC, LVS, antennas | clean | not run | | open |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | not run whole; lock, design, bench, mutants and the early checks run in CI | CI | open |
+| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops shift exactly | `scripts/scan_shift.py` on the globally routed netlists of runs 5 and 6 | met before detailed routing |
+| Four-state run, control outputs known after reset | no X | none on the RTL, the synthesized netlist and the netlists after the tree and global routing | `scripts/fourstate.sh` | met before detailed routing |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | not run whole; lock, design, bench, coverage, mutants and the early checks run in CI | CI | open |
 
 ## Repository
 
@@ -62,41 +72,62 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make ci` | model self-checks, vectors up to date, bench, mutants, flow through global placement, floorplan check (and its failing case), early sign-off |
 | `make place` | synthesis, scan, floorplan, grid and placement |
 | `make gds` | the flow to the final database and GDS |
-| `make signoff` | the whole flow from a clean checkout and every sign-off check |
+| `make signoff` | the whole flow from a clean checkout to GDS, the `signoff` command and the project's own checks |
+| `make handoff` | GDS, LEF abstract, netlist, SPEF, SDC of each mode and Liberty of each corner, with read-back checks |
+| `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate` | the project's own checks; each has a `-fails` target that must fail on a bad input |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 ## Status
 
-Figures in the table come from commit 28bf2d6 and the runs in `runs/runs.rst`. The
-picture shows the placed trial netlist of run 4, with the six SRAMs standing in lane
-pairs along the south edge, the hub in the band above them and the notch in the
-northeast.
-
 Closed:
 
-* The trial netlist: placed worst slack -0.130 ns against the gate of -0.36 ns at the
-  slow corner (run 4).
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench. All eleven bench runs pass bit-exact, the throughput figure
-  is 17.1875 Msym/s, and the mutant check passes.
-* The constraints of both modes pass the early sign-off checks (`sdc`, `constrained`,
-  `exceptions`) on the globally placed database.
-* The floorplan check holds the placed design to the floorplan and scan targets and is
-  seen to fail on a copy with a turned SRAM and a misplaced sample pin.
+  is 17.1875 Msym/s, coverage is 100% of lines and branches and the mutant check
+  passes (29 of 30 and 19 of 20). Coverage and mutants run in CI.
+* The RTL meets the freeze condition of the design review. After the tree with the SRAM
+  advance in, run 5 was within 2% of the period at the slow corner (-0.035 ns).
+* The outline is derived from run 5's measured cell area at 52% and recorded in the
+  specification's floorplan section (die 2,100.48 x 1,508.22 um, 3.168 mm2).
+* The project's own checks exist and are each seen to fail once on a bad input:
+  scan shift through every chain, the four-state run after reset, the stalled-power
+  figure, the utilization over the L, the clock report (skew, insertion delay, fanout
+  and SRAM advance), the floorplan check and the hand-off view checks.
 
 Open (each with its figure in `signoff/pending`):
 
-* The first full pass: the clock tree, global routing and detailed routing ran on
-  the trial netlist with an older hub (run 3, no overflow, no router violation), but
-  the stage stopped at antenna repair when the diodes could not be placed, so there is
-  no routed database or GDS yet and no whole `signoff` run. DRC, LVS, IR drop and
-  power are not measured.
-* Utilization is 48% on an outline derived from a cell-area estimate; the outline is
-  fixed at RTL freeze.
-* Coverage is not yet in CI, and the coefficient clamps are not reached by any run.
-* Review findings 6 and 7 wait for the first full pass (see the design review).
+* No routed database of the full design yet, so no GDS and no whole `signoff` run in
+  either mode. Run 5 (estimated outline) was stopped in detailed routing at 459
+  router violations when the outline was replaced. Run 6 (derived outline) reached
+  global routing with no overflow, but its lane channels are 68 to 83% full against a
+  plan of 50%, and detailed routing was stopped in its first iteration after 31 minutes, one
+  thread busy on a single tile (`runs/r06_derived_outline.rst`). Run 8 widens the
+  channels to 373 um.
+* Utilization is 54.2% of the L after global routing of run 6 against 52%, because
+  timing repair with a 400 um wire limit added more cells than the derivation allowed.
+* Setup after the tree is -0.258 ns on the derived outline (lane 1's multiplier and
+  lane 0's closed sum), outside the 2% of the period. Global-route parasitics read
+  -3.67 ns and -0.463 ns of hold; no extracted figure exists yet.
+* Stalled power is 15.76% with the lighter tree of run 7. The rest of the stalled
+  power follows the feedback unit's tap read pipeline, which runs every cycle by the
+  specification (`runs/r07_clock_power.rst`).
+* Each clock gate is a sink of the root tree, not near its root, so the ungated trunk
+  above the gates carries 95 to 111 delay buffers.
+* Review findings 6, 8, 9 and 11 wait for the routed database (see the design review).
+* IR drop, power, DRC, LVS, antennas, gate-level simulation and the hand-off views
+  built from a routed database have not been run.
 
-Known weaknesses of the tests: four mutants survive the bench (a slot started before
-the lanes' initialization ends, two lane registers whose missing reset does not show
-from a zero start, and the timing of the overflow snapshot). The error-power clamp
-can't be reached, because the slicer error is at most 1.25 per axis.
+Known weaknesses of the tests and checks:
+
+* Two mutants survive: lane 1's `preread` and `init_busy` losing their reset. Both are
+  nonzero only during the lanes' initialization, and a reset there repeats it with the
+  same words, so no output shows the difference.
+* Two coverage points are excluded. The error-power clamp cannot be reached, because
+  the decision-directed error is at most 1.25 per part. The saturation of the lane sum
+  A rests on an argument, not a bound: it needs about fifteen coefficient parts at
+  their rail at once, which no bench run builds.
+* The four-state run on the RTL cannot see a missing reset on a register that is loaded
+  before use, and the SRAM model ignores unknown enables.
+* The stalled-power figure comes from a zero-delay simulation (no glitches) at the
+  typical corner, and its windows are differences of runs assumed identical.
+* The scan shift simulation runs both clocks in phase and does not exercise capture.
