@@ -77,9 +77,9 @@ First review
        tree, derived from the SRAM tables, and delay cells for the rest.
      - Post-route hold on every SRAM input at the slow and fast corners in the
        first full pass.
-     - open. After the tree of run 6 the advance is 0.95 to 1.11 ns slow and 0.44
-       to 0.70 ns fast, and the worst SRAM-input hold slack is +0.245 ns slow and
-       +0.159 ns fast with placement parasitics. No routed figure yet.
+     - open. After the tree of run 8 the advance is 0.82 to 0.99 ns slow and 0.31
+       to 0.42 ns fast, and the worst SRAM-input hold slack is +0.169 ns slow and
+       +0.051 ns fast with placement parasitics. No routed figure yet.
    * - 7
      - The 5% gate at placement accepts negative slack before the SRAM advance and
        the tree's skew are charged.
@@ -129,8 +129,8 @@ First review
      - About 1,800 x 1,290 um for three lanes, with lane and hub areas given
        separately.
      - Outline derived from the measured area at RTL freeze.
-     - open. The outline is derived from run 5 (3.168 mm2 die), but run 6 ended at
-       54.2% after global routing, and the lane channels are sized again in run 8.
+     - open. The outline is derived from run 5 (3.168 mm2 die). Run 8 fills the L to
+       52.3% after global routing. The final figure needs the routed database.
 
 Second review
 -------------

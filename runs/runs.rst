@@ -39,7 +39,11 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 7      6d with a buf_4 and buf_8    clock tree  -0.551    -1.11       +0.028   --        --     --             ``r07_clock_power``
        tree
 8      run 7 with the lane          placement   -0.197    -0.734      --       --        --     --             ``r08_lane_channels``
-       channels widened to 373 um
+       channels widened to 373 um,
+       3bb143b
+8      as above                     clock tree  -0.014    -0.023      +0.031   --        --     1.357          ``r08_lane_channels``
+8      as above                     global      -0.542    -18.2       +0.008   0         --     1.383          ``r08_lane_channels``
+                                    route
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
