@@ -96,6 +96,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs $(BUILD)/5_3_eco.odb
 	$(TIME) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 
+# the final stage writes these views beside its database
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(TIME) klayout -zz -r flow/stream.py -rd build=$(BUILD) > $(LOGS)/6_stream.log 2>&1 || (tail -20 $(LOGS)/6_stream.log; exit 1)
 

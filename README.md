@@ -116,7 +116,9 @@ Open (each with its figure in `signoff/pending`):
   above the gates carries 87 to 111 delay buffers.
 * Review findings 6, 8, 9 and 11 wait for the routed database (see the design review).
 * IR drop, power, DRC, LVS, antennas, gate-level simulation and the hand-off views
-  built from a routed database have not been run.
+  built from a routed database have not been run. The stages after detailed routing
+  (antenna rounds, the ECO stage, the final stage, streaming and the hand-off views)
+  have not yet run on a routed database of the full design.
 
 Known weaknesses of the tests and checks:
 
