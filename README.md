@@ -48,10 +48,10 @@ produced each one. Runs 5 and 6 used the flow of commit ef49e31, run 7 that of
 | `model/` | bit-exact Python model, channel generator and case generator |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit) |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench and its open items |
+| `tb/` | self-checking top-level testbench, the four-state and scan-shift testbenches, the power harness and a clock-gate model |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Tcl flow on Yosys and OpenROAD, one script per stage; `flow/dfe/` holds the block's setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks (floorplan and scan targets, clock report, power feed points) |
+| `flow/` | Tcl flow on Yosys and OpenROAD, one script per stage (the ECO stage and the hand-off views included); `flow/dfe/` holds the block's settings, floorplan, placement, clock and repair files |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state run, stalled power, utilization, clock report) and the power feed points |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
