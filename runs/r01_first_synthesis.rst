@@ -8,14 +8,14 @@ where the RTL had to be pipelined.
 Cell count
 ----------
 
-===================  ==========  ========================================
-``LANES``            Cells       Source
-===================  ==========  ========================================
-4                    57,463      whole block, flow synthesis (Yosys, ABC)
-4, lane array        28,528      lane array alone, unit synthesis
-3, lane array        21,533      lane array alone, unit synthesis
+===================  ============  ========================================
+``LANES``            Cells         Source
+===================  ============  ========================================
+4                    57,463        whole block, flow synthesis (Yosys, ABC)
+4, lane array        28,528        lane array alone, unit synthesis
+3, lane array        21,533        lane array alone, unit synthesis
 3 (estimate)         about 50,500  whole block less the fourth lane
-===================  ==========  ========================================
+===================  ============  ========================================
 
 Both counts lie well above the planned 33,000 cells, and three lanes come nearer to
 it, so ``LANES`` was set to 3 (18 direct and 6 conjugate taps). The cases were

@@ -64,8 +64,14 @@ band above the lanes        33%         29%
 
 .. image:: img/run8_global_route.png
 
-Lane 1 is still the fullest channel. Detailed routing was started at twelve threads but could not finish
-within the session.
+Lane 1 is still the fullest channel. Detailed routing was started at twelve threads.
+Its first iteration took 11 minutes, against 31 minutes for 40% of it in run 6, and
+ended with a count like run 5's::
+
+  [INFO DRT-0199]   Number of violations = 20407.
+  [INFO DRT-0267] cpu time = 01:43:02, elapsed time = 00:11:25, memory = 3408.03 (MB)
+
+The session ended during its second iteration, so there is no routed database.
 
 With placement parasitics after the tree, the worst hold slack at an SRAM input is
 +0.169 ns at the slow corner and +0.051 ns at the fast corner (lane 2's ``B_DIN[6]``),

@@ -44,6 +44,10 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 8      as above                     clock tree  -0.014    -0.023      +0.031   --        --     1.357          ``r08_lane_channels``
 8      as above                     global      -0.542    -18.2       +0.008   0         --     1.383          ``r08_lane_channels``
                                     route
+8      as above                     detailed    --        --          --       --        20407  --             ``r08_lane_channels``
+                                    route,
+                                    first
+                                    iteration
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
