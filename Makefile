@@ -55,10 +55,10 @@ $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
 	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
-	$(call inputs,$< flow/global_route.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/global_route.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
@@ -169,9 +169,11 @@ signoff: $(BUILD)/6_final.gds
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the committed feed points must be the ones that this database's straps give
 signoff-command: $(BUILD)/6_final.gds
 	$(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || (tail -20 $(LOGS)/power_sources.log; exit 1)
-	signoff run signoff/dfe.toml
+	cmp $(BUILD)/dfe.power.toml signoff/dfe.power.toml || (echo "signoff/dfe.power.toml differs from this database's straps: make power-sources"; exit 1)
+	signoff run signoff/dfe.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff
 
 signoff-fourstate: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory fourstate NETLIST=$(BUILD)/6_final.v

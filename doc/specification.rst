@@ -1009,9 +1009,20 @@ register group and is a sink of the root tree, and the tree below it is built as
 subtree of its own. A buffer that still drives more than eight branches gets one more
 level of buffers.
 
+The clock gates then move to the top of their branches. The tree builder balances the
+shallow gated branches against the deep ones with delay buffers above the gates, which
+would run through a stall. Each gate is therefore moved up to the first tree net above it
+that also clocks something other than clock gates, the buffers that clocked only gates
+are removed (through one buffer for each eight gates where the net's fanout would
+otherwise pass eight), and the removed delay is put back as a chain of buffers below the
+gate, which stops with it. A gate stays where it is if its enable would keep less than
+0.5 ns of setup slack with the earlier clock.
+
 The SRAMs are clocked early. The tree is built without their clock pins, and each lane's
-pair is then hung, through one buffer, on the tree net whose arrival lies closest to the
-register latency less the advance. The advance covers the SRAMs' hold requirement on
+pair is then hung, through one buffer, on a net of the tree. The eight nets whose
+arrival lies closest to the register latency less the advance are tried in turn, and
+the pair keeps the one whose measured advance lies nearest the middle of the windows at
+both corners. The advance covers the SRAMs' hold requirement on
 their address, data and enable pins, which their registers launch at the register
 latency.
 

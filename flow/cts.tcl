@@ -2,6 +2,8 @@ source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
 source flow/buffer_chains.tcl
+source flow/clock_gates.tcl
+source flow/clock_fanout.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func
@@ -10,6 +12,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_lay
 set_dont_use $dont_use
 
 source flow/dfe/clock.tcl
+detailed_placement
+balance_clock_gates sg13g2_buf_4
 detailed_placement
 
 # port budgets follow the tree, so the constraints are read again before repair

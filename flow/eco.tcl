@@ -10,6 +10,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # extracted timing of the routed database
 define_process_corner -ext_model_index 0 X
@@ -32,17 +35,49 @@ proc cell_states {block} {
   return $states
 }
 
+# repair_timing -hold can leave endpoints that it does not mend (RSZ-0064; in run 8 it
+# placed no buffer for 152 of them). Each endpoint still short of hold gets a delay cell
+# in front of its own pin, where its setup slack has room for the cell's slow-corner delay.
+proc mend_hold_endpoints {} {
+  set mended 0
+  set skipped 0
+  # the paths go stale at the first edit, so their endpoints are read first
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach item $endpoints {
+    lassign $item pin hold
+    set setup [get_property $pin slack_max]
+    set cell [expr {$hold > -0.1 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+    if {$setup < 1.0} {
+      puts [format "eco: %s keeps %.3f ns of hold, with %.3f ns of setup" [get_full_name $pin] $hold $setup]
+      incr skipped
+      continue
+    }
+    incr mended
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name "hold_mend_$mended" -net_name "hold_mend_net_$mended"
+  }
+  puts "eco: $mended hold endpoints mended with a delay cell, $skipped left"
+}
+
 if {$hold_slack < 0 || $setup_slack < 0} {
   remove_fillers
   set before [cell_states $block]
   global_route -start_incremental
 
-  # hold first, because its buffers load the setup paths
+  # hold first, because its buffers load the setup paths. repair_design is left out: on
+  # the routed database of run 8 it stopped at RSZ-0074 on a net whose route the
+  # incremental router could not restore from the guides.
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  mend_hold_endpoints
   set_case_analysis 0 [get_ports scan_en]
-  repair_design -max_wire_length $max_wire_length
-  if {$repair_setup} {
+  if {$repair_setup && [worst_slack -max] < 0} {
     repair_timing -setup -skip_pin_swap -skip_buffering
   }
   detailed_placement
@@ -67,7 +102,9 @@ if {$hold_slack < 0 || $setup_slack < 0} {
   }
   puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
 
-  global_route -end_incremental
+  # the routes restored from the routed database overfill some global-route edges where
+  # detailed routing packed them (GRT-0116 in run 8), which the detailed router resolves
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 
   # the rerouted nets can break the antenna rules again

@@ -2,6 +2,7 @@ source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
 source flow/buffer_chains.tcl
+source flow/clock_fanout.tcl
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -35,6 +36,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # one round only: the incremental route after a second round of diodes ran for over 20
 # minutes, disabling the lane clock rules one net at a time, so the router repairs the rest
 repair_antennas -iterations 1 -ratio_margin 30
+split_clock_nets $clock_fanout sg13g2_buf_4
 
 # the diodes load their nets past the fanout limit of 8, so those nets are buffered again
 estimate_parasitics -global_routing

@@ -1,5 +1,12 @@
 set block [ord::get_db_block]
 
+# the fast corner's advance, about half of the slow one's from the same buffers
+set sram_clock_advance_fast 0.5
+# tree nets tried for each lane's SRAM clock tap
+set sram_tap_candidates 8
+# setup slack that a clock gate's enable keeps when the gate moves up the tree
+set clock_gate_enable_margin 0.5
+
 # the tree builder would balance the SRAMs with the registers, so their clock pins
 # leave the net until the register tree stands and then join it at an earlier tap
 set sram_clock_pins {}
@@ -19,38 +26,16 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -sink_clustering_size $clock_fanout -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -repair_clock_nets
 
-# a short tree can still hang more than eight branches on its root (sixteen on cfg_clk),
-# so such a buffer gets one more level of buffers, a group of eight loads each
+# a short tree can still hang more than eight branches on its root (sixteen on cfg_clk)
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $clock_buffers} continue
-  set net [[$inst findITerm X] getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] <= $clock_fanout} continue
-  set keyed [lmap iterm $loads {list {*}[[$iterm getInst] getLocation] $iterm}]
-  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-  set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name "[$inst getName]_split$group"
-    set branch [odb::dbNet_create $block $name]
-    $branch setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-    set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach item $members {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-  }
-  puts "[$inst getName]: [llength $loads] loads split into $groups groups"
+  set master [[$inst getMaster] getName]
+  if {$master ni $clock_buffers} continue
+  split_clock_net [[$inst findITerm X] getNet] $clock_fanout $master
 }
+
+# clock gates at the top of their branches, with the balancing delay below them
+raise_clock_gates $clock_buffers $clock_fanout sg13g2_buf_4 $clock_gate_enable_margin
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -91,6 +76,37 @@ foreach item $sram_clock_pins {
   regexp {\[(\d+)\\?\]} [$inst getName] -> lane
   dict lappend pairs $lane $iterm
 }
+# late rising arrival at a pin in one corner
+proc corner_arrival {pin corner} {
+  utl::redirectStringBegin
+  report_arrival -scene $corner -digits 4 $pin
+  set text [utl::redirectStringEnd]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "clock tree: no rising arrival at [get_full_name $pin] in $corner"
+  }
+  return $late
+}
+
+# mean register latency of each lane at both corners, against which the clock report
+# measures the advance
+set lane_latency [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == CLK"] {
+  if {![regexp {g_lane\\?\[(\d+)\\?\]} [get_full_name $pin] -> lane]} continue
+  foreach corner {slow fast} {
+    dict lappend lane_latency $corner,$lane [corner_arrival $pin $corner]
+  }
+}
+dict for {key values} $lane_latency {
+  dict set lane_latency $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# distance of an advance from the middle of its window, in half widths of the window, the
+# worse of the two corners
+proc advance_error {slow fast} {
+  global sram_clock_advance sram_clock_advance_fast
+  return [expr {max(abs($slow - $sram_clock_advance), abs($fast - $sram_clock_advance_fast)) / 0.15}]
+}
+
 dict for {lane iterms} $pairs {
   set x 0
   set y 0
@@ -99,29 +115,51 @@ dict for {lane iterms} $pairs {
     incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
   }
-  set best {}
-  set best_cost 1e9
+  # the candidates nearest the estimate are tried in turn, and the pair keeps the one whose
+  # measured advance lies nearest the middle of both windows, since the estimate misses
+  # the wire to a far tap (lane 2 of run 8 came 0.035 ns short on a shared tap)
+  set ranked {}
   foreach candidate $tree_nets {
     lassign $candidate net arrival net_x net_y
+    if {[llength [net_loads $net]] >= $clock_fanout} continue
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-    set cost [expr {abs($arrival - $target) * 1000.0 + $distance * 0.2}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
-    }
+    lappend ranked [list [expr {abs($arrival - $target) * 1000.0 + $distance * 0.2}] $candidate]
   }
-  lassign $best tap_net tap_arrival
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_candidates - 1}]]
+
   set name "sram_clock_lane$lane"
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] "${name}_buffer"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm X] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
+  set best {}
+  set best_error 1e9
+  foreach item $ranked {
+    set candidate [lindex $item 1]
+    [$buffer findITerm A] connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set slow 1e9
+    set fast 1e9
+    foreach iterm $iterms {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slow [expr {min($slow, [dict get $lane_latency slow,$lane] - [corner_arrival $pin slow])}]
+      set fast [expr {min($fast, [dict get $lane_latency fast,$lane] - [corner_arrival $pin fast])}]
+    }
+    set error [advance_error $slow $fast]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list {*}$candidate $slow $fast]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best tap_net tap_arrival tap_x tap_y slow fast
+  [$buffer findITerm A] connect $tap_net
+  puts [format "lane %s SRAM advance %.3f ns slow, %.3f ns fast" $lane $slow $fast]
   puts [format "lane %s SRAM clock from %s at %.3f ns, registers at %.3f ns" $lane [$tap_net getName] $tap_arrival $register_latency]
 }
 global_connect

@@ -1,0 +1,252 @@
+# Clock gates at the top of their branches.
+#
+# The tree builder takes each clock gate as a sink of the root tree and balances the
+# shallow gated branches against the deep ones with delay buffers above the gates. Those
+# buffers never stop: in run 8 the 87 of them drew 1.3 mW of the 10.7 mW of stalled power
+# after the tree. This step moves every clock gate up to the first tree net above it that
+# also clocks something other than clock gates, deletes the buffers that clocked only
+# gates, and puts the removed delay back as a chain of buffers below the gate, where it
+# stops with the gate. A gate is moved only if its enable keeps enable_margin of setup
+# slack after its clock comes earlier by the removed delay.
+
+proc clock_gate_master {master} {
+  return [string match *lgcp* $master]
+}
+
+# input pins of a net's loads
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# the cone of a clock net through clock buffers: the clock gates, the other sinks and the
+# buffers in it
+proc clock_cone {net buffers} {
+  set gates {}
+  set others 0
+  set cone_buffers {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[clock_gate_master $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    } elseif {$master in $buffers} {
+      lappend cone_buffers $inst
+      lassign [clock_cone [[$inst findITerm X] getNet] $buffers] below_gates below_others below_buffers
+      set gates [concat $gates $below_gates]
+      incr others $below_others
+      set cone_buffers [concat $cone_buffers $below_buffers]
+    } else {
+      incr others
+    }
+  }
+  return [list $gates $others $cone_buffers]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc late_rise {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+proc raise_clock_gates {buffers fanout chain_buffer enable_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # the arrival at the first load of each gate's output before the move, which the chain
+  # below the gate restores
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[clock_gate_master [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set reference [dict create]
+  foreach gate $gates {
+    set loads [net_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] == 0} continue
+    set load [lindex $loads 0]
+    dict set reference [$gate getName] [list $load [late_rise $load]]
+  }
+
+  # buffers whose cone holds clock gates and nothing else, taken at the top of each cone
+  set tops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $buffers} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    lassign [clock_cone $output $buffers] cone_gates others
+    if {[llength $cone_gates] == 0 || $others > 0} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $buffers} {
+      lassign [clock_cone [[[$driver getInst] findITerm X] getNet] $buffers] driver_gates driver_others
+      if {$driver_others == 0} continue
+    }
+    lappend tops $inst
+  }
+
+  set moved {}
+  set removed 0
+  set added_fanout 0
+  foreach top $tops {
+    set trunk [[$top findITerm A] getNet]
+    lassign [clock_cone [[$top findITerm X] getNet] $buffers] cone_gates others cone_buffers
+    set cone_buffers [concat [list $top] $cone_buffers]
+    set trunk_arrival [late_rise [$top findITerm A]]
+
+    # the enable of each gate must keep its margin with the earlier clock
+    set fits 1
+    foreach gate $cone_gates {
+      set earlier [expr {[late_rise [$gate findITerm CLK]] - $trunk_arrival}]
+      set slack [get_property [get_pins "[$gate getName]/GATE"] slack_max]
+      if {$slack - $earlier < $enable_margin} {
+        puts [format "clock gates: %s stays below %s: enable slack %.3f ns, clock earlier by %.3f ns" \
+          [$gate getName] [$top getName] $slack $earlier]
+        set fits 0
+      }
+    }
+    if {!$fits} continue
+
+    # the trunk net takes the gates directly, or through one buffer for each group of up to
+    # eight when that would break the fanout limit
+    set free [expr {$fanout - [llength [net_loads $trunk]] + 1}]
+    set count [llength $cone_gates]
+    set groups [expr {$count <= $free ? 0 : int(ceil($count / double($fanout)))}]
+    if {$groups > $free} {
+      puts "clock gates: $count gates below [$top getName] do not fit the fanout of [$trunk getName]"
+      continue
+    }
+
+    set top_name [$top getName]
+    set cone_nets [lmap buffer $cone_buffers {[$buffer findITerm X] getNet}]
+    foreach gate $cone_gates {
+      [$gate findITerm CLK] disconnect
+    }
+    foreach buffer $cone_buffers {
+      odb::dbInst_destroy $buffer
+      incr removed
+    }
+    foreach net $cone_nets {
+      if {[llength [$net getITerms]]} {
+        error "clock gates: [$net getName] still has pins after its buffers were removed: [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]}]"
+      }
+      odb::dbNet_destroy $net
+    }
+    if {$groups == 0} {
+      foreach gate $cone_gates {
+        [$gate findITerm CLK] connect $trunk
+      }
+    } else {
+      set keyed [lmap gate $cone_gates {list {*}[$gate getLocation] $gate}]
+      set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+      set size [expr {int(ceil($count / double($groups)))}]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "${top_name}_gates$group"
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [$db findMaster [[$top getMaster] getName]] "${name}_buffer"]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm X] connect $net
+        foreach item $members {
+          [[lindex $item 2] findITerm CLK] connect $net
+        }
+        incr added_fanout
+      }
+    }
+    set moved [concat $moved $cone_gates]
+  }
+  global_connect
+  puts "clock gates: [llength $moved] of [llength $gates] moved up, $removed buffers above them removed, $added_fanout fanout buffers added"
+
+  # the moved gates and the arrival at their first load before the move
+  global clock_gate_reference
+  set clock_gate_reference [dict create]
+  foreach gate $moved {
+    set name [$gate getName]
+    if {[dict exists $reference $name]} {
+      lassign [dict get $reference $name] load before
+      dict set clock_gate_reference $name [list "[[$load getInst] getName]/[[$load getMTerm] getName]" $before]
+    }
+  }
+  balance_clock_gates $chain_buffer
+}
+
+# Delay chains below the moved gates, one buffer a round, until each gate's first load is
+# back near its arrival before the move: a buffer is added where the load comes more than
+# 0.05 ns early and the chain's first buffer is taken out where it comes more than 0.08 ns
+# late, so that a buffer of about 0.1 ns cannot swing between the two. It runs again once
+# the tree's new buffers are legalized, whose moves and the SRAM taps shift the arrivals.
+proc balance_clock_gates {chain_buffer} {
+  global clock_gate_reference clock_gate_delays
+  if {![info exists clock_gate_delays]} {
+    set clock_gate_delays 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $chain_buffer]
+  set added 0
+  set removed 0
+  for {set round 1} {$round <= 40} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name item} $clock_gate_reference {
+      lassign $item load_pin before
+      set gate [$block findInst $name]
+      set short [expr {$before - [get_property [get_pins $load_pin] arrival_max_rise]}]
+      set output [$gate findITerm GCLK]
+      set net [$output getNet]
+      if {$short > 0.05} {
+        set chain_name "clock_gate_delay_[incr clock_gate_delays]"
+        set chain_net [odb::dbNet_create $block $chain_name]
+        $chain_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $master "${chain_name}_buffer"]
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        $output disconnect
+        $output connect $chain_net
+        [$buffer findITerm A] connect $chain_net
+        [$buffer findITerm X] connect $net
+        incr added
+        incr changed
+      } elseif {$short < -0.08} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} continue
+        set head [[lindex $loads 0] getInst]
+        if {![string match clock_gate_delay_* [$head getName]]} continue
+        set next [[$head findITerm X] getNet]
+        $output disconnect
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $net
+        $output connect $next
+        incr removed
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+  }
+  global_connect
+  estimate_parasitics -placement
+  set worst 0.0
+  dict for {name item} $clock_gate_reference {
+    lassign $item load_pin before
+    set error [expr {[get_property [get_pins $load_pin] arrival_max_rise] - $before}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_gate_delay_* [$inst getName]]} {
+      incr total
+    }
+  }
+  puts [format "clock gates: %d delay buffers added and %d removed, %d below the moved gates, largest arrival change %.3f ns" \
+    $added $removed $total $worst]
+}
