@@ -64,10 +64,10 @@ $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/eco.tcl flow/dfe/repair.tcl)
+	$(call inputs,$< flow/extract.tcl flow/eco.tcl flow/dfe/repair.tcl)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
-	$(call inputs,$< flow/final.tcl flow/stream.py)
+	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 	$(TIME) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -91,10 +91,13 @@ $(BUILD)/5_route.odb: $(BUILD)/route.inputs $(BUILD)/5_1_grt.odb
 	$(TIME) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
+	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef $(TIME) $(OPENROAD) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || (tail -20 $(LOGS)/5_route_extract.log; exit 1)
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs $(BUILD)/5_3_eco.odb
 	$(TIME) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_SPEF=$(BUILD)/6_final.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/6_final_extract.log 2>&1 || (tail -20 $(LOGS)/6_final_extract.log; exit 1)
+	$(OPENROAD) flow/final_report.tcl > $(LOGS)/6_final_report.log 2>&1 || (tail -20 $(LOGS)/6_final_report.log; exit 1)
 
 # the final stage writes these views beside its database
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;

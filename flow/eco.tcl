@@ -14,9 +14,8 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# extracted timing of the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# extracted timing of the routed database, from the stage's extraction session
+read_spef $build/5_route.spef
 unset_case_analysis [get_ports scan_en]
 set hold_slack [worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
@@ -65,21 +64,19 @@ proc mend_hold_endpoints {} {
   puts "eco: $mended hold endpoints mended with a delay cell, $skipped left"
 }
 
-if {$hold_slack < 0 || $setup_slack < 0} {
+if {$hold_slack < 0} {
   remove_fillers
   set before [cell_states $block]
   global_route -start_incremental
 
-  # hold first, because its buffers load the setup paths. repair_design is left out: on
-  # the routed database of run 8 it stopped at RSZ-0074 on a net whose route the
-  # incremental router could not restore from the guides.
+  # hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net
+  # whose route the incremental router could not restore from the guides
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   mend_hold_endpoints
   set_case_analysis 0 [get_ports scan_en]
-  if {$repair_setup && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_pin_swap -skip_buffering
-  }
+  # no setup repair here: repair_timing -setup stopped with a segmentation fault on the
+  # routed database of run 8 with its SPEF read, so setup is closed before routing
   detailed_placement
 
   # wires of every net on a new, resized or moved cell are routed again

@@ -11,31 +11,8 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# extract_parasitics drops the router's min-area patches, so the views are written first
+# the views are written from this session, and the parasitics come from an extraction
+# session of their own (flow/extract.tcl), which the reports then read
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-
-report_checks -path_delay max -group_path_count 20 -digits 3 > $build/reports/6_final_setup.txt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $build/reports/6_final_hold.txt
-report_tns -digits 3 > $build/reports/6_final_summary.txt
-report_worst_slack -max -digits 3 >> $build/reports/6_final_summary.txt
-report_worst_slack -min -digits 3 >> $build/reports/6_final_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/6_final_summary.txt
-utl::redirectFileAppendBegin $build/reports/6_final_summary.txt
-report_design_area
-utl::redirectFileEnd
-# hold at every SRAM input, at each corner, for the clock advance
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
-foreach corner {slow fast} {
-  report_checks -path_delay min -scene $corner -to $sram_inputs -group_path_count 10 -digits 3 -format end \
-    > $build/reports/6_final_sram_hold_$corner.txt
-}
-
-unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -group_path_count 20 -digits 3 > $build/reports/6_final_hold_scan.txt
-report_worst_slack -min -digits 3 >> $build/reports/6_final_hold_scan.txt
