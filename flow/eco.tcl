@@ -104,13 +104,10 @@ if {$hold_slack < 0} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 
-  # the rerouted nets can break the antenna rules again
-  set round 1
-  while {[check_antennas -report_file $build/reports/5_3_eco_antennas.rpt] && $round <= 3} {
-    repair_antennas -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
-    incr round
-  }
+  # Rerouted nets can break the antenna rules again, but they are only reported here. On
+  # run 8, repair_antennas left guides marked congested, since the restored routes overfill
+  # global-route edges, and detailed_route then stopped at DRT-0352.
+  check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
   filler_placement $fill_cells
   global_connect
 }
