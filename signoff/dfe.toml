@@ -21,6 +21,37 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# crossings between cfg_clk and core_clk, by the register file's four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.cfg_run", "u_regfile.core_quiet", "u_regfile.reload_grant", "u_regfile.reload_req", "u_regfile.take_ack", "u_regfile.take_req"]
+reason = "handshake requests and acknowledges, each from a flip-flop through a dfe_sync of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.held_qam", "u_regfile.held_freeze", "u_regfile.held_mu_ffe", "u_regfile.held_mu_fbe", "u_regfile.held_thresh", "u_regfile.held_overflow_clear"]
+reason = "held values, stable from request to take and loaded into the core copies only under the synchronized take or reload request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.snapshot_dd", "u_regfile.snapshot_init_done", "u_regfile.snapshot_overflow", "u_regfile.snapshot_power"]
+to = ["reg_rdata"]
+reason = "status snapshot, taken in the core at the request and loaded into reg_rdata only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.release_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through dfe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_regfile.u_cfg_reset_sync.meta", "u_regfile.u_cfg_reset_sync.release_n"]
+modes = ["func"]
+reason = "configuration reset, asserted asynchronously and released through dfe_reset_sync"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
