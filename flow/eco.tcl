@@ -64,10 +64,34 @@ proc mend_hold_endpoints {} {
   puts "eco: $mended hold endpoints mended with a delay cell, $skipped left"
 }
 
-if {$hold_slack < 0} {
+# nets that reached detailed routing without a route: in run 9 the three clock nets split
+# after global routing got no guides and stayed open, so they are routed here
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend unrouted $net
+}
+puts "eco: [llength $unrouted] nets without a route: [lmap net $unrouted {$net getName}]"
+
+if {$hold_slack < 0 || [llength $unrouted]} {
   remove_fillers
   set before [cell_states $block]
   global_route -start_incremental
+
+  # the incremental route takes only nets made or changed while it is open, and a pin
+  # taken off and put back was not enough (run 9), so each such net is made again
+  foreach net $unrouted {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}_eco"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
 
   # hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net
   # whose route the incremental router could not restore from the guides
