@@ -71,7 +71,64 @@ ended with a count like run 5's::
   [INFO DRT-0199]   Number of violations = 20407.
   [INFO DRT-0267] cpu time = 01:43:02, elapsed time = 00:11:25, memory = 3408.03 (MB)
 
-The session ended during its second iteration, so there is no routed database.
+A later session ran detailed routing again from the same global-route database at
+twelve threads. It ended with no violation after 17 iterations (20,407, 6,015, 5,401,
+190, 30 and then 27 to 8 until the last), and one round of antenna repair took the 30
+antenna nets the router left to none. The routing stage took 47 minutes, at a peak of
+4.8 GB::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+Extracted timing
+----------------
+
+The routed database was extracted with the platform's rules in a session of its own
+and its SPEF read back::
+
+  tns max -21.053
+  worst slack max -0.695
+  worst slack min -0.123
+
+The same extraction read in the session that ran it gave +1.104 ns of setup and
+-0.076 ns of hold, 1.8 ns apart on the worst path, so the stages now read the written
+SPEF. Of the 85 setup endpoints below zero, 45 are recovery checks from the core reset's
+release register (-0.655 ns). Its net reaches about 5,000 reset pins through 33 buffers
+in series, most of them long-wire repeaters. Another 26 start at the hub's ``upd_mu``
+register, which reaches the lanes' update logic combinationally in cycle 3, since a lane
+takes the step size from the port before its bundle register loads (``step_mu``). That
+path crosses the lane row twice through 20 repeaters (-0.695 ns). The rest are lane
+paths of about 24 logic levels that lose 0.34 ns to the clock spread.
+
+ECO stage
+---------
+
+The ECO stage had never run on a routed database, and it stopped six times before it
+reached its detailed route. Each stop led to a change in the committed stage:
+
+==========================================  =============================================
+Stop                                        Change
+==========================================  =============================================
+repair_design: RSZ-0074, a net whose route  repair_design left out of the ECO stage
+the incremental router did not restore
+timing paths read after the first edit      endpoints read before any edit
+(segmentation fault)
+global_route -end_incremental: GRT-0116     routing adjustments as in global routing,
+                                            congestion allowed
+detailed_route: DRT-1010, non-orthogonal    extraction in a session of its own
+wires after extraction in the session
+repair_timing -setup: segmentation fault    no setup repair in the ECO stage
+with the SPEF read
+detailed_route after repair_antennas:       antennas reported, not repaired, after the
+DRT-0352, congested guides                  ECO route
+==========================================  =============================================
+
+In the last attempt, hold repair placed 10 buffers and left no endpoint below zero on
+the SPEF's figures, and the ECO's detailed route of the 869 nets on moved or new cells
+ended with no violation in five iterations (4,795, 1,743, 1,684, 12, 0). Eight nets then
+broke the antenna rules, and the antenna round stopped at DRT-0352. Run 8 was left
+there, without a final database or GDS, since run 9 carries the same placement with
+the new clock structure.
 
 With placement parasitics after the tree, the worst hold slack at an SRAM input is
 +0.169 ns at the slow corner and +0.051 ns at the fast corner (lane 2's ``B_DIN[6]``),

@@ -48,6 +48,16 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
                                     route,
                                     first
                                     iteration
+8      as above, routed again       detailed    -0.695    -21.1       -0.123   --        0      --             ``r08_lane_channels``
+       at twelve threads            route,
+                                    extracted
+9      run 8's placement, clock     clock tree  -0.020    -0.054      +0.029   --        --     1.359          ``r09_clock_gates``
+       gates moved up, 6291784
+9      as above                     global      -0.733    -24.7       -0.137   0         --     1.386          ``r09_clock_gates``
+                                    route
+9      as above                     detailed    -1.974    -33.0       -0.113   --        0      --             ``r09_clock_gates``
+                                    route,
+                                    extracted
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

@@ -8,37 +8,40 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/run8_global_route.png)
+![layout](runs/img/run9_route.png)
 
-The block is **not signed off**. No whole `signoff` run has been made yet, because
-no routed database of the full design exists yet: detailed routing of run 6 was
-stopped in its first iteration, and run 8 with wider lane channels reached global
-routing with no overflow but not the end of detailed routing. The table gives the
-specification's targets against the latest measured figures, with the run that
-produced each one. Runs 5 and 6 used the flow of commit ef49e31, run 7 that of
-9c3a169 and run 8 that of 3bb143b.
+The block is **not signed off**. Run 9 is the first full pass: it reached a routed
+database, a GDS and a whole `signoff run` in both modes (`make signoff`, flow of
+commit 3d77637), which ended in SIGNOFF FAIL with 22 checks passed. DRC, gate-level
+simulation, equivalence, IR drop, power, placement, the grid and the macros pass. Setup
+and recovery at the slow corner, hold, antennas, slew and capacitance, three open clock
+nets and the run record miss. The table gives the specification's targets against the
+latest measured figures, with the run that produced each one (`runs/runs.rst`). Runs 8
+and 9 used the flows of commits 3bb143b and 6291784 to 3d77637.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, after the tree | 7.2727 ns, RTL freeze within 2% (-0.145 ns) | -0.014 ns (TNS -0.023 ns) on the derived outline with wider lane channels; -0.035 ns on the estimated outline | runs 8 and 5 | met |
-| Core clock, after global routing | slack >= 0 | -0.542 ns (TNS -18.2 ns) with global-route parasitics | run 8 | open, not extracted |
-| Hold, slow and fast | >= 0 | +0.031 ns after the tree, +0.008 ns with global-route parasitics | run 8 | open until routed |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | 0.82 to 0.99 ns slow, 0.31 to 0.42 ns fast after the tree; lane 2 is 0.035 ns short at both corners | `make clock-report`, run 8 | open |
-| Hold at the SRAM inputs | >= 0 at both corners | +0.169 ns slow, +0.051 ns fast after the tree, placement parasitics | run 8 | not routed |
-| Clock tree | fanout <= 8, skew and insertion measured | 1,671 nets, largest fanout 8; core_clk at the registers 2.65 to 3.04 ns slow (0.39 ns spread), 1.29 to 1.51 ns fast (0.22 ns) | `make clock-report`, run 8 | measured |
-| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload` | met |
-| Bit-exact against the model, 4,000 symbols with random gaps | identical | identical in all 11 runs | bench | met |
+| Core clock, setup at the slow corner, extracted | slack >= 0 | -20.245 ns in sign-off, from three open clock nets; -1.974 ns on the project's extraction before the ECO (run 8: -0.695 ns) | `signoff run`, run 9 | open |
+| Recovery of the core reset | slack >= 0 | -2.505 ns, 151 endpoints (33 buffers in series on the reset net) | `signoff run`, run 9 | open |
+| Hold, both modes, slow and fast | slack >= 0 | -0.377 ns slow, -0.157 ns fast (15 endpoints); removal -0.026 ns at the reset synchronizer in `shift` | `signoff run`, run 9 | open |
+| RTL freeze: setup after the tree within 2% | -0.145 ns | -0.020 ns (run 9), -0.014 ns (run 8), -0.035 ns (run 5) | flow reports | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | 0.91 to 1.08 ns slow, 0.37 to 0.47 ns fast after the tree | `make clock-report`, run 9 | met after the tree |
+| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.229 ns slow, +0.077 ns fast | final reports, run 9 | met |
+| Stalled standard-cell power | <= 15% of full load | 14.34% after the tree (9.72 of 67.81 mW); 15.64% in run 8 | `scripts/stalled_power.sh`, run 9 | met after the tree |
+| Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 | met |
+| DRC, LVS | clean | DRC clean; LVS fails only on the three open clock nets | `signoff run`, run 9 | open (LVS) |
+| Antennas | none | 4 nets, worst ratio 1,104 against 200 | `signoff run`, run 9 | open |
+| Clock tree | fanout <= 8, skew and insertion measured | largest fanout 8; registers 2.55 to 3.10 ns slow (0.55 ns spread) after the tree | `make clock-report`, run 9 | measured |
+| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload` | met |
+| Bit-exact against the model, 4,000 symbols with random gaps | identical | identical in all bench runs, on RTL and on the synthesized and final netlists | bench, `signoff run` gatesim | met |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage` | met, in CI |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` | met, in CI |
-| Cells | about 33,000 (limit 66,000 x 1.5) | 41,132 after synthesis with three lanes | run 6 | within the size bar |
-| Utilization over the L | 52% | 52.3% after global routing (51.3% after the tree) on the derived outline; 58.5% on the estimated outline | runs 8 and 5 | within a point before detailed routing |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 41,126 after synthesis with three lanes | `signoff run` size | within the size bar |
+| Utilization over the L | 52% | 52.3% after global routing (run 8); final figure below | `make utilization` | see below |
 | Outline | L, 1.4:1, notch 35% x 40% | die 2,100.48 x 1,508.22 um (3.168 mm2), derived from run 5 | specification, floorplan | derived, not yet a locked limit |
-| Stalled standard-cell power | <= 15% of full load | 15.64% after the tree of run 8 (10.73 of 68.62 mW); 16.83% with the buf_16 tree of run 6 (placement parasitics) | `scripts/stalled_power.sh` | open |
-| Static IR drop | <= 3% per rail | not measured | | open |
-| DRC, LVS, antennas | clean | not run | | open |
-| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops shift exactly | `scripts/scan_shift.py` on the globally routed netlists of runs 5 and 6 | met before detailed routing |
-| Four-state run, control outputs known after reset | no X | none on the RTL, the synthesized netlist and the netlists after the tree and global routing | `scripts/fourstate.sh` | met before detailed routing |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | not run whole; lock, design, bench, coverage, mutants and the early checks run in CI | CI | open |
+| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops shift exactly on the globally routed netlists of runs 5 and 6 | `scripts/scan_shift.py` | see below |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the synthesized, post-tree and globally routed netlists | `scripts/fourstate.sh` | see below |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; failed crossings (since listed), routing, antenna, lvs, parasitics, clocks, electrical, record; open slack | `make signoff`, run 9 | open |
 
 ## Repository
 
