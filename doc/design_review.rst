@@ -77,9 +77,11 @@ First review
        tree, derived from the SRAM tables, and delay cells for the rest.
      - Post-route hold on every SRAM input at the slow and fast corners in the
        first full pass.
-     - open. After the tree of run 8 the advance is 0.82 to 0.99 ns slow and 0.31
-       to 0.42 ns fast, and the worst SRAM-input hold slack is +0.169 ns slow and
-       +0.051 ns fast with placement parasitics. No routed figure yet.
+     - closed by run 9. After the tree the advance is 0.91 to 1.08 ns slow and 0.37
+       to 0.47 ns fast. On the final database, with parasitics extracted from the
+       routing, every SRAM input meets hold: the worst is +0.340 ns at the slow
+       corner and +0.204 ns at the fast corner. Sign-off's hold misses lie on lane
+       registers, none at an SRAM pin.
    * - 7
      - The 5% gate at placement accepts negative slack before the SRAM advance and
        the tree's skew are charged.
@@ -99,9 +101,9 @@ First review
        low until every lane is done.
      - Four-state simulation after reset. Gate-level runs from random SRAM contents
        with the first symbols checked.
-     - open. The four-state run passes on the RTL, the synthesized netlist and the
-       netlists after the tree and global routing. The gate-level runs need the
-       final netlist.
+     - closed by run 9. The four-state run passes on the RTL and on the final
+       netlist, and sign-off's gate-level simulation passes on the synthesized and
+       the final netlist from three random starts and from all ones (22 of 22).
    * - 9
      - With the gates' test enable on ``test_mode`` the gates stay open in capture
        and a stuck enable goes untested.
@@ -109,9 +111,10 @@ First review
      - ``scan_en`` drives the test enable. ``test_mode`` only bypasses the reset
        synchronizers.
      - Scan shift simulation and the case analysis of the ``shift`` mode.
-     - open. The scan shift simulation passes on all eight chains of the globally
-       routed netlists of runs 5 and 6. The final netlist and the ``shift`` mode's
-       sign-off timing are not run yet.
+     - open. The scan shift simulation passes on all eight chains of run 9's final
+       netlist (5,334 flops). The ``shift`` mode's sign-off timing misses hold by
+       0.377 ns on lane registers and removal by 0.026 ns at the reset
+       synchronizer.
    * - 10
      - The multimodulus error (a square, a subtraction and a product) needs 9 to
        10 ns at the slow corner after the slicer input register.
@@ -129,8 +132,9 @@ First review
      - About 1,800 x 1,290 um for three lanes, with lane and hub areas given
        separately.
      - Outline derived from the measured area at RTL freeze.
-     - open. The outline is derived from run 5 (3.168 mm2 die). Run 8 fills the L to
-       52.3% after global routing. The final figure needs the routed database.
+     - closed by run 9. The outline is derived from run 5 (3.168 mm2 die), and the
+       final database of run 9 fills the L-shaped core to 52.48% (810,792 um2 of
+       cells and 577,600 um2 of SRAM).
 
 Second review
 -------------

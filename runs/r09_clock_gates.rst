@@ -155,8 +155,12 @@ the final netlist (22 of 22), and the static drop at the assumed TopMetal2 feed 
 is 0.15% on VDD and 0.23% on VSS. The three clock nets that global routing split after
 antenna repair (``clknet_3_2_0_u_slicer.decision_clk_split0``,
 ``clknet_5_21_0_clk_regs_split0``, ``clkbuf_3_1_0_clk_gates0_split0``) got no guides
-and no route, and they account for the routing and LVS opens, the parasitics misses,
-the clock slew at 13 registers and the setup figure of -20.245 ns. The other misses
+and no route, and they account for the routing and LVS opens, the parasitics misses
+and the clock slew at 13 registers. The setup figure of -20.245 ns comes from the ECO's
+route: 15 nets that it routed again came out with 0.15 to 0.73 pF against 0.01 to
+0.08 pF before (``_01615_``: 12 fF, then 730 fF), since the incremental global route
+on the routed database, run with congestion allowed, sent them round detours. The
+worst path, from lane 1's ``regressor[18]``, crosses four of them. The other misses
 are the antenna ratio on 4 nets (worst 1,104 on Metal3 at a lane 1 SRAM write-data
 register), 27 pins over 300 fF and 39 over 2.5 ns of slew at the slow corner, the
 reset's recovery (-2.505 ns, 151 endpoints), hold in both modes (-0.377 ns slow,
@@ -166,3 +170,52 @@ reset's recovery (-2.505 ns, 151 endpoints), hold in both modes (-0.377 ns slow,
 
 The crossings are now listed by scheme (``signoff run --only crossings`` passes, 7 of
 7), and the ECO stage now routes nets that reach it without a route.
+
+Second ECO round and sign-off
+-----------------------------
+
+``make signoff`` then rebuilt the ECO and final stages for its own checks, since the
+ECO stage had changed during the run (commit 8305105). The three split nets were made
+again inside the incremental route and got their route, 157 hold buffers went in as
+before, and the ECO route ended with no violation and 3 antenna nets. A second whole
+``signoff run`` with ``--record`` on the new GDS::
+
+  PASS  lock, rebuilt, design, size, structure, equiv, placement, grid, crossings,
+        bench, corners, macros, constrained, exceptions, sdc, rtl, power, gatesim,
+        mutants, ir
+  OPEN  slack        30 of 42 items passed
+  OPEN  clocks       14 of 16 items passed
+  OPEN  electrical   6 of 19 items passed
+  OPEN  antenna      0 of 1 items passed
+
+Routing, parasitics and LVS now pass apart from their stale pending rows, which are
+removed. The figures of the misses:
+
+==================================  ==================  ==========================
+Check                               Worst               Endpoints or pins
+==================================  ==================  ==========================
+setup, slow corner                  -26.927 ns          71
+setup, fast corner                  -4.759 ns           7
+recovery, slow corner               -2.127 ns           126
+hold, slow corner                   -0.744 ns           26
+hold, fast corner                   -0.277 ns           27
+removal in shift, fast corner       -0.037 ns           2
+clock slew, typical corner          593 ps (150)        19
+slew, slow corner                   9.816 ns (2.507)    29
+capacitance, slow corner            820.7 fF (300)      28
+antenna ratio                       489 (200)           3 nets
+==================================  ==================  ==========================
+
+The ECO's detours dominate setup, slew and capacitance. Hold is worse than the
+project's extraction showed before the ECO (-0.113 ns), on lane registers near the
+detoured nets.
+
+The project's own checks on the final database: the scan shift passes on all eight
+chains (754 x 6, 752 and 58 flops), the four-state run passes on the final netlist,
+stalled power is 14.26% (10.249 of 71.883 mW, extracted parasitics), and utilization
+is 52.48% of the L. The clock report fails on the SRAM advance. With extracted
+parasitics the register latency is 1.85 ns at the slow corner against 2.79 ns
+estimated at the tree stage, and the taps' advance shrinks with it: lane 0 reads
+0.845 ns slow, lane 1 0.666 ns slow and 0.286 ns fast, lane 2 0.949 and 0.409 ns.
+Every SRAM input still meets hold on the final database, by +0.340 ns at the slow
+corner and +0.204 ns at the fast corner.

@@ -58,6 +58,7 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 9      as above                     detailed    -1.974    -33.0       -0.113   --        0      --             ``r09_clock_gates``
                                     route,
                                     extracted
+9      second ECO round, 8305105    sign-off    -26.927   -338.7      -0.744   --        0      1.388          ``r09_clock_gates``
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
