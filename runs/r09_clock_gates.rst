@@ -188,8 +188,10 @@ before, and the ECO route ended with no violation and 3 antenna nets. A second w
   OPEN  electrical   6 of 19 items passed
   OPEN  antenna      0 of 1 items passed
 
-Routing, parasitics and LVS now pass apart from their stale pending rows, which are
-removed. The figures of the misses:
+The run ended in SIGNOFF FAIL with 23 checks passed, DRC clean (2,311 s). Routing,
+parasitics, LVS and the record failed only on pending rows that the run found stale,
+which are removed; the run wrote its 19 figures to ``runs/signoff.csv``. The figures
+of the misses:
 
 ==================================  ==================  ==========================
 Check                               Worst               Endpoints or pins
