@@ -13,9 +13,10 @@ flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 The block is **not signed off**. Run 9 is the first full pass: it reached a routed
 database, a GDS and a whole `signoff run` in both modes from `make signoff` (flow of
 commit 3d77637), and a second whole run after a second ECO round (commit 8305105).
-Both ended in SIGNOFF FAIL. In the second, 23 checks pass, among them DRC, LVS, routing, gate-level simulation,
-equivalence, crossings, IR drop, power, placement, the grid and the macros pass, and
-setup, recovery, hold, clock slew, slew and capacitance and antennas miss. The table
+Both ended in SIGNOFF FAIL. In the second, 23 checks pass, among them DRC, LVS,
+routing, gate-level simulation, equivalence, crossings, IR drop, power, placement, the
+grid and the macros, while setup, recovery, hold, clock slew, slew and capacitance and
+antennas miss. The table
 gives the specification's targets against the latest measured figures, with the run
 that produced each one (`runs/runs.rst`, `runs/r09_clock_gates.rst`). Run 8 used the
 flow of commit 3bb143b, and run 9 the flows of commits 6291784 to 8305105.
