@@ -971,8 +971,11 @@ lane 0, and the register file lies at the west edge beside its pins.
 Outline
 ~~~~~~~
 
-The outline is derived from the measured area so that the standard cells and SRAMs
-fill 52% of the L.
+The outline was derived once from the measured area so that the standard cells and
+SRAMs fill 52% of the L, and is frozen with the RTL: the die area is a limit of the
+specification (3,160,000 to 3,170,000 um2), and the floorplan script takes the die,
+notch corner and core margins below as fixed figures rather than deriving them again.
+The derivation is kept here for the record.
 
 ===========================================  =====================
 Quantity                                     Value
@@ -987,6 +990,7 @@ core bounding box                            3,091,681 um2
 core height and width                        1,486.0 x 2,080.4 um
 die, rounded to rows and sites               2,100.48 x 1,508.22 um
 notch corner                                 1,365.12, 903.42 um
+core margins, x and y                        10.08 and 11.34 um
 die bounding-box area                        3.168 mm2
 ===========================================  =====================
 

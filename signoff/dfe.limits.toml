@@ -72,3 +72,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_throughput_msym_s"
 min = 17.1875
+
+# outline fixed at RTL freeze: die 2,100.48 x 1,508.22 um, cells and SRAMs at 52% of the L
+[[goal]]
+figure = "die_area_um2"
+min = 3160000
+max = 3170000

@@ -8,7 +8,7 @@ proc snap {value step} {
   return [format %.3f [expr {round($value / $step) * $step}]]
 }
 
-# outline
+# outline: the frozen figures of the specification (setup.tcl)
 set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_length [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_width [expr {[$sram_master_db getHeight] / double($dbu)}]
@@ -16,18 +16,14 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   $inst getName
 }]]
-set sram_area [expr {[llength $srams] * $sram_length * $sram_width}]
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set core_height [expr {sqrt($core_target / ($aspect_ratio * $l_share))}]
-set core_width [expr {$aspect_ratio * $core_height}]
-
-set margin_x [snap 10.0 $site_width]
-set margin_y [snap 10.0 $row_height]
-set die_width [snap [expr {$core_width + 2 * $margin_x}] $site_width]
-set die_height [expr {[snap $core_height $row_height] + 2 * $margin_y}]
-set notch_x [snap [expr {$die_width * (1.0 - $notch_width_share)}] $site_width]
-set notch_y [expr {$margin_y + [snap [expr {$die_height * (1.0 - $notch_height_share) - $margin_y}] $row_height]}]
+set margin_x $core_margin_x
+set margin_y $core_margin_y
+foreach value [list $die_width $notch_x $margin_x] {
+  if {abs($value / $site_width - round($value / $site_width)) > 1e-6} { error "outline: $value is off the site grid" }
+}
+foreach value [list [expr {$die_height - 2 * $margin_y}] [expr {$notch_y - $margin_y}]] {
+  if {abs($value / $row_height - round($value / $row_height)) > 1e-6} { error "outline: $value is off the row grid" }
+}
 puts [format "outline: die %.2f x %.2f um, notch corner (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
 
 set core_x0 $margin_x

@@ -28,17 +28,21 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_d
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
-# floorplan
+# floorplan: the outline frozen at RTL freeze (specification, Floorplan, Outline). It was
+# derived once from run 5's cell area at 52% of the L and is no longer derived again.
 set site CoreSite
-set utilization 0.52
-set aspect_ratio 1.4
+set die_width 2100.48
+set die_height 1508.22
+set notch_x 1365.12
+set notch_y 903.42
+set core_margin_x 10.08
+set core_margin_y 11.34
+# notch shares of the die, kept for the abstract's check of the L
 set notch_width_share 0.35
 set notch_height_share 0.40
 set sram_halo 10.0
-
-# standard cells of the frozen RTL after scan, the clock tree, repair and antenna diodes.
-# Run 5 measured 795,181 um2 after the tree, and global routing added about 1.2% there.
-set cell_area 805000
+# the utilization that the outline was derived for, which the utilization check holds
+set utilization 0.52
 
 # the lane row leaves this much of the south edge east of lane 0 to the soft-symbol pins
 # and the output registers, and the lane channels share the rest
