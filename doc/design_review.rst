@@ -172,3 +172,34 @@ Second review
      - Run ``cfg_reset`` and the register-file assertion that a held value is
        stable from request to take.
      - closed, run passes
+
+Changes after the first full pass
+---------------------------------
+
+The row below comes from the recovery report of run 9, where the single release net
+of the core reset ran through 33 buffers in series and missed recovery by 2.127 ns at
+126 endpoints. The release stage is now replicated once for each region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - With one release flop for each region, a region that leaves reset a cycle
+       after another starts its own slot counter a cycle late, and its lane reads,
+       multiplies and writes its words a cycle out of step with the hub.
+     - serious
+     - One first stage feeds every release copy, so all copies load at the same
+       ``clk`` edge and are cleared together by ``rst_n``. ``test_mode`` bypasses
+       each copy alike.
+     - Reset-synchronizer assertion that all copies are equal at every ``clk`` edge
+       outside ``test_mode``, and run ``core_reset``.
+     - open. Run ``core_reset`` and the other bench runs pass on the RTL with the
+       assertion in. The assertion has not yet been seen to fail on a copy delayed
+       by one edge, and recovery after layout has not been run with the copies.

@@ -134,8 +134,9 @@ through a two-stage synchronizer.
 * Configuration reset (``cfg_rst_n``). The register file returns to its reset values
   and acknowledges nothing until it leaves reset. The core keeps its settings whole
   until then, and takes all reset values together at one slot boundary afterwards.
-  The sample path runs on throughout. A request raised in the first ``cfg_clk`` cycle
-  after ``cfg_rst_n`` rises is served once the port has left reset.
+  The sample path runs on throughout. A ``reg_ack`` that is high when the reset is
+  asserted falls at once. A request raised in the first ``cfg_clk`` cycle after
+  ``cfg_rst_n`` rises is served once the port has left reset.
 
 Scan
 ----

@@ -308,8 +308,8 @@ Slot counter and phases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every lane, and the lane array for its tail and lane sum, keeps its own copy of the
-slot counter. The copy is reset by the core reset, whose release reaches every
-register at the same edge, and then counts freely, so it always equals the input
+slot counter. The copy is reset by the core reset, whose release copies leave reset
+at the same edge in every region, and then counts freely, so it always equals the input
 stage's counter (``slot_cycle``), which the lanes use only in an assertion. The cycle
 decodes are registered one-hot phases, and every select in front of a multiplier, an
 adder, a link or a write register is registered a cycle ahead of its use. No counter or
@@ -382,8 +382,11 @@ placed above the lower sum, and the result is saturated to 20 bits.
 
 Each lane registers the bundle as it arrives, with no logic in front, at the edge that
 opens cycle 4 of slot ``n``, and holds it to cycle 3 of slot ``n+1``, exactly the
-cycles in which the terms of words 0 to 7 are formed. Only the shift by ``mu`` of word
-0, made in cycle 3, takes ``mu`` straight from the bundle input.
+cycles in which the terms of words 0 to 7 are formed. The step size ``mu_ffe`` reaches
+the lanes a cycle ahead of the bundle. Each lane registers it at the edge that opens
+cycle 3 of slot ``n`` and holds it to cycle 2 of slot ``n+1``, the cycles in which the
+regressors of words 0 to 7 are shifted. Every hub signal therefore enters a lane
+register before it reaches lane logic.
 
 In a synthesis of one lane without wires at the slow corner, with the clock
 uncertainty and 5% derate, every register-to-register stage of the lane has more than
@@ -481,7 +484,8 @@ Group                  Bits              Loads at the edge that opens
 pipeline               802 (lane 0:      every cycle of a run slot
                        842, last lane:
                        822)
-bundle                 18                cycle 4
+bundle                 14                cycle 4
+step size              4                 cycle 3
 closed sum             68                cycle 3
 head (lane 0)          40                cycle 1
 head (other lanes)     2 x 20            cycles 5 and 6
@@ -518,8 +522,9 @@ Checks
 
 The lane RTL asserts that its slot counter equals the input stage's, that no address
 is read and written at the same edge, that no gate or SRAM enable is active in a stall
-slot after initialization, and that every update uses the bundle registered in the
-slot of its word's read. The lane array asserts that its counter equals the input
+slot after initialization, that every update uses the bundle registered in the
+slot of its word's read, and that every regressor is shifted by the step size
+registered in that slot. The lane array asserts that its counter equals the input
 stage's and that the ``slot_run`` copies agree.
 
 Hub timeline
@@ -621,16 +626,21 @@ Edge that closes           Loads
 cycle 6 of slot n+1        squarer first stage, ``z_re``
 cycle 7 of slot n+1        squarer first stage, ``z_im``; ``q_re - gamma``; threshold
 cycle 0 of slot n+2        squarer first stage, ``e_dd_re``; ``q_im - gamma``; ``e_mma_re``
-cycle 1 of slot n+2        squarer first stage, ``e_dd_im``; ``e_dd_re**2``; ``e_mma_im``
-cycle 2 of slot n+2        ``pw(n)``; quantized ``e(n)`` with ``mu_ffe`` and ``freeze`` of
-                           slot n+2 (the update bundle)
+cycle 1 of slot n+2        squarer first stage, ``e_dd_im``; ``e_dd_re**2``; ``e_mma_im``;
+                           ``mu_ffe`` of slot n+2 (the step size)
+cycle 2 of slot n+2        ``pw(n)``; quantized ``e(n)`` with ``freeze`` of slot n+2 (the
+                           update bundle)
 cycle 3 of slot n+2        averaged power ``P`` including ``pw(n)``
 cycle 4 of slot n+2        ``mode(n+1)``
 =========================  ================================================================
 
 The update bundle is visible from cycle 3 of slot ``n+2`` through cycle 2 of slot
-``n+3``. ``mode(n+1)`` is visible from cycle 5 of slot ``n+2`` and is taken with the
-decision of symbol ``n+1`` by the edge that closes cycle 6.
+``n+3``, and the step size from cycle 2 of slot ``n+2`` through cycle 1 of slot
+``n+3``. The step size is taken a cycle ahead of the bundle so that each lane can
+register it before its first shift in cycle 3. Because the core copy of ``mu_ffe``
+changes only at slot boundaries, the value taken in cycle 1 is the one of cycle 2.
+``mode(n+1)`` is visible from cycle 5 of slot ``n+2`` and is taken with the decision
+of symbol ``n+1`` by the edge that closes cycle 6.
 
 A read of ``STATUS`` or ``POWER`` while the block is stalled after run slot ``m``
 returns ``P`` after the symbols up to ``m-2`` and ``mode(m-1)``. A read before pair
@@ -691,6 +701,7 @@ error unit             ``q - gamma`` and its factor             7 and 0
 error unit             ``e_mma_re``, ``e_mma_im``               0, 1
 error unit             ``e_dd_re**2``, ``pw``, threshold        1, 2, 7
 error unit             ``P``                                    3, for a valid symbol
+quantizer              step size                                1
 quantizer              update bundle                            2
 output stage           output registers                         7, for a valid symbol
 =====================  =======================================  ====================
@@ -945,6 +956,35 @@ Each reset is asserted asynchronously and released through ``dfe_reset_sync``.
   held until ``reg_ack``, so one raised in the first ``cfg_clk`` cycle after
   ``cfg_rst_n`` or ``rst_n`` rises waits and is then served normally.
 
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+The core reset reaches about 5,000 reset pins, too many for one flip-flop to release
+within a cycle. ``u_core_reset`` therefore has one first stage (``meta``) and a
+second stage replicated once for each region, ``LANES`` + 2 flip-flops in all. Every
+copy takes ``meta`` at the same ``clk`` edge and is cleared with it by ``rst_n``, so
+all regions enter reset together and leave it at the same edge. ``test_mode`` bypasses
+each copy alike. The layout places each copy beside its region.
+
+==================================  ==========================================================
+Register                            Region
+==================================  ==========================================================
+``u_core_reset.meta``               first stage, feeds every copy
+``u_core_reset.release_copy[k]``    lane ``k`` (``u_lanes.g_lane[k].u_lane``), ``k`` = 0 to
+                                    ``LANES`` - 1; the last lane's copy also resets the tail
+                                    registers behind it
+``u_core_reset.release_copy[3]``    hub: input stage, stall control, feedback, slicer, error
+                                    unit, quantizer, output stage, and the lane array's
+                                    counter, selects and lane sum
+``u_core_reset.release_copy[4]``    core side of the register file
+==================================  ==========================================================
+
+The indices are those for ``LANES`` = 3. With 4 lanes the hub copy is index 4 and the
+register file's index 5. The reset synchronizer asserts that all copies are equal at
+every ``clk`` edge outside ``test_mode``, so a region that leaves reset a cycle after
+another stops the testbench. The configuration reset keeps a single second stage
+(``u_regfile.u_cfg_reset_sync.release_copy``).
+
 Modes
 -----
 
@@ -1022,6 +1062,14 @@ otherwise pass eight), and the removed delay is put back as a chain of buffers b
 gate, which stops with it. A gate stays where it is if its enable would keep less than
 0.5 ns of setup slack with the earlier clock.
 
+The chains are then set against the register latency. Every clock gate, moved or not,
+and every tree buffer at the top of a branch that clocks only ungated registers is a
+place for a chain. The target is the latest mean clock arrival of the groups of forty
+registers or more that have no chain, since no chain can bring those earlier, and each
+group's chain gains or loses a buffer until its mean lies within 0.05 ns below and
+0.08 ns above the target. In run 9 the groups' means lay 0.77 ns apart on extracted
+parasitics, and that offset made most of the spread at the registers.
+
 The SRAMs are clocked early. The tree is built without their clock pins, and each lane's
 pair is then hung, through one buffer, on a net of the tree. The eight nets whose
 arrival lies closest to the register latency less the advance are tried in turn, and
@@ -1039,3 +1087,48 @@ fast, 1.32 V       about 0.5   0.35 to 0.65 ns
 
 Timing repair after the tree reads the constraints again, so the port budgets count
 from the propagated clock.
+
+Parasitics
+----------
+
+Sign-off extracts the routed layout with the kit's rules and via resistances of 22 ohm a
+contact, 20 ohm a cut from Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2. It
+times the slow corner with the ground and coupling capacitance scaled by 1.12 and the
+fast corner with 0.88. The flow extracts the same way in a session of its own and writes
+a SPEF for each corner, which every later step reads with the corner named. Read in the
+session that extracted them, the parasitics reached neither of the timer's corners, so
+every net was timed with its pin capacitance alone. That gave run 9's routed database
++0.865 ns of setup slack where its SPEF gives -1.974 ns, and it put the clock report's
+register latency at 1.85 ns where the tree has 2.71 ns.
+
+The estimates before routing take the platform's layer figures with the corner scaling
+and with factors measured on run 9, by comparing the estimated and extracted SPEFs of
+the same nets.
+
+=========================  ==========  ===========  =====================================
+Estimate                   Resistance  Capacitance  Measured on run 9 (estimate/extracted)
+=========================  ==========  ===========  =====================================
+placement, signal nets     x 1.69      x 0.97       0.59 and 1.03 over 43,344 nets
+placement, clock nets      x 0.73      x 1.17       1.36 and 0.86 over 314 nets
+global route, all layers   x 1.32      x 1.0        0.76 and 1.18 over 44,771 nets
+=========================  ==========  ===========  =====================================
+
+The global-route capacitance stays as the platform gives it, because the nets of the
+worst lane paths were short in the estimate (8 fF against 25 fF on one of them) while
+the total was long. The remaining offset on run 9's routed database, at the slow corner:
+
+===================================  ==========  ==========  =========  ==========
+Parasitics on run 9                  Setup, ns   Hold, ns    Latency    Spread
+===================================  ==========  ==========  =========  ==========
+after the tree, placement estimate   -0.369      -0.016      2.937      0.605
+global route estimate                -1.980      -0.402      3.022      1.136
+extracted, corner SPEF               -2.515      -0.064      2.710      0.774
+sign-off on the routed database      -2.515      -0.064      2.581 (1)  0.737 (1)
+===================================  ==========  ==========  =========  ==========
+
+(1) Sign-off's mean clock arrival and skew figures, whose definitions differ from the
+flow's mean register latency and spread.
+
+The extracted corner SPEFs give sign-off's own slack. The global-route estimate reads
+setup 0.54 ns better than sign-off, so timing repair at global route works to a setup
+margin of 0.5 ns, and hold reads 0.34 ns worse there, so hold repair keeps 0.05 ns.

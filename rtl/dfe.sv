@@ -30,7 +30,10 @@ module dfe #(
   output logic [7:0]  scan_out
 );
 
-  logic             core_rst_n;
+  logic [LANES+1:0] core_rst_n;
+  logic [LANES-1:0] lane_rst_n;
+  logic             hub_rst_n;
+  logic             regfile_rst_n;
   logic [2:0]       slot_cycle;
   logic             slot_last;
   logic             run_decision;
@@ -88,19 +91,26 @@ module dfe #(
   // scan chains are stitched by the flow
   assign scan_out = 8'd0;
 
-  dfe_reset_sync u_core_reset (
+  // core reset release, one copy for each lane, the hub and the register file
+  dfe_reset_sync #(
+    .COPIES(LANES + 2)
+  ) u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .rst_sync_n(core_rst_n)
   );
 
+  assign lane_rst_n = core_rst_n[LANES-1:0];
+  assign hub_rst_n = core_rst_n[LANES];
+  assign regfile_rst_n = core_rst_n[LANES+1];
+
   // input stage and stall control
   assign ready = init_done && core_settings_loaded;
 
   dfe_input u_input (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .smp_valid(smp_valid),
     .smp_i(smp_i),
@@ -121,7 +131,7 @@ module dfe #(
     .LANES(LANES)
   ) u_stall (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .slot_last(slot_last),
     .run_decision(run_decision),
@@ -134,7 +144,8 @@ module dfe #(
     .LANES(LANES)
   ) u_lanes (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
+    .lane_rst_n(lane_rst_n),
     .scan_en(scan_en),
     .slot_run(lane_run),
     .slot_cycle(slot_cycle),
@@ -160,7 +171,7 @@ module dfe #(
   // feedback section
   dfe_feedback u_feedback (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
@@ -192,7 +203,7 @@ module dfe #(
   // slicer and error unit
   dfe_slicer u_slicer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
@@ -220,7 +231,7 @@ module dfe #(
 
   dfe_error u_error (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
@@ -239,7 +250,7 @@ module dfe #(
 
   dfe_quantizer u_quantizer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
@@ -266,7 +277,7 @@ module dfe #(
   // output registers
   dfe_output u_output (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(hub_rst_n),
     .scan_en(scan_en),
     .slot_run(hub_run),
     .slot_cycle(slot_cycle),
@@ -299,7 +310,7 @@ module dfe #(
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(regfile_rst_n),
     .slot_last(slot_last),
     .core_qam(core_qam),
     .core_freeze(core_freeze),

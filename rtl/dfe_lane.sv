@@ -155,15 +155,18 @@ module dfe_lane #(
   // clock gates
   logic       pipe_enable;
   logic       bundle_enable;
+  logic       step_enable;
   logic [1:0] head_enable;
   logic [3:0] hold_enable;
   logic       pipe_clk;
   logic       bundle_clk;
+  logic       step_clk;
   logic [1:0] head_clk;
   logic [3:0] hold_clk;
 
   assign pipe_enable = slot_run || init_busy;
   assign bundle_enable = slot_run && phase[3];
+  assign step_enable = slot_run && phase[2];
 
   if (LANE == 0) begin : g_head_pair
     assign head_enable[0] = slot_run && phase[0];
@@ -189,6 +192,13 @@ module dfe_lane #(
     .enable(bundle_enable),
     .test_enable(scan_en),
     .gated_clk(bundle_clk)
+  );
+
+  dfe_clock_gate u_gate_step (
+    .clk(clk),
+    .enable(step_enable),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
   );
 
   for (genvar index = 0; index < 4; index++) begin : g_hold_gate
@@ -287,7 +297,6 @@ module dfe_lane #(
   logic       bundle_zero_im;
   logic       bundle_negative_re;
   logic       bundle_negative_im;
-  logic [3:0] bundle_mu;
   logic [3:0] bundle_exponent_re;
   logic [3:0] bundle_exponent_im;
 
@@ -300,7 +309,6 @@ module dfe_lane #(
       bundle_zero_im <= 1'b1;
       bundle_negative_re <= 1'b0;
       bundle_negative_im <= 1'b0;
-      bundle_mu <= 4'd0;
       bundle_exponent_re <= 4'd0;
       bundle_exponent_im <= 4'd0;
     end else begin
@@ -311,9 +319,20 @@ module dfe_lane #(
       bundle_zero_im <= upd_zero_im;
       bundle_negative_re <= upd_neg_re;
       bundle_negative_im <= upd_neg_im;
-      bundle_mu <= upd_mu;
       bundle_exponent_re <= upd_exp_re;
       bundle_exponent_im <= upd_exp_im;
+    end
+  end
+
+  // the step size arrives a cycle ahead of the bundle and is held from cycle 3 to
+  // cycle 2 of the next slot, the cycles in which words 0 to 7 load their regressors
+  logic [3:0] step_mu;
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_mu <= 4'd0;
+    end else begin
+      step_mu <= upd_mu;
     end
   end
 
@@ -684,10 +703,8 @@ module dfe_lane #(
   end
 
   // the step 2**-(mu + j) is a shift by mu into the regressor register and a
-  // shift by j after it, which needs no adder or clamp; word 0 takes mu as it
-  // arrives, since the bundle register loads at the same edge
+  // shift by j after it, which needs no adder or clamp
   logic [19:0] picked_sample;
-  logic [3:0]  step_mu;
 
   assign picked_sample = ({20{pick[0]}} & hold[0])
     | ({20{pick[1]}} & hold[1])
@@ -695,7 +712,6 @@ module dfe_lane #(
     | ({20{pick[3]}} & hold[3])
     | ({20{pick[4]}} & sample_stage[5])
     | ({20{pick[5]}} & own_regressor);
-  assign step_mu = phase[3] ? upd_mu : bundle_mu;
   assign regressor_re = regressor[9:0];
   assign regressor_im = regressor[19:10];
 
@@ -795,10 +811,11 @@ module dfe_lane #(
     end
   end
 
-  // slot tags for the bundle check
+  // slot tags for the bundle and step checks
   logic [1:0] slot_tag;
   logic [1:0] tag_stage [1:4];
   logic [1:0] bundle_tag;
+  logic [1:0] step_tag;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -825,6 +842,14 @@ module dfe_lane #(
     end
   end
 
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_tag <= 2'd0;
+    end else begin
+      step_tag <= slot_tag;
+    end
+  end
+
   // assertions
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
@@ -833,11 +858,13 @@ module dfe_lane #(
         else $error("lane %0d slot counter differs from the hub", LANE);
       access_check: assert (!(read_enable && write_enable && read_address == write_address))
         else $error("lane %0d reads and writes word %0d at one edge", LANE, read_address);
-      stall_check: assert (slot_run || !init_done || !(pipe_enable || bundle_enable || head_enable != 2'b00
-          || hold_enable != 4'b0000 || close_enable || read_enable || write_enable))
+      stall_check: assert (slot_run || !init_done || !(pipe_enable || bundle_enable || step_enable
+          || head_enable != 2'b00 || hold_enable != 4'b0000 || close_enable || read_enable || write_enable))
         else $error("lane %0d changes state in a stall slot", LANE);
       bundle_check: assert (!slot_run || !(primed || cycle_copy >= 3'd4) || tag_stage[4] == bundle_tag)
         else $error("lane %0d updates word %0d with the bundle of another slot", LANE, update_word);
+      step_check: assert (!slot_run || !(primed || cycle_copy >= 3'd3) || tag_stage[3] == step_tag)
+        else $error("lane %0d shifts a regressor by the step size of another slot", LANE);
     end
   end
   /* verilator lint_on SYNCASYNCNET */

@@ -3,6 +3,7 @@ module dfe_lanes #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [LANES-1:0] lane_rst_n,
   input  logic             scan_en,
   input  logic [LANES-1:0] slot_run,
   input  logic [2:0]       slot_cycle,
@@ -55,7 +56,7 @@ module dfe_lanes #(
       .LANE(lane)
     ) u_lane (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n[lane]),
       .scan_en(scan_en),
       .slot_run(slot_run[lane]),
       .slot_cycle(slot_cycle),
@@ -113,7 +114,8 @@ module dfe_lanes #(
     end
   end
 
-  // tail behind the last lane
+  // tail behind the last lane, on that lane's reset copy
+  logic        tail_rst_n;
   logic        tail_first_enable;
   logic        tail_second_enable;
   logic        tail_first_clk;
@@ -121,6 +123,7 @@ module dfe_lanes #(
   logic [19:0] tail_first [2];
   logic [19:0] tail_second [2];
 
+  assign tail_rst_n = lane_rst_n[LANES - 1];
   assign tail_first_enable = slot_run[LANES - 1] && phase[TAIL_FIRST_CYCLE];
   assign tail_second_enable = slot_run[LANES - 1] && phase[TAIL_SECOND_CYCLE];
 
@@ -138,8 +141,8 @@ module dfe_lanes #(
     .gated_clk(tail_second_clk)
   );
 
-  always_ff @(posedge tail_first_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tail_first_clk or negedge tail_rst_n) begin
+    if (!tail_rst_n) begin
       tail_first[0] <= '0;
       tail_first[1] <= '0;
     end else begin
@@ -148,8 +151,8 @@ module dfe_lanes #(
     end
   end
 
-  always_ff @(posedge tail_second_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tail_second_clk or negedge tail_rst_n) begin
+    if (!tail_rst_n) begin
       tail_second[0] <= '0;
       tail_second[1] <= '0;
     end else begin

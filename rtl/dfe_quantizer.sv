@@ -25,6 +25,7 @@ module dfe_quantizer (
 );
 
   logic        bundle_clk;
+  logic        step_clk;
   logic [17:0] selected_re;
   logic [17:0] selected_im;
   logic        zero_re;
@@ -69,7 +70,6 @@ module dfe_quantizer (
       upd_zero_im <= 1'b1;
       upd_neg_im <= 1'b0;
       upd_exp_im <= 4'd0;
-      upd_mu <= 4'd0;
       upd_freeze <= 1'b0;
     end else begin
       upd_valid <= decision_valid;
@@ -80,8 +80,25 @@ module dfe_quantizer (
       upd_zero_im <= zero_im;
       upd_neg_im <= neg_im;
       upd_exp_im <= exp_im;
-      upd_mu <= mu_ffe;
       upd_freeze <= freeze;
+    end
+  end
+
+  // the step size is taken in cycle 1, a cycle ahead of the bundle, so that every lane
+  // registers it before the shift of word 0 in cycle 3. The register file changes
+  // mu_ffe only at slot boundaries, so this is the value of cycle 2.
+  dfe_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(slot_run && slot_cycle == 3'd1),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_mu <= 4'd0;
+    end else begin
+      upd_mu <= mu_ffe;
     end
   end
 

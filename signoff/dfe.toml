@@ -41,14 +41,14 @@ reason = "status snapshot, taken in the core at the request and loaded into reg_
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.release_n"]
+to = ["u_core_reset.meta", "u_core_reset.release_copy"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through dfe_reset_sync"
+reason = "core reset, asserted asynchronously and released through dfe_reset_sync, whose first stage feeds one release flop for each lane, the hub and the register file, all loaded at the same edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_regfile.u_cfg_reset_sync.meta", "u_regfile.u_cfg_reset_sync.release_n"]
+to = ["u_regfile.u_cfg_reset_sync.meta", "u_regfile.u_cfg_reset_sync.release_copy"]
 modes = ["func"]
 reason = "configuration reset, asserted asynchronously and released through dfe_reset_sync"
 

@@ -935,10 +935,39 @@ module dfe_tb;
     expect_held("settings after the second core reset");
   endtask
 
+  // The reset falls just after the edge that raises reg_ack, so the acknowledge must drop at once and not at the
+  // next cfg_clk edge. The port monitor judges it.
+  task automatic cut_acknowledge();
+    int waited;
+    @(negedge cfg_clk);
+    port_busy = 1'b1;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = STEP;
+    reg_wdata = ~STEP_RESET;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      #1;
+      waited++;
+      if (waited > REG_TIMEOUT)
+        fatal("no reg_ack for the write that the configuration reset cuts");
+    end while (reg_ack !== 1'b1);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 4'h0;
+    reg_wdata = 16'h0000;
+    port_busy = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_reset_pause();
+  endtask
+
   task automatic run_cfg_reset();
     run_case("cfg_reset", STEADY);
     if (cfg_resets_in_traffic == 0)
       fail("case cfg_reset gave no room to assert the configuration reset while samples flow");
+    cut_acknowledge();
   endtask
 
   task automatic run_regs();
