@@ -16,7 +16,7 @@ TIME = /usr/bin/time -a -o $(LOGS)/times.txt -f '$(@F) elapsed %e s, peak %M kB'
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 LOGS = $(BUILD)/logs
 
-.PHONY: synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
+.PHONY: correlation net-growth-fails synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
   clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails scan-shift scan-shift-fails FORCE
 .PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
@@ -46,7 +46,7 @@ $(BUILD)/synth.inputs: FORCE
 	$(call inputs,$(RTL) flow/synth.tcl flow/abc.script flow/dfe/setup.tcl)
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
-	$(call inputs,$< flow/floorplan.tcl flow/libraries.tcl flow/dfe/setup.tcl flow/dfe/floorplan.tcl constraints/func.sdc)
+	$(call inputs,$< flow/floorplan.tcl flow/libraries.tcl flow/parasitics.tcl flow/dfe/setup.tcl flow/dfe/floorplan.tcl constraints/func.sdc)
 
 $(BUILD)/global.inputs: $(BUILD)/floorplan.inputs FORCE
 	$(call inputs,$< flow/global_place.tcl flow/dfe/place.tcl flow/scan.tcl constraints/func.sdc)
@@ -64,7 +64,7 @@ $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/extract.tcl flow/eco.tcl flow/dfe/repair.tcl)
+	$(call inputs,$< flow/extract.tcl flow/eco.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
@@ -93,6 +93,28 @@ $(BUILD)/5_route.odb: $(BUILD)/route.inputs $(BUILD)/5_1_grt.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef $(TIME) $(OPENROAD) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || (tail -20 $(LOGS)/5_route_extract.log; exit 1)
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_extract.log; exit 1)
+	python3 scripts/net_growth.py $(BUILD)/5_route.spef $(BUILD)/5_3_eco.spef $(BUILD)/reports/5_3_eco_rerouted.txt | tee $(BUILD)/reports/5_3_eco_net_growth.txt
+	$(MAKE) --no-print-directory net-growth-fails
+
+# the flow's own figures of one run at each stage, against which sign-off's are set
+correlation: $(BUILD)/5_3_eco.odb
+	@rm -f $(BUILD)/reports/correlation.txt
+	@for stage in 3_place:placement 4_cts:placement 5_1_grt:global_routing 5_route:$(BUILD)/5_route.spef; do \
+	  db=$${stage%%:*}; \
+	  CORRELATION_DB=$(BUILD)/$$db.odb CORRELATION_PARASITICS=$${stage#*:} CORRELATION_LABEL=$$db \
+	    $(OPENROAD) scripts/correlation.tcl > $(LOGS)/correlation_$$db.log 2>&1 || { tail -5 $(LOGS)/correlation_$$db.log; exit 1; }; \
+	  grep '^correlation: ' $(LOGS)/correlation_$$db.log | tail -2 >> $(BUILD)/reports/correlation.txt; \
+	done
+	@cat $(BUILD)/reports/correlation.txt
+
+# the net growth check must fail on a copy of the routed SPEF in which one net has grown
+# sixty times, as _01615_ did in run 9's ECO
+net-growth-fails:
+	python3 scripts/net_growth_fault.py $(BUILD)/5_route.spef $(BUILD)/net_growth_fault.spef $(BUILD)/net_growth_fault.txt
+	python3 scripts/net_growth.py $(BUILD)/5_route.spef $(BUILD)/net_growth_fault.spef $(BUILD)/net_growth_fault.txt > $(LOGS)/net_growth_fails.log; \
+	  status=$$?; cat $(LOGS)/net_growth_fails.log; test $$status -ne 0
+	grep -q '^FAIL net_growth' $(LOGS)/net_growth_fails.log
 
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs $(BUILD)/5_3_eco.odb
 	$(TIME) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
@@ -212,40 +234,69 @@ picture:
 # hand-off views to the modem top, each corner's model in a session of its own
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_VIEWS = $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe.spef \
+HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.spef)
+HANDOFF_VIEWS = $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe_pg.v $(HANDOFF_SPEF) \
   $(HANDOFF)/dfe_func.sdc $(HANDOFF)/dfe_shift.sdc $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.lib)
 
+# every read-back check runs, and the target fails if any of them failed or could not run
 handoff: $(HANDOFF_VIEWS)
-	$(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check.log 2>&1; status=$$?; grep -E '^FAIL|Error' $(LOGS)/handoff_check.log; test $$status -eq 0
+	@failed=0; \
+	$(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check.log 2>&1 || failed=1; \
 	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_check_sdc.tcl > $(LOGS)/handoff_check_$$mode.log 2>&1 || { grep -E '^FAIL|Error' $(LOGS)/handoff_check_$$mode.log; exit 1; }; \
-	done
-	grep -h -E "^(PASS|FAIL)" $(LOGS)/handoff_check.log $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
+	  HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_check_sdc.tcl > $(LOGS)/handoff_check_$$mode.log 2>&1 || failed=1; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_check_model.tcl > $(LOGS)/handoff_check_$$corner.log 2>&1 || failed=1; \
+	done; \
+	grep -h -E '^(PASS|FAIL)|Error' $(LOGS)/handoff_check.log $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log \
+	  $(HANDOFF_CORNERS:%=$(LOGS)/handoff_check_%.log); \
+	test $$failed -eq 0
 
 $(HANDOFF)/dfe.gds: $(BUILD)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe.spef &: $(BUILD)/6_final.odb flow/handoff_abstract.tcl
+$(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe_pg.v $(HANDOFF_SPEF) &: $(BUILD)/6_final.odb flow/handoff_abstract.tcl
 	$(TIME) $(OPENROAD) flow/handoff_abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1 || (tail -20 $(LOGS)/handoff_abstract.log; exit 1)
 
-$(HANDOFF)/dfe_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl constraints/func.sdc
+$(HANDOFF)/dfe_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/dfe_%.spef flow/handoff.tcl constraints/func.sdc
 	HANDOFF_CORNER=$* $(TIME) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
 
-$(HANDOFF)/dfe_%.sdc: $(BUILD)/6_final.odb flow/handoff_sdc.tcl constraints/%.sdc
+$(HANDOFF)/dfe_%.sdc: $(BUILD)/6_final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl constraints/%.sdc
 	HANDOFF_MODE=$* $(TIME) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1)
 
-# the checks must fail on a copy with the abstract as written, a fast model from a session
-# with both corners loaded and an SDC that names a missing register
+# every check must fail on the fault copies that flow/handoff_fault.tcl writes: the layout
+# set, the timing set beside a good netlist and SPEF, and a set with a view missing
+HANDOFF_LAYOUT_FAULTS = gds netlist_link netlist netlist_pg spef_units spef_read spef liberty_slow_ports \
+  liberty_typical_read liberty_typical_arcs lef_outline lef_obstructions lef_pins lef_supply
+HANDOFF_TIMING_FAULTS = lef_read liberty_corners
+HANDOFF_SDC_FAULTS = standalone read clocks derates case budgets constrained
 handoff-fails: $(HANDOFF_VIEWS)
 	$(OPENROAD) flow/handoff_fault.tcl > $(LOGS)/handoff_fault.log 2>&1 || (tail -20 $(LOGS)/handoff_fault.log; exit 1)
 	HANDOFF_DIR=$(BUILD)/handoff_fault $(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check_fails.log 2>&1; \
 	  status=$$?; grep FAIL $(LOGS)/handoff_check_fails.log; test $$status -ne 0
-	grep -q '^FAIL lef_obstructions' $(LOGS)/handoff_check_fails.log
-	grep -q '^FAIL liberty_corners' $(LOGS)/handoff_check_fails.log
-	HANDOFF_DIR=$(BUILD)/handoff_fault HANDOFF_MODE=func $(OPENROAD) flow/handoff_check_sdc.tcl > $(LOGS)/handoff_check_sdc_fails.log 2>&1; \
+	for check in $(HANDOFF_LAYOUT_FAULTS); do \
+	  grep -q "^FAIL $$check:" $(LOGS)/handoff_check_fails.log || { echo "$$check did not fail"; exit 1; }; \
+	done
+	HANDOFF_DIR=$(BUILD)/handoff_fault_timing $(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check_timing_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/handoff_check_timing_fails.log; test $$status -ne 0
+	for check in $(HANDOFF_TIMING_FAULTS); do \
+	  grep -q "^FAIL $$check:" $(LOGS)/handoff_check_timing_fails.log || { echo "$$check did not fail"; exit 1; }; \
+	done
+	HANDOFF_DIR=$(BUILD)/handoff_fault_missing $(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check_missing_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/handoff_check_missing_fails.log; test $$status -ne 0
+	grep -q '^FAIL views:' $(LOGS)/handoff_check_missing_fails.log
+	HANDOFF_DIR=$(BUILD)/handoff_fault_timing HANDOFF_MODE=func $(OPENROAD) flow/handoff_check_sdc.tcl > $(LOGS)/handoff_check_sdc_fails.log 2>&1; \
 	  status=$$?; grep FAIL $(LOGS)/handoff_check_sdc_fails.log; test $$status -ne 0
-	grep -q '^FAIL sdc_func_read' $(LOGS)/handoff_check_sdc_fails.log
+	for check in $(HANDOFF_SDC_FAULTS); do \
+	  grep -q "^FAIL sdc_func_$$check:" $(LOGS)/handoff_check_sdc_fails.log || { echo "sdc_func_$$check did not fail"; exit 1; }; \
+	done
+	for corner in fast typical; do \
+	  HANDOFF_DIR=$(BUILD)/handoff_fault_timing HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_check_model.tcl > $(LOGS)/handoff_check_model_$${corner}_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/handoff_check_model_$${corner}_fails.log; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL model_fast_arcs:' $(LOGS)/handoff_check_model_fast_fails.log
+	grep -q '^FAIL model_typical_insertion:' $(LOGS)/handoff_check_model_typical_fails.log
 
 # utilization over the L-shaped core, 52% within a point
 UTILIZATION_DB ?= $(BUILD)/6_final.odb

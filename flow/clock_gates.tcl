@@ -5,9 +5,9 @@
 # buffers never stop: in run 8 the 87 of them drew 1.3 mW of the 10.7 mW of stalled power
 # after the tree. This step moves every clock gate up to the first tree net above it that
 # also clocks something other than clock gates, deletes the buffers that clocked only
-# gates, and puts the removed delay back as a chain of buffers below the gate, where it
-# stops with the gate. A gate is moved only if its enable keeps enable_margin of setup
-# slack after its clock comes earlier by the removed delay.
+# gates, and puts delay back as a chain of buffers below the gate, where it stops with the
+# gate. A gate is moved only if its enable keeps enable_margin of setup slack after its
+# clock comes earlier by the removed delay.
 
 proc clock_gate_master {master} {
   return [string match *lgcp* $master]
@@ -56,20 +56,11 @@ proc raise_clock_gates {buffers fanout chain_buffer enable_margin} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # the arrival at the first load of each gate's output before the move, which the chain
-  # below the gate restores
   set gates {}
   foreach inst [$block getInsts] {
     if {[clock_gate_master [[$inst getMaster] getName]]} {
       lappend gates $inst
     }
-  }
-  set reference [dict create]
-  foreach gate $gates {
-    set loads [net_loads [[$gate findITerm GCLK] getNet]]
-    if {[llength $loads] == 0} continue
-    set load [lindex $loads 0]
-    dict set reference [$gate getName] [list $load [late_rise $load]]
   }
 
   # buffers whose cone holds clock gates and nothing else, taken at the top of each cone
@@ -166,48 +157,155 @@ proc raise_clock_gates {buffers fanout chain_buffer enable_margin} {
   global_connect
   puts "clock gates: [llength $moved] of [llength $gates] moved up, $removed buffers above them removed, $added_fanout fanout buffers added"
 
-  # the moved gates and the arrival at their first load before the move
-  global clock_gate_reference
-  set clock_gate_reference [dict create]
-  foreach gate $moved {
-    set name [$gate getName]
-    if {[dict exists $reference $name]} {
-      lassign [dict get $reference $name] load before
-      dict set clock_gate_reference $name [list "[[$load getInst] getName]/[[$load getMTerm] getName]" $before]
-    }
-  }
   balance_clock_gates $chain_buffer
 }
 
-# Delay chains below the moved gates, one buffer a round, until each gate's first load is
-# back near its arrival before the move: a buffer is added where the load comes more than
-# 0.05 ns early and the chain's first buffer is taken out where it comes more than 0.08 ns
-# late, so that a buffer of about 0.1 ns cannot swing between the two. It runs again once
-# the tree's new buffers are legalized, whose moves and the SRAM taps shift the arrivals.
+# registers below a clock net, through clock buffers and delay chains, and the count of
+# other loads (clock gates, SRAM clock pins) met on the way
+proc clock_registers {net buffers} {
+  set registers {}
+  set others 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $buffers} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {![clock_gate_master $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [pin_of $iterm]
+      } elseif {![string match *antenna* $master]} {
+        incr others
+      }
+    }
+  }
+  return [list $registers $others]
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# the places where a delay chain can go: the output of every clock gate, and the output of
+# each tree buffer at the top of a branch that clocks registers and nothing else
+proc balance_heads {buffers} {
+  set block [ord::get_db_block]
+  set heads [dict create]
+
+  # nets below the gates
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {![clock_gate_master [[$inst getMaster] getName]]} continue
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL" || [dict exists $gated [$net getName]]} continue
+      dict set gated [$net getName] 1
+      foreach iterm [net_loads $net] {
+        if {[[[$iterm getInst] getMaster] getName] in $buffers} {
+          lappend pending [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+  }
+
+  # registers of the configuration clock keep their own tree
+  set other_clock [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "name == CLK"] {
+    dict set other_clock [get_full_name $pin] 1
+  }
+
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[clock_gate_master $master]} {
+      lassign [clock_registers [[$inst findITerm GCLK] getNet] $buffers] registers
+      if {[llength $registers] && ![dict exists $other_clock [get_full_name [lindex $registers 0]]]} {
+        dict set heads [$inst getName] [list GCLK $registers]
+      }
+    } elseif {$master in $buffers && ![string match clock_gate_delay_* [$inst getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [dict exists $gated [$output getName]]} continue
+      lassign [clock_registers $output $buffers] registers others
+      if {$others || [llength $registers] == 0 || [dict exists $other_clock [get_full_name [lindex $registers 0]]]} continue
+      # the branch hangs from a tree buffer whose cone also holds gates or SRAMs
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {[[$driver_inst getMaster] getName] ni $buffers || [string match clock_gate_delay_* [$driver_inst getName]]} continue
+      lassign [clock_registers [[$driver_inst findITerm X] getNet] $buffers] above_registers above_others
+      if {$above_others == 0} continue
+      dict set heads [$inst getName] [list X $registers]
+    }
+  }
+  return $heads
+}
+
+# Delay chains below the clock gates and the branch heads, one buffer a round, until the
+# mean clock arrival of each group of registers is near the target: a buffer is added where
+# the group comes more than 0.05 ns early and the chain's first buffer is taken out where
+# it comes more than 0.08 ns late, so that a buffer of about 0.1 ns cannot swing between
+# the two. Every gate takes part, moved or not. The target is the latest mean of the groups
+# of forty registers or more without a chain, which no chain can bring earlier, because
+# the groups' offsets, up to 0.77 ns apart in run 9, made most of the spread at the
+# registers. It runs again once the tree's new buffers are legalized and the SRAM taps
+# are in.
 proc balance_clock_gates {chain_buffer} {
-  global clock_gate_reference clock_gate_delays
+  global clock_gate_delays clock_buffers
   if {![info exists clock_gate_delays]} {
     set clock_gate_delays 0
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $chain_buffer]
+  set buffers [concat $clock_buffers [list $chain_buffer]]
+  estimate_parasitics -placement
+
+  set heads [balance_heads $buffers]
+  set target 0.0
+  set gates 0
+  dict for {name item} $heads {
+    lassign $item pin registers
+    if {$pin eq "GCLK"} {
+      incr gates
+    }
+    set head [[lindex [net_loads [[[$block findInst $name] findITerm $pin] getNet]] 0] getInst]
+    if {[llength $registers] >= 40 && ![string match clock_gate_delay_* [$head getName]]} {
+      set target [expr {max($target, [mean_arrival $registers])}]
+    }
+  }
+  puts [format "clock gates: %d gates and %d branch heads balanced to %.3f ns" $gates [expr {[dict size $heads] - $gates}] $target]
+
+  # a head whose chain has turned back once is left as it is, since a chain buffer that
+  # takes over a heavy net can move its group by more than the dead band
   set added 0
   set removed 0
+  set last [dict create]
   for {set round 1} {$round <= 40} {incr round} {
-    estimate_parasitics -placement
     set changed 0
-    dict for {name item} $clock_gate_reference {
-      lassign $item load_pin before
-      set gate [$block findInst $name]
-      set short [expr {$before - [get_property [get_pins $load_pin] arrival_max_rise]}]
-      set output [$gate findITerm GCLK]
+    dict for {name item} $heads {
+      lassign $item pin registers
+      if {[dict exists $last $name] && [dict get $last $name] eq "settled"} continue
+      set head [$block findInst $name]
+      set short [expr {$target - [mean_arrival $registers]}]
+      set output [$head findITerm $pin]
       set net [$output getNet]
-      if {$short > 0.05} {
+      if {$short > 0.05 && [dict exists $last $name] && [dict get $last $name] eq "removed"} {
+        dict set last $name settled
+      } elseif {$short < -0.08 && [dict exists $last $name] && [dict get $last $name] eq "added"} {
+        dict set last $name settled
+      } elseif {$short > 0.05} {
+        dict set last $name added
         set chain_name "clock_gate_delay_[incr clock_gate_delays]"
+        while {[$block findNet $chain_name] ne "NULL" || [$block findInst "${chain_name}_buffer"] ne "NULL"} {
+          set chain_name "clock_gate_delay_[incr clock_gate_delays]"
+        }
         set chain_net [odb::dbNet_create $block $chain_name]
         $chain_net setSigType CLOCK
         set buffer [odb::dbInst_create $block $master "${chain_name}_buffer"]
-        $buffer setLocation {*}[$gate getLocation]
+        $buffer setLocation {*}[$head getLocation]
         $buffer setPlacementStatus PLACED
         $output disconnect
         $output connect $chain_net
@@ -218,11 +316,12 @@ proc balance_clock_gates {chain_buffer} {
       } elseif {$short < -0.08} {
         set loads [net_loads $net]
         if {[llength $loads] != 1} continue
-        set head [[lindex $loads 0] getInst]
-        if {![string match clock_gate_delay_* [$head getName]]} continue
-        set next [[$head findITerm X] getNet]
+        set first [[lindex $loads 0] getInst]
+        if {![string match clock_gate_delay_* [$first getName]]} continue
+        dict set last $name removed
+        set next [[$first findITerm X] getNet]
         $output disconnect
-        odb::dbInst_destroy $head
+        odb::dbInst_destroy $first
         odb::dbNet_destroy $net
         $output connect $next
         incr removed
@@ -230,23 +329,17 @@ proc balance_clock_gates {chain_buffer} {
       }
     }
     if {$changed == 0} break
+    estimate_parasitics -placement
   }
   global_connect
   estimate_parasitics -placement
-  set worst 0.0
-  dict for {name item} $clock_gate_reference {
-    lassign $item load_pin before
-    set error [expr {[get_property [get_pins $load_pin] arrival_max_rise] - $before}]
-    if {abs($error) > abs($worst)} {
-      set worst $error
-    }
-  }
-  set total 0
-  foreach inst [$block getInsts] {
-    if {[string match clock_gate_delay_* [$inst getName]]} {
-      incr total
-    }
-  }
-  puts [format "clock gates: %d delay buffers added and %d removed, %d below the moved gates, largest arrival change %.3f ns" \
-    $added $removed $total $worst]
+
+  set means [lmap item [dict values $heads] {mean_arrival [lindex $item 1]}]
+  set arrivals [lmap pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == CLK"] {
+    get_property $pin arrival_max_rise
+  }]
+  set total [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_gate_delay_*]]
+  puts [format "clock gates: %d delay buffers added and %d removed, %d in chains, group means %.3f to %.3f ns, registers %.3f to %.3f ns" \
+    $added $removed $total [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }

@@ -7,7 +7,8 @@ source flow/clock_fanout.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_estimate_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use
 

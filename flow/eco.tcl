@@ -7,15 +7,19 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_estimate_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use
+# the incremental route sees the whole capacity of each layer, because the routes restored
+# from the routed database already fill the edges that detailed routing packed, and with
+# the stage's adjustments the new routes went round them (run 9: _01615_ from 12 fF to 730 fF)
 foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0.0
 }
 
 # extracted timing of the routed database, from the stage's extraction session
-read_spef $build/5_route.spef
+read_corner_spefs $build/5_route.spef
 unset_case_analysis [get_ports scan_en]
 set hold_slack [worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
@@ -74,7 +78,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $unrouted] nets without a route: [lmap net $unrouted {$net getName}]"
 
-if {$hold_slack < 0 || [llength $unrouted]} {
+close [open $build/reports/5_3_eco_rerouted.txt w]
+if {$hold_slack < 0 || $setup_slack < 0 || [llength $unrouted]} {
   remove_fillers
   set before [cell_states $block]
   global_route -start_incremental
@@ -93,14 +98,21 @@ if {$hold_slack < 0 || [llength $unrouted]} {
     $fresh rename $name
   }
 
-  # hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net
-  # whose route the incremental router could not restore from the guides
+  # No repair_design: it stopped at RSZ-0074 on run 8's routed database, on a net whose
+  # route the incremental router could not restore from the guides. Setup repair sizes
+  # cells only, so that each change keeps its net's pins in place. repair_timing -setup
+  # stopped with a segmentation fault on run 8's routed database with its SPEF read once
+  # for both corners; with the corner SPEFs on run 9's routed database it resized 145
+  # cells and ended normally (-2.515 to -1.629 ns).
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning
+  }
+
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   mend_hold_endpoints
   set_case_analysis 0 [get_ports scan_en]
-  # no setup repair here: repair_timing -setup stopped with a segmentation fault on the
-  # routed database of run 8 with its SPEF read, so setup is closed before routing
+
   detailed_placement
 
   # wires of every net on a new, resized or moved cell are routed again
@@ -122,6 +134,9 @@ if {$hold_slack < 0 || [llength $unrouted]} {
     }
   }
   puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+  set listing [open $build/reports/5_3_eco_rerouted.txt w]
+  puts $listing [join [dict keys $touched] "\n"]
+  close $listing
 
   # the routes restored from the routed database overfill some global-route edges where
   # detailed routing packed them (GRT-0116 in run 8), which the detailed router resolves

@@ -5,7 +5,8 @@ read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_estimate_rc
 
 global_connect
 check_power_grid -net VDD

@@ -1,15 +1,13 @@
-# reports of the final database from the extracted parasitics. Read in the session that
-# extracted them, the parasitics gave run 8's routed database 1.8 ns more setup slack than
-# their SPEF read in a session of its own (+1.104 ns against -0.695 ns), so the reports
-# read the SPEF, as the ECO stage does.
+# reports of the final database from its extracted corner parasitics
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
+source flow/parasitics.tcl
 
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+read_corner_spefs $build/6_final.spef
 
 report_checks -path_delay max -group_path_count 20 -digits 3 > $build/reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $build/reports/6_final_hold.txt

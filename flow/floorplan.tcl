@@ -4,7 +4,8 @@ source flow/libraries.tcl
 read_verilog $build/1_synth.v
 link_design $design
 read_constraints $sdc_func
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_estimate_rc
 
 source flow/dfe/floorplan.tcl
 

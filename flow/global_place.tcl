@@ -3,7 +3,8 @@ source flow/libraries.tcl
 
 read_db $build/2_floorplan.odb
 read_constraints $sdc_func
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_estimate_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 
 # timing driven, because the lane adders' sums cross to their closed registers, which sit

@@ -1,5 +1,6 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
+source flow/parasitics.tcl
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/4_cts.odb"}]
 set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build/reports/clock.txt"}]
@@ -10,7 +11,7 @@ read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
-source $platform/setRC.tcl
+set_estimate_rc
 set_propagated_clock [all_clocks]
 
 set routed 0
@@ -20,9 +21,9 @@ foreach net [$block getNets] {
     break
   }
 }
+# a routed database is timed with the corner SPEFs that its stage extracted beside it
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_corner_spefs [file rootname $database].spef
 } else {
   estimate_parasitics -placement
 }
@@ -142,7 +143,10 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  # antenna diodes aside, as sign-off counts the fanout
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
   set largest [expr {max($largest, [llength $loads])}]
   if {[llength $loads] > $clock_fanout} {
     lappend failures "clock_fanout [$net getName]: [llength $loads] loads, limit $clock_fanout"

@@ -56,6 +56,14 @@ set clock_layers Metal3-Metal5
 # 0.15 above, so the adjustments stay low and Metal5 keeps its whole capacity over the SRAMs
 set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.0}
 
+# estimated wire resistance and capacitance against extraction, from run 9 (specification,
+# Parasitics): the placement estimate had 0.59 of the extracted resistance of signal nets
+# and 1.03 of their capacitance, and 1.36 and 0.86 of the clock nets', and the global-route
+# estimate had 0.76 of the signal nets' resistance. Its capacitance stays as the platform
+# gives it: 1.18 times the extracted in all, but short on the crowded lane nets of the
+# worst paths (_62398_: 8 fF against 25 fF).
+array set estimate_scale {signal_r 1.69 signal_c 0.97 clock_r 0.73 clock_c 1.17 layer_r 1.32 layer_c 1.0}
+
 # placement
 set placement_density 0.60
 
