@@ -79,8 +79,9 @@ file delete $handoff/dfe.unclipped.lef
 puts "obstructions cut back to the L: $clipped"
 
 write_verilog -remove_cells $fill_cells $handoff/dfe.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff/dfe_pg.v
 
-# parasitics as extracted from the routed database
+# parasitics as sign-off extracts them
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -91,6 +92,28 @@ foreach net [$block getNets] {
 if {!$routed} {
   error "handoff_abstract: $database has no routing to extract"
 }
+set via_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $via_resistances {
+  [$tech findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/dfe.spef
+write_spef $handoff/dfe.spef.raw
+
+# one extraction serves every corner: each copy scales its capacitance through C_UNIT,
+# as sign-off's SPEF does (1.12 slow, 1 typical, 0.88 fast)
+set input [open $handoff/dfe.spef.raw]
+set text [read $input]
+close $input
+set header_end [string first "*NAME_MAP" $text]
+set header [string range $text 0 [expr {$header_end - 1}]]
+if {$header_end < 0 || ![regexp {\n\*C_UNIT 1 PF\n} $header]} {
+  error "handoff_abstract: no '*C_UNIT 1 PF' in the header of the extracted SPEF"
+}
+foreach {corner unit} {slow 1.12 typical 1 fast 0.88} {
+  set output [open $handoff/dfe_$corner.spef w]
+  puts -nonewline $output [regsub {\n\*C_UNIT 1 PF\n} $header "\n*C_UNIT $unit PF\n"]
+  puts -nonewline $output [string range $text $header_end end]
+  close $output
+}
+file delete $handoff/dfe.spef.raw

@@ -21,17 +21,20 @@ proc finish {} {
   puts "handoff_check: all passed"
 }
 
-# a message that names an object the views do not have counts as a failure
+# a message that names an object the views do not have counts as a failure, and so
+# does a view that cannot be read
 proc quiet {name command} {
   utl::teeStringBegin
-  uplevel 1 $command
+  set failed [catch {uplevel 1 $command} message]
   set log [utl::teeStringEnd]
   set warnings [lsearch -all -inline -regexp [split $log "\n"] {WARNING|ERROR|not found}]
+  if {$failed} { lappend warnings $message }
   judge $name [expr {[llength $warnings] == 0}] "[llength $warnings] warnings [lrange $warnings 0 2]"
 }
 
 # views present
-set views [list dfe.gds dfe.lef dfe.v dfe.spef dfe_func.sdc dfe_shift.sdc {*}[lmap corner $corners {string cat dfe_$corner.lib}]]
+set views [list dfe.gds dfe.lef dfe.v dfe_pg.v dfe_func.sdc dfe_shift.sdc {*}[lmap corner $corners {string cat dfe_$corner.spef}] \
+  {*}[lmap corner $corners {string cat dfe_$corner.lib}]]
 set missing [lmap view $views {expr {[file isfile $handoff/$view] && [file size $handoff/$view] > 0 ? [continue] : $view}}]
 judge views [expr {[llength $missing] == 0}] "[llength $views] views in $handoff, missing: $missing"
 if {[llength $missing]} {
@@ -73,10 +76,45 @@ set unlinked [llength [lmap inst [$block getInsts] {expr {[get_property [get_cel
 judge netlist [expr {[dict size $ports] > 0 && $srams > 0 && $srams % 2 == 0 && $unlinked == 0}] \
   "[dict size $ports] ports, [llength [$block getInsts]] instances, $srams SRAMs, $unlinked without a Liberty cell"
 
-# SPEF on the netlist: every driven net is annotated. Outputs left open, such as the
+# netlist with supply pins: the same instances, each cell's supply pins tied to VDD or VSS
+set input [open $handoff/dfe_pg.v]
+set text [read $input]
+close $input
+set header [string range $text 0 [string first ";" $text]]
+set supply_ports [regexp -all {\m(?:VDD|VSS)\M} $header]
+set instances 0
+set untied 0
+foreach {match master body} [regexp -all -inline {\n (\S+) \S+ ?\s*\(((?:[^;])*?)\);} $text] {
+  incr instances
+  set tied [regexp -all {\.\\?(VDD|VSS|VDDARRAY)!? ?\((VDD|VSS)\)} $body]
+  set needed [expr {$master eq $sram_master ? 3 : 2}]
+  if {$tied != $needed} { incr untied }
+}
+unset text
+set plain [llength [$block getInsts]]
+judge netlist_pg [expr {$supply_ports == 2 && $instances == $plain && $untied == 0}] \
+  "$instances instances against $plain in the plain netlist, $untied with supply pins not tied, supply ports in the header: $supply_ports"
+
+# SPEF of each corner: sign-off's convention scales the capacitance through C_UNIT
+set units {}
+set sizes {}
+set wrong_units {}
+foreach {corner unit} {slow 1.12 typical 1 fast 0.88} {
+  set input [open $handoff/dfe_$corner.spef]
+  set header [read $input 2000]
+  close $input
+  set found [expr {[regexp {\n\*C_UNIT ([0-9.]+) PF\n} $header -> value] ? $value : "none"}]
+  lappend units "$corner $found"
+  if {$found ne $unit} { lappend wrong_units $corner }
+  lappend sizes [expr {[file size $handoff/dfe_$corner.spef] - [string length $found]}]
+}
+judge spef_units [expr {[llength $wrong_units] == 0 && [llength [lsort -unique $sizes]] == 1}] \
+  "C_UNIT [join $units {, }] PF, wrong at: $wrong_units, bodies of one length: [expr {[llength [lsort -unique $sizes]] == 1}]"
+
+# slow SPEF on the netlist: every driven net is annotated. Outputs left open, such as the
 # tree's dummy loads and the unused SRAM read ports, have no net to annotate.
 quiet spef_read {
-  read_spef $handoff/dfe.spef
+  read_spef $handoff/dfe_slow.spef
 }
 utl::redirectStringBegin
 report_parasitic_annotation -report_unannotated
@@ -254,17 +292,29 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 judge lef_obstructions [expr {[llength $intruding] == 0 && [llength $uncovered] == 0 && ![dict exists $layer_boxes TopMetal2]}] \
   "in the notch: [lsort -unique $intruding]; L not covered on: $uncovered; TopMetal2 obstructed: [dict exists $layer_boxes TopMetal2]"
 
-# a pin shape must touch one of the six edges of the L from inside
-proc on_outline {box} {
+# every signal pin on its interface's planned edge and layer, from inside the L
+set pin_plan {
+  {smp_*} Metal3 notch_west
+  {err_*} Metal2 notch_south
+  {sym_*} Metal2 south
+  {reg_* clk cfg_clk rst_n cfg_rst_n test_mode scan_en scan_in* scan_out*} Metal3 west
+}
+proc inside_l {box} {
   lassign $box x0 y0 x1 y1
-  set inside [expr {$x0 >= 0 && $y0 >= 0 && $x1 <= $::width && $y1 <= $::height && ![in_notch $box]}]
-  set edge [expr {$x0 == 0 || $y0 == 0 || $y1 == $::height || $x1 == $::width
-    || ($x1 == $::notch_x && $y1 > $::notch_y) || ($y1 == $::notch_y && $x1 > $::notch_x)}]
-  return [expr {$inside && $edge}]
+  return [expr {$x0 >= 0 && $y0 >= 0 && $x1 <= $::width && $y1 <= $::height && ![in_notch $box]}]
+}
+proc on_edge {edge box} {
+  lassign $box x0 y0 x1 y1
+  switch $edge {
+    notch_west { return [expr {$x1 == $::notch_x && $y0 >= $::notch_y}] }
+    notch_south { return [expr {$y1 == $::notch_y && $x0 >= $::notch_x}] }
+    south { return [expr {$y0 == 0}] }
+    west { return [expr {$x0 == 0}] }
+  }
 }
 set misplaced {}
 set signal_pins 0
-set supply_layers {}
+set supply_shapes [dict create]
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   set shapes {}
@@ -274,20 +324,36 @@ foreach mterm [$master getMTerms] {
     }
   }
   if {[$mterm getSigType] in {POWER GROUND}} {
-    lappend supply_layers {*}[lmap shape $shapes {lindex $shape 0}]
+    dict lappend supply_shapes $name {*}$shapes
     continue
   }
   incr signal_pins
+  set plan {}
+  foreach {patterns layer edge} $pin_plan {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set plan [list $layer $edge] }
+    }
+  }
   set direction [string tolower [$mterm getIoType]]
-  set good [expr {[dict exists $ports $name] && [dict get $ports $name] eq $direction && [llength $shapes] > 0}]
+  set good [expr {[dict exists $ports $name] && [dict get $ports $name] eq $direction && [llength $shapes] > 0 && $plan ne ""}]
   foreach shape $shapes {
     lassign $shape layer box
-    if {$layer ni {Metal2 Metal3 Metal4 Metal5} || ![on_outline $box]} { set good 0 }
+    if {$layer ne [lindex $plan 0] || ![inside_l $box] || ![on_edge [lindex $plan 1] $box]} { set good 0 }
   }
-  if {!$good} { lappend misplaced $name }
+  if {!$good} { lappend misplaced "$name ([lsort -unique [lmap shape $shapes {lindex $shape 0}]])" }
 }
 judge lef_pins [expr {$signal_pins == [dict size $ports] && [llength $misplaced] == 0}] \
-  "$signal_pins signal pins against [dict size $ports] ports, off the outline or mismatched: [lrange $misplaced 0 4]"
-judge lef_supply [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_layers]"
+  "$signal_pins signal pins against [dict size $ports] ports, off their planned edge or layer: [llength $misplaced] [lrange $misplaced 0 4]"
+
+# supply pins: VDD and VSS, each on the TopMetal1 straps inside the L
+set supply_detail {}
+set supply_good [expr {[lsort [dict keys $supply_shapes]] eq {VDD VSS}}]
+dict for {name shapes} $supply_shapes {
+  set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+  set outside [llength [lmap shape $shapes {expr {[inside_l [lindex $shape 1]] ? [continue] : 1}}]]
+  if {$layers ne "TopMetal1" || [llength $shapes] < 2 || $outside > 0} { set supply_good 0 }
+  lappend supply_detail "$name [llength $shapes] shapes on $layers, $outside outside the L"
+}
+judge lef_supply $supply_good [expr {[llength $supply_detail] ? [join $supply_detail ", "] : "no supply pins"}]
 
 finish

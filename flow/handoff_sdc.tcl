@@ -1,5 +1,4 @@
 source flow/dfe/setup.tcl
-source flow/libraries.tcl
 
 set mode $::env(HANDOFF_MODE)
 set sdc constraints/$mode.sdc
@@ -8,33 +7,40 @@ if {![file isfile $sdc]} {
 }
 set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$build/6_final.odb"}]
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]
-file mkdir $handoff
+set corners {slow typical fast}
 
-read_db $database
-set block [ord::get_db_block]
-
-# the port budgets name the register nearest the mean clock arrival at both corners,
-# so the routed parasitics are in place before the constraints are read
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_libs($corner)
+  read_liberty -corner $corner $sram_libs($corner)
 }
-source $platform/setRC.tcl
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
-  puts "note: $database is not routed, so the reference registers rest on parasitics estimated from placement"
-  estimate_parasitics -placement
+read_db $database
+
+# One SDC serves every corner, so each port budget names the register nearest the mean
+# clock arrival at all three corners at once. Sign-off picks one for each corner, and its
+# pick can differ by a register with a latency close to the mean.
+foreach corner $corners {
+  set spef $handoff/dfe_$corner.spef
+  if {![file isfile $spef]} {
+    error "handoff_sdc: no $spef"
+  }
+  read_spef -corner $corner $spef
 }
 
 set ::clock_tree_built 1
-read_constraints $sdc
+utl::teeStringBegin
+read_sdc $sdc
+set log [utl::teeStringEnd]
+foreach line [split $log "\n"] {
+  if {[string match "*not found*" $line]} {
+    error "$sdc: $line"
+  }
+}
 set_propagated_clock [all_clocks]
 
-# written out flat, so that the top needs neither this checkout nor the procedures
-# that the constraints source
+# written out flat with the reference registers by name, so that the top needs neither
+# this checkout nor the procedures that the constraints source
 write_sdc -no_timestamp -digits 4 $handoff/dfe_$mode.sdc

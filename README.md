@@ -78,7 +78,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make place` | synthesis, scan, floorplan, grid and placement |
 | `make gds` | the flow to the final database and GDS |
 | `make signoff` | the whole flow from a clean checkout to GDS, the `signoff` command and the project's own checks |
-| `make handoff` | GDS, LEF abstract, netlist, SPEF, SDC of each mode and Liberty of each corner, with read-back checks |
+| `make handoff` | GDS, LEF abstract, netlist with and without supply pins, SPEF and Liberty of each corner, SDC of each mode, with read-back checks; `make handoff-fails` shows each check failing on a bad view |
 | `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate` | the project's own checks; each has a `-fails` target that must fail on a bad input |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
@@ -104,9 +104,13 @@ Closed:
   of their branches: 53 of 68 gates hang on the trunk, and the delay that balanced them
   runs below them.
 * Scan shift through all eight chains and the four-state run pass on the final netlist.
-* `make handoff` builds the GDS, LEF abstract, netlist, SPEF, an SDC per mode and a
-  Liberty model per corner from run 9's final database, and its read-back checks pass
-  (clock insertion in the models 2.106, 1.323 and 0.910 ns slow, typical and fast).
+* `make handoff` builds the GDS, LEF abstract, netlist with and without supply pins,
+  SPEF and a Liberty model per corner, and an SDC per mode, from run 9's final
+  database, and its read-back checks pass. The models' clock-to-output, setup and hold
+  at the budgeted ports and their clock insertion agree with the netlist's own timing
+  on the same corner's SPEF within 5 ps (`clk` insertion 1.335 to 3.746 ns slow,
+  0.852 to 2.273 ns typical and 0.585 to 1.456 ns fast). The views are a stand-in
+  until the design is signed off.
 * The project's own checks exist and are each seen to fail once on a bad input:
   scan shift through every chain, the four-state run after reset, the stalled-power
   figure, the utilization over the L, the clock report (skew, insertion delay, fanout
