@@ -21,8 +21,13 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 # started before it, the router's edge usage wrapped round during repair (GRT-0228 in run 6).
 # the SRAM pins' own slew and capacitance limits were broken on the routed database of
 # run 9, so repair keeps a margin under every limit
+# Repair leaves nets under case analysis alone, so the test and scan enables are released
+# while it runs: in run 11 the reset bypass gates, placed in their regions, were left on
+# one unbuffered net from the test-mode gate at a 5.7 ns slew.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # sizing only: buffering strung chains again here, and taking them out after global
 # routing crashes the router (remove_buffers in GlobalRouter::removeNet, run 6)
 if {$repair_setup} {
@@ -45,7 +50,9 @@ repair_antennas -iterations 1 -ratio_margin 30
 # the diodes load signal nets past the fanout limit of 8 in the repair's count, so those
 # nets are buffered again
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -56,6 +63,10 @@ report_tns -digits 3 > $build/reports/5_1_grt_summary.txt
 report_worst_slack -max -digits 3 >> $build/reports/5_1_grt_summary.txt
 report_worst_slack -min -digits 3 >> $build/reports/5_1_grt_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/5_1_grt_summary.txt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $build/reports/5_1_grt_setup.txt
+report_checks -path_delay max -group_path_count 2 -fields {slew cap} -digits 3 >> $build/reports/5_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end > $build/reports/5_1_grt_hold.txt
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $build/reports/5_1_grt_hold.txt
 utl::redirectFileAppendBegin $build/reports/5_1_grt_summary.txt
 report_design_area
 utl::redirectFileEnd
