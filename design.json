@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=overflow",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

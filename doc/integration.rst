@@ -2,79 +2,228 @@ Integration notes
 =================
 
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
-gate-level netlist, parasitics, the constraints of both modes and Liberty timing
-models at the slow, typical and fast corners. The top places the timing- and carrier-recovery block in the
-block's northeast notch.
+gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
+slow, typical and fast corners. The top places the timing- and carrier-recovery block
+in the block's northeast notch. Figures marked run 9 come from that run's final
+database and views, which are not signed off. The README lists its open misses, and
+the tables will take the release run's figures in the same form.
 
 Outline and notch
 -----------------
 
-The block is L-shaped. Its bounding box has an aspect ratio of 1.4 to 1, and the
-northeast notch takes 35% of the width and 40% of the height. The LEF abstract
-describes the L, so the notch is free on every layer for the recovery block and its
-wiring. The outline follows from the measured cell area at 52% utilization and is
-fixed when the RTL is frozen. The current dimensions are given by the flow's setup
-for the block and are listed in the README with the run that produced them.
+The block is an L in a bounding box of 2,100.48 x 1,508.22 um (3.168 mm2). The notch
+takes the northeast corner above y = 903.42 um and east of x = 1,365.12 um, which is
+735.36 x 604.80 um, 35.0% of the width by 40.1% of the height. The L itself covers
+2.723 mm2. Its corners, counter-clockwise from the origin, are (0, 0),
+(2,100.48, 0), (2,100.48, 903.42), (1,365.12, 903.42), (1,365.12, 1,508.22) and
+(0, 1,508.22). The core is inset by 10.08 um horizontally and 11.34 um vertically.
+The outline was frozen with the RTL.
+
+The LEF abstract draws the L on the OVERLAP layer and obstructs Metal1 to TopMetal1
+over the L only. The notch is free on every layer for the recovery block and its
+wiring, and TopMetal2 is free over the whole block. The recovery block in the notch
+talks to the block through the sample and error pins at the notch's inner corner,
+and its own pins should face that corner.
 
 Pins
 ----
 
-=====================  ==============================================================
-Interface              Edge
-=====================  ==============================================================
-sample input           west inner edge of the notch, near the inner corner
-slicer error           south inner edge of the notch, near the inner corner
-soft symbol, decision  south edge, east end, below the output register corridor
-register port          west edge
-clocks and resets      west edge
-test                   west edge
-=====================  ==============================================================
+Signal pins sit on the die edge, 0.2 um wide and 0.8 um deep. Coordinates are pin
+centres in um from run 9's abstract.
 
-Signal pins are on Metal2 to Metal5. Metal1 to Metal5 carry the block's signals.
-TopMetal1 carries the block's supply straps and its supply pins. TopMetal2 is left
-free for the chip.
+=====================  =====================================  ======  ===========  ==========================
+Interface              Ports                                  Layer   Edge         Position
+=====================  =====================================  ======  ===========  ==========================
+sample input           ``smp_valid``, ``smp_i``, ``smp_q``    Metal3  notch west   x 1,364.72, y 923.58 to
+                                                                                   973.98, pitch 2.52
+slicer error           ``err_valid``, ``err_i``, ``err_q``    Metal2  notch south  y 903.02, x 1,385.28 to
+                                                                                   1,454.40, pitch 2.88
+soft symbol, decision  ``sym_valid``, ``sym_soft_*``,         Metal2  south        y 0.40, x 1,963.68 to
+                       ``sym_dec_*``                                               2,084.64, pitch 2.88
+register port          ``reg_*``                              Metal3  west         x 0.40, y 1,352.40 to
+                                                                                   1,448.16, pitch 2.52
+clocks and resets      ``cfg_clk``, ``cfg_rst_n``, ``clk``,   Metal3  west         x 0.40, y 1,298.04 to
+                       ``rst_n``                                                   1,267.80, pitch 10.08
+test                   ``test_mode``, ``scan_en``,            Metal3  west         x 0.40, y 1,195.32 to
+                       ``scan_in``, ``scan_out``                                   1,238.16, pitch 2.52
+supply                 ``VDD``, ``VSS``                       TopM1   area         straps, see Supply
+=====================  =====================================  ======  ===========  ==========================
 
-Drivers and loads
------------------
+Each group runs in port order from its first position, with bus bits in ascending
+order (``smp_valid``, ``smp_i[0]`` to ``[9]``, ``smp_q[0]`` to ``[9]``). On the west
+edge the register port is placed from the top down starting with ``reg_req``, and the
+clock, reset and test groups follow below it. Signals inside the block use Metal1 to
+Metal5.
 
-The constraints assume these drivers and loads at the ports. The top must not drive
-or load a port more heavily without timing the block again.
+Timing at the ports
+-------------------
 
-=====================  =================  ========  ==================================
-Interface              Driver             Load      Reason
-=====================  =================  ========  ==================================
-clocks                 ``sg13g2_buf_8``             clock buffer of the top's tree
-sample input           ``sg13g2_buf_4``             recovery block next to the pins
-slicer error                              10 fF     recovery block next to the pins
-soft symbol, decision                     40 fF     demapper on the far side of the die
-register port          ``sg13g2_buf_2``   20 fF     control bus of the chip
-scan                   ``sg13g2_buf_4``   20 fF     tester ports through the pad ring
-=====================  =================  ========  ==================================
+The budgets count from the mean clock arrival at the block's own registers (see Clock
+insertion). The constraints assume the drivers and loads below. The top must not
+drive or load a port more heavily without timing the block again.
 
-Timing budgets at the ports are the specification's: 2.9 ns of input delay on the
-samples, 2.9 ns of output delay on the slicer error, 3.6 ns on the soft symbol and
-10 ns on the register port, all counted from the mean clock arrival at the block's
-port registers. The top's clock tree must reach ``clk`` with the insertion delay that
-the block's timing model states.
+=====================  ===========  =============  =============  ================  ======
+Interface              Clock        Input delay    Output delay   Driver            Load
+                                    max / min      max / min
+=====================  ===========  =============  =============  ================  ======
+clocks                                                            ``sg13g2_buf_8``
+resets                 async                                      ``sg13g2_buf_4``
+sample input           ``clk``      2.9 / 0 ns                    ``sg13g2_buf_4``
+slicer error           ``clk``                     2.9 / 0 ns                       10 fF
+soft symbol, decision  ``clk``                     3.6 / 0 ns                       40 fF
+register port          ``cfg_clk``  10 / 0 ns      10 / 0 ns      ``sg13g2_buf_2``  20 fF
+``scan_in[0:6]``       ``clk``      2.9 / 0 ns                    ``sg13g2_buf_4``
+``scan_out[0:6]``      ``clk``                     3.6 / 0 ns                       20 fF
+``scan_in[7]``,        ``cfg_clk``  10 / 0 ns      10 / 0 ns      ``sg13g2_buf_4``  20 fF
+``scan_out[7]``
+``test_mode``,         static                                     ``sg13g2_buf_4``
+``scan_en``
+=====================  ===========  =============  =============  ================  ======
 
-Clocks and resets
------------------
+In ``shift`` both clocks are 40 ns, the scan ports have 10 ns of input and output
+delay, the resets 10 ns of input delay, and every functional port keeps its budget.
+The reset ports are held only to a 5 ns wire bound, because they assert
+asynchronously and are released through the block's own synchronizers. The top must
+not add a path from ``clk`` to ``cfg_clk`` registers or back around the block,
+because every crossing between them is inside it.
 
-``clk`` and ``cfg_clk`` are asynchronous. Every crossing between them is inside the
-block. ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and independently.
-Each is released inside the block through a two-stage synchronizer. In the ``shift``
-mode both clock ports carry the tester's shift clock, and ``test_mode`` bypasses the
-reset synchronizers.
+Clock insertion
+---------------
+
+The Liberty models give the insertion delay from each clock port to the block's
+registers and SRAM clock pins, written without the block's port drivers (rise, then
+fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
+about 0.7 to 0.9 ns ahead of the lane registers at the slow corner.
+
+==========  =============  ===============  ===============  ===============  ===============
+Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
+==========  =============  ===============  ===============  ===============  ===============
+slow        0.0162         0.768 / 0.837    2.106 / 2.195    0.332 / 0.349    0.332 / 0.349
+typical     0.0173         0.485 / 0.538    1.323 / 1.409    0.212 / 0.225    0.212 / 0.225
+fast        0.0186         0.336 / 0.361    0.910 / 0.944    0.146 / 0.152    0.146 / 0.152
+==========  =============  ===============  ===============  ===============  ===============
+
+The clock report on the extracted database gives the arrival at the registers (in ns,
+``cfg_clk`` pin capacitance 0.0082 pF slow and 0.0094 pF fast). The top should
+balance its registers that talk to the block to the mean, because the port budgets
+count from it.
+
+===========  ======  ======  =====  =====  =====  =====
+Clock        Corner  Flops   Min    Mean   Max    Skew
+===========  ======  ======  =====  =====  =====  =====
+``clk``      slow    5,276   1.567  1.852  2.243  0.675
+``clk``      fast    5,276   0.680  0.802  0.966  0.286
+``cfg_clk``  slow    58      0.371  0.371  0.371  0
+``cfg_clk``  fast    58      0.160  0.160  0.160  0
+===========  ======  ======  =====  =====  =====  =====
+
+Both tables are from run 9.
 
 Supply
 ------
 
-The block has one supply pair, ``VDD`` and ``VSS``, on its TopMetal1 straps. The chip
-is assumed to feed them from TopMetal2 straps 300 um apart, running east to west,
-with a via stack wherever a chip strap crosses a block strap of the same net. The
-block's static IR drop is signed off from those feed points, and its limit of 3% per
-rail covers the drop inside the block only. The chip's own TopMetal2 grid and bumps
-add their drop on top of it, so the chip budget must leave room for both levels.
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its TopMetal1
+straps. The straps run north to south, 4 um wide, with a ``VSS`` strap at
+x = 23.68 + 75.6 k um and a ``VDD`` strap at x = 61.48 + 75.6 k um (28 and 27
+straps). West of the notch they span the full height, and east of it they end at
+y = 901.78 um.
+
+The chip is assumed to feed them from TopMetal2 straps that run east to west, a
+``VDD`` and a ``VSS`` strap at y = 150, 450, 750, 1,050 and 1,350 um, with a via stack
+wherever a chip strap crosses a block strap of the same net outside the notch. That
+gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop is
+signed off from those points, and the top must place its TopMetal2 straps and via
+stacks there or closer together.
+
+In run 9 the block's own drop from the feed points was 0.15% on ``VDD`` and 0.23% on
+``VSS``. The drop of the chip's grid down to the feed points adds to it, so the chip's
+budget for the path from its bumps to the block is the 3% per rail of the
+specification less the block's share, which leaves 2.85% on ``VDD`` and 2.77% on
+``VSS`` with run 9's figures.
+
+==========  =============  ============  ==================
+Rail        Block (run 9)  Limit         Left for the chip
+==========  =============  ============  ==================
+``VDD``     0.15%          3%            2.85%
+``VSS``     0.23%          3%            2.77%
+==========  =============  ============  ==================
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and independently, at any
+time. Each is released inside the block through a two-stage synchronizer, so its
+clock must run for the release to take effect. The behaviour of each reset alone is
+given in the interface description, section Resets.
+
+The core sequence:
+
+#. Assert ``rst_n``. The core clears at once, without a clock edge.
+#. Release ``rst_n`` with ``clk`` running. The core leaves reset at the second rising
+   edge of ``clk``, and samples count from the third.
+#. The lanes initialize their SRAM words in the following slots, and the held
+   settings are reloaded at the first slot boundary. ``STATUS`` bit 2 is set when the
+   lanes are done. Samples sent meanwhile wait in the FIFO.
+
+The configuration sequence:
+
+#. Assert ``cfg_rst_n``. The port stops acknowledging at once.
+#. Keep ``cfg_clk`` running, and ``clk`` as well unless ``rst_n`` is low, because the
+   held values are cleared only after the core has confirmed through its own
+   synchronizer that it takes no more of them. A short pulse is stretched until then.
+#. Release ``cfg_rst_n``. The port serves requests from the sixth ``cfg_clk`` cycle,
+   and the reset values reach the core together at one slot boundary.
+
+At power-up both resets are asserted together and may be released in either order.
+
+Test
+----
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` registers and chain 7 the
+``cfg_clk`` registers, so no chain mixes clocks, and both clock ports carry the
+tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
+``scan_out`` port directly.
+
+=====  ===========  ===============  ================  =============
+Chain  Clock port   Input            Output            Flops (run 9)
+=====  ===========  ===============  ================  =============
+0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   754 each
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   752
+7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   58
+=====  ===========  ===============  ================  =============
+
+============  =============  ===========  ======================================
+Operation     ``test_mode``  ``scan_en``  Effect
+============  =============  ===========  ======================================
+functional    0              0            normal operation
+shift         1              1            chains shift, every clock gate open
+capture       1              0            clock gates work as in functional
+                                          operation, resets bypass their
+                                          synchronizers
+============  =============  ===========  ======================================
+
+``test_mode`` only bypasses the two reset synchronizers (``rst_n`` and
+``cfg_rst_n`` then reach the registers directly). The tester must hold both resets
+high while it shifts.
+
+The six SRAMs are outside the chains, and their built-in test port is not used. The
+wrapper ties it off, so the top has no access to it:
+
+==========================================  ========  ======================================
+SRAM pins                                   Tied to   Reason
+==========================================  ========  ======================================
+``A_BIST_EN``, ``B_BIST_EN`` and every      0         built-in test port off
+other ``*_BIST_*`` pin
+``A_WEN``, ``A_DIN``                        0         port A only reads
+``B_REN``                                   0         port B only writes, ``B_DOUT`` is
+                                                      left open
+``A_BM``, ``B_BM``                          all ones  whole words are written
+``A_DLY``, ``B_DLY``                        1         the macro's default timing
+==========================================  ========  ======================================
+
+The SRAM arrays are therefore not tested by scan, and the capture registers behind
+their read ports see unknown data in capture unless the test pattern generator models
+the SRAMs.
 
 Views
 -----

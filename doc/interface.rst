@@ -2,9 +2,9 @@ Interface
 =========
 
 The block has a sample input and two outputs on the core clock, a register port on
-the configuration clock, and the scan port. This page gives what is seen at the
-ports. The behaviour behind them (formats, slicer, updates and the slot timeline) is
-in the specification.
+the configuration clock, and a scan port. This page gives what is seen at the ports,
+which is enough to verify the block from outside. The behaviour behind them (formats,
+slicer, updates and the slot timeline) is in the specification.
 
 Ports
 -----
@@ -14,7 +14,8 @@ Port                Dir  Width  Clock        Description
 ==================  ===  =====  ===========  ==============================================
 ``clk``             in   1                   core clock, 137.5 MHz
 ``rst_n``           in   1      async        core reset, active low
-``cfg_clk``         in   1                   configuration clock, 50 MHz
+``cfg_clk``         in   1                   configuration clock, 50 MHz, asynchronous
+                                             to ``clk``
 ``cfg_rst_n``       in   1      async        configuration reset, active low
 ``smp_valid``       in   1      ``clk``      one sample in this cycle
 ``smp_i``           in   10     ``clk``      sample, in-phase part, Q1.9
@@ -34,9 +35,9 @@ Port                Dir  Width  Clock        Description
 ``reg_ack``         out  1      ``cfg_clk``  one-cycle acknowledge
 ``reg_rdata``       out  16     ``cfg_clk``  read data, valid with ``reg_ack``
 ``test_mode``       in   1      static       bypasses the reset synchronizers
-``scan_en``         in   1      shift        scan shift enable, opens every clock gate
-``scan_in``         in   8      shift        scan chain inputs
-``scan_out``        out  8      shift        scan chain outputs
+``scan_en``         in   1      static       scan shift enable, opens every clock gate
+``scan_in``         in   8      see Scan     scan chain inputs
+``scan_out``        out  8      see Scan     scan chain outputs
 ==================  ===  =====  ===========  ==============================================
 
 ``test_mode`` and ``scan_en`` must be low in functional operation.
@@ -49,30 +50,36 @@ block consumes one pair per run slot of eight cycles, so the average input rate 
 be at most two samples per eight cycles (34.375 Msample/s). The sample FIFO holds
 eight samples, which absorbs the phase between the source and the slot counter and
 bursts of up to six samples above the average. Samples are paired by count from the
-end of the core reset, so the source must deliver whole pairs. A sample that finds the
-FIFO full is dropped and sets ``STATUS.overflow``.
+end of the core reset, so the source must deliver whole pairs.
+
+A slot runs when the FIFO holds a whole pair at the end of the slot before it, and the
+pair leaves the FIFO at the edge that opens the slot. A sample is dropped when eight
+samples are held at the edge that delivers it and no pair leaves at that edge. A
+sample that arrives at the edge at which a pair leaves a full FIFO is therefore
+accepted. A dropped sample does not count, so pairs are formed from the accepted
+samples in order, and it sets ``STATUS.overflow``.
 
 Outputs
 -------
 
-``sym_valid`` and ``err_valid`` are high together for exactly one cycle per symbol.
-The data ports are zero after the core reset and hold each symbol's value until the
-next symbol. Symbol ``n`` is delivered in cycle 0 of the slot that follows run slot
-``n+1``, so the latency from the second sample of pair ``n`` is two run slots plus the
-time the pair waits in the FIFO. Stall slots delay the outputs but never repeat or
-drop one, and the output stream is bit-identical whatever gaps the input has. The
-first symbol after the core reset is symbol 0.
+``sym_valid`` and ``err_valid`` are high together for exactly one cycle per symbol,
+and every output symbol falls on the 8-cycle slot grid. The data ports are zero after
+the core reset and hold each symbol's value until the next symbol. Symbol ``n`` is
+delivered in cycle 0 of the slot that follows run slot ``n+1``, so ``N`` pairs give
+``N-1`` symbols and the latency from the second sample of pair ``n`` is two run
+slots plus the time the pair waits in the FIFO. In a stream without gaps, slot ``m``
+opens at the edge that delivers symbol ``m-2``. Stall slots delay the outputs but
+never repeat or drop one, and the output stream is bit-identical whatever gaps the
+input has. The first symbol after the core reset is symbol 0.
 
 Register port
 -------------
 
 A request starts when ``reg_req`` is high while the port is idle. ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` must be held with ``reg_req`` until the cycle in which
-``reg_ack`` is high. That cycle ends the request, and ``reg_rdata`` is valid in it. ``reg_rdata`` then
-holds the data of that read until the next read is acknowledged. A
-new request may start in the next cycle. The minimum spacing is one request every
-two ``cfg_clk`` cycles for a held register read, and longer for core accesses, which
-wait for the crossing and for a slot boundary.
+``reg_ack`` is high. That cycle ends the request, and ``reg_rdata`` is valid in it.
+``reg_rdata`` then holds the data of that read until the next read is acknowledged.
+A new request may start in the next cycle.
 
 ==========  =======  ======  =========  ==============================================
 Register    Address  Access  Reset      Fields
@@ -82,61 +89,176 @@ Register    Address  Access  Reset      Fields
 ``STEP``    0x1      RW      0x0022     [3:0] ``mu_ffe``, [7:4] ``mu_fbe``, step
                                         ``2**-(9+mu)``
 ``THRESH``  0x2      RW      0x0300     [15:0] mode threshold ``T``, U2.14
-``STATUS``  0x8      R/W1C   0x0000     [0] decision-directed mode, [1] FIFO overflow,
-                                        [2] initialization done
+``STATUS``  0x8      R/W1C   0x0000     [0] decision-directed mode, [1] FIFO overflow
+                                        (sticky, write 1 to clear), [2] initialization
+                                        done
 ``POWER``   0x9      R       0xFFFF     [15:0] averaged error power, U2.14
 ==========  =======  ======  =========  ==============================================
 
 Unused bits and other addresses read as zero, and writes to them are acknowledged
-and ignored.
+and ignored. In ``STATUS`` only bit 1 can be written, and writes to ``POWER`` are
+ignored.
 
-Access types and ordering
--------------------------
+Access types and timing
+~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================  ==============================================
-Access                                     Completes when
-=========================================  ==============================================
-read of ``CTRL``, ``STEP``, ``THRESH``     at once, from the held value
-write of ``CTRL``, ``STEP``, ``THRESH``    the core has taken the whole value at a slot
-                                           boundary
-write of ``STATUS``                        the core has applied the clear at a slot
-                                           boundary
-read of ``STATUS``, ``POWER``              a snapshot has been taken at a slot boundary
-other addresses                            at once
-=========================================  ==============================================
+A write of ``CTRL``, ``STEP``, ``THRESH`` or ``STATUS`` and a read of ``STATUS`` or
+``POWER`` are core accesses. They cross into the core and complete at a slot
+boundary. Every other access is served from the configuration side. The cycles below
+count ``cfg_clk`` cycles from the one in which the request is first visible (cycle 0).
+A synchronizer that resolves late in silicon adds one cycle of its own clock, which
+can move a core access to the next slot boundary, so a testbench should allow 12
+cycles for a core access.
 
-Requests meet in these cases, with the outcome given:
+=====================================================  =====================  ===============================
+Access                                                 ``reg_ack`` in cycle   Completes when
+=====================================================  =====================  ===============================
+read of ``CTRL``, ``STEP``, ``THRESH``, any access to  1                      at once, from the held value
+other addresses, write of ``POWER``
+core access, port idle                                 4 to 7                 the core has taken the whole
+                                                                              setting, applied the clear or
+                                                                              taken the snapshot at a slot
+                                                                              boundary
+core access raised in the cycle after the              5 to 9                 as above
+``reg_ack`` of the previous core access
+=====================================================  =====================  ===============================
 
-* Two writes to one register: the port serves one request at a time, so the later
-  write wins. Each value is taken by the core whole, in a slot of its own.
-* A write followed by a read of the same register: the read returns the written
-  value, because the write has completed before the read starts.
-* A clear of ``STATUS.overflow`` and a new overflow in the same slot: the flag stays
-  set, because the new event is later than the snapshot that the clear refers to.
-* A read of ``STATUS`` or ``POWER`` returns the state at one slot boundary. The order
-  against symbols in flight is free within the crossing time.
-* A sample that arrives at the edge at which a pair leaves a full FIFO is accepted.
-* A setting taken at the boundary before slot ``m`` applies from slot ``m`` as the
-  specification's section on settings and slots says. Which slot that is, relative to
-  the sample stream, is free unless the stream is stopped around the write.
+The crossing is idle again from the third cycle after the ``reg_ack`` of a core
+access. Held-value accesses are served meanwhile, so one request every two cycles is
+possible at any time.
+
+Settings and slots
+~~~~~~~~~~~~~~~~~~
+
+The core takes every setting together at a slot boundary, so a setting applies to
+whole slots and the core never holds a mixture of two writes. After the ``reg_ack``
+of a write, a read of the same register returns the written value and the core holds
+it. Symbol ``n`` is sliced in slot ``n+1`` with the QAM order and threshold of that
+slot. The FFE words read in slot ``m`` are updated with ``mu_ffe`` and ``freeze`` of
+slot ``m``, and the feedback update made in slot ``m`` uses ``mu_fbe`` and ``freeze``
+of slot ``m``. Each value travels with its word or symbol, so a change never splits
+one symbol's work.
+
+A setting taken while the block is stalled applies from the next run slot. A
+testbench that stops the sample stream, writes a register and waits for ``reg_ack``
+before it resumes therefore knows the slot exactly: it is the slot of the first pair
+sent after the acknowledge. While the stream runs, the setting is taken at a slot
+boundary that lies between the request and ``reg_ack``, and which one is free.
+
+Readback
+~~~~~~~~
+
+A read of ``STATUS`` or ``POWER`` returns a snapshot of the core at the slot boundary
+of its take. The error power and the mode of a symbol are updated two run slots after
+the slot that consumed its pair. A read while the block is stalled after run slot
+``m`` therefore returns ``P`` after the symbols up to ``m-2`` and ``mode(m-1)``.
+``STATUS.initialization`` is set once the lanes have written their words after the
+core reset, and stays set until the next core reset.
+
+Requests that meet
+------------------
+
+The port serves one request at a time, so two register accesses never overlap. The
+table gives the outcome wherever a request meets another request, a reset, a setting
+in use or the sample stream. The last column names the testbench run that checks it
+(``+test=NAME``).
+
+==========================================  ===================================================  ==============
+Case                                        Outcome                                              Run
+==========================================  ===================================================  ==============
+two writes to one register, back to back    The later write wins. Each value is taken whole in   ``regs``
+                                            a slot of its own.
+write, then read of the same register       The read returns the written value. The core holds   ``regs``,
+                                            it from the write's ``reg_ack`` on.                  ``races``
+read of ``STATUS`` or ``POWER`` while       The snapshot is taken at one slot boundary between   ``regs``
+symbols are in flight                       request and ``reg_ack``. Which one is free.
+``freeze`` or a step size written while     Taken whole at one slot boundary between request     ``races``
+the stream runs                             and ``reg_ack``. Every word read from that slot on
+                                            uses the new value, every word read before it the
+                                            old one.
+``freeze`` or a step size written with the  Applies from the slot of the first pair sent after   ``freeze_step``
+stream stopped                              ``reg_ack``.
+``THRESH`` written so that the mode         The new threshold is taken at one slot boundary.     ``races``,
+switches while updates are in flight        ``mode(n+1)`` follows from ``P`` after symbol ``n``  ``blind_dd``
+                                            and the threshold of slot ``n+1``. An update that
+                                            uses ``e(n-2)`` takes ``mode(n-2)``, so a return
+                                            to blind clears every conjugate and feedback
+                                            coefficient at the first update with a blind error
+                                            and never splits one update.
+QAM order written while the stream runs     Every symbol is sliced whole with the old or the     ``overflow``
+                                            new order, the new one from the slot of the take.
+clear of ``STATUS.overflow`` against new    The clear acts at the edge that closes cycle 0 of    ``races``,
+drops                                       the slot that its take opens. A drop at that edge    ``overflow``
+                                            or later leaves the flag set, and drops before it
+                                            are cleared. Drops that end before the request are
+                                            therefore cleared, and drops that go on until
+                                            ``reg_ack`` leave the flag set.
+sample at the edge at which a pair leaves   Accepted.                                            none
+a full FIFO
+core reset asserted while a core access     If the core took it before the reset, ``reg_ack``    ``races``,
+is in flight                                may still come up to the third ``cfg_clk`` edge      ``overflow``
+                                            after ``rst_n`` falls, and a read returns the
+                                            snapshot from before the reset. Otherwise the
+                                            access waits and is served after the reload. A
+                                            write stands in the held value in both cases and
+                                            reaches the core with the reload.
+core access raised while the core is in     Not acknowledged until the core has left reset and   ``races``,
+reset                                       reloaded. It is then served at a later slot          ``core_reset``
+                                            boundary, and a write applies from there.
+core access raised in the first cycle of    ``reg_ack`` by cycle 16.                             ``races``,
+``cfg_clk`` after ``rst_n`` rises                                                                ``core_reset``
+held-value access during the core reset     Served as usual, from the held value.                ``core_reset``
+configuration reset asserted while a core   No ``reg_ack`` during the reset. The core keeps its  ``races``
+write is in flight                          old settings or takes the new value whole, then
+                                            takes every reset value together at one slot
+                                            boundary after the release. A request still held
+                                            then is served after that load.
+request held across the release of          A held-value access is acknowledged in cycle 6 and   ``races``,
+``cfg_rst_n``                               a core access by cycle 22, counted from the cycle    ``cfg_reset``
+                                            in which ``cfg_rst_n`` rises. A held-value read
+                                            returns the reset value.
+configuration reset while samples flow      The sample path and the outputs run on, with the     ``cfg_reset``
+                                            core's settings whole until the load of the reset
+                                            values.
+both resets together                        Each domain runs its own sequence. The reload and    every run (at
+                                            the load of the reset values happen once both        power-up)
+                                            domains are out of reset.
+==========================================  ===================================================  ==============
+
+Once the lanes have initialized, a pair leaves a full FIFO at every slot boundary, so
+the FIFO is never full at the edge at which a clear acts. The same-edge case of the
+overflow clear can then arise only while the lanes initialize after a core reset.
 
 Resets
 ------
 
 Either reset can be asserted alone at any time, asynchronously, and is released
-through a two-stage synchronizer.
+through a two-stage synchronizer. The domain leaves reset at the second rising edge of
+its clock after the port rises.
 
-* Core reset (``rst_n``). Coefficients, FIFO, pipeline, error power and mode return
-  to their reset state, and no output valid is set. The settings in the register file
-  stay. A core access made during the reset is held and completes after the core has
-  left reset and reloaded every setting. Samples count again from the third rising
-  edge of ``clk`` after ``rst_n`` rises.
-* Configuration reset (``cfg_rst_n``). The register file returns to its reset values
-  and acknowledges nothing until it leaves reset. The core keeps its settings whole
-  until then, and takes all reset values together at one slot boundary afterwards.
-  The sample path runs on throughout. A ``reg_ack`` that is high when the reset is
-  asserted falls at once. A request raised in the first ``cfg_clk`` cycle after
-  ``cfg_rst_n`` rises is served once the port has left reset.
+===============  ==========================================  ==========================================
+Reset            Its own domain                              The other domain
+===============  ==========================================  ==========================================
+``rst_n``        Coefficients, FIFO, pipeline, error power,  The register file keeps every setting and
+                 mode and overflow flag return to their      serves held-value accesses. Core accesses
+                 reset state. ``smp_valid`` is ignored, no   wait until the core has left reset and
+                 output valid is set and the data ports      reloaded every held setting, which happens
+                 are zero. After the release the lanes       before the first slot runs.
+                 initialize, and samples count from the
+                 third rising edge of ``clk``.
+``cfg_rst_n``    The port drops ``reg_ack`` and ignores      The core stops taking settings and keeps
+                 requests at once. ``reg_rdata`` is zero.    the old ones whole. Once both ends have
+                 The held values are cleared after the core  seen the reset, and a short pulse is
+                 has stopped taking them, and a short reset  stretched until they have, every reset
+                 is stretched until that has happened.       value is loaded together at one slot
+                                                             boundary after the release. The sample
+                                                             path runs on throughout.
+===============  ==========================================  ==========================================
+
+With a whole pair ready at every slot from the first counted sample, symbol 0 is
+delivered at the 42nd rising edge of ``clk`` after ``rst_n`` rises, or the 40th with
+``test_mode`` high. After the core reset ``STATUS`` reads 0x0004 once the lanes have
+initialized, and ``POWER`` reads 0xFFFF until the first symbols are sliced.
 
 Scan
 ----
@@ -144,4 +266,6 @@ Scan
 In the ``shift`` mode both clock ports carry the tester's 25 MHz shift clock, with
 ``scan_en`` and ``test_mode`` high. ``scan_in[c]`` feeds chain ``c`` and
 ``scan_out[c]`` returns it. Chains 0 to 6 hold the ``clk`` registers and chain 7 the
-``cfg_clk`` registers. The chain lengths are given by the flow's scan report.
+``cfg_clk`` registers. In capture ``scan_en`` is low and the clock gates work as in
+functional operation. The chain lengths of the current netlist are given in the
+integration notes, section Test.

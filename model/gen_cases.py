@@ -41,6 +41,8 @@ class Case:
     settled_reads: list = field(default_factory=list)
     raced_reads: list = field(default_factory=list)
     order_length: int = None
+    raced_write: Event = None
+    candidates: int = 1
 
 
 def transmit(segments, seed):
@@ -194,6 +196,60 @@ def cfg_reset_case(lanes):
         write(1000, ADDR_STEP, 0x0000), read(1000, ADDR_STEP),
     ]
     return channel_case("cfg_reset", channel, [(2, 1500)], events, lanes, 1800)
+
+
+# A setting written while the stream runs is taken at a slot boundary that the testbench does not
+# choose. Each case holds one expected output for every slot in which the raced write may land, and
+# the testbench looks for the one that its outputs match.
+RACE_PAIRS = 160
+RACE_FIRST = 100
+RACE_CANDIDATES = 8
+
+
+def race_case(name, lanes, settings, raced, seed):
+    channel = Channel(paths=[(2, 0.1 + 0.05j), (-2, 0.05j), (5, -0.04)], rolloff=0.3, gain=0.95,
+                      phase_deg=3, iq_gain=0.03, iq_phase_deg=1, snr_db=30)
+    events = [write(0, addr, data) for addr, data in settings]
+    case = channel_case(name, channel, [(2, RACE_PAIRS)], events, lanes, seed)
+    case.raced_write = write(RACE_FIRST, *raced)
+    case.candidates = RACE_CANDIDATES
+    return case
+
+
+def races(lanes):
+    return [
+        race_case("race_freeze", lanes, [(ADDR_CTRL, 0x0000), (ADDR_STEP, 0x0000), (ADDR_THRESH, 0x0800)],
+                  (ADDR_CTRL, 0x0004), 2000),
+        race_case("race_step", lanes, [(ADDR_CTRL, 0x0000), (ADDR_STEP, 0x0000), (ADDR_THRESH, 0xFFFF)],
+                  (ADDR_STEP, 0x0041), 2100),
+        race_case("race_dd", lanes, [(ADDR_CTRL, 0x0000), (ADDR_STEP, 0x0000), (ADDR_THRESH, 0x0000)],
+                  (ADDR_THRESH, 0xFFFF), 2200),
+        race_case("race_blind", lanes, [(ADDR_CTRL, 0x0000), (ADDR_STEP, 0x0000), (ADDR_THRESH, 0xFFFF)],
+                  (ADDR_THRESH, 0x0000), 2300),
+    ]
+
+
+def race_lines(case, lanes):
+    header = [HEADER, f"// {case.name}, LANES {lanes}, {len(case.samples) // 2} pairs, "
+              f"{case.candidates} expected outputs for the raced write from pair {case.raced_write.pair}"]
+    outputs = []
+    for offset in range(case.candidates):
+        raced = write(case.raced_write.pair + offset, case.raced_write.addr, case.raced_write.data)
+        result = run(case.samples, case.events + [raced], lanes)
+        outputs.append([symbol.word() for symbol in result.symbols])
+    for first in range(case.candidates):
+        for second in range(first + 1, case.candidates):
+            if outputs[first] == outputs[second]:
+                raise RuntimeError(f"{case.name}: the raced write gives the same output at offsets {first} and {second}")
+    print(f"{case.name:13s} pairs {len(case.samples) // 2:5d}  {case.candidates} outputs, all different")
+    samples = [f"{((i & 0x3FF) << 10) | (q & 0x3FF):05x}" for i, q in case.samples]
+    expected = [f"{word:017x}" for output in outputs for word in output]
+    events = [f"{event.word():010x}" for event in case.events + [case.raced_write]] + [f"{0xFFFF << 24:010x}"]
+    return {
+        f"{case.name}.smp.hex": header + samples,
+        f"{case.name}.exp.hex": header + expected,
+        f"{case.name}.evt.hex": header + events,
+    }
 
 
 def dc_ramp(start, stop, ramp_pairs, hold_pairs):
@@ -527,6 +583,7 @@ def build(lanes, only):
     cases = [workload(lanes), gaps(lanes), orders(lanes), blind_dd(lanes), freeze_step(lanes), regs(lanes)]
     cases += list(core_reset(lanes))
     cases += [cfg_reset_case(lanes), fullscale(lanes)]
+    cases += races(lanes)
     wanted = set(only or [case.name for case in cases])
     if "core_reset_b" in wanted:
         wanted.add("core_reset_a")
@@ -537,6 +594,10 @@ def build(lanes, only):
         if case.name not in wanted:
             continue
         started = time.time()
+
+        if case.raced_write is not None:
+            files.update(race_lines(case, lanes))
+            continue
 
         # segment b starts from the settings that segment a left in the register file
         if case.name == "core_reset_b":

@@ -14,6 +14,12 @@ module dfe_tb;
   localparam int CHANGE_DEPTH = 64;
   localparam int RACED_MINIMUM = 3;
   localparam int TEST_MODE_PAIRS = 100;
+  localparam int RACE_LEAD = 2;
+  localparam int RACE_CANDIDATES = 8;
+  localparam string RACE_CASES [4] = '{"race_freeze", "race_step", "race_dd", "race_blind"};
+  localparam int CORE_RELEASE_ACK_CYCLES = 16;
+  localparam int CFG_RELEASE_HELD_CYCLES = 6;
+  localparam int CFG_RELEASE_CORE_CYCLES = 22;
 
   // Slot 0 opens at the second edge after rst_n rises, the lanes initialize in slot 1 and the first two run slots
   // are 3 and 4 when the pairs are there, so symbol 0 is loaded by the edge that closes slot 4.
@@ -135,6 +141,8 @@ module dfe_tb;
   int sliced;
 
   bit race_busy;
+  bit qam_by_run;
+  bit stream_on;
   int raced_strict;
   int raced_loose;
 
@@ -147,6 +155,7 @@ module dfe_tb;
   longint last_valid_cycle;
   logic [65:0] last_output;
   longint valid_cycle [SYMBOL_DEPTH];
+  logic [65:0] symbol_value [SYMBOL_DEPTH];
   realtime valid_time [SYMBOL_DEPTH];
   bit rst_n_seen;
   longint released_cycle;
@@ -217,7 +226,7 @@ module dfe_tb;
     return int'(event_mem[index][23:20]);
   endfunction
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input int candidates = 1);
     string base;
     int count;
     base = {"tests/cases/", name};
@@ -239,8 +248,10 @@ module dfe_tb;
     symbols = 0;
     while (symbols < SYMBOL_DEPTH && !expect_mem[symbols][67])
       symbols++;
-    if (symbols != pairs - 1)
-      fatal($sformatf("%s.exp.hex holds %0d symbols for %0d pairs, expected %0d", name, symbols, pairs, pairs - 1));
+    if (symbols != candidates * (pairs - 1))
+      fatal($sformatf("%s.exp.hex holds %0d symbols for %0d pairs, expected %0d", name, symbols, pairs,
+                      candidates * (pairs - 1)));
+    symbols = pairs - 1;
 
     events = 0;
     while (events < EVENT_DEPTH && !event_mem[events][40] && event_mem[events][39:24] != 16'hffff) begin
@@ -491,12 +502,15 @@ module dfe_tb;
         if (received < SYMBOL_DEPTH) begin
           valid_cycle[received] = cycle;
           valid_time[received] = $realtime;
+          symbol_value[received] = output_now;
         end
-        slot_qam($realtime - clk_period * (SLOT + 0.5), qam_before, qam_after);
-        sliced++;
-        if (!sliced_by(output_now, qam_before) && !sliced_by(output_now, qam_after))
-          fail($sformatf("symbol %0d: %s is not sliced with qam %0d%s", received, show(output_now), qam_before,
-                         qam_before == qam_after ? "" : $sformatf(" or %0d", qam_after)));
+        if (!qam_by_run) begin
+          slot_qam($realtime - clk_period * (SLOT + 0.5), qam_before, qam_after);
+          sliced++;
+          if (!sliced_by(output_now, qam_before) && !sliced_by(output_now, qam_after))
+            fail($sformatf("symbol %0d: %s is not sliced with qam %0d%s", received, show(output_now), qam_before,
+                           qam_before == qam_after ? "" : $sformatf(" or %0d", qam_after)));
+        end
         if (received >= symbol_limit)
           fail($sformatf("symbol %0d delivered beyond the %0d of case %s", received, symbol_limit, case_name));
         else if (compare_values) begin
@@ -1097,6 +1111,387 @@ module dfe_tb;
     final_status(16'h0000);
   endtask
 
+  // races between requests
+
+  function automatic int qam_matches(input logic [65:0] value);
+    int mask;
+    mask = 0;
+    for (int qam = 0; qam < 4; qam++)
+      if (sliced_by(value, 2'(qam)))
+        mask |= 1 << qam;
+    return mask;
+  endfunction
+
+  // the qam tracker starts again from a settled order, once no write is open and no symbol is in flight
+  task automatic settle_qam(input logic [1:0] qam);
+    changes = 0;
+    base_qam = qam;
+  endtask
+
+  task automatic junk_pair();
+    sample_cycle(20'(random_next()));
+    sample_cycle(20'(random_next()));
+    repeat (SLOT - 2) idle_cycle();
+  endtask
+
+  task automatic junk_stream();
+    while (stream_on)
+      junk_pair();
+  endtask
+
+  function automatic int cfg_cycles(input realtime from, input realtime to);
+    return int'((to - from) / (2.0 * CFG_HALF_NS));
+  endfunction
+
+  // every symbol from first on must be sliced with qam, and some must tell it apart from every other order
+  task automatic expect_sliced(input int first, input logic [1:0] qam, input string what);
+    int distinct;
+    int mask;
+    distinct = 0;
+    if (received - first < 8)
+      fail($sformatf("%s: only %0d symbols to judge", what, received - first));
+    for (int n = first; n < received; n++) begin
+      mask = qam_matches(symbol_value[n]);
+      if (mask[qam] == 1'b0)
+        fail($sformatf("%s: symbol %0d %s is not sliced with qam %0d", what, n, show(symbol_value[n]), qam));
+      else if (mask == 1 << qam)
+        distinct++;
+    end
+    if (distinct == 0)
+      fail($sformatf("%s: no symbol tells qam %0d apart from the other orders", what, qam));
+  endtask
+
+  // A CTRL write raced against a core reset that falls a little later after each request, then a write raised
+  // during the reset and one in the first cfg_clk cycle after it ends. The write must stand in the held value
+  // and reach the core with the reload, whenever its acknowledge comes.
+  task automatic race_core_reset();
+    logic [1:0] qam;
+    realtime fell;
+    realtime rose;
+    int early;
+    int late;
+    int after;
+    int first;
+    early = 0;
+    late = 0;
+    after = 0;
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    for (int trial = 0; trial < 16; trial++) begin
+      qam = held[0][1:0] == 2'd3 ? 2'd0 : 2'd3;
+      fork
+        begin
+          if (trial >= 14) begin
+            wait (!rst_n);
+            if (trial == 14)
+              repeat (5) @(negedge cfg_clk);
+            else
+              wait (rst_n);
+          end
+          noted_write(CTRL, {14'd0, qam});
+        end
+        begin
+          if (trial < 14) begin
+            wait (port_busy);
+            repeat (2 * trial) @(negedge clk);
+          end
+          #(clk_period * 0.3);
+          rst_n = 1'b0;
+          fell = $realtime;
+          repeat (40) idle_cycle();
+          rst_n = 1'b1;
+          rose = $realtime;
+        end
+      join
+
+      if (acknowledge_time < fell) begin
+        early++;
+      end else if (acknowledge_time < fell + 7.0 * CFG_HALF_NS) begin
+        late++;
+      end else if (acknowledge_time < rose) begin
+        fail($sformatf("CTRL write acknowledged %0.1f ns into the core reset", acknowledge_time - fell));
+      end else begin
+        after++;
+      end
+      if (trial == 15 && cfg_cycles(request_time, acknowledge_time) > CORE_RELEASE_ACK_CYCLES)
+        fail($sformatf("CTRL write raised after the core reset acknowledged in cycle %0d, expected %0d at the latest",
+                       cfg_cycles(request_time, acknowledge_time), CORE_RELEASE_ACK_CYCLES));
+      reg_expect(CTRL, {14'd0, qam}, 16'hffff, "CTRL after a write raced against the core reset");
+
+      received = 0;
+      hold_armed = 1'b0;
+      last_valid_cycle = -1;
+      repeat (3 * SLOT) idle_cycle();
+      repeat (24) junk_pair();
+      repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+      expect_sliced(0, qam, $sformatf("core reset %0d against a CTRL write", trial));
+    end
+    $display("CTRL writes against the core reset: %0d acknowledged before it, %0d while their acknowledge crossed, %0d after it",
+             early, late, after);
+    if (after < 3)
+      fail($sformatf("only %0d CTRL writes waited for the end of the core reset", after));
+  endtask
+
+  // A CTRL write raced against a configuration reset while the stream runs. The core keeps the old order or
+  // takes the new one whole, takes the reset values at one boundary after the release, and then serves the
+  // write if its request is still held. Orders 1 (old), 3 (written) and 0 (reset) tell the steps apart.
+  task automatic race_cfg_reset();
+    int seen_orders [8];
+    int length;
+    int mask;
+    int identified;
+    int first;
+    int held_across;
+    bit acked_before;
+    realtime fell;
+    realtime released;
+    logic [15:0] data;
+    held_across = 0;
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    for (int delay = 0; delay < 10; delay++) begin
+      noted_write(CTRL, 16'h0001);
+      received = 0;
+      qam_by_run = 1'b1;
+      stream_on = 1'b1;
+      fork
+        junk_stream();
+      join_none
+      repeat (6 * SLOT) @(negedge clk);
+
+      fork
+        noted_write(CTRL, 16'h0003);
+        begin
+          wait (port_busy);
+          repeat (delay) @(negedge cfg_clk);
+          cfg_rst_n = 1'b0;
+          fell = $realtime;
+          repeat (12) @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      acked_before = acknowledge_time <= fell;
+      if (!acked_before) begin
+        held_across++;
+        if (cfg_cycles(released, acknowledge_time) > CFG_RELEASE_CORE_CYCLES)
+          fail($sformatf("CTRL write held across the configuration reset acknowledged in cycle %0d, expected %0d at the latest",
+                         cfg_cycles(released, acknowledge_time), CFG_RELEASE_CORE_CYCLES));
+      end
+      repeat (8 * SLOT) @(negedge clk);
+      stream_on = 1'b0;
+      repeat (DRAIN_SLOTS * SLOT + SLOT) @(negedge clk);
+
+      // orders in the order the symbols show them, ambiguous symbols left out
+      length = 0;
+      identified = 0;
+      for (int n = 0; n < received; n++) begin
+        mask = qam_matches(symbol_value[n]);
+        if (mask != 1 && mask != 2 && mask != 8 && mask != 4 && mask != 0)
+          continue;
+        if (mask == 0 || mask == 4) begin
+          fail($sformatf("configuration reset %0d: symbol %0d %s is sliced with no order that was written",
+                         delay, n, show(symbol_value[n])));
+          continue;
+        end
+        identified++;
+        mask = mask == 1 ? 0 : mask == 2 ? 1 : 3;
+        if (length == 0 || seen_orders[length - 1] != mask) begin
+          if (length == 8)
+            fail($sformatf("configuration reset %0d: the order changed more than seven times", delay));
+          else
+            seen_orders[length++] = mask;
+        end
+      end
+      if (acked_before) begin
+        if (!(length == 3 && seen_orders[0] == 1 && seen_orders[1] == 3 && seen_orders[2] == 0))
+          fail($sformatf("configuration reset %0d after the write: orders %s, expected 1 3 0", delay,
+                         orders_text(seen_orders, length)));
+      end else begin
+        if (!((length == 3 && seen_orders[0] == 1 && seen_orders[1] == 0 && seen_orders[2] == 3) ||
+              (length == 4 && seen_orders[0] == 1 && seen_orders[1] == 3 && seen_orders[2] == 0 && seen_orders[3] == 3)))
+          fail($sformatf("configuration reset %0d during the write: orders %s, expected 1 0 3 or 1 3 0 3", delay,
+                         orders_text(seen_orders, length)));
+      end
+      $display("configuration reset %0d cfg_clk cycles after a CTRL write request: orders %s, %0d of %0d symbols identified",
+               delay, orders_text(seen_orders, length), identified, received);
+      held[0] = acked_before ? CTRL_RESET : 16'h0003;
+      held[1] = STEP_RESET;
+      held[2] = THRESH_RESET;
+      qam_by_run = 1'b0;
+      settle_qam(held[0][1:0]);
+      expect_held("settings after a CTRL write raced against the configuration reset");
+    end
+    if (held_across == 0 || held_across == 10)
+      fail($sformatf("%0d of 10 CTRL writes were held across the configuration reset, expected some of each kind",
+                     held_across));
+
+    // a held-value read and a core access raised during the configuration reset
+    for (int core = 0; core < 2; core++) begin
+      cfg_rst_n = 1'b0;
+      fork
+        reg_read(core == 0 ? STEP : POWER, data);
+        begin
+          repeat (6) @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      if (core == 0 && (data !== STEP_RESET || cfg_cycles(released, acknowledge_time) != CFG_RELEASE_HELD_CYCLES))
+        fail($sformatf("STEP read held across the configuration reset gave 0x%h in cycle %0d, expected 0x%h in cycle %0d",
+                       data, cfg_cycles(released, acknowledge_time), STEP_RESET, CFG_RELEASE_HELD_CYCLES));
+      if (core == 1 && cfg_cycles(released, acknowledge_time) > CFG_RELEASE_CORE_CYCLES)
+        fail($sformatf("POWER read held across the configuration reset acknowledged in cycle %0d, expected %0d at the latest",
+                       cfg_cycles(released, acknowledge_time), CFG_RELEASE_CORE_CYCLES));
+    end
+  endtask
+
+  function automatic string orders_text(input int seen_orders [8], input int length);
+    string text;
+    text = "";
+    for (int k = 0; k < length; k++)
+      text = {text, k == 0 ? "" : " ", $sformatf("%0d", seen_orders[k])};
+    return length == 0 ? "none" : text;
+  endfunction
+
+  // A STATUS clear raced against drops. The overflowing stream stops a little later after each request. Drops
+  // after the acknowledge must leave the flag set, and the sweep must see both outcomes in between.
+  task automatic race_overflow_clear();
+    int stop;
+    int kept;
+    int cleared;
+    int judged;
+    realtime last_sample;
+    realtime cleared_at;
+    logic [15:0] status;
+    kept = 0;
+    cleared = 0;
+    judged = 0;
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    for (stop = 0; stop < 48; stop += 2) begin
+      repeat (4 * SLOT) sample_cycle(20'(random_next()));
+      fork
+        reg_write(STATUS, STATUS_OVERFLOW);
+        begin
+          wait (port_busy);
+          repeat (stop) sample_cycle(20'(random_next()));
+          last_sample = $realtime;
+          idle_cycle();
+        end
+      join
+      cleared_at = acknowledge_time;
+      repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+      reg_read(STATUS, status);
+      if (last_sample > cleared_at + 3.0 * clk_period) begin
+        judged++;
+        if ((status & STATUS_OVERFLOW) == 16'h0000)
+          fail($sformatf("overflow flag cleared although samples were dropped %0.1f ns after the clear was acknowledged",
+                         last_sample - cleared_at));
+      end else if ((status & STATUS_OVERFLOW) != 16'h0000) begin
+        kept++;
+      end else begin
+        cleared++;
+      end
+    end
+    $display("overflow clears raced against drops: %0d judged after the acknowledge, %0d kept and %0d cleared in between",
+             judged, kept, cleared);
+    if (judged == 0 || kept == 0 || cleared == 0)
+      fail("the sweep of the last drop did not reach every outcome");
+  endtask
+
+  task automatic noted_write(input logic [3:0] addr, input logic [15:0] data);
+    reg_write(addr, data);
+    note_write(addr, data);
+  endtask
+
+  // A write raced against the running stream, against every slot in which the model says it may land
+  task automatic race_slot(input string name, input int candidates);
+    int race_pair;
+    int length;
+    int matched;
+    int nearest;
+    int agree;
+    int best;
+    logic [3:0] addr;
+    logic [15:0] data;
+    realtime opened;
+    load_case(name, candidates);
+    compare_values = 1'b0;
+    symbol_limit = pairs - 1;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    received = 0;
+    wait_init(name);
+    next_event = 0;
+    while (next_event < events && event_pair(next_event) == 0) begin
+      noted_write(event_mem[next_event][19:16], event_mem[next_event][15:0]);
+      next_event++;
+    end
+    if (next_event + 1 != events || event_kind(next_event) != 1)
+      fatal($sformatf("case %s needs exactly one raced write after its first pair", name));
+    race_pair = event_pair(next_event);
+    addr = event_mem[next_event][19:16];
+    data = event_mem[next_event][15:0];
+    next_event++;
+
+    for (int pair = 0; pair < pairs; pair++) begin
+      if (pair == race_pair + RACE_LEAD) begin
+        fork
+          noted_write(addr, data);
+        join_none
+      end
+      send_pair(pair, 0, 0);
+    end
+    wait (!port_busy);
+    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+    length = pairs - 1;
+    if (received != length)
+      fatal($sformatf("case %s: %0d symbols delivered for %0d pairs", name, received, pairs));
+    for (int n = race_pair - 2; n < race_pair + candidates - 2; n++)
+      if (valid_cycle[n + 1] - valid_cycle[n] != longint'(SLOT))
+        fatal($sformatf("case %s: a stall near the raced write leaves its slot unknown", name));
+
+    matched = -1;
+    nearest = 0;
+    best = -1;
+    for (int candidate = 0; candidate < candidates; candidate++) begin
+      agree = 0;
+      while (agree < length && symbol_value[agree] === expect_mem[candidate * length + agree][65:0])
+        agree++;
+      if (agree == length)
+        matched = candidate;
+      if (agree > best) begin
+        best = agree;
+        nearest = candidate;
+      end
+    end
+    checked += length;
+    if (matched < 0) begin
+      fail($sformatf("case %s: the outputs match no slot of the raced write, nearest slot %0d, symbol %0d: got %s, expected %s",
+                     name, race_pair + nearest, best, show(symbol_value[best]),
+                     show(expect_mem[nearest * length + best][65:0])));
+    end else begin
+      opened = valid_time[race_pair + matched - 2] - clk_period / 2.0;
+      $display("case %s: write of 0x%h to 0x%h taken at the boundary that opens slot %0d, %0.1f ns after the request and %0.1f ns before the acknowledge",
+               name, data, addr, race_pair + matched, opened - request_time, acknowledge_time - opened);
+      if (opened <= request_time || opened >= acknowledge_time)
+        fail($sformatf("case %s: the outputs show the write taken at slot %0d, outside its request and acknowledge",
+                       name, race_pair + matched));
+    end
+  endtask
+
+  task automatic run_races();
+    race_core_reset();
+    race_cfg_reset();
+    race_overflow_clear();
+    foreach (RACE_CASES[k])
+      race_slot(RACE_CASES[k], RACE_CANDIDATES);
+  endtask
+
   initial begin
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1122,6 +1517,8 @@ module dfe_tb;
     changes = 0;
     sliced = 0;
     race_busy = 1'b0;
+    qam_by_run = 1'b0;
+    stream_on = 1'b0;
     raced_strict = 0;
     raced_loose = 0;
     junk_idle = 1'b1;
@@ -1151,6 +1548,7 @@ module dfe_tb;
       "cfg_reset": run_cfg_reset();
       "overflow": run_overflow();
       "fullscale": run_case("fullscale", STEADY);
+      "races": run_races();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
