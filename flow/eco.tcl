@@ -9,14 +9,7 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_estimate_rc
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use
-# the incremental route sees the whole capacity of each layer, because the routes restored
-# from the routed database already fill the edges that detailed routing packed, and with
-# the stage's adjustments the new routes went round them (run 9: _01615_ from 12 fF to 730 fF)
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer 0.0
-}
 
 # extracted timing of the routed database, from the stage's extraction session
 read_corner_spefs $build/5_route.spef
@@ -78,34 +71,46 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $unrouted] nets without a route: [lmap net $unrouted {$net getName}]"
 
+# The incremental route takes only nets made or changed while it is open, and a pin taken
+# off and put back was not enough (run 9), so such a net is made again under its name.
+proc remake_net {block net} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block "${name}_eco"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  return $fresh
+}
+
 close [open $build/reports/5_3_eco_rerouted.txt w]
-if {$hold_slack < 0 || $setup_slack < 0 || [llength $unrouted]} {
+if {$hold_slack < 0 || [llength $unrouted]} {
   remove_fillers
   set before [cell_states $block]
-  global_route -start_incremental
 
-  # the incremental route takes only nets made or changed while it is open, and a pin
-  # taken off and put back was not enough (run 9), so each such net is made again
-  foreach net $unrouted {
-    set name [$net getName]
-    set fresh [odb::dbNet_create $block "${name}_eco"]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
+  # Hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net whose
+  # route the incremental router could not restore from the guides. repair_timing -setup
+  # stopped with a segmentation fault in GlobalRouter::addDirtyNet under swapMaster on the
+  # routed databases of runs 8 and 10, once before the incremental route opened, and with
+  # RSZ-0074 inside it, so setup is closed before routing.
+
+  # the incremental route sees the whole capacity of each layer, because the routes restored
+  # from the routed database already fill the edges that detailed routing packed, and with
+  # the stage's adjustments the new routes went round them (run 9: _01615_ from 12 fF to 730 fF)
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer 0.0
   }
-
-  # No repair_design: it stopped at RSZ-0074 on run 8's routed database, on a net whose
-  # route the incremental router could not restore from the guides. Setup repair sizes
-  # cells only, so that each change keeps its net's pins in place. repair_timing -setup
-  # stopped with a segmentation fault on run 8's routed database with its SPEF read once
-  # for both corners; with the corner SPEFs on run 9's routed database it resized 145
-  # cells and ended normally (-2.515 to -1.629 ns).
-  if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning
+  global_route -start_incremental
+  foreach net $unrouted {
+    remake_net $block $net
   }
 
   unset_case_analysis [get_ports scan_en]
