@@ -201,5 +201,6 @@ of the core reset ran through 33 buffers in series and missed recovery by 2.127 
      - Reset-synchronizer assertion that all copies are equal at every ``clk`` edge
        outside ``test_mode``, and run ``core_reset``.
      - open. Run ``core_reset`` and the other bench runs pass on the RTL with the
-       assertion in. The assertion has not yet been seen to fail on a copy delayed
-       by one edge, and recovery after layout has not been run with the copies.
+       assertion in. On a copy of ``dfe_reset_sync`` whose last release flop loads
+       from the first one, a cycle late, the assertion stops run ``core_reset`` at
+       18,000 ns ("reset release copies differ"). Recovery after layout: see run 11.

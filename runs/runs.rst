@@ -59,10 +59,34 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
                                     route,
                                     extracted
 9      second ECO round, 8305105    sign-off    -26.927   -338.7      -0.744   --        0      1.388          ``r09_clock_gates``
+9      routed database, corner      sign-off,   -2.515    --          -0.081   --        0      --             ``r10_parasitics``
+       SPEFs of 591dfa2             --only
+                                    timing
+10     run 9's placement,           clock tree  -0.324    -0.733      +0.031   --        --     --             ``r10_parasitics``
+       calibrated estimates, gates
+       balanced to register
+       latency, 591dfa2
+10     as above                     global      -0.652    -32.7       -0.292   0         --     1.396          ``r10_parasitics``
+                                    route
+10     as above                     detailed    -1.799    -28.8       -0.237   --        0      --             ``r10_parasitics``
+                                    route,
+                                    extracted
+11     reset copies and lane step   placement   -0.202    -3.95       -0.532   --        --     --             ``r11_reset_copies``
+       size (6f44688), flow of
+       591dfa2 and fad3ad8
+11     as above                     clock tree  -0.056    -0.084      +0.030   --        --     --             ``r11_reset_copies``
+11     as above                     global      -0.562    -10.4       -0.320   0         --     1.397          ``r11_reset_copies``
+                                    route
+11     as above                     detailed    --        --          --       --        411    --             ``r11_reset_copies``
+                                    route,
+                                    unfinished
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
-than the tree stage (about 3 ns in runs 5 and 6). The DRC column counts detailed-router
+than the tree stage (about 3 ns in runs 5 and 6). From run 10 on, the estimates use the
+calibrated factors and the corner scaling of the specification's Parasitics section,
+and extracted figures come from the corner SPEFs, which give sign-off's slack; run 9's
+extracted figure above (-1.974 ns) read one nominal SPEF for both corners. The DRC column counts detailed-router
 violations at the iteration where a stopped run ended.
 
 Area is the standard-cell and SRAM area of the database at that stage, six or eight

@@ -10,40 +10,47 @@ flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
 ![layout](runs/img/run9_route.png)
 
-The block is **not signed off**. Run 9 is the first full pass: it reached a routed
-database, a GDS and a whole `signoff run` in both modes from `make signoff` (flow of
-commit 3d77637), and a second whole run after a second ECO round (commit 8305105).
-Both ended in SIGNOFF FAIL. In the second, 23 checks pass, among them DRC, LVS,
-routing, gate-level simulation, equivalence, crossings, IR drop, power, placement, the
-grid and the macros, while setup, recovery, hold, clock slew, slew and capacitance and
-antennas miss. The table
-gives the specification's targets against the latest measured figures, with the run
-that produced each one (`runs/runs.rst`, `runs/r09_clock_gates.rst`). Run 8 used the
-flow of commit 3bb143b, and run 9 the flows of commits 6291784 to 8305105.
+The block is **not signed off**, and release 1.0 has not been made: no `make signoff`
+of the current RTL and flow has finished yet. The last whole sign-off run is run 9's
+(commit 8305105, RTL before the reset and step-size changes), which ended in SIGNOFF
+FAIL with 23 checks passing, among them DRC, LVS, routing, gate-level simulation,
+equivalence, crossings, IR drop, power, placement, the grid and the macros. The picture
+is run 9's final database.
+
+Since then (commits a9e25c1 to the head): the outline is a locked limit; the core reset
+is released by one copy for each region and the lane step size is registered in each
+lane (RTL 6f44688); the flow extracts and estimates parasitics as sign-off reads them
+and its corner SPEFs give sign-off's own slack; the clock-gate chains are balanced
+against the register latency; no clock net is split after global routing; the ECO stage
+checks that no rerouted net grows past its bound; and the hand-off views and the
+interface and integration notes are complete for the top. Run 11 carries the new RTL
+through the tree and global routing with recovery met; its detailed route had not
+converged when this was written (`runs/r11_reset_copies.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner, extracted | slack >= 0 | -26.927 ns in sign-off after the ECO stage, from nets that its route sent round detours (up to 0.82 pF); -1.974 ns on the project's extraction before the ECO (run 8: -0.695 ns) | `signoff run`, run 9 | open |
-| Recovery of the core reset | slack >= 0 | -2.127 ns, 126 endpoints (33 buffers in series on the reset net) | `signoff run`, run 9 | open |
-| Hold, both modes, slow and fast | slack >= 0 | -0.744 ns slow, -0.277 ns fast (26 and 27 lane-register endpoints); removal -0.037 ns at the reset synchronizer in `shift` | `signoff run`, run 9 | open |
-| RTL freeze: setup after the tree within 2% | -0.145 ns | -0.020 ns (run 9), -0.014 ns (run 8), -0.035 ns (run 5) | flow reports | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | 0.91 to 1.08 ns slow, 0.37 to 0.47 ns fast after the tree; on the final database with extracted parasitics lane 0 is 0.845 ns slow and lane 1 0.666 ns slow and 0.286 ns fast | `make clock-report`, run 9 | open |
-| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.340 ns slow, +0.204 ns fast | final reports, run 9 | met |
-| Stalled standard-cell power | <= 15% of full load | 14.26% on the final netlist with extracted parasitics (10.25 of 71.88 mW); 14.34% after the tree; 15.64% in run 8 | `scripts/stalled_power.sh`, run 9 | met |
-| Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 | met |
-| DRC, LVS | clean | clean (DRC 2,311 s) | `signoff run`, run 9 second round | met |
-| Antennas | none | 3 nets after the ECO route, worst ratio 489 against 200 | `signoff run`, run 9 | open |
-| Clock tree | fanout <= 8, skew and insertion measured | largest fanout 8 on 1,753 nets; registers 1.57 to 2.24 ns slow (0.68 ns spread) and 0.68 to 0.97 ns fast on the final database; clock slew over 150 ps at 19 registers in sign-off | `make clock-report`, `signoff run`, run 9 | open (slew) |
-| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload` | met |
-| Bit-exact against the model, 4,000 symbols with random gaps | identical | identical in all bench runs, on RTL and on the synthesized and final netlists | bench, `signoff run` gatesim | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage` | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 41,126 after synthesis with three lanes | `signoff run` size | within the size bar |
-| Utilization over the L | 52% | 52.48% on the final database (810,792 um2 of cells, 577,600 um2 of SRAM) | `make utilization`, run 9 | met |
-| Outline | L, 1.4:1, notch 35% x 40% | die 2,100.48 x 1,508.22 um (3.168 mm2), derived from run 5 | specification, floorplan | derived, not yet a locked limit |
-| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops shift exactly on run 9's final netlist | `scripts/scan_shift.py` | met |
-| Four-state run, control outputs known after reset | no X | none on the RTL and on run 9's final netlist | `scripts/fourstate.sh` | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; open slack, clocks, electrical, antenna; routing, LVS, parasitics and record failed only on pending rows that the run found stale, since removed | `signoff run --record`, run 9 second round | open |
+| Core clock, setup at the slow corner | slack >= 0 | sign-off on run 9's routed database with the corner SPEFs: -2.515 ns (that run's final: -26.927 ns after the ECO route's detours); run 10 routed, extracted: -1.799 ns; run 11 at global route: -0.562 ns, about -1.1 ns expected in sign-off | `signoff run --only timing`, run 9 (591dfa2); flow reports, runs 10 and 11 | open |
+| Recovery of the core reset | slack >= 0 | +0.29 ns at global route with the reset copies (run 9: -2.127 ns in sign-off) | flow reports, run 11 | met at global route, not yet in sign-off |
+| Hold, both modes, slow and fast | slack >= 0 | -0.064 ns slow, -0.081 ns fast in sign-off on run 9's routed database; run 10 routed -0.237 and -0.197 ns before its ECO stage | `signoff run --only timing`, run 9; flow reports, run 10 | open |
+| RTL freeze: setup after the tree within 2% | -0.145 ns | -0.056 ns (run 11), -0.020 ns (run 9) | flow reports | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | run 11 after the tree 1.03/1.12/1.05 slow, 0.45/0.48/0.39 fast; run 10 routed, extracted 1.18/1.26/0.76 slow and 0.57/0.45/0.24 fast | `scripts/correlation.tcl`, runs 10 and 11 | open (routed) |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 0.963 ns (run 10); 0.558 ns after the tree (run 11, estimate) | `scripts/correlation.tcl` | open |
+| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.340 ns slow, +0.204 ns fast | final reports, run 9 | met (run 9) |
+| Stalled standard-cell power | <= 15% of full load | 14.26% on run 9's final netlist | `scripts/stalled_power.sh`, run 9 | met (run 9) |
+| Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 | met (run 9) |
+| DRC, LVS | clean | clean | `signoff run`, run 9 | met (run 9) |
+| Antennas | none | 3 nets after run 9's ECO route; none after run 10's route stage | `signoff run`, run 9; route stage, run 10 | open |
+| Electrical | Liberty and SDC limits, a buffer at each port | run 9's routed database: 8 SRAM inputs over their slew limit, 15 SRAM outputs over their load, 56 ports without a buffer; the flow now buffers every port and repairs with a 10% margin | `signoff run --only timing`, run 9 | open |
+| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 | met |
+| Bit-exact against the model | identical | identical in all twelve bench runs on the RTL | bench, head | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, head | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, head | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis with three lanes | synthesis, run 11 | within the size bar |
+| Utilization over the L | 52% | 52.48% on run 9's final database | `make utilization`, run 9 | met (run 9) |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, every run | locked, met |
+| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops on run 9's final netlist | `scripts/scan_shift.py`, run 9 | met (run 9) |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the synthesized netlist of 6f44688 | `scripts/fourstate.sh` | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL on run 9 | `signoff run --record`, run 9 | open |
 
 ## Repository
 
@@ -79,6 +86,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make gds` | the flow to the final database and GDS |
 | `make signoff` | the whole flow from a clean checkout to GDS, the `signoff` command and the project's own checks |
 | `make handoff` | GDS, LEF abstract, netlist with and without supply pins, SPEF and Liberty of each corner, SDC of each mode, with read-back checks; `make handoff-fails` shows each check failing on a bad view |
+| `make correlation` | the flow's setup, hold, latency, spread and SRAM advance at each stage of one run, against which sign-off's figures are set |
 | `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate` | the project's own checks; each has a `-fails` target that must fail on a bad input |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
@@ -87,66 +95,45 @@ that ends in SIGNOFF PASS counts as signed off.
 Closed:
 
 * The specification, the bit-exact model, the full RTL with three lanes and the
-  self-checking testbench. All bench runs pass bit-exact on the RTL, and in sign-off's
-  gate-level simulation on the synthesized and the final netlist. Coverage is 100% of
-  lines and branches and the mutant check passes (29 of 30 and 19 of 20), both in CI.
-* The RTL freeze condition of the design review: after the tree with the SRAM advance
-  in, the slow corner is within 2% of the period (-0.020 ns in run 9).
-* The outline, derived from run 5's measured cell area at 52% and recorded in the
-  specification's floorplan section (die 2,100.48 x 1,508.22 um, 3.168 mm2). The final
-  database of run 9 fills the L to 52.48%.
-* A first full pass of the whole design: run 9 routed with no router violation, went
-  through the ECO and final stages to a GDS, and `make signoff` ran the whole sign-off
-  in `func` and `shift` at every corner. DRC and LVS are clean, and routing, IR drop
-  (0.15% and 0.23%), power, equivalence, crossings, gate-level simulation, placement,
-  grid, macros and the SDC checks pass.
-* Stalled power: 14.26% of full load on the final netlist. Clock gates sit at the top
-  of their branches: 53 of 68 gates hang on the trunk, and the delay that balanced them
-  runs below them.
-* Scan shift through all eight chains and the four-state run pass on the final netlist.
+  self-checking testbench, with twelve runs including the requests that meet on one
+  register or setting (`races`). Coverage is 100% of lines and branches and the
+  mutant check passes (29 of 30 and 19 of 20), both in CI.
+* The outline is a locked limit, and the floorplan takes the specification's fixed
+  figures.
+* The core reset's release stage is replicated for each region, fed by one first stage,
+  with an assertion that the copies never differ (seen to fail on a copy a cycle late).
+  The lane step size is registered in each lane, bit-exact against the model.
+* Parasitics: the flow's corner SPEFs reproduce sign-off's slack on the same routed
+  database (-2.515 ns setup, -0.064 and -0.081 ns hold). The 1.8 ns gap of runs 8 and
+  9 came from parasitics that were read in the extracting session and reached neither
+  timer corner (`runs/r10_parasitics.rst`).
 * `make handoff` builds the GDS, LEF abstract, netlist with and without supply pins,
-  SPEF and a Liberty model per corner, and an SDC per mode, from run 9's final
-  database, and its read-back checks pass. The models' clock-to-output, setup and hold
-  at the budgeted ports and their clock insertion agree with the netlist's own timing
-  on the same corner's SPEF within 5 ps (`clk` insertion 1.335 to 3.746 ns slow,
-  0.852 to 2.273 ns typical and 0.585 to 1.456 ns fast). The views are a stand-in
-  until the design is signed off.
-* The project's own checks exist and are each seen to fail once on a bad input:
-  scan shift through every chain, the four-state run after reset, the stalled-power
-  figure, the utilization over the L, the clock report (skew, insertion delay, fanout
-  and SRAM advance), the floorplan check and the hand-off view checks.
+  SPEF and a Liberty model per corner, and an SDC per mode, and reads each back; every
+  check has a failing case. Built on run 9's final database: 45 checks pass. The views
+  are a stand-in until a release database exists.
+* The interface and integration notes cover what the top needs, with run 9's figures.
 
 Open (each with its figure in `signoff/pending`):
 
-* Setup misses after routing: -26.927 ns at the slow corner in sign-off. Its cause is
-  the ECO stage's route, which sent 15 nets round detours (0.15 to 0.82 pF, from 0.01
-  to 0.08 pF before), since its incremental global route on the routed database runs
-  with congestion allowed. Before the ECO, the project's extraction reads -1.974 ns
-  in run 9 and -0.695 ns in run 8, for three known causes: the core reset's release
-  net reaches about 5,000 reset pins through 33 buffers in series (recovery
-  -2.127 ns in sign-off); the hub's `upd_mu` register reaches the lanes' update logic
-  combinationally in cycle 3 (`step_mu` takes the port before the bundle register
-  loads), across the lane row through 20 repeaters; and lane paths of 24 logic levels
-  lose 0.3 to 0.4 ns to the clock spread, which the clock-gate step widened from 0.39
-  to 0.55 ns. The first two need RTL changes (a replicated reset release, and the step
-  size registered in each lane before use). The clock-gate step needs balancing
-  against the register latency, and the ECO stage a route without detours.
-* Hold misses by 0.744 ns at the slow corner and 0.277 ns at the fast corner on lane
-  registers, after the ECO stage's hold repair on the project's extraction
-  (-0.113 ns before it).
-* Clock slew over 150 ps at 19 registers, slew and capacitance at 29 and 28 pins, and
-  3 nets over the antenna ratio, all on or behind nets that the ECO stage routed. The
-  ECO stage cannot repair antennas (`repair_antennas` leaves congested guides,
-  DRT-0352).
-* The SRAM clock advance: inside both windows after the tree, but with extracted
-  parasitics the register latency is 1.85 ns instead of 2.79 ns, and lanes 0 and 1
-  fall short (0.845 and 0.666 ns slow). Every SRAM input meets hold on the final
-  database (+0.340 ns slow, +0.204 ns fast).
-* The stages after detailed routing differ from the plan: the ECO stage repairs hold
-  only (setup repair crashed on the routed database), and antennas are repaired only
-  in the routing stage. Three clock nets that global routing splits after antenna
-  repair get no route until the ECO stage makes them again.
-* Review finding 9 (the `shift` mode's hold) is open (see the design review).
+* No whole sign-off of the current RTL and flow: run 11's detailed route had not
+  converged (411 violations after six iterations) when this was written.
+* Setup after routing: run 11 reads -0.562 ns at global route, in the lane sum, the
+  error unit's products and the feedback products, which sign-off would read about
+  0.54 ns worse. The ECO stage cannot repair setup: `repair_timing -setup` stops with
+  a segmentation fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the
+  routed database, so setup must be closed before routing.
+* Hold after routing (run 10: -0.237 ns slow, -0.197 ns fast, before its ECO stage).
+* The clock spread and the SRAM advance after routing: the group balance on placement
+  estimates came out at 0.963 ns extracted in run 10, and lane 2's advance at 0.76 ns
+  slow and 0.24 ns fast.
+* The ECO route still sends some nets round detours: run 10's first ECO attempt moved
+  neighbours and routed 1,372 nets again, eight over the net growth bound (worst
+  16.6 fF to 85.2 fF). The stage now locks the routed cells; the second attempt routed
+  315 nets again and had not finished.
+* Electrical: the flow now buffers every port and repairs with a margin, not yet
+  measured in sign-off.
+* Review finding 9 (the `shift` mode's hold and removal) and row 14 (recovery with the
+  reset copies in sign-off) stay open.
 
 Known weaknesses of the tests and checks:
 
@@ -155,17 +142,15 @@ Known weaknesses of the tests and checks:
   same words, so no output shows the difference.
 * Two coverage points are excluded. The error-power clamp cannot be reached, because
   the decision-directed error is at most 1.25 per part. The saturation of the lane sum
-  A rests on an argument, not a bound: it needs about fifteen coefficient parts at
-  their rail at once, which no bench run builds.
+  A rests on an argument, not a bound.
 * The four-state run on the RTL cannot see a missing reset on a register that is loaded
   before use, and the SRAM model ignores unknown enables.
 * The stalled-power figure comes from a zero-delay simulation (no glitches) at the
   typical corner, and its windows are differences of runs assumed identical.
 * The scan shift simulation runs both clocks in phase and does not exercise capture.
-* The project's extraction, read in the session that ran it, gave run 8 1.8 ns more
-  setup slack than its written SPEF read in another session. The stages read the SPEF,
-  whose figures lie nearer to global routing's, but the cause of the difference has not
-  been found.
-* The clock-gate step balances each moved gate at its first load with placement
-  parasitics. Extracted, the tree is a third faster, so the SRAM advance and the
-  balance both shift after routing.
+* In `races`, a clear and a new drop on the same edge can only occur while the lanes
+  initialize and is not produced; a sample at the edge where a pair leaves a full FIFO
+  and `reg_rdata` during the configuration reset are not checked by any run.
+* The step-size assertion (`step_check`) has not yet been seen to fail on a bad input.
+* The global-route estimate reads setup about 0.54 ns better than sign-off on the
+  crowded lane nets; the repair margin covers it by offset, not by a better estimate.
