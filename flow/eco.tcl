@@ -118,7 +118,20 @@ if {$hold_slack < 0 || [llength $unrouted]} {
   mend_hold_endpoints
   set_case_analysis 0 [get_ports scan_en]
 
+  # Only the new cells move: the cells of the routed database stay locked while the new
+  # ones are legalized. Moved neighbours sent 1,372 nets of run 10 back to the router,
+  # and eight of them came back over the net growth bound.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # wires of every net on a new, resized or moved cell are routed again
   set after [cell_states $block]
