@@ -144,9 +144,17 @@ the net growth check failed on eight of them:
   ...
   net_growth: 1372 rerouted nets, 159 new, 8 over the bound
 
-The stage now locks the cells of the routed database while the new ones are legalized;
-the second attempt routed 315 nets again. Setup repair by sizing stopped both times
-before any change:
+The stage now locks the cells of the routed database while the new ones are legalized.
+The second attempt added 159 cells for hold, routed 315 nets again, and ended its
+detailed route with no violation and no net over the bound; three nets broke the
+antenna rule, which the stage reports only:
+
+::
+
+  net_growth: 315 rerouted nets, 159 new, 0 over the bound
+  [INFO ANT-0002] Found 3 net violations.
+
+Setup repair by sizing stopped both times before any change:
 
 ::
 
@@ -164,5 +172,35 @@ incremental route. The same command had run on run 9's routed database in a plai
 session. The ECO stage therefore repairs hold only, and setup must be closed before
 routing.
 
-Not run: sign-off on run 10. Its ECO stage's second attempt had not finished its
-detailed route when these records were written.
+Sign-off on run 10
+------------------
+
+``signoff run --only timing`` on run 10's final database (the ECO stage's output, with an
+output folder of its own) agrees with the flow's corner SPEFs again (-1.799 ns setup).
+Hold and removal are met in both modes at every corner (worst +0.025 ns), and so are the
+port buffers, the SDC and the exceptions:
+
+==================================  ==============================  ==============================
+Item, run 10's final database       Sign-off                        Cause
+==================================  ==============================  ==============================
+setup, slow                         -1.799 ns, 56 endpoints         lane update paths
+                                                                    (``low_part_im``) and the
+                                                                    step-size path of run 9's RTL
+recovery, slow                      -0.163 ns, 11 endpoints         run 9's single release net
+hold and removal, both modes        met, +0.025 ns                  --
+clock slew at typical               743 ps at 51 clock pins         a chain buf_4
+                                    (``cycle_copy[0]``)             (``clock_gate_delay_71``)
+                                                                    that took over a branch
+                                                                    head's leaf net from its
+                                                                    buf_8
+SRAM output load                    6 pins over 64 fF (92.0 fF)     lane 2's ``A_DOUT`` nets,
+                                                                    under repair's 10% margin
+                                                                    at global route
+SRAM data-input slew                1 pin, 0.5956 ns against        lane 2's ``B_DIN[24]``
+                                    0.5952 ns
+clock skew (sign-off's figure)      0.914 ns                        --
+==================================  ==============================  ==============================
+
+Two causes are for the next run: a chain at a branch head must go above the head's
+buffer, not below it, and the SRAM outputs need a larger repair margin or a buffer at
+each pin. Not run: a whole sign-off on run 10, which carries run 9's RTL.

@@ -29,18 +29,19 @@ converged when this was written (`runs/r11_reset_copies.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | sign-off on run 9's routed database with the corner SPEFs: -2.515 ns (that run's final: -26.927 ns after the ECO route's detours); run 10 routed, extracted: -1.799 ns; run 11 at global route: -0.562 ns, about -1.1 ns expected in sign-off | `signoff run --only timing`, run 9 (591dfa2); flow reports, runs 10 and 11 | open |
+| Core clock, setup at the slow corner | slack >= 0 | -1.799 ns in sign-off on run 10's final database (56 endpoints, lane update paths and run 9's step-size path); -2.515 ns on run 9's routed database; run 11 (new RTL) -0.562 ns at global route, about -1.1 ns expected in sign-off | `signoff run --only timing`, runs 9 and 10 (591dfa2 to a04ec48); flow reports, run 11 | open |
 | Recovery of the core reset | slack >= 0 | +0.29 ns at global route with the reset copies (run 9: -2.127 ns in sign-off) | flow reports, run 11 | met at global route, not yet in sign-off |
-| Hold, both modes, slow and fast | slack >= 0 | -0.064 ns slow, -0.081 ns fast in sign-off on run 9's routed database; run 10 routed -0.237 and -0.197 ns before its ECO stage | `signoff run --only timing`, run 9; flow reports, run 10 | open |
+| Hold and removal, both modes, slow and fast | slack >= 0 | met in sign-off on run 10's final database, worst +0.025 ns (-0.237 ns before its ECO stage); run 9: -0.744 ns | `signoff run --only timing`, run 10 (a04ec48) | met in run 10, not yet on the new RTL |
 | RTL freeze: setup after the tree within 2% | -0.145 ns | -0.056 ns (run 11), -0.020 ns (run 9) | flow reports | met |
 | SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | run 11 after the tree 1.03/1.12/1.05 slow, 0.45/0.48/0.39 fast; run 10 routed, extracted 1.18/1.26/0.76 slow and 0.57/0.45/0.24 fast | `scripts/correlation.tcl`, runs 10 and 11 | open (routed) |
 | Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 0.963 ns (run 10); 0.558 ns after the tree (run 11, estimate) | `scripts/correlation.tcl` | open |
+| Clock slew at register and SRAM clock pins | <= 150 ps | 743 ps at 51 pins in run 10, behind a balancing chain buffer that took over a leaf net (run 9: 593 ps at 19) | `signoff run --only timing`, run 10 | open |
 | Hold at the SRAM inputs, routed | >= 0 at both corners | +0.340 ns slow, +0.204 ns fast | final reports, run 9 | met (run 9) |
 | Stalled standard-cell power | <= 15% of full load | 14.26% on run 9's final netlist | `scripts/stalled_power.sh`, run 9 | met (run 9) |
 | Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 | met (run 9) |
 | DRC, LVS | clean | clean | `signoff run`, run 9 | met (run 9) |
 | Antennas | none | 3 nets after run 9's ECO route; none after run 10's route stage | `signoff run`, run 9; route stage, run 10 | open |
-| Electrical | Liberty and SDC limits, a buffer at each port | run 9's routed database: 8 SRAM inputs over their slew limit, 15 SRAM outputs over their load, 56 ports without a buffer; the flow now buffers every port and repairs with a 10% margin | `signoff run --only timing`, run 9 | open |
+| Electrical | Liberty and SDC limits, a buffer at each port | run 10's final database: every port buffered; 6 SRAM outputs of lane 2 over their 64 fF load (92.0 fF) and one SRAM input 0.4 ps over its slew limit (run 9: 56 ports, 15 and 8 pins) | `signoff run --only timing`, run 10 | open |
 | Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 | met |
 | Bit-exact against the model | identical | identical in all twelve bench runs on the RTL | bench, head | met |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, head | met, in CI |
@@ -122,7 +123,8 @@ Open (each with its figure in `signoff/pending`):
   0.54 ns worse. The ECO stage cannot repair setup: `repair_timing -setup` stops with
   a segmentation fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the
   routed database, so setup must be closed before routing.
-* Hold after routing (run 10: -0.237 ns slow, -0.197 ns fast, before its ECO stage).
+* Hold is met in sign-off on run 10's final database after the ECO stage (+0.025 ns),
+  not yet on the new RTL.
 * The clock spread and the SRAM advance after routing: the group balance on placement
   estimates came out at 0.963 ns extracted in run 10, and lane 2's advance at 0.76 ns
   slow and 0.24 ns fast.
@@ -130,8 +132,9 @@ Open (each with its figure in `signoff/pending`):
   neighbours and routed 1,372 nets again, eight over the net growth bound (worst
   16.6 fF to 85.2 fF). The stage now locks the routed cells; the second attempt routed
   315 nets again and had not finished.
-* Electrical: the flow now buffers every port and repairs with a margin, not yet
-  measured in sign-off.
+* Electrical and clock slew in sign-off on run 10: lane 2's SRAM outputs over their load
+  (92.0 fF against 64 fF) and 743 ps of clock slew at 51 pins behind a balancing chain
+  buffer at a branch head. Every port now has its buffer.
 * Review finding 9 (the `shift` mode's hold and removal) and row 14 (recovery with the
   reset copies in sign-off) stay open.
 
