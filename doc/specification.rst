@@ -1064,7 +1064,8 @@ gate, which stops with it. A gate stays where it is if its enable would keep les
 
 The chains are then set against the register latency. Every clock gate, moved or not,
 and every tree buffer at the top of a branch that clocks only ungated registers is a
-place for a chain. The target is the latest mean clock arrival of the groups of forty
+place for a chain: below a gate's output, and above a branch buffer's input, so that
+the branch buffer keeps driving its own leaf net. The target is the latest mean clock arrival of the groups of forty
 registers or more that have no chain, since no chain can bring those earlier, and each
 group's chain gains or loses a buffer until its mean lies within 0.05 ns below and
 0.08 ns above the target. In run 9 the groups' means lay 0.77 ns apart on extracted

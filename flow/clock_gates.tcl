@@ -232,10 +232,14 @@ proc balance_heads {buffers} {
       lassign [clock_registers $output $buffers] registers others
       if {$others || [llength $registers] == 0 || [dict exists $other_clock [get_full_name [lindex $registers 0]]]} continue
       # the branch hangs from a tree buffer whose cone also holds gates or SRAMs
+      # through the head's own chain, if it has one
       set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      while {$driver ne "NULL" && [string match clock_gate_delay_* [[$driver getInst] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
       if {$driver eq "NULL"} continue
       set driver_inst [$driver getInst]
-      if {[[$driver_inst getMaster] getName] ni $buffers || [string match clock_gate_delay_* [$driver_inst getName]]} continue
+      if {[[$driver_inst getMaster] getName] ni $buffers} continue
       lassign [clock_registers [[$driver_inst findITerm X] getNet] $buffers] above_registers above_others
       if {$above_others == 0} continue
       dict set heads [$inst getName] [list X $registers]
@@ -271,8 +275,13 @@ proc balance_clock_gates {chain_buffer} {
     if {$pin eq "GCLK"} {
       incr gates
     }
-    set head [[lindex [net_loads [[[$block findInst $name] findITerm $pin] getNet]] 0] getInst]
-    if {[llength $registers] >= 40 && ![string match clock_gate_delay_* [$head getName]]} {
+    set inst [$block findInst $name]
+    if {$pin eq "GCLK"} {
+      set next [[lindex [net_loads [[$inst findITerm GCLK] getNet]] 0] getInst]
+    } else {
+      set next [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {[llength $registers] >= 40 && ![string match clock_gate_delay_* [$next getName]]} {
       set target [expr {max($target, [mean_arrival $registers])}]
     }
   }
@@ -290,8 +299,19 @@ proc balance_clock_gates {chain_buffer} {
       if {[dict exists $last $name] && [dict get $last $name] eq "settled"} continue
       set head [$block findInst $name]
       set short [expr {$target - [mean_arrival $registers]}]
-      set output [$head findITerm $pin]
-      set net [$output getNet]
+      # a gate takes its chain below its output; a branch head takes it above its input,
+      # so that the head's own buffer keeps driving its leaf net (a chain buf_4 below a
+      # head's buf_8 gave 743 ps of clock slew in run 10)
+      if {$pin eq "GCLK"} {
+        set end [$head findITerm GCLK]
+        set near X
+        set far A
+      } else {
+        set end [$head findITerm A]
+        set near A
+        set far X
+      }
+      set net [$end getNet]
       if {$short > 0.05 && [dict exists $last $name] && [dict get $last $name] eq "removed"} {
         dict set last $name settled
       } elseif {$short < -0.08 && [dict exists $last $name] && [dict get $last $name] eq "added"} {
@@ -307,23 +327,29 @@ proc balance_clock_gates {chain_buffer} {
         set buffer [odb::dbInst_create $block $master "${chain_name}_buffer"]
         $buffer setLocation {*}[$head getLocation]
         $buffer setPlacementStatus PLACED
-        $output disconnect
-        $output connect $chain_net
-        [$buffer findITerm A] connect $chain_net
-        [$buffer findITerm X] connect $net
+        $end disconnect
+        $end connect $chain_net
+        [$buffer findITerm $far] connect $chain_net
+        [$buffer findITerm $near] connect $net
         incr added
         incr changed
       } elseif {$short < -0.08} {
-        set loads [net_loads $net]
-        if {[llength $loads] != 1} continue
-        set first [[lindex $loads 0] getInst]
+        if {$pin eq "GCLK"} {
+          set loads [net_loads $net]
+          if {[llength $loads] != 1} continue
+          set first [[lindex $loads 0] getInst]
+        } else {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || [llength [net_loads $net]] != 1} continue
+          set first [$driver getInst]
+        }
         if {![string match clock_gate_delay_* [$first getName]]} continue
         dict set last $name removed
-        set next [[$first findITerm X] getNet]
-        $output disconnect
+        set next [[$first findITerm $near] getNet]
+        $end disconnect
         odb::dbInst_destroy $first
         odb::dbNet_destroy $net
-        $output connect $next
+        $end connect $next
         incr removed
         incr changed
       }
