@@ -23,9 +23,11 @@ lane (RTL 6f44688); the flow extracts and estimates parasitics as sign-off reads
 and its corner SPEFs give sign-off's own slack; the clock-gate chains are balanced
 against the register latency; no clock net is split after global routing; the ECO stage
 checks that no rerouted net grows past its bound; and the hand-off views and the
-interface and integration notes are complete for the top. Run 11 carries the new RTL
-through the tree and global routing with recovery met; its detailed route had not
-converged when this was written (`runs/r11_reset_copies.rst`).
+interface and integration notes are complete for the top. Run 10 (run 9's RTL on the
+new flow) meets hold and removal in sign-off timing after its ECO stage. Run 11 carries
+the new RTL through the tree and global routing with recovery met; its detailed route
+had not converged when this was written (`runs/r11_reset_copies.rst`). CI passed on a
+clean clone of 14699cf with an empty HOME (8 of 8 steps).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
