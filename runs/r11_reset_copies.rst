@@ -6,6 +6,21 @@ stage replicated for each lane, the hub and the register file, and the step size
 registered in each lane. It runs the flow of commits 591dfa2 and fad3ad8 from synthesis,
 on the frozen outline.
 
+RTL checks
+----------
+
+Both new assertions were seen to fail once on a bad copy of the RTL, each in a Verilator
+build of the bench with the copy in place of the file:
+
+::
+
+  [18000] %Error: reset_late.sv:34: Assertion failed in dfe_tb.dut.u_core_reset.copy_check: reset release copies differ
+  [1342000] %Error: step_late.sv:867: Assertion failed in dfe_tb.dut.u_lanes.g_lane[1].u_lane.step_check: lane 1 shifts a regressor by the step size of another slot
+
+The first copy loads the last release flop from the first one, a cycle late (run
+``core_reset``); the second enables the lane's step register in cycle 3 instead of
+cycle 2 (run ``freeze_step``).
+
 Synthesis and placement
 -----------------------
 
@@ -93,9 +108,10 @@ Detailed route
 --------------
 
 The detailed route at ten threads (``make gds``) went 19,999, 6,374, 5,846, 786, 428,
-411 and 411 violations in its first iterations (Metal spacing and shorts on Metal2 to
-Metal5), where run 10 on run 9's placement had reached 150 and 8. It had not finished
-when this record was written, so run 11 has no routed database, extraction or sign-off
+411, 411, 392, 265 and then 95 violations for several iterations (Metal spacing and
+shorts on Metal2 to Metal5), where run 10 on run 9's placement had reached 150 and 8
+by its fourth. It had not finished after two and a half hours when this record was
+written, so run 11 has no routed database, extraction or sign-off
 yet, and the ECO, final and sign-off stages were not run.
 
 .. image:: img/run11_global_route.png

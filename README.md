@@ -105,7 +105,9 @@ Closed:
   figures.
 * The core reset's release stage is replicated for each region, fed by one first stage,
   with an assertion that the copies never differ (seen to fail on a copy a cycle late).
-  The lane step size is registered in each lane, bit-exact against the model.
+  The lane step size is registered in each lane, bit-exact against the model, with an
+  assertion that each shift uses its slot's step size (seen to fail on a copy whose
+  step register loads a cycle late).
 * Parasitics: the flow's corner SPEFs reproduce sign-off's slack on the same routed
   database (-2.515 ns setup, -0.064 and -0.081 ns hold). The 1.8 ns gap of runs 8 and
   9 came from parasitics that were read in the extracting session and reached neither
@@ -156,6 +158,5 @@ Known weaknesses of the tests and checks:
 * In `races`, a clear and a new drop on the same edge can only occur while the lanes
   initialize and is not produced; a sample at the edge where a pair leaves a full FIFO
   and `reg_rdata` during the configuration reset are not checked by any run.
-* The step-size assertion (`step_check`) has not yet been seen to fail on a bad input.
 * The global-route estimate reads setup about 0.54 ns better than sign-off on the
   crowded lane nets; the repair margin covers it by offset, not by a better estimate.
