@@ -108,7 +108,7 @@ Detailed route
 --------------
 
 The detailed route at ten threads (``make gds``) went 19,999, 6,374, 5,846, 786, 428,
-411, 411, 392, 265 and then 95 violations for several iterations (Metal spacing and
+411, 411, 392, 265, 95 for several iterations and 53 in its fourteenth (Metal spacing and
 shorts on Metal2 to Metal5), where run 10 on run 9's placement had reached 150 and 8
 by its fourth. It had not finished after two and a half hours when this record was
 written, so run 11 has no routed database, extraction or sign-off

@@ -77,7 +77,7 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 11     as above                     clock tree  -0.056    -0.084      +0.030   --        --     --             ``r11_reset_copies``
 11     as above                     global      -0.562    -10.4       -0.320   0         --     1.397          ``r11_reset_copies``
                                     route
-11     as above                     detailed    --        --          --       --        95     --             ``r11_reset_copies``
+11     as above                     detailed    --        --          --       --        53     --             ``r11_reset_copies``
                                     route,
                                     unfinished
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================

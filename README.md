@@ -121,7 +121,7 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 * No whole sign-off of the current RTL and flow: run 11's detailed route had not
-  converged (411 violations after six iterations) when this was written.
+  converged (53 violations after fourteen iterations) when this was written.
 * Setup after routing: run 11 reads -0.562 ns at global route, in the lane sum, the
   error unit's products and the feedback products, which sign-off would read about
   0.54 ns worse. The ECO stage cannot repair setup: `repair_timing -setup` stops with
