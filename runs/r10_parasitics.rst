@@ -96,8 +96,8 @@ keeps its net's pins.
 Run 10: the tree and global route again
 ---------------------------------------
 
-Run 10 ran the changed tree, global-route, route and ECO stages on run 9's placement,
-with the estimates calibrated and the clock-gate chains balanced against the register
+Run 10 ran the changed placement, tree, global-route, route and ECO stages on run 9's
+global placement, with the estimates calibrated and the clock-gate chains balanced against the register
 latency (commit 591dfa2, RTL of run 9).
 
 ::
@@ -204,3 +204,5 @@ clock skew (sign-off's figure)      0.914 ns                        --
 Two causes are for the next run: a chain at a branch head must go above the head's
 buffer, not below it, and the SRAM outputs need a larger repair margin or a buffer at
 each pin. Not run: a whole sign-off on run 10, which carries run 9's RTL.
+
+.. image:: img/run10_final.png

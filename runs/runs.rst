@@ -71,6 +71,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 10     as above                     detailed    -1.799    -28.8       -0.237   --        0      --             ``r10_parasitics``
                                     route,
                                     extracted
+10     ECO stage with the routed    sign-off,   -1.799    -19.89      +0.025   --        0      --             ``r10_parasitics``
+       cells locked, a04ec48        --only
+                                    timing
 11     reset copies and lane step   placement   -0.202    -3.95       -0.532   --        --     --             ``r11_reset_copies``
        size (6f44688), flow of
        591dfa2 and fad3ad8

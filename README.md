@@ -29,31 +29,36 @@ the new RTL through the tree and global routing with recovery met; its detailed 
 had not converged when this was written (`runs/r11_reset_copies.rst`). CI passed on a
 clean clone of 14699cf with an empty HOME (8 of 8 steps).
 
+Runs and their commits: run 9 used the flows of 6291784 to 8305105 and run 9's RTL;
+run 10 took run 9's global placement through the placement, tree and global route of 591dfa2 and the ECO
+stage of a04ec48; run 11 is RTL 6f44688 with the flow of 591dfa2 and, from global
+route on, fad3ad8. Records are in `runs/`, the table of runs in `runs/runs.rst`.
+
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | -1.799 ns in sign-off on run 10's final database (56 endpoints, lane update paths and run 9's step-size path); -2.515 ns on run 9's routed database; run 11 (new RTL) -0.562 ns at global route, about -1.1 ns expected in sign-off | `signoff run --only timing`, runs 9 and 10 (591dfa2 to a04ec48); flow reports, run 11 | open |
-| Recovery of the core reset | slack >= 0 | +0.29 ns at global route with the reset copies (run 9: -2.127 ns in sign-off) | flow reports, run 11 | met at global route, not yet in sign-off |
+| Core clock, setup at the slow corner | slack >= 0 | -1.799 ns in sign-off on run 10's final database (56 endpoints, lane update paths and run 9's step-size path); -2.515 ns on run 9's routed database; run 11 (new RTL) -0.562 ns at global route, about -1.1 ns expected in sign-off | `signoff run --only timing`, runs 9 (routed database, 591dfa2) and 10 (a04ec48); flow reports, run 11 (RTL 6f44688, flow fad3ad8) | open |
+| Recovery of the core reset | slack >= 0 | +0.29 ns at global route with the reset copies (run 9: -2.127 ns in sign-off) | flow reports, run 11 (RTL 6f44688, flow fad3ad8) | met at global route, not yet in sign-off |
 | Hold and removal, both modes, slow and fast | slack >= 0 | met in sign-off on run 10's final database, worst +0.025 ns (-0.237 ns before its ECO stage); run 9: -0.744 ns | `signoff run --only timing`, run 10 (a04ec48) | met in run 10, not yet on the new RTL |
-| RTL freeze: setup after the tree within 2% | -0.145 ns | -0.056 ns (run 11), -0.020 ns (run 9) | flow reports | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | run 11 after the tree 1.03/1.12/1.05 slow, 0.45/0.48/0.39 fast; run 10 routed, extracted 1.18/1.26/0.76 slow and 0.57/0.45/0.24 fast | `scripts/correlation.tcl`, runs 10 and 11 | open (routed) |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 0.963 ns (run 10); 0.558 ns after the tree (run 11, estimate) | `scripts/correlation.tcl` | open |
-| Clock slew at register and SRAM clock pins | <= 150 ps | 743 ps at 51 pins in run 10, behind a balancing chain buffer that took over a leaf net (run 9: 593 ps at 19) | `signoff run --only timing`, run 10 | open |
-| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.340 ns slow, +0.204 ns fast | final reports, run 9 | met (run 9) |
-| Stalled standard-cell power | <= 15% of full load | 14.26% on run 9's final netlist | `scripts/stalled_power.sh`, run 9 | met (run 9) |
-| Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 | met (run 9) |
-| DRC, LVS | clean | clean | `signoff run`, run 9 | met (run 9) |
-| Antennas | none | 3 nets after run 9's ECO route; none after run 10's route stage | `signoff run`, run 9; route stage, run 10 | open |
-| Electrical | Liberty and SDC limits, a buffer at each port | run 10's final database: every port buffered; 6 SRAM outputs of lane 2 over their 64 fF load (92.0 fF) and one SRAM input 0.4 ps over its slew limit (run 9: 56 ports, 15 and 8 pins) | `signoff run --only timing`, run 10 | open |
+| RTL freeze: setup after the tree within 2% | -0.145 ns | -0.056 ns (run 11), -0.020 ns (run 9) | flow reports, runs 9 (6291784) and 11 (RTL 6f44688, flow 591dfa2) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | run 11 after the tree 1.03/1.12/1.05 slow, 0.45/0.48/0.39 fast; run 10 routed, extracted 1.18/1.26/0.76 slow and 0.57/0.45/0.24 fast | `scripts/correlation.tcl`, runs 10 (a04ec48) and 11 (6f44688, fad3ad8) | open (routed) |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 0.963 ns (run 10); 0.558 ns after the tree (run 11, estimate) | `scripts/correlation.tcl`, runs 10 (591dfa2) and 11 (RTL 6f44688, flow 591dfa2) | open |
+| Clock slew at register and SRAM clock pins | <= 150 ps | 743 ps at 51 pins in run 10, behind a balancing chain buffer that took over a leaf net (run 9: 593 ps at 19) | `signoff run --only timing`, run 10 (a04ec48) | open |
+| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.340 ns slow, +0.204 ns fast | final reports, run 9 (8305105) | met (run 9) |
+| Stalled standard-cell power | <= 15% of full load | 14.26% on run 9's final netlist | `scripts/stalled_power.sh`, run 9 (8305105) | met (run 9) |
+| Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 (8305105) | met (run 9) |
+| DRC, LVS | clean | clean | `signoff run`, run 9 (8305105) | met (run 9) |
+| Antennas | none | 3 nets after run 9's ECO route in sign-off; run 10: none after its route stage, 3 reported by its ECO stage (not measured in sign-off) | `signoff run`, run 9 (8305105); route stage, run 10 (a04ec48) | open |
+| Electrical | Liberty and SDC limits, a buffer at each port | run 10's final database: every port buffered; 6 SRAM outputs of lane 2 over their 64 fF load (92.0 fF) and one SRAM input 0.4 ps over its slew limit (run 9: 56 ports, 15 and 8 pins) | `signoff run --only timing`, run 10 (a04ec48) | open |
 | Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 | met |
-| Bit-exact against the model | identical | identical in all twelve bench runs on the RTL | bench, head | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, head | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, head | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis with three lanes | synthesis, run 11 | within the size bar |
-| Utilization over the L | 52% | 52.48% on run 9's final database | `make utilization`, run 9 | met (run 9) |
-| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, every run | locked, met |
-| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops on run 9's final netlist | `scripts/scan_shift.py`, run 9 | met (run 9) |
-| Four-state run, control outputs known after reset | no X | none on the RTL and the synthesized netlist of 6f44688 | `scripts/fourstate.sh` | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL on run 9 | `signoff run --record`, run 9 | open |
+| Bit-exact against the model | identical | identical in all twelve bench runs on the RTL | bench, 1fd7612 (RTL 6f44688) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, 1fd7612 | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, 1fd7612 | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis with three lanes | synthesis, run 11 (RTL 6f44688, flow fad3ad8) | within the size bar |
+| Utilization over the L | 52% | 52.48% on run 9's final database | `make utilization`, run 9 (8305105) | met (run 9) |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 11 (a9e25c1 on) | locked, met |
+| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops on run 9's final netlist | `scripts/scan_shift.py`, run 9 (8305105) | met (run 9) |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the synthesized netlist of 6f44688 | `scripts/fourstate.sh`, RTL 6f44688 | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL on run 9 | `signoff run --record`, run 9 (8305105) | open |
 
 ## Repository
 
