@@ -55,7 +55,7 @@ $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
 	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/dfe/clock.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/cts.tcl flow/sram_outputs.tcl flow/dfe/clock.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
 	$(call inputs,$< flow/global_route.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
@@ -198,7 +198,7 @@ signoff: $(BUILD)/6_final.gds
 signoff-command: $(BUILD)/6_final.gds
 	$(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || (tail -20 $(LOGS)/power_sources.log; exit 1)
 	cmp $(BUILD)/dfe.power.toml signoff/dfe.power.toml || (echo "signoff/dfe.power.toml differs from this database's straps: make power-sources"; exit 1)
-	signoff run signoff/dfe.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff
+	signoff run signoff/dfe.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff --record
 
 signoff-fourstate: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory fourstate NETLIST=$(BUILD)/6_final.v

@@ -4,6 +4,7 @@ source flow/dfe/repair.tcl
 source flow/buffer_chains.tcl
 source flow/clock_gates.tcl
 source flow/clock_fanout.tcl
+source flow/sram_outputs.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func
@@ -23,9 +24,18 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+buffer_sram_outputs $sram_master 0.064 $sram_output_share sg13g2_buf_4 [expr {$sram_halo + 1.0}]
+detailed_placement
+estimate_parasitics -placement
+
 repair_design -max_wire_length $max_wire_length
+# with the margin that global route and extraction are known to take off (flow/dfe/repair.tcl);
+# chained rebuffer cells are taken out and the rest sized again, as after placement
 if {$repair_setup} {
-  repair_setup_without_chains
+  repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
+  if {[remove_buffer_chains]} {
+    repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $cts_setup_margin
+  }
 }
 
 # the scan enable is left free so that hold repair also sees the shift paths

@@ -48,11 +48,15 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 repair_antennas -iterations 1 -ratio_margin 30
 
 # the diodes load signal nets past the fanout limit of 8 in the repair's count, so those
-# nets are buffered again
+# nets are buffered again. In run 11 the diodes and these buffers took the worst setup
+# slack from -0.392 to -0.562 ns, so the gates are sized again after them.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$repair_setup} {
+  repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $grt_setup_margin
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -53,8 +53,13 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set clock_layers Metal3-Metal5
 # the lane channels and the pin edge of lane 0's east SRAM overflowed with 0.65, 0.5 and
-# 0.15 above, so the adjustments stay low and Metal5 keeps its whole capacity over the SRAMs
-set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.0}
+# 0.15 above, so Metal5 keeps its whole capacity over the SRAMs. With 0.5, 0.4 and 0.05,
+# run 11's global route left Metal4 at 15% and Metal5 at 6% of their capacity, and its
+# detailed route had 4,449 Metal2 spacing and 5,231 Metal2 short violations after the
+# first pass and 53 after fourteen. On run 11's tree database, 0.6, 0.45 and 0.1 routed
+# with no overflow in 2.5 minutes, with 18% less Metal2 demand (83,118 against 101,775
+# tracks) and 1.4% more wire; 0.65, 0.5 and 0.15 still overflowed after 24 extra passes.
+set routing_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.1 Metal5 0.0}
 
 # estimated wire resistance and capacitance against extraction, from run 9 (specification,
 # Parasitics): the placement estimate had 0.59 of the extracted resistance of signal nets
