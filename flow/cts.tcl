@@ -5,6 +5,7 @@ source flow/buffer_chains.tcl
 source flow/clock_gates.tcl
 source flow/clock_fanout.tcl
 source flow/sram_outputs.tcl
+source flow/clock_placement.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func

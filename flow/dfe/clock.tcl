@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_size $clock_fanout -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -repair_clock_nets
+place_clock_buffers_off_macros $clock_buffers $sram_halo 4 $clock_fanout 150
 
 # a short tree can still hang more than eight branches on its root (sixteen on cfg_clk)
 foreach inst [$block getInsts] {
