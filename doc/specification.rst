@@ -366,10 +366,13 @@ accumulator starts with word 0 in cycle 4. Its last step for slot ``n``, made in
 2 of slot ``n+1``, is also loaded, with the pending carry added, into the lane's
 closed-sum register, which holds the lane's share of ``F(n)`` from cycle 3 of slot
 ``n+1`` to cycle 2 of the next run slot. The accumulator thus stays beside its adder,
-and the closed sum can be placed near the lane sum adder. The lane sum register takes
-the sum of the ``LANES`` closed sums at the edge that opens cycle 4 and holds ``F(n)``
-from cycle 4 of slot ``n+1`` to cycle 3 of the next run slot. In the first run slot
-after the core reset the lane sum is zero.
+and the closed sum can be placed near the lane sum adder. The lane sum registers take
+the ``LANES`` closed sums at the edge that opens cycle 4 and hold ``F(n)`` from cycle
+4 of slot ``n+1`` to cycle 3 of the next run slot. The closed sums are only reduced by
+full adders to a sum word and a carry word of 37 bits, whose sum modulo ``2**37`` is
+``F(n)``, and the carries are resolved in the adder that forms ``A(n)``. The wires
+from the lanes to the hub leave no time for a carry chain in that cycle. In the first
+run slot after the core reset both words are zero.
 
 The update of word ``c`` takes two cycles. The regressor ``S_{n-2}(p) = S_n(p+4)`` is
 registered at the edge that opens cycle ``c+4``, already shifted right by ``mu``. In
@@ -491,7 +494,7 @@ head (lane 0)          40                cycle 1
 head (other lanes)     2 x 20            cycles 5 and 6
 hold 0 to 3            4 x 20            cycles 2 to 5
 tail first, second     2 x 40            cycles 0 and 1 (``LANES`` = 4), 6 and 7 (3)
-lane sum               72                cycle 4
+lane sum               148               cycle 4
 =====================  ================  =============================================
 
 The slot counter copy, the phases, the initialization state, the flag of a completed
@@ -567,6 +570,20 @@ decision that the tap multiplies. The product of that tap is formed in the follo
 cycle. The decision history is shifted by the edge that closes cycle 7, so that in
 run slot ``m`` it holds ``d(m-2)`` to ``d(m-11)``.
 
+The tap register holds the four sums shifted left by ``3 - qam``, where ``qam`` is the
+QAM order of the decision, and the decision both as it is and as three radix-4 Booth
+digits per part, in one copy for each part of the product. Then ``B`` and the products
+of taps 2 to 8, which are shifted by ``6 + qam`` to the right and ``7 - qam`` to the
+left, become fixed bit ranges of one product. The shift is registered a cycle ahead
+from the QAM order of the next tap's decision. For the tap of cycle 0 that decision is
+read one place nearer the front of the history, before the shift at the slot end.
+The feedback RTL asserts that the shift of every loaded tap belongs to its decision.
+
+The product is formed from six Booth rows and reduced to a sum word and a carry word,
+which stand for the product modulo ``2**37``. ``B`` takes its bits after one carry
+chain, and the product registers take both words, so the carries of taps 2 to 8 are
+resolved in the sum of the taps and in the adder that forms ``A(n)``.
+
 For symbol ``n``:
 
 =============================  =====  ================================  ================
@@ -595,7 +612,7 @@ Decision loop and slicer
 Visible in             Register
 =====================  ==========================================================
 cycle 0 of slot n+1    ``B(n) = H(n) >>> 13``, from the tap register of cycle 6
-cycle 4 of slot n+1    lane sum ``F(n)``
+cycle 4 of slot n+1    lane sum ``F(n)``, as a sum word and a carry word
 cycle 5 of slot n+1    ``A(n) = sat_20((F(n) + G(n)) >>> 13)``
 cycle 6 of slot n+1    ``z(n) = sat_16(A(n) + B(n))``, the slicer input register
 cycle 7 of slot n+1    decision ``k(n)``, ``e_dd(n)`` and ``mode(n)``, and ``d(n)``
@@ -633,6 +650,12 @@ cycle 2 of slot n+2        ``pw(n)``; quantized ``e(n)`` with ``freeze`` of slot
 cycle 3 of slot n+2        averaged power ``P`` including ``pw(n)``
 cycle 4 of slot n+2        ``mode(n+1)``
 =========================  ================================================================
+
+The factor ``z`` of the multimodulus product is registered with ``q - gamma`` as eight
+radix-4 Booth digits, since ``z`` is stable from cycle 6 and its recoding need not
+fall in the product's cycle. The product is formed from eight Booth rows, reduced by
+full adders and resolved by one carry chain. The digits are held in two copies, one
+for each half of every row, and ``q - gamma`` in two copies, one for four rows each.
 
 The update bundle is visible from cycle 3 of slot ``n+2`` through cycle 2 of slot
 ``n+3``, and the step size from cycle 2 of slot ``n+2`` through cycle 1 of slot

@@ -46,8 +46,10 @@ module dfe #(
   logic [9:0]       pair_new_im;
   logic [9:0]       pair_old_re;
   logic [9:0]       pair_old_im;
-  logic [35:0]      lane_sum_re;
-  logic [35:0]      lane_sum_im;
+  logic [36:0]      lane_sum_re;
+  logic [36:0]      lane_sum_im;
+  logic [36:0]      lane_carry_re;
+  logic [36:0]      lane_carry_im;
   logic [1:0]       core_qam;
   logic             core_freeze;
   logic [3:0]       core_mu_ffe;
@@ -165,7 +167,9 @@ module dfe #(
     .upd_mu(upd_mu),
     .upd_freeze(upd_freeze),
     .lane_sum_re(lane_sum_re),
-    .lane_sum_im(lane_sum_im)
+    .lane_sum_im(lane_sum_im),
+    .lane_carry_re(lane_carry_re),
+    .lane_carry_im(lane_carry_im)
   );
 
   // feedback section
@@ -178,6 +182,8 @@ module dfe #(
     .qam(core_qam),
     .lane_sum_re(lane_sum_re),
     .lane_sum_im(lane_sum_im),
+    .lane_carry_re(lane_carry_re),
+    .lane_carry_im(lane_carry_im),
     .slice_odd_re(slice_odd_re),
     .slice_odd_im(slice_odd_im),
     .slice_tag(slice_tag),

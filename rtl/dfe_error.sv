@@ -35,9 +35,9 @@ module dfe_error (
   logic [15:0]        part_low;
   logic signed [17:0] part_gamma;
   logic signed [33:0] square;
-  logic signed [17:0] modulus;
-  logic signed [15:0] factor;
-  logic signed [33:0] product;
+  logic [17:0]        modulus_copy [2];
+  logic [23:0]        digits_copy [2];
+  logic [31:0]        product;
   logic [32:0]        square_first;
   logic [33:0]        energy;
   logic [19:0]        scaled;
@@ -109,6 +109,77 @@ module dfe_error (
   // the constant enters shifted by 14, which keeps (x**2 >>> 14) - gamma exact
   assign square = (34'(part_high) <<< 16) + (34'(part_cross) <<< 9) + 34'(part_low) - (34'(part_gamma) <<< 14);
 
+  // radix-4 booth digits of a 16-bit factor, each as one, two and negative
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [23:0] digits;
+    logic        lower;
+    for (int digit = 0; digit < 8; digit++) begin
+      lower = (digit == 0) ? 1'b0 : value[2*digit - 1];
+      digits[3*digit] = value[2*digit] ^ lower;
+      digits[3*digit + 1] = (value[2*digit + 1] && !value[2*digit] && !lower)
+        || (!value[2*digit + 1] && value[2*digit] && lower);
+      digits[3*digit + 2] = value[2*digit + 1];
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [1:0][31:0] compress(
+    input logic [31:0] first,
+    input logic [31:0] second,
+    input logic [31:0] third
+  );
+    logic [1:0][31:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  function automatic logic [18:0] booth_select(input logic [18:0] wide, input logic [2:0] code);
+    logic [18:0] chosen;
+    chosen = '0;
+    if (code[0]) begin
+      chosen = wide;
+    end
+    if (code[1]) begin
+      chosen = {wide[17:0], 1'b0};
+    end
+    return chosen ^ {19{code[2]}};
+  endfunction
+
+  // factor times modulus modulo 2**32, from eight booth rows with inverted sign bits
+  // and a ninth row for the carries of negative digits and the sign constant. Each
+  // digit copy drives one half of every row, and each modulus copy four rows.
+  function automatic logic [31:0] booth_product(
+    input logic [1:0][23:0] digits,
+    input logic [1:0][17:0] value
+  );
+    logic [8:0][31:0] rows;
+    logic [5:0][31:0] level_one;
+    logic [3:0][31:0] level_two;
+    logic [2:0][31:0] level_three;
+    logic [1:0][31:0] level_four;
+    logic [18:0]      wide;
+    logic [18:0]      lower;
+    logic [18:0]      upper;
+    rows[8] = 32'h0 - 32'h5554_0000;
+    for (int digit = 0; digit < 8; digit++) begin
+      wide = 19'($signed(value[digit / 4]));
+      lower = booth_select(wide, digits[0][3*digit +: 3]);
+      upper = booth_select(wide, digits[1][3*digit +: 3]);
+      rows[digit] = 32'({!upper[18], upper[17:10], lower[9:0]}) << (2 * digit);
+      rows[8][2 * digit] = digits[0][3*digit + 2];
+    end
+    level_one[1:0] = compress(rows[0], rows[1], rows[2]);
+    level_one[3:2] = compress(rows[3], rows[4], rows[5]);
+    level_one[5:4] = compress(rows[6], rows[7], rows[8]);
+    level_two[1:0] = compress(level_one[0], level_one[1], level_one[2]);
+    level_two[3:2] = compress(level_one[3], level_one[4], level_one[5]);
+    level_three[1:0] = compress(level_two[0], level_two[1], level_two[2]);
+    level_three[2] = level_two[3];
+    level_four = compress(level_three[0], level_three[1], level_three[2]);
+    return level_four[0] + level_four[1];
+  endfunction
+
   // multimodulus error, z (q - gamma) >>> 14, real part in cycle 0 and imaginary part in cycle 1
   dfe_clock_gate u_modulus_gate (
     .clk(clk),
@@ -117,17 +188,23 @@ module dfe_error (
     .gated_clk(modulus_clk)
   );
 
+  // z is stable from cycle 6, so it is recoded before its register and not in the
+  // product's cycle
   always_ff @(posedge modulus_clk or negedge rst_n) begin
     if (!rst_n) begin
-      modulus <= 18'sd0;
-      factor <= 16'sd0;
+      modulus_copy[0] <= 18'd0;
+      modulus_copy[1] <= 18'd0;
+      digits_copy[0] <= 24'd0;
+      digits_copy[1] <= 24'd0;
     end else begin
-      modulus <= 18'(square >>> 14);
-      factor <= cycle_copy == 3'd7 ? $signed(z_re) : $signed(z_im);
+      modulus_copy[0] <= 18'(square >>> 14);
+      modulus_copy[1] <= 18'(square >>> 14);
+      digits_copy[0] <= booth_digits(cycle_copy == 3'd7 ? z_re : z_im);
+      digits_copy[1] <= booth_digits(cycle_copy == 3'd7 ? z_re : z_im);
     end
   end
 
-  assign product = factor * modulus;
+  assign product = booth_product({digits_copy[1], digits_copy[0]}, {modulus_copy[1], modulus_copy[0]});
 
   dfe_clock_gate u_mma_re_gate (
     .clk(clk),
@@ -140,7 +217,7 @@ module dfe_error (
     if (!rst_n) begin
       mma_re <= 18'd0;
     end else begin
-      mma_re <= 18'(product >>> 14);
+      mma_re <= product[31:14];
     end
   end
 
@@ -155,7 +232,7 @@ module dfe_error (
     if (!rst_n) begin
       mma_im <= 18'd0;
     end else begin
-      mma_im <= 18'(product >>> 14);
+      mma_im <= product[31:14];
     end
   end
 
@@ -245,12 +322,12 @@ module dfe_error (
   assign power = average[23:8];
 
   // a stall slot changes no state
-  logic [229:0] state;
-  logic [229:0] state_before;
+  logic [279:0] state;
+  logic [279:0] state_before;
   logic         stalled_before;
 
-  assign state = {part_high, part_cross, part_low, part_gamma, modulus, factor, mma_re, mma_im, square_first,
-                  instant_valid, instant, symbol_thresh, average, dd};
+  assign state = {part_high, part_cross, part_low, part_gamma, modulus_copy[0], modulus_copy[1], digits_copy[0],
+                  digits_copy[1], mma_re, mma_im, square_first, instant_valid, instant, symbol_thresh, average, dd};
 
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin

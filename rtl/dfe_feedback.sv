@@ -5,8 +5,10 @@ module dfe_feedback (
   input  logic        slot_run,
   input  logic [2:0]  slot_cycle,
   input  logic [1:0]  qam,
-  input  logic [35:0] lane_sum_re,
-  input  logic [35:0] lane_sum_im,
+  input  logic [36:0] lane_sum_re,
+  input  logic [36:0] lane_sum_im,
+  input  logic [36:0] lane_carry_re,
+  input  logic [36:0] lane_carry_im,
   input  logic [5:0]  slice_odd_re,
   input  logic [5:0]  slice_odd_im,
   input  logic [2:0]  slice_tag,
@@ -166,13 +168,97 @@ module dfe_feedback (
     end
   end
 
+  // radix-4 booth digits of a decision part, each as one, two and negative
+  function automatic logic [8:0] booth_digits(input logic [5:0] value);
+    logic [8:0] digits;
+    logic       lower;
+    for (int digit = 0; digit < 3; digit++) begin
+      lower = (digit == 0) ? 1'b0 : value[2*digit - 1];
+      digits[3*digit] = value[2*digit] ^ lower;
+      digits[3*digit + 1] = (value[2*digit + 1] && !value[2*digit] && !lower)
+        || (!value[2*digit + 1] && value[2*digit] && lower);
+      digits[3*digit + 2] = value[2*digit + 1];
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [1:0][36:0] compress(
+    input logic [36:0] first,
+    input logic [36:0] second,
+    input logic [36:0] third
+  );
+    logic [1:0][36:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  // first times the real decision part plus second times the imaginary part, as a
+  // sum and a carry word modulo 2**33, from six booth rows with inverted sign bits
+  // and two rows for the carries of negative digits and the sign constant
+  function automatic logic [1:0][32:0] tap_product(
+    input logic [23:0] first,
+    input logic [8:0]  first_digits,
+    input logic [23:0] second,
+    input logic [8:0]  second_digits
+  );
+    logic [7:0][36:0] rows;
+    logic [5:0][36:0] level_one;
+    logic [3:0][36:0] level_two;
+    logic [2:0][36:0] level_three;
+    logic [1:0][36:0] level_four;
+    logic [1:0][24:0] wide;
+    logic [1:0][8:0]  digits;
+    logic [24:0]      chosen;
+    wide[0] = 25'($signed(first));
+    wide[1] = 25'($signed(second));
+    digits[0] = first_digits;
+    digits[1] = second_digits;
+    rows[7:6] = '0;
+    for (int part = 0; part < 2; part++) begin
+      for (int digit = 0; digit < 3; digit++) begin
+        chosen = '0;
+        if (digits[part][3*digit]) begin
+          chosen = wide[part];
+        end
+        if (digits[part][3*digit + 1]) begin
+          chosen = {wide[part][23:0], 1'b0};
+        end
+        chosen = chosen ^ {25{digits[part][3*digit + 2]}};
+        rows[3*part + digit] = 37'({!chosen[24], chosen[23:0]}) << (2 * digit);
+        rows[6 + part][2 * digit] = digits[part][3*digit + 2];
+      end
+    end
+    rows[6] = rows[6] | 37'h1_d600_0000;
+    level_one[1:0] = compress(rows[0], rows[1], rows[2]);
+    level_one[3:2] = compress(rows[3], rows[4], rows[5]);
+    level_one[5:4] = rows[7:6];
+    level_two[1:0] = compress(level_one[0], level_one[1], level_one[2]);
+    level_two[3:2] = compress(level_one[3], level_one[4], level_one[5]);
+    level_three[1:0] = compress(level_two[0], level_two[1], level_two[2]);
+    level_three[2] = level_two[3];
+    level_four = compress(level_three[0], level_three[1], level_three[2]);
+    return {level_four[1][32:0], level_four[0][32:0]};
+  endfunction
+
   // tap register: one tap pair and its decision per cycle, tap 1 with the new decision in cycle 6
-  logic signed [20:0] presum [4];
+  logic signed [23:0] presum [4];
   logic [2:0]         tap_tag;
   logic [79:0]        read;
   decision_t          read_decision;
+  logic [1:0]         shift_copy [4];
+  logic [2:0]         next_depth;
+  logic [1:0]         next_qam;
+  logic [17:0]        digits_copy [2];
 
   assign read_decision = read_slicer ? {slice_odd_re, slice_odd_im, qam} : history[{1'b0, read_depth}];
+
+  // the products of taps 2 to 8 are shifted left by 7 - qam and B right by 6 + qam,
+  // so the presums take a shift of 3 - qam and both become fixed bit ranges of one
+  // product. The shift is registered a cycle ahead, and for cycle 0 it reads the
+  // history one place nearer the front, before the shift at the slot end.
+  assign next_depth = next_cycle == 3'd0 ? 3'd4 : read_depth_of(next_cycle);
+  assign next_qam = next_cycle == 3'd6 ? qam : history[{1'b0, next_depth}].qam;
 
   dfe_clock_gate u_tap_gate (
     .clk(clk),
@@ -185,31 +271,40 @@ module dfe_feedback (
     if (!rst_n) begin
       read <= 80'd0;
       for (int index = 0; index < 4; index++) begin
-        presum[index] <= 21'sd0;
+        presum[index] <= 24'sd0;
+        shift_copy[index] <= 2'd3;
       end
       tap_decision <= '0;
+      digits_copy[0] <= '0;
+      digits_copy[1] <= '0;
       tap_tag <= 3'd0;
     end else begin
       read <= coefficient[read_tap];
-      presum[0] <= $signed(read[79:60]) + $signed(read[39:20]);
-      presum[1] <= $signed(read[19:0]) - $signed(read[59:40]);
-      presum[2] <= $signed(read[59:40]) + $signed(read[19:0]);
-      presum[3] <= $signed(read[79:60]) - $signed(read[39:20]);
+      presum[0] <= (24'($signed(read[79:60])) + 24'($signed(read[39:20]))) <<< shift_copy[0];
+      presum[1] <= (24'($signed(read[19:0])) - 24'($signed(read[59:40]))) <<< shift_copy[1];
+      presum[2] <= (24'($signed(read[59:40])) + 24'($signed(read[19:0]))) <<< shift_copy[2];
+      presum[3] <= (24'($signed(read[79:60])) - 24'($signed(read[39:20]))) <<< shift_copy[3];
+      for (int index = 0; index < 4; index++) begin
+        shift_copy[index] <= 2'd3 - next_qam;
+      end
       tap_decision <= read_decision;
+      digits_copy[0] <= {booth_digits(read_decision.odd_im), booth_digits(read_decision.odd_re)};
+      digits_copy[1] <= {booth_digits(read_decision.odd_im), booth_digits(read_decision.odd_re)};
       tap_tag <= slice_tag;
     end
   end
 
-  // one multiplier pair for all taps: b d + c conj(d), with b + c and c - b formed ahead
-  logic signed [27:0] tap_re;
-  logic signed [27:0] tap_im;
-  logic [3:0]         loop_shift;
-  logic [2:0]         tap_shift;
+  // one multiplier pair for all taps: b d + c conj(d), with b + c and c - b formed ahead, and
+  // the decision recoded into booth digits ahead, one copy for each part
+  logic [1:0][32:0] words_re;
+  logic [1:0][32:0] words_im;
+  logic [32:0]      tap_re;
+  logic [32:0]      tap_im;
 
-  assign tap_re = presum[0] * $signed(tap_decision.odd_re) + presum[1] * $signed(tap_decision.odd_im);
-  assign tap_im = presum[2] * $signed(tap_decision.odd_re) + presum[3] * $signed(tap_decision.odd_im);
-  assign loop_shift = 4'd6 + {2'd0, tap_decision.qam};
-  assign tap_shift = 3'd7 - {1'b0, tap_decision.qam};
+  assign words_re = tap_product(presum[0], digits_copy[0][8:0], presum[1], digits_copy[0][17:9]);
+  assign words_im = tap_product(presum[2], digits_copy[1][8:0], presum[3], digits_copy[1][17:9]);
+  assign tap_re = words_re[0] + words_re[1];
+  assign tap_im = words_im[0] + words_im[1];
 
   // first tap product B = H >>> 13, the third register of the decision loop
   always_ff @(posedge end_clk or negedge rst_n) begin
@@ -218,17 +313,25 @@ module dfe_feedback (
       b_im <= 18'd0;
       b_tag <= 3'd0;
     end else begin
-      b_re <= 18'(tap_re >>> loop_shift);
-      b_im <= 18'(tap_im >>> loop_shift);
+      b_re <= tap_re[26:9];
+      b_im <= tap_im[26:9];
       b_tag <= tap_tag;
     end
   end
 
-  // taps 2 to 8: products in Q3.27, summed over the slot
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
+  // taps 2 to 8: products in Q3.27 as sum and carry words, summed over the slot
+  logic [32:0]        product_re;
+  logic [32:0]        product_im;
+  logic [32:0]        product_carry_re;
+  logic [32:0]        product_carry_im;
+  logic [36:0]        addend_re;
+  logic [36:0]        addend_im;
+  logic [36:0]        addend_carry_re;
+  logic [36:0]        addend_carry_im;
   logic signed [33:0] sum_re;
   logic signed [33:0] sum_im;
+  logic [1:0][36:0]   accumulated_re;
+  logic [1:0][36:0]   accumulated_im;
 
   dfe_clock_gate u_product_gate (
     .clk(clk),
@@ -239,13 +342,24 @@ module dfe_feedback (
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_re <= 32'sd0;
-      product_im <= 32'sd0;
+      product_re <= '0;
+      product_im <= '0;
+      product_carry_re <= '0;
+      product_carry_im <= '0;
     end else begin
-      product_re <= 32'(36'(tap_re) <<< tap_shift);
-      product_im <= 32'(36'(tap_im) <<< tap_shift);
+      product_re <= words_re[0];
+      product_im <= words_im[0];
+      product_carry_re <= words_re[1];
+      product_carry_im <= words_im[1];
     end
   end
+
+  assign addend_re = {product_re, 4'd0};
+  assign addend_im = {product_im, 4'd0};
+  assign addend_carry_re = {product_carry_re, 4'd0};
+  assign addend_carry_im = {product_carry_im, 4'd0};
+  assign accumulated_re = compress(37'(sum_re), addend_re, addend_carry_re);
+  assign accumulated_im = compress(37'(sum_im), addend_im, addend_carry_im);
 
   // the sum skips cycle 0, which would add tap 4 twice, and tap 8 is added into A directly
   dfe_clock_gate u_sum_gate (
@@ -260,11 +374,11 @@ module dfe_feedback (
       sum_re <= 34'sd0;
       sum_im <= 34'sd0;
     end else if (cycle_copy == 3'd5) begin
-      sum_re <= 34'(product_re);
-      sum_im <= 34'(product_im);
+      sum_re <= 34'(addend_re + addend_carry_re);
+      sum_im <= 34'(addend_im + addend_carry_im);
     end else begin
-      sum_re <= sum_re + 34'(product_re);
-      sum_im <= sum_im + 34'(product_im);
+      sum_re <= 34'(accumulated_re[0] + accumulated_re[1]);
+      sum_im <= 34'(accumulated_im[0] + accumulated_im[1]);
     end
   end
 
@@ -282,8 +396,23 @@ module dfe_feedback (
     end
   endfunction
 
-  assign total_re = 37'($signed(lane_sum_re)) + 37'(sum_re) + 37'(product_re);
-  assign total_im = 37'($signed(lane_sum_im)) + 37'(sum_im) + 37'(product_im);
+  // the lane sum and the product of tap 8 arrive as sum and carry words, so five
+  // words are reduced to two, modulo 2**37, before the one carry chain
+  logic [1:0][36:0] partial_re;
+  logic [1:0][36:0] partial_im;
+  logic [1:0][36:0] merged_re;
+  logic [1:0][36:0] merged_im;
+  logic [1:0][36:0] reduced_re;
+  logic [1:0][36:0] reduced_im;
+
+  assign partial_re = compress(lane_sum_re, lane_carry_re, 37'(sum_re));
+  assign partial_im = compress(lane_sum_im, lane_carry_im, 37'(sum_im));
+  assign merged_re = compress(partial_re[0], partial_re[1], addend_re);
+  assign merged_im = compress(partial_im[0], partial_im[1], addend_im);
+  assign reduced_re = compress(merged_re[0], merged_re[1], addend_carry_re);
+  assign reduced_im = compress(merged_im[0], merged_im[1], addend_carry_im);
+  assign total_re = reduced_re[0] + reduced_re[1];
+  assign total_im = reduced_im[0] + reduced_im[1];
 
   dfe_clock_gate u_total_gate (
     .clk(clk),
@@ -371,6 +500,12 @@ module dfe_feedback (
   always @(posedge clk) begin
     copy_check: assert (cycle_copy == slot_cycle)
       else $error("slot counter copy out of step");
+    if (rst_n && slot_run) begin
+      for (int index = 0; index < 4; index++) begin
+        shift_check: assert (shift_copy[index] == 2'd3 - read_decision.qam)
+          else $error("presums shifted for the QAM order of another decision");
+      end
+    end
   end
 
   // a stall slot changes no state
@@ -380,13 +515,14 @@ module dfe_feedback (
     assign history_state[index*14 +: 14] = history[index];
   end
 
-  logic [1197:0] state;
-  logic [1197:0] state_before;
+  logic [1321:0] state;
+  logic [1321:0] state_before;
   logic          stalled_before;
 
-  assign state = {started, error, history_state, read, presum[0], presum[1], presum[2], presum[3], tap_decision, tap_tag,
-                  b_re, b_im, b_tag, product_re, product_im, sum_re, sum_im, a_valid, a_re, a_im, a_tag,
-                  coefficient_state, write};
+  assign state = {started, error, history_state, read, presum[0], presum[1], presum[2], presum[3], shift_copy[0],
+                  shift_copy[1], shift_copy[2], shift_copy[3], tap_decision, digits_copy[0], digits_copy[1], tap_tag,
+                  b_re, b_im, b_tag, product_re, product_im, product_carry_re, product_carry_im, sum_re, sum_im,
+                  a_valid, a_re, a_im, a_tag, coefficient_state, write};
 
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin

@@ -22,8 +22,10 @@ module dfe_lanes #(
   input  logic [3:0]       upd_exp_im,
   input  logic [3:0]       upd_mu,
   input  logic             upd_freeze,
-  output logic [35:0]      lane_sum_re,
-  output logic [35:0]      lane_sum_im
+  output logic [36:0]      lane_sum_re,
+  output logic [36:0]      lane_sum_im,
+  output logic [36:0]      lane_carry_re,
+  output logic [36:0]      lane_carry_im
 );
 
   logic [19:0]        read_sample [LANES];
@@ -168,10 +170,12 @@ module dfe_lanes #(
     | ({20{tail_pick[3]}} & tail_second[1]);
 
   // lane sum
-  logic               sum_enable;
-  logic               sum_clk;
-  logic signed [35:0] sum_re;
-  logic signed [35:0] sum_im;
+  logic        sum_enable;
+  logic        sum_clk;
+  logic [36:0] sum_re;
+  logic [36:0] sum_im;
+  logic [36:0] carry_re;
+  logic [36:0] carry_im;
 
   assign sum_enable = slot_run[0] && phase[3];
 
@@ -182,12 +186,28 @@ module dfe_lanes #(
     .gated_clk(sum_clk)
   );
 
+  function automatic logic [1:0][36:0] compress(
+    input logic [36:0] first,
+    input logic [36:0] second,
+    input logic [36:0] third
+  );
+    logic [1:0][36:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  // the closed sums are only reduced to a sum and a carry word, and the carries
+  // resolve in the adder that forms A, because the wires from the lanes leave no
+  // time for a carry chain here
   always_comb begin
-    sum_re = '0;
-    sum_im = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      sum_re = sum_re + 36'(closed_re[lane]);
-      sum_im = sum_im + 36'(closed_im[lane]);
+    sum_re = 37'(closed_re[0]);
+    sum_im = 37'(closed_im[0]);
+    carry_re = 37'(closed_re[1]);
+    carry_im = 37'(closed_im[1]);
+    for (int lane = 2; lane < LANES; lane++) begin
+      {carry_re, sum_re} = compress(sum_re, carry_re, 37'(closed_re[lane]));
+      {carry_im, sum_im} = compress(sum_im, carry_im, 37'(closed_im[lane]));
     end
   end
 
@@ -196,9 +216,13 @@ module dfe_lanes #(
     if (!rst_n) begin
       lane_sum_re <= '0;
       lane_sum_im <= '0;
+      lane_carry_re <= '0;
+      lane_carry_im <= '0;
     end else begin
-      lane_sum_re <= primed ? sum_re : 36'sd0;
-      lane_sum_im <= primed ? sum_im : 36'sd0;
+      lane_sum_re <= primed ? sum_re : '0;
+      lane_sum_im <= primed ? sum_im : '0;
+      lane_carry_re <= primed ? carry_re : '0;
+      lane_carry_im <= primed ? carry_im : '0;
     end
   end
 
