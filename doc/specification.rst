@@ -633,23 +633,46 @@ core reset.
 Errors, error power and mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One squarer in two stages serves both the multimodulus error and the error power. The
-multimodulus constant is that of slot ``n+1``, and the threshold is taken by the edge
-that closes cycle 7 of slot ``n+1``. For symbol ``n``:
+One squarer serves both the multimodulus error and the error power. Its operand
+register is loaded a cycle ahead of its first stage, and one carry chain follows the
+first stage. The multimodulus constant is that of slot ``n+1``, and the threshold is
+taken by the edge that closes cycle 7 of slot ``n+1``. For symbol ``n``:
 
 =========================  ================================================================
 Edge that closes           Loads
 =========================  ================================================================
-cycle 6 of slot n+1        squarer first stage, ``z_re``
-cycle 7 of slot n+1        squarer first stage, ``z_im``; ``q_re - gamma``; threshold
-cycle 0 of slot n+2        squarer first stage, ``e_dd_re``; ``q_im - gamma``; ``e_mma_re``
-cycle 1 of slot n+2        squarer first stage, ``e_dd_im``; ``e_dd_re**2``; ``e_mma_im``;
+cycle 5 of slot n+1        squarer operand, ``z_re``
+cycle 6 of slot n+1        squarer first stage, ``z_re``; squarer operand, ``z_im``
+cycle 7 of slot n+1        squarer first stage, ``z_im``; squarer operand, ``e_dd_re``;
+                           ``q_re - gamma``; threshold
+cycle 0 of slot n+2        squarer first stage, ``e_dd_re``; squarer operand, ``e_dd_im``;
+                           ``q_im - gamma``; ``e_mma_re``
+cycle 1 of slot n+2        squarer first stage, ``e_dd_re**2 + e_dd_im**2``; ``e_mma_im``;
                            ``mu_ffe`` of slot n+2 (the step size)
 cycle 2 of slot n+2        ``pw(n)``; quantized ``e(n)`` with ``freeze`` of slot n+2 (the
                            update bundle)
 cycle 3 of slot n+2        averaged power ``P`` including ``pw(n)``
 cycle 4 of slot n+2        ``mode(n+1)``
 =========================  ================================================================
+
+The squarer operand register holds the operand in two copies, its low 16 bits as eight
+radix-4 Booth digits in two copies, and the row of the ninth digit, which is
+``x[15] - x[16]`` for a 17-bit operand ``x``. That row is zero for ``z``, and it is
+formed whole for the errors, so that no row leaves a negative carry at the top. ``z_im``
+is stable from cycle 6 and ``e_dd`` from cycle 7, so their operands are taken from
+their registers. ``z_re`` has no such cycle, because the slicer input register takes
+it by the same edge as its operand, so its operand is taken from the slicer's
+saturated sum ``sat_16(A + B)``.
+
+The first stage reduces the nine rows by full adders to a sum word and a carry word,
+whose sum modulo ``2**34`` is the square. In cycles 6 and 7 the word
+``-(gamma << 14)`` joins them, and in cycle 1 the two words of ``e_dd_re**2`` from
+cycle 0 join them. From cycle 2 the first stage therefore holds the energy
+``e_dd_re**2 + e_dd_im**2``, and no separate register holds ``e_dd_re**2``. One carry
+chain resolves ``q - gamma`` in cycles 7 and 0 and the energy in cycle 2. The error
+unit asserts that the operand register equals its source in each cycle of the first
+stage, and that the energy resolved in cycle 2 is that of the errors in the decision
+register.
 
 The factor ``z`` of the multimodulus product is registered with ``q - gamma`` as eight
 radix-4 Booth digits, since ``z`` is stable from cycle 6 and its recoding need not
@@ -719,10 +742,11 @@ feedback               ``A``                                    4, after the fir
 feedback               each tap pair                            the cycle of its write
 slicer                 slicer input ``z``                       5
 slicer                 decision register                        6
+error unit             squarer operand                          5, 6, 7 and 0
 error unit             squarer first stage                      6, 7, 0 and 1
 error unit             ``q - gamma`` and its factor             7 and 0
 error unit             ``e_mma_re``, ``e_mma_im``               0, 1
-error unit             ``e_dd_re**2``, ``pw``, threshold        1, 2, 7
+error unit             ``pw``, threshold                        2, 7
 error unit             ``P``                                    3, for a valid symbol
 quantizer              step size                                1
 quantizer              update bundle                            2

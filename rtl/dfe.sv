@@ -78,6 +78,7 @@ module dfe #(
   logic [2:0]       b_tag;
   logic [15:0]      z_re;
   logic [15:0]      z_im;
+  logic [15:0]      z_next_re;
   logic             decision_valid;
   logic [4:0]       decision_re;
   logic [4:0]       decision_im;
@@ -224,6 +225,7 @@ module dfe #(
     .b_tag(b_tag),
     .z_re(z_re),
     .z_im(z_im),
+    .z_next_re(z_next_re),
     .decision_valid(decision_valid),
     .decision_re(decision_re),
     .decision_im(decision_im),
@@ -245,6 +247,7 @@ module dfe #(
     .thresh(core_thresh),
     .z_re(z_re),
     .z_im(z_im),
+    .z_next_re(z_next_re),
     .decision_valid(decision_valid),
     .error_re(error_re),
     .error_im(error_im),

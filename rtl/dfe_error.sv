@@ -8,6 +8,7 @@ module dfe_error (
   input  logic [15:0] thresh,
   input  logic [15:0] z_re,
   input  logic [15:0] z_im,
+  input  logic [15:0] z_next_re,
   input  logic        decision_valid,
   input  logic [16:0] error_re,
   input  logic [16:0] error_im,
@@ -18,28 +19,28 @@ module dfe_error (
 );
 
   logic [2:0]         cycle_copy;
+  logic               operand_clk;
   logic               square_clk;
   logic               modulus_clk;
   logic               mma_re_clk;
   logic               mma_im_clk;
-  logic               first_clk;
   logic               instant_clk;
   logic               thresh_clk;
   logic               average_clk;
-  logic signed [16:0] square_in;
-  logic signed [8:0]  high;
-  logic [7:0]         low;
+  logic signed [16:0] square_source;
+  logic [16:0]        operand_copy [2];
+  logic [23:0]        operand_digits_copy [2];
+  logic [17:0]        top_row;
+  logic               add_gamma;
+  logic               add_previous_copy [2];
   logic signed [17:0] gamma;
-  logic signed [17:0] part_high;
-  logic signed [16:0] part_cross;
-  logic [15:0]        part_low;
-  logic signed [17:0] part_gamma;
-  logic signed [33:0] square;
+  logic [1:0][33:0]   extra;
+  logic [33:0]        part_sum;
+  logic [33:0]        part_carry;
+  logic [33:0]        square;
   logic [17:0]        modulus_copy [2];
   logic [23:0]        digits_copy [2];
   logic [31:0]        product;
-  logic [32:0]        square_first;
-  logic [33:0]        energy;
   logic [19:0]        scaled;
   logic               instant_valid;
   logic [15:0]        instant;
@@ -70,44 +71,6 @@ module dfe_error (
       default: gamma = 18'sd9808;
     endcase
   end
-
-  // one squarer in two stages serves z_re, z_im, e_re and e_im in cycles 6, 7, 0 and 1
-  always_comb begin
-    case (cycle_copy)
-      3'd6: square_in = 17'($signed(z_re));
-      3'd7: square_in = 17'($signed(z_im));
-      3'd0: square_in = error_re;
-      default: square_in = error_im;
-    endcase
-  end
-
-  // x = high 2**8 + low, so x**2 = high**2 2**16 + high low 2**9 + low**2
-  assign high = square_in[16:8];
-  assign low = square_in[7:0];
-
-  dfe_clock_gate u_square_gate (
-    .clk(clk),
-    .enable(slot_run && (cycle_copy == 3'd6 || cycle_copy == 3'd7 || cycle_copy == 3'd0 || cycle_copy == 3'd1)),
-    .test_enable(scan_en),
-    .gated_clk(square_clk)
-  );
-
-  always_ff @(posedge square_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      part_high <= 18'sd0;
-      part_cross <= 17'sd0;
-      part_low <= 16'd0;
-      part_gamma <= 18'sd0;
-    end else begin
-      part_high <= high * high;
-      part_cross <= high * $signed({1'b0, low});
-      part_low <= low * low;
-      part_gamma <= cycle_copy == 3'd6 || cycle_copy == 3'd7 ? gamma : 18'sd0;
-    end
-  end
-
-  // the constant enters shifted by 14, which keeps (x**2 >>> 14) - gamma exact
-  assign square = (34'(part_high) <<< 16) + (34'(part_cross) <<< 9) + 34'(part_low) - (34'(part_gamma) <<< 14);
 
   // radix-4 booth digits of a 16-bit factor, each as one, two and negative
   function automatic logic [23:0] booth_digits(input logic [15:0] value);
@@ -180,6 +143,167 @@ module dfe_error (
     return level_four[0] + level_four[1];
   endfunction
 
+  function automatic logic [1:0][33:0] compress_wide(
+    input logic [33:0] first,
+    input logic [33:0] second,
+    input logic [33:0] third
+  );
+    logic [1:0][33:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  // the ninth booth digit of a 17-bit value is value[15] - value[16], and its row is
+  // formed whole, so that the rows have no negative carry left over at the top
+  function automatic logic [17:0] top_product(input logic [16:0] value);
+    logic [17:0] wide;
+    wide = 18'($signed(value));
+    return (wide & {18{value[15] && !value[16]}}) | ((18'd0 - wide) & {18{value[16] && !value[15]}});
+  endfunction
+
+  // square plus two extra words modulo 2**34, as a sum and a carry word, from eight booth
+  // rows and the top row. Each row carries its own sign extension and the carry of the
+  // negative digit below it. Each digit copy drives one half of every row, and each
+  // operand copy four rows. The extra words join at the third level.
+  function automatic logic [1:0][33:0] booth_square(
+    input logic [1:0][16:0] value,
+    input logic [1:0][23:0] digits,
+    input logic [17:0]      top,
+    input logic [1:0][33:0] added
+  );
+    logic [8:0][33:0] rows;
+    logic [5:0][33:0] level_one;
+    logic [3:0][33:0] level_two;
+    logic [3:0][33:0] level_three;
+    logic [2:0][33:0] level_four;
+    logic [17:0]      wide;
+    logic [17:0]      lower;
+    logic [17:0]      upper;
+    logic [17:0]      chosen;
+    for (int digit = 0; digit < 8; digit++) begin
+      wide = 18'($signed(value[digit / 4]));
+      lower = 18'(booth_select(19'($signed(wide)), digits[0][3*digit +: 3]));
+      upper = 18'(booth_select(19'($signed(wide)), digits[1][3*digit +: 3]));
+      chosen = {upper[17:9], lower[8:0]};
+      if (digit == 0) begin
+        rows[0] = 34'({!chosen[17], chosen[17], chosen});
+      end else begin
+        rows[digit] = (34'({1'b1, !chosen[17], chosen[16:0]}) << (2 * digit))
+          | (34'(digits[0][3*digit - 1]) << (2 * digit - 2));
+      end
+    end
+    rows[8] = (34'({1'b1, !top[17], top[16:0]}) << 16) | (34'(digits[0][23]) << 14);
+    level_one[1:0] = compress_wide(rows[0], rows[1], rows[2]);
+    level_one[3:2] = compress_wide(rows[3], rows[4], rows[5]);
+    level_one[5:4] = compress_wide(rows[6], rows[7], rows[8]);
+    level_two[1:0] = compress_wide(level_one[0], level_one[1], level_one[2]);
+    level_two[3:2] = compress_wide(level_one[3], level_one[4], level_one[5]);
+    level_three[1:0] = compress_wide(level_two[0], level_two[1], level_two[2]);
+    level_three[3:2] = compress_wide(level_two[3], added[0], added[1]);
+    level_four[1:0] = compress_wide(level_three[0], level_three[1], level_three[2]);
+    level_four[2] = level_three[3];
+    return compress_wide(level_four[0], level_four[1], level_four[2]);
+  endfunction
+
+  // squarer operand in cycles 5, 6, 7 and 0, a cycle ahead of the first stage
+  always_comb begin
+    case (cycle_copy)
+      3'd5: square_source = 17'($signed(z_next_re));
+      3'd6: square_source = 17'($signed(z_im));
+      3'd7: square_source = error_re;
+      default: square_source = error_im;
+    endcase
+  end
+
+  dfe_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(slot_run && (cycle_copy == 3'd5 || cycle_copy == 3'd6 || cycle_copy == 3'd7 || cycle_copy == 3'd0)),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  // z_re is loaded by the same edge as its operand, so the operand is taken from the
+  // slicer's saturated sum and not from the slicer input register. z has 16 bits, so
+  // its top row is zero. The flags mark the first stage's cycles ahead, to keep the slot
+  // counter's decoding out of the adders.
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_copy[0] <= 17'd0;
+      operand_copy[1] <= 17'd0;
+      operand_digits_copy[0] <= 24'd0;
+      operand_digits_copy[1] <= 24'd0;
+      top_row <= 18'd0;
+      add_gamma <= 1'b0;
+      add_previous_copy[0] <= 1'b0;
+      add_previous_copy[1] <= 1'b0;
+    end else begin
+      operand_copy[0] <= square_source;
+      operand_copy[1] <= square_source;
+      operand_digits_copy[0] <= booth_digits(square_source[15:0]);
+      operand_digits_copy[1] <= booth_digits(square_source[15:0]);
+      top_row <= cycle_copy == 3'd7 ? top_product(error_re) : cycle_copy == 3'd0 ? top_product(error_im) : 18'd0;
+      add_gamma <= cycle_copy == 3'd5 || cycle_copy == 3'd6;
+      add_previous_copy[0] <= cycle_copy == 3'd0;
+      add_previous_copy[1] <= cycle_copy == 3'd0;
+    end
+  end
+
+  dfe_clock_gate u_square_gate (
+    .clk(clk),
+    .enable(slot_run && (cycle_copy == 3'd6 || cycle_copy == 3'd7 || cycle_copy == 3'd0 || cycle_copy == 3'd1)),
+    .test_enable(scan_en),
+    .gated_clk(square_clk)
+  );
+
+  // the constant enters shifted by 14, which keeps (x**2 >>> 14) - gamma exact. In cycle
+  // 1 the words of e_re**2 are added to e_im**2, so that the first stage holds the energy.
+  assign extra[0] = ((34'd0 - (34'(gamma) << 14)) & {34{add_gamma}}) | (part_sum & {34{add_previous_copy[0]}});
+  assign extra[1] = part_carry & {34{add_previous_copy[1]}};
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_sum <= 34'd0;
+      part_carry <= 34'd0;
+    end else begin
+      {part_carry, part_sum} <= booth_square({operand_copy[1], operand_copy[0]},
+                                             {operand_digits_copy[1], operand_digits_copy[0]}, top_row, extra);
+    end
+  end
+
+  // one carry chain resolves q - gamma in cycles 7 and 0 and the energy in cycle 2
+  assign square = part_sum + part_carry;
+
+  // the sources hold from the operand's load to the first stage, and the errors until
+  // the energy is resolved
+  logic signed [16:0] square_in;
+
+  always_comb begin
+    case (cycle_copy)
+      3'd6: square_in = 17'($signed(z_re));
+      3'd7: square_in = 17'($signed(z_im));
+      3'd0: square_in = error_re;
+      default: square_in = error_im;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && slot_run && (cycle_copy >= 3'd6 || cycle_copy <= 3'd1)) begin
+      for (int index = 0; index < 2; index++) begin
+        operand_check: assert (operand_copy[index] == square_in
+                               && operand_digits_copy[index] == booth_digits(square_in[15:0])
+                               && top_row == (cycle_copy == 3'd6 || cycle_copy == 3'd7 ? 18'd0 : top_product(square_in))
+                               && add_gamma == (cycle_copy == 3'd6 || cycle_copy == 3'd7))
+          else $error("squarer operand differs from its source");
+      end
+    end
+    if (rst_n && slot_run && cycle_copy == 3'd2) begin
+      energy_check: assert (square == 34'($signed(error_re)) * 34'($signed(error_re))
+                                      + 34'($signed(error_im)) * 34'($signed(error_im)))
+        else $error("energy formed from the errors of another symbol");
+    end
+  end
+
   // multimodulus error, z (q - gamma) >>> 14, real part in cycle 0 and imaginary part in cycle 1
   dfe_clock_gate u_modulus_gate (
     .clk(clk),
@@ -197,8 +321,8 @@ module dfe_error (
       digits_copy[0] <= 24'd0;
       digits_copy[1] <= 24'd0;
     end else begin
-      modulus_copy[0] <= 18'(square >>> 14);
-      modulus_copy[1] <= 18'(square >>> 14);
+      modulus_copy[0] <= square[31:14];
+      modulus_copy[1] <= square[31:14];
       digits_copy[0] <= booth_digits(cycle_copy == 3'd7 ? z_re : z_im);
       digits_copy[1] <= booth_digits(cycle_copy == 3'd7 ? z_re : z_im);
     end
@@ -237,23 +361,7 @@ module dfe_error (
   end
 
   // instantaneous power in U2.14 from e_re**2 and e_im**2
-  dfe_clock_gate u_first_gate (
-    .clk(clk),
-    .enable(slot_run && cycle_copy == 3'd1),
-    .test_enable(scan_en),
-    .gated_clk(first_clk)
-  );
-
-  always_ff @(posedge first_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_first <= 33'd0;
-    end else begin
-      square_first <= 33'(square);
-    end
-  end
-
-  assign energy = 34'(square_first) + 34'(square);
-  assign scaled = 20'(energy >> 14);
+  assign scaled = square[33:14];
 
   dfe_clock_gate u_instant_gate (
     .clk(clk),
@@ -322,12 +430,13 @@ module dfe_error (
   assign power = average[23:8];
 
   // a stall slot changes no state
-  logic [279:0] state;
-  logic [279:0] state_before;
+  logic [348:0] state;
+  logic [348:0] state_before;
   logic         stalled_before;
 
-  assign state = {part_high, part_cross, part_low, part_gamma, modulus_copy[0], modulus_copy[1], digits_copy[0],
-                  digits_copy[1], mma_re, mma_im, square_first, instant_valid, instant, symbol_thresh, average, dd};
+  assign state = {operand_copy[0], operand_copy[1], operand_digits_copy[0], operand_digits_copy[1], top_row, add_gamma,
+                  add_previous_copy[0], add_previous_copy[1], part_sum, part_carry, modulus_copy[0], modulus_copy[1],
+                  digits_copy[0], digits_copy[1], mma_re, mma_im, instant_valid, instant, symbol_thresh, average, dd};
 
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin

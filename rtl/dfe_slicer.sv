@@ -15,6 +15,7 @@ module dfe_slicer (
   input  logic [2:0]  b_tag,
   output logic [15:0] z_re,
   output logic [15:0] z_im,
+  output logic [15:0] z_next_re,
   output logic        decision_valid,
   output logic [4:0]  decision_re,
   output logic [4:0]  decision_im,
@@ -50,6 +51,7 @@ module dfe_slicer (
   // slicer input register, z = sat16(A + B)
   assign sum_re = 21'($signed(a_re)) + 21'($signed(b_re));
   assign sum_im = 21'($signed(a_im)) + 21'($signed(b_im));
+  assign z_next_re = saturate(sum_re);
 
   dfe_clock_gate u_z_gate (
     .clk(clk),
@@ -67,7 +69,7 @@ module dfe_slicer (
     end else begin
       z_valid <= a_valid;
       z_tag <= a_tag;
-      z_re <= saturate(sum_re);
+      z_re <= z_next_re;
       z_im <= saturate(sum_im);
     end
   end
