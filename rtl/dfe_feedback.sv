@@ -207,28 +207,32 @@ module dfe_feedback (
     logic [3:0][36:0] level_two;
     logic [2:0][36:0] level_three;
     logic [1:0][36:0] level_four;
-    logic [1:0][24:0] wide;
-    logic [1:0][8:0]  digits;
+    logic [49:0]      wide;
+    logic [17:0]      digits;
     logic [24:0]      chosen;
-    wide[0] = 25'($signed(first));
-    wide[1] = 25'($signed(second));
-    digits[0] = first_digits;
-    digits[1] = second_digits;
-    rows[7:6] = '0;
+    logic [36:0]      negate [2];
+    // flat words with part selects, since Icarus cannot index two packed dimensions
+    // by loop variables
+    wide = {25'($signed(second)), 25'($signed(first))};
+    digits = {second_digits, first_digits};
+    negate[0] = '0;
+    negate[1] = '0;
     for (int part = 0; part < 2; part++) begin
       for (int digit = 0; digit < 3; digit++) begin
         chosen = '0;
-        if (digits[part][3*digit]) begin
-          chosen = wide[part];
+        if (digits[9*part + 3*digit]) begin
+          chosen = wide[25*part +: 25];
         end
-        if (digits[part][3*digit + 1]) begin
-          chosen = {wide[part][23:0], 1'b0};
+        if (digits[9*part + 3*digit + 1]) begin
+          chosen = {wide[25*part +: 24], 1'b0};
         end
-        chosen = chosen ^ {25{digits[part][3*digit + 2]}};
+        chosen = chosen ^ {25{digits[9*part + 3*digit + 2]}};
         rows[3*part + digit] = 37'({!chosen[24], chosen[23:0]}) << (2 * digit);
-        rows[6 + part][2 * digit] = digits[part][3*digit + 2];
+        negate[part][2 * digit] = digits[9*part + 3*digit + 2];
       end
     end
+    rows[6] = negate[0];
+    rows[7] = negate[1];
     rows[6] = rows[6] | 37'h1_d600_0000;
     level_one[1:0] = compress(rows[0], rows[1], rows[2]);
     level_one[3:2] = compress(rows[3], rows[4], rows[5]);
@@ -249,6 +253,7 @@ module dfe_feedback (
   logic [1:0]         shift_copy [4];
   logic [2:0]         next_depth;
   logic [1:0]         next_qam;
+  decision_t          next_entry;
   logic [17:0]        digits_copy [2];
 
   assign read_decision = read_slicer ? {slice_odd_re, slice_odd_im, qam} : history[{1'b0, read_depth}];
@@ -258,7 +263,8 @@ module dfe_feedback (
   // product. The shift is registered a cycle ahead, and for cycle 0 it reads the
   // history one place nearer the front, before the shift at the slot end.
   assign next_depth = next_cycle == 3'd0 ? 3'd4 : read_depth_of(next_cycle);
-  assign next_qam = next_cycle == 3'd6 ? qam : history[{1'b0, next_depth}].qam;
+  assign next_entry = history[{1'b0, next_depth}];
+  assign next_qam = next_cycle == 3'd6 ? qam : next_entry.qam;
 
   dfe_clock_gate u_tap_gate (
     .clk(clk),
