@@ -111,10 +111,10 @@ First review
      - ``scan_en`` drives the test enable. ``test_mode`` only bypasses the reset
        synchronizers.
      - Scan shift simulation and the case analysis of the ``shift`` mode.
-     - open. The scan shift simulation passes on all eight chains of run 9's final
-       netlist (5,334 flops). The ``shift`` mode's sign-off timing misses hold by
-       0.377 ns on lane registers and removal by 0.026 ns at the reset
-       synchronizer.
+     - closed by run 13. The scan shift simulation passes on all eight chains of
+       its final netlist (5,338 flops), and sign-off meets hold and removal in the
+       ``shift`` mode at both corners (run 9 had missed hold by 0.377 ns on lane
+       registers and removal by 0.026 ns at the reset synchronizer).
    * - 10
      - The multimodulus error (a square, a subtraction and a product) needs 9 to
        10 ns at the slow corner after the slicer input register.
@@ -203,4 +203,9 @@ of the core reset ran through 33 buffers in series and missed recovery by 2.127 
      - open. Run ``core_reset`` and the other bench runs pass on the RTL with the
        assertion in. On a copy of ``dfe_reset_sync`` whose last release flop loads
        from the first one, a cycle late, the assertion stops run ``core_reset`` at
-       18,000 ns ("reset release copies differ"). Recovery after layout: see run 11.
+       18,000 ns ("reset release copies differ"). Run 13 meets recovery and removal
+       in sign-off, but sign-off's crossings check wants the synchronizer's first
+       stage to feed a single flip-flop, and here it feeds the five copies. A second
+       stage between them keeps the copies on one edge but releases the domain a
+       cycle later, which the bench's ``races`` run reports, so the documented reset
+       timing must change with it.

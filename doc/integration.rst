@@ -4,9 +4,10 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. Figures marked run 9 come from that run's final
-database and views, which are not signed off. The README lists its open misses, and
-the tables will take the release run's figures in the same form.
+in the block's northeast notch. Figures marked run 13 come from that run's final
+database and views, which are not signed off. The README lists their open misses, and
+the tables will take the release run's figures in the same form. The pin positions
+are run 9's, and the floorplan has not changed since.
 
 Outline and notch
 -----------------
@@ -93,14 +94,14 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (rise, then
 fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
-about 0.7 to 0.9 ns ahead of the lane registers at the slow corner.
+about 0.9 to 1.0 ns ahead of the lane registers at the slow corner.
 
 ==========  =============  ===============  ===============  ===============  ===============
 Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
 ==========  =============  ===============  ===============  ===============  ===============
-slow        0.0162         0.768 / 0.837    2.106 / 2.195    0.332 / 0.349    0.332 / 0.349
-typical     0.0173         0.485 / 0.538    1.323 / 1.409    0.212 / 0.225    0.212 / 0.225
-fast        0.0186         0.336 / 0.361    0.910 / 0.944    0.146 / 0.152    0.146 / 0.152
+slow        0.0959         1.739 / 1.769    3.464 / 3.474    0.372 / 0.384    0.378 / 0.390
+typical     0.0884         1.109 / 1.143    2.219 / 2.294    0.235 / 0.245    0.240 / 0.251
+fast        0.0812         0.751 / 0.752    1.564 / 1.597    0.160 / 0.165    0.165 / 0.170
 ==========  =============  ===============  ===============  ===============  ===============
 
 The clock report on the extracted database gives the arrival at the registers (in ns,
@@ -111,13 +112,14 @@ count from it.
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,276   1.567  1.852  2.243  0.675
-``clk``      fast    5,276   0.680  0.802  0.966  0.286
-``cfg_clk``  slow    58      0.371  0.371  0.371  0
-``cfg_clk``  fast    58      0.160  0.160  0.160  0
+``clk``      slow    5,280   2.548  2.967  3.735  1.187
+``clk``      fast    5,280   1.083  1.230  1.667  0.585
+``cfg_clk``  slow    58      0.423  0.427  0.430  0.007
+``cfg_clk``  fast    58      0.178  0.181  0.183  0.005
 ===========  ======  ======  =====  =====  =====  =====
 
-Both tables are from run 9.
+Both tables are from run 13. The pin capacitance of ``clk`` is that of the port's
+buffer and its wire to the tree's root.
 
 Supply
 ------
@@ -135,18 +137,18 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 9 the block's own drop from the feed points was 0.15% on ``VDD`` and 0.23% on
+In run 13 the block's own drop from the feed points was 0.15% on ``VDD`` and 0.11% on
 ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the chip's
 budget for the path from its bumps to the block is the 3% per rail of the
-specification less the block's share, which leaves 2.85% on ``VDD`` and 2.77% on
-``VSS`` with run 9's figures.
+specification less the block's share, which leaves 2.85% on ``VDD`` and 2.89% on
+``VSS`` with run 13's figures.
 
-==========  =============  ============  ==================
-Rail        Block (run 9)  Limit         Left for the chip
-==========  =============  ============  ==================
-``VDD``     0.15%          3%            2.85%
-``VSS``     0.23%          3%            2.77%
-==========  =============  ============  ==================
+==========  ==============  ============  ==================
+Rail        Block (run 13)  Limit         Left for the chip
+==========  ==============  ============  ==================
+``VDD``     0.15%           3%            2.85%
+``VSS``     0.11%           3%            2.89%
+==========  ==============  ============  ==================
 
 Resets
 ------
@@ -184,13 +186,13 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` registers and chain 
 tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
-=====  ===========  ===============  ================  =============
-Chain  Clock port   Input            Output            Flops (run 9)
-=====  ===========  ===============  ================  =============
-0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   754 each
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   752
+=====  ===========  ===============  ================  ==============
+Chain  Clock port   Input            Output            Flops (run 13)
+=====  ===========  ===============  ================  ==============
+0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   755 each
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   750
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   58
-=====  ===========  ===============  ================  =============
+=====  ===========  ===============  ================  ==============
 
 ============  =============  ===========  ======================================
 Operation     ``test_mode``  ``scan_en``  Effect

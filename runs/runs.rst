@@ -83,6 +83,31 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 11     as above                     detailed    --        --          --       --        53     --             ``r11_reset_copies``
                                     route,
                                     unfinished
+12     RTL 6f44688, tree margin,    clock tree  +0.200    0           +0.030   --        --     --             ``r12_tree_margin``
+       SRAM output buffers, layer
+       adjustments, d20a3fe
+12     as above                     global      -0.374    -6.25       -0.461   0         --     1.404          ``r12_tree_margin``
+                                    route
+12     as above                     detailed    --        --          --       --        50     --             ``r12_tree_margin``
+                                    route,
+                                    stopped
+13     RTL 6f44688, clock leaves    clock tree  +0.158    0           +0.033   --        --     --             ``r13_clock_leaves``
+       placed, 44315c0
+13     as above                     global      -0.270    -6.45       +0.044   0         --     1.402          ``r13_clock_leaves``
+                                    route
+13     as above                     detailed    -0.332    --          -0.027   --        0      --             ``r13_clock_leaves``
+                                    route,
+                                    extracted
+13     as above                     final,      -0.328    -0.66       +0.029   --        0      1.403          ``r13_clock_leaves``
+                                    extracted
+13     as above                     sign-off,   -0.328    -0.66       met      --        0      --             ``r13_clock_leaves``
+                                    make
+                                    signoff
+14     carry-save hub (c07c94e),    placement   -0.079    -0.40       -0.539   --        --     --             ``r14_carry_save``
+       flow 44315c0
+14     as above                     clock tree  -0.136    -0.54       +0.030   --        --     --             ``r14_carry_save``
+14     as above                     global      -0.523    -4.42       -0.199   0         --     1.397          ``r14_carry_save``
+                                    route
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

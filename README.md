@@ -8,57 +8,69 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/run9_route.png)
+![layout](runs/img/run13_final.png)
 
-The block is **not signed off**, and release 1.0 has not been made: no `make signoff`
-of the current RTL and flow has finished yet. The last whole sign-off run is run 9's
-(commit 8305105, RTL before the reset and step-size changes), which ended in SIGNOFF
-FAIL with 23 checks passing, among them DRC, LVS, routing, gate-level simulation,
-equivalence, crossings, IR drop, power, placement, the grid and the macros. The picture
-is run 9's final database.
+The block is **not signed off**, and release 1.0 has not been made. The last whole
+sign-off is run 13's `make signoff` from a clean checkout of commit 44315c0 (RTL
+6f44688), on the routed, extracted database of that commit's flow (picture above). It
+passes DRC, LVS, routing, antennas, IR drop, power, equivalence, gate-level simulation,
+hold, recovery and removal in both modes at every corner, clock slew and fanout, slew
+and capacitance, and misses:
 
-Since then (commits a9e25c1 to the head): the outline is a locked limit; the core reset
-is released by one copy for each region and the lane step size is registered in each
-lane (RTL 6f44688); the flow extracts and estimates parasitics as sign-off reads them
-and its corner SPEFs give sign-off's own slack; the clock-gate chains are balanced
-against the register latency; no clock net is split after global routing; the ECO stage
-checks that no rerouted net grows past its bound; and the hand-off views and the
-interface and integration notes are complete for the top. Run 10 (run 9's RTL on the
-new flow) meets hold and removal in sign-off timing after its ECO stage. Run 11 carries
-the new RTL through the tree and global routing with recovery met; its detailed route
-had not converged when this was written (`runs/r11_reset_copies.rst`). CI passed on a
-clean clone of 14699cf with an empty HOME (8 of 8 steps).
+* setup by 0.328 ns at the slow corner, 3 of 10,982 endpoints (lane 1's word-0 update
+  term, `bundle_exponent_re` to `low_part_im`);
+* the crossings check of the core reset: the synchronizer's first stage feeds the five
+  release copies directly;
+* three rows of `signoff/pending` at 44315c0 that no longer fail (clocks, electrical,
+  antennas), which sign-off counts against the run; they are gone from the list now.
 
-Runs and their commits: run 9 used the flows of 6291784 to 8305105 and run 9's RTL;
-run 10 took run 9's global placement through the placement, tree and global route of 591dfa2 and the ECO
-stage of a04ec48; run 11 is RTL 6f44688 with the flow of 591dfa2 and, from global
-route on, fad3ad8. Records are in `runs/`, the table of runs in `runs/runs.rst`.
+The sign-off command ended in SIGNOFF FAIL with 25 checks passing. The project's own
+checks, run on the same database beside it, pass (scan shift through all eight
+chains, four-state runs, clock report with every SRAM advance in its window), except the
+utilization (53.03% against 52% within one point) and the stalled power (15.48%
+against 15%). The command's figures are in `runs/signoff.csv`, and the run's record is
+`runs/r13_clock_leaves.rst`.
+
+The head carries RTL that has not been through layout yet, each change with its reason
+from run 13's or run 14's reports: the hub's adders and products in carry-save form
+(c07c94e, judged at global route in run 14, where every path of the lane sum, the
+multimodulus product and the feedback products met) and the error unit's squarer fed from
+an operand register (002b2a3, written for Icarus in 29e7e18). The bench, coverage,
+mutants and four-state run pass on it.
+
+Runs and their commits: run 9 used the flows of 6291784 to 8305105 and run 9's RTL; run
+10 took run 9's global placement through the flow of 591dfa2 and a04ec48; runs 11 to 13
+are RTL 6f44688, run 11 with the flow of 591dfa2 and fad3ad8, run 12 with d20a3fe and
+run 13 with 44315c0; run 14 is RTL c07c94e with the flow of 44315c0, to global route.
+Records are in `runs/`, the table of runs in `runs/runs.rst`. CI passed with an empty
+HOME on clean clones of 44315c0 and of 29e7e18, the head's RTL (8 of 8 steps each).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | -1.799 ns in sign-off on run 10's final database (56 endpoints, lane update paths and run 9's step-size path); -2.515 ns on run 9's routed database; run 11 (new RTL) -0.562 ns at global route, about -1.1 ns expected in sign-off | `signoff run --only timing`, runs 9 (routed database, 591dfa2) and 10 (a04ec48); flow reports, run 11 (RTL 6f44688, flow fad3ad8) | open |
-| Recovery of the core reset | slack >= 0 | +0.29 ns at global route with the reset copies (run 9: -2.127 ns in sign-off) | flow reports, run 11 (RTL 6f44688, flow fad3ad8) | met at global route, not yet in sign-off |
-| Hold and removal, both modes, slow and fast | slack >= 0 | met in sign-off on run 10's final database, worst +0.025 ns (-0.237 ns before its ECO stage); run 9: -0.744 ns | `signoff run --only timing`, run 10 (a04ec48) | met in run 10, not yet on the new RTL |
-| RTL freeze: setup after the tree within 2% | -0.145 ns | -0.056 ns (run 11), -0.020 ns (run 9) | flow reports, runs 9 (6291784) and 11 (RTL 6f44688, flow 591dfa2) | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | run 11 after the tree 1.03/1.12/1.05 slow, 0.45/0.48/0.39 fast; run 10 routed, extracted 1.18/1.26/0.76 slow and 0.57/0.45/0.24 fast | `scripts/correlation.tcl`, runs 10 (a04ec48) and 11 (6f44688, fad3ad8) | open (routed) |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 0.963 ns (run 10); 0.558 ns after the tree (run 11, estimate) | `scripts/correlation.tcl`, runs 10 (591dfa2) and 11 (RTL 6f44688, flow 591dfa2) | open |
-| Clock slew at register and SRAM clock pins | <= 150 ps | 743 ps at 51 pins in run 10, behind a balancing chain buffer that took over a leaf net (run 9: 593 ps at 19) | `signoff run --only timing`, run 10 (a04ec48) | open |
-| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.340 ns slow, +0.204 ns fast | final reports, run 9 (8305105) | met (run 9) |
-| Stalled standard-cell power | <= 15% of full load | 14.26% on run 9's final netlist | `scripts/stalled_power.sh`, run 9 (8305105) | met (run 9) |
-| Static IR drop | <= 3% per rail | 0.15% VDD, 0.23% VSS | `signoff run`, run 9 (8305105) | met (run 9) |
-| DRC, LVS | clean | clean | `signoff run`, run 9 (8305105) | met (run 9) |
-| Antennas | none | 3 nets after run 9's ECO route in sign-off; run 10: none after its route stage, 3 reported by its ECO stage (not measured in sign-off) | `signoff run`, run 9 (8305105); route stage, run 10 (a04ec48) | open |
-| Electrical | Liberty and SDC limits, a buffer at each port | run 10's final database: every port buffered; 6 SRAM outputs of lane 2 over their 64 fF load (92.0 fF) and one SRAM input 0.4 ps over its slew limit (run 9: 56 ports, 15 and 8 pins) | `signoff run --only timing`, run 10 (a04ec48) | open |
-| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 | met |
-| Bit-exact against the model | identical | identical in all twelve bench runs on the RTL | bench, 1fd7612 (RTL 6f44688) | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, 1fd7612 | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, 1fd7612 | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis with three lanes | synthesis, run 11 (RTL 6f44688, flow fad3ad8) | within the size bar |
-| Utilization over the L | 52% | 52.48% on run 9's final database | `make utilization`, run 9 (8305105) | met (run 9) |
-| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 11 (a9e25c1 on) | locked, met |
-| Scan shift through all eight chains | every chain shifts its length | 754 x 6, 752 and 58 flops on run 9's final netlist | `scripts/scan_shift.py`, run 9 (8305105) | met (run 9) |
-| Four-state run, control outputs known after reset | no X | none on the RTL and the synthesized netlist of 6f44688 | `scripts/fourstate.sh`, RTL 6f44688 | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL on run 9 | `signoff run --record`, run 9 (8305105) | open |
+| Core clock, setup at the slow corner | slack >= 0 | -0.328 ns, 3 of 10,982 endpoints, TNS -0.66 ns (run 10: -1.799 ns); -0.270 ns at global route | `make signoff`, run 13 (44315c0) | open |
+| Recovery and removal of the resets | slack >= 0 | met in both modes at both corners | `make signoff`, run 13 (44315c0) | met |
+| Hold, both modes, slow and fast | slack >= 0 | met, with 39 hold buffers from the ECO stage | `make signoff`, run 13 (44315c0) | met |
+| RTL freeze: setup after the tree within 2% | -0.145 ns | +0.158 ns (run 13), -0.056 ns (run 11) | flow reports, runs 11 (591dfa2) and 13 (44315c0) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 0.908/0.902/1.021 ns slow, 0.435/0.412/0.394 ns fast (lanes 0/1/2) | `make clock-report`, run 13 (44315c0) | met |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.187 ns slow, 0.585 ns fast (run 10: 0.963 ns) | `make clock-report`, run 13 (44315c0) | open |
+| Clock slew at register and SRAM clock pins, fanout | <= 150 ps, <= 8 | met; largest clock fanout 8 | `make signoff`, run 13 (44315c0) | met |
+| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.107 ns slow, +0.091 ns fast | final reports, run 13 (44315c0) | met |
+| Stalled standard-cell power | <= 15% of full load | 15.48% (11.163 of 72.128 mW; run 9: 14.26%) | `scripts/stalled_power.sh`, run 13 (44315c0) | open |
+| Static IR drop | <= 3% per rail | 0.15% VDD (1.81 mV), 0.11% VSS (1.33 mV) | `make signoff`, run 13 (44315c0) | met |
+| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 13 (44315c0) | met |
+| Antennas | none | none | `make signoff`, run 13 (44315c0) | met |
+| Electrical | Liberty and SDC limits, a buffer at each port | met; SRAM outputs buffered beside their pins | `make signoff`, run 13 (44315c0) | met |
+| Clock-domain crossings | every crossing by a listed scheme | the core reset's first stage feeds five release copies | `make signoff`, run 13 (44315c0) | open |
+| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 and the head | met |
+| Bit-exact against the model | identical | identical in every bench run | bench, RTL 6f44688 and the head | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, RTL 6f44688 and the head | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff run --only mutants`, RTL 6f44688 and the head | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis (RTL 6f44688), 42,797 at 002b2a3 | synthesis | within the size bar |
+| Utilization over the L | 52% within one point | 53.03% | `make utilization`, run 13 (44315c0) | open |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 14 | locked, met |
+| Scan shift through all eight chains | every chain shifts its length | 755 x 6, 750 and 58 flops | `scripts/scan_shift.py`, run 13 (44315c0) | met |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 13 (44315c0) | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; setup open; crossings fails; antenna, clocks and electrical fail only on their stale pending rows | `make signoff`, run 13 (44315c0) | open |
 
 ## Repository
 
@@ -105,47 +117,45 @@ Closed:
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench, with twelve runs including the requests that meet on one
   register or setting (`races`). Coverage is 100% of lines and branches and the
-  mutant check passes (29 of 30 and 19 of 20), both in CI.
+  mutant check passes, both in CI.
 * The outline is a locked limit, and the floorplan takes the specification's fixed
   figures.
-* The core reset's release stage is replicated for each region, fed by one first stage,
-  with an assertion that the copies never differ (seen to fail on a copy a cycle late).
-  The lane step size is registered in each lane, bit-exact against the model, with an
-  assertion that each shift uses its slot's step size (seen to fail on a copy whose
-  step register loads a cycle late).
+* The core reset's release stage is replicated for each region, with an assertion that
+  the copies never differ; the lane step size is registered in each lane. Recovery and
+  removal are met in sign-off on run 13.
 * Parasitics: the flow's corner SPEFs reproduce sign-off's slack on the same routed
-  database (-2.515 ns setup, -0.064 and -0.081 ns hold). The 1.8 ns gap of runs 8 and
-  9 came from parasitics that were read in the extracting session and reached neither
-  timer corner (`runs/r10_parasitics.rst`).
-* `make handoff` builds the GDS, LEF abstract, netlist with and without supply pins,
-  SPEF and a Liberty model per corner, and an SDC per mode, and reads each back; every
-  check has a failing case. Built on run 9's final database: 45 checks pass. The views
-  are a stand-in until a release database exists.
-* The interface and integration notes cover what the top needs, with run 9's figures.
+  database (`runs/r10_parasitics.rst`). Run 13 read -0.270 ns at global route and
+  -0.328 ns in sign-off.
+* Clock tree: the leaf buffers stand at the middle of their registers (run 12 had 57
+  with a register over 200 um away), so hold, clock slew, clock fanout and every SRAM
+  advance are met after routing (`runs/r13_clock_leaves.rst`).
+* Electrical: every port has its buffer and every long SRAM output a buffer beside its
+  pin; no pin is over its slew or capacitance limit in sign-off.
+* Antennas: none in sign-off on run 13.
+* `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
+  Liberty models; on run 13's final database: 43 of 43 checks pass.
 
 Open (each with its figure in `signoff/pending`):
 
-* No whole sign-off of the current RTL and flow: run 11's detailed route had not
-  converged (53 violations after fourteen iterations) when this was written.
-* Setup after routing: run 11 reads -0.562 ns at global route, in the lane sum, the
-  error unit's products and the feedback products, which sign-off would read about
-  0.54 ns worse. The ECO stage cannot repair setup: `repair_timing -setup` stops with
-  a segmentation fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the
-  routed database, so setup must be closed before routing.
-* Hold is met in sign-off on run 10's final database after the ECO stage (+0.025 ns),
-  not yet on the new RTL.
-* The clock spread and the SRAM advance after routing: the group balance on placement
-  estimates came out at 0.963 ns extracted in run 10, and lane 2's advance at 0.76 ns
-  slow and 0.24 ns fast.
-* The ECO route still sends some nets round detours: run 10's first ECO attempt moved
-  neighbours and routed 1,372 nets again, eight over the net growth bound (worst
-  16.6 fF to 85.2 fF). The stage now locks the routed cells; the second attempt routed
-  315 nets again and had not finished.
-* Electrical and clock slew in sign-off on run 10: lane 2's SRAM outputs over their load
-  (92.0 fF against 64 fF) and 743 ps of clock slew at 51 pins behind a balancing chain
-  buffer at a branch head. Every port now has its buffer.
-* Review finding 9 (the `shift` mode's hold and removal) and row 14 (recovery with the
-  reset copies in sign-off) stay open.
+* Setup: -0.328 ns on three endpoints of lane 1's word-0 update term, which has no
+  free cycle in the slot timeline. The ECO stage cannot repair setup: `repair_timing
+  -setup` stops with a segmentation fault (GlobalRouter::addDirtyNet under swapMaster)
+  or RSZ-0074 on the routed database, so setup must be closed before routing.
+* Crossings: the core reset's first stage feeds the release copies directly, where the
+  check wants it to feed one flip-flop. A second stage ahead of the copies was tried
+  and moves the release of both domains a cycle later, which the bench's `races` run
+  reports ("STEP read held across the configuration reset gave 0x0022 in cycle 7,
+  expected 0x0022 in cycle 6"); the reset timing of the specification, the interface
+  notes and the bench must change with it, so it is not at the head.
+* The RTL at the head (carry-save hub adders and products, squarer operand register)
+  has been through global route only in part (run 14, c07c94e) and not through a whole
+  sign-off; release 1.0 waits for that run.
+* Clock spread at the registers: 1.187 ns slow after routing against run 8's 0.39 ns.
+  Setup and hold are met around it except for the three endpoints above.
+* Utilization 53.03% against 52% within one point, and stalled power 15.48% against
+  15%: the leaf placement split 62 leaves and lengthened the wires above them, and the
+  tree stage's setup repair added cells.
+* Review row 14 (reset copies) stays open for the crossings miss.
 
 Known weaknesses of the tests and checks:
 
@@ -163,5 +173,10 @@ Known weaknesses of the tests and checks:
 * In `races`, a clear and a new drop on the same edge can only occur while the lanes
   initialize and is not produced; a sample at the edge where a pair leaves a full FIFO
   and `reg_rdata` during the configuration reset are not checked by any run.
-* The global-route estimate reads setup about 0.54 ns better than sign-off on the
-  crowded lane nets; the repair margin covers it by offset, not by a better estimate.
+* The global-route estimate read setup 0.54 ns better than sign-off on run 9 and
+  0.06 ns better on run 13; the repair margins come from those offsets, not from a
+  better estimate.
+* The carry-save lane sum and feedback products are exact while every product fits
+  their 37-bit words, which legal decisions always do; the squarer keeps a ninth Booth
+  row that the error's range never uses. The head's RTL was simulated with three lanes
+  only (four lanes linted).
