@@ -85,3 +85,5 @@ The detailed route at eight threads went 17,242, 3,918, 3,678, 296, 106, 80, 72,
 428, 411 and 53 after fourteen), the last of them shorts and spacing on Metal4 and
 Metal5. It was stopped in its nineteenth iteration after 69 minutes, once run 13's
 global route had shown the clock-leaf fix, so run 12 has no routed database.
+
+.. image:: img/run12_global_route.png

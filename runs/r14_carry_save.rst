@@ -77,3 +77,5 @@ layout.
 The detailed route of run 14 was stopped in its second iteration (17,618 and 3,771
 violations) to give run 13's route the machine, since run 13 was the better candidate
 for the release at global route.
+
+.. image:: img/run14_global_route.png

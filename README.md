@@ -61,13 +61,13 @@ HOME on clean clones of 44315c0 and of 29e7e18, the head's RTL (8 of 8 steps eac
 | Antennas | none | none | `make signoff`, run 13 (44315c0) | met |
 | Electrical | Liberty and SDC limits, a buffer at each port | met; SRAM outputs buffered beside their pins | `make signoff`, run 13 (44315c0) | met |
 | Clock-domain crossings | every crossing by a listed scheme | the core reset's first stage feeds five release copies | `make signoff`, run 13 (44315c0) | open |
-| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 and the head | met |
-| Bit-exact against the model | identical | identical in every bench run | bench, RTL 6f44688 and the head | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, RTL 6f44688 and the head | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff run --only mutants`, RTL 6f44688 and the head | met, in CI |
+| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 (run 13, 44315c0) and 29e7e18 | met |
+| Bit-exact against the model | identical | identical in every bench run | bench, RTL 6f44688 (44315c0) and 29e7e18 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, 44315c0 and 29e7e18 | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff run --only mutants`, 44315c0 and 29e7e18 | met, in CI |
 | Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis (RTL 6f44688), 42,797 at 002b2a3 | synthesis | within the size bar |
 | Utilization over the L | 52% within one point | 53.03% | `make utilization`, run 13 (44315c0) | open |
-| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 14 | locked, met |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 14 (a9e25c1 on), run 13 at 44315c0 | locked, met |
 | Scan shift through all eight chains | every chain shifts its length | 755 x 6, 750 and 58 flops | `scripts/scan_shift.py`, run 13 (44315c0) | met |
 | Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 13 (44315c0) | met |
 | Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; setup open; crossings fails; antenna, clocks and electrical fail only on their stale pending rows | `make signoff`, run 13 (44315c0) | open |
