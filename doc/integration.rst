@@ -161,8 +161,8 @@ given in the interface description, section Resets.
 The core sequence:
 
 #. Assert ``rst_n``. The core clears at once, without a clock edge.
-#. Release ``rst_n`` with ``clk`` running. The core leaves reset at the second rising
-   edge of ``clk``, and samples count from the third.
+#. Release ``rst_n`` with ``clk`` running. The core leaves reset at the third rising
+   edge of ``clk``, and samples count from the fourth.
 #. The lanes initialize their SRAM words in the following slots, and the held
    settings are reloaded at the first slot boundary. ``STATUS`` bit 2 is set when the
    lanes are done. Samples sent meanwhile wait in the FIFO.

@@ -233,8 +233,10 @@ Resets
 ------
 
 Either reset can be asserted alone at any time, asynchronously, and is released
-through a two-stage synchronizer. The domain leaves reset at the second rising edge of
-its clock after the port rises.
+through a two-stage synchronizer. The register file leaves reset at the second rising
+edge of ``cfg_clk`` after ``cfg_rst_n`` rises. The core, whose synchronizer drives a
+release flip-flop for each region, leaves reset at the third rising edge of ``clk``
+after ``rst_n`` rises.
 
 ===============  ==========================================  ==========================================
 Reset            Its own domain                              The other domain
@@ -245,7 +247,7 @@ Reset            Its own domain                              The other domain
                  output valid is set and the data ports      reloaded every held setting, which happens
                  are zero. After the release the lanes       before the first slot runs.
                  initialize, and samples count from the
-                 third rising edge of ``clk``.
+                 fourth rising edge of ``clk``.
 ``cfg_rst_n``    The port drops ``reg_ack`` and ignores      The core stops taking settings and keeps
                  requests at once. ``reg_rdata`` is zero.    the old ones whole. Once both ends have
                  The held values are cleared after the core  seen the reset, and a short pulse is

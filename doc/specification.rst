@@ -996,10 +996,13 @@ Each reset is asserted asynchronously and released through ``dfe_reset_sync``.
   When the configuration reset ends, all settings, now at their reset values, are
   loaded into the core together at one slot boundary. The sample path runs on
   throughout.
-* Each reset port is released through a two-stage synchronizer, so its domain leaves
-  reset at the second rising edge of its clock after the port rises. A sample
-  presented with ``smp_valid`` at that edge or earlier is ignored, and the first sample
-  counted is one presented at the third edge or later. A register request is a level
+* The configuration reset is released through a two-stage synchronizer, so the
+  register file leaves reset at the second rising edge of ``cfg_clk`` after
+  ``cfg_rst_n`` rises. The core reset is released through two synchronizer stages and
+  the release copies of section Core reset release, so the core leaves reset at the
+  third rising edge of ``clk`` after ``rst_n`` rises. A sample presented with
+  ``smp_valid`` at that edge or earlier is ignored, and the first sample counted is
+  one presented at the fourth edge or later. A register request is a level
   held until ``reg_ack``, so one raised in the first ``cfg_clk`` cycle after
   ``cfg_rst_n`` or ``rst_n`` rises waits and is then served normally.
 
@@ -1007,16 +1010,21 @@ Core reset release
 ~~~~~~~~~~~~~~~~~~
 
 The core reset reaches about 5,000 reset pins, too many for one flip-flop to release
-within a cycle. ``u_core_reset`` therefore has one first stage (``meta``) and a
-second stage replicated once for each region, ``LANES`` + 2 flip-flops in all. Every
-copy takes ``meta`` at the same ``clk`` edge and is cleared with it by ``rst_n``, so
-all regions enter reset together and leave it at the same edge. ``test_mode`` bypasses
-each copy alike. The layout places each copy beside its region.
+within a cycle. ``u_core_reset`` therefore has a two-stage synchronizer (``meta``,
+which may go metastable and feeds nothing else, then ``g_replicated.settled``) and
+behind it a release flip-flop replicated once for each region, ``LANES`` + 2
+flip-flops in all. Every copy takes ``settled`` at the same ``clk`` edge and is
+cleared with it by ``rst_n``, so all regions enter reset together and leave it at the
+same edge. A first stage that fed the copies directly could resolve differently in two
+of them, so that one region would leave reset a cycle after another. ``test_mode``
+bypasses each copy alike. The layout places each copy beside its region.
 
 ==================================  ==========================================================
 Register                            Region
 ==================================  ==========================================================
-``u_core_reset.meta``               first stage, feeds every copy
+``u_core_reset.meta``               first synchronizer stage, feeds only ``settled``
+``u_core_reset.g_replicated.        second synchronizer stage, feeds every copy
+settled``
 ``u_core_reset.release_copy[k]``    lane ``k`` (``u_lanes.g_lane[k].u_lane``), ``k`` = 0 to
                                     ``LANES`` - 1; the last lane's copy also resets the tail
                                     registers behind it
@@ -1029,7 +1037,8 @@ Register                            Region
 The indices are those for ``LANES`` = 3. With 4 lanes the hub copy is index 4 and the
 register file's index 5. The reset synchronizer asserts that all copies are equal at
 every ``clk`` edge outside ``test_mode``, so a region that leaves reset a cycle after
-another stops the testbench. The configuration reset keeps a single second stage
+another stops the testbench. The configuration reset feeds a single region, so its
+second stage is the release flip-flop itself
 (``u_regfile.u_cfg_reset_sync.release_copy``).
 
 Modes

@@ -21,10 +21,10 @@ module dfe_tb;
   localparam int CFG_RELEASE_HELD_CYCLES = 6;
   localparam int CFG_RELEASE_CORE_CYCLES = 22;
 
-  // Slot 0 opens at the second edge after rst_n rises, the lanes initialize in slot 1 and the first two run slots
+  // Slot 0 opens at the third edge after rst_n rises, the lanes initialize in slot 1 and the first two run slots
   // are 3 and 4 when the pairs are there, so symbol 0 is loaded by the edge that closes slot 4.
-  localparam int FIRST_SYMBOL_EDGE = 42;
-  localparam int SYNCHRONIZER_EDGES = 2;
+  localparam int FIRST_SYMBOL_EDGE = 43;
+  localparam int SYNCHRONIZER_EDGES = 3;
   localparam int INIT_LAST_CYCLE = 17;
   localparam real CORE_MHZ = 137.5;
   localparam real CFG_HALF_NS = 10.0;
@@ -800,7 +800,7 @@ module dfe_tb;
       fail($sformatf("the stall sweep gave only %0d stall slots", stall_slots));
   endtask
 
-  // samples count again from the third rising edge after rst_n rises
+  // samples count again from the fourth rising edge after rst_n rises
   task automatic restart_core(input bit first_access);
     @(negedge clk);
     rst_n = 1'b1;
@@ -809,6 +809,7 @@ module dfe_tb;
     {smp_i, smp_q} = 20'(random_next());
     fork
       begin
+        sample_cycle(20'(random_next()));
         sample_cycle(20'(random_next()));
         sample_cycle(sample_mem[0][19:0]);
         sample_cycle(sample_mem[1][19:0]);
@@ -900,8 +901,8 @@ module dfe_tb;
       fail($sformatf("symbol 0 after the core reset came with edge %0d after rst_n rose, expected %0d",
                      valid_cycle[0] - released_cycle, FIRST_SYMBOL_EDGE));
 
-    // the reset synchronizers bypassed by test_mode, with no sample before the third edge so that both ways of
-    // counting agree
+    // the reset synchronizers bypassed by test_mode, with no sample before the third edge, so that the pairs
+    // are the same either way and symbol 0 comes SYNCHRONIZER_EDGES edges earlier than without test_mode
     test_mode = 1'b1;
     #(clk_period * 0.3);
     rst_n = 1'b0;
@@ -1264,6 +1265,9 @@ module dfe_tb;
         begin
           wait (port_busy);
           repeat (delay) @(negedge cfg_clk);
+          // a quarter cycle after the edge, so that the reg_ack check at the falling edge never samples the
+          // reset in the same time step as the one in which it falls
+          #(CFG_HALF_NS * 0.5);
           cfg_rst_n = 1'b0;
           fell = $realtime;
           repeat (12) @(negedge cfg_clk);
