@@ -46,7 +46,7 @@ $(BUILD)/synth.inputs: FORCE
 	$(call inputs,$(RTL) flow/synth.tcl flow/abc.script flow/dfe/setup.tcl)
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
-	$(call inputs,$< flow/floorplan.tcl flow/libraries.tcl flow/parasitics.tcl flow/dfe/setup.tcl flow/dfe/floorplan.tcl constraints/func.sdc)
+	$(call inputs,$< flow/floorplan.tcl flow/sram_ties.tcl flow/libraries.tcl flow/parasitics.tcl flow/dfe/setup.tcl flow/dfe/floorplan.tcl constraints/func.sdc)
 
 $(BUILD)/global.inputs: $(BUILD)/floorplan.inputs FORCE
 	$(call inputs,$< flow/global_place.tcl flow/dfe/place.tcl flow/scan.tcl constraints/func.sdc)

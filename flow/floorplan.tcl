@@ -11,8 +11,11 @@ source flow/dfe/floorplan.tcl
 
 # synthesis buffers go, repair sizes the nets again after placement
 remove_buffers
+source flow/sram_ties.tcl
+set sram_ties [share_sram_ties $sram_master [list $tie_high $tie_low] 8 30.0]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+unset_dont_touch [get_nets $sram_ties]
 
 # scan flops replace plain flops before the grid, which makes scan_replace crash
 set_dft_config -max_chains 8 -clock_mixing no_mix

@@ -42,13 +42,6 @@ dict for {lane boxes} $channels {
   puts [format "lane %s: %d cells pressed into x %.1f to %.1f um" $lane [llength $cells] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
 }
 
-# repair_tie_fanout gives each of the SRAMs' unused pins (BIST, byte masks, delay) a tie
-# cell of its own: about 1,600 cells and 11,600 um2 in run 13, a point of 53.03%
-# utilization against the 52% target. Neighbouring pins of one SRAM side that take the
-# same constant share one tie cell, up to the fanout limit and within tie_span.
-set tie_span [expr {round(30.0 * $dbu)}]
-# Liberty's fanout limit
-set tie_fanout 8
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -60,46 +53,9 @@ proc output_iterm {inst} {
 proc net_loads {net driver} {
   return [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
 }
-set tie_groups [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match sg13g2_tie* [$master getName]]} continue
-  set output [output_iterm $inst]
-  set loads [net_loads [$output getNet] $output]
-  if {[llength $loads] != 1} continue
-  set sram [[lindex $loads 0] getInst]
-  if {[[$sram getMaster] getName] ne $sram_master} continue
-  set pin [[lindex $loads 0] getBBox]
-  set side [expr {[$pin xMin] > ([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2 ? "east" : "west"}]
-  dict lappend tie_groups [list [$sram getName] [$master getName] $side] \
-    [list [expr {([$pin yMin] + [$pin yMax]) / 2}] $inst [lindex $loads 0]]
-}
-set ties_before 0
-set ties_removed 0
-dict for {key members} $tie_groups {
-  set keeper_net ""
-  foreach member [lsort -integer -index 0 $members] {
-    lassign $member y inst load
-    incr ties_before
-    if {$keeper_net eq "" || $shared == $tie_fanout || $y - $first_y > $tie_span} {
-      set keeper_net [[output_iterm $inst] getNet]
-      set shared 1
-      set first_y $y
-      continue
-    }
-    set net [$load getNet]
-    $load disconnect
-    $load connect $keeper_net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr shared
-    incr ties_removed
-  }
-}
-puts "$ties_removed of $ties_before SRAM tie cells removed, their pins share a neighbour's tie cell"
 
-# the tie cells drift across the SRAM when the channel is full, so each is set beside the
-# middle one of its pins and held with the lanes
+# the tie cells of the SRAMs' pins (flow/sram_ties.tcl) drift across the SRAM when the
+# channel is full, so each is set beside the middle one of its pins and held with the lanes
 set held {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
