@@ -1011,7 +1011,7 @@ Core reset release
 
 The core reset reaches about 5,000 reset pins, too many for one flip-flop to release
 within a cycle. ``u_core_reset`` therefore has a two-stage synchronizer (``meta``,
-which may go metastable and feeds nothing else, then ``g_replicated.settled``) and
+which may go metastable and feeds nothing else, then ``settled``) and
 behind it a release flip-flop replicated once for each region, ``LANES`` + 2
 flip-flops in all. Every copy takes ``settled`` at the same ``clk`` edge and is
 cleared with it by ``rst_n``, so all regions enter reset together and leave it at the
@@ -1023,8 +1023,7 @@ bypasses each copy alike. The layout places each copy beside its region.
 Register                            Region
 ==================================  ==========================================================
 ``u_core_reset.meta``               first synchronizer stage, feeds only ``settled``
-``u_core_reset.g_replicated.        second synchronizer stage, feeds every copy
-settled``
+``u_core_reset.settled``            second synchronizer stage, feeds every copy
 ``u_core_reset.release_copy[k]``    lane ``k`` (``u_lanes.g_lane[k].u_lane``), ``k`` = 0 to
                                     ``LANES`` - 1; the last lane's copy also resets the tail
                                     registers behind it

@@ -5,7 +5,8 @@
 # limit) within a span, onto a tie cell of their own, which repair_tie_fanout leaves
 # alone (dont_touch) and placement sets beside the middle one of its pins. No cell is
 # deleted here: deleting the extra ties after repair_tie_fanout corrupted the instance
-# table, so that the next repair_design never finished (run 16).
+# table, so that the next repair_design never finished (run 16). A net does not take its
+# tie cell's name, since the Verilog netlist cannot declare both.
 proc share_sram_ties {sram_master tie_cells fanout span_um} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,9 +39,9 @@ proc share_sram_ties {sram_master tie_cells fanout span_um} {
         if {$net eq "NULL" || $count == $fanout || $y - $first_y > $span} {
           set name "sram_tie_[llength $created]"
           set inst [odb::dbInst_create $block $master $name]
-          set net [odb::dbNet_create $block $name]
+          set net [odb::dbNet_create $block "${name}_net"]
           [$inst findITerm $port] connect $net
-          lappend created $name
+          lappend created "${name}_net"
           set count 0
           set first_y $y
         }

@@ -41,7 +41,7 @@ reason = "status snapshot, taken in the core at the request and loaded into reg_
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.g_replicated.settled", "u_core_reset.release_copy"]
+to = ["u_core_reset.meta", "u_core_reset.settled", "u_core_reset.release_copy"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through dfe_reset_sync, whose two synchronizer stages feed one release flop for each lane, the hub and the register file, all loaded at the same edge"
 
