@@ -195,17 +195,18 @@ of the core reset ran through 33 buffers in series and missed recovery by 2.127 
        after another starts its own slot counter a cycle late, and its lane reads,
        multiplies and writes its words a cycle out of step with the hub.
      - serious
-     - One first stage feeds every release copy, so all copies load at the same
-       ``clk`` edge and are cleared together by ``rst_n``. ``test_mode`` bypasses
-       each copy alike.
+     - A two-stage synchronizer (``meta``, then ``settled``) feeds every release
+       copy, so all copies load at the same ``clk`` edge and are cleared together by
+       ``rst_n``, and no two copies can resolve a metastable first stage
+       differently. ``test_mode`` bypasses each copy alike.
      - Reset-synchronizer assertion that all copies are equal at every ``clk`` edge
-       outside ``test_mode``, and run ``core_reset``.
-     - open. Run ``core_reset`` and the other bench runs pass on the RTL with the
-       assertion in. On a copy of ``dfe_reset_sync`` whose last release flop loads
-       from the first one, a cycle late, the assertion stops run ``core_reset`` at
-       18,000 ns ("reset release copies differ"). Run 13 meets recovery and removal
-       in sign-off, but sign-off's crossings check wants the synchronizer's first
-       stage to feed a single flip-flop, and here it feeds the five copies. A second
-       stage between them keeps the copies on one edge but releases the domain a
-       cycle later, which the bench's ``races`` run reports, so the documented reset
-       timing must change with it.
+       outside ``test_mode``, run ``core_reset``, and sign-off's crossings check.
+     - open until a whole sign-off of a layout with this RTL. The first design fed
+       the copies from ``meta`` directly, which sign-off's crossings check failed on
+       run 13. With ``settled`` between them the core leaves reset a clock later, at
+       the third ``clk`` edge after ``rst_n`` rises; the specification, interface,
+       integration notes and the bench's expectations moved with it, and every bench
+       run passes. The crossings check passes on the floorplan database of that RTL
+       (commit 8c1a47b). On a copy of ``dfe_reset_sync`` whose last release flop
+       loads from the one before it, a cycle late, the assertion stops every one of
+       the twelve bench runs at the first release ("reset release copies differ").
