@@ -201,12 +201,13 @@ of the core reset ran through 33 buffers in series and missed recovery by 2.127 
        differently. ``test_mode`` bypasses each copy alike.
      - Reset-synchronizer assertion that all copies are equal at every ``clk`` edge
        outside ``test_mode``, run ``core_reset``, and sign-off's crossings check.
-     - open until a whole sign-off of a layout with this RTL. The first design fed
-       the copies from ``meta`` directly, which sign-off's crossings check failed on
-       run 13. With ``settled`` between them the core leaves reset a clock later, at
-       the third ``clk`` edge after ``rst_n`` rises; the specification, interface,
-       integration notes and the bench's expectations moved with it, and every bench
-       run passes. The crossings check passes on the floorplan database of that RTL
-       (commit 8c1a47b). On a copy of ``dfe_reset_sync`` whose last release flop
-       loads from the one before it, a cycle late, the assertion stops every one of
-       the twelve bench runs at the first release ("reset release copies differ").
+     - closed by run 17 (release 1.0, commit f60463c). The first design fed the
+       copies from ``meta`` directly, which sign-off's crossings check failed on run
+       13. With ``settled`` between them the core leaves reset a clock later, at the
+       third ``clk`` edge after ``rst_n`` rises; the specification, interface,
+       integration notes and the bench's expectations moved with it. Run 17's
+       ``make signoff`` passes crossings, the bench (``core_reset`` and ``races``
+       included), the gate-level runs, and recovery and removal in both modes at
+       every corner. On a copy of ``dfe_reset_sync`` whose last release flop loads
+       from the one before it, a cycle late, the assertion stops every one of the
+       twelve bench runs at the first release ("reset release copies differ").

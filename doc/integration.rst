@@ -4,10 +4,10 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. Figures marked run 13 come from that run's final
-database and views, which are not signed off. The README lists their open misses, and
-the tables will take the release run's figures in the same form. The pin positions
-are run 9's, and the floorplan has not changed since.
+in the block's northeast notch. Figures marked run 17 come from that run's final
+database and views: release 1.0 (commit f60463c), signed off by ``make signoff`` from a
+clean checkout. The README lists the misses of the project's own checks that stay open
+in it. The pin positions are run 9's, and the floorplan has not changed since.
 
 Outline and notch
 -----------------
@@ -94,7 +94,7 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (rise, then
 fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
-about 0.9 to 1.0 ns ahead of the lane registers at the slow corner.
+1.09 to 1.18 ns ahead of their lane's registers at the slow corner (run 17).
 
 ==========  =============  ===============  ===============  ===============  ===============
 Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
@@ -112,10 +112,10 @@ count from it.
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,280   2.548  2.967  3.735  1.187
-``clk``      fast    5,280   1.083  1.230  1.667  0.585
-``cfg_clk``  slow    58      0.423  0.427  0.430  0.007
-``cfg_clk``  fast    58      0.178  0.181  0.183  0.005
+``clk``      slow    5,588   2.804  3.200  4.377  1.574
+``clk``      fast    5,588   1.173  1.341  1.969  0.797
+``cfg_clk``  slow    58      0.443  0.446  0.450  0.008
+``cfg_clk``  fast    58      0.184  0.187  0.190  0.005
 ===========  ======  ======  =====  =====  =====  =====
 
 Both tables are from run 13. The pin capacitance of ``clk`` is that of the port's
@@ -137,17 +137,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 13 the block's own drop from the feed points was 0.15% on ``VDD`` and 0.11% on
-``VSS``. The drop of the chip's grid down to the feed points adds to it, so the chip's
-budget for the path from its bumps to the block is the 3% per rail of the
-specification less the block's share, which leaves 2.85% on ``VDD`` and 2.89% on
-``VSS`` with run 13's figures.
+In run 17 the block's own drop from the feed points was 0.155% on ``VDD`` and 0.134%
+on ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the
+chip's budget for the path from its bumps to the block is the 3% per rail of the
+specification less the block's share, which leaves 2.84% on ``VDD`` and 2.86% on
+``VSS`` with run 17's figures.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 13)  Limit         Left for the chip
+Rail        Block (run 17)  Limit         Left for the chip
 ==========  ==============  ============  ==================
-``VDD``     0.15%           3%            2.85%
-``VSS``     0.11%           3%            2.89%
+``VDD``     0.155%          3%            2.84%
+``VSS``     0.134%          3%            2.86%
 ==========  ==============  ============  ==================
 
 Resets
@@ -187,10 +187,10 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 13)
+Chain  Clock port   Input            Output            Flops (run 17)
 =====  ===========  ===============  ================  ==============
-0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   755 each
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   750
+0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   794
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   58
 =====  ===========  ===============  ================  ==============
 

@@ -77,3 +77,97 @@ of clock latency and captures at 3.19 ns, so that 1.6 ns of the period goes to t
 clock spread. Global route's hold repair left run 16's worst hold on a scan-data
 (``SCD``) pin in lane 2 and run 17's on a lane 2 sample-stage register; the ECO stage
 repairs hold after routing.
+
+Routing, ECO and final
+----------------------
+
+Both detailed routes converged to zero violations, run 16 in 7 iterations and run 17 in
+10, with the antenna rounds 54 and 59 minutes for the stage at seven threads each (run
+13: 32 iterations, 140 minutes).
+
+==================================  ================  ================
+Slow corner, extracted              Run 16 (600 um)   Run 17 (400 um)
+==================================  ================  ================
+setup on the routed database        +0.285 ns         +0.367 ns
+hold on the routed database         -0.121 ns         -0.179 ns
+hold buffers from the ECO stage     9                 10
+nets routed again, over the bound   168, 0            148, 0
+setup, final                        +0.291 ns         +0.368 ns
+hold, final                         +0.015 ns         +0.025 ns
+slew, capacitance, fanout, final    3 misses before   none
+                                    the mend, none
+                                    after
+standard cells, final               815,870 um2       834,936 um2
+utilization, final                  52.67%            53.39%
+==================================  ================  ================
+
+Global route now reads setup 0.24 ns (run 17) and 0.30 ns (run 16) worse than the
+routed, extracted database (run 13: 0.06 ns better), so the margins set from run 13 are
+pessimistic here.
+
+Run 16's route left two nets of eight loads with an antenna diode as a ninth load, and
+lane 2's SRAM input ``B_DIN[24]`` at 0.71 ns of slew against 0.60 ns. Commit 3d6506a
+gave the ECO stage a step that reads these from Liberty's limits on the extracted
+database and mends them (two loads handed to a buffer on each net, a buffer beside the
+SRAM pin); the stage ran again on run 16 and left none.
+
+Sign-off
+--------
+
+Run 16's ``make signoff`` (commit 3d6506a) was stopped after 24 checks had passed,
+slack, electrical, antenna, routing, LVS and crossings among them, because ``clocks``
+failed on port skew in ``shift``::
+
+  fail port_skew/shift/slow_1p08V_125C/core_clk: 1.3918 ns (at most 1.2),
+    u_lanes.g_lane[0].u_lane.pick[2]$_DFF_PN0_/CLK at 4.317, mean 2.925;
+    13 of 5569 port registers over
+
+The late registers are the same lane 0 group as the worst setup path above, whose
+clock arrives 1.6 ns after the lane array's: the clock spread, which the longer wire
+limit moved but did not cause. Run 17's first ``make signoff`` (commit 0a54d04) passed
+every check it reached, clocks included, but failed ``slack`` only because the pending
+row for setup had nothing left to excuse; it was stopped during DRC. Commit f60463c
+restores the files that built run 17 and drops the row, and its own ``make signoff``
+is the release run below.
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of f60463c, at fourteen threads on run 17's
+build folder, rebuilt no stage and ended in SIGNOFF PASS (30 checks passed; frozen,
+levels, faults and record not applicable). DRC, the last check, finished 43 minutes
+into the run::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS dfe: 30 passed; not applicable: frozen, levels, faults, record
+
+===================================  =====================================================
+Figure (sign-off)                    Run 17
+===================================  =====================================================
+setup, func, slow                    +0.368 ns
+hold, func, fast and slow            +0.025 ns, +0.113 ns
+hold, shift, fast                    +0.025 ns
+port skew, shift, slow               1.121 ns (bar 1.2 ns); func 0.200 ns (bar 0.5 ns)
+clock slew                           68 ps at the typical corner (bar 150 ps)
+IR drop                              0.155% VDD, 0.134% VSS
+power in the workload                114.5 mW (clock 19.1 mW, SRAMs 42.1 mW)
+cells after synthesis, registers     42,754, 5,646
+===================================  =====================================================
+
+The project's own checks in the same run: scan shift passes on every chain (799 x 6,
+794 and 58 flops), the four-state runs pass on the RTL and the final netlist, and the
+stalled power is 13.91% of full load (10.514 against 75.576 mW; run 13: 15.48%). Two
+fail::
+
+  utilization: 53.39% of the L-shaped core (target 52%, within 1 point)
+  FAIL sram_advance u_lanes.g_lane[0].u_lane.u_mem.u_sram_im.u_macro/A_CLK slow: 1.177 ns, window 0.85 to 1.15 ns
+
+Lane 0's registers average 3.437 ns of clock latency at the slow corner and its SRAMs
+2.260 ns; after the tree the advance had been 0.900 ns. The clock spread at the
+registers is 1.574 ns slow and 0.797 ns fast, against 1.187 and 0.585 ns on run 13.
+
+.. image:: img/run17_final.png

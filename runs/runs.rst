@@ -108,6 +108,28 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 14     as above                     clock tree  -0.136    -0.54       +0.030   --        --     --             ``r14_carry_save``
 14     as above                     global      -0.523    -4.42       -0.199   0         --     1.397          ``r14_carry_save``
                                     route
+15     head RTL (29e7e18),          placement   -0.018    -0.018      -0.555   --        --     1.339          ``r15_reset_ties``
+       flow 8cf89f9
+15     as above                     clock tree  +0.392    0           -0.021   --        --     1.399          ``r15_reset_ties``
+15     as above                     global      +0.445    0           -0.093   0         --     1.425          ``r15_reset_ties``
+                                    route
+16     reset stage, shared ties,    placement   +0.499    0           -0.472   --        --     1.319          ``r15_reset_ties``
+       600 um wires (3d6506a)
+16     as above                     clock tree  +0.974    0           +0.029   --        --     1.370          ``r15_reset_ties``
+16     as above                     global      -0.011    -0.019      -0.424   0         --     1.392          ``r15_reset_ties``
+                                    route
+16     as above                     final,      +0.291    0           +0.015   --        0      1.393          ``r15_reset_ties``
+                                    extracted
+17     reset stage, shared ties,    placement   +0.499    0           -0.472   --        --     1.329          ``r15_reset_ties``
+       400 um wires (f60463c)
+17     as above                     clock tree  +0.971    0           +0.028   --        --     1.384          ``r15_reset_ties``
+17     as above                     global      +0.130    0           -0.196   0         --     1.411          ``r15_reset_ties``
+                                    route
+17     as above                     final,      +0.368    0           +0.025   --        0      1.413          ``r15_reset_ties``
+                                    extracted
+17     as above                     sign-off,   +0.368    0           +0.025   --        0      1.413          ``r15_reset_ties``
+                                    make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

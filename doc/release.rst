@@ -1,0 +1,55 @@
+Release 1.0
+===========
+
+Release 1.0 of ``dfe`` is commit f60463c. Its ``make signoff``, run from a clean
+checkout of that commit (run 17 in the run records), ended in SIGNOFF PASS, and its
+figures are recorded in ``runs/signoff.csv``. The hand-off views were built by
+``make handoff`` from the same final database.
+
+Contents
+--------
+
+* The RTL with three lanes (``LANES`` = 3, six two-port 256 x 32 SRAMs), its
+  self-checking testbench with twelve runs, the four-state and scan-shift benches, the
+  bit-exact Python model and the generated test vectors.
+* The constraints of ``func`` and ``shift`` and the flow that builds the database
+  from them: synthesis, scan, floorplan on the frozen L-shaped outline, power grid,
+  placement, clock tree, global and detailed routing, the ECO stage, fill and GDS.
+* The sign-off configuration with the locked limits, and the project's own checks:
+  scan shift, four-state runs, stalled power, utilization, clock report and the
+  floorplan check.
+* The specification, interface description, integration notes and the design review
+  table, in which every row is closed.
+
+Signed off and measured against
+-------------------------------
+
+The ``signoff`` command (version 1.6d) judged the block against the locked limits of
+the specification: every check passed, among them setup and hold in both modes at the
+slow, typical and fast corners on extracted parasitics with OCV (worst setup +0.368 ns,
+worst hold +0.025 ns), recovery and removal, clock slew, fanout and port skew,
+electrical limits, crossings, equivalence, the bench, coverage, mutants and gate-level
+runs, placement, routing, antennas, the power grid and static IR drop (0.155% on VDD,
+0.134% on VSS), DRC with the kit's KLayout deck and LVS. The SRAMs are the kit's and
+were checked at their edges only.
+
+The same ``make signoff`` ran the project's own checks on the same database: scan
+shift through all eight chains, the four-state runs on the RTL and the final netlist,
+and the stalled power (13.91% of full load) pass.
+
+The release bars (``signoff run signoff/dfe.toml --release``) were applied to the same
+database afterwards: see Release bars below.
+
+Open in 1.0
+-----------
+
+* Utilization is 53.39% of the L-shaped core against 52% within one point.
+* The clock report fails: lane 0's SRAM clock advance is 1.177 ns at the slow corner,
+  0.027 ns outside its 0.85 to 1.15 ns window, and the clock spread at the registers
+  is 1.574 ns slow against 0.39 ns. Sign-off's clock, setup and hold checks pass on the
+  same database.
+* Sign-off's port skew in ``shift`` at the slow corner has 0.079 ns left to its 1.2 ns
+  bar.
+
+Each open item is listed in ``signoff/pending`` and in the README with its figure and
+cause.

@@ -8,69 +8,55 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/run13_final.png)
+![layout](runs/img/run17_final.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The last whole
-sign-off is run 13's `make signoff` from a clean checkout of commit 44315c0 (RTL
-6f44688), on the routed, extracted database of that commit's flow (picture above). It
-passes DRC, LVS, routing, antennas, IR drop, power, equivalence, gate-level simulation,
-hold, recovery and removal in both modes at every corner, clock slew and fanout, slew
-and capacitance, and misses:
+**Release 1.0 is commit f60463c, and `dfe` is signed off at it: `make signoff` from a
+clean checkout of f60463c gave SIGNOFF PASS (30 checks passed; frozen, levels, faults
+and record not applicable).** That run is run 17 (picture above: its final database),
+and its figures are in `runs/signoff.csv`. `doc/release.rst` says what 1.0 contains.
 
-* setup by 0.328 ns at the slow corner, 3 of 10,982 endpoints (lane 1's word-0 update
-  term, `bundle_exponent_re` to `low_part_im`);
-* the crossings check of the core reset: the synchronizer's first stage feeds the five
-  release copies directly;
-* three rows of `signoff/pending` at 44315c0 that no longer fail (clocks, electrical,
-  antennas), which sign-off counts against the run; they are gone from the list now.
+Two of the project's own checks, run by the same `make signoff` on the same database,
+miss their targets and are open in `signoff/pending`:
 
-The sign-off command ended in SIGNOFF FAIL with 25 checks passing. The project's own
-checks, run on the same database beside it, pass (scan shift through all eight
-chains, four-state runs, clock report with every SRAM advance in its window), except the
-utilization (53.03% against 52% within one point) and the stalled power (15.48%
-against 15%). The command's figures are in `runs/signoff.csv`, and the run's record is
-`runs/r13_clock_leaves.rst`.
+* utilization 53.39% of the L-shaped core against 52% within one point;
+* the clock report: lane 0's SRAM clock advance is 1.177 ns at the slow corner, against
+  its 0.85 to 1.15 ns window, and the clock spread at the registers is 1.574 ns slow
+  against run 8's 0.39 ns.
 
-The head carries RTL that has not been through layout yet, each change with its reason
-from run 13's or run 14's reports: the hub's adders and products in carry-save form
-(c07c94e, judged at global route in run 14, where every path of the lane sum, the
-multimodulus product and the feedback products met) and the error unit's squarer fed from
-an operand register (002b2a3, written for Icarus in 29e7e18). The bench, coverage,
-mutants and four-state run pass on it.
+The other own checks pass there: scan shift through all eight chains, the four-state
+runs on the RTL and the final netlist, and the stalled power (13.91% of full load).
+`make handoff` built and read back the hand-off views from the same database.
 
-Runs and their commits: run 9 used the flows of 6291784 to 8305105 and run 9's RTL; run
-10 took run 9's global placement through the flow of 591dfa2 and a04ec48; runs 11 to 13
-are RTL 6f44688, run 11 with the flow of 591dfa2 and fad3ad8, run 12 with d20a3fe and
-run 13 with 44315c0; run 14 is RTL c07c94e with the flow of 44315c0, to global route.
-Records are in `runs/`, the table of runs in `runs/runs.rst`. CI passed with an empty
-HOME on clean clones of 44315c0 and of 29e7e18, the head's RTL (8 of 8 steps each).
+Runs and their commits: runs 11 to 13 are RTL 6f44688 (run 13 with the flow of
+44315c0); run 14 is RTL c07c94e to global route; run 15 is the RTL of 29e7e18 on the
+flow of 8cf89f9 to global route; runs 16 and 17 are the release RTL with shared tie
+cells, run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c). Records
+are in `runs/`, the table of runs in `runs/runs.rst`.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | -0.328 ns, 3 of 10,982 endpoints, TNS -0.66 ns (run 10: -1.799 ns); -0.270 ns at global route | `make signoff`, run 13 (44315c0) | open |
-| Recovery and removal of the resets | slack >= 0 | met in both modes at both corners | `make signoff`, run 13 (44315c0) | met |
-| Hold, both modes, slow and fast | slack >= 0 | met, with 39 hold buffers from the ECO stage | `make signoff`, run 13 (44315c0) | met |
-| RTL freeze: setup after the tree within 2% | -0.145 ns | +0.158 ns (run 13), -0.056 ns (run 11) | flow reports, runs 11 (591dfa2) and 13 (44315c0) | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 0.908/0.902/1.021 ns slow, 0.435/0.412/0.394 ns fast (lanes 0/1/2) | `make clock-report`, run 13 (44315c0) | met |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.187 ns slow, 0.585 ns fast (run 10: 0.963 ns) | `make clock-report`, run 13 (44315c0) | open |
-| Clock slew at register and SRAM clock pins, fanout | <= 150 ps, <= 8 | met; largest clock fanout 8 | `make signoff`, run 13 (44315c0) | met |
-| Hold at the SRAM inputs, routed | >= 0 at both corners | +0.107 ns slow, +0.091 ns fast | final reports, run 13 (44315c0) | met |
-| Stalled standard-cell power | <= 15% of full load | 15.48% (11.163 of 72.128 mW; run 9: 14.26%) | `scripts/stalled_power.sh`, run 13 (44315c0) | open |
-| Static IR drop | <= 3% per rail | 0.15% VDD (1.81 mV), 0.11% VSS (1.33 mV) | `make signoff`, run 13 (44315c0) | met |
-| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 13 (44315c0) | met |
-| Antennas | none | none | `make signoff`, run 13 (44315c0) | met |
-| Electrical | Liberty and SDC limits, a buffer at each port | met; SRAM outputs buffered beside their pins | `make signoff`, run 13 (44315c0) | met |
-| Clock-domain crossings | every crossing by a listed scheme | the core reset's first stage feeds five release copies | `make signoff`, run 13 (44315c0) | open |
-| Throughput | >= 17.1875 Msym/s | 17.188 Msym/s | bench `workload`, RTL 6f44688 (run 13, 44315c0) and 29e7e18 | met |
-| Bit-exact against the model | identical | identical in every bench run | bench, RTL 6f44688 (44315c0) and 29e7e18 | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff run --only coverage`, 44315c0 and 29e7e18 | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff run --only mutants`, 44315c0 and 29e7e18 | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 41,678 after synthesis (RTL 6f44688), 42,797 at 002b2a3 | synthesis | within the size bar |
-| Utilization over the L | 52% within one point | 53.03% | `make utilization`, run 13 (44315c0) | open |
-| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 14 (a9e25c1 on), run 13 at 44315c0 | locked, met |
-| Scan shift through all eight chains | every chain shifts its length | 755 x 6, 750 and 58 flops | `scripts/scan_shift.py`, run 13 (44315c0) | met |
-| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 13 (44315c0) | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; setup open; crossings fails; antenna, clocks and electrical fail only on their stale pending rows | `make signoff`, run 13 (44315c0) | open |
+| Core clock, setup at the slow corner | slack >= 0 | +0.368 ns in `func` (34,574 timed endpoints); +0.130 ns at global route | `make signoff`, run 17 (f60463c) | met |
+| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 17 (f60463c) | met |
+| Hold, both modes, slow and fast | slack >= 0 | +0.025 ns (fast), +0.113 ns (slow), with 10 hold buffers from the ECO stage | `make signoff`, run 17 (f60463c) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 1.177/1.109/1.085 ns slow, 0.503/0.426/0.419 ns fast (lanes 0/1/2) | `make clock-report`, run 17 (f60463c) | open (lane 0 slow) |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.574 ns slow, 0.797 ns fast (run 13: 1.187 ns) | `make clock-report`, run 17 (f60463c) | open |
+| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 68 ps at the typical corner; largest clock fanout 8; port skew 0.200 ns in `func`, 1.121 ns in `shift` (bar 1.2 ns) | `make signoff`, run 17 (f60463c) | met |
+| Stalled standard-cell power | <= 15% of full load | 13.91% (10.514 of 75.576 mW; run 13: 15.48%) | `scripts/stalled_power.sh`, run 17 (f60463c) | met |
+| Static IR drop | <= 3% per rail | 0.155% VDD (1.86 mV), 0.134% VSS (1.60 mV) | `make signoff`, run 17 (f60463c) | met |
+| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 17 (f60463c) | met |
+| Antennas | none | none | `make signoff`, run 17 (f60463c) | met |
+| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 17 (f60463c) | met |
+| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 17 (f60463c) | met |
+| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 17 (f60463c) | met |
+| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 17 (f60463c) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 17 (f60463c) | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 17 (f60463c) | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 17 (f60463c) | within the size bar |
+| Utilization over the L | 52% within one point | 53.39% (run 16 at 600 um wires: 52.67%) | `make utilization`, run 17 (f60463c) | open |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 17 (a9e25c1 on) | locked, met |
+| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 17 (f60463c) | met |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 17 (f60463c) | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 17 (f60463c) | met |
 
 ## Repository
 
@@ -120,48 +106,39 @@ Closed:
   mutant check passes, both in CI.
 * The outline is a locked limit, and the floorplan takes the specification's fixed
   figures.
-* The core reset's release stage is replicated for each region, with an assertion that
-  the copies never differ; the lane step size is registered in each lane. Recovery and
-  removal are met in sign-off on run 13.
-* Parasitics: the flow's corner SPEFs reproduce sign-off's slack on the same routed
-  database (`runs/r10_parasitics.rst`). Run 13 read -0.270 ns at global route and
-  -0.328 ns in sign-off.
-* Clock tree: the leaf buffers stand at the middle of their registers (run 12 had 57
-  with a register over 200 um away), so hold, clock slew, clock fanout and every SRAM
-  advance are met after routing (`runs/r13_clock_leaves.rst`).
-* Electrical: every port has its buffer and every long SRAM output a buffer beside its
-  pin; no pin is over its slew or capacitance limit in sign-off.
-* Antennas: none in sign-off on run 13.
+* Sign-off: SIGNOFF PASS on run 17 (release 1.0, f60463c), with setup, hold,
+  recovery and removal met in both modes at every corner, DRC, LVS, antennas, IR drop,
+  crossings, equivalence and the gate-level runs clean.
+* Core reset: a two-stage synchronizer feeds one release copy for each region, with an
+  assertion that the copies never differ (review row 14, closed by run 17).
+* Setup: the hub's adders and products in carry-save form and the squarer's operand
+  register closed the paths that run 13 missed (`runs/r14_carry_save.rst`,
+  `runs/r15_reset_ties.rst`).
+* Stalled power: 13.91% of full load on run 17.
 * `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
-  Liberty models; on run 13's final database: 43 of 43 checks pass.
+  Liberty models from run 17's final database.
 
 Open (each with its figure in `signoff/pending`):
 
-* Setup: -0.328 ns on three endpoints of lane 1's word-0 update term, which has no
-  free cycle in the slot timeline. The ECO stage cannot repair setup: `repair_timing
-  -setup` stops with a segmentation fault (GlobalRouter::addDirtyNet under swapMaster)
-  or RSZ-0074 on the routed database, so setup must be closed before routing.
-* Crossings: the core reset's first stage feeds the release copies directly, where the
-  check wants it to feed one flip-flop. A second stage ahead of the copies was tried
-  and moves the release of both domains a cycle later, which the bench's `races` run
-  reports ("STEP read held across the configuration reset gave 0x0022 in cycle 7,
-  expected 0x0022 in cycle 6"); the reset timing of the specification, the interface
-  notes and the bench must change with it, so it is not at the head.
-* The RTL at the head (carry-save hub adders and products, squarer operand register)
-  has been through global route only in part (run 14, c07c94e) and not through a whole
-  sign-off; release 1.0 waits for that run.
-* Clock spread at the registers: 1.187 ns slow after routing against run 8's 0.39 ns.
-  Setup and hold are met around it except for the three endpoints above.
-* Utilization 53.03% against 52% within one point, and stalled power 15.48% against
-  15%: the leaf placement split 62 leaves and lengthened the wires above them, and the
-  tree stage's setup repair added cells.
-* Review row 14 (reset copies) stays open for the crossings miss.
+* Utilization 53.39% against 52% within one point. Sharing the SRAMs' tie cells took
+  10,000 um2 off (in the release). A 600 um wire limit for `repair_design` brought run
+  16 to 52.67%, but its sign-off then failed the port skew in `shift` (1.39 ns against
+  1.2 ns) and the release keeps 400 um.
+* Clock report: lane 0's SRAM advance of 1.177 ns at the slow corner lies 0.027 ns
+  outside its window, and the clock spread at the registers is 1.574 ns slow. In each
+  lane a group of registers is clocked up to 1.1 ns after the lane's mean; the same
+  group set run 16's worst setup path and its port-skew miss. Sign-off's clock,
+  setup and hold checks, SRAM inputs included, pass around it.
+* The ECO stage cannot repair setup: `repair_timing -setup` stops with a segmentation
+  fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the routed
+  database, so setup is closed before routing.
 
 Known weaknesses of the tests and checks:
 
-* Two mutants survive: lane 1's `preread` and `init_busy` losing their reset. Both are
-  nonzero only during the lanes' initialization, and a reset there repeats it with the
-  same words, so no output shows the difference.
+* One control mutant survives in run 17's sign-off: lane 1's `init_busy` losing its
+  reset (earlier draws also left `preread` in the same way). Both are nonzero only
+  during the lanes' initialization, and a reset there repeats it with the same words,
+  so no output shows the difference.
 * Two coverage points are excluded. The error-power clamp cannot be reached, because
   the decision-directed error is at most 1.25 per part. The saturation of the lane sum
   A rests on an argument, not a bound.
@@ -173,10 +150,13 @@ Known weaknesses of the tests and checks:
 * In `races`, a clear and a new drop on the same edge can only occur while the lanes
   initialize and is not produced; a sample at the edge where a pair leaves a full FIFO
   and `reg_rdata` during the configuration reset are not checked by any run.
-* The global-route estimate read setup 0.54 ns better than sign-off on run 9 and
-  0.06 ns better on run 13; the repair margins come from those offsets, not from a
-  better estimate.
+* The global-route estimate read setup 0.54 ns better than sign-off on run 9, 0.06 ns
+  better on run 13 and 0.24 ns worse on run 17; the repair margins come from those
+  offsets, not from a better estimate.
+* Sign-off's port skew in `shift` at the slow corner is 1.121 ns on run 17 against a
+  bar of 1.2 ns; run 16 crossed it. A layout change that moves the late lane registers
+  can fail it again.
 * The carry-save lane sum and feedback products are exact while every product fits
   their 37-bit words, which legal decisions always do; the squarer keeps a ninth Booth
-  row that the error's range never uses. The head's RTL was simulated with three lanes
+  row that the error's range never uses. The release RTL was simulated with three lanes
   only (four lanes linted).
