@@ -130,6 +130,10 @@ row for setup had nothing left to excuse; it was stopped during DRC. Commit f604
 restores the files that built run 17 and drops the row, and its own ``make signoff``
 is the release run below.
 
+Run 16's final database:
+
+.. image:: img/run16_final.png
+
 Release run
 -----------
 
