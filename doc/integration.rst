@@ -99,15 +99,15 @@ fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are cl
 ==========  =============  ===============  ===============  ===============  ===============
 Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
 ==========  =============  ===============  ===============  ===============  ===============
-slow        0.0959         1.739 / 1.769    3.464 / 3.474    0.372 / 0.384    0.378 / 0.390
-typical     0.0884         1.109 / 1.143    2.219 / 2.294    0.235 / 0.245    0.240 / 0.251
-fast        0.0812         0.751 / 0.752    1.564 / 1.597    0.160 / 0.165    0.165 / 0.170
+slow        0.0932         1.847 / 1.935    4.078 / 4.110    0.385 / 0.396    0.392 / 0.402
+typical     0.0860         1.165 / 1.242    2.655 / 2.693    0.243 / 0.252    0.248 / 0.257
+fast        0.0791         0.797 / 0.836    1.852 / 1.871    0.164 / 0.169    0.169 / 0.174
 ==========  =============  ===============  ===============  ===============  ===============
 
 The clock report on the extracted database gives the arrival at the registers (in ns,
-``cfg_clk`` pin capacitance 0.0082 pF slow and 0.0094 pF fast). The top should
-balance its registers that talk to the block to the mean, because the port budgets
-count from it.
+``cfg_clk`` pin capacitance in the Liberty models 0.0248 pF slow and 0.0224 pF fast).
+The top should balance its registers that talk to the block to the mean, because the
+port budgets count from it.
 
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
@@ -118,7 +118,7 @@ Clock        Corner  Flops   Min    Mean   Max    Skew
 ``cfg_clk``  fast    58      0.184  0.187  0.190  0.005
 ===========  ======  ======  =====  =====  =====  =====
 
-Both tables are from run 13. The pin capacitance of ``clk`` is that of the port's
+Both tables are from run 17. The pin capacitance of ``clk`` is that of the port's
 buffer and its wire to the tree's root.
 
 Supply

@@ -37,8 +37,15 @@ The same ``make signoff`` ran the project's own checks on the same database: sca
 shift through all eight chains, the four-state runs on the RTL and the final netlist,
 and the stalled power (13.91% of full load) pass.
 
-The release bars (``signoff run signoff/dfe.toml --release``) were applied to the same
-database afterwards: see Release bars below.
+Release bars
+------------
+
+``signoff run signoff/dfe.toml --release``, run afterwards in the same checkout on the
+same database with its own output folder, also ended in SIGNOFF PASS: 31 checks passed
+(``record`` among them, against the ``runs/signoff.csv`` of the release run), and
+frozen, levels and faults were not applicable. The pending rows of the project's own
+checks (utilization and the clock report) are not sign-off checks and did not enter
+its verdict.
 
 Open in 1.0
 -----------

@@ -175,3 +175,24 @@ Lane 0's registers average 3.437 ns of clock latency at the slow corner and its 
 registers is 1.574 ns slow and 0.797 ns fast, against 1.187 and 0.585 ns on run 13.
 
 .. image:: img/run17_final.png
+
+Hand-off views
+--------------
+
+``make handoff`` in the same checkout of f60463c built every view from run 17's final
+database (release 1.0), each Liberty model in a session with its one corner loaded, and
+all 43 read-back checks passed::
+
+  PASS lef_outline: BLOCK 2100.48 x 1508.22 um, overlap L with the notch corner at (1365.12, 903.42), 0.350 of the width by 0.401 of the height
+  PASS lef_pins: 150 signal pins against 150 ports, off their planned edge or layer: 0
+  PASS lef_obstructions: in the notch: ; L not covered on: ; TopMetal2 obstructed: 0
+  PASS netlist: 150 ports, 53236 instances, 6 SRAMs, 0 without a Liberty cell
+  PASS liberty_corners: clk insertion 4.078, 2.655, 1.852 ns; outputs out of order:
+  PASS model_slow_arcs: 390 arcs within 0.005 ns: largest difference 0.0000 ns
+  PASS model_slow_insertion: clk min model 1.8465, netlist 1.8465, clk max model 4.0783, netlist 4.0783
+  PASS model_fast_insertion: clk min model 0.797, netlist 0.797, clk max model 1.8522, netlist 1.8522
+  PASS sdc_func_budgets: 144 ports with a budget, wrong: 0 , unexpected: , unread lines: 0
+  PASS sdc_shift_case: 2 ports held: scan_en 1 test_mode 1
+
+The views are built, not committed; ``make handoff`` rebuilds them after
+``make signoff``.

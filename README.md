@@ -13,7 +13,9 @@ flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 **Release 1.0 is commit f60463c, and `dfe` is signed off at it: `make signoff` from a
 clean checkout of f60463c gave SIGNOFF PASS (30 checks passed; frozen, levels, faults
 and record not applicable).** That run is run 17 (picture above: its final database),
-and its figures are in `runs/signoff.csv`. `doc/release.rst` says what 1.0 contains.
+and its figures are in `runs/signoff.csv`. `signoff run signoff/dfe.toml --release`
+on the same database also gave SIGNOFF PASS (31 checks). `doc/release.rst` says what
+1.0 contains.
 
 Two of the project's own checks, run by the same `make signoff` on the same database,
 miss their targets and are open in `signoff/pending`:
