@@ -18,7 +18,8 @@ on the same database also gave SIGNOFF PASS (31 checks). `doc/release.rst` says 
 1.0 contains.
 
 Two of the project's own checks, run by the same `make signoff` on the same database,
-miss their targets and are open in `signoff/pending`:
+miss their targets, so that `make signoff` itself ends with an error (4 of its 6 steps
+pass); both are open in `signoff/pending`:
 
 * utilization 53.39% of the L-shaped core against 52% within one point;
 * the clock report: lane 0's SRAM clock advance is 1.177 ns at the slow corner, against
@@ -33,7 +34,9 @@ Runs and their commits: runs 11 to 13 are RTL 6f44688 (run 13 with the flow of
 44315c0); run 14 is RTL c07c94e to global route; run 15 is the RTL of 29e7e18 on the
 flow of 8cf89f9 to global route; runs 16 and 17 are the release RTL with shared tie
 cells, run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c). Records
-are in `runs/`, the table of runs in `runs/runs.rst`.
+are in `runs/`, the table of runs in `runs/runs.rst`. CI (`bash .ci/run`) passed with an
+empty HOME on a clean clone of f475a0c, which differs from release 1.0 only in
+documents and run records (8 of 8 steps).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
