@@ -32,7 +32,9 @@ global route          54,883    847,330     repair_design: 1,266 buffers for 585
 ====================  ========  ==========  =====================================
 
 Its detailed route was stopped in the first iteration, since it lacks the reset change,
-to give runs 16 and 17 the machine.
+to give runs 16 and 17 the machine. Its global-route database:
+
+.. image:: img/run15_global_route.png
 
 Run 16, first attempt: a deleted tie cell
 -----------------------------------------
@@ -47,7 +49,8 @@ sample, and a copy of the stage on the same database did the same. The same dele
 applied in a separate session to run 15's database did not hang. Commit 2947a07
 creates the shared tie cells before ``repair_tie_fanout`` instead, under
 ``dont_touch``, and deletes nothing; 8c1a47b names each tie net apart from its cell,
-after sign-off's netlist read stopped on an undeclared ``sram_tie_133``. With that,
+after sign-off's netlist read stopped on an undeclared ``sram_tie_133``. The first attempt's
+build folder was emptied for the restart, so no picture of it was kept. With that,
 1,596 SRAM pins share 276 tie cells (341 tie cells in all, 10,000 um2 less), and
 sign-off's crossings check passes on the floorplan database.
 

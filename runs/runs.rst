@@ -113,6 +113,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 15     as above                     clock tree  +0.392    0           -0.021   --        --     1.399          ``r15_reset_ties``
 15     as above                     global      +0.445    0           -0.093   0         --     1.425          ``r15_reset_ties``
                                     route
+16a    reset stage, ties deleted    detailed    --        --          --       --        --     --             ``r15_reset_ties``
+       after repair (6d5d874)       placement,
+                                    hung
 16     reset stage, shared ties,    placement   +0.499    0           -0.472   --        --     1.319          ``r15_reset_ties``
        600 um wires (3d6506a)
 16     as above                     clock tree  +0.974    0           +0.029   --        --     1.370          ``r15_reset_ties``

@@ -108,28 +108,28 @@ Closed:
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench, with twelve runs including the requests that meet on one
   register or setting (`races`). Coverage is 100% of lines and branches and the
-  mutant check passes, both in CI.
+  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 17, f60463c), both in CI.
 * The outline is a locked limit, and the floorplan takes the specification's fixed
   figures.
 * Sign-off: SIGNOFF PASS on run 17 (release 1.0, f60463c), with setup, hold,
   recovery and removal met in both modes at every corner, DRC, LVS, antennas, IR drop,
   crossings, equivalence and the gate-level runs clean.
 * Core reset: a two-stage synchronizer feeds one release copy for each region, with an
-  assertion that the copies never differ (review row 14, closed by run 17).
+  assertion that the copies never differ (review row 14, closed by run 17, f60463c).
 * Setup: the hub's adders and products in carry-save form and the squarer's operand
-  register closed the paths that run 13 missed (`runs/r14_carry_save.rst`,
-  `runs/r15_reset_ties.rst`).
-* Stalled power: 13.91% of full load on run 17.
+  register closed the paths that run 13 (44315c0) missed by 0.328 ns: +0.368 ns on run
+  17 (f60463c) (`runs/r14_carry_save.rst`, `runs/r15_reset_ties.rst`).
+* Stalled power: 13.91% of full load on run 17 (f60463c).
 * `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
-  Liberty models from run 17's final database.
+  Liberty models from run 17's final database (f60463c): 43 of 43 checks pass.
 
 Open (each with its figure in `signoff/pending`):
 
-* Utilization 53.39% against 52% within one point. Sharing the SRAMs' tie cells took
+* Utilization 53.39% against 52% within one point (run 17, f60463c). Sharing the SRAMs' tie cells took
   10,000 um2 off (in the release). A 600 um wire limit for `repair_design` brought run
-  16 to 52.67%, but its sign-off then failed the port skew in `shift` (1.39 ns against
+  16 (3d6506a) to 52.67%, but its sign-off then failed the port skew in `shift` (1.39 ns against
   1.2 ns) and the release keeps 400 um.
-* Clock report: lane 0's SRAM advance of 1.177 ns at the slow corner lies 0.027 ns
+* Clock report (run 17, f60463c): lane 0's SRAM advance of 1.177 ns at the slow corner lies 0.027 ns
   outside its window, and the clock spread at the registers is 1.574 ns slow. In each
   lane a group of registers is clocked up to 1.1 ns after the lane's mean; the same
   group set run 16's worst setup path and its port-skew miss. Sign-off's clock,
