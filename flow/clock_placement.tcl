@@ -179,3 +179,162 @@ proc place_clock_buffers_off_macros {buffers halo passes fanout split_distance} 
     [llength $moved] $split [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
   return [llength $moved]
 }
+
+# longest distance from a clock net's driver to one of its loads, over every clock net
+# driven by a tree buffer, with the net's name
+proc longest_clock_wire {buffers} {
+  set block [ord::get_db_block]
+  set longest 0
+  set name ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $buffers} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set spread [load_spread $inst]
+    if {$spread > $longest} {
+      set longest $spread
+      set name [$output getName]
+    }
+  }
+  return [list [expr {$longest / double([$block getDbUnitsPerMicron])}] $name]
+}
+
+# The tree builder's upper buffers stay where it put them while the leaves move to their
+# registers, and in run 17 that left nets of up to 1.4 mm between levels:
+# clknet_4_11_0_clk_regs carried 0.37 pF of wire behind one buf_8, its loads saw a
+# 0.95 ns slew at global route, and lane 0's control registers were clocked 0.6 ns after
+# the lane's mean there and up to 1.2 ns after the mean of all registers on the extracted
+# database. Here each tree buffer moves to the mean of its loads' positions and its
+# driver's, the driver counted once, so that a repeater sits halfway between its
+# neighbours and a branch point near its branches, and the passes repeat so that whole
+# chains spread out. Registers, clock gates, SRAM pins and the clock ports' own buffers
+# stay where they are; a position over a macro or its halo goes to the nearest edge of the
+# keep-out, as for the leaves.
+proc smooth_clock_tree {buffers halo passes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_keepouts $halo]
+  set tree {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $buffers} continue
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {[llength [$input getBTerms]]} continue
+    lappend tree $inst
+  }
+  lassign [longest_clock_wire $buffers] before before_net
+
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $tree {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      set dummies {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        if {[string match clkload* [$load getName]]} {
+          lappend dummies $load
+          continue
+        }
+        lassign [inst_center $load] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+        incr count
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$count == 0 || $driver eq "NULL"} continue
+      lassign [inst_center [$driver getInst]] driver_x driver_y
+      incr sum_x $driver_x
+      incr sum_y $driver_y
+      incr count
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      set box [keepout_at $boxes $x $y]
+      if {[llength $box]} {
+        lassign $box x0 y0 x1 y1
+        set options [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $options] 0] distance x y
+      }
+      foreach cell [list $inst {*}$dummies] {
+        set master [$cell getMaster]
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+      }
+    }
+  }
+  lassign [longest_clock_wire $buffers] after after_net
+  puts [format "clock placement: %d tree buffers follow their loads and drivers, longest wire %.0f um (%s) before and %.0f um (%s) after" \
+    [llength $tree] $before $before_net $after $after_net]
+  return [llength $tree]
+}
+
+# Branches that still lie far from their driver after smoothing, because the tree builder
+# hung branches from opposite ends of a region on one buffer, get repeaters: the far loads
+# of a net in one direction (the side of the driver that their larger offset points to)
+# go to a new buffer halfway towards them, and smoothing then spaces the repeaters
+# between their neighbours. Rounds repeat until no tree buffer's load lies farther than
+# the limit, or the rounds run out.
+proc repeat_long_clock_wires {buffers master_name halo limit rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [expr {$limit * $dbu}]
+  set added 0
+  global clock_repeaters
+  if {![info exists clock_repeaters]} {
+    set clock_repeaters 0
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $buffers} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      lassign [inst_center $inst] x y
+      set sides [dict create]
+      foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![$iterm isInputSignal] || [string match clkload* [$load getName]]} continue
+        if {[string match *antenna* [[$load getMaster] getName]]} continue
+        lassign [inst_center $load] load_x load_y
+        set dx [expr {$load_x - $x}]
+        set dy [expr {$load_y - $y}]
+        if {abs($dx) + abs($dy) <= $reach} continue
+        set side [expr {abs($dx) >= abs($dy) ? ($dx > 0 ? "east" : "west") : ($dy > 0 ? "north" : "south")}]
+        dict lappend sides $side [list $iterm $load_x $load_y]
+      }
+      dict for {side loads} $sides {
+        set far_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+        set name "clock_repeater_[incr clock_repeaters]"
+        while {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+          set name "clock_repeater_[incr clock_repeaters]"
+        }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set repeater [odb::dbInst_create $block $master $name]
+        $repeater setLocation [expr {($x + $far_x) / 2 - [$master getWidth] / 2}] \
+          [expr {($y + $far_y) / 2 - [$master getHeight] / 2}]
+        $repeater setPlacementStatus PLACED
+        foreach load $loads {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$repeater findITerm A] connect $output
+        [$repeater findITerm X] connect $net
+        incr added
+        incr found
+      }
+    }
+    if {$found == 0} break
+    smooth_clock_tree $buffers $halo 30
+  }
+  lassign [longest_clock_wire $buffers] longest net
+  puts [format "clock placement: %d repeaters on long clock wires in %d rounds, longest wire %.0f um (%s)" \
+    $added $round $longest $net]
+  return $added
+}

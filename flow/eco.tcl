@@ -61,6 +61,92 @@ proc mend_hold_endpoints {} {
   puts "eco: $mended hold endpoints mended with a delay cell, $skipped left"
 }
 
+# Slew, capacitance and fanout left after routing. In run 16 the route stage's antenna
+# diodes put a ninth load on two nets of fanout 8, and on the extracted database an SRAM
+# data input read 0.71 ns of slew against its 0.60 ns limit. An input pin over its slew
+# or capacitance limit gets a buffer beside it. A net over the fanout limit hands the
+# loads with the most setup slack, other than diodes, to a buffer of its own. A load is
+# moved only where its setup slack has room for the buffer's delay.
+proc electrical_violations {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::redirectStringEnd]
+  set kind ""
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> word]} {
+      set kind $word
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line]} {
+      if {$kind eq ""} {
+        error "eco: a violation outside a section of report_check_types: $line"
+      }
+      lappend found [list $kind [lindex $line 0]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc mend_electrical {violations fanout_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  set left 0
+  foreach item $violations {
+    lassign $item kind name
+    set pin [get_pins $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$kind ne "fanout" && [$db_pin isInputSignal]} {
+      set setup [get_property $pin slack_max]
+      if {$setup < 0.5} {
+        puts [format "eco: %s keeps its %s, with %.3f ns of setup" $name $kind $setup]
+        incr left
+        continue
+      }
+      set box [$db_pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr mended
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name "electrical_mend_$mended" -net_name "electrical_mend_net_$mended"
+      puts "eco: $name ($kind) takes a buffer beside it"
+    } elseif {$kind eq "fanout" && [$db_pin isOutputSignal]} {
+      set net [$db_pin getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $db_pin || ![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend loads [list [get_property $load slack_max] $load $iterm]
+      }
+      set count [expr {[llength [$net getITerms]] - 1}]
+      set take [expr {$count - $fanout_limit + 1}]
+      set chosen [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$take - 1}]]
+      if {[llength $chosen] < $take || [lindex $chosen end 0] < 1.0} {
+        puts "eco: $name keeps fanout $count"
+        incr left
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach load $chosen {
+        set box [[lindex $load 2] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / $take}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / $take}]
+      }
+      incr mended
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $chosen {lindex $load 1}] -location [list $x $y] \
+        -buffer_name "electrical_mend_$mended" -net_name "electrical_mend_net_$mended"
+      puts "eco: $name (fanout $count) hands $take loads to a buffer"
+    } else {
+      puts "eco: $name ($kind) is not a pin that this stage mends"
+      incr left
+    }
+  }
+  puts "eco: $mended electrical violations mended, $left left"
+}
+
 # nets that reached detailed routing without a route: in run 9 the three clock nets split
 # after global routing got no guides and stayed open, so they are routed here
 set unrouted {}
@@ -91,7 +177,9 @@ proc remake_net {block net} {
 }
 
 close [open $build/reports/5_3_eco_rerouted.txt w]
-if {$hold_slack < 0 || [llength $unrouted]} {
+set electrical [electrical_violations]
+puts "eco: [llength $electrical] slew, capacitance or fanout violations: $electrical"
+if {$hold_slack < 0 || [llength $unrouted] || [llength $electrical]} {
   remove_fillers
   set before [cell_states $block]
 
@@ -117,6 +205,7 @@ if {$hold_slack < 0 || [llength $unrouted]} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   mend_hold_endpoints
   set_case_analysis 0 [get_ports scan_en]
+  mend_electrical $electrical $clock_fanout
 
   # Only the new cells move: the cells of the routed database stay locked while the new
   # ones are legalized. Moved neighbours sent 1,372 nets of run 10 back to the router,
