@@ -158,9 +158,8 @@ proc raise_clock_gates {buffers fanout chain_buffer enable_margin} {
   puts "clock gates: [llength $moved] of [llength $gates] moved up, $removed buffers above them removed, $added_fanout fanout buffers added"
 
   # the trunk buffers that took the gates follow them
-  global sram_halo clock_wire_limit
+  global sram_halo
   smooth_clock_tree $buffers $sram_halo 30
-  repeat_long_clock_wires $buffers sg13g2_buf_8 $sram_halo $clock_wire_limit 4
   balance_clock_gates $chain_buffer
 }
 

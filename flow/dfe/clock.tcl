@@ -6,10 +6,6 @@ set sram_clock_advance_fast 0.5
 set sram_tap_candidates 8
 # setup slack that a clock gate's enable keeps when the gate moves up the tree
 set clock_gate_enable_margin 0.5
-# no tree buffer drives a load farther than this: in run 19, clock gates hung on a trunk
-# net up to 750 um from its buffer were clocked 0.8 ns after the registers' mean at global
-# route
-set clock_wire_limit 250
 
 # the tree builder would balance the SRAMs with the registers, so their clock pins
 # leave the net until the register tree stands and then join it at an earlier tap
@@ -31,7 +27,6 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -distance_between_buffers 150 -repair_clock_nets
 place_clock_buffers_off_macros $clock_buffers $sram_halo 4 $clock_fanout 150
 smooth_clock_tree $clock_buffers $sram_halo 30
-repeat_long_clock_wires $clock_buffers sg13g2_buf_8 $sram_halo $clock_wire_limit 4
 
 # a short tree can still hang more than eight branches on its root (sixteen on cfg_clk)
 foreach inst [$block getInsts] {

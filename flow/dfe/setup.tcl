@@ -73,8 +73,14 @@ array set estimate_scale {signal_r 1.69 signal_c 0.97 clock_r 0.73 clock_c 1.17 
 set placement_density 0.60
 
 # wires longer than this get buffers at every repair_design, because an xnor2_1 drove a
-# 126 fF wire from lane 0's adder at a 1.7 ns slew, still inside Liberty's limit
-set max_wire_length 400
+# 126 fF wire from lane 0's adder at a 1.7 ns slew, still inside Liberty's limit (run 6,
+# at 400 um). At 400 um, run 15 found 658 long wires at placement and 585 more at global
+# route, where repair_design added 4,444 buffers (55,000 um2) for wire length, fanout,
+# slew and capacitance, and its standard cells reached 53.86% utilization against 52%
+# within a point, with +0.445 ns of setup slack at global route. 600 um still buffers a
+# wire like run 6's; slew and capacitance stay within Liberty's limits, and setup repair
+# sizes what is critical.
+set max_wire_length 600
 
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
