@@ -4,8 +4,8 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. Figures marked run 17 come from that run's final
-database and views: release 1.0 (commit f60463c), signed off by ``make signoff`` from a
+in the block's northeast notch. Figures marked run 20 come from that run's final
+database and views: release 1.1 (commit 4064722), signed off by ``make signoff`` from a
 clean checkout. The README lists the misses of the project's own checks that stay open
 in it. The pin positions are run 9's, and the floorplan has not changed since.
 
@@ -94,31 +94,32 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (rise, then
 fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
-1.09 to 1.18 ns ahead of their lane's registers at the slow corner (run 17).
+0.87 to 1.08 ns ahead of their lane's registers at the slow corner (run 20).
 
 ==========  =============  ===============  ===============  ===============  ===============
 Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
 ==========  =============  ===============  ===============  ===============  ===============
-slow        0.0932         1.847 / 1.935    4.078 / 4.110    0.385 / 0.396    0.392 / 0.402
-typical     0.0860         1.165 / 1.242    2.655 / 2.693    0.243 / 0.252    0.248 / 0.257
-fast        0.0791         0.797 / 0.836    1.852 / 1.871    0.164 / 0.169    0.169 / 0.174
+slow        0.0929         1.935 / 1.954    3.921 / 3.799    0.373 / 0.385    0.389 / 0.400
+typical     0.0858         1.219 / 1.248    2.603 / 2.544    0.235 / 0.245    0.247 / 0.256
+fast        0.0789         0.838 / 0.842    1.839 / 1.789    0.159 / 0.164    0.168 / 0.173
 ==========  =============  ===============  ===============  ===============  ===============
 
 The clock report on the extracted database gives the arrival at the registers (in ns,
-``cfg_clk`` pin capacitance in the Liberty models 0.0248 pF slow and 0.0224 pF fast).
+``cfg_clk`` pin capacitance in the Liberty models 0.0259 pF slow, 0.0245 pF typical and
+0.0233 pF fast).
 The top should balance its registers that talk to the block to the mean, because the
 port budgets count from it.
 
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,588   2.804  3.200  4.377  1.574
-``clk``      fast    5,588   1.173  1.341  1.969  0.797
-``cfg_clk``  slow    58      0.443  0.446  0.450  0.008
-``cfg_clk``  fast    58      0.184  0.187  0.190  0.005
+``clk``      slow    5,588   2.553  3.067  4.212  1.659
+``clk``      fast    5,588   1.089  1.288  1.956  0.867
+``cfg_clk``  slow    58      0.431  0.439  0.448  0.017
+``cfg_clk``  fast    58      0.179  0.185  0.189  0.010
 ===========  ======  ======  =====  =====  =====  =====
 
-Both tables are from run 17. The pin capacitance of ``clk`` is that of the port's
+Both tables are from run 20. The pin capacitance of ``clk`` is that of the port's
 buffer and its wire to the tree's root.
 
 Supply
@@ -137,17 +138,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 17 the block's own drop from the feed points was 0.155% on ``VDD`` and 0.134%
+In run 20 the block's own drop from the feed points was 0.158% on ``VDD`` and 0.162%
 on ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the
 chip's budget for the path from its bumps to the block is the 3% per rail of the
-specification less the block's share, which leaves 2.84% on ``VDD`` and 2.86% on
-``VSS`` with run 17's figures.
+specification less the block's share, which leaves 2.84% on ``VDD`` and 2.84% on
+``VSS`` with run 20's figures.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 17)  Limit         Left for the chip
+Rail        Block (run 20)  Limit         Left for the chip
 ==========  ==============  ============  ==================
-``VDD``     0.155%          3%            2.84%
-``VSS``     0.134%          3%            2.86%
+``VDD``     0.158%          3%            2.84%
+``VSS``     0.162%          3%            2.84%
 ==========  ==============  ============  ==================
 
 Resets
@@ -187,7 +188,7 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 17)
+Chain  Clock port   Input            Output            Flops (run 20)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
 6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   794

@@ -1,5 +1,55 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``dfe`` is commit 4064722. Its ``make signoff``, run from a clean
+checkout of that commit (run 20 in the run records), ended in SIGNOFF PASS, and its
+figures are recorded in ``runs/signoff.csv``. The hand-off views were built by
+``make handoff`` from the same final database, and all 43 read-back checks passed.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+The RTL, the constraints, the bench and the sign-off configuration are those of 1.0.
+The flow changed in three places:
+
+* Every clock tree buffer moves to the mean of its loads' positions and its driver's
+  after the leaves are placed and again after the clock gates move (specification,
+  Clocking). In 1.0 a level of the tree could stay hundreds of microns from the
+  leaves it drove, and a group of lane 0 registers was clocked 1.18 ns after the mean.
+* Repair after placement and after global routing buffers wires from 600 um instead
+  of 400 um, which brings the utilization from 53.39% to 52.58% of the L-shaped core.
+* The ECO stage mends slew, capacitance and fanout left after routing (in run 20, one
+  SRAM data input over its slew limit on the extracted routed database got a buffer
+  beside it).
+
+Signed off and measured against
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` command (version 1.6d) passed every check against the locked limits:
+worst setup +0.448 ns, worst hold +0.002 ns (output hold at ``scan_out[6]``, fast
+corner; registers +0.032 ns), recovery and removal, clock slew (54 ps), fanout and port
+skew (0.489 ns in ``func``, 1.09 ns in ``shift``), electrical limits, crossings,
+equivalence, the bench, coverage, mutants and gate-level runs, placement, routing,
+antennas, the power grid, static IR drop (0.158% on VDD, 0.162% on VSS), DRC and LVS.
+
+The same ``make signoff`` ran the project's own checks on the same database: scan
+shift through all eight chains, the four-state runs on the RTL and the final netlist,
+the stalled power (13.75% of full load) and the utilization (52.58%) pass.
+
+Open in 1.1
+~~~~~~~~~~~
+
+* The clock report fails: lane 1's SRAM clock advance is 0.325 ns at the fast corner,
+  25 ps under its 0.35 to 0.65 ns window, and the clock spread at the registers is
+  1.659 ns slow against 0.39 ns. Hold at every SRAM input passes on the same database
+  (+0.043 ns fast, +0.164 ns slow).
+* Several sign-off bars pass by little (README, known weaknesses).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``dfe`` is commit f60463c. Its ``make signoff``, run from a clean
 checkout of that commit (run 17 in the run records), ended in SIGNOFF PASS, and its
@@ -7,7 +57,7 @@ figures are recorded in ``runs/signoff.csv``. The hand-off views were built by
 ``make handoff`` from the same final database.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL with three lanes (``LANES`` = 3, six two-port 256 x 32 SRAMs), its
   self-checking testbench with twelve runs, the four-state and scan-shift benches, the
@@ -22,7 +72,7 @@ Contents
   table, in which every row is closed.
 
 Signed off and measured against
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``signoff`` command (version 1.6d) judged the block against the locked limits of
 the specification: every check passed, among them setup and hold in both modes at the
@@ -38,7 +88,7 @@ shift through all eight chains, the four-state runs on the RTL and the final net
 and the stalled power (13.91% of full load) pass.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/dfe.toml --release``, run afterwards in the same checkout on the
 same database with its own output folder, also ended in SIGNOFF PASS: 31 checks passed
@@ -48,7 +98,7 @@ checks (utilization and the clock report) are not sign-off checks and did not en
 its verdict.
 
 Open in 1.0
------------
+~~~~~~~~~~~
 
 * Utilization is 53.39% of the L-shaped core against 52% within one point.
 * The clock report fails: lane 0's SRAM clock advance is 1.177 ns at the slow corner,

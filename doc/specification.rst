@@ -1108,6 +1108,20 @@ register group and is a sink of the root tree, and the tree below it is built as
 subtree of its own. A buffer that still drives more than eight branches gets one more
 level of buffers.
 
+The tree builder places its buffers for the registers' first positions. Each leaf then
+moves to the middle of its registers, off the SRAMs and their halo, and a leaf whose
+registers lie more than 150 um apart is split in two. Every tree buffer then moves to
+the mean of its loads' positions and its driver's, in 30 passes, so that no level is
+left far from the leaves it drives: without this step, run 17 had a net of 0.38 pF of
+extracted wire behind one buffer, and lane 0's control registers under it were clocked
+1.18 ns after the mean of all registers. The step runs again after the clock gates
+move. Each lane's two SRAMs stand in different columns, so that a lane's registers lie
+on both sides of an SRAM pair, and a branch that spans the pair keeps a wire across it.
+
+Repair after placement and after global routing buffers a wire from 600 um on, which
+keeps the utilization within its target (runs 16 and 20: 52.67% and 52.58%, against
+53.39% at 400 um in run 17).
+
 The clock gates then move to the top of their branches. The tree builder balances the
 shallow gated branches against the deep ones with delay buffers above the gates, which
 would run through a stall. Each gate is therefore moved up to the first tree net above it

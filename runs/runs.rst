@@ -133,6 +133,44 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 17     as above                     sign-off,   +0.368    0           +0.025   --        0      1.413          ``r15_reset_ties``
                                     make
                                     signoff
+18     run 17's files again         placement   +0.499    0           -0.472   --        --     1.329          ``r18_clock_wires``
+       (6adff71)
+18     as above                     clock tree  +0.971    0           +0.028   --        --     1.384          ``r18_clock_wires``
+18     as above                     global      +0.130    0           -0.196   0         --     1.411          ``r18_clock_wires``
+                                    route
+18     as above                     final,      +0.368    0           +0.025   --        0      1.413          ``r18_clock_wires``
+                                    extracted
+19     smoothed clock tree,         clock tree  +0.925    0           +0.031   --        --     1.384          ``r18_clock_wires``
+       400 um wires
+19     as above                     global      +0.494    0           -0.222   0         --     1.411          ``r18_clock_wires``
+                                    route
+20     smoothed clock tree,         placement   +0.499    0           -0.472   --        --     1.319          ``r18_clock_wires``
+       600 um wires (4064722)
+20     as above                     clock tree  +0.920    0           +0.033   --        --     1.370          ``r18_clock_wires``
+20     as above                     global      +0.153    0           -0.343   0         --     1.391          ``r18_clock_wires``
+                                    route
+20     as above                     final,      +0.448    0           +0.032   --        0      1.391          ``r18_clock_wires``
+                                    extracted
+20     as above                     sign-off,   +0.448    0           +0.002   --        0      1.391          ``r18_clock_wires``
+                                    make
+                                    signoff
+21     smoothed tree, repeaters,    clock tree  +0.980    0           +0.030   --        --     1.385          ``r18_clock_wires``
+       400 um wires (3212e02)
+21     as above                     global      +0.420    0           -0.237   0         --     1.410          ``r18_clock_wires``
+                                    route
+21     as above                     final,      +0.698    0           +0.003   --        0      1.411          ``r18_clock_wires``
+                                    extracted
+22     smoothed tree, repeaters,    clock tree  +0.745    0           +0.031   --        --     1.372          ``r18_clock_wires``
+       600 um wires
+22     as above                     global      --        --          --       3 after   --     --             ``r18_clock_wires``
+                                    route,                                     repair
+                                    failed
+23     keep-out edge by wire        clock tree  +0.920    0           +0.027   --        --     1.387          ``r18_clock_wires``
+23     as above                     global      +0.414    0           -0.038   0         --     1.413          ``r18_clock_wires``
+                                    route
+24     edge by wire, taps off       global      --        --          --       --        --     --             ``r18_clock_wires``
+       long wires                   route,
+                                    stopped
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

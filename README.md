@@ -8,60 +8,61 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/run17_final.png)
+![layout](runs/img/run20_final.png)
 
-**Release 1.0 is commit f60463c, and `dfe` is signed off at it: `make signoff` from a
-clean checkout of f60463c gave SIGNOFF PASS (30 checks passed; frozen, levels, faults
-and record not applicable).** That run is run 17 (picture above: its final database),
-and its figures are in `runs/signoff.csv`. `signoff run signoff/dfe.toml --release`
-on the same database also gave SIGNOFF PASS (31 checks). `doc/release.rst` says what
-1.0 contains.
+**Release 1.1 is commit 4064722, and `dfe` is signed off at it: `make signoff` from a
+clean checkout of 4064722 gave SIGNOFF PASS (30 checks passed; frozen, levels, faults
+and record not applicable).** That run is run 20 (picture above: its final database),
+and its figures are in `runs/signoff.csv`. Release 1.0 (f60463c, run 17) stays signed
+off; `doc/release.rst` says what each release contains and what 1.1 changed.
 
-Two of the project's own checks, run by the same `make signoff` on the same database,
-miss their targets, so that `make signoff` itself ends with an error (4 of its 6 steps
-pass); both are open in `signoff/pending`:
+Five of the six steps of that `make signoff` pass: the `signoff` command, scan shift
+through all eight chains, the four-state runs on the RTL and the final netlist, the
+stalled power (13.75% of full load) and the utilization (52.58% of the L-shaped core,
+against 52% within one point). One of the project's own checks misses, so `make signoff`
+itself ends with an error; it is open in `signoff/pending`:
 
-* utilization 53.39% of the L-shaped core against 52% within one point;
-* the clock report: lane 0's SRAM clock advance is 1.177 ns at the slow corner, against
-  its 0.85 to 1.15 ns window, and the clock spread at the registers is 1.574 ns slow
-  against run 8's 0.39 ns.
+* the clock report: lane 1's SRAM clock advance is 0.325 ns at the fast corner, 25 ps
+  under its 0.35 to 0.65 ns window (the slow corner and the other lanes are inside
+  their windows), and the clock spread at the registers is 1.659 ns slow against run
+  8's 0.39 ns.
 
-The other own checks pass there: scan shift through all eight chains, the four-state
-runs on the RTL and the final netlist, and the stalled power (13.91% of full load).
-`make handoff` built and read back the hand-off views from the same database.
+`make handoff` built and read back the hand-off views from the same database (43 of 43
+checks). `signoff run signoff/dfe.toml --release` on the same database: see Status.
 
-Runs and their commits: runs 11 to 13 are RTL 6f44688 (run 13 with the flow of
-44315c0); run 14 is RTL c07c94e to global route; run 15 is the RTL of 29e7e18 on the
-flow of 8cf89f9 to global route; runs 16 and 17 are the release RTL with shared tie
-cells, run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c). Records
-are in `runs/`, the table of runs in `runs/runs.rst`. CI (`bash .ci/run`) passed with an
-empty HOME on a clean clone of f475a0c, which differs from release 1.0 only in
-documents and run records (8 of 8 steps).
+Runs and their commits: runs 16 and 17 are the release 1.0 RTL with shared tie cells,
+run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c); run 18 rebuilt
+run 17's files (6adff71); runs 19 to 24 try the clock tree's placement on the same RTL,
+run 21 with the files of 3212e02 and run 20 with those of 4064722. Records are in
+`runs/` (`runs/r18_clock_wires.rst` for runs 18 to 24), the table of runs in
+`runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on a clean clone of
+3212e02 (8 of 8 steps); 4064722 changes only flow files that CI does not run (the
+clock tree stage and global route's wire limit) and documents.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | +0.368 ns in `func` (34,574 timed endpoints); +0.130 ns at global route | `make signoff`, run 17 (f60463c) | met |
-| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 17 (f60463c) | met |
-| Hold, both modes, slow and fast | slack >= 0 | +0.025 ns (fast), +0.113 ns (slow), with 10 hold buffers from the ECO stage | `make signoff`, run 17 (f60463c) | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 1.177/1.109/1.085 ns slow, 0.503/0.426/0.419 ns fast (lanes 0/1/2) | `make clock-report`, run 17 (f60463c) | open (lane 0 slow) |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.574 ns slow, 0.797 ns fast (run 13: 1.187 ns) | `make clock-report`, run 17 (f60463c) | open |
-| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 68 ps at the typical corner; largest clock fanout 8; port skew 0.200 ns in `func`, 1.121 ns in `shift` (bar 1.2 ns) | `make signoff`, run 17 (f60463c) | met |
-| Stalled standard-cell power | <= 15% of full load | 13.91% (10.514 of 75.576 mW; run 13: 15.48%) | `scripts/stalled_power.sh`, run 17 (f60463c) | met |
-| Static IR drop | <= 3% per rail | 0.155% VDD (1.86 mV), 0.134% VSS (1.60 mV) | `make signoff`, run 17 (f60463c) | met |
-| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 17 (f60463c) | met |
-| Antennas | none | none | `make signoff`, run 17 (f60463c) | met |
-| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 17 (f60463c) | met |
-| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 17 (f60463c) | met |
-| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 17 (f60463c) | met |
-| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 17 (f60463c) | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 17 (f60463c) | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 17 (f60463c) | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 17 (f60463c) | within the size bar |
-| Utilization over the L | 52% within one point | 53.39% (run 16 at 600 um wires: 52.67%) | `make utilization`, run 17 (f60463c) | open |
-| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 17 (a9e25c1 on) | locked, met |
-| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 17 (f60463c) | met |
-| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 17 (f60463c) | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 17 (f60463c) | met |
+| Core clock, setup at the slow corner | slack >= 0 | +0.448 ns in `func` (34,574 timed endpoints); +0.153 ns at global route | `make signoff`, run 20 (4064722) | met |
+| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 20 (4064722) | met |
+| Hold, both modes, slow and fast | slack >= 0 | +0.002 ns (output hold at `scan_out[6]`, fast); registers +0.032 ns (fast), +0.082 ns (slow); 16 hold buffers from the ECO stage | `make signoff`, run 20 (4064722) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 1.082/0.873/0.991 ns slow, 0.453/0.325/0.391 ns fast (lanes 0/1/2) | `make clock-report`, run 20 (4064722) | open (lane 1 fast) |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.659 ns slow, 0.867 ns fast (run 17: 1.574 ns) | `make clock-report`, run 20 (4064722) | open |
+| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 54 ps at the typical corner; largest clock fanout 8; port skew 0.489 ns in `func` (bar 0.5 ns), 1.09 ns in `shift` (bar 1.2 ns) | `make signoff`, run 20 (4064722) | met |
+| Stalled standard-cell power | <= 15% of full load | 13.75% (10.123 of 73.603 mW; run 17: 13.91%) | `scripts/stalled_power.sh`, run 20 (4064722) | met |
+| Static IR drop | <= 3% per rail | 0.158% VDD (1.89 mV), 0.162% VSS (1.94 mV) | `make signoff`, run 20 (4064722) | met |
+| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 20 (4064722) | met |
+| Antennas | none | none | `make signoff`, run 20 (4064722) | met |
+| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 20 (4064722) | met |
+| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 20 (4064722) | met |
+| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 20 (4064722) | met |
+| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 20 (4064722) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 20 (4064722) | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 20 (4064722) | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 20 (4064722) | within the size bar |
+| Utilization over the L | 52% within one point | 52.58% (run 17 at 400 um wires: 53.39%) | `make utilization`, run 20 (4064722) | met |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 24 (a9e25c1 on) | locked, met |
+| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 20 (4064722) | met |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 20 (4064722) | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 20 (4064722) | met |
 
 ## Repository
 
@@ -108,39 +109,51 @@ Closed:
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench, with twelve runs including the requests that meet on one
   register or setting (`races`). Coverage is 100% of lines and branches and the
-  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 17, f60463c), both in CI.
+  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 20, 4064722), both in CI.
 * The outline is a locked limit, and the floorplan takes the specification's fixed
   figures.
-* Sign-off: SIGNOFF PASS on run 17 (release 1.0, f60463c), with setup, hold,
-  recovery and removal met in both modes at every corner, DRC, LVS, antennas, IR drop,
-  crossings, equivalence and the gate-level runs clean.
+* Sign-off: SIGNOFF PASS on run 20 (release 1.1, 4064722) and on run 17 (release 1.0,
+  f60463c), with setup, hold, recovery and removal met in both modes at every corner,
+  DRC, LVS, antennas, IR drop, crossings, equivalence and the gate-level runs clean.
+  Run 18 rebuilt run 17's files and reproduced its figures; version 1.6d of `signoff`
+  passed it as well (with its own `--out`; `rebuilt` failed there only because the
+  power sources view that `make signoff` builds first had not been built).
+* Utilization: 52.58% on run 20 (4064722), within its target. The 600 um wire limit
+  had failed port skew in run 16, because a group of lane 0 registers sat behind a
+  clock net of 0.38 pF that the tree's placement had left between levels; every tree
+  buffer now moves to the mean of its loads and its driver (`runs/r18_clock_wires.rst`).
 * Core reset: a two-stage synchronizer feeds one release copy for each region, with an
   assertion that the copies never differ (review row 14, closed by run 17, f60463c).
 * Setup: the hub's adders and products in carry-save form and the squarer's operand
-  register closed the paths that run 13 (44315c0) missed by 0.328 ns: +0.368 ns on run
-  17 (f60463c) (`runs/r14_carry_save.rst`, `runs/r15_reset_ties.rst`).
-* Stalled power: 13.91% of full load on run 17 (f60463c).
+  register closed the paths that run 13 (44315c0) missed by 0.328 ns: +0.448 ns on run
+  20 (4064722) (`runs/r14_carry_save.rst`, `runs/r15_reset_ties.rst`).
+* Stalled power: 13.75% of full load on run 20 (4064722).
 * `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
-  Liberty models from run 17's final database (f60463c): 43 of 43 checks pass.
+  Liberty models from run 20's final database (4064722): 43 of 43 checks pass.
 
 Open (each with its figure in `signoff/pending`):
 
-* Utilization 53.39% against 52% within one point (run 17, f60463c). Sharing the SRAMs' tie cells took
-  10,000 um2 off (in the release). A 600 um wire limit for `repair_design` brought run
-  16 (3d6506a) to 52.67%, but its sign-off then failed the port skew in `shift` (1.39 ns against
-  1.2 ns) and the release keeps 400 um.
-* Clock report (run 17, f60463c): lane 0's SRAM advance of 1.177 ns at the slow corner lies 0.027 ns
-  outside its window, and the clock spread at the registers is 1.574 ns slow. In each
-  lane a group of registers is clocked up to 1.1 ns after the lane's mean; the same
-  group set run 16's worst setup path and its port-skew miss. Sign-off's clock,
-  setup and hold checks, SRAM inputs included, pass around it.
+* Clock report (run 20, 4064722): lane 1's SRAM advance is 0.325 ns at the fast
+  corner, 25 ps under its window; the slow corner and lanes 0 and 2 are inside. The
+  taps are chosen on placement estimates after the tree, and extraction moved the
+  advance by up to 0.22 ns (run 21: lane 0 by +0.12 ns to 1.208 ns slow). The clock
+  spread at the registers is 1.659 ns slow, from registers behind branches that cross
+  an SRAM pair: each lane's two SRAMs stand in different columns. Hold at every SRAM
+  input and sign-off's clock checks pass on the same database. Four attempts are in
+  the records (taps by measured advance, smoothing, repeaters, taps off long wires);
+  the next step is to calibrate the clock wire estimate again on this tree, or to
+  choose the taps on the extracted database in the ECO stage.
 * The ECO stage cannot repair setup: `repair_timing -setup` stops with a segmentation
   fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the routed
   database, so setup is closed before routing.
+* Global route's incremental route after repair is fragile: with repeaters on the
+  clock tree and the 600 um wire limit (run 22) it ended with three overflowing Metal2
+  edges, and neither a whole new route nor allowing the congestion left the parasitics
+  estimator usable (EST-0104, EST-0005).
 
 Known weaknesses of the tests and checks:
 
-* One control mutant survives in run 17's sign-off: lane 1's `init_busy` losing its
+* One control mutant survives in run 20's sign-off: lane 1's `init_busy` losing its
   reset (earlier draws also left `preread` in the same way). Both are nonzero only
   during the lanes' initialization, and a reset there repeats it with the same words,
   so no output shows the difference.
@@ -156,11 +169,16 @@ Known weaknesses of the tests and checks:
   initialize and is not produced; a sample at the edge where a pair leaves a full FIFO
   and `reg_rdata` during the configuration reset are not checked by any run.
 * The global-route estimate read setup 0.54 ns better than sign-off on run 9, 0.06 ns
-  better on run 13 and 0.24 ns worse on run 17; the repair margins come from those
-  offsets, not from a better estimate.
-* Sign-off's port skew in `shift` at the slow corner is 1.121 ns on run 17 against a
-  bar of 1.2 ns; run 16 crossed it. A layout change that moves the late lane registers
-  can fail it again.
+  better on run 13, 0.24 ns worse on run 17 and 0.30 ns worse on run 20; the repair
+  margins come from those offsets, not from a better estimate. The placement estimate
+  of the clock tree reads the register latency 0.3 to 0.4 ns later than extraction on
+  runs 17 to 21, from run 9's calibration.
+* Release 1.1 passes several sign-off bars by little: port skew in `func` 0.489 ns
+  against 0.5 ns (an early register-file flop, `core_quiet`), port skew in `shift`
+  1.09 ns against 1.2 ns (lane 1's `sample_stage` behind a branch across an SRAM
+  pair), output hold at `scan_out[6]` +0.002 ns at the fast corner, and the slew at
+  lane 2's SRAM input `B_DIN[4]` 0.587 ns against 0.595 ns at the slow corner. A
+  layout change can fail any of them.
 * The carry-save lane sum and feedback products are exact while every product fits
   their 37-bit words, which legal decisions always do; the squarer keeps a ninth Booth
   row that the error's range never uses. The release RTL was simulated with three lanes
