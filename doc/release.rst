@@ -39,6 +39,14 @@ The same ``make signoff`` ran the project's own checks on the same database: sca
 shift through all eight chains, the four-state runs on the RTL and the final netlist,
 the stalled power (13.75% of full load) and the utilization (52.58%) pass.
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dfe.toml --release``, run afterwards in the same checkout on the
+same database with its own output folder, also ended in SIGNOFF PASS: 31 checks passed
+(``record`` among them, against the ``runs/signoff.csv`` of the release run), and
+frozen, levels and faults were not applicable.
+
 Open in 1.1
 ~~~~~~~~~~~
 

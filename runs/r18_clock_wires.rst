@@ -244,6 +244,10 @@ steps pass)::
 
   FAIL sram_advance u_lanes.g_lane[1].u_lane.u_mem.u_sram_re.u_macro/A_CLK fast: 0.325 ns, window 0.35 to 0.65 ns
 
+``signoff run signoff/dfe.toml --release`` in the same checkout on the same database,
+with its own output folder, then ended in SIGNOFF PASS with 31 checks passed, ``record``
+among them (DRC 9 minutes, on a machine shared with a CI run).
+
 .. image:: img/run20_final.png
 
 Hand-off views

@@ -28,7 +28,8 @@ itself ends with an error; it is open in `signoff/pending`:
   8's 0.39 ns.
 
 `make handoff` built and read back the hand-off views from the same database (43 of 43
-checks). `signoff run signoff/dfe.toml --release` on the same database: see Status.
+checks). `signoff run signoff/dfe.toml --release` on the same database, with its own
+output folder, also gave SIGNOFF PASS (31 checks, `record` among them).
 
 Runs and their commits: runs 16 and 17 are the release 1.0 RTL with shared tie cells,
 run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c); run 18 rebuilt
@@ -36,8 +37,7 @@ run 17's files (6adff71); runs 19 to 24 try the clock tree's placement on the sa
 run 21 with the files of 3212e02 and run 20 with those of 4064722. Records are in
 `runs/` (`runs/r18_clock_wires.rst` for runs 18 to 24), the table of runs in
 `runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on a clean clone of
-3212e02 (8 of 8 steps); 4064722 changes only flow files that CI does not run (the
-clock tree stage and global route's wire limit) and documents.
+52f2188 (8 of 8 steps, 8 minutes), which holds release 1.1's files and its records.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
