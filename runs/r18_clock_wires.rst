@@ -185,6 +185,25 @@ output. The flow's final report on the same database, with the corner SPEFs, mee
 at every SRAM input: worst +0.043 ns at the fast corner, on lane 1's ``u_sram_im``
 ``B_DIN[19]``, and +0.164 ns at the slow corner on the same pin.
 
+``make correlation`` on run 20's build folder gives its figures at each stage, each from
+the stage's own database and parasitics (placement estimates after the tree, global-
+route parasitics, the routed database's corner SPEFs)::
+
+  stage     corner  setup   hold    latency  spread  SRAM advance, lanes 0/1/2
+  4_cts     slow    0.920   0.150   3.245    0.618   1.092/1.017/0.945
+  4_cts     fast    2.344   0.033   1.391    0.277   0.447/0.389/0.363
+  5_1_grt   slow    0.367  -0.245   3.244    1.495   1.161/1.135/1.015
+  5_1_grt   fast    2.559  -0.307   1.368    0.817   0.474/0.448/0.402
+  5_route   slow    0.449  -0.000   3.067    1.655   1.082/0.872/0.990
+  5_route   fast    2.521  -0.067   1.288    0.865   0.453/0.325/0.390
+
+The placement estimate after the tree reads the spread at a third of the extracted
+figure, because it reads the wires across the SRAM pairs as fast as any other; global-
+route parasitics come within 0.16 ns of it. Lane 1's advance was already 0.389 ns fast
+in the tree stage's database (0.427 ns when its tap was chosen, before the chains were
+balanced again after legalization) and lost another 0.064 ns on extraction. Neither
+estimate predicts the advance of every lane within the windows' 0.15 ns.
+
 Runs 23 and 24: the keep-out edge chosen by wire
 ------------------------------------------------
 
@@ -246,7 +265,7 @@ steps pass)::
 
 ``signoff run signoff/dfe.toml --release`` in the same checkout on the same database,
 with its own output folder, then ended in SIGNOFF PASS with 31 checks passed, ``record``
-among them (DRC 9 minutes, on a machine shared with a CI run).
+among them.
 
 .. image:: img/run20_final.png
 
