@@ -177,6 +177,10 @@ repeaters across an SRAM pair: the tap's clock came 0.52 ns earlier on the extra
 database than estimated after the tree, the lane's registers 0.40 ns, so the advance
 grew from 1.088 to 1.208 ns. Lanes 1 and 2 tracked within 0.01 ns.
 
+Run 21's final database (commit 3212e02):
+
+.. image:: img/run21_final.png
+
 Run 20's lane 1 registers average 2.999 ns at the slow corner and its SRAMs are
 clocked from a tap whose fast-corner advance came out 0.325 ns, 25 ps short of the
 window's lower end; the slow advance (0.873 ns) is inside its window. The lower end of
