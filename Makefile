@@ -64,7 +64,7 @@ $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/extract.tcl flow/eco.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
+	$(call inputs,$< flow/extract.tcl flow/sram_taps.tcl flow/eco_route.tcl flow/eco.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
@@ -92,9 +92,13 @@ $(BUILD)/5_route.odb: $(BUILD)/route.inputs $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef $(TIME) $(OPENROAD) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || (tail -20 $(LOGS)/5_route_extract.log; exit 1)
+	$(TIME) $(OPENROAD) flow/sram_taps.tcl > $(LOGS)/5_2_taps.log 2>&1 || (tail -20 $(LOGS)/5_2_taps.log; exit 1)
+	EXTRACT_DB=$(BUILD)/5_2_taps.odb EXTRACT_SPEF=$(BUILD)/5_2_taps.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/5_2_taps_extract.log 2>&1 || (tail -20 $(LOGS)/5_2_taps_extract.log; exit 1)
+	python3 scripts/net_growth.py $(BUILD)/5_route.spef $(BUILD)/5_2_taps.spef $(BUILD)/reports/5_2_sram_taps_rerouted.txt \
+	  --expected $(BUILD)/reports/5_2_sram_taps_expected.txt | tee $(BUILD)/reports/5_2_taps_net_growth.txt
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_extract.log; exit 1)
-	python3 scripts/net_growth.py $(BUILD)/5_route.spef $(BUILD)/5_3_eco.spef $(BUILD)/reports/5_3_eco_rerouted.txt | tee $(BUILD)/reports/5_3_eco_net_growth.txt
+	python3 scripts/net_growth.py $(BUILD)/5_2_taps.spef $(BUILD)/5_3_eco.spef $(BUILD)/reports/5_3_eco_rerouted.txt | tee $(BUILD)/reports/5_3_eco_net_growth.txt
 	$(MAKE) --no-print-directory net-growth-fails
 
 # the flow's own figures of one run at each stage, against which sign-off's are set
@@ -109,12 +113,18 @@ correlation: $(BUILD)/5_3_eco.odb
 	@cat $(BUILD)/reports/correlation.txt
 
 # the net growth check must fail on a copy of the routed SPEF in which one net has grown
-# sixty times, as _01615_ did in run 9's ECO
+# sixty times, as _01615_ did in run 9's ECO, and on that copy against itself when an
+# expected value of zero stands in for the net's value before
 net-growth-fails:
 	python3 scripts/net_growth_fault.py $(BUILD)/5_route.spef $(BUILD)/net_growth_fault.spef $(BUILD)/net_growth_fault.txt
 	python3 scripts/net_growth.py $(BUILD)/5_route.spef $(BUILD)/net_growth_fault.spef $(BUILD)/net_growth_fault.txt > $(LOGS)/net_growth_fails.log; \
 	  status=$$?; cat $(LOGS)/net_growth_fails.log; test $$status -ne 0
 	grep -q '^FAIL net_growth' $(LOGS)/net_growth_fails.log
+	printf '%s 0.0\n' "$$(cat $(BUILD)/net_growth_fault.txt)" > $(BUILD)/net_growth_fault_expected.txt
+	python3 scripts/net_growth.py $(BUILD)/net_growth_fault.spef $(BUILD)/net_growth_fault.spef $(BUILD)/net_growth_fault.txt \
+	  --expected $(BUILD)/net_growth_fault_expected.txt > $(LOGS)/net_growth_fails_expected.log; \
+	  status=$$?; cat $(LOGS)/net_growth_fails_expected.log; test $$status -ne 0
+	grep -q '^FAIL net_growth' $(LOGS)/net_growth_fails_expected.log
 
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs $(BUILD)/5_3_eco.odb
 	$(TIME) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)

@@ -2,7 +2,7 @@ source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_2_taps.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -12,7 +12,7 @@ set_estimate_rc
 set_dont_use $dont_use
 
 # extracted timing of the routed database, from the stage's extraction session
-read_corner_spefs $build/5_route.spef
+read_corner_spefs $build/5_2_taps.spef
 unset_case_analysis [get_ports scan_en]
 set hold_slack [worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
@@ -157,24 +157,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $unrouted] nets without a route: [lmap net $unrouted {$net getName}]"
 
-# The incremental route takes only nets made or changed while it is open, and a pin taken
-# off and put back was not enough (run 9), so such a net is made again under its name.
-proc remake_net {block net} {
-  set name [$net getName]
-  set fresh [odb::dbNet_create $block "${name}_eco"]
-  $fresh setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  return $fresh
-}
+source flow/eco_route.tcl
 
 close [open $build/reports/5_3_eco_rerouted.txt w]
 set electrical [electrical_violations]
@@ -189,14 +172,7 @@ if {$hold_slack < 0 || [llength $unrouted] || [llength $electrical]} {
   # routed databases of runs 8 and 10, once before the incremental route opened, and with
   # RSZ-0074 inside it, so setup is closed before routing.
 
-  # the incremental route sees the whole capacity of each layer, because the routes restored
-  # from the routed database already fill the edges that detailed routing packed, and with
-  # the stage's adjustments the new routes went round them (run 9: _01615_ from 12 fF to 730 fF)
-  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
-  foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer 0.0
-  }
-  global_route -start_incremental
+  open_incremental_route
   foreach net $unrouted {
     remake_net $block $net
   }
@@ -245,10 +221,7 @@ if {$hold_slack < 0 || [llength $unrouted] || [llength $electrical]} {
   puts $listing [join [dict keys $touched] "\n"]
   close $listing
 
-  # the routes restored from the routed database overfill some global-route edges where
-  # detailed routing packed them (GRT-0116 in run 8), which the detailed router resolves
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  close_incremental_route $build/reports/5_3_eco_drc.rpt
 
   # Rerouted nets can break the antenna rules again, but they are only reported here. On
   # run 8, repair_antennas left guides marked congested, since the restored routes overfill

@@ -4,7 +4,9 @@
 The bound on each net's total capacitance is twice its extracted value before the ECO
 plus 20 fF, because an incremental route on the routed database sent nets round
 detours (run 9: _01615_ from 12 fF to 730 fF) while a plain reroute stays near its
-first length.
+first length. A net that the SRAM tap stage gave a new load has no extracted value for
+its new shape: its bound starts from the placement estimate of the new net, given in a
+file of 'net capacitance_pF' lines (--expected).
 """
 import argparse
 import sys
@@ -48,9 +50,19 @@ def main():
     parser.add_argument('before')
     parser.add_argument('after')
     parser.add_argument('nets', help='file with one rerouted net name a line')
+    parser.add_argument('--expected', help="file of 'net capacitance_pF' lines that replace the value before")
     args = parser.parse_args()
 
     before = read_caps(args.before)
+    if args.expected:
+        with open(args.expected) as listing:
+            for line in listing:
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 2:
+                    sys.exit(f'net_growth: {args.expected}: unparsed line: {line.strip()}')
+                before[fields[0].replace('\\', '')] = float(fields[1])
     after = read_caps(args.after)
     with open(args.nets) as listing:
         nets = [line.strip().replace('\\', '') for line in listing if line.strip()]

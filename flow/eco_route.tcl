@@ -1,0 +1,39 @@
+# Incremental routing on a routed database, shared by the SRAM tap stage and the ECO stage.
+
+# The incremental route takes only nets made or changed while it is open, and a pin taken
+# off and put back was not enough (run 9), so such a net is made again under its name.
+proc remake_net {block net} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block "${name}_eco"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  return $fresh
+}
+
+# The incremental route sees the whole capacity of each layer, because the routes restored
+# from the routed database already fill the edges that detailed routing packed, and with
+# the stage's adjustments the new routes went round them (run 9: _01615_ from 12 fF to 730 fF)
+proc open_incremental_route {} {
+  global min_signal_layer max_signal_layer clock_layers routing_adjustments
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  global_route -start_incremental
+}
+
+# the routes restored from the routed database overfill some global-route edges where
+# detailed routing packed them (GRT-0116 in run 8), which the detailed router resolves
+proc close_incremental_route {drc_report} {
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1
+}
