@@ -90,12 +90,24 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs $(BUILD)/4_cts.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs $(BUILD)/5_1_grt.odb
 	$(TIME) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
+# SRAM clock taps set again in rounds, each routed and extracted, before the ECO stage
+TAPS_ROUNDS = 1 2 3
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef $(TIME) $(OPENROAD) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || (tail -20 $(LOGS)/5_route_extract.log; exit 1)
-	$(TIME) $(OPENROAD) flow/sram_taps.tcl > $(LOGS)/5_2_taps.log 2>&1 || (tail -20 $(LOGS)/5_2_taps.log; exit 1)
-	EXTRACT_DB=$(BUILD)/5_2_taps.odb EXTRACT_SPEF=$(BUILD)/5_2_taps.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/5_2_taps_extract.log 2>&1 || (tail -20 $(LOGS)/5_2_taps_extract.log; exit 1)
-	python3 scripts/net_growth.py $(BUILD)/5_route.spef $(BUILD)/5_2_taps.spef $(BUILD)/reports/5_2_sram_taps_rerouted.txt \
-	  --expected $(BUILD)/reports/5_2_sram_taps_expected.txt | tee $(BUILD)/reports/5_2_taps_net_growth.txt
+	rm -f $(BUILD)/5_2_taps*.odb $(BUILD)/5_2_taps*.spef $(BUILD)/reports/5_2_*
+	source=5_route; \
+	for round in $(TAPS_ROUNDS); do \
+	  TAPS_IN=$(BUILD)/$$source TAPS_OUT=$(BUILD)/5_2_taps_$$round TAPS_ROUND=$$round $(TIME) $(OPENROAD) flow/sram_taps.tcl \
+	    > $(LOGS)/5_2_taps_$$round.log 2>&1 || { tail -20 $(LOGS)/5_2_taps_$$round.log; exit 1; }; \
+	  grep -q '^sram taps: round '$$round', 0 moves' $(BUILD)/reports/5_2_sram_taps_$$round.txt && break; \
+	  EXTRACT_DB=$(BUILD)/5_2_taps_$$round.odb EXTRACT_SPEF=$(BUILD)/5_2_taps_$$round.spef $(OPENROAD) flow/extract.tcl \
+	    > $(LOGS)/5_2_taps_extract_$$round.log 2>&1 || { tail -20 $(LOGS)/5_2_taps_extract_$$round.log; exit 1; }; \
+	  python3 scripts/net_growth.py $(BUILD)/$$source.spef $(BUILD)/5_2_taps_$$round.spef $(BUILD)/reports/5_2_sram_taps_rerouted_$$round.txt \
+	    --expected $(BUILD)/reports/5_2_sram_taps_expected_$$round.txt | tee $(BUILD)/reports/5_2_taps_net_growth_$$round.txt || exit 1; \
+	  source=5_2_taps_$$round; \
+	done; \
+	cp -p $(BUILD)/$$source.odb $(BUILD)/5_2_taps.odb; \
+	for corner in "" _slow _fast; do cp -p $(BUILD)/$$source$$corner.spef $(BUILD)/5_2_taps$$corner.spef; done
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_extract.log; exit 1)
 	python3 scripts/net_growth.py $(BUILD)/5_2_taps.spef $(BUILD)/5_3_eco.spef $(BUILD)/reports/5_3_eco_rerouted.txt | tee $(BUILD)/reports/5_3_eco_net_growth.txt

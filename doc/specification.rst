@@ -1148,6 +1148,21 @@ both corners. The advance covers the SRAMs' hold requirement on
 their address, data and enable pins, which their registers launch at the register
 latency.
 
+Those taps are chosen on placement estimates, and routing moved the advance by up to
+0.22 ns from them (run 20: lane 1 at 0.325 ns fast, under its window). The taps are
+therefore chosen again on the routed database, before the ECO stage, from its extracted
+parasitics. A lane whose advance at either corner lies outside its window, or within
+0.03 ns of an edge, tries the eight nets of the ungated tree whose extracted arrivals
+would bring it nearest the middle of both windows, with a penalty of 0.2 half widths a
+millimetre for the wire to the tap. Each candidate's advance for every lane is the
+extracted figure plus the change that placement estimates give for the move, since a
+tap's load slows the nets below it. The candidate that brings the worst lane nearest the
+middle is kept, if that is nearer than with the taps as routed and every lane's SRAM
+inputs keep 0.1 ns of setup slack and the paths from its SRAMs 0.05 ns of hold slack
+after the added advance. The moved input's nets are routed again incrementally and the
+database is extracted again, so that the ECO stage repairs hold on the new taps. The
+net growth check bounds each net that gained a load by its placement estimate.
+
 =================  ==========  ======================================
 Corner             Advance     Window held by the clock report
 =================  ==========  ======================================

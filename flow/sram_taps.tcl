@@ -1,23 +1,27 @@
-# SRAM clock taps chosen again on the routed database's extracted parasitics.
+# SRAM clock taps set again on the routed database's extracted parasitics, in rounds.
 #
 # The tree stage chooses each lane's SRAM clock tap on placement estimates, and on run 20
 # the advance moved by up to 0.22 ns from them once routed and extracted: lane 1 read
 # 0.325 ns at the fast corner, under its 0.35 ns floor. Here each lane's advance is
 # measured on the extracted parasitics at both corners. A lane whose advance lies outside
-# its windows, or nearer than the guard to an edge, takes its tap buffer's input from
-# another net of the ungated tree. Each candidate's advance is the extracted figure plus
-# the change that placement estimates give for the move (the estimate with the candidate
-# less the estimate with the tap as routed), because the estimate misreads long clock
-# wires by up to 0.22 ns, and a difference of two estimates cancels most of that. Every
-# lane's advance is predicted for each candidate, since a tap's load slows the nets below
-# it, and the candidate that brings the worst lane nearest the middle of its windows is
-# kept, if that is nearer than with the taps as routed and every lane's SRAM paths keep
-# their margins.
+# its windows, or nearer than the guard to an edge, tries two kinds of move: its tap
+# buffer takes its input from another net of the ungated tree (for more advance or less),
+# or one to three buffers go in front of the tap buffer, beside it (for less). Each
+# candidate's advance for every lane is the extracted figure plus the change that
+# placement estimates give for the move, since a tap's load slows the nets below it. The
+# lane keeps the candidate that brings it nearest the middle of its windows, a new tap
+# counted 0.3 half widths worse than buffers, if no other lane moves out of its guard or
+# further than it was, and every lane's SRAM paths keep their margins.
 #
-# The moved input's old and new nets are routed again incrementally, as in the ECO stage,
-# and the database is written for a new extraction, so that the ECO stage's hold repair
-# times the new tap on extracted wires. The estimated capacitance of each net that gained
-# a load is written beside it, as the bound of the net growth check.
+# A new tap reroutes the old tap net, and its extracted wire can differ from the routed
+# one far more than the estimate tells: on run 25, lane 1's move off delaynet_89 took
+# 0.22 pF of detour off that net with the branch, and lane 2, also on it, gained 0.30 ns
+# of advance where 0.02 ns was predicted. A buffer in front of the tap keeps the old net's
+# path. So the stage runs in rounds (the Makefile's ECO recipe): each round's moves are
+# routed incrementally and extracted, and the next round measures them again, until a
+# round moves nothing or three rounds have run. The ECO stage's hold repair reads the last
+# round's extraction. The estimated capacitance of each net that gained a tap is written
+# beside the round's database, as the bound of the net growth check.
 
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
@@ -38,17 +42,30 @@ set tap_candidates 8
 set tap_setup_margin 0.1
 set tap_hold_margin 0.05
 
-set taps_report $build/reports/5_2_sram_taps.txt
-set taps_expected $build/reports/5_2_sram_taps_expected.txt
-set taps_rerouted $build/reports/5_2_sram_taps_rerouted.txt
+# one round: the database and SPEF that it reads, the database that it writes, its number
+foreach name {TAPS_IN TAPS_OUT TAPS_ROUND} {
+  if {![info exists ::env($name)]} {
+    error "sram taps: $name is not set"
+  }
+}
+set taps_in $::env(TAPS_IN)
+set taps_out $::env(TAPS_OUT)
+set round $::env(TAPS_ROUND)
+set taps_report $build/reports/5_2_sram_taps_$round.txt
+set taps_expected $build/reports/5_2_sram_taps_expected_$round.txt
+set taps_rerouted $build/reports/5_2_sram_taps_rerouted_$round.txt
+# buffers that a round may put in front of a tap, and their cell
+set delay_buffers_most 3
+set delay_buffer sg13g2_buf_4
 
-read_db $build/5_route.odb
+read_db $taps_in.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_estimate_rc
-read_corner_spefs $build/5_route.spef
+set_dont_use $dont_use
+read_corner_spefs $taps_in.spef
 
 # late rising arrival at a pin in one corner; report_arrival is the only command that
 # takes a corner, and it prints early:late
@@ -223,21 +240,74 @@ proc format_advances {advances} {
   }] ", "]
 }
 
+# a move, made for measuring and undone again: a new tap net for the tap buffer's input,
+# or buffers in front of it; a move made for good also makes the old tap net again, so
+# that the incremental route takes it
+proc make_move {lane kind value final} {
+  global block lane_buffers delay_buffer round
+  set buffer [dict get $lane_buffers $lane]
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  set made {}
+  if {$kind eq "tap"} {
+    $input disconnect
+    $input connect [$block findNet $value]
+  } else {
+    $input disconnect
+    set source $old
+    lassign [$buffer getLocation] x y
+    set master [[ord::get_db] findMaster $delay_buffer]
+    for {set index 1} {$index <= $value} {incr index} {
+      set name "sram_clock_lane${lane}_delay${round}_$index"
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $source
+      set source [odb::dbNet_create $block $name]
+      $source setSigType CLOCK
+      [$inst findITerm X] connect $source
+      lappend made $inst $source
+    }
+    $input connect $source
+  }
+  if {$final} {
+    set old_name [$old getName]
+    remake_net $block $old
+    if {$kind eq "tap"} {
+      remake_net $block [$block findNet $value]
+    }
+    return $old_name
+  }
+  return [list $old $made]
+}
+
+proc undo_move {lane undo} {
+  global lane_buffers
+  lassign $undo old made
+  set input [[dict get $lane_buffers $lane] findITerm A]
+  $input disconnect
+  foreach {inst net} $made {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $input connect $old
+}
+
 set lines {}
 set moves {}
-set routed [all_advances]
+set measured [all_advances]
 set trim {}
 dict for {lane buffer} $lane_buffers {
   set current [[$buffer findITerm A] getNet]
-  set advance [dict get $routed $lane]
-  lappend lines [format "lane %s: tap %s from %s, extracted advance %.3f ns slow, %.3f ns fast, %.2f half widths from the middle" \
-    $lane [$buffer getName] [$current getName] [dict get $advance slow] [dict get $advance fast] [dict get $advance error]]
+  set advance [dict get $measured $lane]
+  lappend lines [format "round %s, lane %s: tap %s from %s, extracted advance %.3f ns slow, %.3f ns fast, %.2f half widths from the middle" \
+    $round $lane [$buffer getName] [$current getName] [dict get $advance slow] [dict get $advance fast] [dict get $advance error]]
   if {[dict get $advance error] > 1.0 - $advance_guard / $advance_half_width} {
     lappend trim $lane
   }
 }
 if {[llength $trim] == 0} {
-  lappend lines "every lane lies inside both windows by more than the guard: taps kept"
+  lappend lines "every lane lies inside both windows by more than the guard"
 }
 
 if {[llength $trim]} {
@@ -250,106 +320,148 @@ if {[llength $trim]} {
   estimate_parasitics -placement
   set base [all_advances]
   # the state that the accepted moves give, as predicted
-  set state $routed
+  set state $measured
   # the worst lane first
-  set order [lsort -real -decreasing -index 0 [lmap lane $trim {list [dict get $routed $lane error] $lane}]]
+  set order [lsort -real -decreasing -index 0 [lmap lane $trim {list [dict get $measured $lane error] $lane}]]
   foreach lane [lmap item $order {lindex $item 1}] {
     set buffer [dict get $lane_buffers $lane]
-    set input [$buffer findITerm A]
-    set current [$input getNet]
+    set current [[$buffer findITerm A] getNet]
     # rank the tree's nets on extracted arrivals, as if the wire to the tap stayed the same
     set now [lsearch -inline -index 0 $trees $current]
-    if {$now eq ""} {
-      error "sram taps: lane $lane's tap net [$current getName] is not on the ungated tree"
+    set candidates {}
+    if {$now ne ""} {
+      lassign $now - - now_slow now_fast
+      lassign [$buffer getLocation] x y
+      set ranked {}
+      foreach candidate $trees {
+        lassign $candidate net inst slow fast
+        if {$net eq $current || [llength [net_loads $net]] >= $clock_fanout} continue
+        set advance_slow [expr {[dict get $state $lane slow] - ($slow - $now_slow)}]
+        set advance_fast [expr {[dict get $state $lane fast] - ($fast - $now_fast)}]
+        set error [expr {max(abs($advance_slow - $advance_middle(slow)), abs($advance_fast - $advance_middle(fast))) / $advance_half_width}]
+        lassign [$inst getLocation] net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron])}]
+        # a far tap's wire adds delay that this ranking leaves out: 0.2 half widths a millimetre
+        lappend ranked [list [expr {$error + $distance * 0.0002}] [$net getName] $distance]
+      }
+      foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_candidates - 1}]] {
+        lassign $item rank name distance
+        lappend candidates [list tap $name [format "%s, %.0f um away" $name $distance]]
+      }
+    } else {
+      lappend lines "lane $lane: tap net [$current getName] is not on the ungated tree, only buffers are tried"
     }
-    lassign $now - - now_slow now_fast
-    lassign [$buffer getLocation] x y
-    set ranked {}
-    foreach candidate $trees {
-      lassign $candidate net inst slow fast
-      if {$net eq $current || [llength [net_loads $net]] >= $clock_fanout} continue
-      set advance_slow [expr {[dict get $state $lane slow] - ($slow - $now_slow)}]
-      set advance_fast [expr {[dict get $state $lane fast] - ($fast - $now_fast)}]
-      set error [expr {max(abs($advance_slow - $advance_middle(slow)), abs($advance_fast - $advance_middle(fast))) / $advance_half_width}]
-      lassign [$inst getLocation] net_x net_y
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron])}]
-      # a far tap's wire adds delay that this ranking leaves out: 0.2 half widths a millimetre
-      lappend ranked [list [expr {$error + $distance * 0.0002}] $net $distance]
-    }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_candidates - 1}]]
-    if {[llength $ranked] == 0} {
-      error "sram taps: no candidate tap for lane $lane"
+    # buffers in front of the tap, where the advance is too large
+    if {[dict get $state $lane slow] > $advance_middle(slow) || [dict get $state $lane fast] > $advance_middle(fast)} {
+      for {set count 1} {$count <= $delay_buffers_most} {incr count} {
+        lappend candidates [list delay $count "$count $delay_buffer in front of the tap"]
+      }
     }
 
-    # each candidate measured with placement estimates, every lane's advance with it
+    # Each candidate measured with placement estimates, every lane's advance with it. The
+    # lane keeps the candidate that brings its own advance nearest the middle, if no other
+    # lane is then further from its middle than before or than the guard allows. A new tap
+    # counts 0.3 half widths more than buffers in front of the tap, since it reroutes the
+    # old tap net, whose extracted wire the estimate can miss (run 25: 0.30 ns on lane 2).
+    set guard_error [expr {1.0 - $advance_guard / $advance_half_width}]
     set best {}
-    set best_error [dict get $state error]
-    foreach item $ranked {
-      lassign $item rank net distance
-      $input disconnect
-      $input connect $net
+    set best_rank [dict get $state $lane error]
+    foreach candidate $candidates {
+      lassign $candidate kind value label
+      set undo [make_move $lane $kind $value 0]
       estimate_parasitics -placement
-      set predicted [predicted_advances $routed $base [all_advances]]
-      $input disconnect
-      $input connect $current
+      set predicted [predicted_advances $measured $base [all_advances]]
+      undo_move $lane $undo
       set note ""
       foreach other [dict keys $lane_buffers] {
         lassign [dict get $slack $other] setup hold
-        set gain [expr {max([dict get $predicted $other slow] - [dict get $routed $other slow], \
-          [dict get $predicted $other fast] - [dict get $routed $other fast], 0.0)}]
+        set gain [expr {max([dict get $predicted $other slow] - [dict get $measured $other slow], \
+          [dict get $predicted $other fast] - [dict get $measured $other fast], 0.0)}]
         if {$setup - $gain < $tap_setup_margin || $hold - $gain < $tap_hold_margin} {
           set note ", lane $other's SRAM slack too small"
         }
       }
-      if {$note eq "" && [dict get $predicted error] < $best_error} {
-        set best_error [dict get $predicted error]
-        set best [list $net $predicted]
+      foreach other [dict keys $lane_buffers] {
+        if {$other eq $lane} continue
+        if {[dict get $predicted $other error] > max([dict get $state $other error], $guard_error)} {
+          set note ", lane $other moves out"
+        }
       }
-      lappend lines [format "lane %s: candidate %s, %.0f um away: %s; %.2f half widths%s" \
-        $lane [$net getName] $distance [format_advances $predicted] [dict get $predicted error] $note]
+      set own [dict get $predicted $lane error]
+      set rank [expr {$own + ($kind eq "tap" ? 0.3 : 0.0)}]
+      if {$note eq "" && $own < [dict get $state $lane error] && $rank < $best_rank} {
+        set best_rank $rank
+        set best [list $kind $value $label $predicted]
+      }
+      lappend lines [format "lane %s: candidate %s: %s; lane %s %.2f half widths%s" \
+        $lane $label [format_advances $predicted] $lane $own $note]
     }
     if {$best eq ""} {
-      lappend lines "lane $lane: no candidate brings the worst lane nearer the middle, tap kept"
+      lappend lines "lane $lane: no candidate brings the lane nearer the middle"
       continue
     }
-    lassign $best net predicted
-    $input disconnect
-    $input connect $net
+    lassign $best kind value label predicted
+    # kept for the next lane's candidates, and undone before the route opens
+    set undo [make_move $lane $kind $value 0]
     set state $predicted
-    lappend lines [format "lane %s: tap moved from %s to %s, predicted %s" $lane [$current getName] [$net getName] \
-      [format_advances $predicted]]
-    lappend moves [list $lane $input [$current getName] [$net getName]]
+    lappend lines [format "lane %s: move %s, predicted %s" $lane $label [format_advances $predicted]]
+    lappend moves [list $lane $kind $value $undo]
   }
-  # the inputs go back to the taps as routed until the incremental route is open
-  foreach move $moves {
-    lassign $move lane input old_name new_name
-    $input disconnect
-    $input connect [$block findNet $old_name]
+  foreach move [lreverse $moves] {
+    lassign $move lane kind value undo
+    undo_move $lane $undo
   }
 }
 
-# the moves, with the old and the new net routed again inside the incremental route
-# (see the ECO stage: a net is made again under its name so that the router takes it)
+# the moves, with the old tap nets (and the new ones) routed again inside the incremental
+# route, and new buffers legalized with every other cell locked (see the ECO stage)
 source flow/eco_route.tcl
 set expected {}
+set rerouted {}
 if {[llength $moves]} {
+  remove_fillers
   open_incremental_route
   foreach move $moves {
-    lassign $move lane input old_name new_name
-    $input disconnect
-    $input connect [$block findNet $new_name]
-    remake_net $block [$block findNet $old_name]
-    remake_net $block [$block findNet $new_name]
+    lassign $move lane kind value
+    lappend rerouted [make_move $lane $kind $value 1]
+    if {$kind eq "tap"} {
+      lappend rerouted $value
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match "sram_clock_lane*_delay${round}_*" [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # the buffers' nets, whose pins moved in legalization
+  foreach inst [$block getInsts] {
+    if {![string match "sram_clock_lane*_delay${round}_*" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
   estimate_parasitics -placement
   foreach move $moves {
-    set new_name [lindex $move 3]
-    lappend expected [format "%s %.6f" $new_name [estimated_capacitance [$block findNet $new_name]]]
+    lassign $move lane kind value
+    if {$kind eq "tap"} {
+      lappend expected [format "%s %.6f" $value [estimated_capacitance [$block findNet $value]]]
+    }
   }
-  close_incremental_route $build/reports/5_2_sram_taps_drc.rpt
-  check_antennas -report_file $build/reports/5_2_sram_taps_antennas.rpt
+  close_incremental_route $build/reports/5_2_sram_taps_drc_$round.rpt
+  check_antennas -report_file $build/reports/5_2_sram_taps_antennas_$round.rpt
+  filler_placement $fill_cells
+  global_connect
 }
-lappend lines "sram taps: [llength $moves] taps moved"
+lappend lines "sram taps: round $round, [llength $moves] moves"
 
 set output [open $taps_report w]
 puts $output [join $lines "\n"]
@@ -359,7 +471,7 @@ set output [open $taps_expected w]
 puts -nonewline $output [join $expected "\n"]
 close $output
 set output [open $taps_rerouted w]
-puts -nonewline $output [join [concat {*}[lmap move $moves {lrange $move 2 3}]] "\n"]
+puts -nonewline $output [join [lsort -unique $rerouted] "\n"]
 close $output
 
-write_db $build/5_2_taps.odb
+write_db $taps_out.odb
