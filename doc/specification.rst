@@ -1150,18 +1150,26 @@ latency.
 
 Those taps are chosen on placement estimates, and routing moved the advance by up to
 0.22 ns from them (run 20: lane 1 at 0.325 ns fast, under its window). The taps are
-therefore chosen again on the routed database, before the ECO stage, from its extracted
-parasitics. A lane whose advance at either corner lies outside its window, or within
-0.03 ns of an edge, tries the eight nets of the ungated tree whose extracted arrivals
-would bring it nearest the middle of both windows, with a penalty of 0.2 half widths a
-millimetre for the wire to the tap. Each candidate's advance for every lane is the
-extracted figure plus the change that placement estimates give for the move, since a
-tap's load slows the nets below it. The candidate that brings the worst lane nearest the
-middle is kept, if that is nearer than with the taps as routed and every lane's SRAM
-inputs keep 0.1 ns of setup slack and the paths from its SRAMs 0.05 ns of hold slack
-after the added advance. The moved input's nets are routed again incrementally and the
-database is extracted again, so that the ECO stage repairs hold on the new taps. The
-net growth check bounds each net that gained a load by its placement estimate.
+therefore set again on the routed database, before the ECO stage, from its extracted
+parasitics, in up to three rounds. In each round, a lane whose advance at either corner
+lies outside its window, or within 0.03 ns of an edge, tries two kinds of move: its tap
+buffer takes its input from another net of the ungated tree (the eight whose extracted
+arrivals would bring it nearest the middle of both windows, with a penalty of 0.2 half
+widths a millimetre for the wire), or, where the advance is too large, one to three
+``sg13g2_buf_4`` go in front of the tap buffer, beside it. Each candidate's advance for
+every lane is the extracted figure plus the change that placement estimates give for
+the move, since a tap's load slows the nets below it. The lane keeps the candidate that
+brings it nearest the middle, a new tap counted 0.3 half widths worse than buffers, if
+no other lane leaves its guard band or moves further from its middle, every lane's SRAM
+inputs keep 0.1 ns of setup slack, and the paths from its SRAMs keep 0.05 ns of hold
+slack after the added advance. The round's moves are routed incrementally and the
+database is extracted again, and the next round measures them; the rounds end when one
+moves nothing. A new tap reroutes the old tap net, and that is why the rounds measure
+again: on run 25, lane 1's new tap took 0.22 pF of detour off its old net, and lane 2,
+also on that net, gained 0.30 ns of advance where 0.02 ns was predicted. Buffers in front
+of a tap keep the old net's path. The ECO stage's hold repair reads the last round's
+extraction, and the net growth check bounds each net that gained a tap by its placement
+estimate.
 
 =================  ==========  ======================================
 Corner             Advance     Window held by the clock report

@@ -263,7 +263,8 @@ proc make_move {lane kind value final} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $source
-      set source [odb::dbNet_create $block $name]
+      # the net's name differs from the cell's, since a Verilog module cannot hold both
+      set source [odb::dbNet_create $block "${name}_net"]
       $source setSigType CLOCK
       [$inst findITerm X] connect $source
       lappend made $inst $source
