@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``dfe`` is commit a73009b. Its ``make signoff``, run from a clean
+checkout of that commit (run 25 in the run records), passed all six steps: the
+``signoff`` command ended in SIGNOFF PASS, and the project's own checks passed, the
+clock report among them. Its figures are recorded in ``runs/signoff.csv``.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+The RTL, the constraints, the bench and the sign-off configuration are those of 1.1,
+and so is the flow up to the detailed route. Before the ECO stage, the SRAM clock taps
+are now set again on the routed database from its extracted parasitics, in up to three
+rounds that are each routed incrementally and extracted (specification, Clocking). A
+lane's tap buffer can take its input from another net of the ungated tree, or take one
+to three buffers in front of it. In run 25 the first round moved lane 1's tap, the
+second put two buffers in front of lane 2's tap and one in front of lane 1's, and the
+third found every lane inside its windows. Lane 1's fast advance went from 0.325 ns to
+0.427 ns. The ECO stage reads the last round's extraction, and the net growth check
+also covers the rounds.
+
+Signed off and measured against
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` command (version 1.6d) passed every check against the locked limits:
+worst setup +0.448 ns, worst hold +0.003 ns (output hold at ``scan_out[6]``, fast
+corner; registers +0.034 ns), recovery and removal, clock slew (54 ps), fanout and port
+skew (0.486 ns in ``func``, 1.09 ns in ``shift``), electrical limits, crossings,
+equivalence, the bench, coverage, mutants and gate-level runs, placement, routing,
+antennas, the power grid, static IR drop (0.158% on VDD, 0.112% on VSS), DRC and LVS.
+
+The same ``make signoff`` ran the project's own checks on the same database: scan
+shift through all eight chains, the four-state runs on the RTL and the final netlist,
+the stalled power (13.73% of full load), the utilization (52.58%) and the clock report
+(SRAM advance 1.082/1.083/1.030 ns slow and 0.454/0.427/0.473 ns fast for lanes 0, 1
+and 2) pass.
+
+Open in 1.2
+~~~~~~~~~~~
+
+* The clock spread at the registers is 1.657 ns slow against run 8's 0.39 ns
+  (``signoff/pending``); no check of the specification's fails on it.
+* Several sign-off bars pass by little (README, known weaknesses).
+
 Release 1.1
 -----------
 

@@ -171,6 +171,19 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 24     edge by wire, taps off       global      --        --          --       --        --     --             ``r18_clock_wires``
        long wires                   route,
                                     stopped
+25     run 20's routed database,    final,      +0.448    0           +0.034   --        0      1.391          ``r25_sram_taps``
+       SRAM taps set again in       extracted
+       rounds (a73009b)
+25     as above                     sign-off,   +0.448    0           +0.003   --        0      1.391          ``r25_sram_taps``
+                                    make
+                                    signoff
+26     clock gates cloned by SRAM   clock tree  +0.986    0           +0.025   --        --     1.373          ``r25_sram_taps``
+       channel, from run 20's
+       placement
+26     as above                     global      +0.011    0           -0.449   0         --     1.395          ``r25_sram_taps``
+                                    route
+26     as above, SRAM taps of       final,      +0.421    0           +0.004   --        0      1.395          ``r25_sram_taps``
+       a73009b                      extracted
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

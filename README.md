@@ -8,61 +8,64 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/run20_final.png)
+![layout](runs/img/run25_final.png)
 
-**Release 1.1 is commit 4064722, and `dfe` is signed off at it: `make signoff` from a
-clean checkout of 4064722 gave SIGNOFF PASS (30 checks passed; frozen, levels, faults
-and record not applicable).** That run is run 20 (picture above: its final database),
-and its figures are in `runs/signoff.csv`. Release 1.0 (f60463c, run 17) stays signed
-off; `doc/release.rst` says what each release contains and what 1.1 changed.
+**Release 1.2 is commit a73009b, and `dfe` is signed off at it: `make signoff` from a
+clean checkout of a73009b passed all six of its steps.** The `signoff` command gave
+SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable), and
+the project's own checks pass: scan shift through all eight chains, the four-state runs
+on the RTL and the final netlist, the stalled power (13.73% of full load), the
+utilization (52.58% of the L-shaped core, against 52% within one point) and the clock
+report (every lane's SRAM clock advance inside its windows at both corners). That run
+is run 25 (picture above: its final database), and its figures are in
+`runs/signoff.csv`. Releases 1.1 (4064722, run 20) and 1.0 (f60463c, run 17) stay
+signed off; `doc/release.rst` says what each release contains and what 1.2 changed.
 
-Five of the six steps of that `make signoff` pass: the `signoff` command, scan shift
-through all eight chains, the four-state runs on the RTL and the final netlist, the
-stalled power (13.75% of full load) and the utilization (52.58% of the L-shaped core,
-against 52% within one point). One of the project's own checks misses, so `make signoff`
-itself ends with an error; it is open in `signoff/pending`:
+Release 1.2 sets the SRAM clock taps again on the routed database, from its extracted
+parasitics, in rounds that are each routed and extracted before the ECO stage
+(specification, Clocking). Run 25 is run 20's routed database with that stage: lane 1's
+fast advance went from 0.325 ns to 0.427 ns, and the other figures are within a few
+picoseconds of run 20's.
 
-* the clock report: lane 1's SRAM clock advance is 0.325 ns at the fast corner, 25 ps
-  under its 0.35 to 0.65 ns window (the slow corner and the other lanes are inside
-  their windows), and the clock spread at the registers is 1.659 ns slow against run
-  8's 0.39 ns.
-
-`make handoff` built and read back the hand-off views from the same database (43 of 43
-checks). `signoff run signoff/dfe.toml --release` on the same database, with its own
-output folder, also gave SIGNOFF PASS (31 checks, `record` among them).
+One target of the closure work stays open (`signoff/pending`): the clock spread at the
+registers is 1.657 ns slow on run 25, against run 8's 0.39 ns, from registers behind
+branches that cross an SRAM pair. It is no check of the specification's; hold, port
+skew and clock slew pass in sign-off.
 
 Runs and their commits: runs 16 and 17 are the release 1.0 RTL with shared tie cells,
 run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c); run 18 rebuilt
 run 17's files (6adff71); runs 19 to 24 try the clock tree's placement on the same RTL,
-run 21 with the files of 3212e02 and run 20 with those of 4064722. Records are in
-`runs/` (`runs/r18_clock_wires.rst` for runs 18 to 24), the table of runs in
-`runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on a clean clone of
-52f2188 (8 of 8 steps, 8 minutes), which holds release 1.1's files and its records.
+run 21 with the files of 3212e02 and run 20 with those of 4064722; run 25 is run 20's
+routed database with the SRAM taps set again (a73009b), and run 26 tries clock gates
+cloned by SRAM channel (not in the flow). Records are in `runs/` (`runs/r18_clock_wires.rst`
+for runs 18 to 24, `runs/r25_sram_taps.rst` for runs 25 and 26), the table of runs in
+`runs/runs.rst`. CI (`bash .ci/run`) last passed with an empty HOME on a clean clone
+of 52f2188 (8 of 8 steps); it has not yet run on release 1.2's files.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | +0.448 ns in `func` (34,574 timed endpoints); +0.153 ns at global route | `make signoff`, run 20 (4064722) | met |
-| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 20 (4064722) | met |
-| Hold, both modes, slow and fast | slack >= 0 | +0.002 ns (output hold at `scan_out[6]`, fast); registers +0.032 ns (fast), +0.082 ns (slow); 16 hold buffers from the ECO stage | `make signoff`, run 20 (4064722) | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 1.082/0.873/0.991 ns slow, 0.453/0.325/0.391 ns fast (lanes 0/1/2) | `make clock-report`, run 20 (4064722) | open (lane 1 fast) |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.659 ns slow, 0.867 ns fast (run 17: 1.574 ns) | `make clock-report`, run 20 (4064722) | open |
-| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 54 ps at the typical corner; largest clock fanout 8; port skew 0.489 ns in `func` (bar 0.5 ns), 1.09 ns in `shift` (bar 1.2 ns) | `make signoff`, run 20 (4064722) | met |
-| Stalled standard-cell power | <= 15% of full load | 13.75% (10.123 of 73.603 mW; run 17: 13.91%) | `scripts/stalled_power.sh`, run 20 (4064722) | met |
-| Static IR drop | <= 3% per rail | 0.158% VDD (1.89 mV), 0.162% VSS (1.94 mV) | `make signoff`, run 20 (4064722) | met |
-| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 20 (4064722) | met |
-| Antennas | none | none | `make signoff`, run 20 (4064722) | met |
-| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 20 (4064722) | met |
-| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 20 (4064722) | met |
-| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 20 (4064722) | met |
-| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 20 (4064722) | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 20 (4064722) | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 20 (4064722) | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 20 (4064722) | within the size bar |
-| Utilization over the L | 52% within one point | 52.58% (run 17 at 400 um wires: 53.39%) | `make utilization`, run 20 (4064722) | met |
-| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 24 (a9e25c1 on) | locked, met |
-| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 20 (4064722) | met |
-| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 20 (4064722) | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 20 (4064722) | met |
+| Core clock, setup at the slow corner | slack >= 0 | +0.448 ns in `func` (34,574 timed endpoints); +0.153 ns at global route | `make signoff`, run 25 (a73009b) | met |
+| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 25 (a73009b) | met |
+| Hold, both modes, slow and fast | slack >= 0 | +0.003 ns (output hold at `scan_out[6]`, fast); registers +0.034 ns (fast), +0.110 ns (slow); 13 hold buffers from the ECO stage | `make signoff`, run 25 (a73009b) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 1.082/1.083/1.030 ns slow, 0.454/0.427/0.473 ns fast (lanes 0/1/2); SRAM-input hold +0.076 ns fast, +0.221 ns slow | `make clock-report`, run 25 (a73009b) | met |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.657 ns slow, 0.867 ns fast (run 20: 1.659 ns; run 26, clock gates cloned by SRAM channel: 1.289 ns) | `make clock-report`, run 25 (a73009b) | open |
+| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 54 ps at the typical corner; largest clock fanout 8; port skew 0.486 ns in `func` (bar 0.5 ns), 1.09 ns in `shift` (bar 1.2 ns) | `make signoff`, run 25 (a73009b) | met |
+| Stalled standard-cell power | <= 15% of full load | 13.73% (10.105 of 73.578 mW; run 20: 13.75%) | `scripts/stalled_power.sh`, run 25 (a73009b) | met |
+| Static IR drop | <= 3% per rail | 0.158% VDD (1.89 mV), 0.112% VSS (1.34 mV) | `make signoff`, run 25 (a73009b) | met |
+| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 25 (a73009b) | met |
+| Antennas | none | none | `make signoff`, run 25 (a73009b) | met |
+| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 25 (a73009b) | met |
+| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 25 (a73009b) | met |
+| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 25 (a73009b) | met |
+| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 25 (a73009b) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 25 (a73009b) | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 25 (a73009b) | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 25 (a73009b) | within the size bar |
+| Utilization over the L | 52% within one point | 52.58% (run 17 at 400 um wires: 53.39%) | `make utilization`, run 25 (a73009b) | met |
+| Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 26 (a9e25c1 on) | locked, met |
+| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 25 (a73009b) | met |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 25 (a73009b) | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 25 (a73009b) | met |
 
 ## Repository
 
@@ -109,16 +112,20 @@ Closed:
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench, with twelve runs including the requests that meet on one
   register or setting (`races`). Coverage is 100% of lines and branches and the
-  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 20, 4064722), both in CI.
+  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 25, a73009b), both in CI.
 * The outline is a locked limit, and the floorplan takes the specification's fixed
   figures.
-* Sign-off: SIGNOFF PASS on run 20 (release 1.1, 4064722) and on run 17 (release 1.0,
-  f60463c), with setup, hold, recovery and removal met in both modes at every corner,
+* Sign-off: SIGNOFF PASS on run 25 (release 1.2, a73009b), run 20 (release 1.1,
+  4064722) and run 17 (release 1.0, f60463c), with setup, hold, recovery and removal met in both modes at every corner,
   DRC, LVS, antennas, IR drop, crossings, equivalence and the gate-level runs clean.
   Run 18 rebuilt run 17's files and reproduced its figures; version 1.6d of `signoff`
   passed it as well (with its own `--out`; `rebuilt` failed there only because the
   power sources view that `make signoff` builds first had not been built).
-* Utilization: 52.58% on run 20 (4064722), within its target. The 600 um wire limit
+* The project's own checks all pass on run 25 (a73009b), the clock report among them:
+  the SRAM clock taps are set again on the extracted routed database, in rounds that are
+  each routed and extracted, and lane 1's fast advance went from 0.325 ns (run 20) to
+  0.427 ns (`runs/r25_sram_taps.rst`).
+* Utilization: 52.58% on runs 20 (4064722) and 25 (a73009b), within its target. The 600 um wire limit
   had failed port skew in run 16, because a group of lane 0 registers sat behind a
   clock net of 0.38 pF that the tree's placement had left between levels; every tree
   buffer now moves to the mean of its loads and its driver (`runs/r18_clock_wires.rst`).
@@ -127,22 +134,21 @@ Closed:
 * Setup: the hub's adders and products in carry-save form and the squarer's operand
   register closed the paths that run 13 (44315c0) missed by 0.328 ns: +0.448 ns on run
   20 (4064722) (`runs/r14_carry_save.rst`, `runs/r15_reset_ties.rst`).
-* Stalled power: 13.75% of full load on run 20 (4064722).
+* Stalled power: 13.73% of full load on run 25 (a73009b).
 * `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
   Liberty models from run 20's final database (4064722): 43 of 43 checks pass.
 
 Open (each with its figure in `signoff/pending`):
 
-* Clock report (run 20, 4064722): lane 1's SRAM advance is 0.325 ns at the fast
-  corner, 25 ps under its window; the slow corner and lanes 0 and 2 are inside. The
-  taps are chosen on placement estimates after the tree, and extraction moved the
-  advance by up to 0.22 ns (run 21: lane 0 by +0.12 ns to 1.208 ns slow). The clock
-  spread at the registers is 1.659 ns slow, from registers behind branches that cross
-  an SRAM pair: each lane's two SRAMs stand in different columns. Hold at every SRAM
-  input and sign-off's clock checks pass on the same database. Four attempts are in
-  the records (taps by measured advance, smoothing, repeaters, taps off long wires);
-  the next step is to calibrate the clock wire estimate again on this tree, or to
-  choose the taps on the extracted database in the ECO stage.
+* Clock spread at the registers: 1.657 ns slow and 0.867 ns fast on run 25 (a73009b),
+  against run 8's 0.39 ns. The latest registers sit behind branches of the lanes' gated
+  trees that cross an SRAM pair, since each lane's two SRAMs stand in different columns,
+  and the balancing chains are set on placement estimates, which read the spread at a
+  third of the extracted figure (run 20). Five attempts are in the records: the smoothed
+  tree (run 20), repeaters on long clock wires (run 21), the keep-out edge chosen by
+  wire (run 23), taps off long wires (run 24) and clock gates cloned by SRAM channel
+  (run 26: 1.289 ns slow on its final database, with the clock report passing; it is
+  not yet signed off). Hold, port skew and clock slew pass in sign-off on the same database.
 * The ECO stage cannot repair setup: `repair_timing -setup` stops with a segmentation
   fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the routed
   database, so setup is closed before routing.
@@ -173,12 +179,16 @@ Known weaknesses of the tests and checks:
   margins come from those offsets, not from a better estimate. The placement estimate
   of the clock tree reads the register latency 0.3 to 0.4 ns later than extraction on
   runs 17 to 21, from run 9's calibration.
-* Release 1.1 passes several sign-off bars by little: port skew in `func` 0.489 ns
+* Release 1.2 passes several sign-off bars by little: port skew in `func` 0.486 ns
   against 0.5 ns (an early register-file flop, `core_quiet`), port skew in `shift`
   1.09 ns against 1.2 ns (lane 1's `sample_stage` behind a branch across an SRAM
-  pair), output hold at `scan_out[6]` +0.002 ns at the fast corner, and the slew at
+  pair), output hold at `scan_out[6]` +0.003 ns at the fast corner, and the slew at
   lane 2's SRAM input `B_DIN[4]` 0.587 ns against 0.595 ns at the slow corner. A
   layout change can fail any of them.
+* The SRAM tap rounds predict a new tap poorly: on run 25 a new tap's reroute of the
+  old tap net moved the lane beside it by 0.30 ns where 0.02 ns was predicted, and only
+  the next round's extraction showed it. The stage stops after three rounds, so a move
+  of the third round is measured first by the clock report on the final database.
 * The carry-save lane sum and feedback products are exact while every product fits
   their 37-bit words, which legal decisions always do; the squarer keeps a ninth Booth
   row that the error's range never uses. The release RTL was simulated with three lanes
