@@ -55,7 +55,7 @@ $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
 	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/dfe/clock.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/cts.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/clock_gate_clones.tcl flow/dfe/clock.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
 	$(call inputs,$< flow/global_route.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)

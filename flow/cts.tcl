@@ -6,6 +6,7 @@ source flow/clock_gates.tcl
 source flow/clock_fanout.tcl
 source flow/sram_outputs.tcl
 source flow/clock_placement.tcl
+source flow/clock_gate_clones.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func

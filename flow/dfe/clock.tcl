@@ -7,6 +7,10 @@ set sram_tap_candidates 8
 # setup slack that a clock gate's enable keeps when the gate moves up the tree
 set clock_gate_enable_margin 0.5
 
+# a clock gate's registers beyond an SRAM pair take a clone of the gate
+clone_clock_gates_by_channel $sram_master
+detailed_placement
+
 # the tree builder would balance the SRAMs with the registers, so their clock pins
 # leave the net until the register tree stands and then join it at an earlier tap
 set sram_clock_pins {}
