@@ -7,7 +7,9 @@ Release 1.2
 Release 1.2 of ``dfe`` is commit a73009b. Its ``make signoff``, run from a clean
 checkout of that commit (run 25 in the run records), passed all six steps: the
 ``signoff`` command ended in SIGNOFF PASS, and the project's own checks passed, the
-clock report among them. Its figures are recorded in ``runs/signoff.csv``.
+clock report among them. Its figures are recorded in ``runs/signoff.csv``. The hand-off
+views were built by ``make handoff`` from the same final database, and all 43 read-back
+checks passed.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~
@@ -38,6 +40,14 @@ shift through all eight chains, the four-state runs on the RTL and the final net
 the stalled power (13.73% of full load), the utilization (52.58%) and the clock report
 (SRAM advance 1.082/1.083/1.030 ns slow and 0.454/0.427/0.473 ns fast for lanes 0, 1
 and 2) pass.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dfe.toml --release``, run afterwards in the same checkout on the
+same database with its own output folder, also ended in SIGNOFF PASS: 31 checks passed
+(``record`` among them, against the ``runs/signoff.csv`` of the release run), and
+frozen, levels and faults were not applicable.
 
 Open in 1.2
 ~~~~~~~~~~~

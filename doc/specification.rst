@@ -1108,6 +1108,17 @@ register group and is a sink of the root tree, and the tree below it is built as
 subtree of its own. A buffer that still drives more than eight branches gets one more
 level of buffers.
 
+Before the tree is built, a clock gate whose registers stand in more than one of the
+channels between the SRAM columns is cloned. The channel with most of its registers and
+the area above the SRAMs keep the gate; the registers of every other channel take a copy
+of it on the same clock, enable and test enable, placed among them. Without this, the
+tree builder hung both channels on one branch whose wires go round the SRAM pair between
+them: in run 20, lane 2's pipeline gate had 9 of its 798 registers in lane 1's channel
+and lane 1's had 7 of 778 in lane 0's (the stages that feed the next lane's hold
+registers), and the registers behind such branches were clocked up to 1.2 ns after the
+mean. Run 26 cloned those two gates, and its clock spread at the registers on the
+extracted final database was 1.289 ns slow against 1.657 ns without the clones.
+
 The tree builder places its buffers for the registers' first positions. Each leaf then
 moves to the middle of its registers, off the SRAMs and their halo, and a leaf whose
 registers lie more than 150 um apart is split in two. Every tree buffer then moves to

@@ -32,6 +32,10 @@ registers is 1.657 ns slow on run 25, against run 8's 0.39 ns, from registers be
 branches that cross an SRAM pair. It is no check of the specification's; hold, port
 skew and clock slew pass in sign-off.
 
+`make handoff` built and read back the hand-off views from the same database (43 of 43
+checks). `signoff run signoff/dfe.toml --release` on the same database, with its own
+output folder, also gave SIGNOFF PASS (31 checks, `record` among them).
+
 Runs and their commits: runs 16 and 17 are the release 1.0 RTL with shared tie cells,
 run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c); run 18 rebuilt
 run 17's files (6adff71); runs 19 to 24 try the clock tree's placement on the same RTL,
@@ -136,7 +140,7 @@ Closed:
   20 (4064722) (`runs/r14_carry_save.rst`, `runs/r15_reset_ties.rst`).
 * Stalled power: 13.73% of full load on run 25 (a73009b).
 * `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
-  Liberty models from run 20's final database (4064722): 43 of 43 checks pass.
+  Liberty models from run 25's final database (a73009b): 43 of 43 checks pass.
 
 Open (each with its figure in `signoff/pending`):
 
