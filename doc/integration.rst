@@ -4,10 +4,10 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. Figures marked run 20 come from that run's final
-database and views: release 1.1 (commit 4064722), signed off by ``make signoff`` from a
-clean checkout. The README lists the misses of the project's own checks that stay open
-in it. The pin positions are run 9's, and the floorplan has not changed since.
+in the block's northeast notch. Figures marked run 26 come from that run's final
+database and views: release 1.3 (commit 9aede00), signed off by ``make signoff`` from a
+clean checkout, with the project's own checks passing. The README lists what stays
+open in it. The pin positions are run 9's, and the floorplan has not changed since.
 
 Outline and notch
 -----------------
@@ -94,32 +94,32 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (rise, then
 fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
-0.87 to 1.08 ns ahead of their lane's registers at the slow corner (run 20).
+0.98 to 1.09 ns ahead of their lane's registers at the slow corner (run 26).
 
 ==========  =============  ===============  ===============  ===============  ===============
 Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
 ==========  =============  ===============  ===============  ===============  ===============
-slow        0.0929         1.935 / 1.954    3.921 / 3.799    0.373 / 0.385    0.389 / 0.400
-typical     0.0858         1.219 / 1.248    2.603 / 2.544    0.235 / 0.245    0.247 / 0.256
-fast        0.0789         0.838 / 0.842    1.839 / 1.789    0.159 / 0.164    0.168 / 0.173
+slow        0.0933         1.789 / 1.855    3.455 / 3.295    0.373 / 0.385    0.391 / 0.401
+typical     0.0861         1.129 / 1.190    2.194 / 2.111    0.236 / 0.247    0.248 / 0.257
+fast        0.0792         0.773 / 0.800    1.483 / 1.440    0.161 / 0.167    0.169 / 0.174
 ==========  =============  ===============  ===============  ===============  ===============
 
 The clock report on the extracted database gives the arrival at the registers (in ns,
-``cfg_clk`` pin capacitance in the Liberty models 0.0259 pF slow, 0.0245 pF typical and
-0.0233 pF fast).
+``cfg_clk`` pin capacitance in the Liberty models 0.0269 pF slow, 0.0254 pF typical and
+0.0241 pF fast).
 The top should balance its registers that talk to the block to the mean, because the
 port budgets count from it.
 
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,588   2.553  3.067  4.212  1.659
-``clk``      fast    5,588   1.089  1.288  1.956  0.867
-``cfg_clk``  slow    58      0.431  0.439  0.448  0.017
-``cfg_clk``  fast    58      0.179  0.185  0.189  0.010
+``clk``      slow    5,588   2.433  3.166  3.722  1.289
+``clk``      fast    5,588   1.023  1.313  1.581  0.559
+``cfg_clk``  slow    58      0.432  0.439  0.451  0.019
+``cfg_clk``  fast    58      0.182  0.185  0.190  0.008
 ===========  ======  ======  =====  =====  =====  =====
 
-Both tables are from run 20. The pin capacitance of ``clk`` is that of the port's
+Both tables are from run 26. The pin capacitance of ``clk`` is that of the port's
 buffer and its wire to the tree's root.
 
 Supply
@@ -138,17 +138,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 20 the block's own drop from the feed points was 0.158% on ``VDD`` and 0.162%
+In run 26 the block's own drop from the feed points was 0.213% on ``VDD`` and 0.122%
 on ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the
 chip's budget for the path from its bumps to the block is the 3% per rail of the
-specification less the block's share, which leaves 2.84% on ``VDD`` and 2.84% on
-``VSS`` with run 20's figures.
+specification less the block's share, which leaves 2.79% on ``VDD`` and 2.88% on
+``VSS`` with run 26's figures.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 20)  Limit         Left for the chip
+Rail        Block (run 26)  Limit         Left for the chip
 ==========  ==============  ============  ==================
-``VDD``     0.158%          3%            2.84%
-``VSS``     0.162%          3%            2.84%
+``VDD``     0.213%          3%            2.79%
+``VSS``     0.122%          3%            2.88%
 ==========  ==============  ============  ==================
 
 Resets
@@ -188,7 +188,7 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 20)
+Chain  Clock port   Input            Output            Flops (run 26)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
 6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   794

@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``dfe`` is commit 9aede00. Its ``make signoff``, run from a clean
+checkout of that commit (run 26 in the run records), passed all six steps: the
+``signoff`` command ended in SIGNOFF PASS, and the project's own checks passed, the
+clock report among them. Its figures are recorded in ``runs/signoff.csv``.
+The hand-off views were built by ``make handoff`` from the same final database, and all
+43 read-back checks passed.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+The RTL, the constraints, the bench and the sign-off configuration are those of 1.2.
+Before the clock tree is built, a clock gate whose registers stand in more than one of
+the channels between the SRAM columns is cloned: the channel with most of its registers
+keeps the gate, and each other channel's registers take a copy of it on the same clock,
+enable and test enable (specification, Clocking). In run 26 lane 2's and lane 1's
+pipeline gates were cloned for 9 and 7 registers. The clock spread at the registers went
+from 1.657 to 1.289 ns slow and from 0.867 to 0.559 ns fast, and the port skew from
+0.486 to 0.369 ns in ``func`` and from 1.09 to 0.70 ns in ``shift``. The balancing chains
+hold 113 more buffers, the stalled power rose from 13.73% to 14.10% and the utilization
+from 52.58% to 52.74%.
+
+Signed off and measured against
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` command (version 1.6d) passed every check against the locked limits:
+worst setup +0.421 ns, worst hold +0.004 ns (``core_mu_ffe[3]`` to ``core_mu_ffe[2]``,
+fast corner, both modes; output hold +0.103 ns), recovery and removal, clock slew
+(53 ps), fanout and port skew (0.369 ns in ``func``, 0.698 ns in ``shift``), electrical
+limits, crossings, equivalence with the cloned gates in the netlist, the bench,
+coverage, mutants and gate-level runs, placement, routing,
+antennas, the power grid, static IR drop (0.213% on VDD, 0.122% on VSS), DRC and LVS.
+
+The same ``make signoff`` ran the project's own checks on the same database: scan
+shift through all eight chains, the four-state runs on the RTL and the final netlist,
+the stalled power (14.10% of full load), the utilization (52.74%) and the clock report
+(SRAM advance 0.982/0.978/1.093 ns slow and 0.370/0.421/0.434 ns fast for lanes 0, 1
+and 2) pass.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dfe.toml --release``, run afterwards in the same checkout on the
+same database with its own output folder, also ended in SIGNOFF PASS: 31 checks passed
+(``record`` among them, against the ``runs/signoff.csv`` of the release run), and
+frozen, levels and faults were not applicable.
+
+Open in 1.3
+~~~~~~~~~~~
+
+* The clock spread at the registers is 1.289 ns slow against run 8's 0.39 ns
+  (``signoff/pending``); no check of the specification's fails on it.
+* Register hold at the fast corner passes by 4 ps (README, known weaknesses).
+
 Release 1.2
 -----------
 

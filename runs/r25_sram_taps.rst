@@ -145,3 +145,58 @@ The SRAM tap rounds moved lane 1's tap (1.784/0.758 ns to 0.979/0.422 ns, predic
 predicted 1.092/0.432), and the clock report passes: 0.982/0.978/1.093 ns slow,
 0.370/0.421/0.434 ns fast. The flow's final report reads setup +0.421 ns and hold
 +0.004 ns at the slow corner; the area is 1.395 mm2 (run 25: 1.391).
+
+Run 26 release run (release 1.3)
+--------------------------------
+
+Commit 9aede00 holds run 26's files (the clone step on the main line, with the SRAM tap
+rounds of a73009b). Run 26's stages were built in a checkout with the same file
+contents: synthesis to placement copied from run 20's folder with the hashes written
+again, as for run 25, the tree stage to the final database at six threads. ``make
+signoff`` from a clean checkout of 9aede00, at six threads in run 26's build folder,
+rebuilt only the GDS and passed all six steps: SIGNOFF PASS with 30 checks (frozen,
+levels, faults and record not applicable; DRC the last after 30 minutes), scan shift,
+the four-state runs, the stalled power, the utilization and the clock report.
+
+===================================  ==================================  ==================================
+Figure                               Run 25 (release 1.2)                Run 26 (release 1.3)
+===================================  ==================================  ==================================
+setup, func, slow (sign-off)         +0.448 ns                           +0.421 ns, lane 1's ``A_DOUT[20]``
+                                                                         to ``down_sample[40]``
+hold, worst (sign-off)               +0.003 ns, output hold at           +0.004 ns, ``core_mu_ffe[3]`` to
+                                     ``scan_out[6]``, fast               ``core_mu_ffe[2]``, fast, both modes
+output hold, fast (sign-off)         +0.003 ns                           +0.103 ns
+port skew, slow (sign-off)           0.486 ns func, 1.09 ns shift        0.369 ns func, 0.698 ns shift
+clock slew (sign-off)                54 ps                               53 ps
+worst slow slew (sign-off)           ``B_DIN[4]`` 0.587 of 0.595 ns      ``B_DIN[5]`` 0.574 of 0.595 ns
+IR drop (sign-off)                   0.158% VDD, 0.112% VSS              0.213% VDD, 0.122% VSS
+power in the workload                112.7 mW                            112.8 mW
+ECO stage                            14 cells                            3 cells (one hold buffer, two slew
+                                                                         buffers)
+SRAM-tap rounds                      3 (moves in rounds 1 and 2)         2 (moves in round 1)
+SRAM advance, slow (lanes 0/1/2)     1.082/1.083/1.030 ns                0.982/0.978/1.093 ns
+SRAM advance, fast (lanes 0/1/2)     0.454/0.427/0.473 ns                0.370/0.421/0.434 ns
+SRAM-input hold (flow's report)      +0.076 ns fast, +0.221 ns slow      +0.064 ns fast, +0.159 ns slow
+clock spread at the registers        1.657 ns slow, 0.867 ns fast        1.289 ns slow, 0.559 ns fast
+balancing chain buffers              351                                 464
+stalled power                        13.73%                              14.10%
+utilization                          52.58%                              52.74%
+detailed route                       (run 20) 48 min at four threads     57 min at six threads
+===================================  ==================================  ==================================
+
+The clones take the spread down by 0.37 ns and the port skew in ``shift`` by 0.39 ns,
+and with it the output hold at ``scan_out[6]`` is no longer the worst hold. They cost
+113 more balancing buffers, 0.35 points of stalled power and 0.16 points of
+utilization. Lane 0's fast advance, 0.370 ns, lies within the rounds' 0.03 ns guard of
+its window. Both rounds tried eight new taps for it, and each was predicted to give less
+advance, not more (0.047 to 0.753 ns slow), so the rounds left it; buffers in front of a
+tap can only take advance away.
+
+``make handoff`` on run 26's final database built every view and passed its 43
+read-back checks (``clk`` insertion 1.789 to 3.455 ns slow, 0.773 to 1.483 ns fast), and
+``signoff run --release`` on the same database, with its own ``--out``, passed 31 checks.
+Both passed on run 25's database too (``clk`` insertion 1.726 to 3.919 ns slow).
+
+Run 26's final database (commit 9aede00):
+
+.. image:: img/run26_final.png

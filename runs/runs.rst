@@ -183,7 +183,10 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 26     as above                     global      +0.011    0           -0.449   0         --     1.395          ``r25_sram_taps``
                                     route
 26     as above, SRAM taps of       final,      +0.421    0           +0.004   --        0      1.395          ``r25_sram_taps``
-       a73009b                      extracted
+       a73009b (9aede00)            extracted
+26     as above                     sign-off,   +0.421    0           +0.004   --        0      1.395          ``r25_sram_taps``
+                                    make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

@@ -5,16 +5,16 @@ dfe,bench_cycles,26178
 dfe,bench_stall_end_ns,102157
 dfe,bench_stall_start_ns,90056.4
 dfe,bench_throughput_msym_s,17.1875
-dfe,cell_area_um2,813459
+dfe,cell_area_um2,817697
 dfe,core_area_um2,3.0904e+06
 dfe,die_area_um2,3.16799e+06
 dfe,excepted_endpoints,222
 dfe,exceptions,22
-dfe,hold_slack_ns,0.002571
+dfe,hold_slack_ns,0.004086
 dfe,max_delays_ns,5
 dfe,period_ns,7.2727
-dfe,power_mw,112.65
-dfe,setup_slack_ns,0.448193
+dfe,power_mw,112.759
+dfe,setup_slack_ns,0.421059
 dfe,synth_cells,42754
-dfe,timed_endpoints,34574
-dfe,wire_length_um,2.78449e+06
+dfe,timed_endpoints,34578
+dfe,wire_length_um,2.80548e+06

@@ -8,68 +8,70 @@ signed-error delayed LMS, blind (multimodulus) after reset and decision directed
 the averaged error power falls below a threshold. It is hardened in IHP SG13G2 as one
 flat L-shaped block, `dfe`, at a 137.5 MHz core clock.
 
-![layout](runs/img/run25_final.png)
+![layout](runs/img/run26_final.png)
 
-**Release 1.2 is commit a73009b, and `dfe` is signed off at it: `make signoff` from a
-clean checkout of a73009b passed all six of its steps.** The `signoff` command gave
+**Release 1.3 is commit 9aede00, and `dfe` is signed off at it: `make signoff` from a
+clean checkout of 9aede00 passed all six of its steps.** The `signoff` command gave
 SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable), and
 the project's own checks pass: scan shift through all eight chains, the four-state runs
-on the RTL and the final netlist, the stalled power (13.73% of full load), the
-utilization (52.58% of the L-shaped core, against 52% within one point) and the clock
+on the RTL and the final netlist, the stalled power (14.10% of full load), the
+utilization (52.74% of the L-shaped core, against 52% within one point) and the clock
 report (every lane's SRAM clock advance inside its windows at both corners). That run
-is run 25 (picture above: its final database), and its figures are in
-`runs/signoff.csv`. Releases 1.1 (4064722, run 20) and 1.0 (f60463c, run 17) stay
-signed off; `doc/release.rst` says what each release contains and what 1.2 changed.
+is run 26 (picture above: its final database), and its figures are in
+`runs/signoff.csv`. Releases 1.2 (a73009b, run 25), 1.1 (4064722, run 20) and 1.0
+(f60463c, run 17) stay signed off; `doc/release.rst` says what each release contains
+and what it changed.
 
-Release 1.2 sets the SRAM clock taps again on the routed database, from its extracted
+Release 1.2 set the SRAM clock taps again on the routed database, from its extracted
 parasitics, in rounds that are each routed and extracted before the ECO stage
-(specification, Clocking). Run 25 is run 20's routed database with that stage: lane 1's
-fast advance went from 0.325 ns to 0.427 ns, and the other figures are within a few
-picoseconds of run 20's.
+(specification, Clocking); that closed the clock report, which release 1.1 missed by
+25 ps on lane 1's fast advance. Release 1.3 adds clock gates cloned where their
+registers stand beyond an SRAM pair, which takes the clock spread at the registers from
+1.657 to 1.289 ns slow and the port skew in `shift` from 1.09 to 0.70 ns.
 
 One target of the closure work stays open (`signoff/pending`): the clock spread at the
-registers is 1.657 ns slow on run 25, against run 8's 0.39 ns, from registers behind
-branches that cross an SRAM pair. It is no check of the specification's; hold, port
-skew and clock slew pass in sign-off.
+registers, 1.289 ns slow on run 26 against run 8's 0.39 ns. It is no check of the
+specification's; hold, port skew and clock slew pass in sign-off.
 
 `make handoff` built and read back the hand-off views from the same database (43 of 43
 checks). `signoff run signoff/dfe.toml --release` on the same database, with its own
-output folder, also gave SIGNOFF PASS (31 checks, `record` among them).
+output folder, also gave SIGNOFF PASS (31 checks, `record` among them). Release 1.2's
+database passed the same two (43 of 43 checks; 31 checks).
 
 Runs and their commits: runs 16 and 17 are the release 1.0 RTL with shared tie cells,
 run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c); run 18 rebuilt
 run 17's files (6adff71); runs 19 to 24 try the clock tree's placement on the same RTL,
 run 21 with the files of 3212e02 and run 20 with those of 4064722; run 25 is run 20's
-routed database with the SRAM taps set again (a73009b), and run 26 tries clock gates
-cloned by SRAM channel (not in the flow). Records are in `runs/` (`runs/r18_clock_wires.rst`
+routed database with the SRAM taps set again (a73009b), and run 26 adds the clock gate
+clones from run 20's placement (9aede00). Records are in `runs/` (`runs/r18_clock_wires.rst`
 for runs 18 to 24, `runs/r25_sram_taps.rst` for runs 25 and 26), the table of runs in
-`runs/runs.rst`. CI (`bash .ci/run`) last passed with an empty HOME on a clean clone
-of 52f2188 (8 of 8 steps); it has not yet run on release 1.2's files.
+`runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on a clean clone of
+0f2cd38 (8 of 8 steps), which holds release 1.3's files.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | +0.448 ns in `func` (34,574 timed endpoints); +0.153 ns at global route | `make signoff`, run 25 (a73009b) | met |
-| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 25 (a73009b) | met |
-| Hold, both modes, slow and fast | slack >= 0 | +0.003 ns (output hold at `scan_out[6]`, fast); registers +0.034 ns (fast), +0.110 ns (slow); 13 hold buffers from the ECO stage | `make signoff`, run 25 (a73009b) | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 1.082/1.083/1.030 ns slow, 0.454/0.427/0.473 ns fast (lanes 0/1/2); SRAM-input hold +0.076 ns fast, +0.221 ns slow | `make clock-report`, run 25 (a73009b) | met |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.657 ns slow, 0.867 ns fast (run 20: 1.659 ns; run 26, clock gates cloned by SRAM channel: 1.289 ns) | `make clock-report`, run 25 (a73009b) | open |
-| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 54 ps at the typical corner; largest clock fanout 8; port skew 0.486 ns in `func` (bar 0.5 ns), 1.09 ns in `shift` (bar 1.2 ns) | `make signoff`, run 25 (a73009b) | met |
-| Stalled standard-cell power | <= 15% of full load | 13.73% (10.105 of 73.578 mW; run 20: 13.75%) | `scripts/stalled_power.sh`, run 25 (a73009b) | met |
-| Static IR drop | <= 3% per rail | 0.158% VDD (1.89 mV), 0.112% VSS (1.34 mV) | `make signoff`, run 25 (a73009b) | met |
-| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 25 (a73009b) | met |
-| Antennas | none | none | `make signoff`, run 25 (a73009b) | met |
-| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 25 (a73009b) | met |
-| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 25 (a73009b) | met |
-| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 25 (a73009b) | met |
-| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 25 (a73009b) | met |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 25 (a73009b) | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 25 (a73009b) | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 25 (a73009b) | within the size bar |
-| Utilization over the L | 52% within one point | 52.58% (run 17 at 400 um wires: 53.39%) | `make utilization`, run 25 (a73009b) | met |
+| Core clock, setup at the slow corner | slack >= 0 | +0.421 ns in `func` (34,574 timed endpoints); +0.011 ns at global route | `make signoff`, run 26 (9aede00) | met |
+| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 26 (9aede00) | met |
+| Hold, both modes, slow and fast | slack >= 0 | +0.004 ns (`core_mu_ffe[3]` to `core_mu_ffe[2]`, fast, both modes); +0.151 ns slow; output hold +0.103 ns fast; 1 hold buffer from the ECO stage | `make signoff`, run 26 (9aede00) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 0.982/0.978/1.093 ns slow, 0.370/0.421/0.434 ns fast (lanes 0/1/2); SRAM-input hold +0.064 ns fast, +0.159 ns slow | `make clock-report`, run 26 (9aede00) | met |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.289 ns slow, 0.559 ns fast (run 25, without the clones: 1.657 ns) | `make clock-report`, run 26 (9aede00) | open |
+| Clock slew at register and SRAM clock pins, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 53 ps at the typical corner; largest clock fanout 8; port skew 0.369 ns in `func` (bar 0.5 ns), 0.698 ns in `shift` (bar 1.2 ns) | `make signoff`, run 26 (9aede00) | met |
+| Stalled standard-cell power | <= 15% of full load | 14.10% (10.385 of 73.672 mW; run 25: 13.73%) | `scripts/stalled_power.sh`, run 26 (9aede00) | met |
+| Static IR drop | <= 3% per rail | 0.213% VDD (2.56 mV), 0.122% VSS (1.46 mV) | `make signoff`, run 26 (9aede00) | met |
+| DRC, LVS, routing | clean | clean (DRC 3 of 3, LVS 10 of 10, routing 6 of 6) | `make signoff`, run 26 (9aede00) | met |
+| Antennas | none | none | `make signoff`, run 26 (9aede00) | met |
+| Electrical | Liberty and SDC limits, a buffer at each port | met (19 of 19) | `make signoff`, run 26 (9aede00) | met |
+| Clock-domain crossings | every crossing by a listed scheme | 62 crossings, all listed; the core reset through two synchronizer stages | `make signoff`, run 26 (9aede00) | met |
+| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, `make signoff`, run 26 (9aede00) | met |
+| Bit-exact against the model | identical | identical in every bench run and gate-level run | `make signoff`, run 26 (9aede00) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `make signoff`, run 26 (9aede00) | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make signoff`, run 26 (9aede00) | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis, 5,646 registers | `make signoff`, run 26 (9aede00) | within the size bar |
+| Utilization over the L | 52% within one point | 52.74% (run 25: 52.58%) | `make utilization`, run 26 (9aede00) | met |
 | Outline | die area 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 as a bounding box | floorplan, runs 9 to 26 (a9e25c1 on) | locked, met |
-| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 25 (a73009b) | met |
-| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 25 (a73009b) | met |
-| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 25 (a73009b) | met |
+| Scan shift through all eight chains | every chain shifts its length | 799 x 6, 794 and 58 flops, 5,646 of 5,646 on chains | `scripts/scan_shift.py`, run 26 (9aede00) | met |
+| Four-state run, control outputs known after reset | no X | none on the RTL and the final netlist | `scripts/fourstate.sh`, run 26 (9aede00) | met |
+| Sign-off (`signoff run signoff/dfe.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, run 26 (9aede00) | met |
 
 ## Repository
 
@@ -116,20 +118,21 @@ Closed:
 * The specification, the bit-exact model, the full RTL with three lanes and the
   self-checking testbench, with twelve runs including the requests that meet on one
   register or setting (`races`). Coverage is 100% of lines and branches and the
-  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 25, a73009b), both in CI.
+  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 26, 9aede00), both in CI.
 * The outline is a locked limit, and the floorplan takes the specification's fixed
   figures.
-* Sign-off: SIGNOFF PASS on run 25 (release 1.2, a73009b), run 20 (release 1.1,
-  4064722) and run 17 (release 1.0, f60463c), with setup, hold, recovery and removal met in both modes at every corner,
+* Sign-off: SIGNOFF PASS on run 26 (release 1.3, 9aede00), run 25 (release 1.2,
+  a73009b), run 20 (release 1.1, 4064722) and run 17 (release 1.0, f60463c), with setup,
+  hold, recovery and removal met in both modes at every corner,
   DRC, LVS, antennas, IR drop, crossings, equivalence and the gate-level runs clean.
   Run 18 rebuilt run 17's files and reproduced its figures; version 1.6d of `signoff`
   passed it as well (with its own `--out`; `rebuilt` failed there only because the
   power sources view that `make signoff` builds first had not been built).
-* The project's own checks all pass on run 25 (a73009b), the clock report among them:
-  the SRAM clock taps are set again on the extracted routed database, in rounds that are
-  each routed and extracted, and lane 1's fast advance went from 0.325 ns (run 20) to
-  0.427 ns (`runs/r25_sram_taps.rst`).
-* Utilization: 52.58% on runs 20 (4064722) and 25 (a73009b), within its target. The 600 um wire limit
+* The project's own checks all pass on runs 25 (a73009b) and 26 (9aede00), the clock
+  report among them: the SRAM clock taps are set again on the extracted routed
+  database, in rounds that are each routed and extracted, and lane 1's fast advance
+  went from 0.325 ns (run 20) to 0.427 ns on run 25 (`runs/r25_sram_taps.rst`).
+* Utilization: 52.74% on run 26 (9aede00), within its target. The 600 um wire limit
   had failed port skew in run 16, because a group of lane 0 registers sat behind a
   clock net of 0.38 pF that the tree's placement had left between levels; every tree
   buffer now moves to the mean of its loads and its driver (`runs/r18_clock_wires.rst`).
@@ -138,21 +141,22 @@ Closed:
 * Setup: the hub's adders and products in carry-save form and the squarer's operand
   register closed the paths that run 13 (44315c0) missed by 0.328 ns: +0.448 ns on run
   20 (4064722) (`runs/r14_carry_save.rst`, `runs/r15_reset_ties.rst`).
-* Stalled power: 13.73% of full load on run 25 (a73009b).
+* Stalled power: 14.10% of full load on run 26 (9aede00).
 * `make handoff` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
-  Liberty models from run 25's final database (a73009b): 43 of 43 checks pass.
+  Liberty models from the final databases of runs 25 (a73009b) and 26 (9aede00): 43 of
+  43 checks pass on each.
 
 Open (each with its figure in `signoff/pending`):
 
-* Clock spread at the registers: 1.657 ns slow and 0.867 ns fast on run 25 (a73009b),
+* Clock spread at the registers: 1.289 ns slow and 0.559 ns fast on run 26 (9aede00),
   against run 8's 0.39 ns. The latest registers sit behind branches of the lanes' gated
   trees that cross an SRAM pair, since each lane's two SRAMs stand in different columns,
   and the balancing chains are set on placement estimates, which read the spread at a
   third of the extracted figure (run 20). Five attempts are in the records: the smoothed
   tree (run 20), repeaters on long clock wires (run 21), the keep-out edge chosen by
   wire (run 23), taps off long wires (run 24) and clock gates cloned by SRAM channel
-  (run 26: 1.289 ns slow on its final database, with the clock report passing; it is
-  not yet signed off). Hold, port skew and clock slew pass in sign-off on the same database.
+  (run 26, in release 1.3: from 1.657 to 1.289 ns). Hold, port skew and clock slew pass
+  in sign-off on the same database.
 * The ECO stage cannot repair setup: `repair_timing -setup` stops with a segmentation
   fault (GlobalRouter::addDirtyNet under swapMaster) or RSZ-0074 on the routed
   database, so setup is closed before routing.
@@ -183,12 +187,13 @@ Known weaknesses of the tests and checks:
   margins come from those offsets, not from a better estimate. The placement estimate
   of the clock tree reads the register latency 0.3 to 0.4 ns later than extraction on
   runs 17 to 21, from run 9's calibration.
-* Release 1.2 passes several sign-off bars by little: port skew in `func` 0.486 ns
-  against 0.5 ns (an early register-file flop, `core_quiet`), port skew in `shift`
-  1.09 ns against 1.2 ns (lane 1's `sample_stage` behind a branch across an SRAM
-  pair), output hold at `scan_out[6]` +0.003 ns at the fast corner, and the slew at
-  lane 2's SRAM input `B_DIN[4]` 0.587 ns against 0.595 ns at the slow corner. A
-  layout change can fail any of them.
+* Release 1.3 passes some sign-off bars by little: register hold +0.004 ns at the fast
+  corner (`core_mu_ffe[3]` to `core_mu_ffe[2]`, a scan path) and the slew at lane 2's
+  SRAM input `B_DIN[5]` 0.574 ns against 0.595 ns at the slow corner. A layout change
+  can fail either of them.
+* A lane whose SRAM advance is too small can only gain advance from a new tap. On run
+  26 the rounds tried eight for lane 0 and each was predicted to give less, so lane 0's
+  fast advance stays at 0.370 ns, 20 ps inside its window.
 * The SRAM tap rounds predict a new tap poorly: on run 25 a new tap's reroute of the
   old tap net moved the lane beside it by 0.30 ns where 0.02 ns was predicted, and only
   the next round's extraction showed it. The stage stops after three rounds, so a move
