@@ -1,5 +1,5 @@
 Runs 25 and 26: SRAM taps on extracted parasitics, clock gates cloned by channel
-===============================================================================
+================================================================================
 
 Release 1.1 (run 20) missed one of the project's own checks, the clock report: lane 1's
 SRAM clock advance was 0.325 ns at the fast corner, 25 ps under its 0.35 to 0.65 ns
