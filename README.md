@@ -45,8 +45,9 @@ run 21 with the files of 3212e02 and run 20 with those of 4064722; run 25 is run
 routed database with the SRAM taps set again (a73009b), and run 26 adds the clock gate
 clones from run 20's placement (9aede00). Records are in `runs/` (`runs/r18_clock_wires.rst`
 for runs 18 to 24, `runs/r25_sram_taps.rst` for runs 25 and 26), the table of runs in
-`runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on a clean clone of
-0f2cd38 (8 of 8 steps), which holds release 1.3's files.
+`runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on clean clones of
+0f2cd38 and 78d9916 (8 of 8 steps each), which hold release 1.3's files and, in
+78d9916, its records.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
