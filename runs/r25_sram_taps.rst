@@ -41,6 +41,11 @@ with ``make signoff``:
 - a73009b, the same with ``_net`` appended to the buffers' net names: the release run
   below.
 
+The two stopped versions wrote their final databases into the same build folder, and
+each was replaced by the next version's stages, so only the release run's final
+database has a picture (below); their figures above come from the clock report and the
+SPEFs read before the folder was rebuilt.
+
 Round by round in the release run (``build/dfe25/reports/5_2_sram_taps_*.txt``)::
 
   round 1  lane 0 1.082/0.453  lane 1 0.872/0.325  lane 2 0.990/0.390   (extracted)

@@ -168,7 +168,7 @@ Open (each with its figure in `signoff/pending`):
 
 Known weaknesses of the tests and checks:
 
-* One control mutant survives in run 20's sign-off: lane 1's `init_busy` losing its
+* One control mutant survives in the sign-off of runs 20, 25 and 26 (9aede00): lane 1's `init_busy` losing its
   reset (earlier draws also left `preread` in the same way). Both are nonzero only
   during the lanes' initialization, and a reset there repeats it with the same words,
   so no output shows the difference.
