@@ -85,7 +85,8 @@ A new request may start in the next cycle.
 Register    Address  Access  Reset      Fields
 ==========  =======  ======  =========  ==============================================
 ``CTRL``    0x0      RW      0x0000     [1:0] ``qam`` (0 16-QAM, 1 64-QAM, 2 256-QAM,
-                                        3 1024-QAM), [2] ``freeze``
+                                        3 1024-QAM), [2] ``freeze``, [3] ``blind``
+                                        (from release 1.4)
 ``STEP``    0x1      RW      0x0022     [3:0] ``mu_ffe``, [7:4] ``mu_fbe``, step
                                         ``2**-(9+mu)``
 ``THRESH``  0x2      RW      0x0300     [15:0] mode threshold ``T``, U2.14
@@ -133,8 +134,8 @@ Settings and slots
 The core takes every setting together at a slot boundary, so a setting applies to
 whole slots and the core never holds a mixture of two writes. After the ``reg_ack``
 of a write, a read of the same register returns the written value and the core holds
-it. Symbol ``n`` is sliced in slot ``n+1`` with the QAM order and threshold of that
-slot. The FFE words read in slot ``m`` are updated with ``mu_ffe`` and ``freeze`` of
+it. Symbol ``n`` is sliced in slot ``n+1`` with the QAM order, threshold and
+``blind`` of that slot. The FFE words read in slot ``m`` are updated with ``mu_ffe`` and ``freeze`` of
 slot ``m``, and the feedback update made in slot ``m`` uses ``mu_fbe`` and ``freeze``
 of slot ``m``. Each value travels with its word or symbol, so a change never splits
 one symbol's work.
@@ -155,13 +156,35 @@ the slot that consumed its pair. A read while the block is stalled after run slo
 ``STATUS.initialization`` is set once the lanes have written their words after the
 core reset, and stays set until the next core reset.
 
+Forced blind mode
+~~~~~~~~~~~~~~~~~
+
+``CTRL.blind`` returns the equalizer to blind mode without a core reset, so the FIFO,
+the output stream, the lane initialization and the direct taps are kept. While it is
+set, every symbol sliced in a run slot leaves the averaged power at 0xFFFF (``POWER``)
+and the next symbol in blind mode, so the conjugate and feedback coefficients are
+written to zero by the next updates and the direct taps adapt with the multimodulus
+error unless ``freeze`` is set. After ``blind`` is cleared, the average starts again
+from full scale, and decision-directed mode returns only once the error power has
+fallen below the threshold, as after a core reset.
+
+A stall slot changes nothing, so ``blind`` acts only in run slots. To restart
+acquisition:
+
+1. Write ``CTRL`` with ``blind`` set and the other fields unchanged.
+2. With samples flowing, read ``STATUS`` and ``POWER`` until a snapshot shows
+   ``STATUS[0]`` = 0 and ``POWER`` = 0xFFFF. This takes at least two run slots after
+   the slot of the take.
+3. Write ``CTRL`` with ``blind`` cleared.
+
 Requests that meet
 ------------------
 
 The port serves one request at a time, so two register accesses never overlap. The
 table gives the outcome wherever a request meets another request, a reset, a setting
 in use or the sample stream. The last column names the testbench run that checks it
-(``+test=NAME``).
+(``+test=NAME``). From release 1.4 the run ``blind_dd`` also holds the cases of the
+forced blind mode.
 
 ==========================================  ===================================================  ==============
 Case                                        Outcome                                              Run
@@ -223,6 +246,36 @@ configuration reset while samples flow      The sample path and the outputs run 
 both resets together                        Each domain runs its own sequence. The reload and    every run (at
                                             the load of the reset values happen once both        power-up)
                                             domains are out of reset.
+``blind`` set while the stream runs         Taken at one slot boundary between request and       ``blind_dd``     
+                                            ``reg_ack``. The symbol sliced in the first slot
+                                            after it leaves ``POWER`` at 0xFFFF and the next
+                                            symbol in blind mode.
+``blind`` written at a slot boundary with   Taken there and applied from the next run slot. A    ``blind_dd``   
+the stream stopped                          value set and cleared again before the stream
+                                            resumes never applies, and one held across the stop
+                                            applies from the first run slot after it.
+``blind`` with ``freeze``                   ``blind`` forces the mode and the power, and the     ``blind_dd``    
+                                            updates with a blind error write zero to every
+                                            conjugate and feedback coefficient. The direct taps
+                                            keep their values while ``freeze`` is set.
+``CTRL`` written during the core reset      Not acknowledged until the core has reloaded. The    ``blind_dd``        
+                                            held ``blind`` reaches the core with the reload and
+                                            applies from the first run slot after it.
+``CTRL`` written during the configuration   Not acknowledged until the release. The              ``blind_dd``       
+reset                                       configuration reset clears the held ``blind``, and
+                                            the core takes 0 with the other reset values at one
+                                            slot boundary after the release.
+read of ``STATUS`` or ``POWER`` against a   The port serves one request at a time. A snapshot    ``blind_dd``     
+write of ``blind``                          taken before the symbols sliced with ``blind`` have
+                                            been counted shows the old mode and power, and one
+                                            taken two run slots after the take or later shows
+                                            the forced ones. Which of them a read gets while
+                                            symbols are in flight is free.
+``blind`` taken in the slot in which the    ``blind`` wins: ``P`` is 0xFFFF after that symbol    ``blind_dd``    
+threshold would switch the mode             and the next symbol is in blind mode, whichever way
+                                            the threshold rules would have switched.
+``blind`` toggled while the sample stream   The output is the same as with a gap-free stream     ``blind_dd``  
+has random gaps                             that takes ``blind`` in the same run slots.
 ==========================================  ===================================================  ==============
 
 Once the lanes have initialized, a pair leaves a full FIFO at every slot boundary, so

@@ -7,9 +7,17 @@ and forms one soft symbol per 8-cycle slot from 24 fractionally spaced taps on t
 samples, 8 taps on their conjugates and 8 symbol-spaced feedback tap pairs on past
 decisions. It slices square 16- to 1024-QAM and adapts every coefficient by
 signed-error delayed LMS, blind (multimodulus) after reset and decision directed once
-the averaged error power falls below a threshold. The block is hardened in IHP SG13G2
-as one flat block named ``dfe`` with a 137.5 MHz core clock, eight 256x32 two-port
-SRAMs and about 33,000 standard cells.
+the averaged error power falls below a threshold. Firmware can force a return to
+blind mode through the ``blind`` setting. The block is hardened in IHP SG13G2 as one
+flat block named ``dfe`` with a 137.5 MHz core clock. It has three tap lanes, six
+256x32 two-port SRAMs and 42,754 standard cells after synthesis. The requirements
+planned four lanes, eight SRAMs and about 33,000 cells, and the lane count was set
+to three from the first synthesis.
+
+Release 1.4 adds the ``blind`` setting to release 1.3 as an ECO on release 1.3's
+routed database. The RTL in ``rtl/`` is release 1.3's, and the change to it, to the
+model and to the testbench is kept as patches in ``eco/``. This document describes
+release 1.4.
 
 This document is the reference for the RTL, the bit-exact Python model
 (``model/dfe_model.py``) and the testbench. Ports and registers are listed in the
@@ -173,8 +181,37 @@ the new ``P`` gives ``mode(n+1)``:
 * decision directed to blind when ``P >= T << 9``, compared at full width (25 bits)
 * otherwise ``mode(n+1) = mode(n)``
 
+The setting ``blind`` (``CTRL[3]``) overrides both rules. When ``blind`` of the slot
+that slices symbol ``n`` is set, ``P`` after symbol ``n`` is ``2**24 - 1`` in place of
+the update above, and ``mode(n+1)`` is blind. ``blind`` and ``T`` of that slot are
+always used together.
+
 The update error of symbol ``n`` is ``e(n) = e_dd(n)`` in decision-directed mode and
 ``e_mma(n)`` in blind mode.
+
+Forced blind mode
+~~~~~~~~~~~~~~~~~
+
+``blind`` restarts acquisition without the core reset, which would also empty the
+FIFO, restart the pair count and the lane initialization, drop output symbols and
+return every coefficient to the center spike. Everything else follows from the rules
+above. The updates that use the error of a blind-mode symbol write zero to every
+conjugate and feedback coefficient, whatever ``freeze`` is, and the direct taps adapt
+with the multimodulus error unless ``freeze`` is set. While ``blind`` stays set, ``P``
+reads ``2**24 - 1`` after every symbol. Once it is cleared, the average starts again
+from ``2**24 - 1``, so decision-directed mode returns only when the error power has
+fallen below ``T << 8``, as after a core reset but with the direct taps kept.
+
+A stall slot slices nothing and changes nothing, so ``blind`` acts only in run
+slots, like every other setting. A value that is set and cleared again while the
+stream is stopped never applies. To restart acquisition, firmware keeps ``blind``
+set until a snapshot taken with samples flowing shows ``STATUS[0]`` = 0 and
+``POWER`` = 0xFFFF, and then clears it. The symbols after that snapshot stay in blind mode until
+the average has fallen again, so the conjugate and feedback coefficients are cleared
+by the next updates even when ``blind`` is cleared at once.
+
+If ``blind`` of slot ``n+1`` is set in the same slot in which ``P`` would have
+switched the mode by the threshold rules, ``blind`` wins in both directions.
 
 Error quantizer
 ---------------
@@ -237,8 +274,8 @@ Settings and slots
 A setting written through the register port is taken by the core at a slot boundary,
 so it applies to whole slots. "The settings of slot ``m``" are those taken at or
 before the boundary that opens slot ``m``. Symbol ``n`` is sliced in slot ``n+1`` and
-uses the QAM order and threshold of slot ``n+1`` for its decision, its errors, its
-power and its mode. The FFE words read in slot ``n`` use ``mu_ffe`` and ``freeze`` of
+uses the QAM order, threshold and ``blind`` of slot ``n+1`` for its decision, its
+errors, its power and its mode. The FFE words read in slot ``n`` use ``mu_ffe`` and ``freeze`` of
 slot ``n``. The feedback update made in slot ``n+1`` uses ``mu_fbe`` and ``freeze``
 of slot ``n+1``. Each value travels with its word or symbol through the pipeline, so
 a change never splits one symbol's work.
@@ -635,8 +672,8 @@ Errors, error power and mode
 
 One squarer serves both the multimodulus error and the error power. Its operand
 register is loaded a cycle ahead of its first stage, and one carry chain follows the
-first stage. The multimodulus constant is that of slot ``n+1``, and the threshold is
-taken by the edge that closes cycle 7 of slot ``n+1``. For symbol ``n``:
+first stage. The multimodulus constant is that of slot ``n+1``, and the threshold and
+``blind`` are taken together by the edge that closes cycle 7 of slot ``n+1``. For symbol ``n``:
 
 =========================  ================================================================
 Edge that closes           Loads
@@ -644,14 +681,15 @@ Edge that closes           Loads
 cycle 5 of slot n+1        squarer operand, ``z_re``
 cycle 6 of slot n+1        squarer first stage, ``z_re``; squarer operand, ``z_im``
 cycle 7 of slot n+1        squarer first stage, ``z_im``; squarer operand, ``e_dd_re``;
-                           ``q_re - gamma``; threshold
+                           ``q_re - gamma``; threshold and ``blind``
 cycle 0 of slot n+2        squarer first stage, ``e_dd_re``; squarer operand, ``e_dd_im``;
                            ``q_im - gamma``; ``e_mma_re``
 cycle 1 of slot n+2        squarer first stage, ``e_dd_re**2 + e_dd_im**2``; ``e_mma_im``;
                            ``mu_ffe`` of slot n+2 (the step size)
 cycle 2 of slot n+2        ``pw(n)``; quantized ``e(n)`` with ``freeze`` of slot n+2 (the
                            update bundle)
-cycle 3 of slot n+2        averaged power ``P`` including ``pw(n)``
+cycle 3 of slot n+2        averaged power ``P`` including ``pw(n)``, or ``2**24 - 1``
+                           when ``blind`` is set
 cycle 4 of slot n+2        ``mode(n+1)``
 =========================  ================================================================
 
@@ -803,7 +841,7 @@ The register port runs on ``cfg_clk``. Addresses are 4 bits and data 16 bits.
 =======  ==========  ======  =========  ==============================================
 Address  Name        Access  Reset      Fields
 =======  ==========  ======  =========  ==============================================
-0x0      ``CTRL``    RW      0x0000     [1:0] ``qam``, [2] ``freeze``
+0x0      ``CTRL``    RW      0x0000     [1:0] ``qam``, [2] ``freeze``, [3] ``blind``
 0x1      ``STEP``    RW      0x0022     [3:0] ``mu_ffe``, [7:4] ``mu_fbe``
 0x2      ``THRESH``  RW      0x0300     [15:0] mode threshold ``T`` (U2.14)
 0x8      ``STATUS``  R/W1C   0x0000     [0] decision-directed mode, [1] FIFO overflow
@@ -838,11 +876,13 @@ Register file and crossings
 
 The register file holds every setting twice. The held value sits in the
 configuration domain and is written by the port. The core copy sits in the core
-domain and is what the hub uses (``core_qam``, ``core_freeze``, ``core_mu_ffe``,
-``core_mu_fbe``, ``core_thresh``). The core copy is loaded from the held values
-only at a slot boundary, that is at the ``clk`` edge that ends a cycle with
-``slot_last`` high, and always as a whole: every load copies all five fields
-together, so the core never holds a mixture of two writes.
+domain and is what the hub uses (``core_qam``, ``core_freeze``, ``core_blind``,
+``core_mu_ffe``, ``core_mu_fbe``, ``core_thresh``). The core copy is loaded from the
+held values only at a slot boundary, that is at the ``clk`` edge that ends a cycle
+with ``slot_last`` high, and always as a whole: every load copies all six fields
+together, so the core never holds a mixture of two writes. ``blind`` is held in
+``u_regfile.held_blind`` and copied to ``u_regfile.core_blind``, and the error unit
+takes its per-symbol copy ``u_error.symbol_blind`` with the threshold.
 
 Three kinds of event cross between the domains:
 
