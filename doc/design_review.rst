@@ -211,3 +211,151 @@ of the core reset ran through 33 buffers in series and missed recovery by 2.127 
        every corner. On a copy of ``dfe_reset_sync`` whose last release flop loads
        from the one before it, a cycle late, the assertion stops every one of the
        twelve bench runs at the first release ("reset release copies differ").
+
+Forced blind mode (release 1.4)
+-------------------------------
+
+One reviewer who had no part in the change read the requirements, the plan's section
+on the change, and the released specification and RTL of the mode, the averaged power
+and the register file, and worked the cases below through the new text of the
+specification and the interface description. Rows 15 and 16 were found when the plan
+of the change was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 15
+     - The stream stops after run slot m-1, and ``CTRL`` is written with ``blind`` set
+       and then cleared. Both writes are taken at boundaries of stall slots and both
+       are acknowledged. Slot m runs with ``blind`` at 0, the per-symbol copy never
+       sees a 1, and the block stays decision directed with its conjugate and
+       feedback taps.
+     - serious
+     - ``blind`` acts only in run slots, like every setting, and the interface says
+       so. It gives the restart sequence, in which ``blind`` is kept set until a
+       snapshot taken with samples flowing shows ``STATUS[0]`` = 0 and ``POWER`` =
+       0xFFFF.
+     - Run ``blind_dd``, stall cases. A value set and cleared during a stall changes
+       nothing, and a value held across a stall applies from the first run slot
+       after it.
+     - open
+   * - 16
+     - The new nets need buffers that the flow's repair can't place on a routed
+       database. ``u_error.symbol_blind`` drives the 24 gates that force the
+       average and the mode clear, about 25 loads against the fanout limit of 8.
+       ``repair_design`` stops at RSZ-0074 and ``repair_timing -setup`` crashes on
+       this flow's routed databases (runs 8 and 10). In release 1.3's final database
+       the threshold copy, the averaged power and the mode flop lie within about
+       150 um of the register file's core copy, so the new nets are short and hold
+       is the risk. Their sister path from ``core_thresh`` to the threshold copy
+       has +0.083 ns of hold slack at the fast corner in run 26's sign-off.
+     - serious
+     - The ECO script inserts its own repeaters and fanout buffers at computed
+       points, chooses each new cell's drive strength when it is inserted, resizes
+       no existing cell, and checks setup and hold by static timing before the
+       incremental route. These cells count in the cell budget.
+     - The ECO's run record with its timing before the route, and sign-off of the
+       ECO database (setup and hold at both corners, fanout and slew, cells added).
+     - open
+   * - 17
+     - The ECO finds its objects by their RTL names, but synthesis renamed them in
+       release 1.3's database. Bits 23 to 8 of ``average`` are ``power[15:0]``,
+       the threshold copy is ``u_error.state[25]`` to ``[40]``, and the mode flop
+       is ``dd``. A query for ``u_error.average`` finds 8 of the 24 bits, so a
+       blind symbol would leave ``POWER`` unforced, and a query for
+       ``u_error.symbol_thresh`` finds no flop to place the new copy beside.
+     - minor
+     - The ECO script takes the 24 bits of the average as the sinks of the gated
+       clock ``u_error.average_clk``, and the threshold copy and its clock as the
+       sinks of ``u_error.thresh_clk``. It checks both counts (24 and 16) before it
+       inserts anything.
+     - Equivalence of the ECO database against the netlist of the patched RTL in
+       the ECO's sign-off, and run ``blind_dd`` on the ECO netlist.
+     - open
+   * - 18
+     - The interface row for ``CTRL`` written during the core reset says that the
+       held ``blind`` reaches the core with the reload. While the reload request
+       is seen, the take handshake is not idle, so the write has not yet updated
+       the held value. With ``blind`` held at 1 and ``CTRL`` written with
+       ``blind`` = 0 during the reset, the reload carries the 1, and the 0 is taken
+       at a later slot boundary. The row also contradicts the row for a core access
+       raised during the core reset.
+     - minor
+     - The row states that the reload carries the value held before the write, and
+       that the written ``blind`` is taken at a later slot boundary and applies
+       from there.
+     - Run ``blind_dd``, core reset case, with the core copy checked after the
+       reload and after the write's own take.
+     - open
+   * - 19
+     - The interface row for ``CTRL`` written during the configuration reset ends
+       with the core taking 0 after the release. The request is still held then, so
+       it is served after that load, and a write of ``blind`` = 1 is taken at a
+       later boundary. A testbench written from the row expects ``blind`` to stay
+       0.
+     - minor
+     - The row adds that the write is then served and that its ``blind`` applies
+       from the slot boundary of its own take.
+     - Run ``blind_dd``, configuration reset case, with the write held across the
+       release.
+     - open
+   * - 20
+     - A channel or QAM change is one of the two reasons for the setting, but the
+       restart sequence keeps the other fields of ``CTRL`` unchanged and gives no
+       place for the new order. Written after the sequence, the order arrives
+       while the average falls from full scale. The multimodulus errors then use
+       the old order's ``gamma``, or decision-directed mode returns with the old
+       order's decisions. Written with ``blind``, the symbol sliced in the first
+       slot after the take uses the new order in its previous mode, and no row
+       gives that outcome.
+     - minor
+     - The first step of the sequence writes the new order together with
+       ``blind``. The interface gives the outcome of that write in the sequence and
+       in a new row of the table of requests that meet.
+     - Run ``blind_dd``, a case that changes the QAM order with ``blind`` set, from
+       a decision-directed start.
+     - open
+   * - 21
+     - The opening of the specification now gives three tap lanes but still counts
+       24 taps on the samples and 8 on their conjugates. With three lanes the tap
+       map has 18 and 6.
+     - minor
+     - The opening gives 18 and 6 taps, and 24 and 8 for four lanes.
+     - None needed beyond the text. The tap map table is unchanged.
+     - open
+   * - 22
+     - The table of hub clock gates still names only the threshold under the gate
+       of cycle 7, while the error unit's pipeline table loads the threshold and
+       ``blind`` together. A reader who takes ``symbol_blind`` off that gate loses
+       the rule that a stall slot changes no state.
+     - minor
+     - The row of the error unit's gates names ``pw``, and the threshold with
+       ``blind``, in cycles 2 and 7.
+     - The error unit's assertion that a stall slot changes no state, with
+       ``symbol_blind`` in its state, and run ``blind_dd``, stall cases.
+     - open
+   * - 23
+     - The three new flops are scan flops in chains of their own domains, so chain 7
+       and one or two ``clk`` chains grow by one flop. The integration notes give
+       the chain lengths of release 1.3 (799, 794 and 58), and patterns built from
+       them for release 1.4 shift one bit short on those chains.
+     - minor
+     - The integration notes give the chain lengths of the ECO database for release
+       1.4.
+     - The scan shift simulation through every chain of the ECO database.
+     - open
+
+The budgets were recomputed without a further fault. In run 26's sign-off the paths
+into the averaged power keep at least 1.595 ns of setup slack at the slow corner, far
+more than one forcing gate takes. The added cells come to about 40 to 50 (three
+flip-flops, a tie cell, 24 forcing gates, the mode clear, the next-state and readback
+gates, three or four fanout buffers and a few hold cells), within the 100 allowed.
+``held_blind`` crosses as held data under the take and reload enables, as the other
+held values do.

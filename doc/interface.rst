@@ -171,11 +171,16 @@ fallen below the threshold, as after a core reset.
 A stall slot changes nothing, so ``blind`` acts only in run slots. To restart
 acquisition:
 
-1. Write ``CTRL`` with ``blind`` set and the other fields unchanged.
+1. Write ``CTRL`` with ``blind`` set, and with the new QAM order if the order
+   changes. The other fields are kept.
 2. With samples flowing, read ``STATUS`` and ``POWER`` until a snapshot shows
    ``STATUS[0]`` = 0 and ``POWER`` = 0xFFFF. This takes at least two run slots after
    the slot of the take.
 3. Write ``CTRL`` with ``blind`` cleared.
+
+When the QAM order changes in the same write, the symbol sliced in the first slot
+after the take uses the new order in its previous mode, so it can make one
+decision-directed update with the new order before the blind errors follow.
 
 Requests that meet
 ------------------
@@ -258,19 +263,26 @@ the stream stopped                          value set and cleared again before t
                                             updates with a blind error write zero to every
                                             conjugate and feedback coefficient. The direct taps
                                             keep their values while ``freeze`` is set.
-``CTRL`` written during the core reset      Not acknowledged until the core has reloaded. The    ``blind_dd``        
-                                            held ``blind`` reaches the core with the reload and
-                                            applies from the first run slot after it.
-``CTRL`` written during the configuration   Not acknowledged until the release. The              ``blind_dd``       
+``CTRL`` written during the core reset      Not acknowledged until the core has reloaded. The    ``blind_dd``
+                                            reload carries the ``blind`` held before the write,
+                                            and the written value is taken at a later slot
+                                            boundary and applies from there.
+``CTRL`` written during the configuration   Not acknowledged until the release. The              ``blind_dd``
 reset                                       configuration reset clears the held ``blind``, and
                                             the core takes 0 with the other reset values at one
-                                            slot boundary after the release.
+                                            slot boundary after the release. The write is then
+                                            served, and its ``blind`` is taken at a later slot
+                                            boundary and applies from there.
 read of ``STATUS`` or ``POWER`` against a   The port serves one request at a time. A snapshot    ``blind_dd``     
 write of ``blind``                          taken before the symbols sliced with ``blind`` have
                                             been counted shows the old mode and power, and one
                                             taken two run slots after the take or later shows
                                             the forced ones. Which of them a read gets while
                                             symbols are in flight is free.
+``blind`` set with a new QAM order          Both are taken at one slot boundary. The symbol      ``blind_dd``
+                                            sliced in the first slot after it is sliced with the
+                                            new order in its previous mode, and the next symbols
+                                            are in blind mode.
 ``blind`` taken in the slot in which the    ``blind`` wins: ``P`` is 0xFFFF after that symbol    ``blind_dd``    
 threshold would switch the mode             and the next symbol is in blind mode, whichever way
                                             the threshold rules would have switched.

@@ -3,9 +3,9 @@ Greenling-DFE specification
 
 Greenling-DFE is the equalizer of a single-carrier microwave backhaul modem with a
 20 MHz channel and up to 1024-QAM. It takes complex 10-bit samples at two per symbol
-and forms one soft symbol per 8-cycle slot from 24 fractionally spaced taps on the
-samples, 8 taps on their conjugates and 8 symbol-spaced feedback tap pairs on past
-decisions. It slices square 16- to 1024-QAM and adapts every coefficient by
+and forms one soft symbol per 8-cycle slot from 18 fractionally spaced taps on the
+samples, 6 taps on their conjugates and 8 symbol-spaced feedback tap pairs on past
+decisions (24 and 8 with four lanes). It slices square 16- to 1024-QAM and adapts every coefficient by
 signed-error delayed LMS, blind (multimodulus) after reset and decision directed once
 the averaged error power falls below a threshold. Firmware can force a return to
 blind mode through the ``blind`` setting. The block is hardened in IHP SG13G2 as one
@@ -784,7 +784,7 @@ error unit             squarer operand                          5, 6, 7 and 0
 error unit             squarer first stage                      6, 7, 0 and 1
 error unit             ``q - gamma`` and its factor             7 and 0
 error unit             ``e_mma_re``, ``e_mma_im``               0, 1
-error unit             ``pw``, threshold                        2, 7
+error unit             ``pw``, threshold with ``blind``         2, 7
 error unit             ``P``                                    3, for a valid symbol
 quantizer              step size                                1
 quantizer              update bundle                            2
