@@ -251,15 +251,15 @@ configuration reset while samples flow      The sample path and the outputs run 
 both resets together                        Each domain runs its own sequence. The reload and    every run (at
                                             the load of the reset values happen once both        power-up)
                                             domains are out of reset.
-``blind`` set while the stream runs         Taken at one slot boundary between request and       ``blind_dd``     
+``blind`` set while the stream runs         Taken at one slot boundary between request and       ``blind_dd``
                                             ``reg_ack``. The symbol sliced in the first slot
                                             after it leaves ``POWER`` at 0xFFFF and the next
                                             symbol in blind mode.
-``blind`` written at a slot boundary with   Taken there and applied from the next run slot. A    ``blind_dd``   
+``blind`` written at a slot boundary with   Taken there and applied from the next run slot. A    ``blind_dd``
 the stream stopped                          value set and cleared again before the stream
                                             resumes never applies, and one held across the stop
                                             applies from the first run slot after it.
-``blind`` with ``freeze``                   ``blind`` forces the mode and the power, and the     ``blind_dd``    
+``blind`` with ``freeze``                   ``blind`` forces the mode and the power, and the     ``blind_dd``
                                             updates with a blind error write zero to every
                                             conjugate and feedback coefficient. The direct taps
                                             keep their values while ``freeze`` is set.
@@ -273,20 +273,20 @@ reset                                       configuration reset clears the held 
                                             slot boundary after the release. The write is then
                                             served, and its ``blind`` is taken at a later slot
                                             boundary and applies from there.
-read of ``STATUS`` or ``POWER`` against a   The port serves one request at a time. A snapshot    ``blind_dd``     
+read of ``STATUS`` or ``POWER`` against a   The port serves one request at a time. A snapshot    ``blind_dd``
 write of ``blind``                          taken before the symbols sliced with ``blind`` have
                                             been counted shows the old mode and power, and one
                                             taken two run slots after the take or later shows
                                             the forced ones. Which of them a read gets while
                                             symbols are in flight is free.
 ``blind`` set with a new QAM order          Both are taken at one slot boundary. The symbol      ``blind_dd``
-                                            sliced in the first slot after it is sliced with the
-                                            new order in its previous mode, and the next symbols
+                                            sliced in the first slot after it takes the new
+                                            order in its previous mode, and the next symbols
                                             are in blind mode.
-``blind`` taken in the slot in which the    ``blind`` wins: ``P`` is 0xFFFF after that symbol    ``blind_dd``    
+``blind`` taken in the slot in which the    ``blind`` wins: ``P`` is 0xFFFF after that symbol    ``blind_dd``
 threshold would switch the mode             and the next symbol is in blind mode, whichever way
                                             the threshold rules would have switched.
-``blind`` toggled while the sample stream   The output is the same as with a gap-free stream     ``blind_dd``  
+``blind`` toggled while the sample stream   The output is the same as with a gap-free stream     ``blind_dd``
 has random gaps                             that takes ``blind`` in the same run slots.
 ==========================================  ===================================================  ==============
 
