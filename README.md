@@ -51,7 +51,7 @@ for runs 18 to 24, `runs/r25_sram_taps.rst` for runs 25 and 26), the table of ru
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | +0.421 ns in `func` (34,574 timed endpoints); +0.011 ns at global route | `make signoff`, run 26 (9aede00) | met |
+| Core clock, setup at the slow corner | slack >= 0 | +0.421 ns in `func` (34,578 timed endpoints); +0.011 ns at global route | `make signoff`, run 26 (9aede00) | met |
 | Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | `make signoff`, run 26 (9aede00) | met |
 | Hold, both modes, slow and fast | slack >= 0 | +0.004 ns (`core_mu_ffe[3]` to `core_mu_ffe[2]`, fast, both modes); +0.151 ns slow; output hold +0.103 ns fast; 1 hold buffer from the ECO stage | `make signoff`, run 26 (9aede00) | met |
 | SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | routed and extracted: 0.982/0.978/1.093 ns slow, 0.370/0.421/0.434 ns fast (lanes 0/1/2); SRAM-input hold +0.064 ns fast, +0.159 ns slow | `make clock-report`, run 26 (9aede00) | met |
