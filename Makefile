@@ -21,7 +21,7 @@ LOGS = $(BUILD)/logs
 .PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
 .PHONY: signoff-frozen signoff-blind signoff-blind-command signoff-blind-fourstate signoff-blind-utilization signoff-blind-clock-report \
   signoff-blind-scan-shift signoff-blind-stalled-power handoff-lef-fails
-.PHONY: blind-src blind-synth blind-eco
+.PHONY: blind-src blind-synth blind-eco picture-eco
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails \
   ci-blind-model ci-blind-cases ci-blind-bench
 .DELETE_ON_ERROR:
@@ -187,7 +187,7 @@ $(BLIND)/eco.inputs: $(BLIND)/synth.inputs $(BUILD)/final.inputs FORCE
 	$(call inputs,$(BLIND)/synth.inputs $(BUILD)/final.inputs flow/eco_blind.tcl flow/eco_restore.tcl flow/eco_route.tcl flow/libraries.tcl flow/parasitics.tcl flow/extract.tcl scripts/net_growth.py constraints/func.sdc)
 
 $(BLIND)/final.inputs: $(BLIND)/eco.inputs FORCE
-	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
+	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/eco_report.tcl flow/stream.py)
 
 $(BLIND)/5_3_eco.odb: $(BLIND)/eco.inputs $(BUILD)/6_final.odb
 	ECO_START=$(BUILD) BUILD=$(BLIND) $(TIME) $(OPENROAD) flow/eco_blind.tcl > $(BLIND)/logs/5_3_eco.log 2>&1 || (tail -20 $(BLIND)/logs/5_3_eco.log; exit 1)
@@ -199,6 +199,8 @@ $(BLIND)/6_final.odb: $(BLIND)/final.inputs $(BLIND)/5_3_eco.odb
 	BUILD=$(BLIND) $(TIME) $(OPENROAD) flow/final.tcl > $(BLIND)/logs/6_final.log 2>&1 || (tail -20 $(BLIND)/logs/6_final.log; exit 1)
 	EXTRACT_DB=$(BLIND)/6_final.odb EXTRACT_SPEF=$(BLIND)/6_final.spef BUILD=$(BLIND) $(OPENROAD) flow/extract.tcl > $(BLIND)/logs/6_final_extract.log 2>&1 || (tail -20 $(BLIND)/logs/6_final_extract.log; exit 1)
 	BUILD=$(BLIND) $(OPENROAD) flow/final_report.tcl > $(BLIND)/logs/6_final_report.log 2>&1 || (tail -20 $(BLIND)/logs/6_final_report.log; exit 1)
+	BUILD=$(BLIND) $(OPENROAD) flow/eco_report.tcl > $(BLIND)/logs/6_final_eco_report.log 2>&1 || (tail -20 $(BLIND)/logs/6_final_eco_report.log; exit 1)
+	grep '^eco report:' $(BLIND)/logs/6_final_eco_report.log
 
 $(BLIND)/6_final.v $(BLIND)/6_final.def $(BLIND)/6_final.spef: $(BLIND)/6_final.odb ;
 
@@ -206,6 +208,12 @@ $(BLIND)/6_final.gds: $(BLIND)/6_final.odb
 	$(TIME) klayout -zz -r flow/stream.py -rd build=$(BLIND) > $(BLIND)/logs/6_stream.log 2>&1 || (tail -20 $(BLIND)/logs/6_stream.log; exit 1)
 
 blind-eco: $(BLIND)/6_final.gds
+
+# the ECO database's picture with its new cells highlighted, and a view of their region
+picture-eco: $(BLIND)/6_final.odb
+	PICTURE_DB=$(BLIND)/6_final.odb PICTURE_CELLS=$(BLIND)/reports/5_3_eco_cells.txt PICTURE=$(BLIND)/reports/layout.png \
+	  PICTURE_ZOOM=$(BLIND)/reports/layout_eco.png BUILD=$(BLIND) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/picture_eco.tcl > $(BLIND)/logs/picture.log 2>&1
 
 # continuous integration: every step runs, and the target fails if any of them failed
 CI_STEPS = model cases flow floorplan floorplan-fails bench fourstate early blind-model blind-cases blind-bench
@@ -369,9 +377,9 @@ PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/3_global.odb $(BUILD)/3_place.odb $
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE=$(BUILD)/reports/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# hand-off views to the modem top, each corner's model in a session of its own, from release
-# 1.3's database or with HANDOFF_SOURCE=$(BLIND) from the ECO's
-HANDOFF_SOURCE ?= $(BUILD)
+# hand-off views to the modem top, each corner's model in a session of its own, from the ECO's
+# database (release 1.4) or with HANDOFF_SOURCE=$(BUILD) from release 1.3's
+HANDOFF_SOURCE ?= $(BLIND)
 HANDOFF = $(HANDOFF_SOURCE)/handoff
 HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
 HANDOFF_TIME = /usr/bin/time -a -o $(HANDOFF_LOGS)/times.txt -f '$(@F) elapsed %e s, peak %M kB'

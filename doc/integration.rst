@@ -4,10 +4,13 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. Figures marked run 26 come from that run's final
-database and views: release 1.3 (commit 9aede00), signed off by ``make signoff`` from a
-clean checkout, with the project's own checks passing. The README lists what stays
-open in it. The pin positions are run 9's, and the floorplan has not changed since.
+in the block's northeast notch. The views of release 1.4 come from run 27's final
+database, which is release 1.3's (run 26, commit 9aede00) with the ``blind`` setting
+added by an ECO (specification, ECO of release 1.4). The ECO changed no port, pin,
+outline or obstruction: ``make handoff`` compares the abstract with release 1.3's. Figures
+marked run 26 are release 1.3's and hold for release 1.4 where the table says so, and
+figures marked run 27 come from the ECO's database. The README lists what stays open.
+The pin positions are run 9's, and the floorplan has not changed since.
 
 Outline and notch
 -----------------
@@ -94,7 +97,7 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (rise, then
 fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
-0.98 to 1.09 ns ahead of their lane's registers at the slow corner (run 26).
+0.98 to 1.09 ns ahead of their lane's registers at the slow corner (runs 26 and 27).
 
 ==========  =============  ===============  ===============  ===============  ===============
 Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
@@ -113,14 +116,16 @@ port budgets count from it.
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,588   2.433  3.166  3.722  1.289
-``clk``      fast    5,588   1.023  1.313  1.581  0.559
-``cfg_clk``  slow    58      0.432  0.439  0.451  0.019
-``cfg_clk``  fast    58      0.182  0.185  0.190  0.008
+``clk``      slow    5,590   2.433  3.166  3.722  1.289
+``clk``      fast    5,590   1.023  1.313  1.581  0.559
+``cfg_clk``  slow    59      0.432  0.441  0.455  0.023
+``cfg_clk``  fast    59      0.182  0.186  0.190  0.008
 ===========  ======  ======  =====  =====  =====  =====
 
-Both tables are from run 26. The pin capacitance of ``clk`` is that of the port's
-buffer and its wire to the tree's root.
+The insertion table is from run 27's views, and it equals run 26's to the picosecond.
+The arrival table is from run 27's clock report; the ECO's three flops hang on
+existing leaves. The pin capacitance of ``clk`` is that of the port's buffer and its
+wire to the tree's root.
 
 Supply
 ------
@@ -188,12 +193,17 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 26)
+Chain  Clock port   Input            Output            Flops (run 27)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   794
-7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   58
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   796
+7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   59
 =====  ===========  ===============  ================  ==============
+
+The ECO of release 1.4 put ``core_blind`` and ``u_error.symbol_blind`` into chain 6 and
+``u_regfile.held_blind`` into chain 7, each inside the chain, so every chain's first and
+last flop are those of release 1.3 (chains 6 and 7 had 794 and 58 flops there). A
+tester's patterns for release 1.3 must be regenerated for these two chains.
 
 ============  =============  ===========  ======================================
 Operation     ``test_mode``  ``scan_en``  Effect

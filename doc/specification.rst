@@ -1232,6 +1232,47 @@ fast, 1.32 V       about 0.5   0.35 to 0.65 ns
 Timing repair after the tree reads the constraints again, so the port budgets count
 from the propagated clock.
 
+ECO of release 1.4
+------------------
+
+Release 1.4 is release 1.3's final database with the ``blind`` setting added by
+``flow/eco_blind.tcl``. Release 1.3's RTL and scripts are unchanged, so ``make`` still
+rebuilds its database, and the ECO starts from that database. The RTL change is
+``eco/01_rtl.patch``, synthesized alone as the reference for equivalence.
+
+The three new flops are ``u_regfile.held_blind``, ``core_blind`` and
+``u_error.symbol_blind``. Each copies a template register of the same kind
+(``held_freeze``, ``core_thresh[0]`` and the threshold copy of ``core_thresh[0]``): its
+cell, its clock leaf (or a sibling leaf with a load to spare), its reset and a scan
+enable nearby, and the gates of the template's fan-in that depend on the changed
+sources. An existing gate with the same function of the same sources is used again. Each
+new flop joins its template's scan chain just ahead of the template, so that no chain's
+first or last flop and no port register changes. The forced average and mode and the
+``CTRL`` readback are gates in front of the D pins of the 24 average flops, ``dd`` and
+``reg_rdata[3]``. ``dd``'s enable is not decoded again. The script finds the net that
+carries it in ``dd``'s fan-in by evaluating the candidates over every value of its
+five source registers.
+
+A net over the fanout limit of 8 hands its loads to buffers in groups of seven, and a
+net whose loads lie more than 400 um from its driver gets repeaters at equal steps. A
+new flop whose hold slack reads under 0.15 ns on placement estimates gets a delay cell
+in front of D. Each new cell is placed in the row nearest its target, on a run of
+filler cells of exactly its width, so no existing cell moves and no cell is resized.
+The paths through the new cells must show 0.3 ns of setup slack and 0.05 ns of hold
+slack, in both modes, on placement estimates before the route, or the stage stops.
+
+The route is incremental, with the existing routes kept. The detailed router also
+redoes the tapered pin connections of clock nets with a non-default rule across the
+die, which the ECO does not need. A changed net whose change lies more than 5 um from
+every change that stays is therefore given its signed-off wire again. The layout there
+is then release 1.3's. Antennas are checked and repaired if needed, and the database
+is extracted as every other.
+
+The ECO's own sign-off configuration, ``signoff/dfe_blind.toml``, has the same locked
+limits, a ``[frozen]`` table against release 1.3's final database (ports, placement,
+pins, pin order and outline) and the ECO's bounds: at most 100 cells added, none removed
+or moved, and at most 200 nets rerouted.
+
 Parasitics
 ----------
 

@@ -1,8 +1,8 @@
 # The incremental detailed route also reroutes nets far from the ECO's cells: it redoes
 # the tapered pin connections of the clock nets with a non-default rule all over the die
-# (133 such nets besides the 90 that the ECO changed, in the first trial of run 27). Those wires are put back as
-# the signed-off database has them, wherever none of the changes that stay comes within
-# the margin of theirs, so that the layout there is release 1.3's again.
+# (run 27: 134 nets besides the 90 that the ECO changed). Those wires are put back as the
+# signed-off database has them, wherever none of the changes that stay comes within the
+# margin of theirs, so that the layout there is release 1.3's again.
 
 # a net's wire as a list of items, each an opcode with its values, in names that both
 # databases share
