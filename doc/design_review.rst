@@ -242,10 +242,10 @@ of the change was reviewed.
        so. It gives the restart sequence, in which ``blind`` is kept set until a
        snapshot taken with samples flowing shows ``STATUS[0]`` = 0 and ``POWER`` =
        0xFFFF.
-     - Run ``blind_dd``, stall cases. A value set and cleared during a stall changes
-       nothing, and a value held across a stall applies from the first run slot
-       after it.
-     - open
+     - Run ``blind_dd``, case ``blind_restart``: a value set and cleared while the
+       stream is stopped changes nothing, and a value held across a stop applies
+       from the first run slot after it.
+     - closed by run 27
    * - 16
      - The new nets need buffers that the flow's repair can't place on a routed
        database. ``u_error.symbol_blind`` drives the 24 gates that force the
@@ -263,7 +263,7 @@ of the change was reviewed.
        incremental route. These cells count in the cell budget.
      - The ECO's run record with its timing before the route, and sign-off of the
        ECO database (setup and hold at both corners, fanout and slew, cells added).
-     - open
+     - closed by run 27
    * - 17
      - The ECO finds its objects by their RTL names, but synthesis renamed them in
        release 1.3's database. Bits 23 to 8 of ``average`` are ``power[15:0]``,
@@ -272,13 +272,13 @@ of the change was reviewed.
        blind symbol would leave ``POWER`` unforced, and a query for
        ``u_error.symbol_thresh`` finds no flop to place the new copy beside.
      - minor
-     - The ECO script takes the 24 bits of the average as the sinks of the gated
-       clock ``u_error.average_clk``, and the threshold copy and its clock as the
-       sinks of ``u_error.thresh_clk``. It checks both counts (24 and 16) before it
-       inserts anything.
+     - The ECO script takes the bits of the average as the flops behind the gate
+       ``u_error.u_average_gate`` and stops unless there are 24. It takes the
+       threshold copy of ``core_thresh[0]`` as the flop behind
+       ``u_error.u_thresh_gate`` whose D comes from ``core_thresh[0]``.
      - Equivalence of the ECO database against the netlist of the patched RTL in
-       the ECO's sign-off, and run ``blind_dd`` on the ECO netlist.
-     - open
+       the ECO's sign-off, and run ``blind_dd`` in its gate-level runs.
+     - closed by run 27
    * - 18
      - The interface row for ``CTRL`` written during the core reset says that the
        held ``blind`` reaches the core with the reload. While the reload request
@@ -291,9 +291,8 @@ of the change was reviewed.
      - The row states that the reload carries the value held before the write, and
        that the written ``blind`` is taken at a later slot boundary and applies
        from there.
-     - Run ``blind_dd``, core reset case, with the core copy checked after the
-       reload and after the write's own take.
-     - open
+     - Run ``blind_dd``, cases ``blind_core_reset_a`` and ``blind_core_reset_b``.
+     - closed by run 27
    * - 19
      - The interface row for ``CTRL`` written during the configuration reset ends
        with the core taking 0 after the release. The request is still held then, so
@@ -303,9 +302,9 @@ of the change was reviewed.
      - minor
      - The row adds that the write is then served and that its ``blind`` applies
        from the slot boundary of its own take.
-     - Run ``blind_dd``, configuration reset case, with the write held across the
+     - Run ``blind_dd``, case ``blind_cfg_reset``, with a write held across the
        release.
-     - open
+     - closed by run 27
    * - 20
      - A channel or QAM change is one of the two reasons for the setting, but the
        restart sequence keeps the other fields of ``CTRL`` unchanged and gives no
@@ -319,9 +318,9 @@ of the change was reviewed.
      - The first step of the sequence writes the new order together with
        ``blind``. The interface gives the outcome of that write in the sequence and
        in a new row of the table of requests that meet.
-     - Run ``blind_dd``, a case that changes the QAM order with ``blind`` set, from
-       a decision-directed start.
-     - open
+     - Run ``blind_dd``, case ``blind_restart``, which changes the QAM order with
+       ``blind`` set from a decision-directed start.
+     - closed by run 27
    * - 21
      - The opening of the specification now gives three tap lanes but still counts
        24 taps on the samples and 8 on their conjugates. With three lanes the tap
@@ -329,7 +328,7 @@ of the change was reviewed.
      - minor
      - The opening gives 18 and 6 taps, and 24 and 8 for four lanes.
      - None needed beyond the text. The tap map table is unchanged.
-     - open
+     - closed
    * - 22
      - The table of hub clock gates still names only the threshold under the gate
        of cycle 7, while the error unit's pipeline table loads the threshold and
@@ -339,8 +338,8 @@ of the change was reviewed.
      - The row of the error unit's gates names ``pw``, and the threshold with
        ``blind``, in cycles 2 and 7.
      - The error unit's assertion that a stall slot changes no state, with
-       ``symbol_blind`` in its state, and run ``blind_dd``, stall cases.
-     - open
+       ``symbol_blind`` in its state, and run ``blind_dd``, case ``blind_restart``.
+     - closed by run 27
    * - 23
      - The three new flops are scan flops in chains of their own domains, so chain 7
        and one or two ``clk`` chains grow by one flop. The integration notes give
@@ -349,8 +348,9 @@ of the change was reviewed.
      - minor
      - The integration notes give the chain lengths of the ECO database for release
        1.4.
-     - The scan shift simulation through every chain of the ECO database.
-     - open
+     - The scan shift simulation through every chain of the ECO database (796 and
+       59 flops in chains 6 and 7).
+     - closed by run 27
 
 The budgets were recomputed without a further fault. In run 26's sign-off the paths
 into the averaged power keep at least 1.595 ns of setup slack at the slow corner, far

@@ -187,6 +187,15 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 26     as above                     sign-off,   +0.421    0           +0.004   --        0      1.395          ``r25_sram_taps``
                                     make
                                     signoff
+27     run 26's final database,     ECO, new    +1.199    0           +0.170   --        --     1.396          ``r27_blind_eco``
+       blind ECO (647fd24)          cells'
+                                    paths,
+                                    estimate
+27     as above                     final,      +0.421    0           +0.006   --        0      1.396          ``r27_blind_eco``
+                                    extracted
+27     as above                     sign-off,   +0.421    0           +0.006   --        0      1.396          ``r27_blind_eco``
+                                    make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
