@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``dfe`` is commit 647fd24. It is release 1.3 with the ``blind``
+setting (``CTRL[3]``, specification, Forced blind mode), made as an ECO on release 1.3's
+final database (specification, ECO of release 1.4). Its ``make signoff``, run from a
+clean checkout of that commit (run 27 in the run records), signed off both databases:
+release 1.3's with ``signoff/dfe.toml`` and the ECO's with ``signoff/dfe_blind.toml``,
+each with the project's own checks. Both halves ran side by side (``make -k -j2
+signoff THREADS=6``) and passed all six of their steps: the ``signoff`` command ended
+in SIGNOFF PASS on both, and the project's own checks passed on both databases. The
+checkout's build folder for release 1.3's database was a copy of run 26's, whose stage
+inputs are unchanged, so its stages were not run again; the ECO's folder started empty.
+The figures are recorded in ``runs/signoff.csv`` under ``dfe`` and ``dfe_blind``.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+Release 1.3's RTL, constraints, flow scripts and bench are unchanged, and ``make``
+still rebuilds its database. The RTL change is ``eco/01_rtl.patch``: a held flop in the
+configuration domain, a core copy beside the other settings, a per-symbol copy taken
+with the threshold, the forced average and mode, and the ``CTRL`` readback. The model
+and the bench take ``eco/02_model.patch`` and ``eco/03_tb.patch``, and the bench's run
+``blind_dd`` also holds the cases of the forced blind mode. The ECO added 41 cells in
+place of filler and moved, resized or removed none. The frozen check counted 126
+rerouted nets, and the abstract equals release 1.3's in outline, pins and obstructions.
+Chains 6 and 7 have 796 and 59 flops (release 1.3: 794 and 58), so a tester's patterns
+for them must be regenerated.
+
+Signed off and measured against
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.3's database, ``signoff/dfe.toml`` gave the figures of release 1.3 again
+(30 checks, worst setup +0.421 ns, worst hold +0.004 ns).
+
+On the ECO's database, ``signoff/dfe_blind.toml`` (version 1.6d) passed 31 checks
+against the same locked limits: frozen (ports, placement, pins, pin order and outline
+against release 1.3's final database), the ECO's goals (41 cells added, none removed,
+resized or moved, 126 nets rerouted), equivalence with the patched RTL's own synthesis,
+the patched bench with its forced-blind cases, coverage (100% of lines and branches),
+mutants (30 of 30, and 19 of 20 in control logic), the gate-level runs, crossings (63,
+``u_regfile.held_blind`` among the held values), worst setup +0.421 ns, worst hold
++0.006 ns (``core_mu_ffe[3]`` to ``core_mu_ffe[2]``, fast corner, both modes), port skew
+0.369 ns in ``func`` and 0.698 ns in ``shift``, clock slew 53 ps, electrical limits,
+placement, routing, antennas, the power grid, static IR drop (0.213% on ``VDD``, 0.122%
+on ``VSS``), DRC and LVS. The paths through the new cells have 1.261 ns of setup slack
+and 0.200 ns of hold slack on the extracted database.
+
+The project's own checks on the ECO's database: scan shift through all eight chains
+(799 x 6, 796 and 59 flops), the four-state runs on the patched RTL and the final
+netlist, the stalled power (14.11% of full load), the utilization (52.76%) and the
+clock report (the SRAM advance and the clock spread of release 1.3).
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dfe_blind.toml --release``, run afterwards in the same checkout
+on the ECO's database with its own output folder, also ended in SIGNOFF PASS: 32 checks
+passed (``record`` among them, against the ``runs/signoff.csv`` of the release run),
+and levels and faults were not applicable. ``make handoff`` built release 1.4's views
+from the ECO's database, and all 47 read-back checks passed, among them the four that
+compare its abstract with release 1.3's. CI passed on a clean clone of the release
+commit with an empty HOME (11 of 11 steps).
+
+Open in 1.4
+~~~~~~~~~~~
+
+* The clock spread at the registers is 1.289 ns slow against run 8's 0.39 ns
+  (``signoff/pending``), as in 1.3.
+* Register hold at the fast corner passes by 6 ps, and the slew at lane 2's
+  ``B_DIN[5]`` by 22 ps (README, known weaknesses).
+
 Release 1.3
 -----------
 
