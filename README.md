@@ -19,7 +19,10 @@ ECO script (`flow/eco_blind.tcl`) on it, and signs the result off with
 `signoff/dfe_blind.toml`, which adds a `[frozen]` table against release 1.3's database
 and the ECO's own bounds. Both gave SIGNOFF PASS, and the project's own checks pass on
 both databases: scan shift through all eight chains, the four-state runs, the stalled
-power, the utilization and the clock report. That run is run 27 (picture above: the
+power, the utilization and the clock report. The release checkout's folder for
+release 1.3's database was a copy of run 26's, whose stage inputs are unchanged, so
+those stages did not run again there; the ECO's folder started empty. That run is
+run 27 (picture above: the
 ECO's final database, with its 41 new cells marked in `runs/img/run27_eco_cells.png`),
 and its figures are in `runs/signoff.csv` (rows `dfe` and `dfe_blind`).
 
