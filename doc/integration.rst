@@ -143,14 +143,14 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 26 the block's own drop from the feed points was 0.213% on ``VDD`` and 0.122%
-on ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the
+In runs 26 and 27 the block's own drop from the feed points was 0.213% on ``VDD`` and
+0.122% on ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the
 chip's budget for the path from its bumps to the block is the 3% per rail of the
 specification less the block's share, which leaves 2.79% on ``VDD`` and 2.88% on
-``VSS`` with run 26's figures.
+``VSS`` with those figures.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 26)  Limit         Left for the chip
+Rail        Block (run 27)  Limit         Left for the chip
 ==========  ==============  ============  ==================
 ``VDD``     0.213%          3%            2.79%
 ``VSS``     0.122%          3%            2.88%
