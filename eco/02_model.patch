@@ -224,7 +224,7 @@ index 5ec4dd6..46a53bc 100644
      for file in gen_cases.CASES.glob("cfg_reset.*"):
          (tmp_path / file.name).write_text(file.read_text())
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 39b0ed3..535c69d 100755
+index 39b0ed3..040518c 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -5,11 +5,11 @@ import random
@@ -270,7 +270,7 @@ index 39b0ed3..535c69d 100755
      return a, b
  
  
-@@ -198,6 +202,171 @@ def cfg_reset_case(lanes):
+@@ -198,6 +202,172 @@ def cfg_reset_case(lanes):
      return channel_case("cfg_reset", channel, [(2, 1500)], events, lanes, 1800)
  
  
@@ -391,11 +391,12 @@ index 39b0ed3..535c69d 100755
 +
 +    b = Case("blind_core_reset_b", whole.samples[2 * a_pairs:], [], whole.sent[a_pairs:], whole.delay,
 +             follows="blind_core_reset_a")
-+    # the testbench sends the first pair as soon as the core reset ends
-+    b.events = [read(1, ADDR_CTRL), read(1, ADDR_THRESH)] + snapshots(1, 4)
++    # the testbench sends the first pair as soon as the core reset ends, and the first core access comes after
++    # two run slots, so that only the reload brings blind into the slot that slices symbol 0
++    b.events = [read(1, ADDR_CTRL), read(1, ADDR_THRESH)] + snapshots(2, 4)
 +    b.events += [write(200, ADDR_CTRL, 0x0001), read(200, ADDR_CTRL)] + snapshots(201, 3)
 +    b.stalled_reads = True
-+    b.shown = [("flipped", 0)]
++    b.shown = [("dropped", 0)]
 +    return a, b
 +
 +
@@ -442,7 +443,7 @@ index 39b0ed3..535c69d 100755
  # A setting written while the stream runs is taken at a slot boundary that the testbench does not
  # choose. Each case holds one expected output for every slot in which the raced write may land, and
  # the testbench looks for the one that its outputs match.
-@@ -229,6 +398,11 @@ def races(lanes):
+@@ -229,6 +399,11 @@ def races(lanes):
      ]
  
  
@@ -454,7 +455,7 @@ index 39b0ed3..535c69d 100755
  def race_lines(case, lanes):
      header = [HEADER, f"// {case.name}, LANES {lanes}, {len(case.samples) // 2} pairs, "
                f"{case.candidates} expected outputs for the raced write from pair {case.raced_write.pair}"]
-@@ -490,6 +664,87 @@ def stable(result, pair, addr=None):
+@@ -490,6 +665,90 @@ def stable(result, pair, addr=None):
      return power and status
  
  
@@ -510,6 +511,9 @@ index 39b0ed3..535c69d 100755
 +            changed[m] = replace(settings[m], blind=settings[m - 1].blind)
 +    elif rule == "pulse":
 +        changed[first] = replace(settings[first], blind=True)
++    elif rule == "dropped":
++        for m in range(first, first + 2):
++            changed[m] = replace(settings[m], blind=False)
 +    elif rule == "flipped":
 +        m = first
 +        while m < len(settings) and settings[m] == settings[first]:
@@ -542,7 +546,7 @@ index 39b0ed3..535c69d 100755
  def settle_reads(case, lanes):
      result = run(case.samples, case.events, lanes, copy_registers(case.registers))
      for target in case.settled_reads:
-@@ -531,7 +786,7 @@ def coefficient_rails(case, result, lanes):
+@@ -531,7 +790,7 @@ def coefficient_rails(case, result, lanes):
      return core.rails
  
  
@@ -551,7 +555,7 @@ index 39b0ed3..535c69d 100755
      symbols = len(result.symbols)
      line = [f"{case.name:13s} pairs {len(case.samples) // 2:5d}", f"events {len(case.events):3d}"]
      line.append("switches " + (", ".join(f"{kind} at symbol {n}" for n, kind in switches(result)) or "none"))
-@@ -552,6 +807,8 @@ def report(case, result, rails, seconds):
+@@ -552,6 +811,8 @@ def report(case, result, rails, seconds):
      if rails:
          line.append("clipped updates " + " ".join(f"{section} {sign}{rails[section, sign]}"
                                                    for section in ("ffe", "feedback") for sign in "+-"))
@@ -560,7 +564,7 @@ index 39b0ed3..535c69d 100755
      print("  ".join(line) + f"  ({seconds:.1f} s)")
  
  
-@@ -584,12 +841,16 @@ def build(lanes, only):
+@@ -584,12 +845,16 @@ def build(lanes, only):
      cases += list(core_reset(lanes))
      cases += [cfg_reset_case(lanes), fullscale(lanes)]
      cases += races(lanes)
@@ -580,7 +584,7 @@ index 39b0ed3..535c69d 100755
      for case in cases:
          if case.name not in wanted:
              continue
-@@ -600,20 +861,28 @@ def build(lanes, only):
+@@ -600,20 +865,28 @@ def build(lanes, only):
              continue
  
          # segment b starts from the settings that segment a left in the register file
