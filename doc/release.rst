@@ -65,6 +65,11 @@ from the ECO's database, and all 47 read-back checks passed, among them the four
 compare its abstract with release 1.3's. CI passed on a clean clone of the release
 commit with an empty HOME (11 of 11 steps).
 
+After the release, the forced-blind core-reset case of the bench was strengthened
+(bef97c6), because a hand mutant of the new logic (``core_blind`` not loaded on a
+reload) passed the release's case. The changed bench passes on release 1.4's database,
+and the database is unchanged.
+
 Open in 1.4
 ~~~~~~~~~~~
 

@@ -142,3 +142,29 @@ file and the error unit's west end:
 .. image:: img/run27_final.png
 
 .. image:: img/run27_eco_cells.png
+
+After the release
+-----------------
+
+Ten hand mutants of the new logic were run against the patched bench. Nine failed it
+at once. The tenth, ``core_blind`` loaded on a take but not on a reload, passed: the
+core-reset case wrote ``CTRL`` during the reset, and that write's take loaded
+``blind`` as the reload should have. The case was changed in bef97c6 so that no core
+access comes before the third pair after the reset, with the write during a core reset
+moved into a check of its own, and the mutant is now caught at pair 3 of
+``blind_core_reset_b``. Release 1.4's commit keeps the earlier case. On run 27's database, sign-off's
+function checks with the changed bench passed, with their own ``--out``::
+
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+
+CI passed on a clean clone of bef97c6 with an empty HOME (11 of 11 steps, 9 minutes 38
+seconds).
+
+With ``--seed 7`` the mutant check drew four control mutants in release 1.3's logic that
+survive the patched bench (28 of 30 and 18 of 20): an SRAM clock pin inverted,
+``core_settings_loaded`` stuck at 1 in the input stage's ready, the synchronized
+``reload_grant`` stuck at 1, and ``snapshot_dd`` loaded every cycle. They stand in the
+README's list of known weaknesses until a test catches them.

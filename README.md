@@ -53,9 +53,9 @@ clones from run 20's placement (9aede00), and run 27 is the ECO on run 26's data
 (647fd24). Records are in `runs/` (`runs/r18_clock_wires.rst` for runs 18 to 24,
 `runs/r25_sram_taps.rst` for runs 25 and 26, `runs/r27_blind_eco.rst` for run 27), the
 table of runs in `runs/runs.rst`. CI (`bash .ci/run`) passed with an empty HOME on
-a clean clone of 647fd24 (11 of 11 steps in 8 minutes 50 seconds, the patched copy's
-model, cases, bench, coverage and mutants among them); earlier, on clean clones of
-0f2cd38 and 78d9916 (8 of 8 steps each).
+clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9
+minutes 38 seconds, the patched copy's model, cases, bench, coverage and mutants among
+them); earlier, on clean clones of 0f2cd38 and 78d9916 (8 of 8 steps each).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -236,3 +236,15 @@ Known weaknesses of the tests and checks:
   stage, and no test has shown that case.
 * The forced-blind cases check the coefficients only through the outputs and the
   register readbacks; the model's own tests check the coefficients directly.
+* The release's forced-blind core-reset case wrote `CTRL` during the core reset, and
+  that write's take hid a reload that left `blind` out: a hand mutant of the new logic
+  (`core_blind` loaded on a take but not on a reload) survived it. The case was
+  strengthened after the release (bef97c6): no core access comes before the third pair
+  after the reset, and the write during the reset is a check of its own. All ten hand
+  mutants of the new logic are caught by it, and it passes on run 27's database
+  (bench, coverage 100%/100%, mutants 30 of 30 and 19 of 20, and the 24 gate-level runs, with its own `--out`).
+* With another draw (`--seed 7`), four control mutants of release 1.3's logic survive
+  the patched bench (28 of 30 and 18 of 20, above the bars): an SRAM clock pin
+  inverted, `core_settings_loaded` stuck at 1 in the input stage's ready, the
+  synchronized `reload_grant` stuck at 1, and `snapshot_dd` loaded every cycle. No
+  test for them has been written yet.
