@@ -77,6 +77,10 @@ The stage took four trials, in scratch folders, before the version in the run:
   which leaves the layout there exactly release 1.3's. Sign-off's routing, antenna and
   frozen checks passed on that database.
 
+The trials ran in scratch build folders and stopped at the frozen check; no GDS or
+picture was kept from them, only their logs and the figures above. The final database
+below has the pictures.
+
 Timing
 ------
 
