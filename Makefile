@@ -160,7 +160,7 @@ BLIND ?= build/dfe_blind
 BLIND_SRC = $(BLIND)/src
 BLIND_RTL = $(patsubst rtl/%,$(BLIND_SRC)/rtl/%,$(RTL))
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-BLIND_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.cpp tb/models/*.v model/*.py tests/cases/*)) design.json
+BLIND_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.cpp tb/models/*.v tb/models/*.sv model/*.py tests/cases/*)) design.json
 
 $(BLIND)/src.inputs: FORCE
 	$(call inputs,$(ECO_PATCHES) $(BLIND_SOURCES) scripts/eco_design.py)

@@ -301,7 +301,10 @@ Either reset can be asserted alone at any time, asynchronously, and is released
 through a two-stage synchronizer. The register file leaves reset at the second rising
 edge of ``cfg_clk`` after ``cfg_rst_n`` rises. The core, whose synchronizer drives a
 release flip-flop for each region, leaves reset at the third rising edge of ``clk``
-after ``rst_n`` rises.
+after ``rst_n`` rises. With ``test_mode`` high both synchronizers are bypassed and
+each domain leaves reset as its reset input rises. The acknowledge cycles that are
+counted from the rise of ``cfg_rst_n`` in the table of requests that meet are then two
+cycles smaller.
 
 ===============  ==========================================  ==========================================
 Reset            Its own domain                              The other domain

@@ -16,6 +16,8 @@ sram_master=RM_IHPSG13_2P_256x32_c2_bm_bist
 cell_liberty=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 bench=tb/dfe_tb.sv
 gate_model=tb/models/sg13g2_slgcp_1.v
+sram_wrapper=tb/models/$sram_master.v
+sram_log=tb/models/dfe_macro_log.sv
 harness=tb/power_main.cpp
 
 fail() {
@@ -43,7 +45,7 @@ step() {
 for tool in verilator yosys openroad make c++ timeout; do
   command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
-inputs=("$netlist" "$cell_liberty" "$sram_models/$sram_master.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+inputs=("$netlist" "$cell_liberty" "$sram_log" "$sram_wrapper" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$bench" "$gate_model" "$harness" scripts/stalled_power.tcl constraints/func.sdc tests/cases/workload.smp.hex)
 if [ -n "$spef" ]; then
   inputs+=("$spef")
@@ -62,11 +64,11 @@ mkdir -p "$work/logs" "$work/saif" "$work/reports"
 step 300 "$work/logs/cells.log" yosys -q -p "read_liberty -ignore_miss_func $cell_liberty; write_verilog -noattr $work/cells.v"
 grep -q "^module sg13g2_slgcp_1" "$work/cells.v" && fail "read_liberty now models sg13g2_slgcp_1, so $gate_model would clash"
 
-# gate-level bench, with the functional view of the SRAM
+# gate-level bench, with the kit's functional view of the SRAM under the bench's own wrapper and access log
 # the trace keeps names that start with an underscore, because most nets of the netlist have one
 step 900 "$work/logs/verilate.log" verilator --cc --exe --timing --trace-saif --trace-underscore --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL --top-module dfe_tb -Mdir "$work/obj" -o ../sim \
-  "$harness" "$bench" "$gate_model" "$work/cells.v" "$sram_models/$sram_master.v" \
+  "$harness" "$sram_log" "$bench" "$gate_model" "$work/cells.v" "$sram_wrapper" \
   "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$netlist"
 
 # The bench's initial block becomes one function of about 190,000 lines that the compiler cannot

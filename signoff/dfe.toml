@@ -10,8 +10,12 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# the kit's functional model under a wrapper that checks the clock edge at the macro pins and logs
+# every access for the bench
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/models/dfe_macro_log.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[mode]]
 name = "func"

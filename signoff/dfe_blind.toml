@@ -33,8 +33,12 @@ max = 0
 figure = "nets_rerouted"
 max = 200
 
+# the kit's functional model under a wrapper that checks the clock edge at the macro pins and logs
+# every access for the bench
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "$build/src/tb/models/dfe_macro_log.sv", "$build/src/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[mode]]
 name = "func"

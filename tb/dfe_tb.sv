@@ -25,6 +25,12 @@ module dfe_tb;
   // are 3 and 4 when the pairs are there, so symbol 0 is loaded by the edge that closes slot 4.
   localparam int FIRST_SYMBOL_EDGE = 43;
   localparam int SYNCHRONIZER_EDGES = 3;
+  localparam int CFG_SYNCHRONIZER_EDGES = 2;
+  localparam int MACROS = 6;
+  localparam int INIT_WORDS = 8;
+  localparam int INIT_FIRST_WORD = 3;
+  localparam int INIT_FIRST_WRITE = SLOT + 2;
+  localparam int INIT_READ = 2 * SLOT;
   localparam int INIT_LAST_CYCLE = 17;
   localparam real CORE_MHZ = 137.5;
   localparam real CFG_HALF_NS = 10.0;
@@ -185,7 +191,12 @@ module dfe_tb;
              test_name, case_name, checked, errors, stall_slots, accesses);
     $display("SUMMARY %s: %0d decisions checked against the soft value, %0d raced reads judged and %0d not",
              test_name, sliced, raced_strict, raced_loose);
+    $display("SUMMARY %s: %0d initializations checked at the SRAM pins", test_name, init_checked);
     $display("FIGURE cycles %0d", cycle);
+    if (init_checked == 0) begin
+      errors++;
+      $display("ERROR %s: no initialization was checked at the SRAM pins", test_name);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -527,6 +538,65 @@ module dfe_tb;
                        show(output_now), show(last_output)));
     end
     rst_n_seen = rst_n;
+  end
+
+  // SRAM accesses of each initialization, from the macro models' log, against the specification's schedule:
+  // slot 0 opens at the third edge after rst_n rises, each lane writes words 3 to 7, 0, 1 and 2 at the edges
+  // that open cycles 2 to 7 of slot 1 and cycles 0 and 1 of slot 2, reads word 0 at the edge that opens cycle 0
+  // of slot 2, and makes no other access from the fall of rst_n to the end of slot 2
+  bit init_watch = 1'b0;
+  longint init_released = -1;
+  int init_checked = 0;
+  int init_writes [string];
+  int init_reads [string];
+
+  always @(negedge rst_n) begin
+    init_watch = judging;
+    init_released = -1;
+    init_writes.delete();
+    init_reads.delete();
+  end
+
+  always @(posedge rst_n) begin
+    init_watch = judging && !test_mode;
+    init_released = cycle;
+    init_writes.delete();
+    init_reads.delete();
+  end
+
+  always @(negedge clk) begin
+    dfe_macro_log::access_t access;
+    int offset;
+    offset = int'(cycle - init_released) - SYNCHRONIZER_EDGES;
+    while (dfe_macro_log::accesses.size() > 0) begin
+      access = dfe_macro_log::accesses.pop_front();
+      if (!init_watch)
+        continue;
+      if (!rst_n || init_released < 0) begin
+        fail($sformatf("%s: %s of word %0d during the core reset", access.macro, access.write ? "write" : "read",
+                       access.word));
+      end else if (access.write) begin
+        init_writes[access.macro]++;
+        if (offset < INIT_FIRST_WRITE || offset >= INIT_FIRST_WRITE + INIT_WORDS ||
+            access.word != (offset - INIT_FIRST_WRITE + INIT_FIRST_WORD) % INIT_WORDS)
+          fail($sformatf("%s: write of word %0d at edge %0d of the initialization", access.macro, access.word, offset));
+      end else begin
+        init_reads[access.macro]++;
+        if (offset != INIT_READ || access.word != 0)
+          fail($sformatf("%s: read of word %0d at edge %0d of the initialization", access.macro, access.word, offset));
+      end
+    end
+    if (init_watch && rst_n && init_released >= 0 && offset == 3 * SLOT - 1) begin
+      if (init_writes.num() != MACROS || init_reads.num() != MACROS)
+        fail($sformatf("%0d SRAMs written and %0d read in the initialization, expected %0d", init_writes.num(),
+                       init_reads.num(), MACROS));
+      foreach (init_writes[macro])
+        if (init_writes[macro] != INIT_WORDS || !init_reads.exists(macro) || init_reads[macro] != 1)
+          fail($sformatf("%s: %0d writes and %0d reads in the initialization, expected %0d and 1", macro,
+                         init_writes[macro], init_reads.exists(macro) ? init_reads[macro] : 0, INIT_WORDS));
+      init_checked++;
+      init_watch = 1'b0;
+    end
   end
 
   // sample gaps
@@ -948,6 +1018,64 @@ module dfe_tb;
     join
     reg_expect(POWER, 16'hffff, 16'hffff, "POWER after the second core reset", 1'b1);
     expect_held("settings after the second core reset");
+    resets_in_initialization();
+    core_release_in_cfg_reset();
+  endtask
+
+  // A core reset that falls in each cycle from the release to the end of the initialization, so that a register
+  // of the initialization that keeps its value through the reset shows at the SRAM pins.
+  task automatic resets_in_initialization();
+    for (int edges = 1; edges <= SYNCHRONIZER_EDGES + INIT_FIRST_WRITE + INIT_WORDS; edges++) begin
+      #(clk_period * 0.3);
+      rst_n = 1'b0;
+      repeat (8) idle_cycle();
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (edges) idle_cycle();
+    end
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4 * SLOT) idle_cycle();
+  endtask
+
+  // The core leaves its reset while the configuration reset is still held, with a pair arriving in every slot.
+  // The reload needs both domains out of reset and comes before the first slot runs, so no symbol may come
+  // until the release, and the FIFO fills and drops.
+  task automatic core_release_in_cfg_reset();
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    settle_qam(CTRL_RESET[1:0]);
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    received = 0;
+    hold_armed = 1'b0;
+    last_valid_cycle = -1;
+    repeat (12) junk_pair();
+    if (received != 0)
+      fail($sformatf("%0d symbols delivered after the core reset while the configuration reset was held", received));
+
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    reg_expect(STATUS, STATUS_INIT_DONE | STATUS_OVERFLOW, ~STATUS_MODE,
+               "STATUS after a core reset released within the configuration reset", 1'b1);
+    reg_write(STATUS, STATUS_OVERFLOW);
+    held[0] = CTRL_RESET;
+    held[1] = STEP_RESET;
+    held[2] = THRESH_RESET;
+    expect_held("settings after a core reset released within the configuration reset");
+    repeat (16) junk_pair();
+    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+    expect_sliced(0, CTRL_RESET[1:0], "symbols after a core reset released within the configuration reset");
+    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE, "STATUS after the overflow of the held reset was cleared");
   endtask
 
   // The reset falls just after the edge that raises reg_ack, so the acknowledge must drop at once and not at the
@@ -1233,6 +1361,69 @@ module dfe_tb;
       fail($sformatf("only %0d CTRL writes waited for the end of the core reset", after));
   endtask
 
+  // A STATUS read raced against a core reset in decision-directed mode, with the stream stopped so that the mode
+  // stays put. A read whose acknowledge crosses the reset returns the snapshot from before it, mode bit and all.
+  task automatic race_status_core_reset();
+    logic [15:0] settled;
+    logic [15:0] status;
+    logic [15:0] thresh;
+    realtime fell;
+    int early;
+    int late;
+    int after;
+    early = 0;
+    late = 0;
+    after = 0;
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    thresh = held[2];
+    noted_write(THRESH, 16'hffff);
+    for (int trial = 0; trial < 18; trial++) begin
+      received = 0;
+      hold_armed = 1'b0;
+      last_valid_cycle = -1;
+      repeat (12) junk_pair();
+      repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+      reg_read(STATUS, settled);
+      if ((settled & (STATUS_MODE | STATUS_INIT_DONE)) != (STATUS_MODE | STATUS_INIT_DONE))
+        fatal($sformatf("STATUS read 0x%h after 12 pairs under the highest threshold, expected decision-directed mode",
+                        settled));
+
+      fork
+        reg_read(STATUS, status);
+        begin
+          wait (port_busy);
+          repeat (8 + trial) @(negedge clk);
+          #(clk_period * 0.3);
+          rst_n = 1'b0;
+          fell = $realtime;
+          repeat (40) idle_cycle();
+          rst_n = 1'b1;
+        end
+      join
+
+      if (acknowledge_time < fell) begin
+        early++;
+        if (status !== settled)
+          fail($sformatf("STATUS read 0x%h before the core reset, expected 0x%h", status, settled));
+      end else if (acknowledge_time < fell + 7.0 * CFG_HALF_NS) begin
+        late++;
+        if (status !== settled)
+          fail($sformatf("STATUS read 0x%h with its acknowledge %0.1f ns into the core reset, expected the snapshot 0x%h",
+                         status, acknowledge_time - fell, settled));
+      end else begin
+        after++;
+        if ((status & ~(STATUS_MODE | STATUS_INIT_DONE)) != (settled & ~(STATUS_MODE | STATUS_INIT_DONE)))
+          fail($sformatf("STATUS read 0x%h after the core reset, expected the overflow flag of 0x%h", status, settled));
+      end
+    end
+    noted_write(THRESH, thresh);
+    $display("STATUS reads against the core reset: %0d acknowledged before it, %0d while their acknowledge crossed, %0d after it",
+             early, late, after);
+    if (late < 3)
+      fail($sformatf("only %0d STATUS reads had their acknowledge cross the core reset", late));
+  endtask
+
   // A CTRL write raced against a configuration reset while the stream runs. The core keeps the old order or
   // takes the new one whole, takes the reset values at one boundary after the release, and then serves the
   // write if its request is still held. Orders 1 (old), 3 (written) and 0 (reset) tell the steps apart.
@@ -1348,6 +1539,36 @@ module dfe_tb;
         fail($sformatf("POWER read held across the configuration reset acknowledged in cycle %0d, expected %0d at the latest",
                        cfg_cycles(released, acknowledge_time), CFG_RELEASE_CORE_CYCLES));
     end
+    cfg_reset_test_mode();
+  endtask
+
+  // With test_mode high the register file leaves reset as cfg_rst_n rises, so a held-value read held across the
+  // release is acknowledged CFG_SYNCHRONIZER_EDGES cycles earlier than without it, and the reset still clears
+  // the held values.
+  task automatic cfg_reset_test_mode();
+    logic [15:0] data;
+    realtime released;
+    noted_write(STEP, ~STEP_RESET);
+    test_mode = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    fork
+      reg_read(STEP, data);
+      begin
+        repeat (6) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    if (data !== STEP_RESET || cfg_cycles(released, acknowledge_time) != CFG_RELEASE_HELD_CYCLES - CFG_SYNCHRONIZER_EDGES)
+      fail($sformatf("STEP read held across the configuration reset under test_mode gave 0x%h in cycle %0d, expected 0x%h in cycle %0d",
+                     data, cfg_cycles(released, acknowledge_time), STEP_RESET,
+                     CFG_RELEASE_HELD_CYCLES - CFG_SYNCHRONIZER_EDGES));
+    test_mode = 1'b0;
+    held[0] = CTRL_RESET;
+    held[1] = STEP_RESET;
+    held[2] = THRESH_RESET;
+    expect_held("settings after the configuration reset under test_mode");
   endtask
 
   function automatic string orders_text(input int seen_orders [8], input int length);
@@ -1494,6 +1715,7 @@ module dfe_tb;
     race_overflow_clear();
     foreach (RACE_CASES[k])
       race_slot(RACE_CASES[k], RACE_CANDIDATES);
+    race_status_core_reset();
   endtask
 
   initial begin
