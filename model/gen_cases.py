@@ -164,6 +164,38 @@ def regs(lanes):
     return case
 
 
+def averaged_power(case, lanes, pairs):
+    core = Core(lanes)
+    registers = RegisterFile()
+    power = []
+    for m in range(pairs):
+        for event in case.events:
+            if event.pair == m and event.kind == Event.WRITE:
+                registers.write(event.addr, event.data)
+        core.run_slot(case.samples[2 * m], case.samples[2 * m + 1], registers.settings())
+        if m > 0:
+            power.append(core.power)
+    return power
+
+
+def threshold_drop(lanes):
+    channel = Channel(paths=[(2, 0.08 + 0.04j), (-2, 0.04j)], rolloff=0.3, gain=0.95,
+                      phase_deg=2, iq_gain=0.02, iq_phase_deg=1, snr_db=32)
+    drop = 16
+    events = [write(0, ADDR_CTRL, 0x0000), write(0, ADDR_STEP, 0x0000), write(0, ADDR_THRESH, 0xFFFF)]
+    case = channel_case("threshold_drop", channel, [(2, 240)], events, lanes, 2500)
+
+    # After the reset the averaged power falls by about 2**16 a symbol. The threshold written at
+    # the drop puts T << 9 between the powers after symbols drop - 2 and drop - 1, so the mode
+    # stays decision directed only if slot drop + 1 judges it on the newer of the two.
+    power = averaged_power(case, lanes, drop + 1)
+    threshold = (power[drop - 2] + power[drop - 1]) >> 10
+    if not power[drop - 1] < threshold << 9 <= power[drop - 2]:
+        raise RuntimeError("threshold_drop: the power falls too slowly to split at the drop")
+    case.events += [write(drop, ADDR_THRESH, threshold), read(drop + 4, ADDR_STATUS)]
+    return case
+
+
 def core_reset(lanes):
     channel = Channel(paths=[(2, 0.12 - 0.06j), (-2, 0.05j)], rolloff=0.3, gain=0.95,
                       phase_deg=3, iq_gain=0.02, iq_phase_deg=1, snr_db=34)
@@ -581,6 +613,7 @@ def copy_registers(registers):
 
 def build(lanes, only):
     cases = [workload(lanes), gaps(lanes), orders(lanes), blind_dd(lanes), freeze_step(lanes), regs(lanes)]
+    cases.append(threshold_drop(lanes))
     cases += list(core_reset(lanes))
     cases += [cfg_reset_case(lanes), fullscale(lanes)]
     cases += races(lanes)

@@ -985,6 +985,23 @@ module dfe_tb;
     cut_acknowledge();
   endtask
 
+  // The threshold written at the drop splits the averaged powers of the two symbols before it. Only a
+  // fresh average falls that far in one symbol, so the case starts from a core reset.
+  task automatic threshold_drop();
+    load_case("threshold_drop");
+    pattern = STEADY;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    received = 0;
+    wait_init("threshold_drop");
+    play(0, pairs);
+    finish_case(pairs);
+    final_status(16'h0000);
+  endtask
+
   task automatic run_regs();
     logic [15:0] power;
     logic [15:0] data;
@@ -1016,6 +1033,7 @@ module dfe_tb;
     reg_read(POWER, data);
     if (data !== power)
       fail($sformatf("POWER read 0x%h after a write, 0x%h before", data, power));
+    threshold_drop();
   endtask
 
   task automatic run_overflow();
