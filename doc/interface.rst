@@ -221,8 +221,9 @@ drops                                       the slot that its take opens. A drop
                                             are cleared. Drops that end before the request are
                                             therefore cleared, and drops that go on until
                                             ``reg_ack`` leave the flag set.
-sample at the edge at which a pair leaves   Accepted.                                            none
-a full FIFO
+sample at the edge at which a pair leaves   Accepted, and paired in order after the six          ``overflow``
+a full FIFO                                 samples that stay. It does not set
+                                            ``STATUS.overflow``.
 core reset asserted while a core access     If the core took it before the reset, ``reg_ack``    ``races``,
 is in flight                                may still come up to the third ``cfg_clk`` edge      ``overflow``
                                             after ``rst_n`` falls, and a read returns the
