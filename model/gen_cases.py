@@ -315,6 +315,16 @@ def fullscale(lanes):
     return Case("fullscale", driver.samples, driver.events, sent, delay)
 
 
+# The testbench sends pairs 120 to 126 and 260 to 266 in bursts that fill the FIFO to eight samples
+# by cycle 7 of a slot, and adds samples to the second burst that the FIFO must drop. The file holds
+# the accepted samples in order, and decision-directed mode comes between the bursts.
+def full_fifo(lanes):
+    channel = Channel(paths=[(2, 0.1 + 0.05j), (-2, 0.05j), (5, -0.04)], rolloff=0.3, gain=0.95,
+                      phase_deg=3, iq_gain=0.03, iq_phase_deg=1, snr_db=31)
+    events = [write(0, ADDR_CTRL, 0x0000), write(0, ADDR_STEP, 0x0000), write(0, ADDR_THRESH, 0x7000)]
+    return channel_case("full_fifo", channel, [(2, 400)], events, lanes, 2400)
+
+
 # coefficient rails
 
 RAIL = (1 << 19) - 1
@@ -581,6 +591,7 @@ def copy_registers(registers):
 
 def build(lanes, only):
     cases = [workload(lanes), gaps(lanes), orders(lanes), blind_dd(lanes), freeze_step(lanes), regs(lanes)]
+    cases += [full_fifo(lanes)]
     cases += list(core_reset(lanes))
     cases += [cfg_reset_case(lanes), fullscale(lanes)]
     cases += races(lanes)

@@ -1110,6 +1110,69 @@ module dfe_tb;
     if (late == 0)
       fail("no STATUS read was acknowledged after the core reset fell, so the snapshot across it went unchecked");
     final_status(16'h0000);
+    full_fifo_edges();
+  endtask
+
+  localparam int FULL_BURSTS [2] = '{120, 260};
+
+  // cycle of the slot at this falling clk edge, on the grid of the last symbol
+  function automatic int slot_phase();
+    return int'((cycle - last_valid_cycle) % SLOT);
+  endfunction
+
+  // From an empty FIFO, samples in cycles 2 to 7 and 0 to 3 of the next slot leave eight held from cycle 4 on. The
+  // sample of cycle 7 then arrives at the edge at which a pair leaves a full FIFO, and the one of cycle 0 fills it
+  // again. With drop set, a junk sample comes in cycle 1, with eight held and no pair leaving.
+  task automatic full_burst(input int first, input bit drop);
+    int index;
+    index = 2 * first;
+    while (slot_phase() != 1)
+      idle_cycle();
+    for (int k = 0; k < 10; k++)
+      sample_cycle(sample_mem[index + k][19:0]);
+    index += 10;
+    repeat (3) idle_cycle();
+    repeat (2) begin
+      sample_cycle(sample_mem[index][19:0]);
+      sample_cycle(sample_mem[index + 1][19:0]);
+      index += 2;
+      if (drop)
+        sample_cycle(20'(random_next()));
+      else
+        idle_cycle();
+      repeat (5) idle_cycle();
+    end
+  endtask
+
+  // every accepted sample is paired in order, so the outputs match the case only if the FIFO took the samples at
+  // the slot boundaries and dropped the junk
+  task automatic full_fifo_edges();
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_init("full_fifo");
+    load_case("full_fifo");
+    compare_values = 1'b1;
+    play(0, FULL_BURSTS[0]);
+    drain(FULL_BURSTS[0]);
+    full_burst(FULL_BURSTS[0], 1'b0);
+    drain(FULL_BURSTS[0] + 7);
+    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE,
+               "STATUS after samples at the edges at which a pair leaves a full FIFO");
+
+    play(FULL_BURSTS[0] + 7, FULL_BURSTS[1]);
+    drain(FULL_BURSTS[1]);
+    full_burst(FULL_BURSTS[1], 1'b1);
+    drain(FULL_BURSTS[1] + 7);
+    reg_expect(STATUS, STATUS_INIT_DONE | STATUS_OVERFLOW, ~STATUS_MODE,
+               "STATUS after samples at edges with eight held and no pair leaving");
+    reg_write(STATUS, STATUS_OVERFLOW);
+
+    play(FULL_BURSTS[1] + 7, pairs);
+    finish_case(pairs);
+    final_status(16'h0000);
   endtask
 
   // races between requests
