@@ -79,6 +79,9 @@ A request starts when ``reg_req`` is high while the port is idle. ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` must be held with ``reg_req`` until the cycle in which
 ``reg_ack`` is high. That cycle ends the request, and ``reg_rdata`` is valid in it.
 ``reg_rdata`` then holds the data of that read until the next read is acknowledged.
+The configuration reset sets ``reg_rdata`` to zero as soon as ``cfg_rst_n`` falls,
+however short the pulse, and it stays zero until the first read that is acknowledged
+after the release.
 A new request may start in the next cycle.
 
 ==========  =======  ======  =========  ==============================================
@@ -246,6 +249,10 @@ request held across the release of          A held-value access is acknowledged 
 ``cfg_rst_n``                               a core access by cycle 22, counted from the cycle    ``cfg_reset``
                                             in which ``cfg_rst_n`` rises. A held-value read
                                             returns the reset value.
+``reg_rdata`` across the configuration      Zero from the moment ``cfg_rst_n`` falls, however    ``cfg_reset``
+reset                                       short the pulse, until the first read that is
+                                            acknowledged after the release. A write
+                                            acknowledged in between leaves it at zero.
 configuration reset while samples flow      The sample path and the outputs run on, with the     ``cfg_reset``
                                             core's settings whole until the load of the reset
                                             values.
@@ -315,12 +322,12 @@ Reset            Its own domain                              The other domain
                  initialize, and samples count from the
                  fourth rising edge of ``clk``.
 ``cfg_rst_n``    The port drops ``reg_ack`` and ignores      The core stops taking settings and keeps
-                 requests at once. ``reg_rdata`` is zero.    the old ones whole. Once both ends have
-                 The held values are cleared after the core  seen the reset, and a short pulse is
-                 has stopped taking them, and a short reset  stretched until they have, every reset
-                 is stretched until that has happened.       value is loaded together at one slot
-                                                             boundary after the release. The sample
-                                                             path runs on throughout.
+                 requests at once. ``reg_rdata`` is zero     the old ones whole. Once both ends have
+                 from then until the first read after the    seen the reset, and a short pulse is
+                 release. The held values are cleared after  stretched until they have, every reset
+                 the core has stopped taking them, and a     value is loaded together at one slot
+                 short reset is stretched until that has     boundary after the release. The sample
+                 happened.                                   path runs on throughout.
 ===============  ==========================================  ==========================================
 
 With a whole pair ready at every slot from the first counted sample, symbol 0 is

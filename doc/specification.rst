@@ -967,14 +967,15 @@ Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
 ``cfg_rst_n`` is asserted asynchronously, and the port drops ``reg_ack`` and
-ignores requests at once. The held values have no asynchronous reset and keep
-their contents at first. The core learns of the reset through its run
-synchronizer and stops loading. A write whose take coincides with the reset is
-therefore either taken whole or not at all, and the core keeps its old settings or
-the complete new value. The core reports that it has stopped through a
-synchronizer back, and only then are the held values cleared to their reset
-values. The internal reset is stretched until this has happened, so a short pulse
-has the same effect as a long one.
+ignores requests at once. ``reg_rdata`` is cleared to zero at the same moment and
+stays zero until the first read that is acknowledged after the release. The held
+values have no asynchronous reset and keep their contents at first. The core
+learns of the reset through its run synchronizer and stops loading. A write whose
+take coincides with the reset is therefore either taken whole or not at all, and
+the core keeps its old settings or the complete new value. The core reports that
+it has stopped through a synchronizer back, and only then are the held values
+cleared to their reset values. The internal reset is stretched until this has
+happened, so a short pulse has the same effect as a long one.
 
 When the stretched reset ends, one take loads all reset values into the core
 together at one slot boundary. A pending core access is served after that load.
