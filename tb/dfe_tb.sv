@@ -131,6 +131,7 @@ module dfe_tb;
   realtime acknowledge_time;
   logic [15:0] read_data;
   bit read_data_known;
+  bit cfg_reset_held;
 
   // qam order of every ctrl write, with the window in which the core may take it
   logic [1:0] base_qam;
@@ -434,9 +435,10 @@ module dfe_tb;
         fail("reg_ack during the configuration reset");
     end
 
-    // reg_rdata holds the last read data until the next read is acknowledged
+    // reg_rdata holds the last read data until the next read is acknowledged, and zero from a configuration reset
     if (!cfg_rst_n) begin
-      read_data_known = 1'b0;
+      if (judging && cfg_reset_held && reg_rdata !== 16'h0000)
+        fail($sformatf("reg_rdata 0x%h during the configuration reset, expected zero", reg_rdata));
     end else if (reg_ack === 1'b1 && reg_we === 1'b0) begin
       read_data = reg_rdata;
       read_data_known = 1'b1;
@@ -444,6 +446,17 @@ module dfe_tb;
       fail($sformatf("reg_rdata changed from 0x%h to 0x%h without a read", read_data, reg_rdata));
       read_data = reg_rdata;
     end
+    cfg_reset_held = !cfg_rst_n;
+  end
+
+  // The reset may fall in the time step of a falling cfg_clk edge, so the monitor above judges the zero only from
+  // the edge after the fall, and this block judges the fall itself half a nanosecond later.
+  always @(negedge cfg_rst_n) begin
+    read_data = 16'h0000;
+    read_data_known = 1'b1;
+    #(CFG_HALF_NS * 0.05);
+    if (judging && reg_rdata !== 16'h0000)
+      fail($sformatf("reg_rdata 0x%h just after the configuration reset fell, expected zero at once", reg_rdata));
   end
 
   // sample driver
@@ -983,6 +996,45 @@ module dfe_tb;
     if (cfg_resets_in_traffic == 0)
       fail("case cfg_reset gave no room to assert the configuration reset while samples flow");
     cut_acknowledge();
+    cfg_reset_read_data();
+  endtask
+
+  // reg_rdata read as all ones, then a configuration reset that falls and rises between two cfg_clk edges, and one
+  // with a CTRL write raised during it and held across its release
+  task automatic cfg_reset_read_data();
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      reg_write(THRESH, 16'hffff, 1'b1);
+      reg_expect(THRESH, 16'hffff, 16'hffff, "THRESH before the configuration reset");
+      @(posedge cfg_clk);
+      #(CFG_HALF_NS * 0.2);
+      cfg_rst_n = 1'b0;
+      if (pulse == 0) begin
+        #(CFG_HALF_NS * 0.5);
+        cfg_rst_n = 1'b1;
+      end else begin
+        fork
+          noted_write(CTRL, 16'h0002);
+          release_cfg_reset(6);
+        join
+      end
+      repeat (40) @(negedge cfg_clk);
+      if (reg_rdata !== 16'h0000)
+        fail($sformatf("reg_rdata 0x%h before the first read after the configuration reset, expected zero", reg_rdata));
+      reg_expect(THRESH, THRESH_RESET, 16'hffff, "first read after the configuration reset");
+      if (reg_rdata !== THRESH_RESET)
+        fail($sformatf("reg_rdata 0x%h after the first read after the configuration reset, expected 0x%h", reg_rdata,
+                       THRESH_RESET));
+      held[0] = pulse == 0 ? CTRL_RESET : 16'h0002;
+      held[1] = STEP_RESET;
+      held[2] = THRESH_RESET;
+      expect_held("settings after the configuration reset");
+    end
+  endtask
+
+  task automatic release_cfg_reset(input int cycles);
+    wait (port_busy);
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
   endtask
 
   task automatic run_regs();
