@@ -137,6 +137,7 @@ module dfe_tb;
   realtime acknowledge_time;
   logic [15:0] read_data;
   bit read_data_known;
+  bit cfg_reset_held;
 
   // qam order of every ctrl write, with the window in which the core may take it
   logic [1:0] base_qam;
@@ -445,9 +446,10 @@ module dfe_tb;
         fail("reg_ack during the configuration reset");
     end
 
-    // reg_rdata holds the last read data until the next read is acknowledged
+    // reg_rdata holds the last read data until the next read is acknowledged, and zero from a configuration reset
     if (!cfg_rst_n) begin
-      read_data_known = 1'b0;
+      if (judging && cfg_reset_held && reg_rdata !== 16'h0000)
+        fail($sformatf("reg_rdata 0x%h during the configuration reset, expected zero", reg_rdata));
     end else if (reg_ack === 1'b1 && reg_we === 1'b0) begin
       read_data = reg_rdata;
       read_data_known = 1'b1;
@@ -455,6 +457,17 @@ module dfe_tb;
       fail($sformatf("reg_rdata changed from 0x%h to 0x%h without a read", read_data, reg_rdata));
       read_data = reg_rdata;
     end
+    cfg_reset_held = !cfg_rst_n;
+  end
+
+  // The reset may fall in the time step of a falling cfg_clk edge, so the monitor above judges the zero only from
+  // the edge after the fall, and this block judges the fall itself half a nanosecond later.
+  always @(negedge cfg_rst_n) begin
+    read_data = 16'h0000;
+    read_data_known = 1'b1;
+    #(CFG_HALF_NS * 0.05);
+    if (judging && reg_rdata !== 16'h0000)
+      fail($sformatf("reg_rdata 0x%h just after the configuration reset fell, expected zero at once", reg_rdata));
   end
 
   // sample driver
@@ -1111,6 +1124,45 @@ module dfe_tb;
     if (cfg_resets_in_traffic == 0)
       fail("case cfg_reset gave no room to assert the configuration reset while samples flow");
     cut_acknowledge();
+    cfg_reset_read_data();
+  endtask
+
+  // reg_rdata read as all ones, then a configuration reset that falls and rises between two cfg_clk edges, and one
+  // with a CTRL write raised during it and held across its release
+  task automatic cfg_reset_read_data();
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      reg_write(THRESH, 16'hffff, 1'b1);
+      reg_expect(THRESH, 16'hffff, 16'hffff, "THRESH before the configuration reset");
+      @(posedge cfg_clk);
+      #(CFG_HALF_NS * 0.2);
+      cfg_rst_n = 1'b0;
+      if (pulse == 0) begin
+        #(CFG_HALF_NS * 0.5);
+        cfg_rst_n = 1'b1;
+      end else begin
+        fork
+          noted_write(CTRL, 16'h0002);
+          release_cfg_reset(6);
+        join
+      end
+      repeat (40) @(negedge cfg_clk);
+      if (reg_rdata !== 16'h0000)
+        fail($sformatf("reg_rdata 0x%h before the first read after the configuration reset, expected zero", reg_rdata));
+      reg_expect(THRESH, THRESH_RESET, 16'hffff, "first read after the configuration reset");
+      if (reg_rdata !== THRESH_RESET)
+        fail($sformatf("reg_rdata 0x%h after the first read after the configuration reset, expected 0x%h", reg_rdata,
+                       THRESH_RESET));
+      held[0] = pulse == 0 ? CTRL_RESET : 16'h0002;
+      held[1] = STEP_RESET;
+      held[2] = THRESH_RESET;
+      expect_held("settings after the configuration reset");
+    end
+  endtask
+
+  task automatic release_cfg_reset(input int cycles);
+    wait (port_busy);
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
   endtask
 
   // The threshold written at the drop splits the averaged powers of the two symbols before it. Only a
@@ -1255,6 +1307,69 @@ module dfe_tb;
     $display("%0d STATUS reads were acknowledged after the core reset fell", late);
     if (late == 0)
       fail("no STATUS read was acknowledged after the core reset fell, so the snapshot across it went unchecked");
+    final_status(16'h0000);
+    full_fifo_edges();
+  endtask
+
+  localparam int FULL_BURSTS [2] = '{120, 260};
+
+  // cycle of the slot at this falling clk edge, on the grid of the last symbol
+  function automatic int slot_phase();
+    return int'((cycle - last_valid_cycle) % SLOT);
+  endfunction
+
+  // From an empty FIFO, samples in cycles 2 to 7 and 0 to 3 of the next slot leave eight held from cycle 4 on. The
+  // sample of cycle 7 then arrives at the edge at which a pair leaves a full FIFO, and the one of cycle 0 fills it
+  // again. With drop set, a junk sample comes in cycle 1, with eight held and no pair leaving.
+  task automatic full_burst(input int first, input bit drop);
+    int index;
+    index = 2 * first;
+    while (slot_phase() != 1)
+      idle_cycle();
+    for (int k = 0; k < 10; k++)
+      sample_cycle(sample_mem[index + k][19:0]);
+    index += 10;
+    repeat (3) idle_cycle();
+    repeat (2) begin
+      sample_cycle(sample_mem[index][19:0]);
+      sample_cycle(sample_mem[index + 1][19:0]);
+      index += 2;
+      if (drop)
+        sample_cycle(20'(random_next()));
+      else
+        idle_cycle();
+      repeat (5) idle_cycle();
+    end
+  endtask
+
+  // every accepted sample is paired in order, so the outputs match the case only if the FIFO took the samples at
+  // the slot boundaries and dropped the junk
+  task automatic full_fifo_edges();
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_init("full_fifo");
+    load_case("full_fifo");
+    compare_values = 1'b1;
+    play(0, FULL_BURSTS[0]);
+    drain(FULL_BURSTS[0]);
+    full_burst(FULL_BURSTS[0], 1'b0);
+    drain(FULL_BURSTS[0] + 7);
+    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE,
+               "STATUS after samples at the edges at which a pair leaves a full FIFO");
+
+    play(FULL_BURSTS[0] + 7, FULL_BURSTS[1]);
+    drain(FULL_BURSTS[1]);
+    full_burst(FULL_BURSTS[1], 1'b1);
+    drain(FULL_BURSTS[1] + 7);
+    reg_expect(STATUS, STATUS_INIT_DONE | STATUS_OVERFLOW, ~STATUS_MODE,
+               "STATUS after samples at edges with eight held and no pair leaving");
+    reg_write(STATUS, STATUS_OVERFLOW);
+
+    play(FULL_BURSTS[1] + 7, pairs);
+    finish_case(pairs);
     final_status(16'h0000);
   endtask
 
