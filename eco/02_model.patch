@@ -1,8 +1,7 @@
 diff --git a/model/dfe_model.py b/model/dfe_model.py
-index 1cb2889..0dae46f 100644
 --- a/model/dfe_model.py
 +++ b/model/dfe_model.py
-@@ -109,6 +109,7 @@ def conjugate_delta(rr, ri, step_re, step_im):
+@@ -109,6 +109,7 @@
  class Settings:
      qam: int = 0
      freeze: bool = False
@@ -10,7 +9,7 @@ index 1cb2889..0dae46f 100644
      mu_ffe: int = 2
      mu_fbe: int = 2
      thresh: int = THRESH_RESET
-@@ -125,7 +126,7 @@ class RegisterFile:
+@@ -125,7 +126,7 @@
  
      def write(self, addr, data):
          if addr == ADDR_CTRL:
@@ -19,7 +18,7 @@ index 1cb2889..0dae46f 100644
          elif addr == ADDR_STEP:
              self.step = data & 0x00FF
          elif addr == ADDR_THRESH:
-@@ -148,6 +149,7 @@ class RegisterFile:
+@@ -148,6 +149,7 @@
          return Settings(
              qam=self.ctrl & 3,
              freeze=bool(self.ctrl & 4),
@@ -27,7 +26,7 @@ index 1cb2889..0dae46f 100644
              mu_ffe=self.step & 15,
              mu_fbe=(self.step >> 4) & 15,
              thresh=self.thresh,
-@@ -307,6 +309,11 @@ class Core:
+@@ -307,6 +309,11 @@
          return Symbol((z[0], z[1]), (k_re, k_im), error_out)
  
      def track_power(self, n, edd_re, edd_im, settings):
@@ -40,7 +39,6 @@ index 1cb2889..0dae46f 100644
          self.power = self.power + (((pw << 8) - self.power) >> 8)
  
 diff --git a/model/test_model.py b/model/test_model.py
-index 5ec4dd6..46a53bc 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -1,4 +1,5 @@
@@ -49,7 +47,7 @@ index 5ec4dd6..46a53bc 100644
  
  import pytest
  
-@@ -7,7 +8,7 @@ import gen_cases
+@@ -7,7 +8,7 @@
  from channel import Channel, qam_indices, qam_values
  from dfe_model import (
      ADDR_CTRL, ADDR_POWER, ADDR_STATUS, ADDR_STEP, ADDR_THRESH, BLIND, CURSOR, DECISION_DIRECTED,
@@ -58,7 +56,7 @@ index 5ec4dd6..46a53bc 100644
      quantize, run, sat, slice_part, step_terms, tap_map,
  )
  
-@@ -97,9 +98,9 @@ def test_register_file():
+@@ -97,9 +98,9 @@
      registers.write(ADDR_STEP, 0xFFFF)
      registers.write(0x3, 0x1234)
      registers.write(ADDR_POWER, 0x0000)
@@ -70,7 +68,7 @@ index 5ec4dd6..46a53bc 100644
      registers.reset()
      assert registers.settings() == Settings()
  
-@@ -229,7 +230,10 @@ def reference(samples, events, lanes):
+@@ -229,7 +230,10 @@
          pw = min((e_dd[0] ** 2 + e_dd[1] ** 2) >> 14, 65535)
          power += ((pw << 8) - power) >> 8
          mode = modes[n]
@@ -82,7 +80,7 @@ index 5ec4dd6..46a53bc 100644
              modes[n + 1] = DECISION_DIRECTED
          elif mode == DECISION_DIRECTED and power >= slot.thresh << 9:
              modes[n + 1] = BLIND
-@@ -286,6 +290,112 @@ def test_slot_model_matches_symbol_reference(lanes):
+@@ -286,6 +290,112 @@
      assert [(s.z, s.index, s.error_out) for s in result.symbols] == expected
  
  
@@ -195,7 +193,7 @@ index 5ec4dd6..46a53bc 100644
  # committed vectors
  
  def committed_matches(name):
-@@ -296,6 +406,7 @@ def committed_matches(name):
+@@ -296,6 +406,7 @@
  
  def test_committed_case_matches_model():
      assert committed_matches("freeze_step")
@@ -203,7 +201,7 @@ index 5ec4dd6..46a53bc 100644
  
  
  def test_broken_model_is_caught(monkeypatch):
-@@ -309,6 +420,19 @@ def test_broken_model_is_caught(monkeypatch):
+@@ -309,6 +420,19 @@
      assert not committed_matches("freeze_step")
  
  
@@ -224,10 +222,9 @@ index 5ec4dd6..46a53bc 100644
      for file in gen_cases.CASES.glob("cfg_reset.*"):
          (tmp_path / file.name).write_text(file.read_text())
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 39b0ed3..040518c 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -5,11 +5,11 @@ import random
+@@ -5,11 +5,11 @@
  import sys
  import time
  from collections import Counter
@@ -241,7 +238,7 @@ index 39b0ed3..040518c 100755
      Core, Event, RegisterFile, run,
  )
  
-@@ -43,6 +43,9 @@ class Case:
+@@ -43,6 +43,9 @@
      order_length: int = None
      raced_write: Event = None
      candidates: int = 1
@@ -251,7 +248,7 @@ index 39b0ed3..040518c 100755
  
  
  def transmit(segments, seed):
-@@ -132,7 +135,7 @@ def regs(lanes):
+@@ -132,7 +135,7 @@
          # reset values, then back-to-back writes where the last one wins
          read(0, ADDR_CTRL), read(0, ADDR_STEP), read(0, ADDR_THRESH), read(0, ADDR_POWER),
          read(0, 0x5), read(0, 0xF),
@@ -260,7 +257,7 @@ index 39b0ed3..040518c 100755
          write(0, ADDR_STEP, 0x00FF), write(0, ADDR_STEP, 0x1200),
          write(0, ADDR_THRESH, 0x1234), write(0, ADDR_THRESH, 0x0800),
          read(0, ADDR_CTRL), read(0, ADDR_STEP), read(0, ADDR_THRESH),
-@@ -182,7 +185,8 @@ def core_reset(lanes):
+@@ -214,7 +217,8 @@
      whole = channel_case("core_reset", channel, [(3, a_pairs + b_pairs)], [], lanes, 1700)
      a = Case("core_reset_a", whole.samples[:2 * a_pairs], events_a, whole.sent[:a_pairs], whole.delay,
               reset_after=300)
@@ -270,7 +267,7 @@ index 39b0ed3..040518c 100755
      return a, b
  
  
-@@ -198,6 +202,172 @@ def cfg_reset_case(lanes):
+@@ -230,6 +234,172 @@
      return channel_case("cfg_reset", channel, [(2, 1500)], events, lanes, 1800)
  
  
@@ -443,7 +440,7 @@ index 39b0ed3..040518c 100755
  # A setting written while the stream runs is taken at a slot boundary that the testbench does not
  # choose. Each case holds one expected output for every slot in which the raced write may land, and
  # the testbench looks for the one that its outputs match.
-@@ -229,6 +399,11 @@ def races(lanes):
+@@ -261,6 +431,11 @@
      ]
  
  
@@ -455,7 +452,7 @@ index 39b0ed3..040518c 100755
  def race_lines(case, lanes):
      header = [HEADER, f"// {case.name}, LANES {lanes}, {len(case.samples) // 2} pairs, "
                f"{case.candidates} expected outputs for the raced write from pair {case.raced_write.pair}"]
-@@ -490,6 +665,90 @@ def stable(result, pair, addr=None):
+@@ -532,6 +707,90 @@
      return power and status
  
  
@@ -546,7 +543,7 @@ index 39b0ed3..040518c 100755
  def settle_reads(case, lanes):
      result = run(case.samples, case.events, lanes, copy_registers(case.registers))
      for target in case.settled_reads:
-@@ -531,7 +790,7 @@ def coefficient_rails(case, result, lanes):
+@@ -573,7 +832,7 @@
      return core.rails
  
  
@@ -555,7 +552,7 @@ index 39b0ed3..040518c 100755
      symbols = len(result.symbols)
      line = [f"{case.name:13s} pairs {len(case.samples) // 2:5d}", f"events {len(case.events):3d}"]
      line.append("switches " + (", ".join(f"{kind} at symbol {n}" for n, kind in switches(result)) or "none"))
-@@ -552,6 +811,8 @@ def report(case, result, rails, seconds):
+@@ -594,6 +853,8 @@
      if rails:
          line.append("clipped updates " + " ".join(f"{section} {sign}{rails[section, sign]}"
                                                    for section in ("ffe", "feedback") for sign in "+-"))
@@ -564,7 +561,7 @@ index 39b0ed3..040518c 100755
      print("  ".join(line) + f"  ({seconds:.1f} s)")
  
  
-@@ -584,12 +845,16 @@ def build(lanes, only):
+@@ -628,12 +889,16 @@
      cases += list(core_reset(lanes))
      cases += [cfg_reset_case(lanes), fullscale(lanes)]
      cases += races(lanes)
@@ -584,7 +581,7 @@ index 39b0ed3..040518c 100755
      for case in cases:
          if case.name not in wanted:
              continue
-@@ -600,20 +865,28 @@ def build(lanes, only):
+@@ -644,20 +909,28 @@
              continue
  
          # segment b starts from the settings that segment a left in the register file
