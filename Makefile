@@ -21,7 +21,7 @@ LOGS = $(BUILD)/logs
 .PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
 .PHONY: signoff-frozen signoff-blind signoff-blind-command signoff-blind-fourstate signoff-blind-utilization signoff-blind-clock-report \
   signoff-blind-scan-shift signoff-blind-stalled-power handoff-lef-fails
-.PHONY: blind-src blind-synth blind-eco picture-eco
+.PHONY: blind-src blind-synth blind-eco picture-eco picture-small
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails \
   ci-blind-model ci-blind-cases ci-blind-bench
 .DELETE_ON_ERROR:
@@ -208,6 +208,11 @@ $(BLIND)/6_final.gds: $(BLIND)/6_final.odb
 	$(TIME) klayout -zz -r flow/stream.py -rd build=$(BLIND) > $(BLIND)/logs/6_stream.log 2>&1 || (tail -20 $(BLIND)/logs/6_stream.log; exit 1)
 
 blind-eco: $(BLIND)/6_final.gds
+
+# the README's picture: the ECO's final database at 640 pixels
+picture-small: $(BLIND)/6_final.odb
+	PICTURE_DB=$(BLIND)/6_final.odb PICTURE=$(BLIND)/reports/layout_small.png PICTURE_WIDTH=640 BUILD=$(BLIND) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(BLIND)/logs/picture_small.log 2>&1
 
 # the ECO database's picture with its new cells highlighted, and a view of their region
 picture-eco: $(BLIND)/6_final.odb

@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 of ``dfe`` is commit @RELEASE@. Its RTL, constraints, flow scripts and
+ECO script are those of release 1.4 (647fd24), so its databases are release 1.4's. It
+adds tests and one documented outcome, and it is the first release whose ``make
+signoff`` ran from an empty build folder for both databases.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+* The SRAM macros simulate under the bench's wrapper of the kit's functional model
+  (``tb/models``), named as the macro's model in both sign-off configurations and used
+  by the stalled-power harness. The wrapper fails on an input change in the time step
+  of a falling macro clock, and it logs every access for the bench, which checks the
+  log against the specification's lane initialization after every core reset.
+* New bench cases: a STATUS read in decision-directed mode raced against a core reset,
+  a core reset released while the configuration reset is held, a core reset falling in
+  each cycle of the initialization, a configuration reset under ``test_mode``, a
+  threshold written between two symbols whose powers straddle the new bound (case
+  ``threshold_drop``), a sample at the edge at which a pair leaves a full FIFO (case
+  ``full_fifo``), and ``reg_rdata`` through every configuration reset.
+* The interface now states the outcome of the last two, and that ``test_mode`` takes
+  two cycles off the acknowledge figures counted from the rise of ``cfg_rst_n``.
+* The ECO's model and bench patches carry the same tests.
+
+Signed off and measured against
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j2 signoff THREADS=6`` in a clean clone of 5f7b8a1 with an empty build
+folder (run 28, ``runs/r28_clean_rebuild.rst``) rebuilt every stage of release 1.3's
+database and the ECO on it. Every stage's output equals run 26's and run 27's, and the
+run gave SIGNOFF PASS on ``dfe`` (30 checks) and on ``dfe_blind`` (31 checks), with all
+six steps passing on both databases. ``runs/signoff.csv`` came out unchanged, so every
+recorded figure is release 1.4's.
+
+The bench changed after run 28 had started. @FUNCTION_RESULTS@
+
+Open in 1.4.1
+~~~~~~~~~~~~~
+
+* The clock spread at the registers is 1.289 ns slow against run 8's 0.39 ns
+  (``signoff/pending``), as in 1.3 and 1.4.
+* Register hold at the fast corner passes by 6 ps, and the slew at lane 2's ``B_DIN[5]``
+  is 0.574 ns against 0.595 ns.
+* Five mutants of the draws with seeds 1 to 7 survive, each with a written argument, and
+  the other known weaknesses are listed at the end of this document.
+
 Release 1.4
 -----------
 
@@ -76,7 +124,7 @@ Open in 1.4
 * The clock spread at the registers is 1.289 ns slow against run 8's 0.39 ns
   (``signoff/pending``), as in 1.3.
 * Register hold at the fast corner passes by 6 ps, and the slew at lane 2's
-  ``B_DIN[5]`` by 22 ps (README, known weaknesses).
+  ``B_DIN[5]`` by 22 ps (Known weaknesses, at the end of this document).
 
 Release 1.3
 -----------
@@ -132,7 +180,7 @@ Open in 1.3
 
 * The clock spread at the registers is 1.289 ns slow against run 8's 0.39 ns
   (``signoff/pending``); no check of the specification's fails on it.
-* Register hold at the fast corner passes by 4 ps (README, known weaknesses).
+* Register hold at the fast corner passes by 4 ps (Known weaknesses, at the end of this document).
 
 Release 1.2
 -----------
@@ -187,7 +235,7 @@ Open in 1.2
 
 * The clock spread at the registers is 1.657 ns slow against run 8's 0.39 ns
   (``signoff/pending``); no check of the specification's fails on it.
-* Several sign-off bars pass by little (README, known weaknesses).
+* Several sign-off bars pass by little (Known weaknesses, at the end of this document).
 
 Release 1.1
 -----------
@@ -242,7 +290,7 @@ Open in 1.1
   25 ps under its 0.35 to 0.65 ns window, and the clock spread at the registers is
   1.659 ns slow against 0.39 ns. Hold at every SRAM input passes on the same database
   (+0.043 ns fast, +0.164 ns slow).
-* Several sign-off bars pass by little (README, known weaknesses).
+* Several sign-off bars pass by little (Known weaknesses, at the end of this document).
 
 Release 1.0
 -----------
@@ -306,3 +354,192 @@ Open in 1.0
 
 Each open item is listed in ``signoff/pending`` and in the README with its figure and
 cause.
+
+Closed items
+------------
+
+The closure work up to release 1.4 closed these items, each in the run and commit named.
+
+* Release 1.4's ``blind`` setting: specification and interface (with the restart
+  sequence and its outcome against every other request), a review of the change with
+  its findings and their covering cases (``doc/design_review.rst``, rows 15 to 23), the
+  patches in ``eco/``, and the ECO on release 1.3's database, signed off with
+  ``signoff/dfe_blind.toml`` in run 27 (647fd24). The bench's run ``blind_dd`` holds the
+  forced-blind cases, and coverage and mutants on the patched copy reach release 1.3's
+  figures (100%/100%, 30 of 30 and 19 of 20), in CI too.
+* The specification, the bit-exact model, the full RTL with three lanes and the
+  self-checking testbench, with twelve runs including the requests that meet on one
+  register or setting (``races``). Coverage is 100% of lines and branches and the
+  mutant check passes (100%/100%, 30 of 30 and 19 of 20 on run 26, 9aede00), both in CI.
+* The outline is a locked limit, and the floorplan takes the specification's fixed
+  figures.
+* Sign-off: SIGNOFF PASS on run 27 (release 1.4, 647fd24, both databases), run 26
+  (release 1.3, 9aede00), run 25 (release 1.2,
+  a73009b), run 20 (release 1.1, 4064722) and run 17 (release 1.0, f60463c), with setup,
+  hold, recovery and removal met in both modes at every corner,
+  DRC, LVS, antennas, IR drop, crossings, equivalence and the gate-level runs clean.
+  Run 18 rebuilt run 17's files and reproduced its figures; version 1.6d of ``signoff``
+  passed it as well (with its own ``--out``; ``rebuilt`` failed there only because the
+  power sources view that ``make signoff`` builds first had not been built).
+* The project's own checks all pass on runs 25 (a73009b), 26 (9aede00) and 27
+  (647fd24, on both databases), the clock
+  report among them: the SRAM clock taps are set again on the extracted routed
+  database, in rounds that are each routed and extracted, and lane 1's fast advance
+  went from 0.325 ns (run 20) to 0.427 ns on run 25 (``runs/r25_sram_taps.rst``).
+* Utilization: 52.76% on run 27's ECO database (647fd24) and 52.74% on run 26
+  (9aede00), within its target. The 600 um wire limit
+  had failed port skew in run 16, because a group of lane 0 registers sat behind a
+  clock net of 0.38 pF that the tree's placement had left between levels; every tree
+  buffer now moves to the mean of its loads and its driver (``runs/r18_clock_wires.rst``).
+* Core reset: a two-stage synchronizer feeds one release copy for each region, with an
+  assertion that the copies never differ (review row 14, closed by run 17, f60463c).
+* Setup: the hub's adders and products in carry-save form and the squarer's operand
+  register closed the paths that run 13 (44315c0) missed by 0.328 ns: +0.448 ns on run
+  20 (4064722) (``runs/r14_carry_save.rst``, ``runs/r15_reset_ties.rst``).
+* Stalled power: 14.11% of full load on run 27 (647fd24), 14.10% on run 26 (9aede00).
+* ``make handoff`` builds and reads back the GDS, LEF abstract, netlists, SPEFs, SDCs and
+  Liberty models: 47 of 47 checks on run 27's ECO database (647fd24), with the abstract equal
+  to release 1.3's, and 43 of 43 on runs 25 (a73009b) and 26 (9aede00).
+
+Known weaknesses
+----------------
+
+This list holds what the tests, the checks and the flow leave open for the current
+release. Each item stays here until a test or a run closes it.
+
+Mutants that no test catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check's default draw and the draws with seeds 1 to 7 were run on release
+1.3's sources and on the ECO's patched copy (``runs/r28_mutant_draws.rst``). Each
+survivor of those draws either has a test that catches it or is listed here with the
+reason why no run can show it. Each is named as the check prints it.
+
+* Seed 7, ``u_regfile.u_reload_grant_sync.q`` stuck at 1 (``rtl/dfe_sync.sv``). Without
+  the synchronized grant the core reloads at the first slot boundary at which
+  ``cfg_run`` has been synchronized and no take request is pending, without waiting for
+  the register file to see ``reload_req``. The reload still comes before the first run
+  slot, because the lanes' initialization ends later, and it brings the same held
+  values into the core, because a write that changes them meanwhile is also taken by
+  the take that follows. What moves is the slot of the reload within the initialization
+  and, after a core reset shorter than about three ``cfg_clk`` cycles, the acknowledge
+  of a core access raised around it, which can come earlier. The interface bounds that
+  acknowledge only from above. The grant keeps the held values still while the core
+  samples them, which matters only for a crossing that goes metastable, and no
+  zero-delay run has one. A test would have to fix an acknowledge latency that the
+  interface leaves open.
+* Seed 1, ``u_regfile.take_ack`` never reset (``rtl/dfe_regfile.sv``). ``take_ack`` is
+  high only from a take until the synchronized take request falls. A core reset clears
+  that synchronizer, so without its own reset ``take_ack`` falls at the first ``clk``
+  edge in the reset, at most one cycle later than with it. The register file can then
+  see the acknowledge of an access that the core took before the reset. The interface
+  allows that acknowledge up to the third ``cfg_clk`` edge after ``rst_n`` falls, the
+  read returns the snapshot from before the reset and a write stands in the held value,
+  as happens without the mutant when the acknowledge has already crossed. Only a test
+  that requires such an acknowledge to be lost could catch it, and the interface leaves
+  that open.
+* Seed 1, ``start_access`` stuck at 1 as the condition of the ``held_overflow_clear``
+  update (``rtl/dfe_regfile.sv``). The flag then follows ``reg_we``, ``reg_addr`` and
+  ``reg_wdata[1]`` in every ``cfg_clk`` cycle. The core reads it only at a take. A take
+  for the port comes while the same request is held, and the interface requires the
+  request's inputs to be held until ``reg_ack``, so it sees the value of the start. The
+  other take, the load of the reset values after a configuration reset, can meet a held
+  STATUS write that clears the overflow flag. The mutant then clears the flag at the
+  load too, and the write's own take clears it again at a later boundary, with no read
+  possible in between because the port serves one request at a time. Only a request
+  whose inputs change before ``reg_ack``, which the interface forbids, would show it.
+* Seed 2, ``u_feedback.history`` never reset (``rtl/dfe_feedback.sv``). In the netlist
+  that the check mutates, this lifts the reset of one register only, the two-bit QAM
+  order of ``history[5]``; both decision parts of every entry keep their reset. After a
+  core reset that entry holds an old order beside two zero decision parts, and the three
+  move together through ``history[6]`` to ``history[9]`` and out within five run slots.
+  Every reader uses an entry's order only with that entry's own decision parts. The
+  presum shift ``3 - qam`` scales the tap pair that the Booth digits of the same entry
+  multiply (``shift_check`` asserts the pairing), zero decisions give all-zero digits,
+  and the product is then zero whatever the presum. The update regressor
+  ``odd <<< (7 - qam)`` is zero too. No coefficient, error, power or mode changes. A
+  full loss of the history's reset would show: in a model experiment ``race_blind`` and
+  ``race_step`` differ from symbol 4 on.
+* Seed 3, bit 2 of ``-value`` stuck at 1 in ``u_quantizer.u_axis_im.magnitude``
+  (``rtl/dfe_quantizer_axis.sv``). The negated value is used only for a negative
+  imaginary error part, and the magnitude feeds only the leading-one search. The forced
+  bit moves the leading one only for magnitudes 1 to 3, whose exponent becomes 12 in
+  place of 14 or 13, with sign and zero flag unchanged. The exponent reaches only the
+  lanes' bundle registers and the feedback error copy, which use it as a further shift
+  of a 10-bit regressor already shifted by mu. The lanes' step term keeps only sign
+  bits for any shift of 9 or more, and the feedback update clamps mu plus the exponent
+  to 9, so exponents 12, 13 and 14 give the same update and every coefficient is written
+  with the same value.
+* Seed 4, ``u_lanes.g_lane[2].u_lane.partial_carry_im[31]`` stuck at 1
+  (``rtl/dfe_lane.sv``). Bit 31 of ``product_pair``'s carry word is zero for every
+  coefficient and digit; a SAT proof on ``product_pair`` alone with free inputs (Yosys
+  ``sat -prove``, run for this analysis and not kept in the repository) showed it, while
+  bits 29 and 30 toggle. The stuck bit adds 2**31 to each of the eight carry words that a
+  run slot sums from zero, so each closed sum gains 2**34, which the 17-bit upper half,
+  kept modulo 2**17, drops. The accumulator has no other reader, and the lane sum of the
+  first run slot after a reset is forced to zero, so no lane sum changes.
+
+Tests and checks
+~~~~~~~~~~~~~~~~
+
+* Two coverage points are excluded. The error-power clamp cannot be reached, because
+  the decision-directed error is at most 1.25 per part. The saturation of the lane sum
+  A rests on an argument, not a bound.
+* The four-state run on the RTL cannot see a missing reset on a register that is loaded
+  before use, and the SRAM model ignores unknown enables.
+* The stalled-power figure comes from a zero-delay simulation (no glitches) at the
+  typical corner, and its windows are differences of runs assumed identical.
+* The scan shift simulation runs both clocks in phase and does not exercise capture.
+* In ``races``, a clear and a new drop on the same edge can only occur while the lanes
+  initialize and is not produced.
+* The SRAM macros simulate under the bench's wrapper of the kit's functional model. Its
+  clock-edge check assumes that every functional input of a macro comes from registers
+  on the rising edge of ``clk``, and its access log is checked against the
+  initialization schedule only after a core reset released with ``test_mode`` low.
+  Outside the initialization the log is not checked against a schedule.
+* The forced-blind cases check the coefficients only through the outputs and the
+  register readbacks; the model's own tests check the coefficients directly.
+* Release 1.4's forced-blind core-reset case wrote ``CTRL`` during the core reset, and
+  that write's take hid a reload that left ``blind`` out: a hand mutant of the new logic
+  (``core_blind`` loaded on a take but not on a reload) survived it. The case was
+  strengthened after the release (bef97c6), and all ten hand mutants of the new logic
+  are caught by it.
+* The carry-save lane sum and feedback products are exact while every product fits
+  their 37-bit words, which legal decisions always do; the squarer keeps a ninth Booth
+  row that the error's range never uses. The release RTL was simulated with three lanes
+  only (four lanes linted).
+
+Layout and flow
+~~~~~~~~~~~~~~~
+
+* Register hold at the fast corner passes by 6 ps on release 1.4's database (4 ps on
+  release 1.3's), on ``core_mu_ffe[3]`` to ``core_mu_ffe[2]``, a scan path, and the slew
+  at lane 2's SRAM input ``B_DIN[5]`` is 0.574 ns against 0.595 ns at the slow corner. A
+  layout change can fail either of them.
+* A lane whose SRAM advance is too small can only gain advance from a new tap. On run
+  26 the rounds tried eight for lane 0 and each was predicted to give less, so lane 0's
+  fast advance stays at 0.370 ns, 20 ps inside its window.
+* The SRAM tap rounds predict a new tap poorly: on run 25 a new tap's reroute of the
+  old tap net moved the lane beside it by 0.30 ns where 0.02 ns was predicted, and only
+  the next round's extraction showed it. The stage stops after three rounds, so a move
+  of the third round is measured first by the clock report on the final database.
+* The global-route estimate read setup 0.54 ns better than sign-off on run 9, 0.06 ns
+  better on run 13, 0.24 ns worse on run 17 and 0.30 ns worse on run 20; the repair
+  margins come from those offsets, not from a better estimate. The placement estimate
+  of the clock tree reads the register latency 0.3 to 0.4 ns later than extraction on
+  runs 17 to 21, from run 9's calibration, and the clock spread at a third of the
+  extracted figure (run 20).
+* The ECO stage cannot repair setup: ``repair_timing -setup`` stops with a segmentation
+  fault (``GlobalRouter::addDirtyNet`` under ``swapMaster``) or RSZ-0074 on the routed
+  database, so setup is closed before routing.
+* Global route's incremental route after repair is fragile: with repeaters on the
+  clock tree and the 600 um wire limit (run 22) it ended with three overflowing Metal2
+  edges, and neither a whole new route nor allowing the congestion left the parasitics
+  estimator usable (EST-0104, EST-0005).
+* The ECO of release 1.4 puts wires that the incremental route changed away from the new
+  cells back to their signed-off form, where no kept change lies within 5 um of theirs
+  (``flow/eco_restore.tcl``). The 5 um margin is a judgement, larger than every spacing
+  rule of the kit; DRC, LVS and the routing check passed with it on runs 27 and 28.
+* The ECO finds ``dd``'s enable by evaluating candidate nets over the 32 values of five
+  registers; a netlist in which that enable is split over several nets would stop the
+  stage, and no test has shown that case.

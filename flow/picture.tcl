@@ -7,4 +7,5 @@ set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / doub
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -area $area -width 1600 [file normalize $::env(PICTURE)]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area $area -width $width [file normalize $::env(PICTURE)]

@@ -196,6 +196,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 27     as above                     sign-off,   +0.421    0           +0.006   --        0      1.396          ``r27_blind_eco``
                                     make
                                     signoff
+28     5f7b8a1 from an empty build  sign-off,   +0.421    0           +0.006   --        0      1.396          ``r28_clean_rebuild``
+       folder, both databases       make
+       (release 1.4.1)              signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -214,3 +217,23 @@ then finished in 38 minutes at eight threads (3.6 GB) with no violation, and the
 reported 22 nets with antenna violations. The stage stopped when the repair diodes
 could not be placed (``DPL-0036 Detailed placement failed``), so no routed database
 was written and no GDS streamed.
+
+Runs and their commits
+----------------------
+
+Runs 16 and 17 are the release 1.0 RTL with shared tie cells,
+run 16 at a 600 um wire limit (3d6506a) and run 17 at 400 um (f60463c); run 18 rebuilt
+run 17's files (6adff71); runs 19 to 24 try the clock tree's placement on the same RTL,
+run 21 with the files of 3212e02 and run 20 with those of 4064722; run 25 is run 20's
+routed database with the SRAM taps set again (a73009b), run 26 adds the clock gate
+clones from run 20's placement (9aede00), and run 27 is the ECO on run 26's database
+(647fd24). Records are in ``runs/`` (``runs/r18_clock_wires.rst`` for runs 18 to 24,
+``runs/r25_sram_taps.rst`` for runs 25 and 26, ``runs/r27_blind_eco.rst`` for run 27), the
+table of runs in ``runs/runs.rst``. Run 28 rebuilt both databases of release 1.4 from an empty
+build folder (5f7b8a1, ``r28_clean_rebuild``). The mutant draws of release 1.4.1 are in
+``r28_mutant_draws``.
+
+CI (``bash .ci/run``) passed with an empty HOME on
+clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9
+minutes 38 seconds, the patched copy's model, cases, bench, coverage and mutants among
+them); earlier, on clean clones of 0f2cd38 and 78d9916 (8 of 8 steps each).
