@@ -4,7 +4,7 @@ Releases
 Release 1.4.1
 -------------
 
-Release 1.4.1 of ``dfe`` is commit @RELEASE@. Its RTL, constraints, flow scripts and
+Release 1.4.1 of ``dfe`` is the commit that adds this section. Its RTL, constraints, flow scripts and
 ECO script are those of release 1.4 (647fd24), so its databases are release 1.4's. It
 adds tests and one documented outcome, and it is the first release whose ``make
 signoff`` ran from an empty build folder for both databases.
@@ -37,7 +37,16 @@ run gave SIGNOFF PASS on ``dfe`` (30 checks) and on ``dfe_blind`` (31 checks), w
 six steps passing on both databases. ``runs/signoff.csv`` came out unchanged, so every
 recorded figure is release 1.4's.
 
-The bench changed after run 28 had started. @FUNCTION_RESULTS@
+The bench changed after run 28 had started. ``make -k -j2 signoff THREADS=6`` then ran
+again in a clean clone of d304168, whose tests, models and sign-off configurations are
+release 1.4.1's, on run 28's build folder. No stage ran again. Both ``signoff`` runs gave
+SIGNOFF PASS (30 and 31 checks, the bench, coverage, mutants, gate-level runs and power
+with the new tests among them), all six steps passed on both databases with run 28's
+figures, and ``runs/signoff.csv`` came out unchanged. Those runs wrote their reports
+into the folders of run 28's, so run 28's own reports survive only in its log. The
+default mutant draw gives 30 of 30 and 20 of 20 on both sources, and coverage stays at
+100% of lines and branches. CI passed with an empty HOME on a clean clone of d304168
+(11 of 11 steps in 10 minutes 19 seconds).
 
 Open in 1.4.1
 ~~~~~~~~~~~~~
