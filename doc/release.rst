@@ -4,10 +4,10 @@ Releases
 Release 1.4.1
 -------------
 
-Release 1.4.1 of ``dfe`` is the commit that adds this section. Its RTL, constraints, flow scripts and
-ECO script are those of release 1.4 (647fd24), so its databases are release 1.4's. It
-adds tests and one documented outcome, and it is the first release whose ``make
-signoff`` ran from an empty build folder for both databases.
+Release 1.4.1 of ``dfe`` is commit d77e55d. Its RTL, constraints, flow scripts and ECO
+script are those of release 1.4 (647fd24), so its databases are release 1.4's. It adds
+tests and three outcomes that the interface now states, and it is the first release
+whose ``make signoff`` ran from an empty build folder for both databases.
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~
@@ -47,6 +47,16 @@ into the folders of run 28's, so run 28's own reports survive only in its log. T
 default mutant draw gives 30 of 30 and 20 of 20 on both sources, and coverage stays at
 100% of lines and branches. CI passed with an empty HOME on a clean clone of d304168
 (11 of 11 steps in 10 minutes 19 seconds).
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dfe_blind.toml --release`` in a clean clone of d77e55d, on run 28's
+databases with its own output folder, ended in SIGNOFF PASS with 32 checks (``record``
+among them, against ``runs/signoff.csv``), and ``signoff run signoff/dfe.toml --release``
+beside it in SIGNOFF PASS with 31. Levels and faults were not applicable to either, and
+frozen not to release 1.3's. The hand-off views were not built again, because the
+databases are release 1.4's.
 
 Open in 1.4.1
 ~~~~~~~~~~~~~

@@ -52,6 +52,10 @@ advance 0.982/0.978/1.093 ns slow and 0.369/0.421/0.434 ns fast on the ECO's dat
 The layout picture ``runs/img/run28_final_small.png`` is the ECO's final database at 640
 pixels (``make picture-small``), 214 kB.
 
-The bench of release 1.4.1 changed after run 28 started. The sign-off's function checks
-and the stalled power were run again on run 28's two databases at the release commit,
-each with its own output folder; ``doc/release.rst`` gives the result.
+The bench of release 1.4.1 changed after run 28 started, so the checks ran again on
+run 28's two databases with the new tests. ``make -k -j2 signoff THREADS=6`` in a clean
+clone of d304168 on run 28's folder ran no stage again and passed all six steps on both
+databases, with ``runs/signoff.csv`` unchanged. It wrote into the report folders of run
+28, so run 28's own reports survive only in its log. ``signoff run --release`` in a
+clean clone of d77e55d, each with its own output folder, then passed on both databases
+(32 checks for ``dfe_blind``, 31 for ``dfe``).

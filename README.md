@@ -11,14 +11,14 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![layout of release 1.4.1, run 28](runs/img/run28_final_small.png)
 
-**Release 1.4.1 is signed off.** `make signoff` from a clean checkout with an empty
-build folder (run 28) rebuilt release 1.3's database and the ECO of release 1.4 on it,
-every stage equal to the earlier runs, and gave SIGNOFF PASS on both (`signoff/dfe.toml`,
-30 checks, and `signoff/dfe_blind.toml`, 31 checks), with all of the project's own
-checks passing on both databases. With release 1.4.1's tests, `make signoff` passed
-again on run 28's databases. Release 1.4.1 has the RTL and layout of release 1.4 and a
-stronger bench; `doc/release.rst` gives every release, what it changed and what stays
-open.
+**Release 1.4.1 is commit d77e55d, and it is signed off.** `make signoff` from a clean
+checkout with an empty build folder (run 28) rebuilt release 1.3's database and the ECO
+of release 1.4 on it, every stage equal to the earlier runs, and gave SIGNOFF PASS on
+both (`signoff/dfe.toml`, 30 checks, and `signoff/dfe_blind.toml`, 31 checks), with all
+of the project's own checks passing on both databases. With release 1.4.1's tests,
+`make signoff` passed again on run 28's databases, and `signoff run --release` passed
+on both at d77e55d. Release 1.4.1 has the RTL and layout of release 1.4 and a stronger
+bench; `doc/release.rst` gives every release, what it changed and what stays open.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ row says otherwise; the function rows are those of release 1.4.1's tests.
 | Outline | 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 | locked, met |
 | Scan shift, all eight chains | every chain shifts its length | 799 x 6, 796 and 59 flops | met |
 | Four-state run | no X on control outputs after reset | none on the patched RTL and the final netlist | met |
-| Sign-off | SIGNOFF PASS | `dfe` 30 checks, `dfe_blind` 31 checks | met |
+| Sign-off | SIGNOFF PASS | `dfe` 30 checks, `dfe_blind` 31 checks; `--release` 31 and 32 checks on d77e55d | met |
 
 ## Open items
 
