@@ -65,7 +65,7 @@ Open in 1.4.1
   (``signoff/pending``), as in 1.3 and 1.4.
 * Register hold at the fast corner passes by 6 ps, and the slew at lane 2's ``B_DIN[5]``
   is 0.574 ns against 0.595 ns.
-* Five mutants of the draws with seeds 1 to 7 survive, each with a written argument, and
+* Six mutants of the draws with seeds 1 to 7 survive, each with a written argument, and
   the other known weaknesses are listed at the end of this document.
 
 Release 1.4
