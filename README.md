@@ -22,41 +22,42 @@ bench; `doc/release.rst` gives every release, what it changed and what stays ope
 
 ## Targets and results
 
-Figures are from run 28 on the ECO's database, which is the block's hand-off, unless a
-row says otherwise; the function rows are those of release 1.4.1's tests.
+Layout figures are from the ECO's database, which is the block's hand-off, unless a row
+says otherwise. Run 28 built it from 5f7b8a1, whose design files are release 1.4.1's;
+the function rows come from release 1.4.1's tests run on run 28's databases.
 
-| Target (specification) | Limit | Measured | Status |
-|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | +0.421 ns in `func` (34,594 timed endpoints); paths through the ECO's cells +1.261 ns | met |
-| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | met |
-| Hold, both modes, slow and fast | slack >= 0 | +0.006 ns (`core_mu_ffe[3]` to `core_mu_ffe[2]`, fast); +0.151 ns slow; output hold +0.103 ns fast | met |
-| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | 0.982/0.978/1.093 ns slow, 0.369/0.421/0.434 ns fast (lanes 0/1/2) | met |
-| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.289 ns slow, 0.559 ns fast | open |
-| Clock slew, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 53 ps; fanout 8; port skew 0.369 ns `func` (bar 0.5), 0.698 ns `shift` (bar 1.2) | met |
-| Stalled standard-cell power | <= 15% of full load | 14.11% (10.398 of 73.689 mW) | met |
-| Static IR drop | <= 3% per rail | 0.213% VDD, 0.122% VSS | met |
-| DRC, LVS, routing, antennas | clean | clean | met |
-| Electrical | Liberty and SDC limits, a buffer at each port | met | met |
-| Clock-domain crossings | every crossing by a listed scheme | 63 crossings, all listed | met |
-| ECO against release 1.3's database | frozen ports, placement, pins, pin order, outline; <= 100 cells added, none removed or moved, <= 200 nets rerouted | frozen check passed; 41 added, 0 removed, 0 resized, 0 moved, 126 nets rerouted | met |
-| Equivalence | the patched RTL's synthesis | 6,315 registers proved | met |
-| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | met |
-| Bit-exact against the model | identical | identical in every bench and gate-level run | met |
-| Coverage | 90% of lines and branches | 100% and 100%, on the patched copy and on release 1.3's sources | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 in the default draw, on the patched copy and on release 1.3's sources; other draws in `runs/r28_mutant_draws.rst` | met, in CI |
-| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis (release 1.3) and 41 from the ECO | within the size bar |
-| Utilization over the L | 52% within one point | 52.76% | met |
-| Outline | 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 | locked, met |
-| Scan shift, all eight chains | every chain shifts its length | 799 x 6, 796 and 59 flops | met |
-| Four-state run | no X on control outputs after reset | none on the patched RTL and the final netlist | met |
-| Sign-off | SIGNOFF PASS | `dfe` 30 checks, `dfe_blind` 31 checks; `--release` 31 and 32 checks on d77e55d | met |
+| Target (specification) | Limit | Measured | Run and commit | Status |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner | slack >= 0 | +0.421 ns in `func` (34,594 timed endpoints); paths through the ECO's cells +1.261 ns | run 28 (5f7b8a1) | met |
+| Recovery and removal of the resets | slack >= 0 | met in both modes at every corner | run 28 (5f7b8a1) | met |
+| Hold, both modes, slow and fast | slack >= 0 | +0.006 ns (`core_mu_ffe[3]` to `core_mu_ffe[2]`, fast); +0.151 ns slow; output hold +0.103 ns fast | run 28 (5f7b8a1) | met |
+| SRAM clock advance | 1.0 ns slow (0.85 to 1.15), about 0.5 ns fast (0.35 to 0.65) | 0.982/0.978/1.093 ns slow, 0.369/0.421/0.434 ns fast (lanes 0/1/2) | run 28 (5f7b8a1), clock report | met |
+| Clock spread at the registers, slow, extracted | 0.39 ns (run 8) | 1.289 ns slow, 0.559 ns fast | run 28 (5f7b8a1), clock report | open |
+| Clock slew, fanout, port skew | <= 150 ps, <= 8, sign-off's port-skew bars | 53 ps; fanout 8; port skew 0.369 ns `func` (bar 0.5), 0.698 ns `shift` (bar 1.2) | run 28 (5f7b8a1) | met |
+| Stalled standard-cell power | <= 15% of full load | 14.11% (10.398 of 73.689 mW) | run 28 (5f7b8a1), `scripts/stalled_power.sh` | met |
+| Static IR drop | <= 3% per rail | 0.213% VDD, 0.122% VSS | run 28 (5f7b8a1) | met |
+| DRC, LVS, routing, antennas | clean | clean | run 28 (5f7b8a1) | met |
+| Electrical | Liberty and SDC limits, a buffer at each port | met | run 28 (5f7b8a1) | met |
+| Clock-domain crossings | every crossing by a listed scheme | 63 crossings, all listed | run 28 (5f7b8a1) | met |
+| ECO against release 1.3's database | frozen ports, placement, pins, pin order, outline; <= 100 cells added, none removed or moved, <= 200 nets rerouted | frozen check passed; 41 added, 0 removed, 0 resized, 0 moved, 126 nets rerouted | run 28 (5f7b8a1) | met |
+| Equivalence | the patched RTL's synthesis | 6,315 registers proved | run 28 (5f7b8a1) | met |
+| Throughput | >= 17.1875 Msym/s | 17.1875 Msym/s | bench `workload`, run 28 (5f7b8a1); again at d304168, d77e55d (run 28's databases) | met |
+| Bit-exact against the model | identical | identical in every bench and gate-level run | d304168, d77e55d (run 28's databases) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, on the patched copy and on release 1.3's sources | d304168, d77e55d (run 28's databases); CI | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 in the default draw, on the patched copy and on release 1.3's sources; other draws in `runs/r28_mutant_draws.rst` | d304168, d77e55d (run 28's databases); CI | met, in CI |
+| Cells | about 33,000 (size bar 1.5 times the plan) | 42,754 after synthesis (release 1.3) and 41 from the ECO | run 28 (5f7b8a1) | within the size bar |
+| Utilization over the L | 52% within one point | 52.76% | run 28 (5f7b8a1), `scripts/utilization.tcl` | met |
+| Outline | 3,160,000 to 3,170,000 um2 | 2,100.48 x 1,508.22 um, 3,167,986 um2 | floorplan, runs 9 to 28 (a9e25c1 on) | locked, met |
+| Scan shift, all eight chains | every chain shifts its length | 799 x 6, 796 and 59 flops | run 28 (5f7b8a1), `scripts/scan_shift.py` | met |
+| Four-state run | no X on control outputs after reset | none on the patched RTL and the final netlist | run 28 (5f7b8a1), `scripts/fourstate.sh` | met |
+| Sign-off | SIGNOFF PASS | `dfe` 30 checks, `dfe_blind` 31 checks; `--release` 31 and 32 checks on d77e55d | run 28 (5f7b8a1); `make signoff` at d304168 and `--release` at d77e55d on its databases | met |
 
 ## Open items
 
-* Clock spread at the registers: 1.289 ns slow and 0.559 ns fast against run 8's 0.39 ns
-  (`signoff/pending`). Five attempts are recorded in `runs/`.
-* Thin margins: register hold +0.006 ns at the fast corner and the slew at lane 2's SRAM
-  input `B_DIN[5]`, 0.574 ns against 0.595 ns.
+* Clock spread at the registers: 1.289 ns slow and 0.559 ns fast on run 28 (5f7b8a1)
+  against run 8's 0.39 ns (`signoff/pending`). Five attempts are recorded in `runs/`.
+* Thin margins on run 28 (5f7b8a1): register hold +0.006 ns at the fast corner and the
+  slew at lane 2's SRAM input `B_DIN[5]`, 0.574 ns against 0.595 ns.
 * Mutants that no test catches, each with its argument, and the other known weaknesses
   of the tests and the flow are listed in `doc/release.rst` (Known weaknesses).
 
