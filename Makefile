@@ -19,11 +19,8 @@ LOGS = $(BUILD)/logs
 .PHONY: correlation net-growth-fails synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
   clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails scan-shift scan-shift-fails FORCE
 .PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
-.PHONY: signoff-frozen signoff-blind signoff-blind-command signoff-blind-fourstate signoff-blind-utilization signoff-blind-clock-report \
-  signoff-blind-scan-shift signoff-blind-stalled-power handoff-lef-fails
-.PHONY: blind-src blind-synth blind-eco picture-eco picture-small
-.PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails \
-  ci-blind-model ci-blind-cases ci-blind-bench
+.PHONY: handoff-lef-fails picture-small
+.PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -153,75 +150,13 @@ $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(TIME) klayout -zz -r flow/stream.py -rd build=$(BUILD) > $(LOGS)/6_stream.log 2>&1 || (tail -20 $(LOGS)/6_stream.log; exit 1)
 
-# Release 1.4: the blind setting, as an ECO on release 1.3's final database. The patches in
-# eco/ are applied to a copy of the sources, the patched RTL is synthesized alone as the
-# reference for equivalence, and the ECO's databases go to a build folder of their own.
-BLIND ?= build/dfe_blind
-BLIND_SRC = $(BLIND)/src
-BLIND_RTL = $(patsubst rtl/%,$(BLIND_SRC)/rtl/%,$(RTL))
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-BLIND_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.cpp tb/models/*.v tb/models/*.sv model/*.py tests/cases/*)) design.json
-
-$(BLIND)/src.inputs: FORCE
-	$(call inputs,$(ECO_PATCHES) $(BLIND_SOURCES) scripts/eco_design.py)
-
-$(BLIND_SRC)/design.json: $(BLIND)/src.inputs
-	rm -rf $(BLIND_SRC)
-	mkdir -p $(BLIND_SRC) $(BLIND)/logs $(BLIND)/reports
-	cp -r rtl tb model tests design.json $(BLIND_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(BLIND_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(BLIND_SRC)
-
-blind-src: $(BLIND_SRC)/design.json
-
-# the patched RTL's content, so that a change to the bench or the model alone starts no ECO
-$(BLIND)/synth.inputs: $(BLIND_SRC)/design.json FORCE
-	$(call inputs,$(BLIND_RTL) flow/synth.tcl flow/abc.script flow/dfe/setup.tcl)
-
-$(BLIND)/1_synth.v: $(BLIND)/synth.inputs
-	BUILD=$(BLIND) RTL_FILES="$(BLIND_RTL)" $(TIME) yosys -c flow/synth.tcl > $(BLIND)/logs/1_synth.log 2>&1 || (tail -20 $(BLIND)/logs/1_synth.log; exit 1)
-
-blind-synth: $(BLIND)/1_synth.v
-
-$(BLIND)/eco.inputs: $(BLIND)/synth.inputs $(BUILD)/final.inputs FORCE
-	$(call inputs,$(BLIND)/synth.inputs $(BUILD)/final.inputs flow/eco_blind.tcl flow/eco_restore.tcl flow/eco_route.tcl flow/libraries.tcl flow/parasitics.tcl flow/extract.tcl scripts/net_growth.py constraints/func.sdc)
-
-$(BLIND)/final.inputs: $(BLIND)/eco.inputs FORCE
-	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/eco_report.tcl flow/stream.py)
-
-$(BLIND)/5_3_eco.odb: $(BLIND)/eco.inputs $(BUILD)/6_final.odb
-	ECO_START=$(BUILD) BUILD=$(BLIND) $(TIME) $(OPENROAD) flow/eco_blind.tcl > $(BLIND)/logs/5_3_eco.log 2>&1 || (tail -20 $(BLIND)/logs/5_3_eco.log; exit 1)
-	EXTRACT_DB=$(BLIND)/5_3_eco.odb EXTRACT_SPEF=$(BLIND)/5_3_eco.spef BUILD=$(BLIND) $(OPENROAD) flow/extract.tcl > $(BLIND)/logs/5_3_eco_extract.log 2>&1 || (tail -20 $(BLIND)/logs/5_3_eco_extract.log; exit 1)
-	python3 scripts/net_growth.py $(BUILD)/6_final.spef $(BLIND)/5_3_eco.spef $(BLIND)/reports/5_3_eco_rerouted.txt \
-	  --expected $(BLIND)/reports/5_3_eco_expected.txt | tee $(BLIND)/reports/5_3_eco_net_growth.txt
-
-$(BLIND)/6_final.odb: $(BLIND)/final.inputs $(BLIND)/5_3_eco.odb
-	BUILD=$(BLIND) $(TIME) $(OPENROAD) flow/final.tcl > $(BLIND)/logs/6_final.log 2>&1 || (tail -20 $(BLIND)/logs/6_final.log; exit 1)
-	EXTRACT_DB=$(BLIND)/6_final.odb EXTRACT_SPEF=$(BLIND)/6_final.spef BUILD=$(BLIND) $(OPENROAD) flow/extract.tcl > $(BLIND)/logs/6_final_extract.log 2>&1 || (tail -20 $(BLIND)/logs/6_final_extract.log; exit 1)
-	BUILD=$(BLIND) $(OPENROAD) flow/final_report.tcl > $(BLIND)/logs/6_final_report.log 2>&1 || (tail -20 $(BLIND)/logs/6_final_report.log; exit 1)
-	BUILD=$(BLIND) $(OPENROAD) flow/eco_report.tcl > $(BLIND)/logs/6_final_eco_report.log 2>&1 || (tail -20 $(BLIND)/logs/6_final_eco_report.log; exit 1)
-	grep '^eco report:' $(BLIND)/logs/6_final_eco_report.log
-
-$(BLIND)/6_final.v $(BLIND)/6_final.def $(BLIND)/6_final.spef: $(BLIND)/6_final.odb ;
-
-$(BLIND)/6_final.gds: $(BLIND)/6_final.odb
-	$(TIME) klayout -zz -r flow/stream.py -rd build=$(BLIND) > $(BLIND)/logs/6_stream.log 2>&1 || (tail -20 $(BLIND)/logs/6_stream.log; exit 1)
-
-blind-eco: $(BLIND)/6_final.gds
-
-# the README's picture: the ECO's final database at 640 pixels
-picture-small: $(BLIND)/6_final.odb
-	PICTURE_DB=$(BLIND)/6_final.odb PICTURE=$(BLIND)/reports/layout_small.png PICTURE_WIDTH=640 BUILD=$(BLIND) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(BLIND)/logs/picture_small.log 2>&1
-
-# the ECO database's picture with its new cells highlighted, and a view of their region
-picture-eco: $(BLIND)/6_final.odb
-	PICTURE_DB=$(BLIND)/6_final.odb PICTURE_CELLS=$(BLIND)/reports/5_3_eco_cells.txt PICTURE=$(BLIND)/reports/layout.png \
-	  PICTURE_ZOOM=$(BLIND)/reports/layout_eco.png BUILD=$(BLIND) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui -exit flow/picture_eco.tcl > $(BLIND)/logs/picture.log 2>&1
+# the README's picture: the final database at 640 pixels
+picture-small: $(BUILD)/6_final.odb
+	PICTURE_DB=$(BUILD)/6_final.odb PICTURE=$(BUILD)/reports/layout_small.png PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOGS)/picture_small.log 2>&1
 
 # continuous integration: every step runs, and the target fails if any of them failed
-CI_STEPS = model cases flow floorplan floorplan-fails bench fourstate early blind-model blind-cases blind-bench
+CI_STEPS = model cases flow floorplan floorplan-fails bench fourstate early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -251,16 +186,6 @@ ci-fourstate: fourstate fourstate-fails
 ci-early: $(BUILD)/3_global.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_global.odb
 
-# the ECO's patched copy of the model, cases and bench
-ci-blind-model: $(BLIND_SRC)/design.json
-	cd $(BLIND_SRC) && python3 -m pytest -q model
-
-ci-blind-cases: $(BLIND_SRC)/design.json
-	cd $(BLIND_SRC) && python3 model/gen_cases.py --check
-
-ci-blind-bench: $(BLIND_SRC)/design.json
-	signoff run signoff/dfe_blind.toml --only lock,design,bench,coverage,mutants -D build=$(BLIND) --out $(BLIND)/signoff_ci
-
 check-floorplan: $(BUILD)/3_global.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
@@ -285,30 +210,16 @@ fourstate-fails: $(NETLIST)
 early: $(BUILD)/3_place.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_place.odb
 
-# the whole sign-off from a clean checkout, release 1.3's database and the ECO's: the command
-# and the project's own checks, each run whatever the others gave. The two halves can run
-# side by side (make -k -j2 signoff).
+# the whole sign-off from a clean checkout: the command and the project's own checks, each
+# run whatever the others gave
 SIGNOFF_STEPS = command scan-shift fourstate stalled-power utilization clock-report
-signoff: signoff-frozen signoff-blind
-
-signoff-frozen: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory signoff-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# The ECO's steps name its files directly and have no prerequisites, because a step that
-# walked the stage rules would rehash release 1.3's stamps while the other half does the same.
-signoff-blind: $(BLIND)/6_final.gds $(BLIND)/1_synth.v
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff blind: $$step"; \
-	  if $(MAKE) --no-print-directory signoff-blind-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff blind: $$step failed"; fi; \
-	done; \
-	echo "signoff blind: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # the committed feed points must be the ones that this database's straps give
@@ -332,40 +243,6 @@ signoff-stalled-power: $(BUILD)/6_final.odb
 signoff-clock-report: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_final.odb
 
-# the ECO keeps every strap, so the committed feed points must be the ones that its database gives too
-signoff-blind-command:
-	@mkdir -p $(BLIND)/logs
-	POWER_DB=$(BLIND)/6_final.odb POWER_TOML=$(BLIND)/dfe.power.toml $(OPENROAD) scripts/power_sources.tcl > $(BLIND)/logs/power_sources.log 2>&1 \
-	  || (tail -20 $(BLIND)/logs/power_sources.log; exit 1)
-	cmp $(BLIND)/dfe.power.toml signoff/dfe.power.toml || (echo "signoff/dfe.power.toml differs from the ECO database's straps"; exit 1)
-	signoff run signoff/dfe_blind.toml -D build=$(BLIND) -D frozen_build=$(BUILD) -j $(THREADS) --out $(BLIND)/signoff --record
-
-signoff-blind-scan-shift:
-	@mkdir -p $(BLIND)/logs
-	python3 scripts/scan_shift.py --work $(BLIND)/scan $(BLIND)/6_final.v | tee $(BLIND)/logs/scan_shift.log
-
-signoff-blind-fourstate:
-	@status=0; \
-	FOURSTATE_WORK=$(BLIND)/fourstate scripts/fourstate.sh $(BLIND_RTL) || status=1; \
-	FOURSTATE_WORK=$(BLIND)/fourstate scripts/fourstate.sh $(BLIND)/6_final.v || status=1; \
-	test $$status -eq 0
-
-signoff-blind-stalled-power:
-	@mkdir -p $(BLIND)/logs
-	POWER_NETLIST=$(BLIND)/6_final.v POWER_SPEF=$(BLIND)/6_final.spef POWER_WORK=$(BLIND)/power scripts/stalled_power.sh 2>&1 \
-	  | tee $(BLIND)/logs/stalled_power.log
-
-signoff-blind-utilization:
-	@mkdir -p $(BLIND)/logs
-	UTILIZATION_DB=$(BLIND)/6_final.odb $(OPENROAD) scripts/utilization.tcl > $(BLIND)/logs/utilization.log 2>&1; \
-	  status=$$?; grep -E '^(core|standard cells|macros|fill|utilization|PASS|FAIL)|Error' $(BLIND)/logs/utilization.log; test $$status -eq 0
-
-signoff-blind-clock-report:
-	@mkdir -p $(BLIND)/logs $(BLIND)/reports
-	CLOCK_DB=$(BLIND)/6_final.odb CLOCK_REPORT=$(BLIND)/reports/clock.txt $(OPENROAD) scripts/clock_report.tcl > $(BLIND)/logs/clock_report.log 2>&1 \
-	  || (tail -20 $(BLIND)/logs/clock_report.log; exit 1)
-	cat $(BLIND)/reports/clock.txt
-
 # skew and insertion delay at the registers, and the SRAM clock advance
 CLOCK_DB ?= $(lastword $(wildcard $(BUILD)/4_cts.odb $(BUILD)/6_final.odb))
 clock-report:
@@ -384,7 +261,7 @@ picture:
 
 # hand-off views to the modem top, each corner's model in a session of its own, from the ECO's
 # database (release 1.4) or with HANDOFF_SOURCE=$(BUILD) from release 1.3's
-HANDOFF_SOURCE ?= $(BLIND)
+HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF = $(HANDOFF_SOURCE)/handoff
 HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
 HANDOFF_TIME = /usr/bin/time -a -o $(HANDOFF_LOGS)/times.txt -f '$(@F) elapsed %e s, peak %M kB'

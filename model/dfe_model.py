@@ -109,6 +109,7 @@ def conjugate_delta(rr, ri, step_re, step_im):
 class Settings:
     qam: int = 0
     freeze: bool = False
+    blind: bool = False
     mu_ffe: int = 2
     mu_fbe: int = 2
     thresh: int = THRESH_RESET
@@ -125,7 +126,7 @@ class RegisterFile:
 
     def write(self, addr, data):
         if addr == ADDR_CTRL:
-            self.ctrl = data & 0x0007
+            self.ctrl = data & 0x000F
         elif addr == ADDR_STEP:
             self.step = data & 0x00FF
         elif addr == ADDR_THRESH:
@@ -148,6 +149,7 @@ class RegisterFile:
         return Settings(
             qam=self.ctrl & 3,
             freeze=bool(self.ctrl & 4),
+            blind=bool(self.ctrl & 8),
             mu_ffe=self.step & 15,
             mu_fbe=(self.step >> 4) & 15,
             thresh=self.thresh,
@@ -307,6 +309,11 @@ class Core:
         return Symbol((z[0], z[1]), (k_re, k_im), error_out)
 
     def track_power(self, n, edd_re, edd_im, settings):
+        if settings.blind:
+            self.power = POWER_RESET
+            self.mode.append(BLIND)
+            return
+
         pw = min((edd_re * edd_re + edd_im * edd_im) >> 14, 65535)
         self.power = self.power + (((pw << 8) - self.power) >> 8)
 

@@ -1,4 +1,5 @@
 import random
+from dataclasses import replace
 
 import pytest
 
@@ -7,7 +8,7 @@ import gen_cases
 from channel import Channel, qam_indices, qam_values
 from dfe_model import (
     ADDR_CTRL, ADDR_POWER, ADDR_STATUS, ADDR_STEP, ADDR_THRESH, BLIND, CURSOR, DECISION_DIRECTED,
-    FEEDBACK_TAPS, Core, Event, RegisterFile, Settings, Symbol, conjugate_delta, direct_delta,
+    FEEDBACK_TAPS, POWER_RESET, Core, Event, RegisterFile, Settings, Symbol, conjugate_delta, direct_delta,
     quantize, run, sat, slice_part, step_terms, tap_map,
 )
 
@@ -97,9 +98,9 @@ def test_register_file():
     registers.write(ADDR_STEP, 0xFFFF)
     registers.write(0x3, 0x1234)
     registers.write(ADDR_POWER, 0x0000)
-    assert registers.read(ADDR_CTRL, core) == 0x0007
+    assert registers.read(ADDR_CTRL, core) == 0x000F
     assert registers.read(ADDR_STEP, core) == 0x00FF
-    assert registers.settings() == Settings(qam=3, freeze=True, mu_ffe=15, mu_fbe=15, thresh=0x0300)
+    assert registers.settings() == Settings(qam=3, freeze=True, blind=True, mu_ffe=15, mu_fbe=15, thresh=0x0300)
     registers.reset()
     assert registers.settings() == Settings()
 
@@ -229,7 +230,10 @@ def reference(samples, events, lanes):
         pw = min((e_dd[0] ** 2 + e_dd[1] ** 2) >> 14, 65535)
         power += ((pw << 8) - power) >> 8
         mode = modes[n]
-        if mode == BLIND and power < slot.thresh << 8:
+        if slot.blind:
+            power = (1 << 24) - 1
+            modes[n + 1] = BLIND
+        elif mode == BLIND and power < slot.thresh << 8:
             modes[n + 1] = DECISION_DIRECTED
         elif mode == DECISION_DIRECTED and power >= slot.thresh << 9:
             modes[n + 1] = BLIND
@@ -286,6 +290,112 @@ def test_slot_model_matches_symbol_reference(lanes):
     assert [(s.z, s.index, s.error_out) for s in result.symbols] == expected
 
 
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_slot_model_matches_symbol_reference_with_blind(lanes):
+    rng = random.Random(30 + lanes)
+    indices = qam_indices(rng, 2, 700)
+    channel = Channel(paths=[(2, 0.2 + 0.1j), (-2, 0.1j), (5, 0.05)], gain=0.95, phase_deg=4, iq_gain=0.05,
+                      snr_db=30)
+    samples = channel.receive(qam_values(indices, 2), CURSOR[lanes], 8)
+    events = [
+        Event(0, Event.WRITE, ADDR_STEP, 0x0010),
+        Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF),
+        Event(150, Event.WRITE, ADDR_CTRL, 0x0008),
+        Event(151, Event.WRITE, ADDR_CTRL, 0x0000),
+        Event(250, Event.WRITE, ADDR_CTRL, 0x0008),
+        Event(300, Event.WRITE, ADDR_CTRL, 0x000C),
+        Event(340, Event.WRITE, ADDR_CTRL, 0x0004),
+        Event(400, Event.WRITE, ADDR_CTRL, 0x0000),
+        Event(450, Event.WRITE, ADDR_THRESH, 0x0000),
+        Event(450, Event.WRITE, ADDR_CTRL, 0x0008),
+        Event(500, Event.WRITE, ADDR_CTRL, 0x0000),
+        Event(560, Event.WRITE, ADDR_THRESH, 0xFFFF),
+    ]
+    expected = reference(samples, events, lanes)
+    result = run(samples, events, lanes)
+    assert [(s.z, s.index, s.error_out) for s in result.symbols] == expected
+
+
+# forced blind mode
+
+def forced_blind(lanes, events, pairs=400, seed=40):
+    rng = random.Random(seed)
+    indices = qam_indices(rng, 2, pairs)
+    channel = Channel(paths=[(2, 0.2 + 0.1j), (-2, 0.1j), (5, 0.05)], gain=0.95, phase_deg=4, iq_gain=0.05,
+                      snr_db=30)
+    samples = channel.receive(qam_values(indices, 2), CURSOR[lanes], seed + 1)
+    core = Core(lanes)
+    registers = RegisterFile()
+    trace = []
+    for m in range(pairs):
+        for event in events:
+            if event.pair == m:
+                registers.write(event.addr, event.data)
+        core.run_slot(samples[2 * m], samples[2 * m + 1], registers.settings())
+        trace.append((core.power, core.mode[-1], core.w_re[:], core.w_im[:], core.v_re[:] + core.v_im[:],
+                      core.b_re[1:] + core.b_im[1:] + core.c_re[1:] + core.c_im[1:]))
+    return core, trace
+
+
+# trace[m] is the state after slot m: P after symbol m - 1, mode(m), and the taps for symbol m + 1
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_blind_forces_power_and_mode_from_its_slot(lanes):
+    taken = 200
+    core, trace = forced_blind(lanes, [Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF),
+                                       Event(taken, Event.WRITE, ADDR_CTRL, 0x0008)])
+    assert core.mode[1] == DECISION_DIRECTED
+    assert all(core.mode[n] == DECISION_DIRECTED for n in range(1, taken))
+    assert trace[taken - 1][0] < POWER_RESET
+    assert all(trace[m][0] == POWER_RESET and trace[m][1] == BLIND for m in range(taken, 400))
+
+    # e(taken) is the first blind error, used by the updates of slots taken + 2 and taken + 3
+    assert any(trace[taken + 1][4]) and any(trace[taken + 2][5])
+    assert not any(trace[taken + 2][4]) and not any(trace[taken + 3][5])
+    assert all(not any(trace[m][4]) and not any(trace[m][5]) for m in range(taken + 3, 400))
+    assert trace[taken + 2][2] != trace[taken + 1][2] and trace[taken + 20][2] != trace[taken + 2][2]
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_blind_with_freeze_keeps_direct_taps(lanes):
+    taken = 200
+    _, trace = forced_blind(lanes, [Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF),
+                                    Event(taken, Event.WRITE, ADDR_CTRL, 0x000C)])
+    assert any(trace[taken + 1][4]) and any(trace[taken + 2][5])
+    assert not any(trace[taken + 2][4]) and not any(trace[taken + 3][5])
+    assert all(trace[m][2:4] == trace[taken - 1][2:4] for m in range(taken, 400))
+
+
+def test_blind_cleared_restarts_the_average():
+    taken = 150
+    cleared = 180
+    core, trace = forced_blind(4, [Event(0, Event.WRITE, ADDR_THRESH, 0x0800),
+                                   Event(taken, Event.WRITE, ADDR_CTRL, 0x0008),
+                                   Event(cleared, Event.WRITE, ADDR_CTRL, 0x0000)], pairs=1600)
+    assert trace[cleared - 1][0] == POWER_RESET
+    assert trace[cleared][0] < POWER_RESET and trace[cleared][1] == BLIND
+    returned = next(m for m in range(cleared, 1600) if trace[m][1] == DECISION_DIRECTED)
+    assert trace[returned][0] < 0x0800 << 8 <= trace[returned - 1][0]
+    assert not any(trace[returned + 1][4]) and any(trace[returned + 2][4])
+
+
+def test_blind_wins_against_the_threshold():
+    result = run(random_samples(2 * 50, 6, amplitude=100), [Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF)], 4)
+    assert result.modes[1] == DECISION_DIRECTED
+    result = run(random_samples(2 * 50, 6, amplitude=100), [Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF),
+                                                            Event(1, Event.WRITE, ADDR_CTRL, 0x0008)], 4)
+    assert result.modes[1] == BLIND and result.power[2] == 0xFFFF and result.status[2] == 0x0004
+    assert result.modes[:3] == [BLIND, BLIND, BLIND]
+
+
+def test_blind_set_and_cleared_between_two_pairs_never_applies():
+    samples = random_samples(2 * 300, 7, amplitude=300)
+    plain = run(samples, [Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF)], 4)
+    pulsed = run(samples, [Event(0, Event.WRITE, ADDR_THRESH, 0xFFFF), Event(150, Event.WRITE, ADDR_CTRL, 0x0008),
+                           Event(150, Event.READ, ADDR_CTRL), Event(150, Event.WRITE, ADDR_CTRL, 0x0000)], 4)
+    assert pulsed.symbols == plain.symbols
+    assert [event.data for event in pulsed.events if event.kind == Event.READ] == [0x0008]
+
+
 # committed vectors
 
 def committed_matches(name):
@@ -296,6 +406,7 @@ def committed_matches(name):
 
 def test_committed_case_matches_model():
     assert committed_matches("freeze_step")
+    assert committed_matches("blind_restart")
 
 
 def test_broken_model_is_caught(monkeypatch):
@@ -307,6 +418,19 @@ def test_broken_model_is_caught(monkeypatch):
 
     monkeypatch.setattr(dfe_model, "term", negate_first)
     assert not committed_matches("freeze_step")
+
+
+def test_unforced_power_is_caught(monkeypatch):
+    track_power = Core.track_power
+
+    def averaged(core, n, edd_re, edd_im, settings):
+        track_power(core, n, edd_re, edd_im, replace(settings, blind=False))
+        if settings.blind:
+            core.mode[-1] = BLIND
+
+    monkeypatch.setattr(Core, "track_power", averaged)
+    monkeypatch.setattr(gen_cases, "shown_from", lambda *arguments: 0)
+    assert not committed_matches("blind_threshold")
 
 
 def test_check_reports_an_edited_file(tmp_path, monkeypatch):

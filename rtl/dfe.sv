@@ -52,6 +52,7 @@ module dfe #(
   logic [36:0]      lane_carry_im;
   logic [1:0]       core_qam;
   logic             core_freeze;
+  logic             core_blind;
   logic [3:0]       core_mu_ffe;
   logic [3:0]       core_mu_fbe;
   logic [15:0]      core_thresh;
@@ -245,6 +246,7 @@ module dfe #(
     .slot_cycle(slot_cycle),
     .qam(core_qam),
     .thresh(core_thresh),
+    .blind(core_blind),
     .z_re(z_re),
     .z_im(z_im),
     .z_next_re(z_next_re),
@@ -323,6 +325,7 @@ module dfe #(
     .slot_last(slot_last),
     .core_qam(core_qam),
     .core_freeze(core_freeze),
+    .core_blind(core_blind),
     .core_mu_ffe(core_mu_ffe),
     .core_mu_fbe(core_mu_fbe),
     .core_thresh(core_thresh),

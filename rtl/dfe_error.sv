@@ -6,6 +6,7 @@ module dfe_error (
   input  logic [2:0]  slot_cycle,
   input  logic [1:0]  qam,
   input  logic [15:0] thresh,
+  input  logic        blind,
   input  logic [15:0] z_re,
   input  logic [15:0] z_im,
   input  logic [15:0] z_next_re,
@@ -45,6 +46,7 @@ module dfe_error (
   logic               instant_valid;
   logic [15:0]        instant;
   logic [15:0]        symbol_thresh;
+  logic               symbol_blind;
   logic [23:0]        average;
   logic signed [24:0] difference;
 
@@ -380,7 +382,7 @@ module dfe_error (
     end
   end
 
-  // threshold of the slot that slices the symbol
+  // threshold and blind setting of the slot that slices the symbol
   dfe_clock_gate u_thresh_gate (
     .clk(clk),
     .enable(slot_run && cycle_copy == 3'd7),
@@ -391,8 +393,10 @@ module dfe_error (
   always_ff @(posedge thresh_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_thresh <= 16'd0;
+      symbol_blind <= 1'b0;
     end else begin
       symbol_thresh <= thresh;
+      symbol_blind <= blind;
     end
   end
 
@@ -410,7 +414,7 @@ module dfe_error (
     if (!rst_n) begin
       average <= 24'hffffff;
     end else begin
-      average <= average + 24'(difference >>> 8);
+      average <= symbol_blind ? 24'hffffff : average + 24'(difference >>> 8);
     end
   end
 
@@ -419,7 +423,9 @@ module dfe_error (
     if (!rst_n) begin
       dd <= 1'b0;
     end else if (slot_run && cycle_copy == 3'd4 && instant_valid) begin
-      if (!dd && average < {symbol_thresh, 8'd0}) begin
+      if (symbol_blind) begin
+        dd <= 1'b0;
+      end else if (!dd && average < {symbol_thresh, 8'd0}) begin
         dd <= 1'b1;
       end else if (dd && {1'b0, average} >= {symbol_thresh, 9'd0}) begin
         dd <= 1'b0;
@@ -430,11 +436,11 @@ module dfe_error (
   assign power = average[23:8];
 
   // a stall slot changes no state
-  logic [348:0] state;
-  logic [348:0] state_before;
+  logic [349:0] state;
+  logic [349:0] state_before;
   logic         stalled_before;
 
-  assign state = {operand_copy[0], operand_copy[1], operand_digits_copy[0], operand_digits_copy[1], top_row, add_gamma,
+  assign state = {symbol_blind, operand_copy[0], operand_copy[1], operand_digits_copy[0], operand_digits_copy[1], top_row, add_gamma,
                   add_previous_copy[0], add_previous_copy[1], part_sum, part_carry, modulus_copy[0], modulus_copy[1],
                   digits_copy[0], digits_copy[1], mma_re, mma_im, instant_valid, instant, symbol_thresh, average, dd};
 

@@ -13,6 +13,7 @@ module dfe_regfile (
   input  logic        slot_last,
   output logic [1:0]  core_qam,
   output logic        core_freeze,
+  output logic        core_blind,
   output logic [3:0]  core_mu_ffe,
   output logic [3:0]  core_mu_fbe,
   output logic [15:0] core_thresh,
@@ -33,6 +34,7 @@ module dfe_regfile (
   // register reset values
   localparam logic [1:0] QAM_RESET = 2'd0;
   localparam logic FREEZE_RESET = 1'b0;
+  localparam logic BLIND_RESET = 1'b0;
   localparam logic [3:0] MU_FFE_RESET = 4'd2;
   localparam logic [3:0] MU_FBE_RESET = 4'd2;
   localparam logic [15:0] THRESH_RESET = 16'h0300;
@@ -60,6 +62,7 @@ module dfe_regfile (
 
   logic [1:0]  held_qam;
   logic        held_freeze;
+  logic        held_blind;
   logic [3:0]  held_mu_ffe;
   logic [3:0]  held_mu_fbe;
   logic [15:0] held_thresh;
@@ -195,6 +198,7 @@ module dfe_regfile (
     if (held_clear) begin
       held_qam <= QAM_RESET;
       held_freeze <= FREEZE_RESET;
+      held_blind <= BLIND_RESET;
       held_mu_ffe <= MU_FFE_RESET;
       held_mu_fbe <= MU_FBE_RESET;
       held_thresh <= THRESH_RESET;
@@ -203,6 +207,7 @@ module dfe_regfile (
       if (write_ctrl) begin
         held_qam <= reg_wdata[1:0];
         held_freeze <= reg_wdata[2];
+        held_blind <= reg_wdata[3];
       end
       if (write_step) begin
         held_mu_ffe <= reg_wdata[3:0];
@@ -220,7 +225,7 @@ module dfe_regfile (
   // port response
   always_comb begin
     case (reg_addr)
-      ADDR_CTRL: local_rdata = {13'd0, held_freeze, held_qam};
+      ADDR_CTRL: local_rdata = {12'd0, held_blind, held_freeze, held_qam};
       ADDR_STEP: local_rdata = {8'd0, held_mu_fbe, held_mu_ffe};
       ADDR_THRESH: local_rdata = held_thresh;
       default: local_rdata = 16'd0;
@@ -307,6 +312,15 @@ module dfe_regfile (
       core_settings <= {THRESH_RESET, MU_FBE_RESET, MU_FFE_RESET, FREEZE_RESET, QAM_RESET};
     end else begin
       core_settings <= core_settings_next;
+    end
+  end
+
+  // blind keeps a register of its own beside the other settings
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_blind <= BLIND_RESET;
+    end else if (take || reload) begin
+      core_blind <= held_blind;
     end
   end
 

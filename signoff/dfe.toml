@@ -33,7 +33,7 @@ reason = "handshake requests and acknowledges, each from a flip-flop through a d
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.held_qam", "u_regfile.held_freeze", "u_regfile.held_mu_ffe", "u_regfile.held_mu_fbe", "u_regfile.held_thresh", "u_regfile.held_overflow_clear"]
+from = ["u_regfile.held_qam", "u_regfile.held_freeze", "u_regfile.held_blind", "u_regfile.held_mu_ffe", "u_regfile.held_mu_fbe", "u_regfile.held_thresh", "u_regfile.held_overflow_clear"]
 reason = "held values, stable from request to take and loaded into the core copies only under the synchronized take or reload request"
 
 [[crossing]]

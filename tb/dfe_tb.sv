@@ -17,6 +17,10 @@ module dfe_tb;
   localparam int RACE_LEAD = 2;
   localparam int RACE_CANDIDATES = 8;
   localparam string RACE_CASES [4] = '{"race_freeze", "race_step", "race_dd", "race_blind"};
+  localparam string BLIND_CASES [7] = '{"blind_dd", "blind_restart", "blind_threshold", "blind_cfg_reset",
+                                        "blind_core_reset_a", "blind_core_reset_b", "blind_gaps"};
+  localparam int POLL_READS = 14;
+  localparam int POLL_LEAD = 4;
   localparam int CORE_RELEASE_ACK_CYCLES = 16;
   localparam int CFG_RELEASE_HELD_CYCLES = 6;
   localparam int CFG_RELEASE_CORE_CYCLES = 22;
@@ -45,11 +49,12 @@ module dfe_tb;
   localparam logic [15:0] CTRL_RESET = 16'h0000;
   localparam logic [15:0] STEP_RESET = 16'h0022;
   localparam logic [15:0] THRESH_RESET = 16'h0300;
-  localparam logic [15:0] CTRL_BITS = 16'h0007;
+  localparam logic [15:0] CTRL_BITS = 16'h000f;
   localparam logic [15:0] STEP_BITS = 16'h00ff;
   localparam logic [15:0] STATUS_MODE = 16'h0001;
   localparam logic [15:0] STATUS_OVERFLOW = 16'h0002;
   localparam logic [15:0] STATUS_INIT_DONE = 16'h0004;
+  localparam logic [15:0] POWER_FULL = 16'hffff;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -109,6 +114,7 @@ module dfe_tb;
 
   string test_name;
   string case_name;
+  string case_folder;
   real clk_period;
   longint cycle = 0;
   longint watchdog = 60000;
@@ -166,6 +172,17 @@ module dfe_tb;
   realtime valid_time [SYMBOL_DEPTH];
   bit rst_n_seen;
   longint released_cycle;
+  realtime released_time;
+
+  // snapshot reads raised while a raced blind write takes effect
+  bit polling;
+  int polls;
+  realtime raced_request;
+  realtime raced_acknowledge;
+  realtime poll_request [POLL_READS];
+  realtime poll_acknowledge [POLL_READS];
+  logic [3:0] poll_addr [POLL_READS];
+  logic [15:0] poll_data [POLL_READS];
 
   // clocks
   initial begin
@@ -241,7 +258,7 @@ module dfe_tb;
   task automatic load_case(input string name, input int candidates = 1);
     string base;
     int count;
-    base = {"tests/cases/", name};
+    base = {case_folder, name};
     case_name = name;
     foreach (sample_mem[k]) sample_mem[k] = '1;
     foreach (expect_mem[k]) expect_mem[k] = '1;
@@ -888,6 +905,7 @@ module dfe_tb;
     @(negedge clk);
     rst_n = 1'b1;
     released_cycle = cycle;
+    released_time = $realtime;
     smp_valid = 1'b1;
     {smp_i, smp_q} = 20'(random_next());
     fork
@@ -1764,7 +1782,7 @@ module dfe_tb;
   endtask
 
   // A write raced against the running stream, against every slot in which the model says it may land
-  task automatic race_slot(input string name, input int candidates);
+  task automatic race_slot(input string name, input int candidates, input bit poll = 1'b0);
     int race_pair;
     int length;
     int matched;
@@ -1796,15 +1814,18 @@ module dfe_tb;
     data = event_mem[next_event][15:0];
     next_event++;
 
+    polls = 0;
+    // the two reads before a polled write take about as many slots as the lead gives them
     for (int pair = 0; pair < pairs; pair++) begin
-      if (pair == race_pair + RACE_LEAD) begin
+      if (pair == race_pair + RACE_LEAD - (poll ? POLL_LEAD : 0)) begin
+        polling = poll;
         fork
-          noted_write(addr, data);
+          raced_write(addr, data, poll);
         join_none
       end
       send_pair(pair, 0, 0);
     end
-    wait (!port_busy);
+    wait (!port_busy && !polling);
     repeat (DRAIN_SLOTS * SLOT) idle_cycle();
     length = pairs - 1;
     if (received != length)
@@ -1835,11 +1856,205 @@ module dfe_tb;
     end else begin
       opened = valid_time[race_pair + matched - 2] - clk_period / 2.0;
       $display("case %s: write of 0x%h to 0x%h taken at the boundary that opens slot %0d, %0.1f ns after the request and %0.1f ns before the acknowledge",
-               name, data, addr, race_pair + matched, opened - request_time, acknowledge_time - opened);
-      if (opened <= request_time || opened >= acknowledge_time)
+               name, data, addr, race_pair + matched, opened - raced_request, raced_acknowledge - opened);
+      if (opened <= raced_request || opened >= raced_acknowledge)
         fail($sformatf("case %s: the outputs show the write taken at slot %0d, outside its request and acknowledge",
                        name, race_pair + matched));
+      if (poll)
+        judge_polls(race_pair + matched);
     end
+  endtask
+
+  // The raced write and its polls run in a task of their own: written inline in the fork,
+  // they made Verilator keep the bench apart from its root, which took gcc four times as
+  // long to compile.
+  task automatic raced_write(input logic [3:0] addr, input logic [15:0] data, input bit poll);
+    if (poll) begin
+      poll_read(STATUS);
+      poll_read(POWER);
+    end
+    noted_write(addr, data);
+    raced_request = request_time;
+    raced_acknowledge = acknowledge_time;
+    if (poll)
+      while (polls < POLL_READS)
+        poll_read(polls % 2 == 0 ? STATUS : POWER);
+    polling = 1'b0;
+  endtask
+
+  // STATUS and POWER read just before the raced blind write and in turn from its acknowledge on
+  task automatic poll_read(input logic [3:0] addr);
+    logic [15:0] data;
+    reg_read(addr, data);
+    poll_addr[polls] = addr;
+    poll_request[polls] = request_time;
+    poll_acknowledge[polls] = acknowledge_time;
+    poll_data[polls] = data;
+    polls++;
+  endtask
+
+  // Blind taken at the boundary that opens slot taken reaches the readback at the boundary that opens slot
+  // taken + 2. A snapshot requested after that boundary must show blind mode and full power, and one acknowledged
+  // before it the decision-directed mode and power that the threshold of 0xffff leaves.
+  task automatic judge_polls(input int taken);
+    realtime forced_from;
+    int old_reads;
+    int forced_reads;
+    string name;
+    logic [15:0] expected;
+    forced_from = valid_time[taken] - clk_period / 2.0;
+    old_reads = 0;
+    forced_reads = 0;
+    for (int k = 0; k < polls; k++) begin
+      name = poll_addr[k] == STATUS ? "STATUS" : "POWER";
+      if (poll_request[k] >= forced_from) begin
+        forced_reads++;
+        expected = poll_addr[k] == STATUS ? STATUS_INIT_DONE : POWER_FULL;
+        if (poll_data[k] !== expected)
+          fail($sformatf("case %s: %s raised %0.1f ns after the boundary that opens slot %0d read 0x%h, expected 0x%h",
+                         case_name, name, poll_request[k] - forced_from, taken + 2, poll_data[k], expected));
+      end else if (poll_acknowledge[k] <= forced_from) begin
+        old_reads++;
+        if (poll_addr[k] == STATUS ? poll_data[k] !== (STATUS_INIT_DONE | STATUS_MODE) : poll_data[k] === POWER_FULL)
+          fail($sformatf("case %s: %s acknowledged before the boundary that opens slot %0d read 0x%h", case_name, name,
+                         taken + 2, poll_data[k]));
+      end
+    end
+    $display("case %s: snapshot reads against the blind write: %0d judged before the forced readback, %0d after it, %0d free",
+             case_name, old_reads, forced_reads, polls - old_reads - forced_reads);
+    if (forced_reads < 4)
+      fail($sformatf("case %s: only %0d snapshot reads were raised after the forced readback", case_name, forced_reads));
+  endtask
+
+  // every forced blind case starts from the reset values and a core reset
+  task automatic fresh_case(input string name);
+    noted_write(CTRL, CTRL_RESET);
+    noted_write(STEP, STEP_RESET);
+    noted_write(THRESH, THRESH_RESET);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_init(name);
+    settle_qam(CTRL_RESET[1:0]);
+  endtask
+
+  // A core reset in mid-traffic with blind held, during which the held values are read. The next case's first pair
+  // is sent from the first counted edge on, and no core access comes before its third pair, since every take loads
+  // all held values and would hide a reload that left blind out.
+  task automatic blind_core_reset();
+    int reset_pair;
+    load_case("blind_core_reset_a");
+    pattern = STEADY;
+    reset_pair = event_pair(events - 1) + 24;
+    if (reset_pair > pairs - 4)
+      fatal($sformatf("case blind_core_reset_a has no room for a reset after its last event at pair %0d",
+                      event_pair(events - 1)));
+    play(0, reset_pair);
+
+    sample_cycle(sample_mem[2 * reset_pair][19:0]);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    fork
+      repeat (6) begin
+        sample_cycle(20'(random_next()));
+        sample_cycle(20'(random_next()));
+        repeat (6) idle_cycle();
+      end
+      expect_held("blind held through the core reset");
+    join
+    if (received < reset_pair - 4 || received > reset_pair - 1)
+      fail($sformatf("%0d symbols of blind_core_reset_a delivered before the reset at pair %0d", received, reset_pair));
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (SYNCHRONIZER_EDGES) idle_cycle();
+  endtask
+
+  // CTRL written with blind set during a core reset. It is acknowledged only after the reload, which carries the
+  // held value from before the write, and is taken after it, so snapshots from the third run slot on show the
+  // forced readback.
+  task automatic blind_core_reset_write();
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    fork
+      noted_write(CTRL, 16'h0009);
+      begin
+        wait (port_busy);
+        repeat (2) @(negedge cfg_clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        released_time = $realtime;
+      end
+    join
+    if (request_time >= released_time || acknowledge_time <= released_time)
+      fail($sformatf("CTRL write raised %0.1f ns and acknowledged %0.1f ns after the core reset ended, expected one raised during it and acknowledged after it",
+                     request_time - released_time, acknowledge_time - released_time));
+    settle_qam(held[0][1:0]);
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    repeat (4) junk_pair();
+    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+    reg_expect(CTRL, 16'h0009, 16'hffff, "CTRL written during the core reset", 1'b1);
+    reg_expect(STATUS, STATUS_INIT_DONE, 16'hffff, "STATUS after CTRL written during the core reset", 1'b1);
+    reg_expect(POWER, POWER_FULL, 16'hffff, "POWER after CTRL written during the core reset");
+    compare_values = 1'b1;
+  endtask
+
+  // CTRL written with blind set while the configuration reset is asserted. It is acknowledged only after the
+  // release and taken after the reset values, so snapshots from the third run slot on show the forced readback.
+  task automatic blind_cfg_reset_write();
+    cfg_rst_n = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    fork
+      reg_write(CTRL, 16'h0008);
+      begin
+        wait (port_busy);
+        repeat (2) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        released_time = $realtime;
+      end
+    join
+    if (acknowledge_time <= released_time)
+      fail("CTRL write raised during the configuration reset acknowledged before the release");
+    if (cfg_cycles(released_time, acknowledge_time) > CFG_RELEASE_CORE_CYCLES)
+      fail($sformatf("CTRL write held across the configuration reset acknowledged in cycle %0d, expected %0d at the latest",
+                     cfg_cycles(released_time, acknowledge_time), CFG_RELEASE_CORE_CYCLES));
+    held[0] = 16'h0008;
+    held[1] = STEP_RESET;
+    held[2] = THRESH_RESET;
+    expect_held("settings after CTRL written during the configuration reset");
+    settle_qam(2'd0);
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    repeat (4) junk_pair();
+    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+    reg_expect(STATUS, STATUS_INIT_DONE, 16'hffff, "STATUS after CTRL written during the configuration reset", 1'b1);
+    reg_expect(POWER, POWER_FULL, 16'hffff, "POWER after CTRL written during the configuration reset");
+    compare_values = 1'b1;
+  endtask
+
+  task automatic run_blind();
+    int stalls_before;
+    foreach (BLIND_CASES[k]) begin
+      if (k > 0 && BLIND_CASES[k] != "blind_core_reset_b")
+        fresh_case(BLIND_CASES[k]);
+      random_state = 32'h9e3779b9 ^ 32'd7;
+      stalls_before = stall_slots;
+      if (BLIND_CASES[k] == "blind_core_reset_a")
+        blind_core_reset();
+      else
+        run_case(BLIND_CASES[k], BLIND_CASES[k] == "blind_gaps" ? RANDOM : STEADY);
+      if (BLIND_CASES[k] == "blind_cfg_reset")
+        blind_cfg_reset_write();
+      if (BLIND_CASES[k] == "blind_core_reset_b")
+        blind_core_reset_write();
+      if (BLIND_CASES[k] == "blind_gaps" && stall_slots - stalls_before < 200)
+        fail($sformatf("random gaps gave only %0d stall slots in case blind_gaps", stall_slots - stalls_before));
+    end
+
+    compare_values = 1'b0;
+    race_slot("race_forced_blind", RACE_CANDIDATES, 1'b1);
   endtask
 
   task automatic run_races();
@@ -1889,8 +2104,13 @@ module dfe_tb;
     last_valid_cycle = -1;
     last_output = '0;
     rst_n_seen = 1'b0;
+    released_time = 0.0;
+    polling = 1'b0;
+    polls = 0;
     pattern = STEADY;
     case_name = "none";
+    case_folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", case_folder));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
@@ -1900,7 +2120,7 @@ module dfe_tb;
       "gaps": run_gaps();
       "stalls": run_stalls();
       "orders": run_case("orders", STEADY);
-      "blind_dd": run_case("blind_dd", STEADY);
+      "blind_dd": run_blind();
       "freeze_step": run_case("freeze_step", STEADY);
       "regs": run_regs();
       "core_reset": run_core_reset();
