@@ -359,3 +359,78 @@ flip-flops, a tie cell, 24 forcing gates, the mode clear, the next-state and rea
 gates, three or four fanout buffers and a few hold cells), within the 100 allowed.
 ``held_blind`` crosses as held data under the take and reload enables, as the other
 held values do.
+
+Clock distribution (release 2.0)
+--------------------------------
+
+Release 2.0 rebuilds the block from synthesis with a clock distribution designed by
+region of the floorplan. One reviewer read the requirements, the plan's section on
+release 2.0, and the released specification, run records and clock scripts, and
+recomputed the power, fanout and gate-enable figures from the Liberty data and the run
+records. The plan was changed as each row states. No run of release 2.0 exists yet, so
+every row stays open until the release run shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 24
+     - Release 1.4.1 draws 10.398 of 73.689 mW in the stalled window (14.11%). A clock
+       power cut of 3.5 to 3.8 mW, mostly in the buffers below the gates, which stop
+       in a stall anyway, lowers the full-load figure and leaves the stalled one, so
+       the ratio rises to about 14.8 to 14.9%, about 0.1 mW under the limit. Padding
+       the top level to equal length (about 1.3 mm more wire for the register file's
+       region alone) and clones on the tap nets add to the part that runs in a stall.
+     - serious
+     - The top level is not padded, and each tap's offset is absorbed below the gates.
+       The stalled window's standard-cell power must stay at or below release 1.4.1's
+       10.398 mW, beside the 15% limit, and the clock power goal is 15% below release
+       1.4.1's.
+     - The stalled-power script at the tree stage and on the final database, and
+       sign-off's power check.
+     - open, to be shown by release 2.0's release run
+   * - 25
+     - Lane 0's fast SRAM advance on run 28 is 0.369 ns, inside the window's 0.35 ns
+       edge but less than 30 ps from it. The plan ran its post-route rounds only for a
+       lane outside its window, so they would never start for it, and with the SRAM
+       buffer on the earliest net of its region and no balancing cell below the latest
+       gate, nothing could raise the advance. Routing moved the advance by up to
+       0.22 ns from the placement estimates (run 20).
+     - serious
+     - A trim cell in every SRAM clock path and balancing delay below every gate, the
+       latest included, so that the advance can be trimmed either way. The SRAM buffer
+       is chosen after the balancing at global route, and the post-route rounds run
+       whenever a lane lies within 30 ps of an edge.
+     - The project's clock report on the final database, with every lane at least
+       30 ps inside both windows.
+     - open, to be shown by release 2.0's release run
+   * - 26
+     - Lane 1's region would hang 17 loads on its tap point (nine lane gates, two
+       clones, five ungated leaves and the SRAM buffer) against the fanout limit of 8.
+       Its net of about 1.5 mm and 0.3 pF, against 0.05 pF in the output corridor,
+       would give 0.32 ns against 0.18 ns through the same ``sg13g2_buf_8`` at the slow
+       corner, three times the 50 ps that matched wires were to leave.
+     - serious
+     - Each tap point is one root buffer that drives at most eight loads, with one
+       further fan-out level where a region has more, counted in the stalled power.
+       Tap arrivals are not matched. Each gate's subtree absorbs its tap's offset.
+     - Sign-off's fanout check, and the tap-point arrivals and loads in the tree
+       stage's report.
+     - open, to be shown by release 2.0's release run
+   * - 27
+     - The input stage's entry gates take their enables from ``smp_valid``, which has
+       2.9 ns of input delay, and had 0.69 to 0.93 ns of setup slack in run 9. With all
+       balancing delay below every gate, a gate's clock leads its registers by about
+       1.08 ns (0.44 ns through the clock gate and three buffer levels of 0.21 ns),
+       about 0.5 ns more than in release 1.4.1, which leaves 0.05 to 0.3 ns.
+     - minor
+     - A gate whose enable would keep less than 0.5 ns of setup slack keeps part of its
+       balancing delay above it.
+     - Setup on the gate enables at the tree stage and in sign-off.
+     - open, to be shown by release 2.0's release run

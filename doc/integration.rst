@@ -7,9 +7,12 @@ slow, typical and fast corners. The top places the timing- and carrier-recovery 
 in the block's northeast notch. The views of release 1.4 come from run 27's final
 database, which is release 1.3's (run 26, commit 9aede00) with the ``blind`` setting
 added by an ECO (specification, ECO of release 1.4). The ECO changed no port, pin,
-outline or obstruction: ``make handoff`` compares the abstract with release 1.3's. Figures
-marked run 26 are release 1.3's and hold for release 1.4 where the table says so, and
-figures marked run 27 come from the ECO's database. The README lists what stays open.
+outline or obstruction, and release 1.4's ``make handoff`` compared the abstract with
+release 1.3's. Release 1.4.1 has the same database and views, and it is built from its
+own commit (Releases, Building release 1.4.1), because the main line now folds the
+change into its sources. Figures marked run 26 are release 1.3's and hold for release
+1.4 where the table says so, and figures marked run 27 come from the ECO's database. The
+README lists what stays open.
 The pin positions are run 9's, and the floorplan has not changed since.
 
 Outline and notch

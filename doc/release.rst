@@ -1,6 +1,21 @@
 Releases
 ========
 
+Main line after release 1.4.1
+-----------------------------
+
+The main line folds release 1.4's ECO into its sources (60ed13b). Release 1.4's patches
+are applied to ``rtl/``, the model, the bench and its cases, so the sources are the
+patched copy that runs 27 and 28 signed off, and ``model/gen_cases.py --check`` finds
+all 69 case files equal. The ECO's patches and scripts, ``signoff/dfe_blind.toml`` and
+their make and CI steps have left the main line, and ``u_regfile.held_blind`` joins the
+held values among the crossings of ``signoff/dfe.toml``. There is one sign-off
+configuration and one build folder, ``build/dfe``.
+
+Release 2.0 is being built from these sources, from synthesis to sign-off, with a clock
+distribution designed by region of the floorplan. None of its runs has started, and
+release 1.4.1 stays the signed-off release until release 2.0 is signed off.
+
 Release 1.4.1
 -------------
 
@@ -57,6 +72,45 @@ among them, against ``runs/signoff.csv``), and ``signoff run signoff/dfe.toml --
 beside it in SIGNOFF PASS with 31. Levels and faults were not applicable to either, and
 frozen not to release 1.3's. The hand-off views were not built again, because the
 databases are release 1.4's.
+
+Building release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The main line no longer holds the ECO, so release 1.4.1 is built from its own commit.
+Its Makefile writes release 1.3's database to ``build/dfe``, as the main line does, and
+the ECO's to ``build/dfe_blind``. To avoid overwriting the main line's results, it is
+built in a clone of its own with an empty build folder, as run 28 was::
+
+   git clone . ../dfe-1.4.1
+   cd ../dfe-1.4.1
+   git checkout d77e55d
+   make -k -j2 signoff THREADS=6
+   make handoff
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command at d77e55d
+     - Does
+   * - ``bash .ci/run``
+     - the CI test of the release, with the bench, coverage and mutants on release
+       1.3's sources and on the ECO's patched copy
+   * - ``make -k -j2 signoff THREADS=6``
+     - release 1.3's database, the ECO of release 1.4 on it, and the ``signoff``
+       command and the project's own checks on both databases, the two halves side by
+       side
+   * - ``make blind-eco``
+     - the ECO alone, on release 1.3's final database
+   * - ``make handoff``
+     - the hand-off views from the ECO's database, with read-back checks that compare
+       its abstract with release 1.3's
+   * - ``make picture-small``
+     - the README's picture of the ECO's database
+   * - ``signoff run signoff/dfe_blind.toml --release``, and the same with
+       ``signoff/dfe.toml``
+     - the release bars on each database, each with an output folder of its own
+       (``--out``)
 
 Open in 1.4.1
 ~~~~~~~~~~~~~
@@ -555,10 +609,11 @@ Layout and flow
   clock tree and the 600 um wire limit (run 22) it ended with three overflowing Metal2
   edges, and neither a whole new route nor allowing the congestion left the parasitics
   estimator usable (EST-0104, EST-0005).
-* The ECO of release 1.4 puts wires that the incremental route changed away from the new
+* The ECO of release 1.4 put wires that the incremental route changed away from the new
   cells back to their signed-off form, where no kept change lies within 5 um of theirs
-  (``flow/eco_restore.tcl``). The 5 um margin is a judgement, larger than every spacing
-  rule of the kit; DRC, LVS and the routing check passed with it on runs 27 and 28.
-* The ECO finds ``dd``'s enable by evaluating candidate nets over the 32 values of five
+  (``flow/eco_restore.tcl`` at d77e55d). The 5 um margin is a judgement, larger than
+  every spacing rule of the kit; DRC, LVS and the routing check passed with it on runs
+  27 and 28.
+* The ECO found ``dd``'s enable by evaluating candidate nets over the 32 values of five
   registers; a netlist in which that enable is split over several nets would stop the
   stage, and no test has shown that case.

@@ -14,10 +14,10 @@ flat block named ``dfe`` with a 137.5 MHz core clock. It has three tap lanes, si
 planned four lanes, eight SRAMs and about 33,000 cells, and the lane count was set
 to three from the first synthesis.
 
-Release 1.4 adds the ``blind`` setting to release 1.3 as an ECO on release 1.3's
-routed database. The RTL in ``rtl/`` is release 1.3's, and the change to it, to the
-model and to the testbench is kept as patches in ``eco/``. This document describes
-release 1.4.
+Release 1.4 added the ``blind`` setting to release 1.3 as an ECO on release 1.3's
+routed database. The sources now carry that change folded in, so ``rtl/``, the model
+and the testbench are the patched copy that release 1.4 signed off. This document
+describes that design.
 
 This document is the reference for the RTL, the bit-exact Python model
 (``model/dfe_model.py``) and the testbench. Ports and registers are listed in the
@@ -1236,40 +1236,43 @@ from the propagated clock.
 ECO of release 1.4
 ------------------
 
-Release 1.4 is release 1.3's final database with the ``blind`` setting added by
-``flow/eco_blind.tcl``. Release 1.3's RTL and scripts are unchanged, so ``make`` still
-rebuilds its database, and the ECO starts from that database. The RTL change is
-``eco/01_rtl.patch``, synthesized alone as the reference for equivalence.
+Release 1.4 was release 1.3's final database with the ``blind`` setting added by
+``flow/eco_blind.tcl``. Release 1.3's RTL and scripts stayed unchanged, so ``make``
+rebuilt its database, and the ECO started from that database. The RTL change was
+``eco/01_rtl.patch``, synthesized alone as the reference for equivalence. The main line
+now folds the change into its sources and builds it from synthesis. The ECO's script,
+patches and sign-off configuration are kept at release 1.4.1's commit, from which that
+release is built (Releases, Building release 1.4.1).
 
 The three new flops are ``u_regfile.held_blind``, ``core_blind`` and
-``u_error.symbol_blind``. Each copies a template register of the same kind
+``u_error.symbol_blind``. Each copied a template register of the same kind
 (``held_freeze``, ``core_thresh[0]`` and the threshold copy of ``core_thresh[0]``): its
 cell, its clock leaf (or a sibling leaf with a load to spare), its reset and a scan
 enable nearby, and the gates of the template's fan-in that depend on the changed
-sources. An existing gate with the same function of the same sources is used again. Each
-new flop joins its template's scan chain just ahead of the template, so that no chain's
-first or last flop and no port register changes. The forced average and mode and the
-``CTRL`` readback are gates in front of the D pins of the 24 average flops, ``dd`` and
-``reg_rdata[3]``. ``dd``'s enable is not decoded again. The script finds the net that
-carries it in ``dd``'s fan-in by evaluating the candidates over every value of its
-five source registers.
+sources. An existing gate with the same function of the same sources was used again.
+Each new flop joined its template's scan chain just ahead of the template, so that no
+chain's first or last flop and no port register changed. The forced average and mode
+and the ``CTRL`` readback are gates in front of the D pins of the 24 average flops,
+``dd`` and ``reg_rdata[3]``. ``dd``'s enable was not decoded again. The script found the
+net that carries it in ``dd``'s fan-in by evaluating the candidates over every value of
+its five source registers.
 
-A net over the fanout limit of 8 hands its loads to buffers in groups of seven, and a
-net whose loads lie more than 400 um from its driver gets repeaters at equal steps. A
-new flop whose hold slack reads under 0.15 ns on placement estimates gets a delay cell
-in front of D. Each new cell is placed in the row nearest its target, on a run of
-filler cells of exactly its width, so no existing cell moves and no cell is resized.
-The paths through the new cells must show 0.3 ns of setup slack and 0.05 ns of hold
-slack, in both modes, on placement estimates before the route, or the stage stops.
+A net over the fanout limit of 8 handed its loads to buffers in groups of seven, and a
+net whose loads lay more than 400 um from its driver got repeaters at equal steps. A
+new flop whose hold slack read under 0.15 ns on placement estimates got a delay cell
+in front of D. Each new cell was placed in the row nearest its target, on a run of
+filler cells of exactly its width, so no existing cell moved and no cell was resized.
+The paths through the new cells had to show 0.3 ns of setup slack and 0.05 ns of hold
+slack, in both modes, on placement estimates before the route, or the stage stopped.
 
-The route is incremental, with the existing routes kept. The detailed router also
-redoes the tapered pin connections of clock nets with a non-default rule across the
-die, which the ECO does not need. A changed net whose change lies more than 5 um from
-every change that stays is therefore given its signed-off wire again. The layout there
-is then release 1.3's. Antennas are checked and repaired if needed, and the database
-is extracted as every other.
+The route was incremental, with the existing routes kept. The detailed router also
+redid the tapered pin connections of clock nets with a non-default rule across the
+die, which the ECO did not need. A changed net whose change lay more than 5 um from
+every change that stayed was therefore given its signed-off wire again, so the layout
+there is release 1.3's. Antennas were checked and repaired if needed, and the database
+was extracted as every other.
 
-The ECO's own sign-off configuration, ``signoff/dfe_blind.toml``, has the same locked
+The ECO's own sign-off configuration, ``signoff/dfe_blind.toml``, had the same locked
 limits, a ``[frozen]`` table against release 1.3's final database (ports, placement,
 pins, pin order and outline) and the ECO's bounds: at most 100 cells added, none removed
 or moved, and at most 200 nets rerouted.

@@ -11,16 +11,37 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![layout of release 1.4.1, run 28](runs/img/run28_final_small.png)
 
-**Release 1.4.1 is commit d77e55d, and it is signed off.** `make signoff` from a clean
-checkout with an empty build folder (run 28) rebuilt release 1.3's database and the ECO
-of release 1.4 on it, every stage equal to the earlier runs, and gave SIGNOFF PASS on
-both (`signoff/dfe.toml`, 30 checks, and `signoff/dfe_blind.toml`, 31 checks), with all
-of the project's own checks passing on both databases. With release 1.4.1's tests,
-`make signoff` passed again on run 28's databases, and `signoff run --release` passed
-on both at d77e55d. Release 1.4.1 has the RTL and layout of release 1.4 and a stronger
-bench; `doc/release.rst` gives every release, what it changed and what stays open.
+**Release 1.4.1 is commit d77e55d, and it is signed off.** At that commit, `make signoff`
+from a clean checkout with an empty build folder (run 28) rebuilt release 1.3's database
+and the ECO of release 1.4 on it, every stage equal to the earlier runs, and gave
+SIGNOFF PASS on both (`signoff/dfe.toml`, 30 checks, and `signoff/dfe_blind.toml`, 31
+checks), with all of the project's own checks passing on both databases. With release
+1.4.1's tests, `make signoff` passed again on run 28's databases, and
+`signoff run --release` passed on both at d77e55d. Release 1.4.1 has the RTL and layout
+of release 1.4 and a stronger bench. `doc/release.rst` gives every release, what it
+changed and what stays open.
 
-## Targets and results
+## Release 2.0, in progress
+
+The sources now carry release 1.4's change folded in. `rtl/`, the model, the bench and
+its cases are the patched copy that release 1.4.1 signed off. The ECO's patches, scripts
+and sign-off configuration have left the main line, so there is one sign-off
+configuration (`signoff/dfe.toml`) and one build folder (`build/dfe`). Release 2.0 is
+being built from these sources as a new implementation from synthesis to sign-off. Its
+clock distribution is designed by region of the floorplan, to bring the clock spread
+down and to recover clock power. None of its runs has started yet, so every target
+below is open and the figures of the last column are release 1.4.1's.
+
+| Target of release 2.0, final extracted database | Limit | Release 1.4.1 (run 28) |
+|---|---|---|
+| Clock spread at the registers, by the clock report | <= 0.40 ns slow, <= 0.25 ns fast | 1.289 ns slow, 0.559 ns fast |
+| Clock power, sign-off's `clock_power_mw` | 15% below release 1.4.1, so <= 15.88 mW | 18.68 mW (ECO database) |
+| Stalled standard-cell power | <= 15% of full load, and <= 10.398 mW in the stalled window | 14.11%, 10.398 mW |
+| SRAM clock advance | every lane at least 30 ps inside both windows | lane 0 fast 0.369 ns, 19 ps inside |
+| Sign-off | SIGNOFF PASS in both modes, every own check passing | SIGNOFF PASS |
+| Utilization over the L | 52% within one point | 52.76% |
+
+## Targets and results of release 1.4.1
 
 Layout figures are from the ECO's database, which is the block's hand-off, unless a row
 says otherwise. Run 28 built it from 5f7b8a1, whose design files are release 1.4.1's;
@@ -73,17 +94,18 @@ that ends in SIGNOFF PASS counts as signed off.
 
 ## Use
 
-`build/` holds every result and can be a link to a cache folder.
+`build/` holds every result and can be a link to a cache folder. The commands below
+build the main line. Release 1.4.1 is built from its own commit with its own commands,
+which `doc/release.rst` gives (Building release 1.4.1).
 
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the CI test: model checks, `make ci` |
-| `make ci` | model self-checks, vectors up to date, bench, coverage and mutants on release 1.3's sources and on the ECO's patched copy, flow through global placement, floorplan check (and its failing case), early sign-off |
-| `make signoff` | the whole flow from a clean checkout to GDS, the ECO of release 1.4, and the `signoff` command and the project's own checks on both databases (`make -k -j2 signoff` runs the two halves side by side) |
+| `make ci` | model self-checks, vectors up to date, bench, coverage and mutants, flow through global placement, floorplan check and four-state runs (each with its failing case), early sign-off |
+| `make signoff` | the whole flow from a clean checkout to GDS in `build/dfe`, then the `signoff` command and the project's own checks on the final database |
 | `make place`, `make gds` | the flow to placement, or to the final database and GDS |
-| `make blind-eco` | the ECO of release 1.4 on release 1.3's final database (`build/dfe_blind`) |
-| `make handoff` | the hand-off views from the ECO's database, with read-back checks; `make handoff-fails` shows each check failing on a bad view |
-| `make picture`, `make picture-eco`, `make picture-small` | layout pictures of the final databases (`picture-small` is the README's) |
+| `make handoff` | the hand-off views from the final database, with read-back checks (`make handoff-fails` shows each check failing on a bad view) |
+| `make picture`, `make picture-small` | layout pictures of the latest database and of the final one (`picture-small` is the README's) |
 | `make correlation` | the flow's figures at each stage of one run |
 | `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate` | the project's own checks; each has a `-fails` target that must fail on a bad input |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -93,11 +115,10 @@ that ends in SIGNOFF PASS counts as signed off.
 | `doc/` | specification, interface, integration notes, design review, releases |
 | `model/` | bit-exact Python model, channel generator and case generator |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit) |
-| `rtl/` | SystemVerilog of release 1.3, one module per file |
-| `eco/` | the patches of release 1.4's ECO to the RTL, the model, the bench and its vectors |
+| `rtl/` | SystemVerilog, one module per file, with release 1.4's `blind` setting |
 | `tb/` | testbenches, the power harness, and the models of the clock gate and the SRAM macro |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Tcl flow on Yosys and OpenROAD, one script per stage; `flow/dfe/` holds the block's settings |
 | `scripts/` | the project's own checks and the power feed points |
-| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `signoff/` | the sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs, run records, pictures and `signoff.csv` (the last whole sign-off run's figures) |
