@@ -18,8 +18,8 @@ LOGS = $(BUILD)/logs
 
 .PHONY: correlation net-growth-fails synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
   clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails scan-shift scan-shift-fails FORCE
-.PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power
-.PHONY: handoff-lef-fails picture-small
+.PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power signoff-stalled-power-tree
+.PHONY: handoff-lef-fails picture-small picture-units stalled-power-tree
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .DELETE_ON_ERROR:
 
@@ -56,16 +56,16 @@ $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
 	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/clock_gate_clones.tcl flow/dfe/clock.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/cts.tcl flow/clock_regions.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/dfe/clock.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
-	$(call inputs,$< flow/global_route.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/global_route.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/extract.tcl flow/sram_taps.tcl flow/eco_route.tcl flow/eco.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
+	$(call inputs,$< flow/extract.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/eco_route.tcl flow/eco.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
@@ -86,25 +86,26 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs $(BUILD)/3_place.odb
 	$(TIME) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs $(BUILD)/4_cts.odb
+	$(TIME) $(OPENROAD) flow/clock_balance.tcl > $(LOGS)/5_0_balance.log 2>&1 || (tail -20 $(LOGS)/5_0_balance.log; exit 1)
 	$(TIME) $(OPENROAD) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs $(BUILD)/5_1_grt.odb
 	$(TIME) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
-# SRAM clock taps set again in rounds, each routed and extracted, before the ECO stage
+# clock trim rounds on the routed database, each routed and extracted, before the ECO stage
 TAPS_ROUNDS = 1 2 3
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef $(TIME) $(OPENROAD) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || (tail -20 $(LOGS)/5_route_extract.log; exit 1)
 	rm -f $(BUILD)/5_2_taps*.odb $(BUILD)/5_2_taps*.spef $(BUILD)/reports/5_2_*
 	source=5_route; \
 	for round in $(TAPS_ROUNDS); do \
-	  TAPS_IN=$(BUILD)/$$source TAPS_OUT=$(BUILD)/5_2_taps_$$round TAPS_ROUND=$$round $(TIME) $(OPENROAD) flow/sram_taps.tcl \
+	  TAPS_IN=$(BUILD)/$$source TAPS_OUT=$(BUILD)/5_2_taps_$$round TAPS_ROUND=$$round $(TIME) $(OPENROAD) flow/clock_trim.tcl \
 	    > $(LOGS)/5_2_taps_$$round.log 2>&1 || { tail -20 $(LOGS)/5_2_taps_$$round.log; exit 1; }; \
-	  grep -q '^sram taps: round '$$round', 0 moves' $(BUILD)/reports/5_2_sram_taps_$$round.txt && break; \
+	  grep -q '^clock trim: round '$$round', 0 moves' $(BUILD)/reports/5_2_clock_trim_$$round.txt && break; \
 	  EXTRACT_DB=$(BUILD)/5_2_taps_$$round.odb EXTRACT_SPEF=$(BUILD)/5_2_taps_$$round.spef $(OPENROAD) flow/extract.tcl \
 	    > $(LOGS)/5_2_taps_extract_$$round.log 2>&1 || { tail -20 $(LOGS)/5_2_taps_extract_$$round.log; exit 1; }; \
-	  python3 scripts/net_growth.py $(BUILD)/$$source.spef $(BUILD)/5_2_taps_$$round.spef $(BUILD)/reports/5_2_sram_taps_rerouted_$$round.txt \
-	    --expected $(BUILD)/reports/5_2_sram_taps_expected_$$round.txt | tee $(BUILD)/reports/5_2_taps_net_growth_$$round.txt || exit 1; \
+	  python3 scripts/net_growth.py $(BUILD)/$$source.spef $(BUILD)/5_2_taps_$$round.spef $(BUILD)/reports/5_2_clock_trim_rerouted_$$round.txt \
+	    --expected $(BUILD)/reports/5_2_clock_trim_expected_$$round.txt | tee $(BUILD)/reports/5_2_clock_trim_net_growth_$$round.txt || exit 1; \
 	  source=5_2_taps_$$round; \
 	done; \
 	cp -p $(BUILD)/$$source.odb $(BUILD)/5_2_taps.odb; \
@@ -154,6 +155,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 picture-small: $(BUILD)/6_final.odb
 	PICTURE_DB=$(BUILD)/6_final.odb PICTURE=$(BUILD)/reports/layout_small.png PICTURE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOGS)/picture_small.log 2>&1
+
+# the layout picture with the units in colour and the clock's top level over them
+picture-units: PICTURE_DB = $(BUILD)/6_final.odb
+picture-units:
+	PICTURE_DB=$(PICTURE_DB) PICTURE=$(BUILD)/reports/layout_units.png PICTURE_WIDTH=720 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_units.tcl 2>&1 | tee $(LOGS)/picture_units.log | grep 'picture:'
 
 # continuous integration: every step runs, and the target fails if any of them failed
 CI_STEPS = model cases flow floorplan floorplan-fails bench fourstate early
@@ -212,7 +219,7 @@ early: $(BUILD)/3_place.odb
 
 # the whole sign-off from a clean checkout: the command and the project's own checks, each
 # run whatever the others gave
-SIGNOFF_STEPS = command scan-shift fourstate stalled-power utilization clock-report
+SIGNOFF_STEPS = command scan-shift fourstate stalled-power stalled-power-tree utilization clock-report
 signoff: $(BUILD)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -240,6 +247,9 @@ signoff-scan-shift: $(BUILD)/6_final.odb
 signoff-stalled-power: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory stalled-power
 
+signoff-stalled-power-tree: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory stalled-power-tree
+
 signoff-clock-report: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_final.odb
 
@@ -259,8 +269,8 @@ PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/3_global.odb $(BUILD)/3_place.odb $
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE=$(BUILD)/reports/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# hand-off views to the modem top, each corner's model in a session of its own, from the ECO's
-# database (release 1.4) or with HANDOFF_SOURCE=$(BUILD) from release 1.3's
+# hand-off views to the modem top from the one final database, each corner's model in a
+# session of its own
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF = $(HANDOFF_SOURCE)/handoff
 HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
@@ -270,18 +280,12 @@ HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.spef)
 HANDOFF_VIEWS = $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe_pg.v $(HANDOFF_SPEF) \
   $(HANDOFF)/dfe_func.sdc $(HANDOFF)/dfe_shift.sdc $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.lib)
 
-# an ECO's abstract must equal release 1.3's in outline, pins and obstructions
-HANDOFF_ECO = $(filter-out $(BUILD),$(HANDOFF_SOURCE))
-HANDOFF_REFERENCE = $(BUILD)/handoff/dfe.lef
-ifneq ($(HANDOFF_ECO),)
-$(HANDOFF_REFERENCE): $(BUILD)/6_final.odb flow/handoff_abstract.tcl
-	$(MAKE) --no-print-directory HANDOFF_SOURCE=$(BUILD) $@
-endif
-HANDOFF_LEF_CHECK = HANDOFF_DIR=$(HANDOFF) HANDOFF_REFERENCE_LEF=$(HANDOFF_REFERENCE) $(OPENROAD) flow/handoff_check_lef.tcl \
-  > $(HANDOFF_LOGS)/handoff_check_lef.log 2>&1 || failed=1;
+# the abstract must keep release 1.4.1's outline, pins and obstructions. That release is not
+# built here, so the check reads a committed digest of its abstract.
+HANDOFF_REFERENCE = flow/reference/dfe_release_1.4.1_abstract.txt
 
 # every read-back check runs, and the target fails if any of them failed or could not run
-handoff: $(HANDOFF_VIEWS) $(if $(HANDOFF_ECO),$(HANDOFF_REFERENCE))
+handoff: $(HANDOFF_VIEWS)
 	@failed=0; \
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF_LOGS)/handoff_check.log 2>&1 || failed=1; \
 	for mode in func shift; do \
@@ -290,9 +294,9 @@ handoff: $(HANDOFF_VIEWS) $(if $(HANDOFF_ECO),$(HANDOFF_REFERENCE))
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_check_model.tcl > $(HANDOFF_LOGS)/handoff_check_$$corner.log 2>&1 || failed=1; \
 	done; \
-	$(if $(HANDOFF_ECO),$(HANDOFF_LEF_CHECK)) \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) $(OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/handoff_check_lef.log 2>&1 || failed=1; \
 	grep -h -E '^(PASS|FAIL)|Error' $(HANDOFF_LOGS)/handoff_check.log $(HANDOFF_LOGS)/handoff_check_func.log $(HANDOFF_LOGS)/handoff_check_shift.log \
-	  $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/handoff_check_%.log) $(if $(HANDOFF_ECO),$(HANDOFF_LOGS)/handoff_check_lef.log); \
+	  $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/handoff_check_%.log) $(HANDOFF_LOGS)/handoff_check_lef.log; \
 	test $$failed -eq 0
 
 $(HANDOFF)/dfe.gds: $(HANDOFF_SOURCE)/6_final.gds
@@ -347,13 +351,17 @@ handoff-fails: $(HANDOFF_VIEWS) handoff-lef-fails
 	grep -q '^FAIL model_fast_arcs:' $(HANDOFF_LOGS)/handoff_check_model_fast_fails.log
 	grep -q '^FAIL model_typical_insertion:' $(HANDOFF_LOGS)/handoff_check_model_typical_fails.log
 
-# the comparison of abstracts must fail on a copy with a pin shape moved and an obstruction changed
+# the comparison with the reference must fail on a copy with a pin shape moved and an
+# obstruction changed, and without its reference
 handoff-lef-fails: $(HANDOFF)/dfe.lef
 	tclsh flow/handoff_fault_lef.tcl $(HANDOFF)/dfe.lef $(HANDOFF_FAULT)_lef/dfe.lef
-	HANDOFF_DIR=$(HANDOFF_FAULT)_lef HANDOFF_REFERENCE_LEF=$(HANDOFF)/dfe.lef $(OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/handoff_check_lef_fails.log 2>&1; \
+	HANDOFF_DIR=$(HANDOFF_FAULT)_lef HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) $(OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/handoff_check_lef_fails.log 2>&1; \
 	  status=$$?; grep FAIL $(HANDOFF_LOGS)/handoff_check_lef_fails.log; test $$status -ne 0
 	grep -q '^FAIL lef_same_pins:' $(HANDOFF_LOGS)/handoff_check_lef_fails.log
 	grep -q '^FAIL lef_same_obstructions:' $(HANDOFF_LOGS)/handoff_check_lef_fails.log
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_REFERENCE=$(HANDOFF_FAULT)_lef/no_such.txt $(OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/handoff_check_lef_missing_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(HANDOFF_LOGS)/handoff_check_lef_missing_fails.log; test $$status -ne 0
+	grep -q '^FAIL lef_same_read:' $(HANDOFF_LOGS)/handoff_check_lef_missing_fails.log
 
 # utilization over the L-shaped core, 52% within a point
 UTILIZATION_DB ?= $(BUILD)/6_final.odb
@@ -383,12 +391,24 @@ clock-report-fails: $(BUILD)/3_place.odb
 stalled-power: $(BUILD)/6_final.odb
 	scripts/stalled_power.sh 2>&1 | tee $(LOGS)/stalled_power.log
 
-# the check must fail on a copy of the final netlist with a buffer chain on the ungated clock
+# the check must fail on a copy of the final netlist with a buffer chain on the ungated clock,
+# on both the share of full load and the stalled milliwatts
 stalled-power-fails: $(BUILD)/6_final.odb
-	tclsh scripts/stalled_power_fault.tcl $(BUILD)/6_final.v $(BUILD)/power_fault/fault.v
-	POWER_NETLIST=$(BUILD)/power_fault/fault.v POWER_WORK=$(BUILD)/power_fault scripts/stalled_power.sh > $(LOGS)/stalled_power_fails.log 2>&1; \
+	@mkdir -p $(LOGS)
+	tclsh scripts/stalled_power_fault.tcl $(BUILD)/6_final.v $(BUILD)/power_fault.v
+	POWER_NETLIST=$(BUILD)/power_fault.v POWER_WORK=$(BUILD)/power_fault scripts/stalled_power.sh > $(LOGS)/stalled_power_fails.log 2>&1; \
 	  status=$$?; grep FAIL $(LOGS)/stalled_power_fails.log; test $$status -ne 0
-	grep -q '^FAIL stalled_power: stalled standard-cell power is' $(LOGS)/stalled_power_fails.log
+	grep -q '^FAIL stalled_power: stalled standard-cell power is .*% of full load' $(LOGS)/stalled_power_fails.log
+	grep -q '^FAIL stalled_power: stalled standard-cell power is .* mW, above' $(LOGS)/stalled_power_fails.log
+
+# stalled power at the tree stage, on a netlist of the tree database with its placement
+# estimates at the slow corner
+stalled-power-tree: $(BUILD)/4_cts.odb
+	@mkdir -p $(LOGS)
+	TREE_DB=$(BUILD)/4_cts.odb TREE_NETLIST=$(BUILD)/4_cts.v TREE_SPEF=$(BUILD)/4_cts_estimate.spef $(OPENROAD) scripts/tree_netlist.tcl \
+	  > $(LOGS)/tree_netlist.log 2>&1 || (tail -20 $(LOGS)/tree_netlist.log; exit 1)
+	POWER_NETLIST=$(BUILD)/4_cts.v POWER_SPEF=$(BUILD)/4_cts_estimate_slow.spef POWER_WORK=$(BUILD)/power_tree scripts/stalled_power.sh 2>&1 \
+	  | tee $(LOGS)/stalled_power_tree.log
 
 # a shift through every scan chain of the final netlist
 scan-shift: $(BUILD)/6_final.odb

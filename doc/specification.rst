@@ -1141,94 +1141,122 @@ Clocking
 
 ``core_clk`` runs at 137.5 MHz (7.2727 ns) and ``cfg_clk`` at 50 MHz. The two are
 asynchronous and meet only in the register file's four-phase handshakes and the reset
-synchronizers.
+synchronizers. The tree of ``cfg_clk`` (58 registers) is built by the tree builder from
+its port. The distribution of ``core_clk`` is planned from the floorplan, in the tree
+stage, and is described here. Every figure that the stage uses is set in the flow's
+setup and clock scripts.
 
-The tree of ``core_clk`` is built with leaves of at most eight sinks, because the
-kit's fanout limit of 8 binds the clock nets too. Each clock gate is placed beside its
-register group and is a sink of the root tree, and the tree below it is built as a
-subtree of its own. A buffer that still drives more than eight branches gets one more
-level of buffers.
+Regions
+~~~~~~~
 
-Before the tree is built, a clock gate whose registers stand in more than one of the
-channels between the SRAM columns is cloned. The channel with most of its registers and
-the area above the SRAMs keep the gate; the registers of every other channel take a copy
-of it on the same clock, enable and test enable, placed among them. Without this, the
-tree builder hung both channels on one branch whose wires go round the SRAM pair between
-them: in run 20, lane 2's pipeline gate had 9 of its 798 registers in lane 1's channel
-and lane 1's had 7 of 778 in lane 0's (the stages that feed the next lane's hold
-registers), and the registers behind such branches were clocked up to 1.2 ns after the
-mean. Run 26 cloned those two gates, and its clock spread at the registers on the
-extracted final database was 1.289 ns slow against 1.657 ns without the clones.
+The ``core_clk`` registers are divided into regions that no SRAM column splits. Below the
+SRAM tops, each lane's channel between its two columns is a region (``lane0`` to
+``lane2``), and the corridor east of the last column is one too. Above the SRAM tops, the
+area is cut midway between neighbouring SRAM pairs, except within 100 um of the notch,
+and at the notch's lower edge. That gives the band over the lanes (``band``), the arm
+above it (``hub``), the west end with the register file and control (``west``) and the
+input stage and output registers beside the notch (``notch``). A region of fewer than
+150 registers joins the region above or below it that no column separates from it (the
+band slice over lane 2 joins ``west``, and the empty corridor joins ``notch``), and a
+region of more than 1,200 is halved along its longer side. The stage finds the SRAM
+columns, the regions and every gate's registers by querying the placed database.
 
-The tree builder places its buffers for the registers' first positions. Each leaf then
-moves to the middle of its registers, off the SRAMs and their halo, and a leaf whose
-registers lie more than 150 um apart is split in two. Every tree buffer then moves to
-the mean of its loads' positions and its driver's, in 30 passes, so that no level is
-left far from the leaves it drives: without this step, run 17 had a net of 0.38 pF of
-extracted wire behind one buffer, and lane 0's control registers under it were clocked
-1.18 ns after the mean of all registers. The step runs again after the clock gates
-move. Each lane's two SRAMs stand in different columns, so that a lane's registers lie
-on both sides of an SRAM pair, and a branch that spans the pair keeps a wire across it.
+A clock gate whose registers lie in more than one region keeps those of the region that
+holds most of them, and each other region gets a clone of the gate, on the same clock,
+enable and test enable, named ``<gate>_clone_<region>``. A clone gates the same
+registers with the same enable, so the gated clock that each register sees is
+unchanged. Every gate and clone is placed at the centroid of its registers.
 
-Repair after placement and after global routing buffers a wire from 600 um on, which
-keeps the utilization within its target (runs 16 and 20: 52.67% and 52.58%, against
-53.39% at 400 um in run 17).
+Tap points and top level
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock gates then move to the top of their branches. The tree builder balances the
-shallow gated branches against the deep ones with delay buffers above the gates, which
-would run through a stall. Each gate is therefore moved up to the first tree net above it
-that also clocks something other than clock gates, the buffers that clocked only gates
-are removed (through one buffer for each eight gates where the net's fanout would
-otherwise pass eight), and the removed delay is put back as a chain of buffers below the
-gate, which stops with it. A gate stays where it is if its enable would keep less than
-0.5 ns of setup slack with the earlier clock.
+Each region has one tap point at the centroid of its registers, a root buffer
+(``clock_tap_<region>``, ``sg13g2_buf_8``). Its loads are the region's gates and clones,
+the balancing cell of its ungated registers and, in a lane region, the lane's SRAM clock
+path. A region with more than eight loads gets one fan-out level of ``sg13g2_buf_4``
+(``clock_fan_<region>_<n>``), each driving a group of at most eight loads taken in order
+along the longer side of their spread, at the centroid of its group.
 
-The chains are then set against the register latency. Every clock gate, moved or not,
-and every tree buffer at the top of a branch that clocks only ungated registers is a
-place for a chain: below a gate's output, and above a branch buffer's input, so that
-the branch buffer keeps driving its own leaf net. The target is the latest mean clock arrival of the groups of forty
-registers or more that have no chain, since no chain can bring those earlier, and each
-group's chain gains or loses a buffer until its mean lies within 0.05 ns below and
-0.08 ns above the target. In run 9 the groups' means lay 0.77 ns apart on extracted
-parasitics, and that offset made most of the spread at the registers.
+The top level runs from the ``clk`` pin on the west edge to the tap points through
+``sg13g2_buf_16`` at computed points (``clock_top_<n>``). The taps are halved along the
+longer side of their spread until a group holds at most three, and each group's buffer
+stands at the centroid of its members, above the SRAM tops. A wire longer than 900 um
+gets repeaters at even steps along an L whose horizontal leg runs at the height of its
+upper end, so that no repeater stands on an SRAM. The top-level nets carry a
+non-default rule of double width and double spacing on Metal4 and Metal5, so that their
+resistance is about half a default wire's. Only Metal5 crosses an SRAM. The top level is
+not padded to equal length: the tap points' arrivals differ, and the offset is absorbed
+by the balancing below the gates.
 
-The SRAMs are clocked early. The tree is built without their clock pins, and each lane's
-pair is then hung, through one buffer, on a net of the tree. The eight nets whose
-arrival lies closest to the register latency less the advance are tried in turn, and
-the pair keeps the one whose measured advance lies nearest the middle of the windows at
-both corners. The advance covers the SRAMs' hold requirement on
-their address, data and enable pins, which their registers launch at the register
-latency.
+The top level, the tap points and their fan-out level are the only parts of the tree
+that run in a stall slot. The stalled-power check reports their cells and their power in
+the stalled window.
 
-Those taps are chosen on placement estimates, and routing moved the advance by up to
-0.22 ns from them (run 20: lane 1 at 0.325 ns fast, under its window). The taps are
-therefore set again on the routed database, before the ECO stage, from its extracted
-parasitics, in up to three rounds. In each round, a lane whose advance at either corner
-lies outside its window, or within 0.03 ns of an edge, tries two kinds of move: its tap
-buffer takes its input from another net of the ungated tree (the eight whose extracted
-arrivals would bring it nearest the middle of both windows, with a penalty of 0.2 half
-widths a millimetre for the wire), or, where the advance is too large, one to three
-``sg13g2_buf_4`` go in front of the tap buffer, beside it. Each candidate's advance for
-every lane is the extracted figure plus the change that placement estimates give for
-the move, since a tap's load slows the nets below it. The lane keeps the candidate that
-brings it nearest the middle, a new tap counted 0.3 half widths worse than buffers, if
-no other lane leaves its guard band or moves further from its middle, every lane's SRAM
-inputs keep 0.1 ns of setup slack, and the paths from its SRAMs keep 0.05 ns of hold
-slack after the added advance. The round's moves are routed incrementally and the
-database is extracted again, and the next round measures them; the rounds end when one
-moves nothing. A new tap reroutes the old tap net, and that is why the rounds measure
-again: on run 25, lane 1's new tap took 0.22 pF of detour off its old net, and lane 2,
-also on that net, gained 0.30 ns of advance where 0.02 ns was predicted. Buffers in front
-of a tap keep the old net's path. The ECO stage's hold repair reads the last round's
-extraction, and the net growth check bounds each net that gained a tap by its placement
-estimate.
+Subtrees and balancing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate, and each region's group of ungated registers, drives its registers through a
+chain of balancing cells (``clock_bal_<branch>_<n>``, and ``clock_free_<region>`` for the
+ungated registers), which stops with the gate. Below the chain, the tree builder builds
+the branch's subtree (``sg13g2_buf_2`` and ``sg13g2_buf_4``, leaves of at most eight
+sinks within 60 um, no dummy loads), because the kit's fanout limit of 8 binds the clock
+nets too. Each leaf then moves to the middle of its registers, a leaf whose registers
+lie more than 150 um apart is split, and every subtree buffer moves to the mean of its
+loads' and its driver's positions in 30 passes. A buffer that still drives more than
+eight branches gets one more level.
+
+Every chain starts as one ``sg13g2_dlygate4sd1_1``. The latest branch, tap arrival
+included, sets the latency target, and every other branch's chain gets delay cells
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_2``) until its mean register latency
+lies within 30 ps of the target. A first round picks cells by their slow-corner delay at
+a light load (0.17, 0.27, 0.35 and 0.63 ns), and each later round measures again and
+makes the one swap, removal or addition per branch that brings it nearest the target,
+either way. The latest branch keeps its one cell, so that it too can be trimmed either
+way.
+
+A gate's enable is launched at the register latency and captured at the gate's clock,
+which comes earlier by the gate, its chain and its subtree. Where the enable would keep
+less than 0.5 ns of setup slack, cells of the chain move above the gate until it keeps
+0.5 ns or one cell is left below it, and the branches are balanced again.
+
+The balance is made on placement estimates in the tree stage, again on global-route
+parasitics after global routing, by cell swaps only (new nets there leave the
+parasitics estimator inconsistent), and again on the routed database's extracted
+parasitics before the ECO stage (Clock trim).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs are clocked early. The advance covers the SRAMs' hold requirement on their
+address, data and enable pins, which their registers launch at the register latency,
+and gives the read path its margin. Each lane's pair takes its clock from its lane
+region's tap point (through the fan-out level where the region has one) through two trim
+cells (``sram_clock_lane<k>_trim`` and ``_delay``) and a buffer
+(``sram_clock_lane<k>_buffer``) at the centroid of its four clock pins. The advance of a
+lane is its mean register latency less the arrival at its latest SRAM clock pin. Each
+trim takes one of ``sg13g2_buf_1``, ``buf_2`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1``,
+and the buffer one of ``sg13g2_buf_1`` to ``buf_16``. The combination that leaves the
+advance farthest inside both windows is chosen after the balancing, in the tree stage
+and again at global route.
 
 =================  ==========  ======================================
 Corner             Advance     Window held by the clock report
 =================  ==========  ======================================
-slow, 1.08 V       1.0 ns      0.85 to 1.15 ns
-fast, 1.32 V       about 0.5   0.35 to 0.65 ns
+slow, 1.08 V       1.0 ns      0.85 to 1.15 ns, each lane 30 ps inside
+fast, 1.32 V       about 0.4   0.35 to 0.65 ns, each lane 30 ps inside
 =================  ==========  ======================================
+
+Clock trim
+~~~~~~~~~~
+
+The routed database is extracted and trimmed in rounds before the ECO stage. Each round
+measures every branch's mean register latency at the slow corner and every lane's
+advance at both corners on the extracted parasitics. A branch more than 40 ps from the
+latest takes the one swap of a balancing cell that brings it nearest, and a lane within
+30 ps of a window edge chooses its trims and buffer again. Only masters change: the
+swapped cells are legalized alone, their nets are routed again incrementally, and the
+next round measures the extracted result, until a round changes nothing or three have
+run.
 
 Timing repair after the tree reads the constraints again, so the port budgets count
 from the propagated clock.

@@ -8,6 +8,11 @@
 # every buffer that landed on a macro or its halo, is moved to the middle of its loads
 # before legalization, off the keep-out, and the tree's dummy loads go with it.
 
+# the top level, taps, balancing cells and SRAM clock cells stand where the clock stage put them
+proc planned_clock_cell {inst} {
+  return [regexp {^(clock_|sram_clock_)} [$inst getName]]
+}
+
 proc macro_keepouts {halo} {
   set block [ord::get_db_block]
   set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
@@ -60,7 +65,7 @@ proc place_clock_buffers_off_macros {buffers halo passes fanout split_distance} 
   set moved {}
   set before 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $buffers} continue
+    if {[[$inst getMaster] getName] ni $buffers || [planned_clock_cell $inst]} continue
     set output [[$inst findITerm X] getNet]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
     set leaf 1
@@ -216,7 +221,7 @@ proc smooth_clock_tree {buffers halo passes} {
   set boxes [macro_keepouts $halo]
   set tree {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $buffers} continue
+    if {[[$inst getMaster] getName] ni $buffers || [planned_clock_cell $inst]} continue
     set output [[$inst findITerm X] getNet]
     set input [[$inst findITerm A] getNet]
     if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} continue

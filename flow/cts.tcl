@@ -2,11 +2,10 @@ source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
 source flow/buffer_chains.tcl
-source flow/clock_gates.tcl
 source flow/clock_fanout.tcl
 source flow/sram_outputs.tcl
 source flow/clock_placement.tcl
-source flow/clock_gate_clones.tcl
+source flow/clock_regions.tcl
 
 read_db $build/3_place.odb
 read_constraints $sdc_func
@@ -16,9 +15,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_lay
 set_dont_use $dont_use
 
 source flow/dfe/clock.tcl
-detailed_placement
-balance_clock_gates sg13g2_buf_4
-detailed_placement
+write_db $build/4_cts_tree.odb
 
 # port budgets follow the tree, so the constraints are read again before repair
 set ::clock_tree_built 1

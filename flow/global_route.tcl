@@ -3,7 +3,8 @@ source flow/libraries.tcl
 source flow/dfe/repair.tcl
 source flow/buffer_chains.tcl
 
-read_db $build/4_cts.odb
+read_db $build/5_0_balance.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]

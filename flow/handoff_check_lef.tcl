@@ -1,8 +1,9 @@
 source flow/dfe/setup.tcl
+source flow/handoff_lef_describe.tcl
 
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]
 set abstract $handoff/dfe.lef
-set reference [expr {[info exists ::env(HANDOFF_REFERENCE_LEF)] ? $::env(HANDOFF_REFERENCE_LEF) : ""}]
+set reference [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : ""}]
 set failures 0
 
 proc judge {name passed detail} {
@@ -22,49 +23,6 @@ proc finish {} {
   puts "handoff_check_lef: all passed"
 }
 
-proc microns {box dbu} {
-  return [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {$value / double($dbu)}]}]]
-}
-
-# Both abstracts define the macro dfe, so each is read into a database of its own. The
-# overlap rectangles are the L and count as outline, not as obstructions.
-proc describe {file} {
-  set db [odb::dbDatabase_create]
-  odb::read_lef $db $::tech_lef
-  odb::read_lef $db $file
-  set master NULL
-  foreach lib [$db getLibs] {
-    set found [$lib findMaster dfe]
-    if {$found ne "NULL"} { set master $found }
-  }
-  if {$master eq "NULL"} {
-    error "no macro dfe in $file"
-  }
-  set dbu [[$db getTech] getDbUnitsPerMicron]
-  set outline [list [format "%s %.3f x %.3f um" [$master getType] [expr {[$master getWidth] / double($dbu)}] \
-    [expr {[$master getHeight] / double($dbu)}]]]
-  set obstructions {}
-  foreach box [$master getObstructions] {
-    set layer [expr {[$box getTechLayer] ne "NULL" ? [[$box getTechLayer] getName] : "via [[$box getTechVia] getName]"}]
-    if {$layer eq "OVERLAP"} {
-      lappend outline "OVERLAP [microns $box $dbu]"
-    } else {
-      lappend obstructions "$layer [microns $box $dbu]"
-    }
-  }
-  set pins [dict create]
-  foreach mterm [$master getMTerms] {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes "[[$box getTechLayer] getName] [microns $box $dbu]"
-      }
-    }
-    dict set pins [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] [lsort $shapes]]
-  }
-  return [dict create outline [lsort $outline] obstructions [lsort $obstructions] pins $pins]
-}
-
 # entries of one list that the other lacks, first few of each side
 proc differences {was now} {
   set gone [lmap entry $was {expr {$entry in $now ? [continue] : $entry}}]
@@ -72,21 +30,24 @@ proc differences {was now} {
   return [list [llength $gone] [lrange $gone 0 1] [llength $new] [lrange $new 0 1]]
 }
 
-# both abstracts read
-set views {}
-foreach {label file} [list reference $reference abstract $abstract] {
-  if {$file eq "" || ![file isfile $file]} {
-    judge lef_same_read 0 "no $label abstract '$file'"
-    finish
-  }
-  if {[catch {dict set views $label [describe $file]} message]} {
-    judge lef_same_read 0 "$file: $message"
-    finish
-  }
+# reference digest and abstract read
+if {$reference eq "" || ![file isfile $reference]} {
+  judge lef_same_read 0 "no reference digest '$reference'"
+  finish
+}
+if {[catch {read_digest $reference} was]} {
+  judge lef_same_read 0 "reference digest: $was"
+  finish
+}
+if {![file isfile $abstract]} {
+  judge lef_same_read 0 "no abstract '$abstract'"
+  finish
+}
+if {[catch {describe $abstract} now]} {
+  judge lef_same_read 0 "$abstract: $now"
+  finish
 }
 judge lef_same_read 1 "$abstract against $reference"
-set was [dict get $views reference]
-set now [dict get $views abstract]
 
 # outline: class, size and the L of overlap rectangles
 lassign [differences [dict get $was outline] [dict get $now outline]] gone_count gone new_count new

@@ -9,6 +9,7 @@ if {![file isfile $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_estimate_rc
@@ -48,11 +49,16 @@ proc summary {values} {
   return [list $count $low $mean $high [expr {$high - $low}]]
 }
 
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
 set lines {}
 set failures {}
 lappend lines "database $database, parasitics [expr {$routed ? {extracted} : {estimated from placement}}]"
 lappend lines ""
-lappend lines [format "%-8s %-6s %8s %8s %8s %8s %8s" clock corner flops min mean max skew]
+lappend lines [format "%-8s %-6s %8s %8s %8s %8s %8s" clock corner flops min mean max spread]
 
 # registers, macros left out
 set registers [dict create]
@@ -78,25 +84,42 @@ foreach corner {slow fast} {
     if {[llength $arrivals] == 0} {
       error "clock_report: no arrivals on $clock in $corner"
     }
-    lassign [summary $arrivals] count low mean high skew
+    lassign [summary $arrivals] count low mean high spread
     dict set register_mean $corner,$clock $mean
-    lappend lines [format "%-8s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner $count $low $mean $high $skew]
+    dict set register_spread $corner,$clock $spread
+    lappend lines [format "%-8s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner $count $low $mean $high $spread]
+  }
+}
+
+# spread bars of the core clock, and its mean register latency
+set spread_limit(slow) 0.40
+set spread_limit(fast) 0.25
+lappend lines ""
+lappend lines [format "%-8s %-6s %8s %8s %8s" clock corner spread limit latency]
+foreach corner {slow fast} {
+  set spread [dict get $register_spread $corner,core_clk]
+  lappend lines [format "%-8s %-6s %8.3f %8.2f %8.3f" core_clk $corner $spread $spread_limit($corner) \
+    [dict get $register_mean $corner,core_clk]]
+  if {$spread > $spread_limit($corner)} {
+    lappend failures [format "clock_spread core_clk %s: %.3f ns, limit %.2f ns" $corner $spread $spread_limit($corner)]
   }
 }
 
 lappend lines ""
-lappend lines [format "%-8s %-6s %8s %8s %8s %8s %8s" lane corner flops min mean max skew]
+lappend lines [format "%-8s %-6s %8s %8s %8s %8s %8s" lane corner flops min mean max spread]
 foreach key [lsort -dictionary [dict keys $lane_mean]] {
   lassign [split $key ,] corner lane
   lappend lines [format "%-8s %-6s %8d %8.3f %8.3f %8.3f %8.3f" $lane $corner {*}[summary [dict get $lane_mean $key]]]
 }
 
 # SRAM clock advance against the mean of its own lane's registers and of all core registers.
-# The slow window is the planned advance within 0.15 ns. At the fast corner the tap's buffers
+# The slow window is the planned 1.0 ns within 0.15 ns. At the fast corner the tap's buffers
 # give about half as much, and the lower end there still covers the SRAM inputs' 0.40 ns of
-# hold and 0.05 ns of uncertainty less a register's 0.12 ns clock-to-output.
-set advance_window(slow) [list [expr {$sram_clock_advance - 0.15}] [expr {$sram_clock_advance + 0.15}]]
+# hold and 0.05 ns of uncertainty less a register's 0.12 ns clock-to-output. An advance
+# within 0.030 ns of either edge fails too, so that a lane at an edge is trimmed, not passed.
+set advance_window(slow) {0.85 1.15}
 set advance_window(fast) {0.35 0.65}
+set advance_guard 0.030
 lappend lines ""
 lappend lines [format "%-60s %-6s %8s %8s %8s %8s" "SRAM clock pin" corner arrival lane all_regs advance]
 set sram_pins 0
@@ -119,8 +142,13 @@ foreach inst [$block getInsts] {
       lappend lines [format "%-60s %-6s %8.3f %8.3f %8.3f %8.3f" [get_full_name $pin] $corner $arrival \
         $lane_registers $all_registers $advance]
       lassign $advance_window($corner) low high
-      if {$advance < $low || $advance > $high} {
-        lappend failures [format "sram_advance %s %s: %.3f ns, window %.2f to %.2f ns" [get_full_name $pin] $corner $advance $low $high]
+      set margin [expr {min($advance - $low, $high - $advance)}]
+      if {$margin < 0.0} {
+        lappend failures [format "sram_advance %s %s: %.3f ns, outside the window %.2f to %.2f ns" \
+          [get_full_name $pin] $corner $advance $low $high]
+      } elseif {$margin < $advance_guard} {
+        lappend failures [format "sram_advance %s %s: %.3f ns, %.3f ns inside the window %.2f to %.2f ns, at least %.3f ns needed" \
+          [get_full_name $pin] $corner $advance $margin $low $high $advance_guard]
       }
     }
   }
@@ -128,6 +156,29 @@ foreach inst [$block getInsts] {
 if {$sram_pins == 0} {
   error "clock_report: no SRAM clock pins"
 }
+
+# worst slew at the SRAM inputs, slow corner
+set worst_slew -1.0
+set worst_slew_pin ""
+foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    utl::redirectStringBegin
+    report_slews -scenes slow -digits 4 $pin
+    set text [string trim [utl::redirectStringEnd]]
+    if {![regexp {^\S+ \^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)$} $text -> rise fall]} {
+      error "clock_report: unparsed slew of [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > $worst_slew} {
+      set worst_slew [expr {max($rise, $fall)}]
+      set worst_slew_pin [get_full_name $pin]
+    }
+  }
+}
+if {$worst_slew_pin eq ""} {
+  error "clock_report: no SRAM input pins"
+}
+lappend lines ""
+lappend lines [format "worst SRAM input slew, slow: %.3f ns at %s" $worst_slew $worst_slew_pin]
 
 # fanout of every net of the tree, from the clock ports down through buffers, inverters
 # and clock gates, because Liberty's fanout limit binds the tree too
@@ -163,6 +214,112 @@ while {[llength $pending]} {
 }
 lappend lines ""
 lappend lines "clock tree: [dict size $visited] nets, largest fanout $largest, limit $clock_fanout"
+
+# Tree cells by kind, from the tree stage's names. A buffer, inverter or delay cell that
+# no name claims counts as a subtree buffer when it drives a clock net, and as a dummy
+# load when it sits on one and drives nothing.
+set kinds {top tap fan gate clone subtree balance sram hold dummy}
+array set kind_title {
+  top "top level" tap "tap roots" fan "fan-out level" gate "clock gates" clone "gate clones"
+  subtree "subtree buffers" balance "balancing cells" sram "SRAM taps" hold "hold buffers" dummy "dummy loads"
+}
+foreach kind $kinds {
+  set kind_count($kind) 0
+  set kind_area($kind) 0.0
+}
+set taps {}
+set fan_count [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set kind ""
+  if {[string match clock_top_* $name]} {
+    set kind top
+  } elseif {[regexp {^clock_tap_(.+)$} $name -> region]} {
+    set kind tap
+    lappend taps [list $region $inst]
+  } elseif {[regexp {^clock_fan_(.+)_\d+$} $name -> region]} {
+    set kind fan
+    dict incr fan_count $region
+  } elseif {[string match *lgcp* $master]} {
+    set kind [expr {[string match *_clone_* $name] ? "clone" : "gate"}]
+  } elseif {[string match clock_bal_* $name] || [string match clock_free_* $name]} {
+    set kind balance
+  } elseif {[regexp {^sram_clock_lane\d+_(buffer|trim)$} $name]} {
+    set kind sram
+  } elseif {[string match hold* $name]} {
+    set kind hold
+  } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} {
+    set on_clock 0
+    set drives_clock 0
+    set drives_load 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$iterm isInputSignal] && [dict exists $visited [$net getName]]} {
+        set on_clock 1
+      } elseif {[$iterm isOutputSignal]} {
+        set drives_clock [dict exists $visited [$net getName]]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            set drives_load 1
+          }
+        }
+      }
+    }
+    if {$drives_clock} {
+      set kind subtree
+    } elseif {$on_clock && !$drives_load} {
+      set kind dummy
+    }
+  }
+  if {$kind ne ""} {
+    incr kind_count($kind)
+    set kind_area($kind) [expr {$kind_area($kind) + [cell_area $inst]}]
+  }
+}
+lappend lines ""
+lappend lines [format "%-18s %8s %12s" "tree cells" count area_um2]
+foreach kind $kinds {
+  lappend lines [format "%-18s %8d %12.1f" $kind_title($kind) $kind_count($kind) $kind_area($kind)]
+}
+
+# tap points: loads on the root's output, arrival in and out at both corners
+lappend lines ""
+lappend lines [format "%-10s %-14s %6s %8s %8s %8s %8s %8s" region cell fanout fan_cells in_slow out_slow in_fast out_fast]
+foreach tap [lsort -dictionary -index 0 $taps] {
+  lassign $tap region inst
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getMTerm]
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "clock_report: tap point [$inst getName] is not connected"
+  }
+  set fanout 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+      incr fanout
+    }
+  }
+  set arrivals {}
+  foreach corner {slow fast} {
+    foreach mterm [list $input [$output getMTerm]] {
+      lappend arrivals [late_arrival [get_pins "[$inst getName]/[$mterm getName]"] $corner]
+    }
+  }
+  set fan_cells [expr {[dict exists $fan_count $region] ? [dict get $fan_count $region] : 0}]
+  lappend lines [format "%-10s %-14s %6d %8d %8.3f %8.3f %8.3f %8.3f" $region [[$inst getMaster] getName] $fanout $fan_cells {*}$arrivals]
+}
+if {[llength $taps] == 0} {
+  lappend lines "no tap points"
+}
 
 lappend lines ""
 foreach failure $failures {

@@ -55,6 +55,13 @@ for file in "${inputs[@]}"; do
 done
 echo "netlist $netlist, parasitics ${spef:-none}"
 
+# the work folder is emptied first, so no input may lie in it
+work_path=$(realpath -m "$work")
+for file in "${inputs[@]}"; do
+  case $(realpath -m "$file") in
+    "$work_path"/*) fail "input $file lies in the work folder $work, which is emptied" ;;
+  esac
+done
 rm -rf "$work"
 mkdir -p "$work/logs" "$work/saif" "$work/reports"
 

@@ -9,6 +9,8 @@ set windows $::env(POWER_WINDOWS)
 
 # limit from the specification, and the share of pins that must carry simulated activity
 set stalled_limit_pct 15.0
+# release 1.4.1's stalled standard-cell power, which release 2.0 must not exceed
+set stalled_limit_mw 10.398
 set annotated_minimum_pct 90.0
 set scope TOP/dfe_tb/dut
 
@@ -40,6 +42,15 @@ if {$spef eq ""} {
   read_spef $spef
   puts "parasitics: $spef"
 }
+
+# the part of the clock tree that runs in a stall: top level, tap roots and their fan-out level
+set trunk_cells {}
+foreach {kind pattern} {top clock_top_* tap clock_tap_* fan clock_fan_*} {
+  set cells [get_cells -quiet $pattern]
+  set trunk_count($kind) [llength $cells]
+  lappend trunk_cells {*}$cells
+}
+set trunk_names [lmap cell $trunk_cells {get_full_name $cell}]
 
 # The SAIF files count from time zero to a window edge. The window is the difference of two,
 # which also cancels the toggle that the writer counts for every bit found high at its first dump.
@@ -159,6 +170,31 @@ proc power_groups {file} {
   return $groups
 }
 
+# total power in watts of the trunk cells, from report_power -instances
+proc trunk_power {file names} {
+  set stream [open $file]
+  set report [read $stream]
+  close $stream
+  set total 0.0
+  set found {}
+  foreach line [split $report "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || $fields eq {Internal Switching Leakage Total} ||
+        $fields eq {Power Power Power Power (Watts)} || [regexp {^-+$} [lindex $fields 0]]} {
+      continue
+    }
+    if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 3]]} {
+      fail "unparsed line in $file: $line"
+    }
+    lappend found [lindex $fields 4]
+    set total [expr {$total + [lindex $fields 3]}]
+  }
+  if {[lsort $found] ne [lsort $names]} {
+    fail "$file does not list exactly the [llength $names] trunk cells"
+  }
+  return $total
+}
+
 # power of each window
 set results [dict create]
 foreach {name start_ns end_ns} $windows {
@@ -195,6 +231,14 @@ foreach {name start_ns end_ns} $windows {
   dict set results $name [list $cell_mw $macro_mw $annotated_pct]
   puts [format "%s window %.3f to %.3f ns: %d traced bits, standard cells %.3f mW, SRAM macros %.3f mW, pins with activity %.1f%%" \
     $name $start_ns $end_ns $bits $cell_mw $macro_mw $annotated_pct]
+
+  set trunk_mw 0.0
+  if {[llength $trunk_cells] > 0} {
+    report_power -instances $trunk_cells -digits 6 > $reports/${name}_trunk_power.txt
+    set trunk_mw [expr {1000.0 * [trunk_power $reports/${name}_trunk_power.txt $trunk_names]}]
+  }
+  puts [format "%s window clock top level, tap roots and fan-out level: %d cells (%d, %d and %d), %.3f mW" \
+    $name [llength $trunk_cells] $trunk_count(top) $trunk_count(tap) $trunk_count(fan) $trunk_mw]
 }
 
 # verdict
@@ -218,12 +262,15 @@ foreach {name pct} [list busy $busy_annotated_pct stall $stall_annotated_pct] {
 if {$ratio_pct > $stalled_limit_pct} {
   lappend failures [format "stalled standard-cell power is %.2f%% of full load, above %.0f%%" $ratio_pct $stalled_limit_pct]
 }
-puts [format "stalled standard-cell power %.3f mW against %.3f mW at full load: %.2f%% (limit %.0f%%)" \
-  $stall_mw $busy_mw $ratio_pct $stalled_limit_pct]
+if {$stall_mw > $stalled_limit_mw} {
+  lappend failures [format "stalled standard-cell power is %.3f mW, above %.3f mW" $stall_mw $stalled_limit_mw]
+}
+puts [format "stalled standard-cell power %.3f mW (limit %.3f mW) against %.3f mW at full load: %.2f%% (limit %.0f%%)" \
+  $stall_mw $stalled_limit_mw $busy_mw $ratio_pct $stalled_limit_pct]
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "FAIL stalled_power: $failure"
   }
   exit 1
 }
-puts [format "PASS stalled_power: %.2f%% of full load" $ratio_pct]
+puts [format "PASS stalled_power: %.2f%% of full load, %.3f mW stalled" $ratio_pct $stall_mw]

@@ -10,6 +10,12 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# release 2.0 recovers the clock power that release 1.4.1's patched tree cost: at least 15%
+# below its 18.68 mW (sign-off's figure on run 28's final database)
+[[goal]]
+figure = "clock_power_mw"
+max = 15.88
+
 # the kit's functional model under a wrapper that checks the clock edge at the macro pins and logs
 # every access for the bench
 [[macro]]

@@ -1,171 +1,197 @@
 set block [ord::get_db_block]
 
-# the fast corner's advance, about half of the slow one's from the same buffers
-set sram_clock_advance_fast 0.5
-# tree nets tried for each lane's SRAM clock tap
-set sram_tap_candidates 8
-# setup slack that a clock gate's enable keeps when the gate moves up the tree
+# setup slack that a clock gate's enable keeps
 set clock_gate_enable_margin 0.5
+# a region under 150 registers joins its neighbour, and one over 1,200 is halved
+set region_min_sinks 150
+set region_max_sinks 1200
+set region_names {arm0 west arm1 hub band0 band_west band1 band}
 
-# a clock gate's registers beyond an SRAM pair take a clone of the gate
-clone_clock_gates_by_channel $sram_master
-detailed_placement
+# cells of the planned tree
+set top_cells {node sg13g2_buf_16 repeater sg13g2_buf_16}
+set top_wire 900
+set top_fanout 3
+set tap_cell sg13g2_buf_8
+set fan_cell sg13g2_buf_4
+set balance_cell sg13g2_dlygate4sd1_1
+set subtree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
-# the tree builder would balance the SRAMs with the registers, so their clock pins
-# leave the net until the register tree stands and then join it at an earlier tap
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  foreach pin {A_CLK B_CLK} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
+# regions
+clock_region_geometry $sram_master $notch_x $notch_y
+set regions [find_clock_regions clk $region_min_sinks $region_max_sinks $region_names]
+set lookup [region_lookup $regions]
+dict for {region iterms} $regions {
+  lassign [centroid [lmap iterm $iterms {inst_middle [$iterm getInst]}]] x y
+  puts [format "clock regions: %s, %d registers, middle at %.0f %.0f um" $region [llength $iterms] [dbu_um $x] [dbu_um $y]]
+}
+
+# gates and clones at the middle of their registers, one balancing cell below each
+lassign [core_clock_sinks clk] clock_net gates free_registers sram_pins
+set gate_regions [clone_gates_by_region $gates $lookup]
+set branches {}
+set subtree_nets {}
+set tap_loads [dict create]
+foreach item $gate_regions {
+  lassign $item gate region
+  set index [llength $branches]
+  set registers [gated_registers $gate]
+  lassign [centroid [lmap iterm $registers {inst_middle [$iterm getInst]}]] x y
+  place_cell $gate $x $y
+  set cell [new_cell $balance_cell clock_bal_${index}_0]
+  set net [new_clock_net clock_sub_$index]
+  foreach iterm $registers {
     $iterm disconnect
-  }
-}
-
-# leaves of eight at most, because Liberty's fanout limit of 8 binds the tree too. The
-# trunk above the clock gates never stops, and in run 6 its 240 buf_16 drew over half of
-# the stalled power, so the tree is built from buf_4 and buf_8 with longer segments.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_size $clock_fanout -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets
-place_clock_buffers_off_macros $clock_buffers $sram_halo 4 $clock_fanout 150
-smooth_clock_tree $clock_buffers $sram_halo 30
-
-# a short tree can still hang more than eight branches on its root (sixteen on cfg_clk)
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $clock_buffers} continue
-  split_clock_net [[$inst findITerm X] getNet] $clock_fanout $master
-}
-
-# clock gates at the top of their branches, with the balancing delay below them
-raise_clock_gates $clock_buffers $clock_fanout sg13g2_buf_4 $clock_gate_enable_margin
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# register latency at the slow corner
-set latencies {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "name == CLK"] {
-  lappend latencies [get_property $pin arrival_max_rise]
-}
-set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-
-# each SRAM pair takes its clock from the nearest tree net whose latency, plus one
-# buffer, lies the advance ahead of the registers
-set tap_buffer sg13g2_buf_8
-set buffer_delay 0.25
-set target [expr {$register_latency - $sram_clock_advance - $buffer_delay}]
-
-# candidate taps: the nets of the SRAMs' own ungated tree, down through clock buffers only
-set tree_nets {}
-set pending [lsort -unique [lmap item $sram_clock_pins {lindex $item 1}]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers} continue
-    set output [[$inst findITerm X] getNet]
-    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    lassign [$inst getLocation] x y
-    lappend tree_nets [list $output $arrival $x $y]
-    lappend pending $output
-  }
-}
-
-set pairs [dict create]
-foreach item $sram_clock_pins {
-  lassign $item iterm original
-  set inst [$iterm getInst]
-  regexp {\[(\d+)\\?\]} [$inst getName] -> lane
-  dict lappend pairs $lane $iterm
-}
-# late rising arrival at a pin in one corner
-proc corner_arrival {pin corner} {
-  utl::redirectStringBegin
-  report_arrival -scene $corner -digits 4 $pin
-  set text [utl::redirectStringEnd]
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "clock tree: no rising arrival at [get_full_name $pin] in $corner"
-  }
-  return $late
-}
-
-# mean register latency of each lane at both corners, against which the clock report
-# measures the advance
-set lane_latency [dict create]
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == CLK"] {
-  if {![regexp {g_lane\\?\[(\d+)\\?\]} [get_full_name $pin] -> lane]} continue
-  foreach corner {slow fast} {
-    dict lappend lane_latency $corner,$lane [corner_arrival $pin $corner]
-  }
-}
-dict for {key values} $lane_latency {
-  dict set lane_latency $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# distance of an advance from the middle of its window, in half widths of the window, the
-# worse of the two corners
-proc advance_error {slow fast} {
-  global sram_clock_advance sram_clock_advance_fast
-  return [expr {max(abs($slow - $sram_clock_advance), abs($fast - $sram_clock_advance_fast)) / 0.15}]
-}
-
-dict for {lane iterms} $pairs {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
-  }
-  # the candidates nearest the estimate are tried in turn, and the pair keeps the one whose
-  # measured advance lies nearest the middle of both windows, since the estimate misses
-  # the wire to a far tap (lane 2 of run 8 came 0.035 ns short on a shared tap)
-  set ranked {}
-  foreach candidate $tree_nets {
-    lassign $candidate net arrival net_x net_y
-    if {[llength [net_loads $net]] >= $clock_fanout} continue
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-    lappend ranked [list [expr {abs($arrival - $target) * 1000.0 + $distance * 0.2}] $candidate]
-  }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_candidates - 1}]]
-
-  set name "sram_clock_lane$lane"
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] "${name}_buffer"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm X] connect $net
-  foreach iterm $iterms {
     $iterm connect $net
   }
-  set best {}
-  set best_error 1e9
-  foreach item $ranked {
-    set candidate [lindex $item 1]
-    [$buffer findITerm A] connect [lindex $candidate 0]
-    estimate_parasitics -placement
-    set slow 1e9
-    set fast 1e9
-    foreach iterm $iterms {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set slow [expr {min($slow, [dict get $lane_latency slow,$lane] - [corner_arrival $pin slow])}]
-      set fast [expr {min($fast, [dict get $lane_latency fast,$lane] - [corner_arrival $pin fast])}]
-    }
-    set error [advance_error $slow $fast]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [list {*}$candidate $slow $fast]
-    }
-    [$buffer findITerm A] disconnect
-  }
-  lassign $best tap_net tap_arrival tap_x tap_y slow fast
-  [$buffer findITerm A] connect $tap_net
-  puts [format "lane %s SRAM advance %.3f ns slow, %.3f ns fast" $lane $slow $fast]
-  puts [format "lane %s SRAM clock from %s at %.3f ns, registers at %.3f ns" $lane [$tap_net getName] $tap_arrival $register_latency]
+  [$cell findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$cell findITerm X] connect $net
+  place_cell $cell $x $y
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  dict lappend tap_loads $region $clock_pin
+  lappend subtree_nets [$net getName]
+  lappend branches [dict create key $index gate [$gate getName] region $region chain [list [$cell getName]] above {} \
+    pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
 }
+
+# ungated registers of each region behind a balancing cell of their own
+set free_by_region [dict create]
+foreach iterm $free_registers {
+  dict lappend free_by_region [dict get $lookup [[$iterm getInst] getName]] $iterm
+}
+dict for {region registers} $free_by_region {
+  lassign [centroid [lmap iterm $registers {inst_middle [$iterm getInst]}]] x y
+  set cell [new_cell $balance_cell clock_free_$region]
+  set net [new_clock_net clock_sub_free_$region]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$cell findITerm X] connect $net
+  place_cell $cell $x $y
+  dict lappend tap_loads $region [$cell findITerm A]
+  lappend subtree_nets [$net getName]
+  lappend branches [dict create key free_$region gate "" region $region chain [list [$cell getName]] above {} \
+    pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+}
+
+# each lane's SRAM pair behind two trim cells and a buffer
+set sram_by_lane [dict create]
+foreach iterm $sram_pins {
+  if {![regexp {g_lane\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> lane]} {
+    error "clock stage: SRAM [[$iterm getInst] getName] has no lane"
+  }
+  dict lappend sram_by_lane $lane $iterm
+}
+set lanes [lsort -integer [dict keys $sram_by_lane]]
+dict for {lane iterms} $sram_by_lane {
+  if {![dict exists $regions lane$lane]} {
+    error "clock stage: no region lane$lane for the SRAMs of lane $lane"
+  }
+  set buffer [new_cell sg13g2_buf_8 sram_clock_lane${lane}_buffer]
+  set delay [new_cell sg13g2_dlygate4sd1_1 sram_clock_lane${lane}_delay]
+  set trim [new_cell sg13g2_dlygate4sd1_1 sram_clock_lane${lane}_trim]
+  set net [new_clock_net sram_clock_lane$lane]
+  set middle [new_clock_net sram_clock_lane${lane}_to_buffer]
+  set first [new_clock_net sram_clock_lane${lane}_to_delay]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $middle
+  [$delay findITerm X] connect $middle
+  [$delay findITerm A] connect $first
+  [$trim findITerm X] connect $first
+  lassign [free_point {*}[centroid [lmap iterm $iterms {iterm_middle $iterm}]] $sram_halo] x y
+  foreach cell [list $buffer $delay $trim] {
+    place_cell $cell $x $y
+  }
+  dict lappend tap_loads lane$lane [$trim findITerm A]
+}
+
+# tap points at the middle of each region's registers, with one fan-out level where a
+# region has more than eight loads
+set top_items {}
+dict for {region loads} $tap_loads {
+  lassign [free_point {*}[centroid [lmap iterm [dict get $regions $region] {inst_middle [$iterm getInst]}]] $sram_halo] x y
+  set tap [new_cell $tap_cell clock_tap_$region]
+  place_cell $tap $x $y
+  set net [new_clock_net clock_tap_net_$region]
+  [$tap findITerm X] connect $net
+  if {[llength $loads] <= $clock_fanout} {
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+  } else {
+    set groups [group_loads $loads $clock_fanout]
+    if {[llength $groups] > $clock_fanout} {
+      error "clock stage: region $region has [llength $loads] loads, more than two levels of eight"
+    }
+    set group_index 0
+    foreach group $groups {
+      set fan [new_cell $fan_cell clock_fan_${region}_$group_index]
+      set fan_net [new_clock_net clock_fan_net_${region}_$group_index]
+      [$fan findITerm A] connect $net
+      [$fan findITerm X] connect $fan_net
+      foreach iterm $group {
+        $iterm connect $fan_net
+      }
+      place_cell $fan {*}[free_point {*}[centroid [lmap iterm $group {iterm_middle $iterm}]] $sram_halo]
+      incr group_index
+    }
+  }
+  puts [format "clock taps: %s at %.0f %.0f um, %d loads" $region [dbu_um $x] [dbu_um $y] [llength $loads]]
+  lappend top_items [list [$tap findITerm A] $x $y]
+}
+
+# top level from the clock port, on Metal4 and Metal5 at double width and spacing
+set top_count 0
+set root [top_level_node $top_items $top_fanout $sram_halo]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {[$port_box xMax] + [um 15]}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set port_cell [new_cell [dict get $top_cells node] clock_top_0]
+place_cell $port_cell $port_x $port_y
+[$port_cell findITerm A] connect $clock_net
+set net [new_clock_net clock_top_net_0]
+[$port_cell findITerm X] connect $net
+top_level_wire $net $port_x $port_y {*}$root $sram_halo
+create_ndr -name clock_top -spacing {Metal4 *2 Metal5 *2} -width {Metal4 *2 Metal5 *2}
+set top_nets 0
+foreach net [$block getNets] {
+  if {[string match clock_top_net_* [$net getName]]} {
+    assign_ndr -ndr clock_top -net [$net getName]
+    incr top_nets
+  }
+}
+puts "clock top level: $top_count buffers, $top_nets nets"
+global_connect
+detailed_placement
+
+# subtrees below the balancing cells and for cfg_clk, with leaves of eight at most
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+clock_tree_synthesis -clk_nets [concat $subtree_nets [list [$cfg_net getName]]] \
+  -buf_list $subtree_buffers -root_buf sg13g2_buf_4 \
+  -sink_clustering_size $clock_fanout -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 -repair_clock_nets -dont_use_dummy_load
+place_clock_buffers_off_macros $subtree_buffers $sram_halo 4 $clock_fanout 150
+smooth_clock_tree $subtree_buffers $sram_halo 30
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $subtree_buffers || [planned_clock_cell $inst]} continue
+  split_clock_net [[$inst findITerm X] getNet] $clock_fanout [[$inst getMaster] getName]
+}
+global_connect
+detailed_placement
+
+# balancing to the latest branch, enables, then the SRAM clocks
+set_propagated_clock [all_clocks]
+set balance_parasitics -placement
+balance_branches 5 0.03
+detailed_placement
+raise_balance_for_enables $clock_gate_enable_margin
+balance_branches 4 0.03
+detailed_placement
+choose_sram_clocks $lanes $sram_trims $sram_buffers
+detailed_placement
 global_connect

@@ -86,6 +86,16 @@ set max_wire_length 600
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set sram_clock_advance 1.0
+# SRAM clock advance windows at the slow and fast corners (specification, Clocking), and
+# the cells that set it
+set sram_advance_windows {0.85 1.15 0.35 0.65}
+set sram_trims {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set sram_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# slow-corner slew at the SRAM clock pins, under sign-off's 150 ps at the typical corner
+set sram_clock_slew 0.2
+# slow-corner delay of each balancing cell at a light load, which picks the changes that
+# each round of balancing then measures
+set balance_delays {sg13g2_buf_2 0.17 sg13g2_dlygate4sd1_1 0.27 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd3_1 0.63}
 
 # filler cells only: the decap cells break Metal1 spacing next to some cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
