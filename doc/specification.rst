@@ -1195,9 +1195,13 @@ the stalled window.
 Subtrees and balancing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate, and each region's group of ungated registers, drives its registers through a
-chain of balancing cells (``clock_bal_<branch>_<n>``, and ``clock_free_<region>`` for the
-ungated registers), which stops with the gate. Below the chain, the tree builder builds
+Each gate, and each group of a region's ungated registers, drives its registers through
+a chain of balancing cells (``clock_bal_<branch>_<n>``, and ``clock_free_<region>_<n>``
+for the ungated registers), which stops with the gate. A region's ungated registers are
+halved at the middle of the longer side of their box until each group's box is at most
+200 um on its longer side, since one subtree over the west region's ungated registers
+(the register file at the top of the arm, the step sizes and the reset synchronizer
+600 um below) spread their clock by 0.40 ns. Below the chain, the tree builder builds
 the branch's subtree (``sg13g2_buf_2`` and ``sg13g2_buf_4``, leaves of at most eight
 sinks within 60 um, no dummy loads), because the kit's fanout limit of 8 binds the clock
 nets too. Each leaf then moves to the middle of its registers, a leaf whose registers
@@ -1237,7 +1241,10 @@ lane is its mean register latency less the arrival at its latest SRAM clock pin.
 trim takes one of ``sg13g2_buf_1``, ``buf_2`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1``,
 and the buffer one of ``sg13g2_buf_1`` to ``buf_16``. The combination that leaves the
 advance farthest inside both windows is chosen after the balancing, in the tree stage
-and again at global route.
+and again at global route. A change of master drops the parasitics of the changed cell's
+nets until they are estimated again, so each combination is timed after the nets of the
+changed cells are estimated once more, as a change from the same nets' estimate before
+the search added to the figure that the stage's parasitics give.
 
 =================  ==========  ======================================
 Corner             Advance     Window held by the clock report
@@ -1252,8 +1259,11 @@ Clock trim
 The routed database is extracted and trimmed in rounds before the ECO stage. Each round
 measures every branch's mean register latency at the slow corner and every lane's
 advance at both corners on the extracted parasitics. A branch more than 40 ps from the
-latest takes the one swap of a balancing cell that brings it nearest, and a lane within
-30 ps of a window edge chooses its trims and buffer again. Only masters change: the
+latest takes the one swap of a balancing cell that brings it nearest. Each lane's
+register latency after those swaps is its extracted figure plus the change that the
+swapped cells' nets give when estimated before and after the swaps, and a lane whose
+advance lies within 30 ps of a window edge chooses its trims and buffer again, each
+combination predicted in the same way from the extracted figure. Only masters change: the
 swapped cells are legalized alone, their nets are routed again incrementally, and the
 next round measures the extracted result, until a round changes nothing or three have
 run.

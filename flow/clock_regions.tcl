@@ -302,6 +302,32 @@ proc group_loads {loads fanout} {
   return $result
 }
 
+# registers halved at the middle of the longer side of their box until each group's box
+# is at most span um on its longer side
+proc split_by_span {iterms span} {
+  set points [lmap iterm $iterms {list {*}[inst_middle [$iterm getInst]] $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= [um $span]} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set values [expr {$axis ? $ys : $xs}]
+  set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $axis] <= $middle} {
+      lappend low [lindex $point 2]
+    } else {
+      lappend high [lindex $point 2]
+    }
+  }
+  return [concat [split_by_span $low $span] [split_by_span $high $span]]
+}
+
 # a point moved out of the SRAMs and their halo to the nearest free edge, and kept off the notch
 proc free_point {x y halo} {
   global clock_geometry
@@ -594,43 +620,88 @@ proc advance_room {slow fast} {
   return [expr {min($slow - $slow_low, $slow_high - $slow, $fast - $fast_low, $fast_high - $fast)}]
 }
 
-proc choose_sram_clocks {lanes trims buffers} {
+# A change of master drops the parasitics of the cell's nets, and timing then reads them
+# as bare pins until they are estimated again (0.10 to 0.32 ns of SRAM advance at the tree
+# stage of run 29): each swap is followed by an estimate of those nets alone.
+proc refresh_cell_nets {names} {
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        est::estimate_parasitic_net $net
+      }
+    }
+  }
+}
+
+# mean register latency of each lane at both corners
+proc lane_latencies {lanes} {
+  set result [dict create]
+  foreach lane $lanes {
+    set registers [lane_register_pins $lane]
+    dict set result $lane [list [branch_latency $registers slow] [branch_latency $registers fast]]
+  }
+  return $result
+}
+
+# a lane's advance at both corners and the worst slew at its SRAM clock pins
+proc sram_advance {lane latency} {
+  lassign $latency slow_latency fast_latency
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins sram_clock_lane${lane}_buffer/X]] -filter "direction == input"]
+  set slow 1e9
+  set fast 1e9
+  set slew 0.0
+  foreach pin $pins {
+    set slow [expr {min($slow, $slow_latency - [corner_late_arrival $pin slow])}]
+    set fast [expr {min($fast, $fast_latency - [corner_late_arrival $pin fast])}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list $slow $fast $slew]
+}
+
+# Each combination is timed with its nets estimated again, as a change from the same
+# cells' estimate before the search, added to the figure that the session's parasitics
+# give (placement or global-route estimates in the tree and global-route stages, where
+# the two are equal, and the extraction in the trim stage). latencies, when given, holds
+# the lanes' register latencies to use in place of measured ones.
+proc choose_sram_clocks {lanes trims buffers {latencies {}}} {
   set block [ord::get_db_block]
   if {$::balance_parasitics ne ""} {
     estimate_parasitics $::balance_parasitics
   }
   set result {}
   foreach lane $lanes {
-    set registers [lane_register_pins $lane]
-    set slow_latency [branch_latency $registers slow]
-    set fast_latency [branch_latency $registers fast]
+    if {[dict exists $latencies $lane]} {
+      set latency [dict get $latencies $lane]
+    } else {
+      set latency [dict get [lane_latencies [list $lane]] $lane]
+    }
     set trim sram_clock_lane${lane}_trim
     set delay sram_clock_lane${lane}_delay
     set buffer sram_clock_lane${lane}_buffer
-    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/X]] -filter "direction == input"]
+    set base [sram_advance $lane $latency]
+    refresh_cell_nets [list $trim $delay $buffer]
+    set base_estimate [sram_advance $lane $latency]
     set best {}
     set best_room -1e9
     foreach trim_master $trims {
       replace_cell $trim $trim_master
+      refresh_cell_nets [list $trim]
       foreach delay_master $trims {
-      replace_cell $delay $delay_master
-      foreach buffer_master $buffers {
-        replace_cell $buffer $buffer_master
-        set slow 1e9
-        set fast 1e9
-        set slew 0.0
-        foreach pin $pins {
-          set slow [expr {min($slow, $slow_latency - [corner_late_arrival $pin slow])}]
-          set fast [expr {min($fast, $fast_latency - [corner_late_arrival $pin fast])}]
-          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        replace_cell $delay $delay_master
+        refresh_cell_nets [list $delay]
+        foreach buffer_master $buffers {
+          replace_cell $buffer $buffer_master
+          refresh_cell_nets [list $buffer]
+          lassign [lmap now [sram_advance $lane $latency] then $base_estimate measured $base {
+            expr {$measured + $now - $then}
+          }] slow fast slew
+          if {$slew > $::sram_clock_slew} continue
+          set room [advance_room $slow $fast]
+          if {$room > $best_room} {
+            set best_room $room
+            set best [list $trim_master $delay_master $buffer_master $slow $fast]
+          }
         }
-        if {$slew > $::sram_clock_slew} continue
-        set room [advance_room $slow $fast]
-        if {$room > $best_room} {
-          set best_room $room
-          set best [list $trim_master $delay_master $buffer_master $slow $fast]
-        }
-      }
       }
     }
     if {[llength $best] == 0} {
@@ -640,8 +711,9 @@ proc choose_sram_clocks {lanes trims buffers} {
     replace_cell $trim $trim_master
     replace_cell $delay $delay_master
     replace_cell $buffer $buffer_master
+    refresh_cell_nets [list $trim $delay $buffer]
     puts [format "clock sram: lane %s %s, %s and %s, advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows, registers at %.3f and %.3f ns" \
-      $lane $trim_master $delay_master $buffer_master $slow $fast $best_room $slow_latency $fast_latency]
+      $lane $trim_master $delay_master $buffer_master $slow $fast $best_room {*}$latency]
     lappend result $lane $slow $fast
   }
   return $result

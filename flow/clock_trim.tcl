@@ -3,10 +3,13 @@
 # The tree stage balances on placement estimates and the global-route stage again on its
 # own parasitics, and the branches and SRAM advances still move once routed and extracted.
 # Each round here measures every branch's mean register latency at the slow corner and
-# each lane's SRAM advance at both corners on the extracted parasitics, and changes only
+# each lane's SRAM advance at both corners on the extracted parasitics, predicts the
+# change that its swaps make from estimates of the swapped cells' nets, and changes only
 # the masters of balancing, trim and SRAM buffer cells: a branch further than the
 # tolerance from the target takes the one swap that brings it nearest, and a lane within
-# the guard of a window edge takes the trim and buffer that leave it furthest inside.
+# the guard of a window edge takes the trim and buffer that leave it furthest inside. The
+# branches' target is their median latency weighted by their registers, or the latest
+# figure that some branch can reach by one swap down, whichever is later.
 # Swapped cells are legalized alone, their nets are routed incrementally, and the
 # Makefile extracts the result and runs the next round until one changes nothing.
 
@@ -38,6 +41,9 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $dont_use
+# the estimator is set up before the extraction is read: refresh_cell_nets estimates single
+# nets, which crashes in a session that never estimated (computeAverageCutResistance)
+estimate_parasitics -placement
 read_corner_spefs $trim_in.spef
 
 # masters before the round
@@ -48,13 +54,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# branches: the target is the latest branch, and each other one swaps at most one cell
+# Branches: each one swaps at most one cell, towards a target that is the branches'
+# median latency weighted by their registers, raised where a branch could not come down
+# to it by one swap. The latest branch is not the target here: after routing it is a
+# small branch, and all others would take delay to meet it (run 29: 104 of 112 branches
+# moved up, by up to 0.37 ns).
 find_branches
 set latencies [lmap branch $branches {branch_slow_latency $branch}]
-set target [tcl::mathfunc::max {*}$latencies]
+set least_delay [tcl::mathfunc::min {*}[dict values $balance_delays]]
+set weighted {}
+set total 0
+set floor -1e9
+foreach branch $branches latency $latencies {
+  set count [llength [dict get $branch pins]]
+  lappend weighted [list $latency $count]
+  incr total $count
+  set reduction 0.0
+  foreach name [dict get $branch chain] {
+    set reduction [expr {max($reduction, [dict get $balance_delays [[[$block findInst $name] getMaster] getName]] - $least_delay)}]
+  }
+  set floor [expr {max($floor, $latency - $reduction)}]
+}
+set sum 0
+foreach item [lsort -real -index 0 $weighted] {
+  lassign $item median count
+  incr sum $count
+  if {2 * $sum >= $total} break
+}
+set target [expr {max($median, $floor)}]
 set lines {}
-lappend lines [format "clock trim: round %s, %d branches from %.3f to %.3f ns at the slow corner" $round \
-  [llength $branches] [tcl::mathfunc::min {*}$latencies] $target]
+lappend lines [format "clock trim: round %s, %d branches from %.3f to %.3f ns at the slow corner, weighted median %.3f, lowest reachable %.3f, target %.3f" \
+  $round [llength $branches] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $median $floor $target]
+set swaps {}
 foreach branch $branches latency $latencies {
   set error [expr {$latency - $target}]
   if {abs($error) <= $branch_tolerance} continue
@@ -71,31 +102,46 @@ foreach branch $branches latency $latencies {
     }
   }
   if {[llength $best]} {
-    replace_cell {*}$best
+    lappend swaps $best
     lappend lines [format "clock trim: %s %.3f ns off, %s to %s" [dict get $branch key] $error {*}$best]
   }
 }
 
-# lanes whose advance lies within the guard of an edge choose their trim and buffer again
+# The lanes' register latencies after the swaps: the extracted figure, plus the change
+# that the swapped cells' nets give when estimated before and after (a swap drops the
+# parasitics of its nets, so they are estimated again; refresh_cell_nets).
 set lanes [lsort -integer [lmap inst [$block getInsts] {
   expr {[regexp {^sram_clock_lane(\d+)_buffer$} [$inst getName] -> lane] ? $lane : [continue]}
 }]]
+set lane_latency [lane_latencies $lanes]
+if {[llength $swaps]} {
+  set swapped [lmap swap $swaps {lindex $swap 0}]
+  refresh_cell_nets $swapped
+  set before [lane_latencies $lanes]
+  foreach swap $swaps {
+    replace_cell {*}$swap
+  }
+  refresh_cell_nets $swapped
+  set after [lane_latencies $lanes]
+  foreach lane $lanes {
+    dict set lane_latency $lane [lmap measured [dict get $lane_latency $lane] then [dict get $before $lane] now [dict get $after $lane] {
+      expr {$measured + $now - $then}
+    }]
+  }
+}
+
+# lanes whose advance lies within the guard of an edge choose their trims and buffer again
 set balance_parasitics ""
 foreach lane $lanes {
-  set registers [lane_register_pins $lane]
-  set slow_latency [branch_latency $registers slow]
-  set fast_latency [branch_latency $registers fast]
-  set pins [get_pins -of_objects [get_nets -of_objects [get_pins sram_clock_lane${lane}_buffer/X]] -filter "direction == input"]
-  set slow 1e9
-  set fast 1e9
-  foreach pin $pins {
-    set slow [expr {min($slow, $slow_latency - [corner_late_arrival $pin slow])}]
-    set fast [expr {min($fast, $fast_latency - [corner_late_arrival $pin fast])}]
-  }
+  lassign [sram_advance $lane [dict get $lane_latency $lane]] slow fast
   set room [advance_room $slow $fast]
-  lappend lines [format "clock trim: lane %s advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows" $lane $slow $fast $room]
+  lappend lines [format "clock trim: lane %s advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows, registers at %.3f and %.3f ns" \
+    $lane $slow $fast $room {*}[dict get $lane_latency $lane]]
   if {$room < $advance_guard} {
-    choose_sram_clocks [list $lane] $sram_trims $sram_buffers
+    lassign [choose_sram_clocks [list $lane] $sram_trims $sram_buffers $lane_latency] - slow fast
+    lappend lines [format "clock trim: lane %s %s, %s and %s, predicted advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows" $lane \
+      {*}[lmap kind {trim delay buffer} {[[$block findInst sram_clock_lane${lane}_$kind] getMaster] getName}] \
+      $slow $fast [advance_room $slow $fast]]
   }
 }
 

@@ -245,7 +245,7 @@ foreach inst [$block getInsts] {
     set kind [expr {[string match *_clone_* $name] ? "clone" : "gate"}]
   } elseif {[string match clock_bal_* $name] || [string match clock_free_* $name]} {
     set kind balance
-  } elseif {[regexp {^sram_clock_lane\d+_(buffer|trim)$} $name]} {
+  } elseif {[regexp {^sram_clock_lane\d+_(buffer|trim|delay)$} $name]} {
     set kind sram
   } elseif {[string match hold* $name]} {
     set kind hold

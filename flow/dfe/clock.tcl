@@ -14,6 +14,8 @@ set top_fanout 3
 set tap_cell sg13g2_buf_8
 set fan_cell sg13g2_buf_4
 set balance_cell sg13g2_dlygate4sd1_1
+# largest side of the box around one group of ungated registers
+set free_span 200
 set subtree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
 # regions
@@ -54,25 +56,34 @@ foreach item $gate_regions {
     pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
 }
 
-# ungated registers of each region behind a balancing cell of their own
+# ungated registers of each region behind balancing cells of their own, one for each
+# group whose registers lie within free_span of each other: a region's ungated
+# registers can lie far apart (the register file and the step sizes in the west), and one
+# subtree over them spread 0.40 ns at the tree stage of run 29
 set free_by_region [dict create]
 foreach iterm $free_registers {
   dict lappend free_by_region [dict get $lookup [[$iterm getInst] getName]] $iterm
 }
 dict for {region registers} $free_by_region {
-  lassign [centroid [lmap iterm $registers {inst_middle [$iterm getInst]}]] x y
-  set cell [new_cell $balance_cell clock_free_$region]
-  set net [new_clock_net clock_sub_free_$region]
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $net
+  set group_index 0
+  foreach group [split_by_span $registers $free_span] {
+    lassign [centroid [lmap iterm $group {inst_middle [$iterm getInst]}]] x y
+    set key free_${region}_$group_index
+    set cell [new_cell $balance_cell clock_$key]
+    set net [new_clock_net clock_sub_$key]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$cell findITerm X] connect $net
+    place_cell $cell $x $y
+    dict lappend tap_loads $region [$cell findITerm A]
+    lappend subtree_nets [$net getName]
+    lappend branches [dict create key $key gate "" region $region chain [list [$cell getName]] above {} \
+      pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+    puts [format "clock free: %s, %d registers at %.0f %.0f um" $key [llength $group] [dbu_um $x] [dbu_um $y]]
+    incr group_index
   }
-  [$cell findITerm X] connect $net
-  place_cell $cell $x $y
-  dict lappend tap_loads $region [$cell findITerm A]
-  lappend subtree_nets [$net getName]
-  lappend branches [dict create key free_$region gate "" region $region chain [list [$cell getName]] above {} \
-    pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
 }
 
 # each lane's SRAM pair behind two trim cells and a buffer
