@@ -633,6 +633,83 @@ proc refresh_cell_nets {names} {
   }
 }
 
+# A master fits in place when the row holds no other cell over the new width from the
+# cell's origin (fillers aside, since the trim stage places them again). Only the trim
+# stage asks (trim_in_place), where moving a cell would reroute its neighbours too.
+proc fits_in_place {inst master_name} {
+  global row_index macro_boxes row_ends
+  if {![info exists ::trim_in_place] || !$::trim_in_place} {
+    return 1
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set box [$inst getBBox]
+  if {[$master getWidth] <= [$box getDX]} {
+    return 1
+  }
+  if {![info exists row_index]} {
+    set row_index [dict create]
+    set macro_boxes {}
+    set row_ends [dict create]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      dict set row_ends [$row_box yMin] [$row_box xMax]
+    }
+    foreach other [$block getInsts] {
+      if {[string match *fill* [[$other getMaster] getName]]} continue
+      set other_box [$other getBBox]
+      if {[[$other getMaster] isBlock]} {
+        lappend macro_boxes [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+      } else {
+        dict lappend row_index [$other_box yMin] [$other getName]
+      }
+    }
+  }
+  set x0 [$box xMin]
+  set x1 [expr {$x0 + [$master getWidth]}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {![dict exists $row_ends $y0] || $x1 > [dict get $row_ends $y0]} {
+    return 0
+  }
+  foreach macro $macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+      return 0
+    }
+  }
+  foreach name [dict get $row_index $y0] {
+    if {$name eq [$inst getName]} continue
+    set other_box [[$block findInst $name] getBBox]
+    if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a cell stands clear of the top level when no top-level or tap-point cell lies within
+# clearance um of it in either direction
+proc clear_of_top_level {inst clearance} {
+  global top_level_points
+  if {![info exists top_level_points]} {
+    set top_level_points {}
+    foreach other [[ord::get_db_block] getInsts] {
+      if {[regexp {^clock_(top|tap)_} [$other getName]]} {
+        lappend top_level_points [inst_middle $other]
+      }
+    }
+  }
+  lassign [inst_middle $inst] x y
+  foreach point $top_level_points {
+    lassign $point px py
+    if {abs($x - $px) < [um $clearance] && abs($y - $py) < [um $clearance]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # mean register latency of each lane at both corners
 proc lane_latencies {lanes} {
   set result [dict create]
@@ -683,13 +760,17 @@ proc choose_sram_clocks {lanes trims buffers {latencies {}}} {
     set base_estimate [sram_advance $lane $latency]
     set best {}
     set best_room -1e9
+    set original [lmap name [list $trim $delay $buffer] {[[$block findInst $name] getMaster] getName}]
     foreach trim_master $trims {
+      if {![fits_in_place [$block findInst $trim] $trim_master]} continue
       replace_cell $trim $trim_master
       refresh_cell_nets [list $trim]
       foreach delay_master $trims {
+        if {![fits_in_place [$block findInst $delay] $delay_master]} continue
         replace_cell $delay $delay_master
         refresh_cell_nets [list $delay]
         foreach buffer_master $buffers {
+          if {![fits_in_place [$block findInst $buffer] $buffer_master]} continue
           replace_cell $buffer $buffer_master
           refresh_cell_nets [list $buffer]
           lassign [lmap now [sram_advance $lane $latency] then $base_estimate measured $base {
@@ -703,6 +784,12 @@ proc choose_sram_clocks {lanes trims buffers {latencies {}}} {
           }
         }
       }
+    }
+    # the masters as found count too, since in the trim stage a wider one may not fit
+    lassign $base slow fast slew
+    if {$slew <= $::sram_clock_slew && [advance_room $slow $fast] >= $best_room} {
+      set best [list {*}$original $slow $fast]
+      set best_room [advance_room $slow $fast]
     }
     if {[llength $best] == 0} {
       error "clock sram: no trim and buffer of lane $lane keep the SRAM clock slew under $::sram_clock_slew ns"

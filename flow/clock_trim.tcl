@@ -46,6 +46,10 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 read_corner_spefs $trim_in.spef
 
+set lanes_all [lsort -integer [lmap inst [$block getInsts] {
+  expr {[regexp {^sram_clock_lane(\d+)_buffer$} [$inst getName] -> lane] ? $lane : [continue]}
+}]]
+
 # masters before the round
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -85,46 +89,79 @@ set target [expr {max($median, $floor)}]
 set lines {}
 lappend lines [format "clock trim: round %s, %d branches from %.3f to %.3f ns at the slow corner, weighted median %.3f, lowest reachable %.3f, target %.3f" \
   $round [llength $branches] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $median $floor $target]
-set swaps {}
+
+# A cell may change only where the new master fits in place and the cell stands clear of
+# the top level. A wider master pushed by legalization moved cells up to 58 um and gave
+# 591 violations to the incremental route in run 30, and in the second rounds of runs 29
+# and 30 the detailed router tore up a top-level net beside a changed cell and could not
+# join it again (DRT-0206 on clock_top_net_1 and clock_top_net_2).
+set trim_in_place 1
+set top_clearance 25
+set movable [dict create]
+foreach name [dict keys $masters] {
+  set inst [$block findInst $name]
+  if {[clear_of_top_level $inst $top_clearance]} {
+    dict set movable $name 1
+  }
+}
+
+# Each candidate swap is timed with the changed cell's nets estimated again, as a change
+# from the same nets' estimate before any swap, added to the extracted figure.
+set lane_latency [lane_latencies $lanes_all]
+set candidates {}
 foreach branch $branches latency $latencies {
-  set error [expr {$latency - $target}]
-  if {abs($error) <= $branch_tolerance} continue
-  set best {}
-  set best_error [expr {abs($error) - 0.01}]
-  foreach name [dict get $branch chain] {
-    set old [dict get $balance_delays [[[$block findInst $name] getMaster] getName]]
-    foreach {master delay} $balance_delays {
-      set after [expr {abs($error + $delay - $old)}]
-      if {$after < $best_error} {
-        set best_error $after
-        set best [list $name $master]
+  if {abs($latency - $target) > $branch_tolerance} {
+    foreach name [dict get $branch chain] {
+      if {[dict exists $movable $name]} {
+        lappend candidates $name
       }
     }
   }
+}
+refresh_cell_nets $candidates
+set lanes_before [lane_latencies $lanes_all]
+set swaps 0
+foreach branch $branches latency $latencies {
+  set error [expr {$latency - $target}]
+  if {abs($error) <= $branch_tolerance} continue
+  set base [branch_slow_latency $branch]
+  # a swap must bring the branch within the tolerance or halve its error: in run 30 a
+  # branch 0.186 ns early took a swap predicted to leave it 0.174 ns late
+  set best {}
+  set best_error [expr {max($branch_tolerance, abs($error) / 2.0)}]
+  foreach name [dict get $branch chain] {
+    if {![dict exists $movable $name]} continue
+    set old [[[$block findInst $name] getMaster] getName]
+    foreach master [dict keys $balance_delays] {
+      if {$master eq $old || ![fits_in_place [$block findInst $name] $master]} continue
+      replace_cell $name $master
+      refresh_cell_nets [list $name]
+      set predicted [expr {$latency + [branch_slow_latency $branch] - $base}]
+      if {abs($predicted - $target) < $best_error} {
+        set best_error [expr {abs($predicted - $target)}]
+        set best [list $name $master $predicted]
+      }
+      replace_cell $name $old
+      refresh_cell_nets [list $name]
+    }
+  }
   if {[llength $best]} {
-    lappend swaps $best
-    lappend lines [format "clock trim: %s %.3f ns off, %s to %s" [dict get $branch key] $error {*}$best]
+    lassign $best name master predicted
+    replace_cell $name $master
+    refresh_cell_nets [list $name]
+    incr swaps
+    lappend lines [format "clock trim: %s %+.3f ns off, %s to %s, predicted %+.3f ns" [dict get $branch key] $error $name $master [expr {$predicted - $target}]]
+  } else {
+    lappend lines [format "clock trim: %s %+.3f ns off, no swap brings it nearer" [dict get $branch key] $error]
   }
 }
 
 # The lanes' register latencies after the swaps: the extracted figure, plus the change
-# that the swapped cells' nets give when estimated before and after (a swap drops the
-# parasitics of its nets, so they are estimated again; refresh_cell_nets).
-set lanes [lsort -integer [lmap inst [$block getInsts] {
-  expr {[regexp {^sram_clock_lane(\d+)_buffer$} [$inst getName] -> lane] ? $lane : [continue]}
-}]]
-set lane_latency [lane_latencies $lanes]
-if {[llength $swaps]} {
-  set swapped [lmap swap $swaps {lindex $swap 0}]
-  refresh_cell_nets $swapped
-  set before [lane_latencies $lanes]
-  foreach swap $swaps {
-    replace_cell {*}$swap
-  }
-  refresh_cell_nets $swapped
-  set after [lane_latencies $lanes]
-  foreach lane $lanes {
-    dict set lane_latency $lane [lmap measured [dict get $lane_latency $lane] then [dict get $before $lane] now [dict get $after $lane] {
+# that the estimates of the swapped cells' nets give.
+if {$swaps} {
+  set lanes_after [lane_latencies $lanes_all]
+  foreach lane $lanes_all {
+    dict set lane_latency $lane [lmap measured [dict get $lane_latency $lane] then [dict get $lanes_before $lane] now [dict get $lanes_after $lane] {
       expr {$measured + $now - $then}
     }]
   }
@@ -132,12 +169,17 @@ if {[llength $swaps]} {
 
 # lanes whose advance lies within the guard of an edge choose their trims and buffer again
 set balance_parasitics ""
-foreach lane $lanes {
+foreach lane $lanes_all {
   lassign [sram_advance $lane [dict get $lane_latency $lane]] slow fast
   set room [advance_room $slow $fast]
   lappend lines [format "clock trim: lane %s advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows, registers at %.3f and %.3f ns" \
     $lane $slow $fast $room {*}[dict get $lane_latency $lane]]
-  if {$room < $advance_guard} {
+  set fixed [lmap kind {trim delay buffer} {
+    expr {[dict exists $movable sram_clock_lane${lane}_$kind] ? [continue] : "sram_clock_lane${lane}_$kind"}
+  }]
+  if {$room < $advance_guard && [llength $fixed]} {
+    lappend lines "clock trim: lane $lane keeps its cells, since [join $fixed {, }] stand within $top_clearance um of the top level"
+  } elseif {$room < $advance_guard} {
     lassign [choose_sram_clocks [list $lane] $sram_trims $sram_buffers $lane_latency] - slow fast
     lappend lines [format "clock trim: lane %s %s, %s and %s, predicted advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows" $lane \
       {*}[lmap kind {trim delay buffer} {[[$block findInst sram_clock_lane${lane}_$kind] getMaster] getName}] \
@@ -154,6 +196,7 @@ dict for {name master} $masters {
 set rerouted {}
 if {[llength $changed]} {
   remove_fillers
+  release_top_level_rule
   open_incremental_route
   set locked {}
   foreach inst [$block getInsts] {

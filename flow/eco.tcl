@@ -165,6 +165,7 @@ puts "eco: [llength $electrical] slew, capacitance or fanout violations: $electr
 if {$hold_slack < 0 || [llength $unrouted] || [llength $electrical]} {
   remove_fillers
   set before [cell_states $block]
+  release_top_level_rule
 
   # Hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net whose
   # route the incremental router could not restore from the guides. repair_timing -setup

@@ -37,3 +37,19 @@ proc close_incremental_route {drc_report} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $drc_report -verbose 1
 }
+
+# The top level's nets keep the wires of their non-default rule, but lose the rule itself
+# before any incremental route: after one incremental detailed route with the rule on,
+# the next one, even with nothing changed, tore clock_top_net_1 open at its driver and
+# stopped (DRT-0206, runs 29 and 30), while the same run on the routed database passed.
+# Any piece that a later route redraws then takes the default width and spacing.
+proc release_top_level_rule {} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clock_top_net_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  puts "eco route: the non-default rule released on $released top-level nets"
+}
