@@ -1258,15 +1258,26 @@ Clock trim
 
 The routed database is extracted and trimmed in rounds before the ECO stage. Each round
 measures every branch's mean register latency at the slow corner and every lane's
-advance at both corners on the extracted parasitics. A branch more than 40 ps from the
-latest takes the one swap of a balancing cell that brings it nearest. Each lane's
-register latency after those swaps is its extracted figure plus the change that the
-swapped cells' nets give when estimated before and after the swaps, and a lane whose
-advance lies within 30 ps of a window edge chooses its trims and buffer again, each
-combination predicted in the same way from the extracted figure. Only masters change: the
-swapped cells are legalized alone, their nets are routed again incrementally, and the
-next round measures the extracted result, until a round changes nothing or three have
-run.
+advance at both corners on the extracted parasitics. The branches' target is their
+median latency weighted by their registers, raised where a branch could not come down
+to it by one swap; the latest branch is not the target here, since after routing it is
+a small one and nearly every other branch would take delay to meet it. A branch more
+than 40 ps from the target takes the one swap of a balancing cell that brings it
+nearest, if that brings it within 40 ps or halves its error. Each candidate is timed
+with the changed cell's nets estimated again, as a change from the same nets' estimate
+before the swap, added to the extracted figure. Each lane's register latency after the
+swaps is found in the same way, and a lane whose advance lies within 30 ps of a window
+edge chooses its trims and buffer again, each combination predicted likewise.
+
+Only masters change, and only where the new master fits in place and the cell stands at
+least 25 um clear of every top-level and tap-point cell, so that no cell moves and the
+incremental route stays local. Before each incremental route, the top level's nets
+release their non-default rule: their wires stay as drawn, and a piece that the router
+redraws takes the default width and spacing. (With the rule kept, an incremental route
+after an earlier one tore a top-level net open at its driver and stopped.) The Makefile
+extracts each round's database, and the next round measures it, until a round changes
+nothing or three have run. The ECO stage releases the rule in the same way before its
+own route.
 
 Timing repair after the tree reads the constraints again, so the port budgets count
 from the propagated clock.

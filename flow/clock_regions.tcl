@@ -622,7 +622,8 @@ proc advance_room {slow fast} {
 
 # A change of master drops the parasitics of the cell's nets, and timing then reads them
 # as bare pins until they are estimated again (0.10 to 0.32 ns of SRAM advance at the tree
-# stage of run 29): each swap is followed by an estimate of those nets alone.
+# stage of run 29): each swap is followed by an estimate of those nets alone. New
+# parasitics on unchanged cells take effect only after sta::delays_invalid.
 proc refresh_cell_nets {names} {
   foreach name $names {
     foreach pin [get_pins -of_objects [get_cells $name]] {
@@ -633,27 +634,27 @@ proc refresh_cell_nets {names} {
   }
 }
 
-# A master fits in place when the row holds no other cell over the new width from the
-# cell's origin (fillers aside, since the trim stage places them again). Only the trim
-# stage asks (trim_in_place), where moving a cell would reroute its neighbours too.
-proc fits_in_place {inst master_name} {
-  global row_index macro_boxes row_ends
-  if {![info exists ::trim_in_place] || !$::trim_in_place} {
-    return 1
-  }
+# A master fits in place when the row holds no other cell over the new width, from the
+# cell's origin or from an origin moved left by no more than the added width (fillers
+# aside, since the trim stage places them again). Only the trim stage asks
+# (trim_in_place), where moving a cell further would reroute its neighbours too. fit_shift
+# gives the move in database units, or "none".
+proc fit_shift {inst master_name} {
+  global row_index macro_boxes row_spans
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set box [$inst getBBox]
-  if {[$master getWidth] <= [$box getDX]} {
-    return 1
+  set extra [expr {[$master getWidth] - [$box getDX]}]
+  if {$extra <= 0} {
+    return 0
   }
   if {![info exists row_index]} {
     set row_index [dict create]
     set macro_boxes {}
-    set row_ends [dict create]
+    set row_spans [dict create]
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      dict set row_ends [$row_box yMin] [$row_box xMax]
+      dict set row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [[$row getSite] getWidth]]
     }
     foreach other [$block getInsts] {
       if {[string match *fill* [[$other getMaster] getName]]} continue
@@ -665,25 +666,63 @@ proc fits_in_place {inst master_name} {
       }
     }
   }
-  set x0 [$box xMin]
-  set x1 [expr {$x0 + [$master getWidth]}]
   set y0 [$box yMin]
   set y1 [$box yMax]
-  if {![dict exists $row_ends $y0] || $x1 > [dict get $row_ends $y0]} {
-    return 0
+  if {![dict exists $row_spans $y0]} {
+    return none
   }
-  foreach macro $macro_boxes {
-    lassign $macro mx0 my0 mx1 my1
-    if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+  lassign [dict get $row_spans $y0] row_start row_end site
+  for {set shift 0} {$shift >= -$extra} {incr shift -$site} {
+    set x0 [expr {[$box xMin] + $shift}]
+    set x1 [expr {$x0 + [$master getWidth]}]
+    if {$x0 < $row_start || $x1 > $row_end} continue
+    set free 1
+    foreach macro $macro_boxes {
+      lassign $macro mx0 my0 mx1 my1
+      if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      foreach name [dict get $row_index $y0] {
+        if {$name eq [$inst getName]} continue
+        set other_box [[$block findInst $name] getBBox]
+        if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      return $shift
+    }
+  }
+  return none
+}
+
+proc fits_in_place {inst master_name} {
+  if {![info exists ::trim_in_place] || !$::trim_in_place} {
+    return 1
+  }
+  return [expr {[fit_shift $inst $master_name] ne "none"}]
+}
+
+# a change of master that keeps its place, moved left where the wider master needs it
+proc swap_in_place {name master_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set shift 0
+  if {[info exists ::trim_in_place] && $::trim_in_place} {
+    set shift [fit_shift $inst $master_name]
+    if {$shift eq "none"} {
+      puts "clock trim: $name keeps [[$inst getMaster] getName], since $master_name no longer fits in place"
       return 0
     }
   }
-  foreach name [dict get $row_index $y0] {
-    if {$name eq [$inst getName]} continue
-    set other_box [[$block findInst $name] getBBox]
-    if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
-      return 0
-    }
+  replace_cell $name $master_name
+  if {$shift != 0} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
   }
   return 1
 }
@@ -757,6 +796,7 @@ proc choose_sram_clocks {lanes trims buffers {latencies {}}} {
     set buffer sram_clock_lane${lane}_buffer
     set base [sram_advance $lane $latency]
     refresh_cell_nets [list $trim $delay $buffer]
+    sta::delays_invalid
     set base_estimate [sram_advance $lane $latency]
     set best {}
     set best_room -1e9
@@ -795,9 +835,12 @@ proc choose_sram_clocks {lanes trims buffers {latencies {}}} {
       error "clock sram: no trim and buffer of lane $lane keep the SRAM clock slew under $::sram_clock_slew ns"
     }
     lassign $best trim_master delay_master buffer_master slow fast
-    replace_cell $trim $trim_master
-    replace_cell $delay $delay_master
-    replace_cell $buffer $buffer_master
+    foreach name [list $trim $delay $buffer] master $original {
+      replace_cell $name $master
+    }
+    swap_in_place $trim $trim_master
+    swap_in_place $delay $delay_master
+    swap_in_place $buffer $buffer_master
     refresh_cell_nets [list $trim $delay $buffer]
     puts [format "clock sram: lane %s %s, %s and %s, advance %.3f ns slow and %.3f ns fast, %.3f ns inside the windows, registers at %.3f and %.3f ns" \
       $lane $trim_master $delay_master $buffer_master $slow $fast $best_room {*}$latency]

@@ -9,7 +9,7 @@
 # tolerance from the target takes the one swap that brings it nearest, and a lane within
 # the guard of a window edge takes the trim and buffer that leave it furthest inside. The
 # branches' target is their median latency weighted by their registers, or the latest
-# figure that some branch can reach by one swap down, whichever is later.
+# figure that some branch can reach by two swaps down, whichever is later.
 # Swapped cells are legalized alone, their nets are routed incrementally, and the
 # Makefile extracts the result and runs the next round until one changes nothing.
 
@@ -58,9 +58,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Branches: each one swaps at most one cell, towards a target that is the branches'
+# Branches: each one swaps one cell, or two where one will not do, towards a target that is the branches'
 # median latency weighted by their registers, raised where a branch could not come down
-# to it by one swap. The latest branch is not the target here: after routing it is a
+# to it by two swaps. The latest branch is not the target here: after routing it is a
 # small branch, and all others would take delay to meet it (run 29: 104 of 112 branches
 # moved up, by up to 0.37 ns).
 find_branches
@@ -73,10 +73,10 @@ foreach branch $branches latency $latencies {
   set count [llength [dict get $branch pins]]
   lappend weighted [list $latency $count]
   incr total $count
-  set reduction 0.0
-  foreach name [dict get $branch chain] {
-    set reduction [expr {max($reduction, [dict get $balance_delays [[[$block findInst $name] getMaster] getName]] - $least_delay)}]
-  }
+  set reductions [lsort -real -decreasing [lmap name [dict get $branch chain] {
+    expr {[dict get $balance_delays [[[$block findInst $name] getMaster] getName]] - $least_delay}
+  }]]
+  set reduction [tcl::mathop::+ 0.0 {*}[lrange $reductions 0 1]]
   set floor [expr {max($floor, $latency - $reduction)}]
 }
 set sum 0
@@ -119,16 +119,18 @@ foreach branch $branches latency $latencies {
   }
 }
 refresh_cell_nets $candidates
+# new parasitics alone do not make timing compute the delays again; a change of master does
+sta::delays_invalid
 set lanes_before [lane_latencies $lanes_all]
 set swaps 0
 foreach branch $branches latency $latencies {
   set error [expr {$latency - $target}]
   if {abs($error) <= $branch_tolerance} continue
   set base [branch_slow_latency $branch]
-  # a swap must bring the branch within the tolerance or halve its error: in run 30 a
-  # branch 0.186 ns early took a swap predicted to leave it 0.174 ns late
+  # a swap must bring the branch within the tolerance or take 30 ps off its error: in
+  # run 30 a branch 0.186 ns early took a swap predicted to leave it 0.174 ns late
   set best {}
-  set best_error [expr {max($branch_tolerance, abs($error) / 2.0)}]
+  set best_error [expr {max($branch_tolerance, abs($error) - 0.03)}]
   foreach name [dict get $branch chain] {
     if {![dict exists $movable $name]} continue
     set old [[[$block findInst $name] getMaster] getName]
@@ -145,12 +147,46 @@ foreach branch $branches latency $latencies {
       refresh_cell_nets [list $name]
     }
   }
+  # the steps of one swap are coarse (about 0.09, 0.17 and 0.31 ns), so where none will
+  # do, two cells of the chain change together
+  if {[llength $best] == 0} {
+    set chain [lmap name [dict get $branch chain] {expr {[dict exists $movable $name] ? $name : [continue]}}]
+    foreach first $chain {
+      set first_old [[[$block findInst $first] getMaster] getName]
+      foreach second [lrange $chain [expr {[lsearch $chain $first] + 1}] end] {
+        set second_old [[[$block findInst $second] getMaster] getName]
+        foreach first_master [dict keys $balance_delays] {
+          if {$first_master eq $first_old || ![fits_in_place [$block findInst $first] $first_master]} continue
+          foreach second_master [dict keys $balance_delays] {
+            if {$second_master eq $second_old || ![fits_in_place [$block findInst $second] $second_master]} continue
+            replace_cell $first $first_master
+            replace_cell $second $second_master
+            refresh_cell_nets [list $first $second]
+            set predicted [expr {$latency + [branch_slow_latency $branch] - $base}]
+            if {abs($predicted - $target) < $best_error} {
+              set best_error [expr {abs($predicted - $target)}]
+              set best [list $first $first_master $predicted $second $second_master]
+            }
+            replace_cell $first $first_old
+            replace_cell $second $second_old
+            refresh_cell_nets [list $first $second]
+          }
+        }
+      }
+    }
+  }
   if {[llength $best]} {
-    lassign $best name master predicted
-    replace_cell $name $master
+    lassign $best name master predicted second second_master
+    if {![swap_in_place $name $master]} continue
+    set text "$name to $master"
+    if {$second ne "" && [swap_in_place $second $second_master]} {
+      refresh_cell_nets [list $second]
+      append text " and $second to $second_master"
+      incr swaps
+    }
     refresh_cell_nets [list $name]
     incr swaps
-    lappend lines [format "clock trim: %s %+.3f ns off, %s to %s, predicted %+.3f ns" [dict get $branch key] $error $name $master [expr {$predicted - $target}]]
+    lappend lines [format "clock trim: %s %+.3f ns off, %s, predicted %+.3f ns" [dict get $branch key] $error $text [expr {$predicted - $target}]]
   } else {
     lappend lines [format "clock trim: %s %+.3f ns off, no swap brings it nearer" [dict get $branch key] $error]
   }

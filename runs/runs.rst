@@ -199,6 +199,23 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 28     5f7b8a1 from an empty build  sign-off,   +0.421    0           +0.006   --        0      1.396          ``r28_clean_rebuild``
        folder, both databases       make
        (release 1.4.1)              signoff
+29     3aa5df4, clock by region,    clock tree  +0.712    0           +0.015   --        --     1.353          ``r29_region_tree``
+       from an empty build folder
+29     as above                     global      +0.373    0           +0.020   0         --     1.369          ``r29_region_tree``
+                                    route
+29     as above                     detailed    --        --          --       --        0      --             ``r29_region_tree``
+                                    route;
+                                    trim round
+                                    2 stopped
+30     run 29's placement, free     clock tree  +0.827    0           +0.031   --        --     1.353          ``r29_region_tree``
+       groups and SRAM choice
+       fixed (9ef7b2d)
+30     as above                     global      +0.454    0           +0.010   0         --     1.369          ``r29_region_tree``
+                                    route
+30     as above                     detailed    --        --          --       --        0      --             ``r29_region_tree``
+                                    route;
+                                    trim round
+                                    2 stopped
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
