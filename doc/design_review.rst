@@ -367,8 +367,8 @@ Release 2.0 rebuilds the block from synthesis with a clock distribution designed
 region of the floorplan. One reviewer read the requirements, the plan's section on
 release 2.0, and the released specification, run records and clock scripts, and
 recomputed the power, fanout and gate-enable figures from the Liberty data and the run
-records. The plan was changed as each row states. No run of release 2.0 exists yet, so
-every row stays open until the release run shows it.
+records. The plan was changed as each row states. Each row was closed by run 31, release
+2.0's ``make signoff`` from an empty build folder (607d2c3), with the figure given.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,10 @@ every row stays open until the release run shows it.
        1.4.1's.
      - The stalled-power script at the tree stage and on the final database, and
        sign-off's power check.
-     - open, to be shown by release 2.0's release run
+     - closed by run 31: stalled window 8.766 mW at the tree stage and 8.473 mW on the
+       final database (limit 10.398 mW), 13.01% of full load; the top level, tap roots
+       and fan-out level draw 0.968 mW in it; ``clock_power_mw`` 11.54 mW against the
+       goal of 15.88 mW
    * - 25
      - Lane 0's fast SRAM advance on run 28 is 0.369 ns, inside the window's 0.35 ns
        edge but less than 30 ps from it. The plan ran its post-route rounds only for a
@@ -409,7 +412,9 @@ every row stays open until the release run shows it.
        whenever a lane lies within 30 ps of an edge.
      - The project's clock report on the final database, with every lane at least
        30 ps inside both windows.
-     - open, to be shown by release 2.0's release run
+     - closed by run 31: the clock report on the final database passes, with lane 1
+       31 ps, lane 0 33 ps and lane 2 52 ps inside the fast window; the trim rounds
+       chose lane 1's cells again after routing
    * - 26
      - Lane 1's region would hang 17 loads on its tap point (nine lane gates, two
        clones, five ungated leaves and the SRAM buffer) against the fanout limit of 8.
@@ -422,7 +427,9 @@ every row stays open until the release run shows it.
        Tap arrivals are not matched. Each gate's subtree absorbs its tap's offset.
      - Sign-off's fanout check, and the tap-point arrivals and loads in the tree
        stage's report.
-     - open, to be shown by release 2.0's release run
+     - closed by run 31: sign-off's fanout check passes; each tap root drives 2 to 4
+       loads and the fan-out level's 20 buffers the rest, and the tap points arrive
+       0.726 to 0.861 ns at the slow corner, unmatched
    * - 27
      - The input stage's entry gates take their enables from ``smp_valid``, which has
        2.9 ns of input delay, and had 0.69 to 0.93 ns of setup slack in run 9. With all
@@ -433,4 +440,6 @@ every row stays open until the release run shows it.
      - A gate whose enable would keep less than 0.5 ns of setup slack keeps part of its
        balancing delay above it.
      - Setup on the gate enables at the tree stage and in sign-off.
-     - open, to be shown by release 2.0's release run
+     - closed by run 31: none of the 105 gate enables keeps less than 0.5 ns of setup
+       slack; the worst is 1.068 ns at the tree stage and 0.713 ns on the final
+       extraction (``u_input.g_entry`` gates)

@@ -4,15 +4,15 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. The views of release 1.4 come from run 27's final
-database, which is release 1.3's (run 26, commit 9aede00) with the ``blind`` setting
-added by an ECO (specification, ECO of release 1.4). The ECO changed no port, pin,
-outline or obstruction, and release 1.4's ``make handoff`` compared the abstract with
-release 1.3's. Release 1.4.1 has the same database and views, and it is built from its
-own commit (Releases, Building release 1.4.1), because the main line now folds the
-change into its sources. Figures marked run 26 are release 1.3's and hold for release
-1.4 where the table says so, and figures marked run 27 come from the ECO's database. The
-README lists what stays open.
+in the block's northeast notch. The views of release 2.0 come from run 31's final
+database (``make signoff`` of 607d2c3 from an empty build folder), built again from
+synthesis with a new clock distribution. The outline, pins, pin order, obstructions,
+SRAM placement, power grid and constraints are release 1.4.1's, and ``make handoff``
+compares the abstract with release 1.4.1's (outline, 152 pins and 12 obstructions
+equal). The netlist, parasitics and timing models are new; the top must take them
+again, and the figures below are run 31's unless a line names another run. Release
+1.4.1 is built from its own commit (Releases, Building release 1.4.1). The README lists
+what stays open.
 The pin positions are run 9's, and the floorplan has not changed since.
 
 Outline and notch
@@ -98,37 +98,33 @@ Clock insertion
 ---------------
 
 The Liberty models give the insertion delay from each clock port to the block's
-registers and SRAM clock pins, written without the block's port drivers (rise, then
-fall, in ns). The minimum of ``clk`` is set by the SRAM clock pins, which are clocked
-0.98 to 1.09 ns ahead of their lane's registers at the slow corner (runs 26 and 27).
+registers and SRAM clock pins, written without the block's port drivers (in ns; the
+read-back of ``make handoff`` compares each with the netlist's own timing). The minimum
+of ``clk`` is set by the SRAM clock pins, which are clocked 0.98 to 1.03 ns ahead of
+their lane's registers at the slow corner.
 
-==========  =============  ===============  ===============  ===============  ===============
-Corner      Pin cap (pF)   ``clk`` min      ``clk`` max      ``cfg_clk`` min  ``cfg_clk`` max
-==========  =============  ===============  ===============  ===============  ===============
-slow        0.0933         1.789 / 1.855    3.455 / 3.295    0.373 / 0.385    0.391 / 0.401
-typical     0.0861         1.129 / 1.190    2.194 / 2.111    0.236 / 0.247    0.248 / 0.257
-fast        0.0792         0.773 / 0.800    1.483 / 1.440    0.161 / 0.167    0.169 / 0.174
-==========  =============  ===============  ===============  ===============  ===============
+==========  ===========  ===========  ===============  ===============
+Corner      ``clk`` min  ``clk`` max  ``cfg_clk`` min  ``cfg_clk`` max
+==========  ===========  ===========  ===============  ===============
+slow        1.971        3.196        0.475            0.490
+typical     1.244        1.997        0.295            0.305
+fast        0.830        1.331        0.197            0.204
+==========  ===========  ===========  ===============  ===============
 
-The clock report on the extracted database gives the arrival at the registers (in ns,
-``cfg_clk`` pin capacitance in the Liberty models 0.0269 pF slow, 0.0254 pF typical and
-0.0241 pF fast).
+The clock report on the extracted database gives the arrival at the registers (in ns).
 The top should balance its registers that talk to the block to the mean, because the
 port budgets count from it.
 
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,590   2.433  3.166  3.722  1.289
-``clk``      fast    5,590   1.023  1.313  1.581  0.559
-``cfg_clk``  slow    59      0.432  0.441  0.455  0.023
-``cfg_clk``  fast    59      0.182  0.186  0.190  0.008
+``clk``      slow    5,590   3.004  3.179  3.388  0.385
+``clk``      fast    5,590   1.246  1.310  1.409  0.163
+``cfg_clk``  slow    59      0.528  0.538  0.544  0.016
+``cfg_clk``  fast    59      0.216  0.221  0.224  0.008
 ===========  ======  ======  =====  =====  =====  =====
 
-The insertion table is from run 27's views, and it equals run 26's to the picosecond.
-The arrival table is from run 27's clock report; the ECO's three flops hang on
-existing leaves. The pin capacitance of ``clk`` is that of the port's buffer and its
-wire to the tree's root.
+Sign-off's port skew is 0.200 ns in ``func`` (release 1.4.1: 0.369 ns).
 
 Supply
 ------
@@ -146,17 +142,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In runs 26 and 27 the block's own drop from the feed points was 0.213% on ``VDD`` and
-0.122% on ``VSS``. The drop of the chip's grid down to the feed points adds to it, so the
-chip's budget for the path from its bumps to the block is the 3% per rail of the
-specification less the block's share, which leaves 2.79% on ``VDD`` and 2.88% on
-``VSS`` with those figures.
+In run 31 the block's own drop from the feed points was at most 0.091% (1.1 mV), against
+0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop of the chip's grid
+down to the feed points adds to it, so the chip's budget for the path from its bumps to
+the block is the 3% per rail of the specification less the block's share, which leaves
+at least 2.90% on each rail with run 31's figure.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 27)  Limit         Left for the chip
+Rail        Block (run 31)  Limit         Left for the chip
 ==========  ==============  ============  ==================
-``VDD``     0.213%          3%            2.79%
-``VSS``     0.122%          3%            2.88%
+``VDD``     <= 0.091%       3%            >= 2.90%
+``VSS``     <= 0.091%       3%            >= 2.90%
 ==========  ==============  ============  ==================
 
 Resets
@@ -196,17 +192,16 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 27)
+Chain  Clock port   Input            Output            Flops (run 31)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
 6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   796
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   59
 =====  ===========  ===============  ================  ==============
 
-The ECO of release 1.4 put ``core_blind`` and ``u_error.symbol_blind`` into chain 6 and
-``u_regfile.held_blind`` into chain 7, each inside the chain, so every chain's first and
-last flop are those of release 1.3 (chains 6 and 7 had 794 and 58 flops there). A
-tester's patterns for release 1.3 must be regenerated for these two chains.
+Release 2.0 stitches its chains again from its own placement, with the same lengths as
+release 1.4.1 (run 31's scan shift: 799 x 6, 796 and 59 flops). A tester's patterns for
+release 1.4.1 must be generated again for release 2.0's netlist.
 
 ============  =============  ===========  ======================================
 Operation     ``test_mode``  ``scan_en``  Effect

@@ -1,20 +1,71 @@
 Releases
 ========
 
-Main line after release 1.4.1
------------------------------
+Release 2.0
+-----------
 
-The main line folds release 1.4's ECO into its sources (60ed13b). Release 1.4's patches
-are applied to ``rtl/``, the model, the bench and its cases, so the sources are the
-patched copy that runs 27 and 28 signed off, and ``model/gen_cases.py --check`` finds
-all 69 case files equal. The ECO's patches and scripts, ``signoff/dfe_blind.toml`` and
-their make and CI steps have left the main line, and ``u_regfile.held_blind`` joins the
-held values among the crossings of ``signoff/dfe.toml``. There is one sign-off
-configuration and one build folder, ``build/dfe``.
+Release 2.0 of ``dfe`` is release 1.4.1's function built again from synthesis with a
+``core_clk`` distribution designed by region of the floorplan (specification,
+Clocking). Its flow files are those of 607d2c3; the commits after it change documents
+and ``runs/signoff.csv`` only.
 
-Release 2.0 is being built from these sources, from synthesis to sign-off, with a clock
-distribution designed by region of the floorplan. None of its runs has started, and
-release 1.4.1 stays the signed-off release until release 2.0 is signed off.
+What changed against release 1.4.1:
+
+* The sources fold release 1.4's ECO in (60ed13b): ``rtl/``, the model, the bench and
+  its cases are the patched copy that runs 27 and 28 signed off, and
+  ``model/gen_cases.py --check`` finds all 69 case files equal. The ECO's patches and
+  scripts, ``signoff/dfe_blind.toml`` and their make and CI steps have left the main
+  line, and ``u_regfile.held_blind`` joins the held values among the crossings of
+  ``signoff/dfe.toml``. There is one sign-off configuration and one build folder.
+* The clock distribution: regions that no SRAM column splits, gates cloned by region
+  and placed at their registers, tap points with one fan-out level, a top level of
+  ``sg13g2_buf_16`` at computed points on Metal4 and Metal5 at double width and
+  spacing, balancing chains below every gate and below each group of ungated
+  registers (groups of at most 200 um), each lane's SRAM clock through two trim cells
+  and a buffer, balancing on placement estimates and again on global-route parasitics,
+  and trim rounds on the extracted routed database (3aa5df4, 9ef7b2d, 982bf80,
+  607d2c3; ``runs/r29_region_tree.rst``).
+* Flow changes found by runs 29 and 30: a change of master drops its nets' parasitics
+  until they are estimated again (the SRAM clock choice had read the advance 0.10 to
+  0.32 ns too high); the top level's nets release their non-default rule before every
+  incremental route (an incremental detailed route after an earlier one tore a
+  top-level net open at its driver, DRT-0206); the trim aims at the register-weighted
+  median branch, with each candidate swap timed on estimated changes added to the
+  extracted figure.
+* The hand-off compares the LEF abstract with a committed digest of release 1.4.1's
+  (``flow/reference/dfe_release_1.4.1_abstract.txt``); sign-off has a goal on
+  ``clock_power_mw`` of 15.88 mW, 15% below release 1.4.1's 18.68 mW.
+
+Run 31, ``make -k -j2 signoff THREADS=8`` in a clean clone of 607d2c3 with an empty
+build folder (``runs/r31_release_2_0.rst``), 1 hour 39 minutes:
+
+* SIGNOFF PASS, 29 checks (``lock`` not applicable in a clone outside the workplace's
+  locked copy); ``signoff: 7 passed, 0 failed`` for the command, scan shift, four-state,
+  stalled power on the final database and at the tree stage, utilization and the clock
+  report.
+* Setup +0.730 ns, hold +0.020 ns, clock power 11.54 mW, total power 104.65 mW, port
+  skew 0.200 ns, clock slew 89.7 ps, IR drop 0.091%, 0 DRC violations.
+* Clock spread 0.385 ns slow and 0.163 ns fast; SRAM advance 0.979/0.976/1.032 ns slow
+  and 0.383/0.381/0.402 ns fast; stalled power 13.01% (8.473 mW), 13.55% (8.766 mW) at
+  the tree stage; utilization 51.80%.
+* ``make handoff``: 47 of 47 read-back checks, the abstract equal to release 1.4.1's in
+  outline, 152 pins and 12 obstructions.
+* CI (``bash .ci/run``) passed with an empty HOME on a clean clone of 607d2c3: 8 of 8
+  steps in about six minutes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dfe.toml --release`` from the main checkout on run 31's database,
+with its own output folder, at 6d58a53, the commit that records run 31's figures: SIGNOFF PASS,
+31 checks passed (``lock`` and ``record`` among them, ``record`` against run 31's
+``runs/signoff.csv``); frozen, levels and faults were not applicable.
+
+Design review
+~~~~~~~~~~~~~
+
+Rows 24 to 27 of ``doc/design_review.rst`` (the clock distribution of release 2.0) are
+closed by run 31, each with the figure that shows it.
 
 Release 1.4.1
 -------------
@@ -479,6 +530,33 @@ Known weaknesses
 
 This list holds what the tests, the checks and the flow leave open for the current
 release. Each item stays here until a test or a run closes it.
+
+Clock flow of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found after run 31 and not changed in release 2.0, so that the release's flow files
+stay those that run 31 ran:
+
+* The trim stage's in-place check (``fit_shift`` in ``flow/clock_regions.tcl``) keeps
+  one row span for each height, the last one read, while the L-shaped core and the
+  SRAMs split most heights into several rows. So a master wider than the cell it
+  replaces was refused on most rows: in run 31, lane 1's SRAM clock could not take a
+  wider trim or buffer and kept 30 ps of predicted room (31 ps on the final
+  database), and branches that needed a wider delay cell kept their error. A probe on
+  run 31's routed database showed it (the buffer's row at y = 362.88 um read as the
+  span 1,970.88 to 2,090.40 um).
+* The global-route estimate reads the mean clock latency about 0.48 ns above the
+  extraction and the tap points about 0.33 ns above it, since it does not know the top
+  level's double-width wires. The balancing at global route is therefore coarse, and
+  the trim rounds on the extraction set the branches. The estimate's clock factors
+  were not calibrated again for this tree.
+* ``make correlation``'s row for the placed database times the unbuffered clock net and
+  says nothing about the tree, and run 31's correlation figures were taken by hand on
+  run 30's databases.
+* The SRAM advance is met with 31 ps (lane 1) and 33 ps (lane 0) of room at the fast
+  corner's lower edge.
+* A piece of a top-level net that the trim or ECO stage's router redraws takes the
+  default width and spacing, since the rule is released before those routes.
 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1279,6 +1279,30 @@ extracts each round's database, and the next round measures it, until a round ch
 nothing or three have run. The ECO stage releases the rule in the same way before its
 own route.
 
+Figures of run 31
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's tree, as run 31 built it (``make signoff`` of 607d2c3 from an empty build
+folder; ``runs/r31_release_2_0.rst``). Seven regions (``lane0`` to ``lane2``, ``band``,
+``hub``, ``notch``, ``west``) hold 299 to 1,169 registers each, and 33 clones were made
+for gates whose registers lay in more than one region. The top level is seven
+``sg13g2_buf_16`` (one a repeater) on 15 nets with the non-default rule, and the seven
+tap roots drive 2 to 4 loads each through 20 fan-out buffers. Below the 72 gates and
+33 clones and the 18 groups of ungated registers, 1,539 subtree buffers and 431
+balancing cells; 9 cells on the SRAM clocks.
+
+The latency target came from the latest branch on placement estimates, 3.535 ns at the
+slow corner in the tree stage; on the extraction the trim rounds aimed at the
+register-weighted median, 3.208 and then 3.216 ns, since the estimates read the
+latency about 0.48 ns above the extraction. The trim rounds made 55, 13 and 1 swaps.
+
+On the final extracted database: mean register latency 3.179 ns slow and 1.310 ns
+fast, spread 0.385 and 0.163 ns, SRAM advance 0.979/0.976/1.032 ns slow and
+0.383/0.381/0.402 ns fast for lanes 0 to 2 (each lane's mean register latency less the
+latest arrival at its four SRAM clock pins). In a stall slot the top level, tap roots
+and fan-out level draw 0.968 mW of the stalled window's 8.473 mW of standard-cell
+power (13.01% of full load), and sign-off's clock power is 11.54 mW.
+
 Timing repair after the tree reads the constraints again, so the port budgets count
 from the propagated clock.
 

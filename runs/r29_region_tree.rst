@@ -114,4 +114,22 @@ What the trials showed (each on run 30's databases, in a folder of its own):
   its error. The top-level nets had come 4 to 68 ps earlier at the tap points, since
   the detailed router had redrawn parts of them.
 
-These are in 982bf80.
+These changes are in 982bf80.
+
+Run 30, continued by hand. The Makefile's trim, ECO and final steps were run by a
+script on run 30's routed database in a folder of their own, while the trim script
+was still being changed, so its three rounds ran three versions of it (982bf80's in
+round 1, later ones in rounds 2 and 3); the record keeps it as a trial, not a release.
+The ECO stage's incremental route, with the top level's rule released, ended with 0
+violations. On the final database the clock report passed (0 failed): spread 0.381 ns
+slow and 0.179 ns fast, advances 1.080/0.424, 0.991/0.394 and 1.117/0.443 ns. The
+stalled-power script gave 12.98% (8.456 of 65.160 mW). ``signoff run`` (own ``--out``)
+passed every check but ``record``, which compared the figures with release 1.4.1's
+``runs/signoff.csv`` (setup +0.710 ns against +0.421, power 104.67 mW against 112.76,
+and three more), and gave a clock power of 11.52 mW.
+
+The trim script of 607d2c3 came from a dry run of its decisions on this continuation's
+first round, which showed that the base figures had been read before the delays took
+the new parasitics (``sta::delays_invalid``), and that one swap's steps are too coarse
+for some branches. Run 31 is that commit from an empty build folder
+(``r31_release_2_0``).

@@ -216,6 +216,13 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
                                     route;
                                     trim round
                                     2 stopped
+31     607d2c3 from an empty build  clock tree  +0.827    0           +0.031   --        --     1.353          ``r31_release_2_0``
+       folder (release 2.0)
+31     as above                     global      +0.438    0           -0.002   0         --     1.369          ``r31_release_2_0``
+                                    route
+31     as above                     sign-off,   +0.730    0           +0.020   --        0      1.370          ``r31_release_2_0``
+                                    make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -248,7 +255,10 @@ clones from run 20's placement (9aede00), and run 27 is the ECO on run 26's data
 ``runs/r25_sram_taps.rst`` for runs 25 and 26, ``runs/r27_blind_eco.rst`` for run 27), the
 table of runs in ``runs/runs.rst``. Run 28 rebuilt both databases of release 1.4 from an empty
 build folder (5f7b8a1, ``r28_clean_rebuild``). The mutant draws of release 1.4.1 are in
-``r28_mutant_draws``.
+``r28_mutant_draws``. Runs 29 and 30 are the first runs of release 2.0's clock
+distribution by region (3aa5df4, and 9ef7b2d and 982bf80 from run 29's placement,
+``r29_region_tree``), and run 31 is release 2.0 from an empty build folder (607d2c3,
+``r31_release_2_0``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9
