@@ -4,9 +4,9 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 of ``dfe`` is release 1.4.1's function built again from synthesis with a
-``core_clk`` distribution designed by region of the floorplan (specification,
-Clocking). Its flow files are those of 607d2c3; the commits after it change documents
+Release 2.0 of ``dfe`` is commit 66487a9. It is release 1.4.1's function built again
+from synthesis with a ``core_clk`` distribution designed by region of the floorplan
+(specification, Clocking). Its flow files are those of 607d2c3; the commits after it change documents
 and ``runs/signoff.csv`` only.
 
 What changed against release 1.4.1:

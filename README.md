@@ -11,8 +11,9 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![release 2.0, run 31: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the SRAMs as outlines and the clock's top level in yellow](runs/img/run31_final_units.png)
 
-**Release 2.0 is signed off.** Its flow files are those of commit 607d2c3, on which
-`make signoff` from a clean clone with an empty build folder at eight threads (run 31)
+**Release 2.0 is commit 66487a9, and it is signed off.** Its design and flow files are
+those of commit 607d2c3 (the later commits change documents and `runs/signoff.csv`
+only), on which `make signoff` from a clean clone with an empty build folder at eight threads (run 31)
 built the block from synthesis to GDS and gave SIGNOFF PASS with all seven of the
 project's own steps passing; `signoff run signoff/dfe.toml --release` on that database
 passed too (31 checks, `lock` and `record` among them), and `make handoff` built every
