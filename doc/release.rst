@@ -50,8 +50,8 @@ build folder (``runs/r31_release_2_0.rst``), 1 hour 39 minutes:
   the tree stage; utilization 51.80%.
 * ``make handoff``: 47 of 47 read-back checks, the abstract equal to release 1.4.1's in
   outline, 152 pins and 12 obstructions.
-* CI (``bash .ci/run``) passed with an empty HOME on a clean clone of 607d2c3: 8 of 8
-  steps in about six minutes.
+* CI (``bash .ci/run``) passed with an empty HOME on clean clones of 607d2c3 (8 of 8
+  steps in about six minutes) and of aef479d (8 of 8, about nine minutes).
 
 Release bars
 ~~~~~~~~~~~~
