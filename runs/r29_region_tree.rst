@@ -27,6 +27,11 @@ and the clock report on the same database, in a session of its own, read otherwi
   core_clk fast      0.147     0.25    1.563
   FAIL sram_advance u_lanes.g_lane[0].u_lane.u_mem.u_sram_im.u_macro/A_CLK slow: 0.754 ns, outside the window 0.85 to 1.15 ns
 
+Run 29's tree stage, units in colour and the top level's connections in yellow (the
+tree is not routed yet, so each top-level net is drawn from its driver to its loads):
+
+.. image:: img/run29_tree_units.png
+
 Cause 1, the SRAM clock choice. A change of master drops the parasitics of the changed
 cell's nets, and timing reads them as bare pins until they are estimated again. A probe
 on ``4_cts_tree.odb`` swapped each SRAM clock cell to ``sg13g2_buf_4`` and back: lane 0's
@@ -133,3 +138,16 @@ first round, which showed that the base figures had been read before the delays 
 the new parasitics (``sta::delays_invalid``), and that one swap's steps are too coarse
 for some branches. Run 31 is that commit from an empty build folder
 (``r31_release_2_0``).
+
+Run 30b: a clean run of 982bf80, stopped
+-----------------------------------------
+
+``make -k -j2 signoff THREADS=8`` in a clean clone of 982bf80 with an empty build folder
+started at 18:02. Synthesis to global routing ran (26 s, 2 s, 88 s, 54 s, 144 s for
+the tree, 83 s and 195 s for the balancing and global routing; setup +0.454 ns and hold
++0.010 ns at global route, no overflow, as in run 30). It was stopped at about 18:30,
+during detailed routing, when run 30's continuation showed that the trim's second round
+found 1 swap among 42 branches off its target. The cause, found afterwards by a dry run
+of the trim's decisions, was the base figures read before the delays took the new
+parasitics. Nothing of it was kept beyond
+its logs; 607d2c3 carries the fix, and run 31 is that commit from an empty folder.

@@ -216,6 +216,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
                                     route;
                                     trim round
                                     2 stopped
+30b    982bf80 from an empty build  global      +0.454    0           +0.010   0         --     1.369          ``r29_region_tree``
+       folder, stopped in detailed  route
+       routing
 31     607d2c3 from an empty build  clock tree  +0.827    0           +0.031   --        --     1.353          ``r31_release_2_0``
        folder (release 2.0)
 31     as above                     global      +0.438    0           -0.002   0         --     1.369          ``r31_release_2_0``
