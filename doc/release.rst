@@ -173,6 +173,25 @@ Open in 1.4.1
 * Six mutants of the draws with seeds 1 to 7 survive, each with a written argument, and
   the other known weaknesses are listed at the end of this document.
 
+These weaknesses of release 1.4.1's flow and ECO do not apply to the current flow, whose
+clock trim stage (``flow/clock_trim.tcl``) replaced the SRAM tap rounds:
+
+* A lane whose SRAM advance is too small can only gain advance from a new tap. On run
+  26 the rounds tried eight for lane 0 and each was predicted to give less, so lane 0's
+  fast advance stays at 0.370 ns, 20 ps inside its window.
+* The SRAM tap rounds predict a new tap poorly: on run 25 a new tap's reroute of the
+  old tap net moved the lane beside it by 0.30 ns where 0.02 ns was predicted, and only
+  the next round's extraction showed it. The stage stops after three rounds, so a move
+  of the third round is measured first by the clock report on the final database.
+* The ECO of release 1.4 put wires that the incremental route changed away from the new
+  cells back to their signed-off form, where no kept change lies within 5 um of theirs
+  (``flow/eco_restore.tcl`` at d77e55d). The 5 um margin is a judgement, larger than
+  every spacing rule of the kit; DRC, LVS and the routing check passed with it on runs
+  27 and 28.
+* The ECO found ``dd``'s enable by evaluating candidate nets over the 32 values of five
+  registers; a netlist in which that enable is split over several nets would stop the
+  stage, and no test has shown that case.
+
 Release 1.4
 -----------
 
@@ -557,6 +576,11 @@ stay those that run 31 ran:
   corner's lower edge.
 * A piece of a top-level net that the trim or ECO stage's router redraws takes the
   default width and spacing, since the rule is released before those routes.
+* Worse, a net without its rule is written to the DEF without it, and the GDS is
+  streamed from the DEF, so release 2.0's GDS draws every top-level wire at the default
+  width (0.20 um for the Metal4 trunk of ``clock_top_net_1``), while the extraction
+  from the database read the rule's 0.40 um, and the signed-off timing with it. Found
+  by run 32 (``runs/r32_top_level_rule.rst``), after the release.
 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,17 +687,6 @@ Tests and checks
 Layout and flow
 ~~~~~~~~~~~~~~~
 
-* Register hold at the fast corner passes by 6 ps on release 1.4's database (4 ps on
-  release 1.3's), on ``core_mu_ffe[3]`` to ``core_mu_ffe[2]``, a scan path, and the slew
-  at lane 2's SRAM input ``B_DIN[5]`` is 0.574 ns against 0.595 ns at the slow corner. A
-  layout change can fail either of them.
-* A lane whose SRAM advance is too small can only gain advance from a new tap. On run
-  26 the rounds tried eight for lane 0 and each was predicted to give less, so lane 0's
-  fast advance stays at 0.370 ns, 20 ps inside its window.
-* The SRAM tap rounds predict a new tap poorly: on run 25 a new tap's reroute of the
-  old tap net moved the lane beside it by 0.30 ns where 0.02 ns was predicted, and only
-  the next round's extraction showed it. The stage stops after three rounds, so a move
-  of the third round is measured first by the clock report on the final database.
 * The global-route estimate read setup 0.54 ns better than sign-off on run 9, 0.06 ns
   better on run 13, 0.24 ns worse on run 17 and 0.30 ns worse on run 20; the repair
   margins come from those offsets, not from a better estimate. The placement estimate
@@ -687,11 +700,3 @@ Layout and flow
   clock tree and the 600 um wire limit (run 22) it ended with three overflowing Metal2
   edges, and neither a whole new route nor allowing the congestion left the parasitics
   estimator usable (EST-0104, EST-0005).
-* The ECO of release 1.4 put wires that the incremental route changed away from the new
-  cells back to their signed-off form, where no kept change lies within 5 um of theirs
-  (``flow/eco_restore.tcl`` at d77e55d). The 5 um margin is a judgement, larger than
-  every spacing rule of the kit; DRC, LVS and the routing check passed with it on runs
-  27 and 28.
-* The ECO found ``dd``'s enable by evaluating candidate nets over the 32 values of five
-  registers; a netlist in which that enable is split over several nets would stop the
-  stage, and no test has shown that case.

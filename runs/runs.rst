@@ -226,6 +226,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 31     as above                     sign-off,   +0.730    0           +0.020   --        0      1.370          ``r31_release_2_0``
                                     make
                                     signoff
+32     run 31's routed database,    final,      +0.725    0           +0.021   --        0      --             ``r32_top_level_rule``
+       trims and ECO with the top   extracted
+       level's rule given back
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -261,7 +264,9 @@ build folder (5f7b8a1, ``r28_clean_rebuild``). The mutant draws of release 1.4.1
 ``r28_mutant_draws``. Runs 29 and 30 are the first runs of release 2.0's clock
 distribution by region (3aa5df4, and 9ef7b2d and 982bf80 from run 29's placement,
 ``r29_region_tree``), and run 31 is release 2.0 from an empty build folder (607d2c3,
-``r31_release_2_0``).
+``r31_release_2_0``). Run 32 is a trial of the trim rounds and the ECO stage on run 31's
+routed database, with the top level's rule given back in the ECO stage
+(``r32_top_level_rule``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9

@@ -18,22 +18,3 @@ dfe,setup_slack_ns,0.729549
 dfe,synth_cells,42581
 dfe,timed_endpoints,34656
 dfe,wire_length_um,2.70351e+06
-dfe_blind,bench_busy_end_ns,88471.2
-dfe_blind,bench_busy_start_ns,2952.43
-dfe_blind,bench_cycles,26178
-dfe_blind,bench_stall_end_ns,102157
-dfe_blind,bench_stall_start_ns,90056.4
-dfe_blind,bench_throughput_msym_s,17.1875
-dfe_blind,cell_area_um2,818258
-dfe_blind,core_area_um2,3.0904e+06
-dfe_blind,die_area_um2,3.16799e+06
-dfe_blind,excepted_endpoints,226
-dfe_blind,exceptions,22
-dfe_blind,hold_slack_ns,0.005871
-dfe_blind,max_delays_ns,5
-dfe_blind,period_ns,7.2727
-dfe_blind,power_mw,112.775
-dfe_blind,setup_slack_ns,0.421059
-dfe_blind,synth_cells,42581
-dfe_blind,timed_endpoints,34594
-dfe_blind,wire_length_um,2.80961e+06

@@ -62,6 +62,12 @@ Figures are from run 31 (607d2c3), on the final extracted database of its clean
   most rows; the global-route estimate reads the clock latency about 0.48 ns above the
   extraction; `make correlation`'s row for the placed database times the unbuffered
   clock net.
+* Release 2.0's GDS draws the clock's top level at the default width. The trim and ECO
+  stages release the top-level nets' non-default rule before their routes and never give
+  it back, so the final DEF, from which the GDS is streamed, writes those nets without
+  the rule, while the extraction from the database, and with it the signed-off timing,
+  reads the rule's double width (run 32, `runs/r32_top_level_rule.rst`). Release 2.1's
+  flow gives the rule back and draws the top level again in the ECO stage.
 * Mutants that no test catches, each with its argument, and the other known weaknesses
   of the tests and the flow are listed in `doc/release.rst` (Known weaknesses).
 
