@@ -18,6 +18,7 @@ source flow/libraries.tcl
 source flow/parasitics.tcl
 source flow/eco_route.tcl
 source flow/clock_regions.tcl
+source flow/decap.tcl
 
 foreach name {TAPS_IN TAPS_OUT TAPS_ROUND} {
   if {![info exists ::env($name)]} {
@@ -32,7 +33,8 @@ set trim_expected $build/reports/5_2_clock_trim_expected_$round.txt
 set trim_rerouted $build/reports/5_2_clock_trim_rerouted_$round.txt
 # a branch this far from the target is trimmed, and a lane this close to a window edge
 set branch_tolerance 0.04
-set advance_guard 0.03
+set advance_guard 0.05
+set decap_removed 0
 
 read_db $trim_in.odb
 set block [ord::get_db_block]
@@ -261,6 +263,7 @@ if {[llength $changed]} {
   filler_placement $fill_cells
   global_connect
 }
+lappend lines "decap removed: $decap_removed"
 lappend lines "clock trim: round $round, [llength $changed] moves"
 
 set output [open $trim_report w]

@@ -159,77 +159,85 @@ puts "eco: [llength $unrouted] nets without a route: [lmap net $unrouted {$net g
 
 source flow/eco_route.tcl
 
-close [open $build/reports/5_3_eco_rerouted.txt w]
 set electrical [electrical_violations]
 puts "eco: [llength $electrical] slew, capacitance or fanout violations: $electrical"
-if {$hold_slack < 0 || [llength $unrouted] || [llength $electrical]} {
-  remove_fillers
-  set before [cell_states $block]
-  release_top_level_rule
 
-  # Hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net whose
-  # route the incremental router could not restore from the guides. repair_timing -setup
-  # stopped with a segmentation fault in GlobalRouter::addDirtyNet under swapMaster on the
-  # routed databases of runs 8 and 10, once before the incremental route opened, and with
-  # RSZ-0074 inside it, so setup is closed before routing.
+# the stage always routes, since the top level is drawn again with its rule
+remove_fillers
+set before [cell_states $block]
 
-  open_incremental_route
-  foreach net $unrouted {
-    remake_net $block $net
-  }
+# Hold only. repair_design stopped at RSZ-0074 on run 8's routed database, on a net whose
+# route the incremental router could not restore from the guides. repair_timing -setup
+# stopped with a segmentation fault in GlobalRouter::addDirtyNet under swapMaster on the
+# routed databases of runs 8 and 10, once before the incremental route opened, and with
+# RSZ-0074 inside it, so setup is closed before routing.
 
+open_incremental_route
+foreach net $unrouted {
+  remake_net $block $net
+}
+
+if {$hold_slack < 0} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   mend_hold_endpoints
   set_case_analysis 0 [get_ports scan_en]
-  mend_electrical $electrical $clock_fanout
-
-  # Only the new cells move: the cells of the routed database stay locked while the new
-  # ones are legalized. Moved neighbours sent 1,372 nets of run 10 back to the router,
-  # and eight of them came back over the net growth bound.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # wires of every net on a new, resized or moved cell are routed again
-  set after [cell_states $block]
-  set touched [dict create]
-  dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-  set listing [open $build/reports/5_3_eco_rerouted.txt w]
-  puts $listing [join [dict keys $touched] "\n"]
-  close $listing
-
-  close_incremental_route $build/reports/5_3_eco_drc.rpt
-
-  # Rerouted nets can break the antenna rules again, but they are only reported here. On
-  # run 8, repair_antennas left guides marked congested, since the restored routes overfill
-  # global-route edges, and detailed_route then stopped at DRT-0352.
-  check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
-  filler_placement $fill_cells
-  global_connect
 }
+if {[llength $electrical]} {
+  mend_electrical $electrical $clock_fanout
+}
+
+# Only the new cells move: the cells of the routed database stay locked while the new
+# ones are legalized. Moved neighbours sent 1,372 nets of run 10 back to the router,
+# and eight of them came back over the net growth bound.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net on a new, resized or moved cell are routed again
+set after [cell_states $block]
+set touched [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set redrawn [redraw_top_level]
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+set listing [open $build/reports/5_3_eco_rerouted.txt w]
+puts $listing [join [lsort -unique [concat [dict keys $touched] $redrawn]] "\n"]
+close $listing
+
+close_incremental_route $build/reports/5_3_eco_drc.rpt
+
+# Rerouted nets can break the antenna rules again, but they are only reported here. On
+# run 8, repair_antennas left guides marked congested, since the restored routes overfill
+# global-route edges, and detailed_route then stopped at DRT-0352.
+check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+filler_placement $fill_cells
+global_connect
+
+# new cells take free sites only, so no decap is removed here
+set output [open $build/reports/5_3_eco_decap.txt w]
+puts $output "decap removed: 0"
+close $output
 
 write_db $build/5_3_eco.odb

@@ -38,11 +38,13 @@ proc close_incremental_route {drc_report} {
   detailed_route -output_drc $drc_report -verbose 1
 }
 
-# The top level's nets keep the wires of their non-default rule, but lose the rule itself
-# before any incremental route: after one incremental detailed route with the rule on,
-# the next one, even with nothing changed, tore clock_top_net_1 open at its driver and
-# stopped (DRT-0206, runs 29 and 30), while the same run on the routed database passed.
-# Any piece that a later route redraws then takes the default width and spacing.
+# The top level's nets lose their non-default rule before each trim round's incremental
+# route: after one incremental detailed route with the rule on, the next one, even with
+# nothing changed, tore clock_top_net_1 open at its driver and stopped (DRT-0206, runs 29
+# and 30). A net without its rule is written to the DEF without it, so the GDS drew every
+# piece of it at the default width (release 2.0), while the extraction from the database
+# still read the rule's width. The ECO stage therefore gives the rule back and routes the
+# top level again in full.
 proc release_top_level_rule {} {
   set released 0
   foreach net [[ord::get_db_block] getNets] {
@@ -52,4 +54,27 @@ proc release_top_level_rule {} {
     }
   }
   puts "eco route: the non-default rule released on $released top-level nets"
+}
+
+# inside an open incremental route
+proc redraw_top_level {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_top]
+  if {$rule eq "NULL"} {
+    error "eco route: no non-default rule clock_top"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {![string match clock_top_net_* [$net getName]]} continue
+    $net setNonDefaultRule $rule
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+  }
+  if {[llength $nets] == 0} {
+    error "eco route: no top-level nets"
+  }
+  puts "eco route: [llength $nets] top-level nets drawn again with rule clock_top"
+  return $nets
 }

@@ -116,10 +116,10 @@ foreach key [lsort -dictionary [dict keys $lane_mean]] {
 # The slow window is the planned 1.0 ns within 0.15 ns. At the fast corner the tap's buffers
 # give about half as much, and the lower end there still covers the SRAM inputs' 0.40 ns of
 # hold and 0.05 ns of uncertainty less a register's 0.12 ns clock-to-output. An advance
-# within 0.030 ns of either edge fails too, so that a lane at an edge is trimmed, not passed.
+# within 0.050 ns of either edge fails too, so that a lane at an edge is trimmed, not passed.
 set advance_window(slow) {0.85 1.15}
 set advance_window(fast) {0.35 0.65}
-set advance_guard 0.030
+set advance_guard 0.050
 lappend lines ""
 lappend lines [format "%-60s %-6s %8s %8s %8s %8s" "SRAM clock pin" corner arrival lane all_regs advance]
 set sram_pins 0
@@ -319,6 +319,144 @@ foreach tap [lsort -dictionary -index 0 $taps] {
 }
 if {[llength $taps] == 0} {
   lappend lines "no tap points"
+}
+
+# Top-level wire at the default width, from a DEF written here, which is what the GDS is
+# drawn from: a net that has lost its rule is written without it, and every piece of it
+# is then drawn at the default width however the database's wires were made (release 2.0).
+proc def_routes {def_file pattern} {
+  set channel [open $def_file]
+  set nets [dict create]
+  set in_nets 0
+  set current ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS \d+ ;} $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [expr {[string match $pattern $name] ? $name : ""}]
+      if {$current ne ""} {
+        dict set nets $current ""
+      }
+    }
+    if {$current ne ""} {
+      dict append nets $current " $line"
+      if {[regexp {;\s*$} $line]} {
+        set current ""
+      }
+    }
+  }
+  close $channel
+  if {!$in_nets} {
+    error "clock_report: no NETS section in $def_file"
+  }
+  return $nets
+}
+
+# lengths in database units by layer, at the rule's width or the default width
+proc route_lengths {text rule_widths} {
+  set lengths [dict create]
+  set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $text]]
+  set has_rule [expr {[lsearch -exact $tokens NONDEFAULTRULE] >= 0 && [lindex $tokens [expr {[lsearch -exact $tokens NONDEFAULTRULE] + 1}]] eq "clock_top"}]
+  set layer ""
+  set kind default
+  set last {}
+  set point {}
+  set in_point 0
+  set in_rect 0
+  for {set index 0} {$index < [llength $tokens]} {incr index} {
+    set token [lindex $tokens $index]
+    if {$token in {ROUTED NEW}} {
+      incr index
+      set layer [lindex $tokens $index]
+      set kind [expr {[dict exists $rule_widths $layer] ? "rule" : "default"}]
+      set last {}
+      set in_rect 0
+    } elseif {$token in {TAPER TAPERRULE}} {
+      set kind default
+    } elseif {$token in {RECT VIRTUAL}} {
+      set in_rect [expr {$token eq "RECT"}]
+    } elseif {$token eq "("} {
+      set in_point 1
+      set point {}
+    } elseif {$token eq ")"} {
+      set in_point 0
+      if {$in_rect} {
+        set in_rect 0
+        continue
+      }
+      # the connection list comes before the routes
+      if {$layer eq ""} continue
+      lassign $point x y
+      if {[llength $last]} {
+        set x [expr {$x eq "*" ? [lindex $last 0] : $x}]
+        set y [expr {$y eq "*" ? [lindex $last 1] : $y}]
+        dict incr lengths "$layer [expr {$has_rule ? $kind : "default"}]" [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y]
+    } elseif {$in_point} {
+      lappend point $token
+    }
+  }
+  return [list $has_rule $lengths]
+}
+
+if {$routed} {
+  set rule [$block findNonDefaultRule clock_top]
+  if {$rule eq "NULL"} {
+    error "clock_report: no non-default rule clock_top in a routed database"
+  }
+  # the layers on which the rule widens the wire
+  set rule_widths [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      dict set rule_widths [$layer getName] [$layer_rule getWidth]
+    }
+  }
+  if {[dict size $rule_widths] == 0} {
+    error "clock_report: rule clock_top widens no layer"
+  }
+  set def_file [file join [file dirname $report] clock_report_top_level.def]
+  write_def $def_file
+  set routes [def_routes $def_file clock_top_net_*]
+  file delete $def_file
+  if {[dict size $routes] == 0} {
+    error "clock_report: no top-level nets in the DEF"
+  }
+  lappend lines ""
+  lappend lines [format "%-18s %5s %12s %12s %12s" "top-level net" rule rule_um default_um other_um]
+  set total_default 0.0
+  dict for {name text} [lsort -stride 2 -dictionary $routes] {
+    lassign [route_lengths $text $rule_widths] has_rule lengths
+    set at_rule 0.0
+    set at_default 0.0
+    set other 0.0
+    dict for {key length} $lengths {
+      lassign $key layer kind
+      set um [expr {$length / double($dbu)}]
+      if {![dict exists $rule_widths $layer]} {
+        set other [expr {$other + $um}]
+      } elseif {$kind eq "rule"} {
+        set at_rule [expr {$at_rule + $um}]
+      } else {
+        set at_default [expr {$at_default + $um}]
+      }
+    }
+    set total_default [expr {$total_default + $at_default}]
+    lappend lines [format "%-18s %5s %12.1f %12.1f %12.1f" $name [expr {$has_rule ? "yes" : "no"}] $at_rule $at_default $other]
+    if {!$has_rule} {
+      lappend failures "top_level_rule $name: written without rule clock_top"
+    }
+  }
+  set widened [join [dict keys $rule_widths] ", "]
+  lappend lines [format "top-level wire on %s at the default width: %.1f um" $widened $total_default]
+  if {$total_default > 0.0} {
+    lappend failures [format "top_level_width: %.1f um of top-level wire on %s at the default width" $total_default $widened]
+  }
 }
 
 lappend lines ""

@@ -168,7 +168,9 @@ place_cell $port_cell $port_x $port_y
 set net [new_clock_net clock_top_net_0]
 [$port_cell findITerm X] connect $net
 top_level_wire $net $port_x $port_y {*}$root $sram_halo
-create_ndr -name clock_top -spacing {Metal4 *2 Metal5 *2} -width {Metal4 *2 Metal5 *2}
+# Metal3 too, since the router took the top level's east-west runs there as often as on
+# Metal5 (run 31: 2.8 of 5.5 mm), at the default width
+create_ndr -name clock_top -spacing {Metal3 *2 Metal4 *2 Metal5 *2} -width {Metal3 *2 Metal4 *2 Metal5 *2}
 set top_nets 0
 foreach net [$block getNets] {
   if {[string match clock_top_net_* [$net getName]]} {
