@@ -236,6 +236,39 @@ The SRAM arrays are therefore not tested by scan, and the capture registers behi
 their read ports see unknown data in capture unless the test pattern generator models
 the SRAMs.
 
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells for a metal-only change after tapeout
+(specification, Spare cells). A trial on run 31's placement gave 61 clusters, and the
+release run will give the final count. Every register lies within 150 um of the middle
+of a cluster, and each cluster holds the same 14 spares, from an inverter to a flop with
+set and reset. ``dfe_spares.txt`` lists every spare cell, tie cell and leaf buffer with
+its master, cluster and placement origin.
+
+A change takes the nearest cluster that holds the kind it needs. Every spare input is on
+a tie cell of its own cluster (``spare_<cluster>_tie_low_<n>`` and ``_tie_high_0``), so
+the change cuts each input it uses from its tie net, draws the new connections and leaves
+the base layers as they are. No spare output is connected. The spares, their tie cells
+and tie nets are dont_touch in the database, and odb refuses to change their connections
+until the change clears that flag.
+
+A spare flop's clock pin is tied low. A flop taken into use takes its clock from the
+leaf that the release run's spare report names for its cluster: a ``core_clk`` leaf net
+within 50 um that drives at most seven sinks, or the cluster's own leaf buffer
+(``spare_<cluster>_clock_leaf``), which has no sinks. Clusters near the register file
+have the same on ``cfg_clk`` (``spare_<cluster>_config_clock_leaf``). ``RESET_B`` is
+tied low, which holds the flop at 0, and goes to the domain's reset. A register that
+resets to 1 uses ``sg13g2_sdfbbp_1`` with ``SET_B`` on the reset and ``RESET_B`` on the
+tie-high net. A hold miss of the new flop at the fast corner is covered by the cluster's
+delay cell.
+
+The spare flops are on no scan chain, with scan enable and scan data tied low. The scan
+check and the hand-off's check of unclocked registers leave out exactly the listed spare
+flops whose clock pin is on a tie cell, so a flop taken into use must join a chain of its
+own clock. It goes before a chain's last flop, so that no port register changes, and the
+tester's patterns are generated again.
+
 Views
 -----
 
@@ -254,6 +287,8 @@ View                        Content
 ``dfe_CORNER.spef``         parasitics for ``slow``, ``typical`` and ``fast``
 ``dfe_MODE.sdc``            constraints of ``func`` and ``shift``
 ``dfe_CORNER.lib``          timing model for ``slow``, ``typical`` and ``fast``
+``dfe_spares.txt``          spare instances, one a line: name, master, cluster and
+                            placement origin x and y in um
 ==========================  ==============================================================
 
 The parasitics are extracted once with the kit's rules, after the via resistances of
@@ -318,6 +353,10 @@ Check                       Passes when
 ``sdc_MODE_budgets``        every budgeted port has the specification's input or output
                             delay on its own clock, from a register clock pin of that clock
 ``sdc_MODE_constrained``    ``check_setup`` finds no unconstrained endpoint, loop or clock fault
+``sdc_MODE_unclocked``      every register clock pin without a clock belongs to a listed spare
+                            flop whose clock pin is on a tie cell
+``spares``                  every spare instance of the netlist is listed once, with its
+                            master, its cluster and a place on the die
 ``model_CORNER_arcs``       every setup, hold and clock-to-output arc of a budgeted port is
                             within 5 ps of the netlist's own timing with the same corner's
                             SPEF, at the model's smallest slew and load

@@ -15,6 +15,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_lay
 set_dont_use $dont_use
 
 source flow/dfe/clock.tcl
+source flow/spare_clock.tcl
 write_db $build/4_cts_tree.odb
 
 # port budgets follow the tree, so the constraints are read again before repair

@@ -106,6 +106,7 @@ repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 repair_setup_without_chains
 
+source flow/spare_cells.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -34,7 +34,7 @@ proc quiet {name command} {
 
 # views present
 set views [list dfe.gds dfe.lef dfe.v dfe_pg.v dfe_func.sdc dfe_shift.sdc {*}[lmap corner $corners {string cat dfe_$corner.spef}] \
-  {*}[lmap corner $corners {string cat dfe_$corner.lib}]]
+  {*}[lmap corner $corners {string cat dfe_$corner.lib}] dfe_spares.txt]
 set missing [lmap view $views {expr {[file isfile $handoff/$view] && [file size $handoff/$view] > 0 ? [continue] : $view}}]
 judge views [expr {[llength $missing] == 0}] "[llength $views] views in $handoff, missing: $missing"
 if {[llength $missing]} {
@@ -94,6 +94,29 @@ unset text
 set plain [llength [$block getInsts]]
 judge netlist_pg [expr {$supply_ports == 2 && $instances == $plain && $untied == 0}] \
   "$instances instances against $plain in the plain netlist, $untied with supply pins not tied, supply ports in the header: $supply_ports"
+
+# spare list: every spare instance of the netlist once, with its master, cluster and a place on the die
+set input [open $handoff/dfe_spares.txt]
+set listed [dict create]
+set wrong {}
+set clusters {}
+foreach line [split [read $input] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name master cluster x y
+  set inst [$block findInst $name]
+  if {[llength $line] != 5 || ![string is double -strict $x] || ![string is double -strict $y]
+      || $x < 0 || $x > $die_width || $y < 0 || $y > $die_height || [dict exists $listed $name]
+      || ![regexp {^spare_(\d+)_} $name -> number] || $number ne $cluster
+      || $inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    lappend wrong [lindex $line 0]
+  }
+  dict set listed $name 1
+  lappend clusters $cluster
+}
+close $input
+set unlisted [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]] ? [$inst getName] : [continue]}}]
+judge spares [expr {[dict size $listed] > 0 && [llength $wrong] == 0 && [llength $unlisted] == 0}] \
+  "[dict size $listed] spare instances in [llength [lsort -unique $clusters]] clusters, wrong lines: [llength $wrong] [lrange $wrong 0 2], in the netlist but not listed: [llength $unlisted] [lrange $unlisted 0 2]"
 
 # SPEF of each corner: sign-off's convention scales the capacitance through C_UNIT
 set units {}

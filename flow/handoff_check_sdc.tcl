@@ -15,7 +15,7 @@ proc judge {name passed detail} {
   }
 }
 
-foreach view [list dfe.v dfe_slow.spef dfe_$mode.sdc] {
+foreach view [list dfe.v dfe_slow.spef dfe_$mode.sdc dfe_spares.txt] {
   if {![file isfile $handoff/$view]} {
     error "handoff_check_sdc: no $handoff/$view"
   }
@@ -166,10 +166,33 @@ judge sdc_${mode}_budgets [expr {[llength $wrong] == 0 && [llength $extra] == 0 
   "[llength $expected_ports] ports with a budget, wrong: [llength $wrong] [lrange $wrong 0 3], unexpected: [lrange $extra 0 3], unread lines: $unread"
 
 utl::redirectStringBegin
-check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set report [string trim [utl::redirectStringEnd]]
 judge sdc_${mode}_constrained [expr {$report eq ""}] \
   [expr {$report eq "" ? "check_setup clean" : [lrange [split $report "\n"] 0 3]}]
+
+# register clock pins without a clock: exactly the listed spare flops whose clock pin is on
+# a tie cell
+set tied {}
+set input [open $handoff/dfe_spares.txt]
+foreach line [split [read $input] "\n"] {
+  if {[string match "#*" $line] || [llength $line] == 0} continue
+  set pin [get_pins -quiet "[lindex $line 0]/CLK"]
+  if {$pin eq ""} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    lappend tied [get_full_name $pin]
+  }
+}
+close $input
+utl::redirectStringBegin
+check_setup -verbose -no_clock
+set report [string trim [utl::redirectStringEnd]]
+set unclocked [lmap line [lrange [split $report "\n"] 1 end] {string trim $line}]
+set others [lmap pin $unclocked {expr {$pin in $tied ? [continue] : $pin}}]
+set understood [expr {$report eq "" || [regexp {^Warning: There (is|are) (\d+) unclocked} $report -> verb count] && $count == [llength $unclocked]}]
+judge sdc_${mode}_unclocked [expr {$understood && [llength $others] == 0}] \
+  "[llength $unclocked] register clock pins without a clock, [llength $tied] listed spare flops with a tied clock pin, others: [lrange $others 0 3]"
 
 utl::redirectStringBegin
 report_worst_slack -max -digits 3

@@ -4,7 +4,7 @@ source flow/dfe/setup.tcl
 set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$build/6_final.odb"}]
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]
 set views {dfe.gds dfe.lef dfe.v dfe_pg.v dfe_func.sdc dfe_shift.sdc dfe_slow.spef dfe_typical.spef dfe_fast.spef
-  dfe_slow.lib dfe_typical.lib dfe_fast.lib}
+  dfe_slow.lib dfe_typical.lib dfe_fast.lib dfe_spares.txt}
 
 proc slurp {file {mode r}} {
   set input [open $file $mode]
@@ -66,6 +66,12 @@ fault $fault/dfe.gds [binary format SSa4 8 [expr {0x0606}] dfe] [binary format S
 # netlist: a pin that the cell lacks, and an SRAM taken out
 fault $fault/dfe.v {(\n sg13g2_buf_1 \S+ \()\.A\(} {\1.NO_SUCH_PIN(}
 fault $fault/dfe.v "\n $sram_master \[^;\]*;" ""
+
+# spare list: one cell under another master, and beside the good netlist a spare flop left
+# off, whose clock pin is then unclocked without a reason
+fault $fault/dfe_spares.txt {(\nspare_0_nand +)sg13g2_nand2_1 } {\1sg13g2_nor2_1 }
+file delete $timing_fault/dfe_spares.txt
+spill $timing_fault/dfe_spares.txt [regsub {\nspare_0_flop [^\n]*} [slurp $handoff/dfe_spares.txt] ""]
 
 # supply netlist: one cell with its ground left open
 fault $fault/dfe_pg.v {\.VSS\(VSS\)} {.VSS()}

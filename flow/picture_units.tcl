@@ -180,6 +180,15 @@ foreach inst $cells {
   incr found($unit($id))
   incr coloured
 }
+# spare cells and their tie cells, by name
+set spare_group 13
+set group_title($spare_group) "spare cells"
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] $spare_group
+    incr members($spare_group)
+  }
+}
 if {![info exists found(lane0)]} {
   error "picture: no cell carries a lane's name, so the units can't be told apart"
 }

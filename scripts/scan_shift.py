@@ -331,6 +331,23 @@ def first_stage_source(design, flop):
     return None
 
 
+# instance names from the first column of the spare list
+def spare_names(path):
+    if not path.is_file():
+        raise ScanError(f"missing {path}")
+    names = set()
+    for number, line in enumerate(path.read_text().splitlines()):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            raise ScanError(f"{path} line {number + 1} unparsed: {line}")
+        names.add(fields[0])
+    if not names:
+        raise ScanError(f"{path} lists no spare cells")
+    return names
+
+
 # half a 0011 run, half random bits of the chain's own
 def make_patterns(chains, length, seed):
     sequences = []
@@ -373,6 +390,7 @@ def main():
     parser.add_argument("--work", default="build/scan")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--spares", help="list of spare instances, whose flops with a tied clock pin are on no chain")
     arguments = parser.parse_args()
 
     root = Path(__file__).resolve().parent.parent
@@ -427,6 +445,20 @@ def main():
     scan_flops = [name for name in design.instances if design.kind(name) == "scan_flop"]
     plain_flops = [name for name in design.instances if design.kind(name) == "flop"]
     unstitched = [name for name in scan_flops if name not in stitched]
+
+    # listed spare flops whose clock pin is on a tie cell stay off the chains
+    spares = set()
+    if arguments.spares:
+        listed = spare_names(Path(arguments.spares))
+        missing = sorted(name for name in listed if name not in design.instances)
+        if missing:
+            raise ScanError(f"{len(missing)} listed spare cells are not in the netlist, such as {missing[0]}")
+        for name in unstitched:
+            driver = design.driver.get(design.pin(name, "CLK"))
+            if name in listed and driver and driver[0] != "port" and netlist.instances[driver[0]][0].startswith("sg13g2_tie"):
+                spares.add(name)
+        unstitched = [name for name in unstitched if name not in spares]
+        scan_flops = [name for name in scan_flops if name not in spares]
     traced_seconds = time.monotonic() - started
 
     # stimulus longer than the longest chain, then a flush as long again
@@ -503,7 +535,8 @@ def main():
     coverage = not unstitched and not plain_flops
     failures += not coverage
     print(f"flops: {len(scan_flops) - len(unstitched)} of {len(scan_flops)} scan flops on chains, "
-          f"{len(plain_flops)} without scan  {'PASS' if coverage else 'FAIL'}")
+          f"{len(plain_flops)} without scan, {len(spares)} spare flops with a tied clock left out  "
+          f"{'PASS' if coverage else 'FAIL'}")
     for name in (unstitched + plain_flops)[:5]:
         print(f"  not on a chain: {name}")
 
