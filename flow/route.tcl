@@ -1,10 +1,21 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
+source flow/decap.tcl
 
 read_db $build/5_1_grt.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
 
-# filler cells go in before detailed routing, where they route clean
+# Decap and filler cells go in before detailed routing, where they route clean. The decap
+# is LOCKED, so that remove_fillers here and in the later stages leaves it in place.
+set decap [insert_decap_cells $decap_target $decap_share]
+set output [open $build/reports/5_route_decap.txt w]
+puts $output "decap inserted: [tcl::mathop::+ {*}[dict values [dict get $decap masters]]]"
+dict for {name number} [dict get $decap masters] {
+  puts $output "decap $name: $number"
+}
+puts $output [format "decap capacitance: %.3f nF" [expr {[dict get $decap cap] / 1e6}]]
+close $output
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

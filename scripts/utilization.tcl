@@ -53,19 +53,19 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - [microns [exp
 puts [format "core: bounding box %.2f x %.2f um, notch corner (%.2f, %.2f), L of %.0f um2" \
   [microns [$core dx]] [microns [$core dy]] [microns $notch_x] [microns $notch_y] $core_area]
 
-# fill and decap cells left out, taps, antenna diodes, clock buffers and gates counted
+# fill and decap cells left out, taps, antenna diodes, spare cells, clock buffers and gates counted
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
 set macro_count 0
-set left_out 0
+set left_out [dict create fill 0 decap 0]
 set counted_types [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set type [$master getType]
   if {$type eq "CORE_SPACER"} {
-    incr left_out
+    dict incr left_out [expr {[string match *decap* [$master getName]] ? "decap" : "fill"}]
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     incr macro_count
@@ -84,7 +84,7 @@ if {$cell_count == 0 || $macro_count == 0} {
 set measured [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "standard cells: %d (%s), %.0f um2" $cell_count [join [lmap {type count} $counted_types {string cat "$type $count"}] ", "] $cell_area]
 puts [format "macros: %d, %.0f um2" $macro_count $macro_area]
-puts [format "fill and decap cells left out: %d" $left_out]
+puts [format "fill and decap cells left out: %d fill, %d decap" [dict get $left_out fill] [dict get $left_out decap]]
 puts [format "utilization: %.2f%% of the L-shaped core (target %.0f%%, within 1 point)" [expr {100 * $measured}] [expr {100 * $utilization}]]
 
 if {abs($measured - $utilization) > 0.01} {

@@ -97,5 +97,6 @@ set sram_clock_slew 0.2
 # each round of balancing then measures
 set balance_delays {sg13g2_buf_2 0.17 sg13g2_dlygate4sd1_1 0.27 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd3_1 0.63}
 
-# filler cells only: the decap cells break Metal1 spacing next to some cells
+# filler for what the decap leaves: decap placed after routing broke Metal1 spacing next to
+# some cells, so the route stage places it before detailed routing (flow/decap.tcl)
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
