@@ -483,7 +483,7 @@ proc balance_branches {rounds tolerance {structure 1}} {
   global branches balance_delays balance_target
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$::balance_parasitics ne ""} {
-    estimate_parasitics $::balance_parasitics
+    estimate_stage_parasitics $::balance_parasitics
   }
     set latencies [lmap branch $branches {branch_slow_latency $branch}]
     if {![info exists balance_target]} {
@@ -555,7 +555,7 @@ proc balance_branches {rounds tolerance {structure 1}} {
 proc raise_balance_for_enables {enable_margin} {
   global branches balance_delays
   if {$::balance_parasitics ne ""} {
-    estimate_parasitics $::balance_parasitics
+    estimate_stage_parasitics $::balance_parasitics
   }
   set raised 0
   set index 0
@@ -628,17 +628,19 @@ proc refresh_cell_nets {names} {
   foreach name $names {
     foreach pin [get_pins -of_objects [get_cells $name]] {
       foreach net [get_nets -quiet -of_objects $pin] {
-        est::estimate_parasitic_net $net
+        estimate_net_parasitics $net
       }
     }
   }
 }
 
-# A master fits in place when the row holds no other cell over the new width, from the
-# cell's origin or from an origin moved left by no more than the added width (fillers
-# aside, since the trim stage places them again). Only the trim stage asks
-# (trim_in_place), where moving a cell further would reroute its neighbours too. fit_shift
-# gives the move in database units, or "none".
+# A master fits in place when its row segment holds no other cell over the new width, from
+# the cell's origin or from an origin moved left by no more than the added width. Filler
+# and decap count as free, since the trim stage places filler again and clears the decap
+# that a wider master overlaps. A height can hold several row segments (the L and the SRAM
+# columns split most rows), so the segment is the one that holds the cell. Only the trim
+# stage asks (trim_in_place), where moving a cell further would reroute its neighbours
+# too. fit_shift gives the move in database units, or "none".
 proc fit_shift {inst master_name} {
   global row_index macro_boxes row_spans
   set block [ord::get_db_block]
@@ -654,10 +656,10 @@ proc fit_shift {inst master_name} {
     set row_spans [dict create]
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      dict set row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [[$row getSite] getWidth]]
+      dict lappend row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [[$row getSite] getWidth]]
     }
     foreach other [$block getInsts] {
-      if {[string match *fill* [[$other getMaster] getName]]} continue
+      if {[is_free_space [$other getMaster]]} continue
       set other_box [$other getBBox]
       if {[[$other getMaster] isBlock]} {
         lappend macro_boxes [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
@@ -671,7 +673,18 @@ proc fit_shift {inst master_name} {
   if {![dict exists $row_spans $y0]} {
     return none
   }
-  lassign [dict get $row_spans $y0] row_start row_end site
+  set span {}
+  foreach candidate [dict get $row_spans $y0] {
+    lassign $candidate start end
+    if {[$box xMin] >= $start && [$box xMax] <= $end} {
+      set span $candidate
+      break
+    }
+  }
+  if {[llength $span] == 0} {
+    return none
+  }
+  lassign $span row_start row_end site
   for {set shift 0} {$shift >= -$extra} {incr shift -$site} {
     set x0 [expr {[$box xMin] + $shift}]
     set x1 [expr {$x0 + [$master getWidth]}]
@@ -687,7 +700,9 @@ proc fit_shift {inst master_name} {
     if {$free} {
       foreach name [dict get $row_index $y0] {
         if {$name eq [$inst getName]} continue
-        set other_box [[$block findInst $name] getBBox]
+        set other [$block findInst $name]
+        if {$other eq "NULL"} continue
+        set other_box [$other getBBox]
         if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
           set free 0
           break
@@ -699,6 +714,10 @@ proc fit_shift {inst master_name} {
     }
   }
   return none
+}
+
+proc is_free_space {master} {
+  return [regexp {^sg13g2_(fill|decap)_} [$master getName]]
 }
 
 proc fits_in_place {inst master_name} {
@@ -717,6 +736,13 @@ proc swap_in_place {name master_name} {
     if {$shift eq "none"} {
       puts "clock trim: $name keeps [[$inst getMaster] getName], since $master_name no longer fits in place"
       return 0
+    }
+    # decap under the new outline goes, since removal after routing is clean
+    set box [$inst getBBox]
+    set width [[[ord::get_db] findMaster $master_name] getWidth]
+    if {$shift != 0 || $width > [$box getDX]} {
+      set x0 [expr {[$box xMin] + $shift}]
+      incr ::decap_removed [clear_decap $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
     }
   }
   replace_cell $name $master_name
@@ -782,7 +808,7 @@ proc sram_advance {lane latency} {
 proc choose_sram_clocks {lanes trims buffers {latencies {}}} {
   set block [ord::get_db_block]
   if {$::balance_parasitics ne ""} {
-    estimate_parasitics $::balance_parasitics
+    estimate_stage_parasitics $::balance_parasitics
   }
   set result {}
   foreach lane $lanes {

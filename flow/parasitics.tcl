@@ -70,3 +70,84 @@ proc extract_corner_spefs {spef} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_corner_spefs $spef
 }
+
+# Clock nets at global route. The kit's extraction rules give Metal2 to Metal5 a single
+# resistance of 0.44 ohm/um, whatever the drawn width, and 20 ohm a cut from Via1 to Via4.
+# The platform's layer figures, with the flow's factor, read 1.9 to 7.6 times that wire
+# resistance and a tenth of the via resistance, which evens out on short signal nets but
+# not on long clock wires. Their capacitance is 1.1 to 1.4 times that of run 31's extracted
+# clock nets on Metal2 to Metal4 and 0.57 times on Metal5. The clock-tree steps take the
+# kit's resistance and the capacitance measured on those nets.
+set clock_layer_rc {
+  Metal2 0.44e-3 1.51e-4
+  Metal3 0.44e-3 1.33e-4
+  Metal4 0.44e-3 1.32e-4
+  Metal5 0.44e-3 1.50e-4
+}
+
+# a clock net alone, per micron of its Steiner tree, as run 31's extracted tap, fan-out and
+# SRAM clock nets gave
+set clock_tree_rc {1.5e-3 1.46e-4}
+
+proc set_clock_layer_rc {} {
+  global corner_cap_scale clock_layer_rc via_resistance
+  foreach corner {slow fast} {
+    foreach {layer resistance capacitance} $clock_layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $corner_cap_scale($corner)}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance [expr {[dict get $via_resistance $via] * 1e-3}]
+    }
+  }
+}
+
+proc clock_nets {} {
+  lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}
+}
+
+# Every estimate of a clock-tree step, -placement or -global_routing. Those steps time the
+# clock network alone, so a global-route estimate takes the clock figures for every net,
+# and the signal nets get the platform's figures again at the next plain estimate. The
+# rules of the top-level nets are lifted for the estimate, because the estimator divides a
+# wire's resistance by the rule's width and the extraction does not.
+proc estimate_stage_parasitics {source} {
+  set ::estimate_source $source
+  if {$source ne "-global_routing"} {
+    estimate_parasitics $source
+    return
+  }
+  set rules {}
+  foreach net [clock_nets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  set_clock_layer_rc
+  estimate_parasitics -global_routing
+  set_estimate_rc
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
+# One net after a cell swap. The estimator builds a Steiner tree for a single net, even
+# after a global-route estimate, so a clock net then gets the clock figures per micron of
+# tree.
+proc estimate_net_parasitics {net} {
+  global corner_cap_scale clock_tree_rc
+  if {![info exists ::estimate_source] || $::estimate_source ne "-global_routing" \
+    || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    est::estimate_parasitic_net $net
+    return
+  }
+  lassign $clock_tree_rc resistance capacitance
+  foreach corner {slow fast} {
+    set_wire_rc -corner $corner -clock -resistance $resistance \
+      -capacitance [expr {$capacitance * $corner_cap_scale($corner)}]
+  }
+  est::estimate_parasitic_net $net
+  set_estimate_rc
+}
