@@ -16,10 +16,12 @@ TIME = /usr/bin/time -a -o $(LOGS)/times.txt -f '$(@F) elapsed %e s, peak %M kB'
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 LOGS = $(BUILD)/logs
 
-.PHONY: correlation net-growth-fails synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
+.PHONY: correlation correlation-fails net-growth-fails synth floorplan global place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails \
   clock-report power-sources picture handoff handoff-fails utilization utilization-fails clock-report-fails stalled-power stalled-power-fails scan-shift scan-shift-fails FORCE
 .PHONY: signoff-command signoff-fourstate signoff-utilization signoff-clock-report signoff-scan-shift signoff-stalled-power signoff-stalled-power-tree
-.PHONY: handoff-lef-fails picture-small picture-units stalled-power-tree
+.PHONY: handoff-lef-fails picture-small picture-units stalled-power-tree clock-report-width-fails
+.PHONY: decap-report decap-report-fails signoff-decap-report
+.PHONY: spare-report spare-report-fails signoff-spare-report
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .DELETE_ON_ERROR:
 
@@ -53,19 +55,19 @@ $(BUILD)/global.inputs: $(BUILD)/floorplan.inputs FORCE
 	$(call inputs,$< flow/global_place.tcl flow/dfe/place.tcl flow/scan.tcl constraints/func.sdc)
 
 $(BUILD)/place.inputs: $(BUILD)/global.inputs FORCE
-	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/detail_place.tcl flow/buffer_chains.tcl flow/spare_cells.tcl flow/clock_regions.tcl flow/clock_placement.tcl)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
-	$(call inputs,$< flow/cts.tcl flow/clock_regions.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/dfe/clock.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/cts.tcl flow/clock_regions.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/dfe/clock.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl flow/spare_clock.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
 	$(call inputs,$< flow/global_route.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
-	$(call inputs,$< flow/route.tcl)
+	$(call inputs,$< flow/route.tcl flow/decap.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/extract.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/eco_route.tcl flow/eco.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
+	$(call inputs,$< flow/extract.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/eco_route.tcl flow/eco.tcl flow/decap.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
@@ -115,16 +117,39 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs $(BUILD)/5_route.odb
 	python3 scripts/net_growth.py $(BUILD)/5_2_taps.spef $(BUILD)/5_3_eco.spef $(BUILD)/reports/5_3_eco_rerouted.txt | tee $(BUILD)/reports/5_3_eco_net_growth.txt
 	$(MAKE) --no-print-directory net-growth-fails
 
-# the flow's own figures of one run at each stage, against which sign-off's are set
-correlation: $(BUILD)/5_3_eco.odb
-	@rm -f $(BUILD)/reports/correlation.txt
-	@for stage in 3_place:placement 4_cts:placement 5_1_grt:global_routing 5_route:$(BUILD)/5_route.spef; do \
+# The flow's own clock and timing figures at the tree, global-route and routed stages, and
+# the check that the calibrated global-route clock latency lies within 0.10 ns of the
+# extraction. The placed database is left out, since its clock is ideal.
+$(BUILD)/correlation.inputs: $(BUILD)/eco.inputs FORCE
+	$(call inputs,$< scripts/correlation.tcl flow/parasitics.tcl)
+
+CORRELATION_STAGES = 4_cts:placement 5_1_grt:global_routing 5_route:$(BUILD)/5_route.spef
+$(BUILD)/reports/correlation.txt: $(BUILD)/correlation.inputs $(BUILD)/5_3_eco.odb
+	echo 'correlation: 3_place left out, since its clock is ideal before the tree and has no latency' > $@.rows
+	for stage in $(CORRELATION_STAGES); do \
 	  db=$${stage%%:*}; \
 	  CORRELATION_DB=$(BUILD)/$$db.odb CORRELATION_PARASITICS=$${stage#*:} CORRELATION_LABEL=$$db \
 	    $(OPENROAD) scripts/correlation.tcl > $(LOGS)/correlation_$$db.log 2>&1 || { tail -5 $(LOGS)/correlation_$$db.log; exit 1; }; \
-	  grep '^correlation: ' $(LOGS)/correlation_$$db.log | tail -2 >> $(BUILD)/reports/correlation.txt; \
+	  grep '^correlation: ' $(LOGS)/correlation_$$db.log | grep -v ' label corner ' >> $@.rows; \
 	done
-	@cat $(BUILD)/reports/correlation.txt
+	CORRELATION_TABLE=$@.rows tclsh scripts/correlation.tcl > $(LOGS)/correlation_judge.log 2>&1; \
+	  status=$$?; cat $@.rows $(LOGS)/correlation_judge.log > $@; test $$status -eq 0
+
+correlation: $(BUILD)/reports/correlation.txt
+	@cat $<
+
+# the check must fail on a copy of the routed extraction with the top-level and tap clock
+# nets' resistance raised fourfold
+correlation-fails: $(BUILD)/reports/correlation.txt
+	for corner in slow fast; do \
+	  python3 scripts/correlation_fault.py $(BUILD)/5_route_$$corner.spef $(BUILD)/correlation_fault_$$corner.spef || exit 1; \
+	done
+	CORRELATION_DB=$(BUILD)/5_route.odb CORRELATION_PARASITICS=$(BUILD)/correlation_fault.spef CORRELATION_LABEL=5_route \
+	  $(OPENROAD) scripts/correlation.tcl > $(LOGS)/correlation_fault.log 2>&1 || { tail -5 $(LOGS)/correlation_fault.log; exit 1; }
+	{ grep '^correlation: 5_1_grt_clock ' $<; grep '^correlation: 5_route ' $(LOGS)/correlation_fault.log; } > $(BUILD)/correlation_fault.rows
+	CORRELATION_TABLE=$(BUILD)/correlation_fault.rows tclsh scripts/correlation.tcl > $(LOGS)/correlation_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/correlation_fails.log; test $$status -ne 0
+	grep -q '^FAIL correlation: ' $(LOGS)/correlation_fails.log
 
 # the net growth check must fail on a copy of the routed SPEF in which one net has grown
 # sixty times, as _01615_ did in run 9's ECO, and on that copy against itself when an
@@ -219,7 +244,7 @@ early: $(BUILD)/3_place.odb
 
 # the whole sign-off from a clean checkout: the command and the project's own checks, each
 # run whatever the others gave
-SIGNOFF_STEPS = command scan-shift fourstate stalled-power stalled-power-tree utilization clock-report
+SIGNOFF_STEPS = command scan-shift fourstate stalled-power stalled-power-tree utilization clock-report decap-report spare-report
 signoff: $(BUILD)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -253,6 +278,12 @@ signoff-stalled-power-tree: $(BUILD)/6_final.odb
 signoff-clock-report: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_final.odb
 
+signoff-spare-report: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory spare-report
+
+signoff-decap-report: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory decap-report
+
 # skew and insertion delay at the registers, and the SRAM clock advance
 CLOCK_DB ?= $(lastword $(wildcard $(BUILD)/4_cts.odb $(BUILD)/6_final.odb))
 clock-report:
@@ -278,7 +309,7 @@ HANDOFF_TIME = /usr/bin/time -a -o $(HANDOFF_LOGS)/times.txt -f '$(@F) elapsed %
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.spef)
 HANDOFF_VIEWS = $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe_pg.v $(HANDOFF_SPEF) \
-  $(HANDOFF)/dfe_func.sdc $(HANDOFF)/dfe_shift.sdc $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.lib)
+  $(HANDOFF)/dfe_func.sdc $(HANDOFF)/dfe_shift.sdc $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.lib) $(HANDOFF)/dfe_spares.txt
 
 # the abstract must keep release 1.4.1's outline, pins and obstructions. That release is not
 # built here, so the check reads a committed digest of its abstract.
@@ -308,6 +339,11 @@ $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe_pg.v $(HANDOFF_SPEF) &: $(HAN
 	HANDOFF_DB=$< HANDOFF_DIR=$(HANDOFF) $(HANDOFF_TIME) $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/handoff_abstract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/handoff_abstract.log; exit 1)
 
+$(HANDOFF)/dfe_spares.txt: $(HANDOFF_SOURCE)/6_final.odb flow/spare_list.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	SPARE_DB=$< SPARE_LIST=$@ $(OPENROAD) flow/spare_list.tcl > $(HANDOFF_LOGS)/handoff_spares.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/handoff_spares.log; exit 1)
+
 $(HANDOFF)/dfe_%.lib: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF)/dfe_%.spef flow/handoff.tcl constraints/func.sdc
 	HANDOFF_DB=$< HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(HANDOFF_TIME) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/handoff_$*.log; exit 1)
@@ -319,9 +355,9 @@ $(HANDOFF)/dfe_%.sdc: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SPEF) flow/handoff
 # every check must fail on the fault copies that flow/handoff_fault.tcl writes: the layout
 # set, the timing set beside a good netlist and SPEF, and a set with a view missing
 HANDOFF_LAYOUT_FAULTS = gds netlist_link netlist netlist_pg spef_units spef_read spef liberty_slow_ports \
-  liberty_typical_read liberty_typical_arcs lef_outline lef_obstructions lef_pins lef_supply
+  liberty_typical_read liberty_typical_arcs lef_outline lef_obstructions lef_pins lef_supply spares
 HANDOFF_TIMING_FAULTS = lef_read liberty_corners
-HANDOFF_SDC_FAULTS = standalone read clocks derates case budgets constrained
+HANDOFF_SDC_FAULTS = standalone read clocks derates case budgets constrained unclocked
 HANDOFF_FAULT = $(HANDOFF_SOURCE)/handoff_fault
 handoff-fails: $(HANDOFF_VIEWS) handoff-lef-fails
 	BUILD=$(HANDOFF_SOURCE) HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_fault.tcl > $(HANDOFF_LOGS)/handoff_fault.log 2>&1 \
@@ -379,6 +415,24 @@ utilization-fails: $(BUILD)/2_floorplan.odb
 	UTILIZATION_DB=$(BUILD)/utilization_area_fault.odb $(OPENROAD) scripts/utilization.tcl > $(LOGS)/utilization_area_fault.log 2>&1; test $$? -ne 0
 	grep -q '^FAIL utilization' $(LOGS)/utilization_area_fault.log
 
+# decap on the final database: locked, within its share of the free sites, and as many as
+# routing inserted less what the trim rounds and the ECO stage removed
+DECAP_DB ?= $(BUILD)/6_final.odb
+decap-report: $(DECAP_DB)
+	DECAP_DB=$(DECAP_DB) $(OPENROAD) scripts/decap_report.tcl > $(LOGS)/decap_report.log 2>&1; \
+	  status=$$?; grep -E '^(decap|PASS|FAIL)|Error' $(LOGS)/decap_report.log; test $$status -eq 0
+
+# the report must fail without a database, and on a copy with one decap cell unlocked and
+# decap over its share
+decap-report-fails: $(BUILD)/6_final.odb
+	DECAP_DB=$(BUILD)/no_such.odb $(OPENROAD) scripts/decap_report.tcl > $(LOGS)/decap_report_missing.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL decap_read' $(LOGS)/decap_report_missing.log
+	$(OPENROAD) scripts/decap_report_fault.tcl > $(LOGS)/decap_report_fault.log 2>&1 || (tail -20 $(LOGS)/decap_report_fault.log; exit 1)
+	DECAP_DB=$(BUILD)/decap_fault.odb $(OPENROAD) scripts/decap_report.tcl > $(LOGS)/decap_report_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/decap_report_fails.log; test $$status -ne 0
+	grep -q '^FAIL decap_locked' $(LOGS)/decap_report_fails.log
+	grep -q '^FAIL decap_share' $(LOGS)/decap_report_fails.log
+
 # the clock report must fail without a database and on the placed database, before the tree
 clock-report-fails: $(BUILD)/3_place.odb
 	CLOCK_DB=$(BUILD)/no_such.odb $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_missing.log 2>&1; test $$? -ne 0
@@ -386,6 +440,15 @@ clock-report-fails: $(BUILD)/3_place.odb
 	CLOCK_DB=$(BUILD)/3_place.odb CLOCK_REPORT=$(BUILD)/reports/clock_fault.txt $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_fails.log 2>&1; test $$? -ne 0
 	grep -q '^FAIL clock_fanout' $(BUILD)/reports/clock_fault.txt
 	grep -q '^FAIL sram_advance' $(BUILD)/reports/clock_fault.txt
+
+# the top level's width check must fail on a copy of the final database with one top-level
+# net's rule released
+clock-report-width-fails: $(BUILD)/6_final.odb
+	$(OPENROAD) scripts/clock_report_fault.tcl > $(LOGS)/clock_report_fault.log 2>&1 || (tail -20 $(LOGS)/clock_report_fault.log; exit 1)
+	for corner in "" _slow _fast; do cp $(BUILD)/6_final$$corner.spef $(BUILD)/clock_report_fault$$corner.spef; done
+	CLOCK_DB=$(BUILD)/clock_report_fault.odb CLOCK_REPORT=$(BUILD)/reports/clock_width_fault.txt $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_width_fails.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL top_level_rule clock_top_net_1:' $(BUILD)/reports/clock_width_fault.txt
+	grep -q '^FAIL top_level_width:' $(BUILD)/reports/clock_width_fault.txt
 
 # stalled standard-cell power against full load, from the busy and stalled windows of the workload run
 stalled-power: $(BUILD)/6_final.odb
@@ -410,14 +473,45 @@ stalled-power-tree: $(BUILD)/4_cts.odb
 	POWER_NETLIST=$(BUILD)/4_cts.v POWER_SPEF=$(BUILD)/4_cts_estimate_slow.spef POWER_WORK=$(BUILD)/power_tree scripts/stalled_power.sh 2>&1 \
 	  | tee $(LOGS)/stalled_power_tree.log
 
-# a shift through every scan chain of the final netlist
-scan-shift: $(BUILD)/6_final.odb
-	python3 scripts/scan_shift.py --work $(BUILD)/scan $(BUILD)/6_final.v | tee $(LOGS)/scan_shift.log
+# a shift through every scan chain of the final netlist, the listed spare flops with a tied
+# clock pin left out
+scan-shift: $(BUILD)/6_final.odb $(BUILD)/6_final_spares.txt
+	python3 scripts/scan_shift.py --work $(BUILD)/scan --spares $(BUILD)/6_final_spares.txt $(BUILD)/6_final.v | tee $(LOGS)/scan_shift.log
 
-# the check must fail on a copy with chain 3 cut and a flop of chain 5 out of shift, and for those faults
-scan-shift-fails: $(BUILD)/6_final.odb
+# the check must fail on a copy with chain 3 cut and a flop of chain 5 out of shift, and for those
+# faults, and with one spare flop left off the list
+scan-shift-fails: $(BUILD)/6_final.odb $(BUILD)/6_final_spares.txt
 	python3 scripts/scan_shift_fault.py $(BUILD)/6_final.v $(BUILD)/scan/shift_fault.v
-	python3 scripts/scan_shift.py --work $(BUILD)/scan $(BUILD)/scan/shift_fault.v > $(LOGS)/scan_shift_fails.log; \
+	python3 scripts/scan_shift.py --work $(BUILD)/scan --spares $(BUILD)/6_final_spares.txt $(BUILD)/scan/shift_fault.v > $(LOGS)/scan_shift_fails.log; \
 	  status=$$?; grep FAIL $(LOGS)/scan_shift_fails.log; test $$status -ne 0
 	grep -q '^chain 3 .*FAIL  trace stops' $(LOGS)/scan_shift_fails.log
 	grep -q '^chain 5 .*FAIL  expected a shift' $(LOGS)/scan_shift_fails.log
+	grep -v '^spare_0_flop ' $(BUILD)/6_final_spares.txt > $(BUILD)/scan/spares_fault.txt
+	python3 scripts/scan_shift.py --work $(BUILD)/scan --spares $(BUILD)/scan/spares_fault.txt $(BUILD)/6_final.v > $(LOGS)/scan_shift_spare_fails.log; \
+	  status=$$?; grep FAIL $(LOGS)/scan_shift_spare_fails.log; test $$status -ne 0
+	grep -q '^  not on a chain: spare_0_flop$$' $(LOGS)/scan_shift_spare_fails.log
+
+# spare instances with their master, cluster and place
+$(BUILD)/6_final_spares.txt: $(BUILD)/6_final.odb flow/spare_list.tcl
+	SPARE_DB=$< SPARE_LIST=$@ $(OPENROAD) flow/spare_list.tcl > $(LOGS)/spare_list.log 2>&1 || (tail -20 $(LOGS)/spare_list.log; exit 1)
+
+# spare clusters: mix, reach, ties, open outputs, flops and clock leaf room
+SPARE_DB ?= $(BUILD)/6_final.odb
+spare-report: $(SPARE_DB)
+	SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/spare_report.tcl > $(LOGS)/spare_report.log 2>&1; \
+	  status=$$?; grep -E '^(clusters|area|PASS|FAIL)|Error' $(LOGS)/spare_report.log; test $$status -eq 0
+
+# the report must fail without a database, and on a copy with a spare input untied, an output
+# loaded, a cluster removed, a flop clocked high, a scan path between two spare flops, a cell
+# resized and a cluster's leaves full
+SPARE_FAULTS = spare_mix spare_reach spare_ties spare_outputs spare_flop_clocks spare_flop_scan spare_clock_leaves
+spare-report-fails: $(SPARE_DB)
+	SPARE_DB=$(BUILD)/no_such.odb $(OPENROAD) scripts/spare_report.tcl > $(LOGS)/spare_report_missing.log 2>&1; test $$? -ne 0
+	grep -q 'no database' $(LOGS)/spare_report_missing.log
+	SPARE_DB=$(SPARE_DB) SPARE_FAULT_DB=$(BUILD)/spare_fault.odb $(OPENROAD) scripts/spare_report_fault.tcl > $(LOGS)/spare_report_fault.log 2>&1 \
+	  || (tail -20 $(LOGS)/spare_report_fault.log; exit 1)
+	SPARE_DB=$(BUILD)/spare_fault.odb SPARE_REPORT=$(BUILD)/reports/spare_fault.txt $(OPENROAD) scripts/spare_report.tcl > $(LOGS)/spare_report_fails.log 2>&1; \
+	  status=$$?; grep FAIL $(LOGS)/spare_report_fails.log; test $$status -ne 0
+	for check in $(SPARE_FAULTS); do \
+	  grep -q "^FAIL $$check:" $(LOGS)/spare_report_fails.log || { echo "$$check did not fail"; exit 1; }; \
+	done

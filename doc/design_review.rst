@@ -443,3 +443,114 @@ records. The plan was changed as each row states. Each row was closed by run 31,
      - closed by run 31: none of the 105 gate enables keeps less than 0.5 ns of setup
        slack; the worst is 1.068 ns at the tree stage and 0.713 ns on the final
        extraction (``u_input.g_entry`` gates)
+
+Spare cells, decoupling and the clock flow (release 2.1)
+---------------------------------------------------------
+
+Release 2.1 implements release 2.0's netlist again from placement, with spare cells,
+decoupling capacitance and the clock flow's known faults closed. One reviewer read the
+requirements, the plan's section on release 2.1, release 2.0's specification, run
+records, flow and check scripts, and the kit's LEF and models. The plan was changed as
+each row states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 28
+     - The kit's decap cells are spacers, which ``remove_fillers`` deletes, and the
+       trim rounds, the antenna loop and the ECO stage call it and refill with filler
+       only. Run 31 changed cells in all three trim rounds and repaired hold in the ECO
+       stage, so its first trim round would have removed every decap cell. Locked
+       decap without more would leave the trim's fit check, which counts only filler as
+       free, and the ECO's delay cells no room, and a metal-only change that runs
+       ``remove_fillers`` would break the frozen base layers.
+     - serious
+     - Decap is set LOCKED. The later stages remove only the decap that a new or wider
+       cell overlaps, count decap as free space in their fit checks and refill with
+       filler. A metal-only change removes no fill or decap. The decap takes at most a
+       stated share of the free sites.
+     - The decap count on the final database against the route stage's, and the
+       frozen check of the next metal-only change.
+     - open
+   * - 29
+     - A full-load cycle draws about 395 pC (65.1 mW at 1.2 V and 137.5 MHz). Holding
+       that to a 10% droop needs 3.3 nF and to 5% 6.6 nF, while about 1.2 mm2 of free
+       rows filled with ``sg13g2_decap_8`` hold at most about 3 to 4 nF.
+     - serious
+     - The specification states the droop, derives the decap from the charge that the
+       grid cannot deliver within a clock edge's burst, credits the idle cells'
+       capacitance, caps the decap at a share of the free sites and states any
+       shortfall.
+     - The specification's derivation and the decap total of the final database.
+     - open
+   * - 30
+     - The fallback for the top level's wire rule, leaving the nets untouched, is the
+       case that had already failed: on run 30 an incremental route with nothing
+       changed stopped at DRT-0206 on ``clock_top_net_1`` at its driver, and run 31 runs
+       four incremental routes after the detailed route.
+     - serious
+     - No fallback. The mechanism is shown on a trial on run 31's routed database
+       through three trim rounds and the ECO stage before it enters the flow.
+     - The clock report's count of top-level wire at the default width on the final
+       database, and the trial's record.
+     - open
+   * - 31
+     - Spare flops fail the project's own checks. The scan-shift check fails on a scan
+       flop on no chain, and the kit's only flop with set and reset is a scan flop. The
+       hand-off's ``check_setup -no_clock`` reports every register clock pin without a
+       clock, tied ones too. Spares placed in the global placement stage stop the scan
+       stage at the first spare.
+     - serious
+     - Spares go in after scan stitching. The scan check and the hand-off check leave
+       out exactly the listed spares whose clock pin is tied, each with a fault case in
+       which one such flop is left off the list.
+     - The scan-shift step and ``make handoff`` on the final database, and their fault
+       cases.
+     - open
+   * - 32
+     - Run 31 read the mean clock latency 0.48 ns high at global route and the tap
+       points 0.33 ns high, so 0.12 to 0.15 ns lies in the default-width nets below the
+       taps, which the top level's width does not explain.
+     - minor
+     - The estimate below the taps is calibrated against run 31's extraction as well.
+     - ``make correlation``, mean and every tap point within 0.10 ns at both corners.
+     - open
+   * - 33
+     - The slow-to-fast ratio of the SRAM advance ranged from 2.52 to 2.74 over runs 29
+       to 31. At 2.74 the band that keeps 50 ps at all four edges shrinks to about
+       1.10 ns.
+     - minor
+     - Both corners are judged directly, the trim's and the clock report's guards are
+       raised to 50 ps, and the trim cell's kind is chosen with the ratio in view.
+     - The clock report on the final database.
+     - open
+   * - 34
+     - The register file's reset values are ``cfg_clk`` registers, the likeliest late
+       change, and the clock leaf room was kept on ``core_clk`` only.
+     - minor
+     - The clusters in the register file's arm keep ``cfg_clk`` leaf room too.
+     - The spare report.
+     - open
+   * - 35
+     - The spare mix had no delay cell. A hold miss of 0.1 to 0.15 ns at a spare flop at
+       the fast corner needs three or four buffers of one cluster, against one delay
+       cell (0.24 to 0.27 ns fast).
+     - minor
+     - A delay cell in the mix.
+     - The spare report's count by kind.
+     - open
+   * - 36
+     - About 2% of the cells and a reach of 150 um do not fit a square lattice, which
+       needs about 89 clusters (about 2.7% of the cells and 0.87 point of utilization,
+       leaving 0.33 point). A staggered lattice reaches 150 um with about 55 to 60.
+     - minor
+     - The specification states the lattice, the count and the area.
+     - The spare report and the utilization check.
+     - open

@@ -1183,8 +1183,10 @@ longer side of their spread until a group holds at most three, and each group's 
 stands at the centroid of its members, above the SRAM tops. A wire longer than 900 um
 gets repeaters at even steps along an L whose horizontal leg runs at the height of its
 upper end, so that no repeater stands on an SRAM. The top-level nets carry a
-non-default rule of double width and double spacing on Metal4 and Metal5, so that their
-resistance is about half a default wire's. Only Metal5 crosses an SRAM. The top level is
+non-default rule of double width and double spacing on Metal3, Metal4 and Metal5, so
+that their resistance is about half a default wire's. Metal3 joined the rule in release
+2.1, since the router took the top level's east-west runs there as often as on Metal5
+(run 31: 2.8 of 5.5 mm). Only Metal5 crosses an SRAM. The top level is
 not padded to equal length: the tap points' arrivals differ, and the offset is absorbed
 by the balancing below the gates.
 
@@ -1249,8 +1251,8 @@ the search added to the figure that the stage's parasitics give.
 =================  ==========  ======================================
 Corner             Advance     Window held by the clock report
 =================  ==========  ======================================
-slow, 1.08 V       1.0 ns      0.85 to 1.15 ns, each lane 30 ps inside
-fast, 1.32 V       about 0.4   0.35 to 0.65 ns, each lane 30 ps inside
+slow, 1.08 V       1.0 ns      0.85 to 1.15 ns, each lane 50 ps inside
+fast, 1.32 V       about 0.4   0.35 to 0.65 ns, each lane 50 ps inside
 =================  ==========  ======================================
 
 Clock trim
@@ -1260,24 +1262,43 @@ The routed database is extracted and trimmed in rounds before the ECO stage. Eac
 measures every branch's mean register latency at the slow corner and every lane's
 advance at both corners on the extracted parasitics. The branches' target is their
 median latency weighted by their registers, raised where a branch could not come down
-to it by one swap; the latest branch is not the target here, since after routing it is
+to it by two swaps. The latest branch is not the target here, since after routing it is
 a small one and nearly every other branch would take delay to meet it. A branch more
 than 40 ps from the target takes the one swap of a balancing cell that brings it
-nearest, if that brings it within 40 ps or halves its error. Each candidate is timed
-with the changed cell's nets estimated again, as a change from the same nets' estimate
-before the swap, added to the extracted figure. Each lane's register latency after the
-swaps is found in the same way, and a lane whose advance lies within 30 ps of a window
-edge chooses its trims and buffer again, each combination predicted likewise.
+nearest, if that brings it within 40 ps or takes 30 ps off its error, and where no single
+swap does, two cells of its chain change together. Each candidate is timed with the
+changed cells' nets estimated again, as a change from the same nets' estimate before the
+swap, added to the extracted figure. Each lane's register latency after the swaps is
+found in the same way.
 
 Only masters change, and only where the new master fits in place and the cell stands at
 least 25 um clear of every top-level and tap-point cell, so that no cell moves and the
-incremental route stays local. Before each incremental route, the top level's nets
-release their non-default rule: their wires stay as drawn, and a piece that the router
-redraws takes the default width and spacing. (With the rule kept, an incremental route
-after an earlier one tore a top-level net open at its driver and stopped.) The Makefile
-extracts each round's database, and the next round measures it, until a round changes
-nothing or three have run. The ECO stage releases the rule in the same way before its
-own route.
+incremental route stays local. A master fits in place where the row segment that holds
+the cell has room for the new width, from the cell's origin or from an origin moved
+left by no more than the added width. Filler and decap count as free there, and the
+decap under a wider master is removed before the cell is legalized (Decoupling). The
+Makefile extracts each round's database, and the next round measures it, until a round
+changes nothing or three have run.
+
+A lane whose advance lies within 50 ps of any edge of its two windows chooses its trims
+and buffer again. Every combination is judged at both corners, and the one that leaves
+the most room to the nearest of the four edges is kept. The slow-to-fast ratio of the
+advance was 2.52 to 2.74 over runs 29 to 31. At a ratio of 2.56 the room can reach
+71 ps (slow 1.079 ns, fast 0.421 ns), and at 2.74 only 51 ps (slow 1.099 ns). The
+ratio follows the kinds of cell in the SRAM path against those in the registers' path,
+because delay cells and buffers slow down by different factors at the slow corner, so
+the search over delay cells and buffers for both trims sets it too.
+
+Before each trim round's incremental route the top level's nets release their
+non-default rule, because with the rule kept an incremental route after an earlier one
+tore a top-level net open at its driver and stopped (DRT-0206, runs 29 and 30). A piece
+that such a route redraws takes the default width. A net without its rule is also
+written to the DEF without it, and the GDS is drawn from the DEF, so release 2.0's GDS
+drew the whole top level at the default width while the extraction from the database
+read the rule's width. The ECO stage therefore gives every top-level net its rule back
+and destroys its wires inside its incremental route, which draws them again in full
+with the rule. The clock report counts the top-level wire on the rule's layers that the
+final database's DEF gives at the default width, and fails on any.
 
 Figures of run 31
 ~~~~~~~~~~~~~~~~~
@@ -1305,6 +1326,370 @@ power (13.01% of full load), and sign-off's clock power is 11.54 mW.
 
 Timing repair after the tree reads the constraints again, so the port budgets count
 from the propagated clock.
+
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells, so that a fault found after tapeout can
+be fixed in metal only. Every cluster holds the same mix, every input of a spare is tied
+to a tie cell of its own cluster, and every register lies within 150 um (Manhattan) of
+the middle of a cluster. The spares are placed in the placement stage after its repairs
+and before legalization (``flow/spare_cells.tcl``). Scan stitching is done in global
+placement, so no chain takes a spare, and the tree is built after them.
+
+Mix
+~~~
+
+=====================  ========================  ==========================================
+Kind                   Cell                      Reason
+=====================  ========================  ==========================================
+``inverter``           ``sg13g2_inv_2``          a polarity fix, or a driver for a net
+                                                 that a change makes longer
+``buffer``             ``sg13g2_buf_2``          a slew repair, or a load split off
+``delay``              ``sg13g2_dlygate4sd3_1``  a hold fix at a spare flop taken into use,
+                                                 which needs 0.1 to 0.15 ns at the fast
+                                                 corner. The cell gives 0.24 to 0.27 ns
+                                                 there at a light load, where buffers
+                                                 would take three or four cells
+``nand``, ``nor``      ``sg13g2_nand2_1``,       a term added to or taken from an enable,
+                       ``sg13g2_nor2_1``         a decode or a reset condition
+``and``, ``or``        ``sg13g2_and2_1``,        the same without an inversion
+                       ``sg13g2_or2_1``
+``xor``, ``xnor``      ``sg13g2_xor2_1``,        a sign or conjugate fix in the
+                       ``sg13g2_xnor2_1``        two's complement datapath
+``mux``                ``sg13g2_mux2_1``         a choice between an old and a new source,
+                                                 or a bypass
+``aoi``, ``oai``       ``sg13g2_a21oi_1``,       a three-term condition in one cell
+                       ``sg13g2_o21ai_1``
+``flop``               ``sg13g2_sdfrbpq_1``      a register added to a pipeline, with the
+                                                 asynchronous reset of every register
+``set_reset_flop``     ``sg13g2_sdfbbp_1``       a register that resets to 1. The register
+                                                 file's reset values are the most likely
+                                                 late change, and this scan flop is the
+                                                 kit's only flop with set and reset
+=====================  ========================  ==========================================
+
+Each cluster holds one of each, 14 spare cells with 35 inputs. ``SET_B`` of the set/reset
+flop is on one ``sg13g2_tiehi``, and the other 34 inputs are shared out over five
+``sg13g2_tielo``, seven or six each, within the kit's fanout limit of 8. A spare flop's clock, data, scan
+data and scan enable pins are tied low, and so is ``RESET_B``, so the flop holds 0 and
+draws leakage only. No output is connected.
+
+Names
+~~~~~
+
+Every instance and net of a cluster starts with ``spare_<cluster>_``, which no other cell
+or net uses. The clusters are numbered from 0 in rows from the south.
+
+=====================================  ==================================================
+Name                                   Object
+=====================================  ==================================================
+``spare_<cluster>_<kind>``             spare cell of the kind in the table
+``spare_<cluster>_tie_low_<n>``        tie cells 0 to 4, net ``spare_<cluster>_tie_low_<n>_net``
+``spare_<cluster>_tie_high_0``         tie cell, net ``spare_<cluster>_tie_high_0_net``
+``spare_<cluster>_clock_leaf``         own ``core_clk`` leaf buffer, net with ``_net``
+``spare_<cluster>_config_clock_leaf``  own ``cfg_clk`` leaf buffer, net with ``_net``
+=====================================  ==================================================
+
+The spare gates, the tie cells, the tie nets and the leaf buffers are dont_touch, so
+the repairs of the later stages leave them as placed. The flops are left free, because
+the tree builder stops at a dont_touch flop. They have no timed path, and the spare
+report checks that every cluster still holds its mix. Note that odb refuses to change a
+connection of a dont_touch cell or net, so an ECO clears the flag of what it changes.
+
+Lattice
+~~~~~~~
+
+The stage finds the standard-cell regions in the database. The SRAM columns and the
+lane channels between each lane's two columns are found as for the clock regions
+(Clocking, Regions). The corridor lies east of the last column, and the L above the SRAM
+tops takes in the band, the input stage, the hub and the register file's arm. Each
+region is the area outside the SRAMs' 10 um halo, and the notch is taken from the
+notch corner.
+
+Each region gets its own staggered lattice for a reach R. With n the region's width over
+2R rounded up and a the width over 2n, rows of n points 2a apart alternate with rows of
+n + 1 points shifted by a. The rows lie 2R - a apart, the first and last R - a inside
+the region's edges, so every point of the region lies within R of a lattice point. A
+region where rows of one point 2(R - a) apart need fewer points takes those. R is
+145 um, 5 um less than the reach, which leaves room for the spread of a cluster (about
+24 x 15 um) and the legalizer's moves. A point that falls in the notch moves to its
+edge, and every point is kept half a cluster inside its region.
+
+=============  ==============  =========  ========  =========  =======  ====================
+Region         Width x height  Points a   In-row    Row        Points   Clusters, trial on
+               (um)            row        pitch     pitch               run 31's placement
+=============  ==============  =========  ========  =========  =======  ====================
+``lane0`` to   353 x 703       2 and 3    176 um    202 um     10 each  10 each
+``lane2``
+corridor       120 x 703       1          -         170 um     5        1
+L above the    2,080 x 773     8 and 9    260 um    160 um     51       31
+SRAMs
+=============  ==============  =========  ========  =========  =======  ====================
+
+A point then goes when no register lies within R of it, or when every register in its
+reach also lies in the reach of another point, those with the fewest registers first.
+That removes the points over the top of the arm and in the edge rows where the L meets
+the channels. A region left without a point keeps the one nearest its middle, so the
+output corridor, which holds repeaters and no register, keeps one cluster. A register that is still out
+of reach would get a cluster at the middle of its neighbours. The cells of a cluster are
+set in rows of about 24 um around its point, legalized with the rest of the design and
+then held FIRM, because the tree stage's legalization otherwise scattered a cluster in a
+lane channel over up to 95 um.
+
+Figures
+~~~~~~~
+
+From a trial on run 31's global placement, through the placement, tree and global-route
+stages. The release run will give the final figures.
+
+============================================  ===========================================
+Quantity                                      Trial on run 31's placement
+============================================  ===========================================
+clusters                                      61, none added for a register out of reach
+spare cells                                   854, 2.01% of the 42,581 synthesized cells
+tie cells                                     305 ``sg13g2_tielo``, 61 ``sg13g2_tiehi``
+area of spare and tie cells                   18,373 um2, 301 um2 a cluster
+utilization added, tree stage                 0.70 point (51.15% in run 31, 51.85% with
+                                              spares and leaf buffers)
+farthest register from a cluster              144.8 um, tree stage and global route
+legalizer's displacement, placement stage     2.8 um mean (2.7 without spares), largest
+                                              159.6 um as without spares
+farthest spare cell from its cluster's point  39.0 um after legalization
+spare report, tree stage and global route     every check passes, placement legal
+============================================  ===========================================
+
+Run 31's final utilization was 51.80%, so the spares leave the block at about 52.5%,
+within a point of the 52% target. Decap is left out of the utilization, and the spares
+are counted in it.
+
+Clock leaf room
+~~~~~~~~~~~~~~~
+
+A spare flop taken into use needs a clock leaf with room for one more sink near its
+cluster, on the clock that it will take. Leaves are built with at most eight sinks. After
+the tree (``flow/spare_clock.tcl``, in the tree stage), each cluster looks for a
+``core_clk`` leaf net, that is a clock net that drives register clock pins, with at most
+seven sinks and a pin within 50 um of the cluster's middle. A cluster without one gets a
+leaf buffer of its own (``sg13g2_buf_2``) at its middle, with no sinks until an ECO gives
+it some. The buffer's input is on the nearest subtree net of that clock whose driver
+keeps within the fanout limit of 8, or on a leaf net if no subtree net has room. The
+clusters within 150 um of a ``cfg_clk`` register, which lie in the register file's arm,
+get the same on ``cfg_clk``.
+
+====================  ========  ====================  ====================================
+Clock                 Clusters  Leaf with room        Leaf buffers added, trial on run
+                                within 50 um          31's placement
+====================  ========  ====================  ====================================
+``core_clk``          61        47                    14, fed from nets 66 to 300 um away
+``cfg_clk``           3         1                     2
+====================  ========  ====================  ====================================
+
+The far feeds are at the top of the arm, where registers are few. Each leaf buffer
+switches with its clock although it drives nothing, and that power was not measured on
+the trial. The clock report counts the leaf buffers among its dummy loads.
+
+Checks
+~~~~~~
+
+``make spare-report`` runs ``scripts/spare_report.tcl`` on the final database, as a step
+of ``make signoff``, and writes ``reports/spare.txt`` with the count by master, the
+clusters, the share and area, and each cluster's leaf.
+
+======================  =================================================================
+Check                   Passes when
+======================  =================================================================
+``spare_mix``           every cluster holds the same cells, none removed or resized
+``spare_reach``         every sequential standard cell lies within 150 um of the middle
+                        of a cluster (the mean of its spare and tie cells' middles)
+``spare_ties``          every spare input is on a tie cell of its own cluster
+``spare_outputs``       no spare output has a load
+``spare_flop_clocks``   every spare flop's ``CLK`` and ``SCE`` are on ``sg13g2_tielo``
+``spare_flop_scan``     no spare flop takes scan data from a cell other than a tie cell or
+                        drives a load
+``spare_clock_leaves``  each cluster has a leaf with room within 50 um, or its own leaf
+                        buffer within 50 um with at most seven sinks on a net of its clock
+                        that drives at most eight, on ``core_clk`` and, near a
+                        ``cfg_clk`` register, on ``cfg_clk``
+======================  =================================================================
+
+``make spare-report-fails`` requires each check to fail on a copy of the final database
+with a spare input untied and an output loaded in cluster 0, a flop's clock on the tie
+high and a buffer resized in cluster 1, the leaf buffers of cluster 2 removed and its
+leaves filled to eight sinks, a scan path between the two flops of cluster 3, and the
+one cluster in reach of some register removed.
+
+The scan-shift check (``scripts/scan_shift.py --spares``) and the hand-off's check of
+unclocked register pins (``sdc_MODE_unclocked``) leave out exactly the flops of the spare
+list whose clock pin is on a tie cell. Each has a fault case in which ``spare_0_flop``
+is left off the list, and the check then fails.
+
+Decoupling
+----------
+
+Decap cells between VDD and VSS fill part of the free rows of the standard-cell area.
+They supply the charge of each clock edge's current burst that the grid cannot deliver
+in time. They are inserted in the route stage, after the tree and before detailed
+routing (``flow/decap.tcl``), because the kit's decap cells placed after routing broke
+Metal1 spacing next to some cells, while the router keeps them clean. Every decap
+instance is LOCKED, so that ``remove_fillers`` in the route, trim and ECO stages leaves
+it in place.
+
+Droop
+~~~~~
+
+Timing is signed off at 1.08 V, 10% under the nominal 1.2 V. The static IR drop limit
+takes 3% of that, and the block allows 5% (60 mV) of dynamic droop on VDD at a clock
+edge, which leaves 2% to the chip's supply and package.
+
+Burst charge
+~~~~~~~~~~~~
+
+A full-load cycle draws about 395 pC from VDD, which is 65.1 mW of standard-cell power
+at 1.2 V and 137.5 MHz (the busy window of the workload run at the typical corner, SRAMs
+left out). Most of it flows just after the clock edge. The leaf clock buffers, the clock
+gates and the flops switch within a few tenths of a nanosecond of one another, and the
+internal power of the sequential cells alone is 28.6 mW. The logic behind them settles
+over the rest of the cycle at a falling rate.
+
+The share was measured on run 31's final netlist with its extracted parasitics and the
+workload's activity at the typical corner. Each cell's power was spread evenly over the
+window between its output's earliest and latest arrival. Of the cycle's standard-cell
+energy, 2% falls before 1.9 ns after the edge at the clock port, 56% between 1.9 and
+2.4 ns (around the registers' clock arrival), 79% by 3.0 ns and nearly all by 5.5 ns.
+The burst is taken as those 0.5 ns. ``scripts/decap_burst.tcl`` gives that
+distribution, and ``scripts/decap_idle.tcl`` the net capacitance of the next section,
+each on the final netlist, SPEF and busy-window activity of the build folder in
+``BUILD``.
+
+Within the burst the grid is taken to deliver no more than the average current of
+54.3 mA, since the package and the chip's supply respond far more slowly than 0.5 ns.
+The rest must come from charge stored on the block.
+
+Idle cells
+~~~~~~~~~~
+
+A cell that does not switch holds its output at a rail through a conducting transistor.
+The capacitance of its net (the gate capacitance of the inputs that it drives and most
+of the wire capacitance) then lies between VDD and VSS in series with a few kilohms,
+which responds well within the burst. On the same netlist the 51,336 driven nets carry
+854 pF, 646 pF of it weighted by the probability that the net does not switch in a
+cycle. Half of that is credited, because only part of each net's capacitance lies
+across the rails in either state. The cells' internal nodes and the n-well junctions
+are not credited.
+
+Decap needed
+~~~~~~~~~~~~
+
+==============================================  ===================================
+Quantity                                        Value
+==============================================  ===================================
+charge of a full-load cycle                     394.5 pC
+charge within the 0.5 ns burst, 56%             220.9 pC
+delivered by the grid at 54.3 mA                27.1 pC
+charge stored on the block                      193.8 pC
+capacitance for a 60 mV droop                   3.23 nF
+credit for idle cells, half of 646 pF           0.32 nF
+decap needed                                    2.91 nF
+==============================================  ===================================
+
+Kit cells
+~~~~~~~~~
+
+==================  ==============  ==========  ==============  ========
+Cell                Size            Gate area   Capacitance     Per site
+==================  ==============  ==========  ==============  ========
+``sg13g2_decap_8``  3.36 x 3.78 um  2.84 um2    35.5 fF         5.07 fF
+``sg13g2_decap_4``  1.92 x 3.78 um  1.42 um2    17.9 fF         4.48 fF
+==================  ==============  ==========  ==============  ========
+
+The cells take 7 and 4 sites. Each is one NMOS and one PMOS device with a gate length of
+1 um (widths 0.84 and 2.0 um in ``sg13g2_decap_8``, 0.42 and 1.0 um in
+``sg13g2_decap_4``, from the kit's CDL netlist). The model files give a gate oxide of
+2.24 nm for the NMOS and 1.97 nm for the PMOS device, about 48 fF of oxide capacitance
+in ``sg13g2_decap_8``. The capacitance in the table is from an AC simulation (ngspice,
+``scripts/decap_cell.sh``) of the kit's cell netlist with the kit's typical models at 1.2 V, about three quarters
+of the oxide figure. At 1.08 V it is 0.2% lower. Liberty gives the cells area and
+leakage only (791 pW for ``sg13g2_decap_8``).
+
+Share of the free sites
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A free site is a site of a row that holds no cell other than filler or decap. Run 31's
+global-route database has 666,075 free sites (1.21 mm2), which would hold 3.38 nF as
+``sg13g2_decap_8``, so 2.91 nF would take 86% of them. The decap is therefore capped at
+50% of the free sites. The other half stays filler, so that the trim's wider masters,
+the antenna diodes and the ECO's hold cells (up to 9 sites) find room next to the
+cell that they serve without removing decap. In run 31 those stages took 545 sites.
+
+Each row gap takes its part of the decap, in proportion to its length less one site at
+each end. It takes ``sg13g2_decap_8`` cells and one ``sg13g2_decap_4`` for a remainder,
+spread evenly along the gap, and what a gap cannot take is carried to the next. A gap of
+fewer than 6 sites takes none. The target is the smaller of the decap needed and the
+cap. The decap follows the free space, so the top of the register file's arm and the
+output corridor hold more of it than the dense lane channels and hub, where most of the
+current is drawn. The grid resistance between them is not counted in the derivation.
+
+Figures of a trial of the route stage on run 31's global-route database:
+
+==============================================  ===================================
+Quantity                                        Trial on run 31's global route
+==============================================  ===================================
+decap needed                                    2.91 nF
+``sg13g2_decap_8``                              42,881
+``sg13g2_decap_4``                              7,057
+decap inserted                                  1.649 nF, 49.3% of the free sites
+shortfall                                       1.26 nF
+droop with the inserted decap and idle cells    98 mV (8.2%), against 60 mV allowed
+detailed route                                  no DRC violation, no antenna
+                                                violation after two repair rounds
+decap after ``remove_fillers``                  all 49,938 instances kept
+==============================================  ===================================
+
+The shortfall stands. With the decap that the cap allows, the burst's droop is about
+8% of VDD, 3 points more than the block allows, and the chip's supply and decap must
+carry the rest.
+
+Later stages
+~~~~~~~~~~~~
+
+The trim rounds and the ECO stage treat decap as free space in their fit checks. Where a
+new or wider cell overlaps decap, ``clear_decap`` removes exactly the decap instances
+that overlap it, since removal after routing is clean and insertion is not. The freed
+sites are filled with filler. A metal-only change removes no fill or decap.
+
+Each stage writes its count to a report under ``reports/``:
+
+================================  ===========================================
+Report                            Line
+================================  ===========================================
+``5_route_decap.txt``             ``decap inserted: N``, with the count by master
+                                  and the capacitance
+``5_2_clock_trim_<round>.txt``    ``decap removed: N``
+``5_3_eco_decap.txt``             ``decap removed: N``
+================================  ===========================================
+
+Checks
+~~~~~~
+
+``make decap-report`` runs ``scripts/decap_report.tcl`` on the final database, as a step
+of ``make signoff``. It gives the count by master, the capacitance and the share of the
+free sites.
+
+==================  ==================================================================
+Check               Passes when
+==================  ==================================================================
+``decap_locked``    every decap instance is LOCKED
+``decap_share``     the decap takes at most 50% of the free sites
+``decap_count``     the count equals the count inserted at routing less the counts
+                    removed by every trim round and the ECO stage
+``decap_removed``   every trim round's report and the ECO's report has one
+                    ``decap removed`` line
+==================  ==================================================================
+
+``make decap-report-fails`` requires the report to fail without a database, and for
+``decap_locked`` and ``decap_share`` on a copy of the final database with one decap
+instance unlocked and decap added to about 70% of the free sites.
 
 ECO of release 1.4
 ------------------
@@ -1394,3 +1779,73 @@ flow's mean register latency and spread.
 The extracted corner SPEFs give sign-off's own slack. The global-route estimate reads
 setup 0.54 ns better than sign-off, so timing repair at global route works to a setup
 margin of 0.5 ns, and hold reads 0.34 ns worse there, so hold repair keeps 0.05 ns.
+
+Clock nets at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's layer figures read the clock latency about 0.48 ns above the extraction at
+the slow corner on run 31, 0.30 to 0.34 ns of it at the tap points. The kit's extraction
+rules hold one width per layer and give Metal2 to Metal5 the same 0.44 ohm/um at every drawn
+width, and 20 ohm a cut from Via1 to Via4. With the factor of 1.32, the platform's figures
+give 3.35, 2.04, 0.83 and 0.90 ohm/um on Metal2 to Metal5 and 2 ohm a cut. On short signal
+nets the two errors offset each other, because their resistance lies mostly in vias. On the
+clock nets they do not. The top level's rule widens only Metal4 and Metal5, so half of its
+routed length (2,785 of 5,494 um on run 31) is Metal3 at the default width, and its seven
+nets were estimated at 7,698 ohm and 1,069 fF against 4,174 ohm and 781 fF extracted. The
+estimator also halves the resistance of the double-width pieces, which the extraction does
+not. Below the tap points, the 1,539 nets of the tree builder were estimated at 30.8 pF
+against 25.6 pF extracted. The platform's capacitance is 1.1 to 1.4 times that of the extracted clock nets on
+Metal2 to Metal4 and 0.57 times on Metal5.
+
+The clock-tree steps at global route (the balancing and the SRAM clock choice) therefore
+estimate with the figures below, for every net, since they time the clock network alone.
+The resistance is the kit's, and the capacitance was measured on run 31's 2,120 extracted
+clock nets, layer by layer, at the nominal corner. The top-level nets' rule is lifted for
+the estimate, so that their double-width pieces take the extraction's resistance. The
+timing repair of the global-route stage keeps the platform's figures.
+
+========  ==============  ================  ==========================
+Layer     Resistance      Capacitance       Platform, with the factor
+========  ==============  ================  ==========================
+Metal2    0.44 ohm/um     0.151 fF/um       3.35 ohm/um, 0.169 fF/um
+Metal3    0.44 ohm/um     0.133 fF/um       2.04 ohm/um, 0.183 fF/um
+Metal4    0.44 ohm/um     0.132 fF/um       0.83 ohm/um, 0.166 fF/um
+Metal5    0.44 ohm/um     0.150 fF/um       0.90 ohm/um, 0.086 fF/um
+Via1-4    20 ohm a cut                      2 ohm a cut
+========  ==============  ================  ==========================
+
+A net estimated alone after a cell swap gets a Steiner tree estimate, even after a
+global-route estimate. A clock net then takes 1.5 ohm and 0.146 fF per micron of tree, the
+totals of run 31's extracted tap, fan-out and SRAM clock nets over their tree length.
+
+The calibration on run 31 (global-route estimate of ``5_1_grt.odb`` against the extracted
+``5_route.odb``, clock arrival in ns, error as estimate less extraction):
+
+==========  =========  =======  =======  =========  =======  =======
+Point       Slow,      Error    Error    Fast,      Error    Error
+            extracted  before   after    extracted  before   after
+==========  =========  =======  =======  =========  =======  =======
+mean        3.170      +0.478   +0.043   1.306      +0.274   +0.014
+band        0.853      +0.335   +0.022   0.378      +0.233   +0.009
+hub         0.743      +0.314   +0.025   0.335      +0.220   +0.009
+lane0       0.850      +0.329   +0.017   0.379      +0.230   +0.005
+lane1       0.861      +0.337   +0.025   0.384      +0.234   +0.010
+lane2       0.740      +0.337   +0.030   0.332      +0.237   +0.013
+notch       0.845      +0.328   +0.017   0.375      +0.229   +0.005
+west        0.728      +0.295   +0.036   0.323      +0.205   +0.017
+==========  =========  =======  =======  =========  =======  =======
+
+The mean is the mean late arrival at the ``core_clk`` registers, and a tap point's figure
+is the arrival at the input of its ``clock_tap_<region>`` cell. The SRAM advance read
+0.995, 0.986 and 1.031 ns at the slow corner after the calibration, against 0.985, 0.985
+and 1.051 ns extracted.
+
+``make correlation`` writes the table of the tree stage (placement estimate), the
+global-route stage (the platform's estimate as ``5_1_grt`` and the clock-tree steps' as
+``5_1_grt_clock``) and the routed stage (extracted), at both corners, with the mean
+latency and every tap point's arrival. The placed database is left out, because its clock
+is ideal before the tree. The check passes when ``5_1_grt_clock`` lies within 0.10 ns of
+the extraction at both corners, for the mean and every tap point. Its report follows the
+hashes of the stage inputs and of its own script, and ``make correlation-fails`` shows it
+failing on a copy of the extraction in which the top-level and tap nets' resistance is
+raised fourfold.
