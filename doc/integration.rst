@@ -269,6 +269,18 @@ flops whose clock pin is on a tie cell, so a flop taken into use must join a cha
 own clock. It goes before a chain's last flop, so that no port register changes, and the
 tester's patterns are generated again.
 
+Decoupling
+----------
+
+About half of the free sites hold decap cells (``sg13g2_decap_8`` and ``_4``), placed
+before detailed routing and set LOCKED (specification, Decoupling). The other half holds
+filler. A metal-only change cuts and draws metal and removes neither fill nor decap, so
+the base layers stay as taped out. A change that needs a new cell belongs to a new base:
+the cell then goes on filler where it can, and removes only the decap that it overlaps.
+
+The decap is short of the figure that the specification derives for a 60 mV droop on
+VDD at a clock edge, as stated there, so the chip's own decoupling near the block counts.
+
 Views
 -----
 

@@ -1789,8 +1789,9 @@ rules hold one width per layer and give Metal2 to Metal5 the same 0.44 ohm/um at
 width, and 20 ohm a cut from Via1 to Via4. With the factor of 1.32, the platform's figures
 give 3.35, 2.04, 0.83 and 0.90 ohm/um on Metal2 to Metal5 and 2 ohm a cut. On short signal
 nets the two errors offset each other, because their resistance lies mostly in vias. On the
-clock nets they do not. The top level's rule widens only Metal4 and Metal5, so half of its
-routed length (2,785 of 5,494 um on run 31) is Metal3 at the default width, and its seven
+clock nets they do not. In release 2.0 the top level's rule widened only Metal4 and
+Metal5, so half of its routed length (2,785 of 5,494 um on run 31) was Metal3 at the
+default width (release 2.1's rule widens Metal3 too, Clocking), and its seven
 nets were estimated at 7,698 ohm and 1,069 fF against 4,174 ohm and 781 fF extracted. The
 estimator also halves the resistance of the double-width pieces, which the extraction does
 not. Below the tap points, the 1,539 nets of the tree builder were estimated at 30.8 pF
