@@ -75,8 +75,10 @@ proc decap_free_gaps {{decap_free 0}} {
 }
 
 # Decap into the free rows up to the target (nF) or the share of free sites, whichever is less.
-# Each gap takes its part of the decap, spread along it and one site clear of its ends, so
-# that a wider master next to the gap finds room without a decap removed.
+# Each gap takes its part of the decap in one run from a site clear of its west end, so that
+# the rest of the gap stays free in one piece. Spread along the gap, the decap left holes of
+# three to seven sites, and 37 of the ECO stage's hold cells of eight and nine sites found
+# no room within 500 sites (DPL-0036, run 33).
 proc insert_decap_cells {target share} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -121,21 +123,16 @@ proc insert_decap_cells {target share} {
     set carry [expr {$want - $width}]
     if {[llength $cells] == 0} continue
 
-    set space [expr {double($usable - $width) / ([llength $cells] + 1)}]
-    set x [expr {$first + $margin}]
-    set offset 0
+    set position [expr {$first + $margin}]
     set origin [lindex [$row getOrigin] 0]
     set y [lindex [$row getOrigin] 1]
-    set step 1
     foreach master $cells {
-      set position [expr {$x + int(round($space * $step)) + $offset}]
       while {[$block findInst "DECAP_[incr index]"] ne "NULL"} {}
       set inst [odb::dbInst_create $block $master "DECAP_$index"]
       $inst setOrient [$row getOrient]
       $inst setLocation [expr {$origin + $position * $site}] $y
       $inst setPlacementStatus LOCKED
-      incr offset [expr {[$master getWidth] / $site}]
-      incr step
+      incr position [expr {[$master getWidth] / $site}]
     }
   }
 

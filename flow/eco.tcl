@@ -1,6 +1,7 @@
 source flow/dfe/setup.tcl
 source flow/libraries.tcl
 source flow/dfe/repair.tcl
+source flow/decap.tcl
 
 read_db $build/5_2_taps.odb
 set block [ord::get_db_block]
@@ -197,7 +198,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# The new cells take free sites. Where that fails, each new cell clears the decap under
+# it where the repair put it and legalization runs again.
+set decap_removed 0
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalization failed ($message), the decap under the new cells goes"
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set box [$inst getBBox]
+    incr decap_removed [clear_decap [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "eco: $decap_removed decap cells removed"
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -235,9 +248,8 @@ check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 filler_placement $fill_cells
 global_connect
 
-# new cells take free sites only, so no decap is removed here
 set output [open $build/reports/5_3_eco_decap.txt w]
-puts $output "decap removed: 0"
+puts $output "decap removed: $decap_removed"
 close $output
 
 write_db $build/5_3_eco.odb
