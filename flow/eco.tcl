@@ -240,7 +240,7 @@ proc place_over_decap {cells} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x0 $row_y
     $inst setPlacementStatus PLACED
-    incr removed [clear_decap $x0 $row_y [expr {$x0 + $sites * $site}] [expr {$row_y + [[$row getBBox] getDY]}]]
+    incr removed [clear_decap $x0 $row_y [expr {$x0 + $sites * $site}] [expr {$row_y + [[$row getBBox] dy]}]]
     set gaps [lreplace $gaps $index $index [list $row $first $position] [list $row [expr {$position + $sites}] $last]]
   }
   return $removed
