@@ -309,7 +309,10 @@ foreach inst [$block getInsts] {
 puts [format "spare cells: legalized, the farthest cell %.1f um from its cluster's point" [dbu_um $spread]]
 
 # The gates, ties and tie nets are kept from the repairs. The flops are left free, since
-# the tree builder stops at a dont_touch flop, and the spare report checks them.
+# the tree builder stops at a dont_touch flop, and the spare report checks them. The
+# supply pins are joined first, because odb refuses any connection on a dont_touch cell
+# and later global_connect calls left 2,266 supply pins of run 33 on no net.
+global_connect
 set_dont_touch [get_cells $gates]
 set_dont_touch [get_cells $ties]
 set_dont_touch [get_nets $tie_nets]

@@ -146,6 +146,7 @@ foreach item $wanted {
     [dbu_um $feed_distance]]
 }
 if {[llength $added]} {
+  global_connect
   set_dont_touch [get_cells $added]
 }
 dict for {clock count} $asked {
