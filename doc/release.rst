@@ -1,6 +1,24 @@
 Releases
 ========
 
+Release 2.1, in progress
+------------------------
+
+Release 2.1 is release 2.0's netlist implemented again from placement with spare cells,
+decap and the clock flow's five known faults closed. It is not made. Run 33 (ec5fd3a)
+stopped in the ECO stage (DPL-0036, decap spread along its gaps), and run 34 (3355b5f),
+from an empty build folder, ended with SIGNOFF FAIL on one antenna violation and a clock
+spread of 0.427 ns against 0.40 ns (``runs/r34_release_2_1_candidate.rst``). The
+antenna violation is fixed in 83229cc and shown on run 34's routed database only; the
+spread has three attempts in ``signoff/pending``. Of the clock flow's faults, the
+in-place check, the SRAM guard of 50 ps and the top level's rule are closed by run 34
+(58 ps of advance room, no top-level wire at the default width); the global-route clock
+calibration is shown on run 31's databases (within 0.043 ns, specification, Parasitics),
+and ``make correlation`` on run 34 read every tap point within 0.083 ns and the mean
+latency 0.106 ns above the extraction at the slow corner, 6 ps over its bar
+(``signoff/pending``). The placed row of ``make correlation`` is left out with its reason. ``runs/signoff.csv``
+keeps release 2.0's figures until release 2.1 is signed off.
+
 Release 2.0
 -----------
 
@@ -205,7 +223,7 @@ signoff THREADS=6``) and passed all six of their steps: the ``signoff`` command 
 in SIGNOFF PASS on both, and the project's own checks passed on both databases. The
 checkout's build folder for release 1.3's database was a copy of run 26's, whose stage
 inputs are unchanged, so its stages were not run again; the ECO's folder started empty.
-The figures are recorded in ``runs/signoff.csv`` under ``dfe`` and ``dfe_blind``.
+The figures were recorded in ``runs/signoff.csv`` under ``dfe`` and ``dfe_blind``; the file now holds the current release's rows only.
 
 Changes from 1.3
 ~~~~~~~~~~~~~~~~

@@ -229,6 +229,14 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 32     run 31's routed database,    final,      +0.725    0           +0.021   --        0      --             ``r32_top_level_rule``
        trims and ECO with the top   extracted
        level's rule given back
+33     ec5fd3a from an empty build  global      +0.484    0           +0.040   0         --     --             ``r33_release_2_1_first``
+       folder (spares, decap)       route
+33     as above                     ECO,        --        --          --       --        --     --             ``r33_release_2_1_first``
+                                    stopped
+                                    (DPL-0036)
+34     3355b5f from an empty build  sign-off,   +0.668    0           +0.033   --        0      1.391          ``r34_release_2_1_candidate``
+       folder                       make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -266,7 +274,8 @@ distribution by region (3aa5df4, and 9ef7b2d and 982bf80 from run 29's placement
 ``r29_region_tree``), and run 31 is release 2.0 from an empty build folder (607d2c3,
 ``r31_release_2_0``). Run 32 is a trial of the trim rounds and the ECO stage on run 31's
 routed database, with the top level's rule given back in the ECO stage
-(``r32_top_level_rule``).
+(``r32_top_level_rule``). Runs 33 and 34 are release 2.1's flow from an empty build folder
+(ec5fd3a and 3355b5f, ``r33_release_2_1_first`` and ``r34_release_2_1_candidate``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9

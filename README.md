@@ -12,8 +12,8 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 ![release 2.0, run 31: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the SRAMs as outlines and the clock's top level in yellow](runs/img/run31_final_units.png)
 
 **Release 2.0 is commit 66487a9, and it is signed off.** Its design and flow files are
-those of commit 607d2c3 (the later commits change documents and `runs/signoff.csv`
-only), on which `make signoff` from a clean clone with an empty build folder at eight threads (run 31)
+those of commit 607d2c3, which it must be built from, since the main line has moved on
+to release 2.1's flow, on which `make signoff` from a clean clone with an empty build folder at eight threads (run 31)
 built the block from synthesis to GDS and gave SIGNOFF PASS with all seven of the
 project's own steps passing; `signoff run signoff/dfe.toml --release` on that database
 passed too (31 checks, `lock` and `record` among them), and `make handoff` built every
@@ -52,22 +52,49 @@ Figures are from run 31 (607d2c3), on the final extracted database of its clean
 | Cells | about 33,000 (size bar 1.5 times) | 42,581 after synthesis | 42,754 | within the size bar |
 | Hand-off | every view built and read back, abstract equal to release 1.4.1's | 47 of 47 checks, abstract equal in outline, 152 pins and 12 obstructions | 47 of 47 | met |
 
+## Release 2.1, in progress
+
+Release 2.1 implements release 2.0's netlist again from placement with spare cells,
+decoupling capacitance and the clock flow's known faults closed (specification, Spare
+cells, Decoupling, Clocking). It is not made yet. Its last clean run, run 34 (3355b5f,
+`runs/r34_release_2_1_candidate.rst`), gave SIGNOFF FAIL on one antenna violation and
+failed the clock spread; every other check of sign-off and seven of the nine own steps
+passed. Figures of run 34 against release 2.0's run 31:
+
+| Target | Bar | Run 34 (3355b5f) | Release 2.0 (run 31) | Status |
+|---|---|---|---|---|
+| Synthesized netlist | unchanged | 42,581 cells, SHA-256 8306097606f2..., equal to run 31's | 42,581 | met |
+| Clock spread, slow / fast | <= 0.40 / 0.25 ns | 0.427 / 0.189 ns | 0.385 / 0.163 ns | missed, `signoff/pending` |
+| `clock_power_mw` | <= 15.88 mW | 11.60 mW | 11.54 mW | met |
+| Stalled power, final and tree stage | <= 15%, <= 10.398 mW | 12.99%, 8.514 mW; 13.55%, 8.781 mW | 13.01%, 8.473 mW | met |
+| SRAM advance | 50 ps inside both windows | 58 ps (lane 2 slow) | 30 ps | met |
+| Top-level wire at the default width | none | 0.0 um on Metal3 to Metal5 | all of it in the GDS (run 32) | met |
+| Spare cells | about 2%, 150 um, tied, leaf room | 868 in 62 clusters (2.04%), farthest register 144.8 um, all tied, every cluster with a leaf | none | met |
+| Decap | as derived, capped, locked, counted | 49,029 cells, 1.620 nF of 2.91 nF derived (capped at half the free sites), all locked | none | met, shortfall stated |
+| Utilization | 52% within a point | 52.57% | 51.80% | met |
+| Sign-off | SIGNOFF PASS, every own check | FAIL (antenna, 1 net); 7 of 9 own steps | PASS | missed |
+| Setup / hold slack | reported | +0.668 / +0.033 ns | +0.730 / +0.020 ns | reported |
+| Mean register latency, slow / fast | reported | 3.298 / 1.360 ns | 3.179 / 1.310 ns | reported |
+| Hold buffers, worst SRAM input slew | reported | 210; 0.583 ns | 180; 0.564 ns | reported |
+| Hand-off | every view read back, abstract equal | 50 of 50, spare list included, abstract equal | 47 of 47 | met |
+| Global-route against extracted clock latency | within 0.10 ns, mean and every tap point | taps within 0.083 ns, mean +0.106 ns slow; within 0.045 ns fast | about 0.48 ns (mean, slow) | missed by 6 ps, `signoff/pending` |
+
+The antenna violation is fixed in 83229cc, shown on run 34's routed database only. The
+spread has three recorded attempts and its cause in `signoff/pending`.
+
 ## Open items
 
-* The SRAM advance is met with little room: lane 1's fast advance is 31 ps inside its
-  window and lane 0's 33 ps.
-* Known weaknesses of release 2.0's clock flow, found after run 31 and not changed in
-  the release (`doc/release.rst`, Known weaknesses): the trim stage's in-place check
-  reads only the last row segment at each height, so a wider master was refused on
-  most rows; the global-route estimate reads the clock latency about 0.48 ns above the
-  extraction; `make correlation`'s row for the placed database times the unbuffered
-  clock net.
 * Release 2.0's GDS draws the clock's top level at the default width. The trim and ECO
   stages release the top-level nets' non-default rule before their routes and never give
   it back, so the final DEF, from which the GDS is streamed, writes those nets without
   the rule, while the extraction from the database, and with it the signed-off timing,
   reads the rule's double width (run 32, `runs/r32_top_level_rule.rst`). Release 2.1's
   flow gives the rule back and draws the top level again in the ECO stage.
+* The kit's extraction rules give a wire the same resistance per micron at every drawn
+  width, so sign-off does not see the lower resistance of the top level's double-width
+  wires (specification, Parasitics).
+* Release 2.1: the clock spread (0.427 ns on run 34) and the antenna fix, which no clean
+  run has shown yet; the fault cases of the new checks were run on trial databases only.
 * Mutants that no test catches, each with its argument, and the other known weaknesses
   of the tests and the flow are listed in `doc/release.rst` (Known weaknesses).
 
@@ -84,7 +111,7 @@ that ends in SIGNOFF PASS counts as signed off.
 ## Use
 
 `build/` holds every result and can be a link to a cache folder. The commands below
-build the main line, which is release 2.0. Release 1.4.1 is built from its own commit
+build the main line, which holds release 2.1's flow, not yet released. Release 1.4.1 is built from its own commit
 with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 
 | Command | Does |
@@ -110,4 +137,4 @@ with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 | `flow/` | Tcl flow on Yosys and OpenROAD, one script per stage; `flow/dfe/` holds the block's settings |
 | `scripts/` | the project's own checks and the power feed points |
 | `signoff/` | the sign-off configuration, locked limits and the list of open items |
-| `runs/` | table of runs, run records, pictures and `signoff.csv` (the last whole sign-off run's figures) |
+| `runs/` | table of runs, run records, pictures and `signoff.csv` (sign-off's recorded figures of release 2.0, run 31) |
