@@ -110,4 +110,4 @@ at the fast one (release 2.0's estimate read 0.48 ns high on the mean).
 Not run on run 34: ``signoff run --release``, the fault cases of the new checks
 (``spare-report-fails``, ``decap-report-fails``, ``clock-report-width-fails``,
 ``scan-shift-fails``, ``handoff-fails``), which were run on the trial databases only,
-and CI on 3355b5f (CI passed on ec5fd3a, 8 of 8).
+and CI on 3355b5f itself (CI passed 8 of 8 with an empty HOME on clean clones of ec5fd3a and of f20ddb7, which adds only the antenna fix and documents).
