@@ -61,7 +61,7 @@ cells, Decoupling, Clocking). It is not made yet. Its last clean run, run 34 (33
 failed the clock spread; every other check of sign-off and seven of the nine own steps
 passed. Figures of run 34 against release 2.0's run 31:
 
-| Target | Bar | Run 34 (3355b5f) | Release 2.0 (run 31) | Status |
+| Target | Bar | Run 34 (3355b5f) | Release 2.0 (run 31, 607d2c3) | Status |
 |---|---|---|---|---|
 | Synthesized netlist | unchanged | 42,581 cells, SHA-256 8306097606f2..., equal to run 31's | 42,581 | met |
 | Clock spread, slow / fast | <= 0.40 / 0.25 ns | 0.427 / 0.189 ns | 0.385 / 0.163 ns | missed, `signoff/pending` |
@@ -80,7 +80,11 @@ passed. Figures of run 34 against release 2.0's run 31:
 | Global-route against extracted clock latency | within 0.10 ns, mean and every tap point | taps within 0.083 ns, mean +0.106 ns slow; within 0.045 ns fast | about 0.48 ns (mean, slow) | missed by 6 ps, `signoff/pending` |
 
 The antenna violation is fixed in 83229cc, shown on run 34's routed database only. The
-spread has three recorded attempts and its cause in `signoff/pending`.
+spread has three recorded attempts and its cause in `signoff/pending`. The derived decap
+figure (2.91 nF) comes from run 31's final netlist (specification, Decoupling), and the
+release 2.0 figure of the global-route estimate from run 31's databases.
+
+![run 34 (3355b5f): the units in colour as above, the spare clusters in brown and the clock's top level in yellow](runs/img/run34_final_units.png)
 
 ## Open items
 
