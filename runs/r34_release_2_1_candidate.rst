@@ -1,10 +1,11 @@
 Run 34: the clean run of 3355b5f
 ================================
 
-Two earlier starts of run 34, of 514dca1 and 93067bf, were stopped within their first
-minutes, each for a fix found on run 33's databases (the ECO stage's fallback over decap
-and then a row height in it), and the third start, of 3355b5f, carried the spare cells'
-supply fix as well. It is the run recorded here.
+Four earlier starts were stopped. Those of d474840 and 93067bf were stopped within five
+minutes for the ECO stage's fallback over decap and then a row height in it. The first
+start of 514dca1 was stopped after 38 minutes, in detailed routing, to free the cores for
+the global-route balance trials of run 33's record, and the second within three minutes
+for the spare cells' supply fix. The start of 3355b5f is the run recorded here.
 
 ``make -k -j2 signoff THREADS=8`` in a clean clone of 3355b5f with an empty build folder,
 from 00:53 to 02:58 (with other runs beside it for part of the time). It is release 2.1's
