@@ -1259,26 +1259,35 @@ Clock trim
 ~~~~~~~~~~
 
 The routed database is extracted and trimmed in rounds before the ECO stage. Each round
-measures every branch's mean register latency at the slow corner and every lane's
-advance at both corners on the extracted parasitics. The branches' target is their
-median latency weighted by their registers, raised where a branch could not come down
-to it by two swaps. The latest branch is not the target here, since after routing it is
-a small one and nearly every other branch would take delay to meet it. A branch more
-than 40 ps from the target takes the one swap of a balancing cell that brings it
-nearest, if that brings it within 40 ps or takes 30 ps off its error, and where no single
-swap does, two cells of its chain change together. Each candidate is timed with the
-changed cells' nets estimated again, as a change from the same nets' estimate before the
-swap, added to the extracted figure. Each lane's register latency after the swaps is
-found in the same way.
+measures every register's clock arrival at both corners and every lane's advance on the
+extracted parasitics. The spread is judged over all registers, so a round looks for the
+window of 0.35 ns, the slow corner's bar less 50 ps, that leaves out the fewest branches,
+and changes only the branches whose registers reach outside it. Such a branch takes the
+change that leaves it least outside the window, and of those the one with the fewest
+steps and then the smallest shift. The candidates are one or two swaps of its balancing
+cells, one new balancing cell at the head of its chain, and a new cell with one swap. A
+change is kept only if it takes at least 10 ps off the branch's distance outside the
+window and keeps the fast corner's spread under 0.22 ns or where it was. Each candidate is
+timed with the changed cells' nets estimated again, as a change from the same nets'
+estimate before the change, added to the extracted figure. Each lane's register latency
+after the changes is found in the same way.
 
-Only masters change, and only where the new master fits in place and the cell stands at
-least 25 um clear of every top-level and tap-point cell, so that no cell moves and the
-incremental route stays local. A master fits in place where the row segment that holds
-the cell has room for the new width, from the cell's origin or from an origin moved
-left by no more than the added width. Filler and decap count as free there, and the
-decap under a wider master is removed before the cell is legalized (Decoupling). The
-Makefile extracts each round's database, and the next round measures it, until a round
-changes nothing or three have run.
+The window replaced a trim towards the branches' median latency weighted by their
+registers. That trim left run 34 at 0.427 ns, because its latest branch (lane 1's
+pipeline, 772 registers behind one sg13g2_dlygate4sd3_1, 0.14 ns above the median) had
+no swap that came nearer the median, while a swap down to sg13g2_dlygate4sd2_1 under a
+new buffer would have brought its registers inside the bar.
+
+A swap keeps the cell in place where the new master fits in its row segment, from the
+cell's origin or from an origin moved left by no more than the added width. Filler and
+decap count as free there, and the decap under a wider master is removed before the cell
+is legalized (Decoupling). A cell within 25 um of a top-level or tap-point cell changes
+only to a master that fits without moving, since a wider master pushed by legalization
+moved cells up to 58 um and gave 591 violations to the incremental route in run 30. A new
+cell goes to the nearest run of free or decap sites, and the decap there is removed. Its
+nets are made again inside the incremental route, which takes only nets made or changed
+while it is open. The Makefile extracts each round's database, and the next round
+measures it, until a round changes nothing or three have run.
 
 A lane whose advance lies within 50 ps of any edge of its two windows chooses its trims
 and buffer again. Every combination is judged at both corners, and the one that leaves

@@ -724,7 +724,11 @@ proc fits_in_place {inst master_name} {
   if {![info exists ::trim_in_place] || !$::trim_in_place} {
     return 1
   }
-  return [expr {[fit_shift $inst $master_name] ne "none"}]
+  set shift [fit_shift $inst $master_name]
+  if {[info exists ::near_top_level] && [dict exists $::near_top_level [$inst getName]]} {
+    return [expr {$shift eq "0"}]
+  }
+  return [expr {$shift ne "none"}]
 }
 
 # a change of master that keeps its place, moved left where the wider master needs it

@@ -179,3 +179,48 @@ proc count_decap {} {
   }
   return [dict create masters $masters cap $cap sites $sites unlocked $unlocked]
 }
+
+# each cell to the nearest run of free or decap sites that holds it, the decap there removed
+proc place_over_decap {cells} {
+  set removed 0
+  foreach inst $cells {
+    $inst setPlacementStatus UNPLACED
+  }
+  set gaps [decap_free_gaps 1]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set best_distance 1e18
+    set index 0
+    foreach gap $gaps {
+      lassign $gap row first last
+      set site [[$row getSite] getWidth]
+      lassign [$row getOrigin] origin row_y
+      set sites [expr {($width + $site - 1) / $site}]
+      if {$last - $first >= $sites} {
+        set position [expr {min(max(($x - $origin) / $site, $first), $last - $sites)}]
+        set distance [expr {abs($origin + $position * $site - $x) + abs($row_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $index $position $sites]
+        }
+      }
+      incr index
+    }
+    if {[llength $best] == 0} {
+      error "eco: no run of free or decap sites for [$inst getName]"
+    }
+    lassign $best index position sites
+    lassign [lindex $gaps $index] row first last
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin row_y
+    set x0 [expr {$origin + $position * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x0 $row_y
+    $inst setPlacementStatus PLACED
+    incr removed [clear_decap $x0 $row_y [expr {$x0 + $sites * $site}] [expr {$row_y + [[$row getBBox] dy]}]]
+    set gaps [lreplace $gaps $index $index [list $row $first $position] [list $row [expr {$position + $sites}] $last]]
+  }
+  return $removed
+}

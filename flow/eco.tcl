@@ -201,51 +201,8 @@ foreach inst [$block getInsts] {
 # The new cells take free sites. Where that fails, each new cell goes to the nearest run
 # of sites that holds nothing but decap, the decap there is removed, and legalization runs
 # again. Removing only the decap under where the repair put each cell was not enough in a
-# trial on run 33's trim database (7 removed, DPL-0036 again).
-proc place_over_decap {cells} {
-  set removed 0
-  foreach inst $cells {
-    $inst setPlacementStatus UNPLACED
-  }
-  set gaps [decap_free_gaps 1]
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set best {}
-    set best_distance 1e18
-    set index 0
-    foreach gap $gaps {
-      lassign $gap row first last
-      set site [[$row getSite] getWidth]
-      lassign [$row getOrigin] origin row_y
-      set sites [expr {($width + $site - 1) / $site}]
-      if {$last - $first >= $sites} {
-        set position [expr {min(max(($x - $origin) / $site, $first), $last - $sites)}]
-        set distance [expr {abs($origin + $position * $site - $x) + abs($row_y - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best [list $index $position $sites]
-        }
-      }
-      incr index
-    }
-    if {[llength $best] == 0} {
-      error "eco: no run of free or decap sites for [$inst getName]"
-    }
-    lassign $best index position sites
-    lassign [lindex $gaps $index] row first last
-    set site [[$row getSite] getWidth]
-    lassign [$row getOrigin] origin row_y
-    set x0 [expr {$origin + $position * $site}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x0 $row_y
-    $inst setPlacementStatus PLACED
-    incr removed [clear_decap $x0 $row_y [expr {$x0 + $sites * $site}] [expr {$row_y + [[$row getBBox] dy]}]]
-    set gaps [lreplace $gaps $index $index [list $row $first $position] [list $row [expr {$position + $sites}] $last]]
-  }
-  return $removed
-}
-
+# trial on run 33's trim database (7 removed, DPL-0036 again). place_over_decap is in the
+# decap procedures, since the trim stage places its new cells with it too.
 set decap_removed 0
 if {[catch {detailed_placement} message]} {
   set new_cells [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
