@@ -1850,6 +1850,49 @@ is the arrival at the input of its ``clock_tap_<region>`` cell. The SRAM advance
 0.995, 0.986 and 1.031 ns at the slow corner after the calibration, against 0.985, 0.985
 and 1.051 ns extracted.
 
+Nets of the top-level rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's top-level rule widens Metal3 as well, so the top level has double width and
+spacing over its whole routed length. On run 34 the estimate above read the clock latency
+0.106 ns above the extraction at the slow corner, 0.075 to 0.083 ns of it at the tap
+points. The error built up net by net along the top level, whose seven nets were estimated
+at 733 fF against 590 fF extracted (nominal corner) and at a resistance within 7% of the
+extraction. These nets extract at 0.108 fF/um of routed length on Metal3 and on Metal4
+alike, where a default-width Metal3 clock wire has 0.133 fF/um. Below the tap points the
+error grew by 0.027 ns, against 0.019 ns on run 31, and the difference lies in the tap
+cells, whose input slew follows the top level's capacitance. The tree builder's nets kept
+run 31's ratios of estimate to extraction (capacitance 0.98 against 0.97, resistance 1.27
+against 1.28), so the spare cells and decap add no error of their own.
+
+The estimator has one capacitance per layer for every net. After the global-route estimate,
+each net of the top-level rule is therefore estimated again alone on a Steiner tree, with
+the kit's 0.44 ohm/um and with 0.109 fF/um, run 34's extracted capacitance of these nets
+over their 5,438 um of tree. The estimator adds the vias at the pins. A top-level net
+estimated alone after a cell swap takes the same figures. On run 34 (clock arrival in ns,
+error as estimate less extraction):
+
+==========  =========  =======  =======  =========  =======  =======
+Point       Slow,      Error    Error    Fast,      Error    Error
+            extracted  before   after    extracted  before   after
+==========  =========  =======  =======  =========  =======  =======
+mean        3.325      +0.106   +0.014   1.371      +0.045   -0.005
+band        0.802      +0.077   -0.010   0.355      +0.035   -0.011
+hub         0.686      +0.083   +0.005   0.308      +0.036   -0.006
+lane0       0.800      +0.075   -0.012   0.357      +0.034   -0.012
+lane1       0.811      +0.076   -0.012   0.361      +0.035   -0.012
+lane2       0.687      +0.083   +0.006   0.308      +0.037   -0.005
+notch       0.795      +0.075   -0.011   0.353      +0.034   -0.012
+west        0.684      +0.080   +0.003   0.306      +0.034   -0.007
+==========  =========  =======  =======  =========  =======  =======
+
+Run 31's top level had 2,785 um of default-width Metal3, which the same figures take as
+double-spaced, so its estimate now reads low: the mean by 0.046 ns and the tap points by
+0.041 to 0.062 ns at the slow corner, and by 0.034 ns and 0.024 to 0.035 ns at the fast
+corner. On run 34's tree database the balancing ends 0.162 ns off at its worst branch, as
+before, and the SRAM clock choice takes the same cells at the same advance. Its target
+falls from 3.385 to 3.298 ns.
+
 ``make correlation`` writes the table of the tree stage (placement estimate), the
 global-route stage (the platform's estimate as ``5_1_grt`` and the clock-tree steps' as
 ``5_1_grt_clock``) and the routed stage (extracted), at both corners, with the mean

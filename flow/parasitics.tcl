@@ -89,6 +89,14 @@ set clock_layer_rc {
 # SRAM clock nets gave
 set clock_tree_rc {1.5e-3 1.46e-4}
 
+# The estimator takes one capacitance per layer for every net, and its layer figures fit the
+# clock nets at the default width. Double width and spacing extract at 0.108 fF/um on Metal3
+# and Metal4 alike (run 34), against 0.133 fF/um for a default-width Metal3 clock wire, so
+# the nets of the top-level rule are estimated again alone, per micron of their Steiner
+# tree, with the kit's resistance. The estimator adds the vias at the pins.
+set clock_top_rule clock_top
+set clock_top_rc {0.44e-3 1.09e-4}
+
 proc set_clock_layer_rc {} {
   global corner_cap_scale clock_layer_rc via_resistance
   foreach corner {slow fast} {
@@ -100,6 +108,16 @@ proc set_clock_layer_rc {} {
       set_layer_rc -corner $corner -via $via -resistance [expr {[dict get $via_resistance $via] * 1e-3}]
     }
   }
+}
+
+proc estimate_clock_net {net rc} {
+  global corner_cap_scale
+  lassign $rc resistance capacitance
+  foreach corner {slow fast} {
+    set_wire_rc -corner $corner -clock -resistance $resistance \
+      -capacitance [expr {$capacitance * $corner_cap_scale($corner)}]
+  }
+  est::estimate_parasitic_net $net
 }
 
 proc clock_nets {} {
@@ -127,6 +145,11 @@ proc estimate_stage_parasitics {source} {
   }
   set_clock_layer_rc
   estimate_parasitics -global_routing
+  foreach {net rule} $rules {
+    if {[$rule getName] eq $::clock_top_rule} {
+      estimate_clock_net [sta::find_net [$net getName]] $::clock_top_rc
+    }
+  }
   set_estimate_rc
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
@@ -135,19 +158,22 @@ proc estimate_stage_parasitics {source} {
 
 # One net after a cell swap. The estimator builds a Steiner tree for a single net, even
 # after a global-route estimate, so a clock net then gets the clock figures per micron of
-# tree.
+# tree, those of the top-level rule on its own nets.
 proc estimate_net_parasitics {net} {
-  global corner_cap_scale clock_tree_rc
+  global clock_tree_rc clock_top_rc clock_top_rule
+  set db_net [sta::sta_to_db_net $net]
   if {![info exists ::estimate_source] || $::estimate_source ne "-global_routing" \
-    || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    || [$db_net getSigType] ne "CLOCK"} {
     est::estimate_parasitic_net $net
     return
   }
-  lassign $clock_tree_rc resistance capacitance
-  foreach corner {slow fast} {
-    set_wire_rc -corner $corner -clock -resistance $resistance \
-      -capacitance [expr {$capacitance * $corner_cap_scale($corner)}]
+  set rule [$db_net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $clock_top_rule} {
+    $db_net setNonDefaultRule NULL
+    estimate_clock_net $net $clock_top_rc
+    $db_net setNonDefaultRule $rule
+  } else {
+    estimate_clock_net $net $clock_tree_rc
   }
-  est::estimate_parasitic_net $net
   set_estimate_rc
 }
