@@ -237,6 +237,8 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 34     3355b5f from an empty build  sign-off,   +0.668    0           +0.033   --        0      1.391          ``r34_release_2_1_candidate``
        folder                       make
                                     signoff
+35     run 34's routed database,    ECO,        --        --          --       --        0      --             ``r35_trim_window``
+       trim by window (322f1bf)     extracted
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -275,7 +277,8 @@ distribution by region (3aa5df4, and 9ef7b2d and 982bf80 from run 29's placement
 ``r31_release_2_0``). Run 32 is a trial of the trim rounds and the ECO stage on run 31's
 routed database, with the top level's rule given back in the ECO stage
 (``r32_top_level_rule``). Runs 33 and 34 are release 2.1's flow from an empty build folder
-(ec5fd3a and 3355b5f, ``r33_release_2_1_first`` and ``r34_release_2_1_candidate``).
+(ec5fd3a and 3355b5f, ``r33_release_2_1_first`` and ``r34_release_2_1_candidate``). Run 35
+is a trial of the trim by window on run 34's routed database (``r35_trim_window``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9
