@@ -23,9 +23,13 @@ meet one target. The trim now places a window of 0.35 ns where it leaves out the
 branches and moves only those outside it, with one new balancing cell at the head of a
 chain as a finer step (commit 322f1bf; specification, Clock trim).
 
-The trial ran ``flow/clock_trim.tcl`` of 322f1bf from run 34's ``5_route.odb`` at four and
-then three threads, with the extraction, the ECO stage and the clock report after it, by
-hand in a folder of its own. The route database is run 34's, so its one antenna violation
+The trial ran the trim from run 34's ``5_route.odb`` at four and then three threads, with
+the extraction, the ECO stage and the clock report after it, by hand in a folder of its
+own. Round 1 ran the working copy of ``flow/clock_trim.tcl`` just before 322f1bf, which
+read a fast-corner shift from the early arrival without scaling it to the late one. Round 2,
+the ECO stage and the clock report ran 322f1bf. Run 36's first round, with 322f1bf on a
+routed database whose clock equals run 34's, chose the same 12 changes with fast
+predictions 4 to 13 ps larger. The route database is run 34's, so its one antenna violation
 (net11197) is still there; 83229cc removes it in the route stage.
 
 Round 1 changed nine branches and two lanes (12 cells, 2 decap removed), and its
