@@ -353,7 +353,8 @@ if {[llength $changed]} {
     }
   }
   close_incremental_route $build/reports/5_2_clock_trim_drc_$round.rpt
-  check_antennas -report_file $build/reports/5_2_clock_trim_antennas_$round.rpt
+  incr decap_removed [mend_antennas $build/reports/5_2_clock_trim_antennas_$round.rpt \
+    $build/reports/5_2_clock_trim_drc_$round.rpt antenna_trim_${round}]
   filler_placement $fill_cells
   global_connect
 }

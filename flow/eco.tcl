@@ -241,10 +241,15 @@ close $listing
 
 close_incremental_route $build/reports/5_3_eco_drc.rpt
 
-# Rerouted nets can break the antenna rules again, but they are only reported here. On
-# run 8, repair_antennas left guides marked congested, since the restored routes overfill
-# global-route edges, and detailed_route then stopped at DRT-0352.
-check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+# A pin that breaks an antenna rule gets a diode in a second route. The top level keeps the
+# wires that the route above drew with its rule, and its rule is lifted for that route,
+# since a route after another with the rule on tore a top-level net open (DRT-0206). The
+# clock report counts any top-level wire that comes out at the default width.
+if {[check_antennas -report_file $build/reports/5_3_eco_antennas.rpt]} {
+  release_top_level_rule
+  incr decap_removed [mend_antennas $build/reports/5_3_eco_antennas.rpt $build/reports/5_3_eco_drc.rpt antenna_eco]
+  restore_top_level_rule
+}
 filler_placement $fill_cells
 global_connect
 
