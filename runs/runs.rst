@@ -239,6 +239,12 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
                                     signoff
 35     run 34's routed database,    ECO,        --        --          --       --        0      --             ``r35_trim_window``
        trim by window (322f1bf)     extracted
+36     322f1bf from an empty build  sign-off,   +0.474    0           +0.030   --        0      1.391          ``r36_trim_new_cell_antenna``
+       folder                       make
+                                    signoff
+37     21185c9 from an empty build  sign-off,   +0.693    0           +0.031   --        0      1.391          ``r36_trim_new_cell_antenna``
+       folder, seven threads        make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -278,7 +284,8 @@ distribution by region (3aa5df4, and 9ef7b2d and 982bf80 from run 29's placement
 routed database, with the top level's rule given back in the ECO stage
 (``r32_top_level_rule``). Runs 33 and 34 are release 2.1's flow from an empty build folder
 (ec5fd3a and 3355b5f, ``r33_release_2_1_first`` and ``r34_release_2_1_candidate``). Run 35
-is a trial of the trim by window on run 34's routed database (``r35_trim_window``).
+is a trial of the trim by window on run 34's routed database (``r35_trim_window``), and
+runs 36 and 37 are 322f1bf and 21185c9 from an empty build folder (``r36_trim_new_cell_antenna``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9
