@@ -478,7 +478,7 @@ each row states.
        stated share of the free sites.
      - The decap count on the final database against the route stage's, and the
        frozen check of the next metal-only change.
-     - open in part: run 34 shows 49,032 decap cells LOCKED before detailed routing, 49,029 on the final database (3 removed under wider trim masters), 49.3% of the free sites; the frozen check of a metal-only change is not yet run
+     - open in part: run 38 shows 49,009 decap cells LOCKED before detailed routing and 49,005 on the final database (4 removed by the trim rounds for new cells and a diode), 49.3% of the free sites; no metal-only change has been made on release 2.1's base, so its frozen check has not run
    * - 29
      - A full-load cycle draws about 395 pC (65.1 mW at 1.2 V and 137.5 MHz). Holding
        that to a 10% droop needs 3.3 nF and to 5% 6.6 nF, while about 1.2 mm2 of free
@@ -489,7 +489,7 @@ each row states.
        capacitance, caps the decap at a share of the free sites and states any
        shortfall.
      - The specification's derivation and the decap total of the final database.
-     - closed by the specification (Decoupling) and run 34: 1.620 nF on the final database against 2.91 nF derived, the shortfall stated
+     - closed by the specification (Decoupling) and runs 34 and 38: 1.619 nF on run 38's final database against 2.91 nF derived, the shortfall stated
    * - 30
      - The fallback for the top level's wire rule, leaving the nets untouched, is the
        case that had already failed: on run 30 an incremental route with nothing
@@ -500,7 +500,7 @@ each row states.
        through three trim rounds and the ECO stage before it enters the flow.
      - The clock report's count of top-level wire at the default width on the final
        database, and the trial's record.
-     - closed by run 32 (trial through three trim rounds and the ECO stage) and run 34: every top-level net written with its rule, 0.0 um at the default width on Metal3 to Metal5
+     - closed by run 32 (trial through three trim rounds and the ECO stage) and runs 34 and 38: every top-level net written with its rule, 0.0 um at the default width on Metal3 to Metal5
    * - 31
      - Spare flops fail the project's own checks. The scan-shift check fails on a scan
        flop on no chain, and the kit's only flop with set and reset is a scan flop. The
@@ -513,7 +513,7 @@ each row states.
        which one such flop is left off the list.
      - The scan-shift step and ``make handoff`` on the final database, and their fault
        cases.
-     - open: on run 34 the scan shift passed with the 124 listed spare flops left out and make handoff passed 50 of 50; the fault cases were run on trial databases only
+     - closed by run 38: the scan shift passed with the 124 listed spare flops left out, make handoff passed 50 of 50, and on run 38's database scan-shift-fails and handoff-fails failed as required with spare_0_flop left off the list
    * - 32
      - Run 31 read the mean clock latency 0.48 ns high at global route and the tap
        points 0.33 ns high, so 0.12 to 0.15 ns lies in the default-width nets below the
@@ -521,7 +521,7 @@ each row states.
      - minor
      - The estimate below the taps is calibrated against run 31's extraction as well.
      - ``make correlation``, mean and every tap point within 0.10 ns at both corners.
-     - open: make correlation on run 34 reads every tap point within 0.083 ns, the mean 0.106 ns high at the slow corner
+     - closed by runs 37 and 38: make correlation reads the mean within 0.012 ns and every tap point within 0.018 ns of the extraction at both corners, after the top-level rule's nets were estimated alone (specification, Parasitics); run 34 had read the mean 0.106 ns high
    * - 33
      - The slow-to-fast ratio of the SRAM advance ranged from 2.52 to 2.74 over runs 29
        to 31. At 2.74 the band that keeps 50 ps at all four edges shrinks to about
@@ -530,14 +530,14 @@ each row states.
      - Both corners are judged directly, the trim's and the clock report's guards are
        raised to 50 ps, and the trim cell's kind is chosen with the ratio in view.
      - The clock report on the final database.
-     - closed by run 34: every lane at least 58 ps inside both windows at both corners
+     - closed by runs 34 and 38: every lane at least 52 ps inside both windows at both corners on run 38 (lane 2, 1.097 ns slow)
    * - 34
      - The register file's reset values are ``cfg_clk`` registers, the likeliest late
        change, and the clock leaf room was kept on ``core_clk`` only.
      - minor
      - The clusters in the register file's arm keep ``cfg_clk`` leaf room too.
      - The spare report.
-     - closed by run 34: the spare report finds a cfg_clk leaf with room or a leaf buffer for each of the 3 clusters near the register file
+     - closed by runs 34 and 38: the spare report finds a cfg_clk leaf with room or a leaf buffer for each of the 3 clusters near the register file
    * - 35
      - The spare mix had no delay cell. A hold miss of 0.1 to 0.15 ns at a spare flop at
        the fast corner needs three or four buffers of one cluster, against one delay
@@ -545,7 +545,7 @@ each row states.
      - minor
      - A delay cell in the mix.
      - The spare report's count by kind.
-     - closed by run 34: the spare report counts one sg13g2_dlygate4sd3_1 in each of the 62 clusters
+     - closed by runs 34 and 38: the spare report counts one sg13g2_dlygate4sd3_1 in each of the 62 clusters
    * - 36
      - About 2% of the cells and a reach of 150 um do not fit a square lattice, which
        needs about 89 clusters (about 2.7% of the cells and 0.87 point of utilization,
@@ -553,4 +553,4 @@ each row states.
      - minor
      - The specification states the lattice, the count and the area.
      - The spare report and the utilization check.
-     - closed by the specification (Spare cells) and run 34: 62 clusters, 2.04% of the synthesized cells, farthest register 144.8 um, utilization 52.57%
+     - closed by the specification (Spare cells) and runs 34 and 38: 62 clusters, 2.04% of the synthesized cells, farthest register 144.8 um, utilization 52.56% on run 38

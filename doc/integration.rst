@@ -4,15 +4,16 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. The views of release 2.0 come from run 31's final
-database (``make signoff`` of 607d2c3 from an empty build folder), built again from
-synthesis with a new clock distribution. The outline, pins, pin order, obstructions,
-SRAM placement, power grid and constraints are release 1.4.1's, and ``make handoff``
-compares the abstract with release 1.4.1's (outline, 152 pins and 12 obstructions
-equal). The netlist, parasitics and timing models are new; the top must take them
-again, and the figures below are run 31's unless a line names another run. Release
-1.4.1 is built from its own commit (Releases, Building release 1.4.1). The README lists
-what stays open.
+in the block's northeast notch. The views of release 2.1 come from run 38's final
+database (``make signoff`` of 0df7fd6 from an empty build folder). Release 2.1 is release
+2.0's netlist implemented again from placement with spare cells and decap. The outline,
+pins, pin order, obstructions, SRAM placement, power grid and constraints are release
+1.4.1's, and ``make handoff`` compares the abstract with release 1.4.1's (outline, 152
+pins and 12 obstructions equal), which release 2.0's also equals. The netlist,
+parasitics and timing models are new; the top must take them again, and the figures
+below are run 38's unless a line names another run. Releases 2.0 and 1.4.1 are built
+from their own commits (Releases, Building release 1.4.1). The README lists what stays
+open.
 The pin positions are run 9's, and the floorplan has not changed since.
 
 Outline and notch
@@ -142,17 +143,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 31 the block's own drop from the feed points was at most 0.091% (1.1 mV), against
-0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop of the chip's grid
-down to the feed points adds to it, so the chip's budget for the path from its bumps to
-the block is the 3% per rail of the specification less the block's share, which leaves
-at least 2.90% on each rail with run 31's figure.
+In run 38 the block's own drop from the feed points was at most 0.134% (1.6 mV), against
+0.091% in run 31 and 0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop
+of the chip's grid down to the feed points adds to it, so the chip's budget for the path
+from its bumps to the block is the 3% per rail of the specification less the block's
+share, which leaves at least 2.86% on each rail with run 38's figure.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 31)  Limit         Left for the chip
+Rail        Block (run 38)  Limit         Left for the chip
 ==========  ==============  ============  ==================
-``VDD``     <= 0.091%       3%            >= 2.90%
-``VSS``     <= 0.091%       3%            >= 2.90%
+``VDD``     <= 0.134%       3%            >= 2.86%
+``VSS``     <= 0.134%       3%            >= 2.86%
 ==========  ==============  ============  ==================
 
 Resets
@@ -192,16 +193,17 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 31)
+Chain  Clock port   Input            Output            Flops (run 38)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
 6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   796
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   59
 =====  ===========  ===============  ================  ==============
 
-Release 2.0 stitches its chains again from its own placement, with the same lengths as
-release 1.4.1 (run 31's scan shift: 799 x 6, 796 and 59 flops). A tester's patterns for
-release 1.4.1 must be generated again for release 2.0's netlist.
+Releases 2.0 and 2.1 stitch their chains again from their own placement, with the same
+lengths as release 1.4.1 (run 38's scan shift: 799 x 6, 796 and 59 flops, with the 124
+spare flops on no chain). A tester's patterns must be generated again for release 2.1's
+netlist.
 
 ============  =============  ===========  ======================================
 Operation     ``test_mode``  ``scan_en``  Effect
@@ -240,8 +242,8 @@ Spare cells
 -----------
 
 The base layers carry clusters of spare cells for a metal-only change after tapeout
-(specification, Spare cells). A trial on run 31's placement gave 61 clusters, and the
-release run will give the final count. Every register lies within 150 um of the middle
+(specification, Spare cells). Run 38 has 62 clusters, 868 spare cells and 372 tie
+cells, and the farthest register lies 144.8 um from a cluster. Every register lies within 150 um of the middle
 of a cluster, and each cluster holds the same 14 spares, from an inverter to a flop with
 set and reset. ``dfe_spares.txt`` lists every spare cell, tie cell and leaf buffer with
 its master, cluster and placement origin.
@@ -278,8 +280,9 @@ filler. A metal-only change cuts and draws metal and removes neither fill nor de
 the base layers stay as taped out. A change that needs a new cell belongs to a new base:
 the cell then goes on filler where it can, and removes only the decap that it overlaps.
 
-The decap is short of the figure that the specification derives for a 60 mV droop on
-VDD at a clock edge, as stated there, so the chip's own decoupling near the block counts.
+Run 38 holds 49,005 decap cells, 1.619 nF. That is short of the 2.91 nF that the
+specification derives for a 60 mV droop on VDD at a clock edge, as stated there, so the
+chip's own decoupling near the block counts.
 
 Views
 -----

@@ -1,23 +1,73 @@
 Releases
 ========
 
-Release 2.1, in progress
-------------------------
+Release 2.1
+-----------
 
-Release 2.1 is release 2.0's netlist implemented again from placement with spare cells,
-decap and the clock flow's five known faults closed. It is not made. Run 33 (ec5fd3a)
-stopped in the ECO stage (DPL-0036, decap spread along its gaps), and run 34 (3355b5f),
-from an empty build folder, ended with SIGNOFF FAIL on one antenna violation and a clock
-spread of 0.427 ns against 0.40 ns (``runs/r34_release_2_1_candidate.rst``). The
-antenna violation is fixed in 83229cc and shown on run 34's routed database only; the
-spread has three attempts in ``signoff/pending``. Of the clock flow's faults, the
-in-place check, the SRAM guard of 50 ps and the top level's rule are closed by run 34
-(58 ps of advance room, no top-level wire at the default width); the global-route clock
-calibration is shown on run 31's databases (within 0.043 ns, specification, Parasitics),
-and ``make correlation`` on run 34 read every tap point within 0.083 ns and the mean
-latency 0.106 ns above the extraction at the slow corner, 6 ps over its bar
-(``signoff/pending``). The placed row of ``make correlation`` is left out with its reason. ``runs/signoff.csv``
-keeps release 2.0's figures until release 2.1 is signed off.
+Release 2.1 of ``dfe`` is signed off. It is release 2.0's netlist implemented
+again from placement with spare cells, decap and the clock flow's five known faults
+closed. Its flow and design files are those of 0df7fd6; the commits after it change
+``signoff/pending``, ``runs/signoff.csv`` and documents only.
+
+What changed against release 2.0:
+
+* Spare cells: 62 clusters of 14 cells on a staggered lattice over every standard-cell
+  region, placed after scan stitching, every input on a tie cell of its own cluster, and
+  a clock leaf with room or an own leaf buffer for each cluster on ``core_clk`` and, in
+  the register file's arm, on ``cfg_clk`` (specification, Spare cells). The spare list
+  is a hand-off view, and the scan-shift and unclocked-register checks leave out exactly
+  the listed spare flops.
+* Decap: inserted before detailed routing and LOCKED, capped at half the free sites, and
+  removed later only where a new or wider cell or a diode needs the sites
+  (specification, Decoupling).
+* The clock flow: the trim's fit check reads every row segment of a height; the SRAM
+  guard is 50 ps; the ECO stage gives the top level its rule back and draws it again;
+  the clock report counts top-level wire at the default width; the global-route clock
+  estimate is calibrated, with the top-level rule's nets estimated alone
+  (specification, Parasitics); ``make correlation`` runs on stage hashes.
+* The trim places a window of 0.35 ns over the registers' arrivals and moves only the
+  branches outside it, by swaps or by one new balancing cell (322f1bf,
+  ``runs/r35_trim_window.rst``), where the median trim had left run 34 at 0.427 ns.
+* The trim and ECO stages give a pin that breaks an antenna rule after their route a
+  diode and route its net again (0df7fd6, ``runs/r36_trim_new_cell_antenna.rst``).
+
+Run 38, ``make -k -j2 signoff THREADS=8`` in a clean clone of 0df7fd6 with an empty build
+folder (``runs/r38_release_2_1.rst``), stopped after 1 hour 43 minutes in its sign-off
+command, whose antenna check failed on the stale row of ``signoff/pending`` alone. ``make signoff``
+of 2650905, which removes the row, on run 38's folder ran no stage and gave:
+
+* SIGNOFF PASS, 29 checks (``lock`` not applicable in a clone outside the workplace's
+  locked copy); ``signoff: 9 passed, 0 failed`` for the command, scan shift, four-state,
+  stalled power on the final database and at the tree stage, utilization, the clock
+  report, the decap report and the spare report.
+* ``signoff run signoff/dfe.toml --release`` on that database from the main checkout with
+  its own ``--out``, at b09ee9e: SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among them.
+* ``make handoff``: 50 of 50 read-back checks, the spare list among the views; the
+  abstract equals release 1.4.1's, and so release 2.0's, in outline, 152 pins and 12
+  obstructions.
+* ``make correlation``: PASS at both corners, every tap point within 0.018 ns and the
+  mean within 0.012 ns of the extraction.
+
+Figures of run 38 against run 31: clock spread 0.335 / 0.163 ns against 0.385 / 0.163
+ns, SRAM advance room 52 ps (lane 2 slow) against 31 ps, ``clock_power_mw`` 11.60 mW
+against 11.54 mW, stalled power 13.00% (8.509 mW) and 13.55% (8.781 mW) at the tree stage
+against 13.01% and 13.55%, utilization 52.56% against 51.80%, setup +0.695 ns against
++0.730 ns, hold +0.030 ns against +0.020 ns, mean register latency 3.306 / 1.363 ns
+against 3.179 / 1.310 ns, 171 hold buffers against 180, worst SRAM input slew 0.581 ns
+against 0.564 ns, 443 balancing cells against 431, IR drop 0.134% against 0.091%. No
+top-level wire is drawn at the default width. The synthesized netlist is release 2.0's
+(42,581 cells, SHA-256 8306097606f2...).
+
+Runs 33, 34, 36 and 37 were earlier clean runs of release 2.1's flow, and run 35 a trial
+(``runs/runs.rst``). On run 38's database each check failed on its bad input as
+required: ``spare-report-fails``, ``decap-report-fails``, ``clock-report-fails``,
+``clock-report-width-fails``, ``scan-shift-fails`` (the spare flop left off the list
+among its cases), ``handoff-fails`` (the unclocked-register case among them) and
+``correlation-fails``.
+
+Rows 28 to 36 of ``doc/design_review.rst`` (the review of release 2.1's plan) are closed
+by runs 34 to 38, each with the figure that shows it, except row 28, which stays open in
+part until a metal-only change on release 2.1's base runs its frozen check.
 
 Release 2.0
 -----------
@@ -78,6 +128,38 @@ Release bars
 with its own output folder, at 6d58a53, the commit that records run 31's figures: SIGNOFF PASS,
 31 checks passed (``lock`` and ``record`` among them, ``record`` against run 31's
 ``runs/signoff.csv``); frozen, levels and faults were not applicable.
+
+Open in 2.0
+~~~~~~~~~~~
+
+Found after run 31 and not changed in release 2.0, so that the release's flow files
+stay those that run 31 ran. Release 2.1 closes each of them:
+
+* The trim stage's in-place check (``fit_shift`` in ``flow/clock_regions.tcl``) keeps
+  one row span for each height, the last one read, while the L-shaped core and the
+  SRAMs split most heights into several rows. So a master wider than the cell it
+  replaces was refused on most rows: in run 31, lane 1's SRAM clock could not take a
+  wider trim or buffer and kept 30 ps of predicted room (31 ps on the final
+  database), and branches that needed a wider delay cell kept their error. A probe on
+  run 31's routed database showed it (the buffer's row at y = 362.88 um read as the
+  span 1,970.88 to 2,090.40 um).
+* The global-route estimate reads the mean clock latency about 0.48 ns above the
+  extraction and the tap points about 0.33 ns above it, since it does not know the top
+  level's double-width wires. The balancing at global route is therefore coarse, and
+  the trim rounds on the extraction set the branches. The estimate's clock factors
+  were not calibrated again for this tree.
+* ``make correlation``'s row for the placed database times the unbuffered clock net and
+  says nothing about the tree, and run 31's correlation figures were taken by hand on
+  run 30's databases.
+* The SRAM advance is met with 31 ps (lane 1) and 33 ps (lane 0) of room at the fast
+  corner's lower edge.
+* A piece of a top-level net that the trim or ECO stage's router redraws takes the
+  default width and spacing, since the rule is released before those routes.
+* Worse, a net without its rule is written to the DEF without it, and the GDS is
+  streamed from the DEF, so release 2.0's GDS draws every top-level wire at the default
+  width (0.20 um for the Metal4 trunk of ``clock_top_net_1``), while the extraction
+  from the database read the rule's 0.40 um, and the signed-off timing with it. Found
+  by run 32 (``runs/r32_top_level_rule.rst``), after the release.
 
 Design review
 ~~~~~~~~~~~~~
@@ -568,37 +650,23 @@ Known weaknesses
 This list holds what the tests, the checks and the flow leave open for the current
 release. Each item stays here until a test or a run closes it.
 
-Clock flow of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Layout and flow of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Found after run 31 and not changed in release 2.0, so that the release's flow files
-stay those that run 31 ran:
-
-* The trim stage's in-place check (``fit_shift`` in ``flow/clock_regions.tcl``) keeps
-  one row span for each height, the last one read, while the L-shaped core and the
-  SRAMs split most heights into several rows. So a master wider than the cell it
-  replaces was refused on most rows: in run 31, lane 1's SRAM clock could not take a
-  wider trim or buffer and kept 30 ps of predicted room (31 ps on the final
-  database), and branches that needed a wider delay cell kept their error. A probe on
-  run 31's routed database showed it (the buffer's row at y = 362.88 um read as the
-  span 1,970.88 to 2,090.40 um).
-* The global-route estimate reads the mean clock latency about 0.48 ns above the
-  extraction and the tap points about 0.33 ns above it, since it does not know the top
-  level's double-width wires. The balancing at global route is therefore coarse, and
-  the trim rounds on the extraction set the branches. The estimate's clock factors
-  were not calibrated again for this tree.
-* ``make correlation``'s row for the placed database times the unbuffered clock net and
-  says nothing about the tree, and run 31's correlation figures were taken by hand on
-  run 30's databases.
-* The SRAM advance is met with 31 ps (lane 1) and 33 ps (lane 0) of room at the fast
-  corner's lower edge.
-* A piece of a top-level net that the trim or ECO stage's router redraws takes the
-  default width and spacing, since the rule is released before those routes.
-* Worse, a net without its rule is written to the DEF without it, and the GDS is
-  streamed from the DEF, so release 2.0's GDS draws every top-level wire at the default
-  width (0.20 um for the Metal4 trunk of ``clock_top_net_1``), while the extraction
-  from the database read the rule's 0.40 um, and the signed-off timing with it. Found
-  by run 32 (``runs/r32_top_level_rule.rst``), after the release.
+* The SRAM advance keeps 52 ps of room on lane 2 at the slow corner's upper edge
+  (1.097 ns against 1.15 ns), 2 ps over the guard.
+* The decap is 1.619 nF against the 2.91 nF derived, capped at half the free sites, so
+  the burst's droop is about 8% of VDD against the 5% that the block allows; the chip's
+  supply and decap must carry the rest (specification, Decoupling).
+* The frozen check of a metal-only change on release 2.1's base, which shows that no
+  decap or fill is removed, has not run, since no such change has been made.
+* The ECO stage's antenna mend, with the top level's rule lifted for its route, has not
+  run in any run: no ECO route has left a violation since it was written. The trim
+  stage's mend ran in run 38 and in a trial on run 37's database.
+* The nets that a mend routes again are not on the round's list for the net growth
+  check.
+* The trim times each candidate's fast-corner shift from the early arrival, scaled by the
+  branch's own ratio of late to early arrival, not from a fast-corner report of each pin.
 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

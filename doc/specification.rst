@@ -1450,23 +1450,25 @@ Figures
 ~~~~~~~
 
 From a trial on run 31's global placement, through the placement, tree and global-route
-stages. The release run will give the final figures.
+stages, and from the final database of run 38, release 2.1's run.
 
-============================================  ===========================================
-Quantity                                      Trial on run 31's placement
-============================================  ===========================================
-clusters                                      61, none added for a register out of reach
-spare cells                                   854, 2.01% of the 42,581 synthesized cells
-tie cells                                     305 ``sg13g2_tielo``, 61 ``sg13g2_tiehi``
-area of spare and tie cells                   18,373 um2, 301 um2 a cluster
-utilization added, tree stage                 0.70 point (51.15% in run 31, 51.85% with
-                                              spares and leaf buffers)
-farthest register from a cluster              144.8 um, tree stage and global route
-legalizer's displacement, placement stage     2.8 um mean (2.7 without spares), largest
-                                              159.6 um as without spares
-farthest spare cell from its cluster's point  39.0 um after legalization
-spare report, tree stage and global route     every check passes, placement legal
-============================================  ===========================================
+============================================  ===============================  =====================
+Quantity                                      Trial on run 31's placement      Run 38, final
+============================================  ===============================  =====================
+clusters                                      61, none added for a register    62, none added
+                                              out of reach
+spare cells                                   854, 2.01% of the 42,581         868, 2.04%
+                                              synthesized cells
+tie cells                                     305 ``sg13g2_tielo``, 61         310 and 62
+                                              ``sg13g2_tiehi``
+area of spare and tie cells                   18,373 um2, 301 um2 a cluster    18,828 um2
+utilization added                             0.70 point at the tree stage     0.71 point
+farthest register from a cluster              144.8 um                         144.8 um
+legalizer's displacement, placement stage     2.8 um mean (2.7 without         not read
+                                              spares), largest 159.6 um
+farthest spare cell from its cluster's point  39.0 um after legalization       not read
+spare report                                  every check passes               every check passes
+============================================  ===============================  =====================
 
 Run 31's final utilization was 51.80%, so the spares leave the block at about 52.5%,
 within a point of the 52% target. Decap is left out of the utilization, and the spares
@@ -1486,13 +1488,18 @@ keeps within the fanout limit of 8, or on a leaf net if no subtree net has room.
 clusters within 150 um of a ``cfg_clk`` register, which lie in the register file's arm,
 get the same on ``cfg_clk``.
 
+On the trial on run 31's placement:
+
 ====================  ========  ====================  ====================================
-Clock                 Clusters  Leaf with room        Leaf buffers added, trial on run
-                                within 50 um          31's placement
+Clock                 Clusters  Leaf with room        Leaf buffers added
+                                within 50 um
 ====================  ========  ====================  ====================================
 ``core_clk``          61        47                    14, fed from nets 66 to 300 um away
 ``cfg_clk``           3         1                     2
 ====================  ========  ====================  ====================================
+
+Run 38's spare report finds 48 leaves with room and 17 leaf buffers, and no cluster
+without either.
 
 The far feeds are at the top of the arm, where registers are few. Each leaf buffer
 switches with its clock although it drives nothing, and that power was not measured on
@@ -1639,21 +1646,23 @@ cap. The decap follows the free space, so the top of the register file's arm and
 output corridor hold more of it than the dense lane channels and hub, where most of the
 current is drawn. The grid resistance between them is not counted in the derivation.
 
-Figures of a trial of the route stage on run 31's global-route database:
+Figures of a trial of the route stage on run 31's global-route database, and of run 38:
 
-==============================================  ===================================
-Quantity                                        Trial on run 31's global route
-==============================================  ===================================
-decap needed                                    2.91 nF
-``sg13g2_decap_8``                              42,881
-``sg13g2_decap_4``                              7,057
-decap inserted                                  1.649 nF, 49.3% of the free sites
-shortfall                                       1.26 nF
-droop with the inserted decap and idle cells    98 mV (8.2%), against 60 mV allowed
-detailed route                                  no DRC violation, no antenna
-                                                violation after two repair rounds
-decap after ``remove_fillers``                  all 49,938 instances kept
-==============================================  ===================================
+==============================================  ===============================  ====================
+Quantity                                        Trial on run 31's global route   Run 38
+==============================================  ===============================  ====================
+decap needed                                    2.91 nF                          2.91 nF (run 31's)
+``sg13g2_decap_8``                              42,881                           42,152 (final)
+``sg13g2_decap_4``                              7,057                            6,853 (final)
+decap inserted                                  1.649 nF, 49.3% of the free      49,009 cells,
+                                                sites                            1.619 nF, 49.3%
+shortfall                                       1.26 nF                          1.29 nF
+droop with the inserted decap and idle cells    98 mV (8.2%), against 60 mV      not derived again
+                                                allowed
+decap removed after routing                     --                               4 (trim rounds)
+detailed route                                  no DRC or antenna violation      no DRC or antenna
+                                                after two repair rounds          violation
+==============================================  ===============================  ====================
 
 The shortfall stands. With the decap that the cap allows, the burst's droop is about
 8% of VDD, 3 points more than the block allows, and the chip's supply and decap must
