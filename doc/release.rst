@@ -4,9 +4,9 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of ``dfe`` is signed off. It is release 2.0's netlist implemented
+Release 2.1 of ``dfe`` is commit 0229dad. It is release 2.0's netlist implemented
 again from placement with spare cells, decap and the clock flow's five known faults
-closed. Its flow and design files are those of 0df7fd6; the commits after it change
+closed. Its flow and design files are those of 0df7fd6; the commits after that change
 ``signoff/pending``, ``runs/signoff.csv`` and documents only.
 
 What changed against release 2.0:
@@ -41,7 +41,10 @@ of 2650905, which removes the row, on run 38's folder ran no stage and gave:
   stalled power on the final database and at the tree stage, utilization, the clock
   report, the decap report and the spare report.
 * ``signoff run signoff/dfe.toml --release`` on that database from the main checkout with
-  its own ``--out``, at b09ee9e: SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among them.
+  its own ``--out``, at b09ee9e and again at 0229dad: SIGNOFF PASS, 31 checks, ``lock`` and
+  ``record`` among them.
+* CI (``bash .ci/run``) with an empty HOME on a clean clone of 0229dad: 8 of 8 steps in
+  about 7 minutes.
 * ``make handoff``: 50 of 50 read-back checks, the spare list among the views; the
   abstract equals release 1.4.1's, and so release 2.0's, in outline, 152 pins and 12
   obstructions.

@@ -82,6 +82,9 @@ from 08:22 to 08:40::
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS dfe: 31 passed; not applicable: frozen, levels, faults
 
+The same run at 0229dad, the release commit, from 08:44 to 08:59, gave the same verdict.
+CI (``bash .ci/run``) passed 8 of 8 steps with an empty HOME on a clean clone of 0229dad.
+
 In run 38's clone, after the sign-off: ``make handoff`` passed 50 of 50 read-back checks,
 the abstract equal to release 1.4.1's in outline, 152 pins and 12 obstructions, and the
 spare list among the views. ``make correlation`` passed at both corners, the mean within

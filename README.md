@@ -11,7 +11,7 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![release 2.1, run 38: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run38_final_units.png)
 
-**Release 2.1 is signed off.** It implements release
+**Release 2.1 is commit 0229dad, and it is signed off.** It implements release
 2.0's netlist again from placement with spare cells, decoupling capacitance and the
 clock flow's known faults closed (specification, Spare cells, Decoupling, Clocking). Its
 flow and design files are those of 0df7fd6. `make signoff` in a clean clone of 0df7fd6
@@ -19,10 +19,12 @@ with an empty build folder at eight threads (run 38) built the block from synthe
 GDS. Its sign-off command was stopped when the antenna check failed on a stale row of
 `signoff/pending` alone, which 2650905 removes, and `make signoff` of 2650905 on run 38's folder ran no stage and gave SIGNOFF PASS with
 all nine of the project's own steps passing. `signoff run signoff/dfe.toml --release` on
-that database passed too (31 checks, `lock` and `record` among them, at b09ee9e), and
+that database passed too (31 checks, `lock` and `record` among them, at b09ee9e and again
+at 0229dad), and
 `make handoff` built every view, the spare list included, and passed 50 of 50
 read-back checks. The LEF abstract equals release 1.4.1's, as release 2.0's does. Release
-2.0 (66487a9) and release 1.4.1 (d77e55d) stay buildable from their own commits.
+2.0 (66487a9) and release 1.4.1 (d77e55d) stay buildable from their own commits. CI
+(`bash .ci/run`) passed 8 of 8 steps with an empty HOME on a clean clone of 0229dad.
 `doc/release.rst` gives every release, what it changed and what stays open.
 
 ## Targets and results of release 2.1
