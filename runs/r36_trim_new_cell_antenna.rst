@@ -70,4 +70,17 @@ estimate of the top level changes. Its SRAM advance room is the thinnest yet pas
 with lane 2 at 1.098 ns slow against the 1.15 ns edge.
 
 Not run: ``signoff run --release``, ``make handoff`` and the fault cases, since neither
-run passed sign-off. No picture was taken of either run; run 38's is the release picture.
+run passed sign-off. The pictures below were drawn after the runs from their final
+databases with ``flow/picture_units.tcl``.
+
+A clean start of ec88f19 (the flow of run 34 with the antenna fix of 83229cc) ran beside
+the trim work from 03:36 and was stopped in detailed routing after 37 minutes, once
+322f1bf made its result moot; it left no figure.
+
+Run 36's final database (322f1bf):
+
+.. image:: img/run36_final_units.png
+
+Run 37's final database (21185c9):
+
+.. image:: img/run37_final_units.png

@@ -43,7 +43,7 @@ from run 31 (607d2c3).
 | SRAM clock advance | every lane at least 50 ps inside 0.85 to 1.15 ns slow and 0.35 to 0.65 ns fast | 1.075/1.071/1.097 ns slow, 0.417/0.417/0.432 ns fast (lanes 0/1/2); lane 2 52 ps inside | lane 1 31 ps inside | met, thin |
 | Top-level clock wire at the default width | none on the final database | 0.0 um on Metal3 to Metal5 | all of it in the GDS (run 32) | met |
 | Spare cells | about 2%, every register within 150 um, inputs tied, a leaf with room for each cluster | 868 in 62 clusters (2.04%), farthest register 144.8 um, all tied, 48 leaves with room and 17 leaf buffers | none | met |
-| Decap | as derived, capped, locked, counted on the final database, DRC clean | 49,005 cells, 1.619 nF of 2.91 nF derived (capped at half the free sites), all locked, 4 removed after routing | none | met, shortfall stated |
+| Decap | as derived, capped, locked, counted on the final database, DRC clean | 49,005 cells, 1.619 nF of 2.91 nF derived (capped at half the free sites), all locked, 4 removed after routing | none | met, shortfall stated in `signoff/pending` |
 | Global-route against extracted clock latency, `make correlation` | within 0.10 ns, mean and every tap point, both corners | within 0.018 ns at every tap point, mean +0.012 ns slow and -0.007 ns fast | about 0.48 ns (mean, slow) | met |
 | Utilization over the L, spares in, decap and filler out | 52% within one point | 52.56% | 51.80% | met |
 | Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF PASS (29 checks), 9 of 9 own steps; `--release` 31 checks | SIGNOFF PASS (29 checks), 7 of 7 | met |
@@ -77,7 +77,8 @@ runs 36 and 37 met it but kept an antenna violation at a new trim cell
 * The SRAM advance keeps 52 ps of room on lane 2 at the slow corner's upper edge, 2 ps
   over its bar.
 * The decap is 1.619 nF against the 2.91 nF derived, since it is capped at half the free
-  sites, so the burst's droop is about 8% of VDD against 5% (specification, Decoupling).
+  sites, so the burst's droop is about 8% of VDD against 5% (specification, Decoupling;
+  `signoff/pending`).
 * No metal-only change has been made on release 2.1's base yet, so the frozen check of
   one has not run (design review, row 28).
 * Mutants that no test catches, each with its argument, and the other known weaknesses
