@@ -47,6 +47,7 @@ module dfe_regfile (
   logic        reload_req_sync;
   logic        reload_grant;
   logic        load_pending;
+  logic        reload_done;
   logic        take_for_port;
 
   logic        held_clear;
@@ -180,10 +181,14 @@ module dfe_regfile (
   end
 
   // load after a configuration reset
+  // a reload seen here came after the held values were cleared, so it carries the reset
+  // values and stands for the load.
+  assign reload_done = reload_grant && !reload_req_sync;
+
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
       load_pending <= 1'b1;
-    end else if (take_done && !take_for_port) begin
+    end else if ((take_done && !take_for_port) || reload_done) begin
       load_pending <= 1'b0;
     end
   end
@@ -302,7 +307,15 @@ module dfe_regfile (
     end
   end
 
-  assign core_settings_loaded = !reload_req;
+  // the core runs on the reset values while the configuration side is in reset. Those are
+  // the values that the held copy takes, and the reload follows once that side is out.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_settings_loaded <= 1'b0;
+    end else if (slot_last && (reload || !cfg_run_sync)) begin
+      core_settings_loaded <= 1'b1;
+    end
+  end
 
   // core settings
   assign core_settings_next = take || reload ? {held_thresh, held_mu_fbe, held_mu_ffe, held_freeze, held_qam} : core_settings;
