@@ -182,6 +182,11 @@ The configuration sequence:
 #. Release ``cfg_rst_n``. The port serves requests from the sixth ``cfg_clk`` cycle,
    and the reset values reach the core together at one slot boundary.
 
+``cfg_clk`` may stop while the port is idle, and the core then runs on with its
+settings. A core reset while ``cfg_clk`` is stopped holds the first slot until
+``cfg_clk`` runs again, because the reload crosses through the register file. With
+``cfg_rst_n`` held low instead, the core runs on the reset values.
+
 At power-up both resets are asserted together and may be released in either order.
 
 Test

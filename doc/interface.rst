@@ -48,9 +48,10 @@ Sample input
 Each cycle with ``smp_valid`` high delivers one sample. There is no backpressure. The
 block consumes one pair per run slot of eight cycles, so the average input rate may
 be at most two samples per eight cycles (34.375 Msample/s). The sample FIFO holds
-eight samples, which absorbs the phase between the source and the slot counter and
-bursts of up to six samples above the average. Samples are paired by count from the
-end of the core reset, so the source must deliver whole pairs.
+eight samples, which absorbs the phase between the source and the slot counter and a
+burst of 6 − n samples above the average, where n is the number of samples held just
+after a slot boundary, not counting one delivered at that edge. Samples are paired by
+count from the end of the core reset, so the source must deliver whole pairs.
 
 A slot runs when the FIFO holds a whole pair at the end of the slot before it, and the
 pair leaves the FIFO at the edge that opens the slot. A sample is dropped when eight
@@ -233,18 +234,26 @@ is in flight                                may still come up to the third ``cfg
                                             snapshot from before the reset. Otherwise the
                                             access waits and is served after the reload. A
                                             write stands in the held value in both cases and
-                                            reaches the core with the reload.
+                                            reaches the core with the reload. A write raised
+                                            within two ``cfg_clk`` cycles of the fall of
+                                            ``rst_n`` (three if a synchronizer resolves late)
+                                            can still update the held value, and the reload
+                                            then carries the written value.
 core access raised while the core is in     Not acknowledged until the core has left reset and   ``races``,
 reset                                       reloaded. It is then served at a later slot          ``core_reset``
                                             boundary, and a write applies from there.
-core access raised in the first cycle of    ``reg_ack`` by cycle 16.                             ``races``,
-``cfg_clk`` after ``rst_n`` rises                                                                ``core_reset``
+core access raised in the first cycle of    ``reg_ack`` by cycle 16. An access raised later,     ``races``,
+``cfg_clk`` after ``rst_n`` rises           before the core has reloaded, is acknowledged by     ``core_reset``
+                                            cycle 16 after the rise or 12 cycles after the
+                                            request, whichever is later.
 held-value access during the core reset     Served as usual, from the held value.                ``core_reset``
 configuration reset asserted while a core   No ``reg_ack`` during the reset. The core keeps its  ``races``
 write is in flight                          old settings or takes the new value whole, then
                                             takes every reset value together at one slot
-                                            boundary after the release. A request still held
-                                            then is served after that load.
+                                            boundary after the release. After a configuration
+                                            reset alone that boundary comes by cycle 22 after
+                                            ``cfg_rst_n`` rises. A request still held then is
+                                            served after that load.
 request held across the release of          A held-value access is acknowledged in cycle 6 and   ``races``,
 ``cfg_rst_n``                               a core access by cycle 22, counted from the cycle    ``cfg_reset``
                                             in which ``cfg_rst_n`` rises. A held-value read
@@ -274,7 +283,11 @@ the stream stopped                          value set and cleared again before t
 ``CTRL`` written during the core reset      Not acknowledged until the core has reloaded. The    ``blind_dd``
                                             reload carries the ``blind`` held before the write,
                                             and the written value is taken at a later slot
-                                            boundary and applies from there.
+                                            boundary and applies from there. A write raised
+                                            within two ``cfg_clk`` cycles of the fall of
+                                            ``rst_n`` (three if a synchronizer resolves late)
+                                            can still update the held value of ``blind``, and
+                                            the reload then carries the written value.
 ``CTRL`` written during the configuration   Not acknowledged until the release. The              ``blind_dd``
 reset                                       configuration reset clears the held ``blind``, and
                                             the core takes 0 with the other reset values at one
@@ -310,9 +323,11 @@ through a two-stage synchronizer. The register file leaves reset at the second r
 edge of ``cfg_clk`` after ``cfg_rst_n`` rises. The core, whose synchronizer drives a
 release flip-flop for each region, leaves reset at the third rising edge of ``clk``
 after ``rst_n`` rises. With ``test_mode`` high both synchronizers are bypassed and
-each domain leaves reset as its reset input rises. The acknowledge cycles that are
-counted from the rise of ``cfg_rst_n`` in the table of requests that meet are then two
-cycles smaller.
+each domain leaves reset as its reset input rises, and samples count from the first
+rising edge of ``clk`` after ``rst_n`` rises. The acknowledge cycles that are counted
+from the rise of ``cfg_rst_n`` in the table of requests that meet are then two cycles
+smaller. A configuration reset pulse shorter than one ``cfg_clk`` cycle can add one
+cycle to these figures.
 
 ===============  ==========================================  ==========================================
 Reset            Its own domain                              The other domain
@@ -334,7 +349,7 @@ Reset            Its own domain                              The other domain
 ===============  ==========================================  ==========================================
 
 With a whole pair ready at every slot from the first counted sample, symbol 0 is
-delivered at the 42nd rising edge of ``clk`` after ``rst_n`` rises, or the 40th with
+delivered at the 43rd rising edge of ``clk`` after ``rst_n`` rises, or the 40th with
 ``test_mode`` high. After the core reset ``STATUS`` reads 0x0004 once the lanes have
 initialized, and ``POWER`` reads 0xFFFF until the first symbols are sliced.
 

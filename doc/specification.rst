@@ -970,7 +970,10 @@ Configuration reset
 ignores requests at once. ``reg_rdata`` is cleared to zero at the same moment and
 stays zero until the first read that is acknowledged after the release. The held
 values have no asynchronous reset and keep their contents at first. The core
-learns of the reset through its run synchronizer and stops loading. A write whose
+learns of the reset through its run synchronizer and stops loading. A take, or a
+reload after a core reset, can still fall on a slot boundary at the first or second
+rising ``clk`` edge after ``cfg_rst_n`` falls (the third if the synchronizer resolves
+late), and none later. A write whose
 take coincides with the reset is therefore either taken whole or not at all, and
 the core keeps its old settings or the complete new value. The core reports that
 it has stopped through a synchronizer back, and only then are the held values
@@ -978,7 +981,8 @@ cleared to their reset values. The internal reset is stretched until this has
 happened, so a short pulse has the same effect as a long one.
 
 When the stretched reset ends, one take loads all reset values into the core
-together at one slot boundary. A pending core access is served after that load.
+together at one slot boundary. After a configuration reset alone, that boundary comes
+by cycle 22 after ``cfg_rst_n`` rises. A pending core access is served after that load.
 The sample path and the core settings are not disturbed in between. For a request
 that is held across the release, cycle 0 below is the cycle in which ``cfg_rst_n``
 rises.
