@@ -1072,10 +1072,15 @@ module dfe_tb;
     repeat (4 * SLOT) idle_cycle();
   endtask
 
-  // The core leaves its reset while the configuration reset is still held, with a pair arriving in every slot.
-  // The reload needs both domains out of reset and comes before the first slot runs, so no symbol may come
-  // until the release, and the FIFO fills and drops.
+  // the core leaves its reset inside a held configuration reset and runs on the reset values, so the
+  // stream starts once the lanes are ready and no sample is dropped
   task automatic core_release_in_cfg_reset();
+    int held_pairs;
+    int later_pairs;
+    int elapsed;
+    int expected;
+    held_pairs = 12;
+    later_pairs = 16;
     compare_values = 1'b0;
     symbol_limit = SYMBOL_DEPTH;
     @(negedge cfg_clk);
@@ -1086,27 +1091,41 @@ module dfe_tb;
     repeat (8) idle_cycle();
     @(negedge clk);
     rst_n = 1'b1;
+    released_cycle = cycle;
     received = 0;
     hold_armed = 1'b0;
     last_valid_cycle = -1;
-    repeat (12) junk_pair();
-    if (received != 0)
-      fail($sformatf("%0d symbols delivered after the core reset while the configuration reset was held", received));
+    repeat (held_pairs) junk_pair();
+
+    // one symbol per slot from the first that the lanes allow
+    elapsed = int'(cycle - released_cycle);
+    expected = elapsed < FIRST_SYMBOL_EDGE ? 0 : (elapsed - FIRST_SYMBOL_EDGE) / SLOT + 1;
+    if (received != expected)
+      fail($sformatf("%0d symbols delivered after the core reset while the configuration reset was held, expected %0d",
+                     received, expected));
+    if (received > 0 && valid_cycle[0] != released_cycle + FIRST_SYMBOL_EDGE)
+      fail($sformatf("symbol 0 within the configuration reset came with edge %0d after rst_n rose, expected %0d",
+                     valid_cycle[0] - released_cycle, FIRST_SYMBOL_EDGE));
 
     @(negedge clk);
     cfg_rst_n = 1'b1;
     @(posedge cfg_clk);
-    reg_expect(STATUS, STATUS_INIT_DONE | STATUS_OVERFLOW, ~STATUS_MODE,
+    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE,
                "STATUS after a core reset released within the configuration reset", 1'b1);
-    reg_write(STATUS, STATUS_OVERFLOW);
     held[0] = CTRL_RESET;
     held[1] = STEP_RESET;
     held[2] = THRESH_RESET;
     expect_held("settings after a core reset released within the configuration reset");
-    repeat (16) junk_pair();
+    repeat (later_pairs) junk_pair();
     repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+
+    // the first pair comes before the fourth edge and is not counted
+    if (received != held_pairs + later_pairs - 2)
+      fail($sformatf("%0d symbols after a core reset released within the configuration reset, expected %0d",
+                     received, held_pairs + later_pairs - 2));
     expect_sliced(0, CTRL_RESET[1:0], "symbols after a core reset released within the configuration reset");
-    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE, "STATUS after the overflow of the held reset was cleared");
+    reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE,
+               "STATUS at the end of a core reset released within the configuration reset");
   endtask
 
   // The reset falls just after the edge that raises reg_ack, so the acknowledge must drop at once and not at the
