@@ -758,9 +758,13 @@ Tests and checks
   initialize and is not produced.
 * The SRAM macros simulate under the bench's wrapper of the kit's functional model. Its
   clock-edge check assumes that every functional input of a macro comes from registers
-  on the rising edge of ``clk``, and its access log is checked against the
-  initialization schedule only after a core reset released with ``test_mode`` low.
-  Outside the initialization the log is not checked against a schedule.
+  on the rising edge of ``clk`` or from their asynchronous clear by the core reset. It
+  passes the input changes in the time step in which ``rst_n`` falls, which the bench
+  reports to the wrapper, so a register on the falling edge of ``clk`` is caught only at
+  its other edges. Under a bench that does not report the fall, a core reset that falls
+  with ``clk`` fails the check. The access log is checked against the initialization
+  schedule only after a core reset released with ``test_mode`` low. Outside the
+  initialization the log is not checked against a schedule.
 * The forced-blind cases check the coefficients only through the outputs and the
   register readbacks; the model's own tests check the coefficients directly.
 * Release 1.4's forced-blind core-reset case wrote ``CTRL`` during the core reset, and

@@ -1109,6 +1109,10 @@ module dfe_tb;
     reg_expect(STATUS, STATUS_INIT_DONE, ~STATUS_MODE, "STATUS after the overflow of the held reset was cleared");
   endtask
 
+  // core reset for the SRAM models
+  always @(negedge rst_n)
+    dfe_macro_reset::fell = $realtime;
+
   // The reset falls just after the edge that raises reg_ack, so the acknowledge must drop at once and not at the
   // next cfg_clk edge. The port monitor judges it.
   task automatic cut_acknowledge();

@@ -1,3 +1,8 @@
+// last fall of the core reset, noted by the bench
+package dfe_macro_reset;
+  realtime fell = -1.0;
+endpackage
+
 // the kit's functional model of the macro, with a check of its clock edges
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
@@ -80,6 +85,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // on that edge too, so its clocks fall half a cycle away from any input change. An input that changes in the
   // time step of a falling clock means a clock pin driven from the wrong edge, which captures half a cycle
   // late and which a zero-delay run of the data path cannot show.
+  // The core reset clears those registers without an edge and may fall as a clock falls, so changes in the time
+  // step of its fall pass, while a register on the falling edge still fails at each of its other edges.
   realtime a_fell = -1.0;
   realtime a_changed = -2.0;
   realtime b_fell = -1.0;
@@ -87,25 +94,25 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   always @(negedge A_CLK) begin
     a_fell = $realtime;
-    if ($realtime > 0 && a_fell == a_changed)
+    if ($realtime > 0 && a_fell == a_changed && $realtime != dfe_macro_reset::fell)
       $error("%m: port A inputs changed as A_CLK fell at %0.3f ns", $realtime);
   end
 
   always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
     a_changed = $realtime;
-    if ($realtime > 0 && a_changed == a_fell)
+    if ($realtime > 0 && a_changed == a_fell && $realtime != dfe_macro_reset::fell)
       $error("%m: port A inputs changed as A_CLK fell at %0.3f ns", $realtime);
   end
 
   always @(negedge B_CLK) begin
     b_fell = $realtime;
-    if ($realtime > 0 && b_fell == b_changed)
+    if ($realtime > 0 && b_fell == b_changed && $realtime != dfe_macro_reset::fell)
       $error("%m: port B inputs changed as B_CLK fell at %0.3f ns", $realtime);
   end
 
   always @(B_MEN or B_WEN or B_REN or B_ADDR or B_DIN) begin
     b_changed = $realtime;
-    if ($realtime > 0 && b_changed == b_fell)
+    if ($realtime > 0 && b_changed == b_fell && $realtime != dfe_macro_reset::fell)
       $error("%m: port B inputs changed as B_CLK fell at %0.3f ns", $realtime);
   end
 
