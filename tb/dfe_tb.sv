@@ -1051,6 +1051,7 @@ module dfe_tb;
     expect_held("settings after the second core reset");
     resets_in_initialization();
     core_release_in_cfg_reset();
+    resets_at_falling_edges();
   endtask
 
   // A core reset that falls in each cycle from the release to the end of the initialization, so that a register
@@ -1112,6 +1113,90 @@ module dfe_tb;
   // core reset for the SRAM models
   always @(negedge rst_n)
     dfe_macro_reset::fell = $realtime;
+
+  localparam int EDGE_RESET_LEAD = 16;
+  localparam int EDGE_RESET_PAIRS = 160;
+
+  // #0 lets the bench's own monitors of this falling edge judge the state before the reset, which then falls in the
+  // same time step as the edge
+  task automatic reset_at_falling_edge(input string where);
+    #0;
+    rst_n = 1'b0;
+    #(clk_period * 0.25);
+    if ({sym_valid, err_valid} !== 2'b00 || {sym_soft_i, sym_soft_q, sym_dec_i, sym_dec_q, err_i, err_q} !== '0)
+      fail($sformatf("valids %b%b, %s a quarter cycle after the core reset fell at %s, expected zero", sym_valid,
+                     err_valid, show({sym_soft_i, sym_soft_q, sym_dec_i, sym_dec_q, err_i, err_q}), where));
+  endtask
+
+  // Core resets that fall exactly at a falling clk edge while samples flow and the lanes write their SRAMs: at each
+  // edge of the lanes' initialization and in each cycle of a run slot. Each release must be followed by a whole
+  // initialization at the SRAM pins, and a case played from the reset values after the last one must match.
+  task automatic resets_at_falling_edges();
+    int inits;
+    noted_write(CTRL, CTRL_RESET);
+    noted_write(STEP, STEP_RESET);
+    noted_write(THRESH, THRESH_RESET);
+    settle_qam(CTRL_RESET[1:0]);
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) idle_cycle();
+
+    // initialization writes
+    for (int edges = 1; edges <= SYNCHRONIZER_EDGES + INIT_FIRST_WRITE + INIT_WORDS; edges++) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      stream_on = 1'b1;
+      fork
+        junk_stream();
+        begin
+          repeat (edges) @(negedge clk);
+          reset_at_falling_edge($sformatf("falling edge %0d after the release", edges));
+          stream_on = 1'b0;
+        end
+      join
+      repeat (8) idle_cycle();
+    end
+
+    // run slots, one pair in each
+    for (int phase = 0; phase < SLOT; phase++) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      inits = init_checked;
+      received = 0;
+      stream_on = 1'b1;
+      fork
+        junk_stream();
+        begin
+          repeat (EDGE_RESET_LEAD * SLOT) @(negedge clk);
+          while (slot_phase() != phase)
+            @(negedge clk);
+          if (init_checked != inits + 1)
+            fail("no whole initialization at the SRAM pins after a core reset at a falling clk edge");
+          if (received < 2 || valid_cycle[received - 1] - valid_cycle[received - 2] != longint'(SLOT))
+            fail($sformatf("%0d symbols, not one in every slot, before the core reset in cycle %0d", received, phase));
+          reset_at_falling_edge($sformatf("cycle %0d of a run slot", phase));
+          stream_on = 1'b0;
+        end
+      join
+      repeat (8) idle_cycle();
+    end
+
+    // a case from the reset values
+    @(negedge clk);
+    rst_n = 1'b1;
+    inits = init_checked;
+    wait_init("core reset at a falling clk edge");
+    load_case("core_reset_a");
+    received = 0;
+    compare_values = 1'b1;
+    symbol_limit = EDGE_RESET_PAIRS - 1;
+    play(0, EDGE_RESET_PAIRS);
+    finish_case(EDGE_RESET_PAIRS);
+    if (init_checked != inits + 1)
+      fail("no whole initialization at the SRAM pins after the last core reset at a falling clk edge");
+  endtask
 
   // The reset falls just after the edge that raises reg_ack, so the acknowledge must drop at once and not at the
   // next cfg_clk edge. The port monitor judges it.
