@@ -65,7 +65,7 @@
       "+test=freeze_step",
       "+test=regs",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset +then=power_up",
       "+test=overflow",
       "+test=fullscale",
       "+test=races"

@@ -532,6 +532,14 @@ def full_fifo(lanes):
     return channel_case("full_fifo", channel, [(2, 400)], events, lanes, 2400)
 
 
+# The testbench plays this case from the first counted sample after each power-up, while the
+# configuration reset may still be held, so the core slices it with the reset values alone.
+def power_up(lanes):
+    channel = Channel(paths=[(2, 0.1 + 0.05j), (-2, 0.05j), (5, -0.04)], rolloff=0.3, gain=0.95,
+                      phase_deg=3, iq_gain=0.03, iq_phase_deg=1, snr_db=30)
+    return channel_case("power_up", channel, [(2, 160)], [], lanes, 3600)
+
+
 # coefficient rails
 
 RAIL = (1 << 19) - 1
@@ -885,7 +893,7 @@ def copy_registers(registers):
 def build(lanes, only):
     cases = [workload(lanes), gaps(lanes), orders(lanes), blind_dd(lanes), freeze_step(lanes), regs(lanes)]
     cases.append(threshold_drop(lanes))
-    cases += [full_fifo(lanes)]
+    cases += [full_fifo(lanes), power_up(lanes)]
     cases += list(core_reset(lanes))
     cases += [cfg_reset_case(lanes), fullscale(lanes)]
     cases += races(lanes)

@@ -839,6 +839,263 @@ module dfe_tb;
     held[2] = THRESH_RESET;
   endtask
 
+  // power-up with overlapping resets
+
+  // 34 Msample/s, two samples per symbol at the 17 Msym/s line rate
+  localparam real LINE_MSAMPLE = 34.0;
+  // rise of cfg_rst_n after that of rst_n, negative when it rises first
+  localparam int POWER_UP_CFG_LAGS_NS [12] = '{-200, 0, 40, 100, 120, 140, 160, 180, 200, 220, 240, 5000};
+  localparam int PULSE_CFG_LAGS_NS [2] = '{160, 3000};
+  localparam int OVERLAP_CYCLES = 12;
+  localparam int OVERLAP_PHASES = 11;
+  // 11 clk cycles take as long as 4 cfg_clk cycles, so a falling cfg_clk edge meets clk in one of four phases
+  localparam int CLOCK_ALIGNMENTS = 4;
+
+  realtime clock_rise;
+  int power_up_trials;
+  int late_first_symbols;
+  int latest_first_symbol;
+  string latest_trial;
+  int lossy_trials;
+  string first_loss;
+
+  always @(posedge clk)
+    clock_rise = $realtime;
+
+  // a release in the time step of a clk edge would race the synchronizer against the bench's edge count, so it
+  // moves half a nanosecond off the edge
+  task automatic clear_of_clock_edge();
+    realtime since;
+    since = $realtime - clock_rise;
+    if (since < 0.3 || since > clk_period - 0.3)
+      #0.5;
+  endtask
+
+  // samples of the loaded case from the first counted edge, started at the falling clk edge at which rst_n rose
+  task automatic line_rate_stream(input int count);
+    int edges;
+    int next_edge;
+    edges = 0;
+    for (int k = 0; k < 2 * count; k++) begin
+      next_edge = SYNCHRONIZER_EDGES + 1 + int'($floor(real'(k) * CORE_MHZ / LINE_MSAMPLE));
+      while (edges < next_edge - 1) begin
+        idle_cycle();
+        edges++;
+      end
+      sample_cycle(sample_mem[k][19:0]);
+      edges++;
+    end
+    idle_cycle();
+  endtask
+
+  // the core must run on the reset values while the configuration side is still in reset and keep every sample,
+  // so symbol 0 comes with FIRST_SYMBOL_EDGE and the outputs are the case's
+  task automatic power_up_stream(input string trial, input int cfg_lag_ns);
+    logic [15:0] status;
+    int differ;
+    int first_edge;
+    released_cycle = cycle;
+    received = 0;
+    fork
+      line_rate_stream(pairs);
+      if (cfg_lag_ns >= 0) begin
+        #(cfg_lag_ns);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    repeat (DRAIN_SLOTS * SLOT) idle_cycle();
+    reg_read(STATUS, status);
+    held[0] = CTRL_RESET;
+    held[1] = STEP_RESET;
+    held[2] = THRESH_RESET;
+    expect_held($sformatf("settings after %s", trial));
+
+    differ = 0;
+    for (int n = 0; n < received && n < symbols; n++)
+      if (symbol_value[n] !== expect_mem[n][65:0])
+        differ++;
+    checked += received < symbols ? received : symbols;
+    first_edge = received > 0 ? int'(valid_cycle[0] - released_cycle) : -1;
+    $display("%s: symbol 0 with edge %0d after rst_n rose, %0d symbols for %0d pairs, %0d differ from case %s, STATUS 0x%h",
+             trial, first_edge, received, pairs, differ, case_name, status);
+
+    power_up_trials++;
+    if (first_edge != FIRST_SYMBOL_EDGE) begin
+      late_first_symbols++;
+      if (latest_first_symbol >= 0 && (first_edge < 0 || first_edge > latest_first_symbol)) begin
+        latest_first_symbol = first_edge;
+        latest_trial = first_edge < 0 ? $sformatf("no symbol with %s", trial) :
+                                        $sformatf("edge %0d with %s", first_edge, trial);
+      end
+    end
+    if ((status & STATUS_OVERFLOW) != 16'h0000 || received != symbols || differ != 0) begin
+      if (lossy_trials == 0)
+        first_loss = $sformatf("%s: STATUS 0x%h, %0d symbols for %0d pairs, %0d differ", trial, status, received, pairs,
+                               differ);
+      lossy_trials++;
+    end
+  endtask
+
+  task automatic power_up_trial(input int cfg_lag_ns);
+    string trial;
+    trial = cfg_lag_ns < 0 ? $sformatf("cfg_rst_n %0d ns before rst_n", -cfg_lag_ns) :
+                             $sformatf("cfg_rst_n %0d ns after rst_n", cfg_lag_ns);
+    load_case("power_up");
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    settle_qam(CTRL_RESET[1:0]);
+    repeat (8) idle_cycle();
+    if (cfg_lag_ns < 0) begin
+      cfg_rst_n = 1'b1;
+      #(-cfg_lag_ns);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    power_up_stream(trial, cfg_lag_ns);
+  endtask
+
+  // settings away from the reset values show any that the held values keep through the configuration reset
+  task automatic pulse_in_cfg_reset(input int cfg_lag_ns);
+    load_case("power_up");
+    noted_write(CTRL, 16'h0003);
+    noted_write(STEP, 16'h0011);
+    noted_write(THRESH, 16'h0800);
+    compare_values = 1'b0;
+    symbol_limit = SYMBOL_DEPTH;
+    repeat (8) junk_pair();
+    cfg_rst_n = 1'b0;
+    repeat (8) junk_pair();
+
+    sample_cycle(20'(random_next()));
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    settle_qam(CTRL_RESET[1:0]);
+    repeat (4) junk_pair();
+    @(negedge clk);
+    rst_n = 1'b1;
+    power_up_stream($sformatf("core reset within the configuration reset, cfg_rst_n %0d ns after rst_n", cfg_lag_ns),
+                    cfg_lag_ns);
+  endtask
+
+  task automatic align_clocks(input int alignment);
+    int edges;
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+      if (edges > 16 * CLOCK_ALIGNMENTS)
+        fatal($sformatf("no falling cfg_clk edge in phase %0d of %0d against clk", alignment, CLOCK_ALIGNMENTS));
+    end while (int'($floor(($realtime - clock_rise) * CLOCK_ALIGNMENTS / clk_period)) != alignment);
+  endtask
+
+  task automatic overlap_request(input int phase);
+    if (phase % 2 == 0)
+      reg_expect(POWER, POWER_FULL, 16'hffff, "POWER after overlapping resets");
+    else
+      reg_write(STEP, STEP_RESET);
+  endtask
+
+  // with core_last, rst_n rises lead cycles and a phase step after cfg_rst_n and the access is raised in the next
+  // cfg_clk cycle, otherwise rst_n rises first and the access is held across the rise of cfg_rst_n
+  task automatic overlap_access(input bit core_last, input int lead, input int alignment, input int phase,
+                                output int cycles);
+    realtime step;
+    realtime released;
+    step = (phase + 0.5) * 2.0 * CFG_HALF_NS / OVERLAP_PHASES;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    align_clocks(alignment);
+    if (core_last) begin
+      cfg_rst_n = 1'b1;
+      #(lead * 2.0 * CFG_HALF_NS + step);
+      clear_of_clock_edge();
+      rst_n = 1'b1;
+      @(posedge cfg_clk);
+      overlap_request(phase);
+      cycles = cfg_cycles(request_time, acknowledge_time);
+    end else begin
+      fork
+        overlap_request(phase);
+        begin
+          @(negedge cfg_clk);
+          #(2.0 * CFG_HALF_NS - step);
+          clear_of_clock_edge();
+          rst_n = 1'b1;
+          repeat (lead + 1) @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      cycles = cfg_cycles(released, acknowledge_time);
+    end
+  endtask
+
+  task automatic overlap_sweep(input bit core_last, input int bound, input string what);
+    int cycles;
+    int best;
+    int worst;
+    int worst_lead;
+    int worst_alignment;
+    int worst_phase;
+    int late;
+    best = REG_TIMEOUT;
+    worst = -1;
+    late = 0;
+    for (int lead = 0; lead < OVERLAP_CYCLES; lead++)
+      for (int alignment = 0; alignment < CLOCK_ALIGNMENTS; alignment++)
+        for (int phase = 0; phase < OVERLAP_PHASES; phase++) begin
+          watchdog = cycle + 4 * REG_TIMEOUT;
+          overlap_access(core_last, lead, alignment, phase, cycles);
+          if (cycles > bound)
+            late++;
+          if (cycles < best)
+            best = cycles;
+          if (cycles > worst) begin
+            worst = cycles;
+            worst_lead = lead;
+            worst_alignment = alignment;
+            worst_phase = phase;
+          end
+        end
+    $display("%s: reg_ack in cycles %0d to %0d, the worst with the releases %0d cycles and %0.2f ns apart in clock phase %0d, bound %0d, %0d of %0d late",
+             what, best, worst, worst_lead, (worst_phase + 0.5) * 2.0 * CFG_HALF_NS / OVERLAP_PHASES, worst_alignment,
+             bound, late, OVERLAP_CYCLES * CLOCK_ALIGNMENTS * OVERLAP_PHASES);
+    if (late > 0)
+      fail($sformatf("%s: reg_ack in cycle %0d at worst, expected %0d at the latest, late in %0d of %0d releases", what,
+                     worst, bound, late, OVERLAP_CYCLES * CLOCK_ALIGNMENTS * OVERLAP_PHASES));
+  endtask
+
+  task automatic run_power_up();
+    power_up_trials = 0;
+    late_first_symbols = 0;
+    latest_first_symbol = 0;
+    latest_trial = "";
+    lossy_trials = 0;
+    first_loss = "";
+    foreach (POWER_UP_CFG_LAGS_NS[k])
+      power_up_trial(POWER_UP_CFG_LAGS_NS[k]);
+    foreach (PULSE_CFG_LAGS_NS[k])
+      pulse_in_cfg_reset(PULSE_CFG_LAGS_NS[k]);
+    if (late_first_symbols > 0)
+      fail($sformatf("power-up with a line-rate source: symbol 0 late in %0d of %0d trials, at worst %s, expected edge %0d, as the first run slot must open at edge %0d",
+                     late_first_symbols, power_up_trials, latest_trial, FIRST_SYMBOL_EDGE, FIRST_SYMBOL_EDGE - 2 * SLOT));
+    if (lossy_trials > 0)
+      fail($sformatf("power-up with a line-rate source: samples lost in %0d of %0d trials, first %s", lossy_trials,
+                     power_up_trials, first_loss));
+
+    overlap_sweep(1'b1, CORE_RELEASE_ACK_CYCLES,
+                  "core access in the first cfg_clk cycle after rst_n rises, cfg_rst_n released 0 to 11 cycles earlier");
+    overlap_sweep(1'b0, CFG_RELEASE_CORE_CYCLES,
+                  "core access held across the release of cfg_rst_n, rst_n released 0 to 11 cycles earlier");
+  endtask
+
   // runs
   task automatic run_workload();
     int middle;
@@ -2116,6 +2373,7 @@ module dfe_tb;
 
     power_up();
     case (test_name)
+      "power_up": run_power_up();
       "workload": run_workload();
       "gaps": run_gaps();
       "stalls": run_stalls();
@@ -2130,6 +2388,13 @@ module dfe_tb;
       "races": run_races();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
+
+    // sign-off allows twelve runs, so a run may take the power-up test after its own
+    if ($value$plusargs("then=%s", test_name))
+      case (test_name)
+        "power_up": run_power_up();
+        default: fatal($sformatf("unknown test %s after the first", test_name));
+      endcase
     finish_run();
   end
 
