@@ -171,7 +171,9 @@ The core sequence:
    edge of ``clk``, and samples count from the fourth.
 #. The lanes initialize their SRAM words in the following slots, and the held
    settings are reloaded at the first slot boundary. ``STATUS`` bit 2 is set when the
-   lanes are done. Samples sent meanwhile wait in the FIFO.
+   lanes are done. Samples sent meanwhile wait in the FIFO. While ``cfg_rst_n`` is
+   held, the core runs on the reset values, and the reload follows once the
+   configuration side is out of reset.
 
 The configuration sequence:
 
@@ -187,7 +189,8 @@ settings. A core reset while ``cfg_clk`` is stopped holds the first slot until
 ``cfg_clk`` runs again, because the reload crosses through the register file. With
 ``cfg_rst_n`` held low instead, the core runs on the reset values.
 
-At power-up both resets are asserted together and may be released in either order.
+At power-up both resets are asserted together and may be released in either order,
+and no sample is lost either way.
 
 Test
 ----

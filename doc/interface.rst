@@ -193,7 +193,8 @@ The port serves one request at a time, so two register accesses never overlap. T
 table gives the outcome wherever a request meets another request, a reset, a setting
 in use or the sample stream. The last column names the testbench run that checks it
 (``+test=NAME``). From release 1.4 the run ``blind_dd`` also holds the cases of the
-forced blind mode.
+forced blind mode. The run ``power_up`` follows ``cfg_reset`` in one simulation
+(``+test=cfg_reset +then=power_up``).
 
 ==========================================  ===================================================  ==============
 Case                                        Outcome                                              Run
@@ -265,9 +266,14 @@ reset                                       short the pulse, until the first rea
 configuration reset while samples flow      The sample path and the outputs run on, with the     ``cfg_reset``
                                             core's settings whole until the load of the reset
                                             values.
-both resets together                        Each domain runs its own sequence. The reload and    every run (at
-                                            the load of the reset values happen once both        power-up)
-                                            domains are out of reset.
+both resets together                        The first slot runs as after a core reset alone,     ``power_up``
+                                            on the reset values while the configuration side is
+                                            not yet running, so no sample is lost in either
+                                            release order. The reload then carries the reset
+                                            values and stands for the load after the
+                                            configuration reset. The acknowledge figures of the
+                                            two rows on the release of ``rst_n`` and of
+                                            ``cfg_rst_n`` hold in either order.
 ``blind`` set while the stream runs         Taken at one slot boundary between request and       ``blind_dd``
                                             ``reg_ack``. The symbol sliced in the first slot
                                             after it leaves ``POWER`` at 0xFFFF and the next
@@ -336,9 +342,9 @@ Reset            Its own domain                              The other domain
                  mode and overflow flag return to their      serves held-value accesses. Core accesses
                  reset state. ``smp_valid`` is ignored, no   wait until the core has left reset and
                  output valid is set and the data ports      reloaded every held setting, which happens
-                 are zero. After the release the lanes       before the first slot runs.
-                 initialize, and samples count from the
-                 fourth rising edge of ``clk``.
+                 are zero. After the release the lanes       before the first slot runs. While
+                 initialize, and samples count from the      ``cfg_rst_n`` is held, the core runs on the
+                 fourth rising edge of ``clk``.              reset values and reloads after the release.
 ``cfg_rst_n``    The port drops ``reg_ack`` and ignores      The core stops taking settings and keeps
                  requests at once. ``reg_rdata`` is zero     the old ones whole. Once both ends have
                  from then until the first read after the    seen the reset, and a short pulse is

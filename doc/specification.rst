@@ -954,8 +954,9 @@ Signal                     Behaviour
 =========================  ===================================================
 ``core_*`` settings        reset to the register reset values by the core
                            reset, change only at a slot boundary, all together
-``core_settings_loaded``   low from the core reset until the reload, high from
-                           the slot boundary that reloads the held values
+``core_settings_loaded``   low from the core reset, high from the first slot
+                           boundary that reloads the held values or finds
+                           ``cfg_run_sync`` low
 ``core_overflow_clear``    high for exactly the cycle after the slot boundary
                            of the take (cycle 0 of the new slot), only for a
                            ``STATUS`` write with bit 1 set, once per write
@@ -1008,6 +1009,12 @@ the core reset, the reload falls on the first slot boundary after a reset with
 ``rst_n`` low for 30 ns or longer, and on the first or the second after a
 shorter pulse.
 
+While the configuration side is in reset, the core need not wait for the reload.
+At a slot boundary at which ``cfg_run_sync`` is low, ``core_settings_loaded`` rises
+and the core runs on the reset values, which are also what the configuration reset
+leaves in the held values. The reload request stays set, and the reload follows at
+the first slot boundary at which the core sees the grant.
+
 The register file keeps every setting. A core access is not acknowledged while the
 configuration side sees the core in reset. A core access requested during the core
 reset is held and acknowledged only after the core has left reset and reloaded.
@@ -1019,8 +1026,13 @@ acknowledged up to the third ``cfg_clk`` edge after ``rst_n`` falls, because its
 acknowledge was already crossing. The write then stands in the held value and is
 part of the reload, and a read returns the snapshot taken before the reset.
 
-Both resets together behave as the two sequences above. The reload and the load
-after the configuration reset happen once both domains are out of reset.
+When both resets overlap, the first slot runs as after a core reset alone, with the
+reset values if the configuration side is not yet running. The reload falls on the
+first slot boundary at which the core sees the grant once the configuration side has
+raised ``cfg_run``. It comes after the held values have been cleared, so it carries the
+reset values and stands for the load after the configuration reset, and a pending
+core access is served at a later slot boundary. The acknowledge figures of the
+interface description hold in either release order.
 
 Resets
 ------
