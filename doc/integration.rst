@@ -186,8 +186,9 @@ The configuration sequence:
 
 ``cfg_clk`` may stop while the port is idle, and the core then runs on with its
 settings. A core reset while ``cfg_clk`` is stopped holds the first slot until
-``cfg_clk`` runs again, because the reload crosses through the register file. With
-``cfg_rst_n`` held low instead, the core runs on the reset values.
+``cfg_clk`` runs again, because the reload crosses through the register file, and
+samples beyond the FIFO's eight are dropped meanwhile. With ``cfg_rst_n`` held low
+instead, the core runs on the reset values.
 
 At power-up both resets are asserted together and may be released in either order,
 and no sample is lost either way.

@@ -767,6 +767,16 @@ Tests and checks
   initialization the log is not checked against a schedule.
 * The forced-blind cases check the coefficients only through the outputs and the
   register readbacks; the model's own tests check the coefficients directly.
+* The case of a core reset released inside a held configuration reset counts the
+  symbols and checks the status and settings, but its symbols come from arbitrary
+  samples and are not compared with the model. The ``power_up`` trials compare theirs.
+* ``power_up`` infers the first run slot from the edge of symbol 0, not from the
+  SRAM pins. No run checks the acknowledge of an access raised after the first
+  ``cfg_clk`` cycle but before the reload (by cycle 16 or 12 cycles after the
+  request), nor a core reset while ``cfg_clk`` is stopped.
+* The wrapper's clock-edge check passes every input change in the time step in which
+  ``rst_n`` falls, so a driver on the falling edge that changes only in that step is
+  not caught.
 * Release 1.4's forced-blind core-reset case wrote ``CTRL`` during the core reset, and
   that write's take hid a reload that left ``blind`` out: a hand mutant of the new logic
   (``core_blind`` loaded on a take but not on a reload) survived it. The case was
