@@ -4,14 +4,14 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. The views of release 2.1 come from run 38's final
-database (``make signoff`` of 0df7fd6 from an empty build folder). Release 2.1 is release
-2.0's netlist implemented again from placement with spare cells and decap. The outline,
+in the block's northeast notch. The views of release 2.2 come from run 39's final
+database (``make signoff`` of 791cbcd from an empty build folder). Release 2.2 mends the
+reset sequence of release 2.1 and is laid out again from synthesis. The outline,
 pins, pin order, obstructions, SRAM placement, power grid and constraints are release
 1.4.1's, and ``make handoff`` compares the abstract with release 1.4.1's (outline, 152
 pins and 12 obstructions equal), which release 2.0's also equals. The netlist,
 parasitics and timing models are new; the top must take them again, and the figures
-below are run 38's unless a line names another run. Releases 2.0 and 1.4.1 are built
+below are run 39's unless a line names another run. Releases 2.0 and 1.4.1 are built
 from their own commits (Releases, Building release 1.4.1). The README lists what stays
 open.
 The pin positions are run 9's, and the floorplan has not changed since.
@@ -101,15 +101,15 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (in ns; the
 read-back of ``make handoff`` compares each with the netlist's own timing). The minimum
-of ``clk`` is set by the SRAM clock pins, which are clocked 0.98 to 1.03 ns ahead of
+of ``clk`` is set by the SRAM clock pins, which are clocked 1.06 to 1.08 ns ahead of
 their lane's registers at the slow corner.
 
 ==========  ===========  ===========  ===============  ===============
 Corner      ``clk`` min  ``clk`` max  ``cfg_clk`` min  ``cfg_clk`` max
 ==========  ===========  ===========  ===============  ===============
-slow        1.971        3.196        0.475            0.490
-typical     1.244        1.997        0.295            0.305
-fast        0.830        1.331        0.197            0.204
+slow        2.058        3.326        0.577            0.602
+typical     1.277        2.097        0.354            0.370
+fast        0.840        1.422        0.230            0.239
 ==========  ===========  ===========  ===============  ===============
 
 The clock report on the extracted database gives the arrival at the registers (in ns).
@@ -119,13 +119,13 @@ port budgets count from it.
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,590   3.004  3.179  3.388  0.385
-``clk``      fast    5,590   1.246  1.310  1.409  0.163
-``cfg_clk``  slow    59      0.528  0.538  0.544  0.016
-``cfg_clk``  fast    59      0.216  0.221  0.224  0.008
+``clk``      slow    5,591   3.137  3.311  3.524  0.387
+``clk``      fast    5,591   1.278  1.365  1.504  0.227
+``cfg_clk``  slow    59      0.643  0.657  0.669  0.026
+``cfg_clk``  fast    59      0.254  0.258  0.263  0.010
 ===========  ======  ======  =====  =====  =====  =====
 
-Sign-off's port skew is 0.200 ns in ``func`` (release 1.4.1: 0.369 ns).
+Sign-off's port skew is 0.203 ns in ``func`` (release 2.1: 0.160 ns).
 
 Supply
 ------
@@ -143,17 +143,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 38 the block's own drop from the feed points was at most 0.134% (1.6 mV), against
-0.091% in run 31 and 0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop
+In run 39 the block's own drop from the feed points was at most 0.145% (1.7 mV), against
+0.134% in run 38, 0.091% in run 31 and 0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop
 of the chip's grid down to the feed points adds to it, so the chip's budget for the path
 from its bumps to the block is the 3% per rail of the specification less the block's
-share, which leaves at least 2.86% on each rail with run 38's figure.
+share, which leaves at least 2.85% on each rail with run 39's figure.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 38)  Limit         Left for the chip
+Rail        Block (run 39)  Limit         Left for the chip
 ==========  ==============  ============  ==================
-``VDD``     <= 0.134%       3%            >= 2.86%
-``VSS``     <= 0.134%       3%            >= 2.86%
+``VDD``     <= 0.145%       3%            >= 2.85%
+``VSS``     <= 0.145%       3%            >= 2.85%
 ==========  ==============  ============  ==================
 
 Resets
@@ -202,17 +202,16 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 38)
+Chain  Clock port   Input            Output            Flops (run 39)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   796
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   797
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   59
 =====  ===========  ===============  ================  ==============
 
-Releases 2.0 and 2.1 stitch their chains again from their own placement, with the same
-lengths as release 1.4.1 (run 38's scan shift: 799 x 6, 796 and 59 flops, with the 124
-spare flops on no chain). A tester's patterns must be generated again for release 2.1's
-netlist.
+Releases 2.0 to 2.2 stitch their chains again from their own placement (run 39's scan
+shift: 799 x 6, 797 and 59 flops, with the 122 spare flops on no chain). A tester's
+patterns must be generated again for release 2.2's netlist.
 
 ============  =============  ===========  ======================================
 Operation     ``test_mode``  ``scan_en``  Effect
@@ -251,8 +250,8 @@ Spare cells
 -----------
 
 The base layers carry clusters of spare cells for a metal-only change after tapeout
-(specification, Spare cells). Run 38 has 62 clusters, 868 spare cells and 372 tie
-cells, and the farthest register lies 144.8 um from a cluster. Every register lies within 150 um of the middle
+(specification, Spare cells). Run 39 has 61 clusters, 854 spare cells and 366 tie
+cells, and the farthest register lies 144.4 um from a cluster. Every register lies within 150 um of the middle
 of a cluster, and each cluster holds the same 14 spares, from an inverter to a flop with
 set and reset. ``dfe_spares.txt`` lists every spare cell, tie cell and leaf buffer with
 its master, cluster and placement origin.
@@ -289,7 +288,7 @@ filler. A metal-only change cuts and draws metal and removes neither fill nor de
 the base layers stay as taped out. A change that needs a new cell belongs to a new base:
 the cell then goes on filler where it can, and removes only the decap that it overlaps.
 
-Run 38 holds 49,005 decap cells, 1.619 nF. That is short of the 2.91 nF that the
+Run 39 holds 48,894 decap cells, 1.618 nF. That is short of the 2.91 nF that the
 specification derives for a 60 mV droop on VDD at a clock edge, as stated there, so the
 chip's own decoupling near the block counts.
 

@@ -1,6 +1,67 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 of ``dfe`` is made. It mends the reset sequence of the
+register file and the SRAM model's clock-edge check, and it is laid out again from
+synthesis. Sign-off's command passes on it, but the release is not signed off, because
+the clock report fails on lane 1's SRAM advance (``signoff/pending``, ``sram_advance``).
+Its design and flow files are those of 791cbcd, and its bench is that of c9a7391.
+
+What changed against release 2.1:
+
+* The core runs on the register reset values while the configuration side is in reset
+  (791cbcd). ``core_settings_loaded`` rises at the first slot boundary that reloads the
+  held values or finds ``cfg_run_sync`` low, and the reload that follows stands for the
+  load after the configuration reset (specification, Core reset). Release 2.1 waited
+  for the reload before the first slot, so with ``cfg_rst_n`` released 100 to 240 ns
+  after ``rst_n`` and a 17 Msym/s source it dropped 2 to 5 samples, and with
+  ``cfg_rst_n`` held longer every sample after the eighth.
+* The wrapper of the SRAM macro's model passes the input changes in the time step in
+  which ``rst_n`` falls, which the bench reports to it, so a core reset that falls with
+  a falling ``clk`` edge no longer stops the simulation.
+* The bench has a ``power_up`` run (after ``cfg_reset`` in one simulation): power-up with
+  ``cfg_rst_n`` released from 200 ns before ``rst_n`` to 5 us after it, with a line-rate
+  source from the fourth edge, core resets inside a held configuration reset, and the
+  acknowledge after overlapping resets swept over 528 releases in each order. The
+  ``core_reset`` run's case of a core reset released inside a held configuration reset
+  now expects the stream to run. A ``core_reset`` case asserts ``rst_n`` at falling
+  ``clk`` edges while the lanes write.
+* The interface description, the specification and the integration notes give the
+  repaired sequence, symbol 0 at the 43rd edge, the FIFO's burst figure, and the reset
+  and clock cases that they had left open.
+
+Run 39, ``make -k -j2 signoff THREADS=8`` in a clean clone of 791cbcd with an empty build
+folder (``runs/r39_power_up_reset.rst``), built every stage; its sign-off failed only on
+the bench's two checks of the old behaviour. ``make signoff`` of c9a7391 on run 39's
+folder ran no stage and gave:
+
+* SIGNOFF PASS, 29 checks; ``signoff: 8 passed, 1 failed``, the clock report failing on
+  lane 1's SRAM advance at the fast corner (0.390 ns, 40 ps inside 0.35 to 0.65 ns,
+  against the guard of 50 ps).
+* ``signoff run signoff/dfe.toml --release`` on that database from the main checkout with
+  its own ``--out``, at b567b64: SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among
+  them. The command does not run the project's own steps.
+* ``make handoff``: 50 of 50 read-back checks, the spare list among the views; the
+  abstract equals release 1.4.1's, and so release 2.1's, in outline, 152 pins and 12
+  obstructions.
+* ``make correlation``: PASS at both corners, every tap point within 0.026 ns and the
+  mean within 0.021 ns of the extraction.
+* ``spare-report-fails``, ``decap-report-fails``, ``clock-report-fails``,
+  ``clock-report-width-fails``, ``scan-shift-fails``, ``handoff-fails`` and
+  ``correlation-fails`` each failed on its bad input as required, on run 39's database.
+
+Figures of run 39 against run 38: clock spread 0.387 / 0.227 ns against 0.335 / 0.163
+ns, least SRAM advance room 40 ps (lane 1 fast) against 52 ps, ``clock_power_mw`` 11.59
+mW against 11.60 mW, stalled power 13.03% (8.604 mW) and 13.66% (8.864 mW) at the tree
+stage against 13.00% and 13.55%, utilization 52.65% against 52.56%, setup +0.452 ns
+against +0.695 ns, hold +0.022 ns against +0.030 ns, 207 hold buffers against 171, IR
+drop 0.145% against 0.134%, 854 spares in 61 clusters against 868 in 62, decap 1.618 nF
+against 1.619 nF. The synthesized netlist has 42,748 cells (SHA-256 e68ca6b95ca6...),
+167 more than release 2.1's.
+
 Release 2.1
 -----------
 
@@ -653,16 +714,20 @@ Known weaknesses
 This list holds what the tests, the checks and the flow leave open for the current
 release. Each item stays here until a test or a run closes it.
 
-Layout and flow of release 2.1
+Layout and flow of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The SRAM advance keeps 52 ps of room on lane 2 at the slow corner's upper edge
-  (1.097 ns against 1.15 ns), 2 ps over the guard.
-* The decap is 1.619 nF against the 2.91 nF derived, capped at half the free sites, so
+* Lane 1's SRAM advance is 0.390 ns at the fast corner, 40 ps inside its window against
+  the clock report's guard of 50 ps, so the clock report fails (``signoff/pending``,
+  ``sram_advance``). The trim, delay and buffer masters move the slow advance 2.1 to 2.3
+  times as far as the fast one, in steps of 83 ps or more, while the lane's two
+  advances lie a ratio of 2.7 apart. One more cell in the path was tried on run 39's
+  trim database and predicted no more than 54 ps.
+* The decap is 1.618 nF against the 2.91 nF derived, capped at half the free sites, so
   the burst's droop is about 8% of VDD against the 5% that the block allows; the chip's
   supply and decap must carry the rest (specification, Decoupling).
-* The frozen check of a metal-only change on release 2.1's base, which shows that no
-  decap or fill is removed, has not run, since no such change has been made.
+* The frozen check of a metal-only change on release 2.1's or 2.2's base, which shows
+  that no decap or fill is removed, has not run, since no such change has been made.
 * The ECO stage's antenna mend, with the top level's rule lifted for its route, has not
   run in any run: no ECO route has left a violation since it was written. The trim
   stage's mend ran in run 38 and in a trial on run 37's database.
@@ -670,6 +735,8 @@ Layout and flow of release 2.1
   check.
 * The trim times each candidate's fast-corner shift from the early arrival, scaled by the
   branch's own ratio of late to early arrival, not from a fast-corner report of each pin.
+* The trim's prediction of a lane's SRAM advance missed the extraction by 11 ps at the
+  fast corner in run 39's first round.
 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -248,6 +248,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 38     0df7fd6 from an empty build  sign-off,   +0.695    0           +0.030   --        0      1.391          ``r38_release_2_1``
        folder; sign-off on 2650905  make
                                     signoff
+39     791cbcd from an empty build  sign-off,   +0.452    0           +0.022   --        0      1.393          ``r39_power_up_reset``
+       folder; sign-off on c9a7391  make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -289,7 +292,7 @@ routed database, with the top level's rule given back in the ECO stage
 (ec5fd3a and 3355b5f, ``r33_release_2_1_first`` and ``r34_release_2_1_candidate``). Run 35
 is a trial of the trim by window on run 34's routed database (``r35_trim_window``), and
 runs 36 and 37 are 322f1bf and 21185c9 from an empty build folder (``r36_trim_new_cell_antenna``).
-Run 38 is release 2.1, 0df7fd6 from an empty build folder (``r38_release_2_1``).
+Run 38 is release 2.1, 0df7fd6 from an empty build folder (``r38_release_2_1``). Run 39 is release 2.2, the power-up reset repair, 791cbcd from an empty build folder (``r39_power_up_reset``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9
