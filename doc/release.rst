@@ -4,7 +4,7 @@ Releases
 Release 2.2
 -----------
 
-Release 2.2 of ``dfe`` is made. It mends the reset sequence of the
+Release 2.2 of ``dfe`` is commit 676de9a. It mends the reset sequence of the
 register file and the SRAM model's clock-edge check, and it is laid out again from
 synthesis. Sign-off's command passes on it, but the release is not signed off, because
 the clock report fails on lane 1's SRAM advance (``signoff/pending``, ``sram_advance``).
@@ -44,6 +44,8 @@ folder ran no stage and gave:
 * ``signoff run signoff/dfe.toml --release`` on that database from the main checkout with
   its own ``--out``, at b567b64: SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among
   them. The command does not run the project's own steps.
+* CI (``bash .ci/run``) with an empty HOME on a clean clone of 676de9a: 8 of 8 steps in
+  about 8 minutes.
 * ``make handoff``: 50 of 50 read-back checks, the spare list among the views; the
   abstract equals release 1.4.1's, and so release 2.1's, in outline, 152 pins and 12
   obstructions.

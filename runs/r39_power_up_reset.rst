@@ -119,4 +119,5 @@ checks, the abstract equal to release 1.4.1's in outline, 152 pins and 12 obstru
 within 0.026 ns of the extraction. ``spare-report-fails``, ``decap-report-fails``,
 ``clock-report-fails``, ``clock-report-width-fails``, ``scan-shift-fails``,
 ``handoff-fails`` and ``correlation-fails`` each ended with exit 0, so every check failed
-on its bad input as required.
+on its bad input as required. CI (``bash .ci/run``) passed 8 of 8 steps with an empty HOME
+on a clean clone of 676de9a, the release commit.

@@ -11,8 +11,8 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![release 2.2, run 39: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run39_final_units.png)
 
-**Release 2.2 is made. Sign-off's command passes on it, but it is not signed off,
-because one of the project's own checks misses its bar.** Release 2.2 mends
+**Release 2.2 is commit 676de9a. Sign-off's command passes on it, but it is not
+signed off, because one of the project's own checks misses its bar.** Release 2.2 mends
 the reset sequence: the core now runs on the register reset values while the
 configuration side is in reset, so no sample is lost at power-up in either release
 order, and the SRAM model's clock-edge check passes a core reset that falls with a clock
@@ -24,7 +24,8 @@ SIGNOFF PASS (29 checks). Eight of the nine own steps pass. The clock report fai
 lane 1's SRAM advance at the fast corner, 40 ps inside its window against the guard of
 50 ps, which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run signoff/dfe.toml --release`
 on that database passed too (31 checks, `lock` and `record` among them, at b567b64), and
-`make handoff` built every view and passed 50 of 50 read-back checks.
+`make handoff` built every view and passed 50 of 50 read-back checks. CI (`bash .ci/run`)
+passed 8 of 8 steps with an empty HOME on a clean clone of 676de9a.
 Release 2.1 (0229dad), which is signed off but loses samples at power-up when
 `cfg_rst_n` is released after `rst_n`, release 2.0 (66487a9) and release 1.4.1 (d77e55d)
 stay buildable from their own commits. `doc/release.rst` gives every release, what it
