@@ -23,6 +23,7 @@ LOGS = $(BUILD)/logs
 .PHONY: decap-report decap-report-fails signoff-decap-report
 .PHONY: spare-report spare-report-fails signoff-spare-report
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
+.PHONY: ci-macro-edge macro-edge macro-edge-fails
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -188,7 +189,7 @@ picture-units:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_units.tcl 2>&1 | tee $(LOGS)/picture_units.log | grep 'picture:'
 
 # continuous integration: every step runs, and the target fails if any of them failed
-CI_STEPS = model cases flow floorplan floorplan-fails bench fourstate early
+CI_STEPS = model cases flow floorplan floorplan-fails bench macro-edge fourstate early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -212,6 +213,8 @@ ci-floorplan-fails: check-floorplan-fails
 
 ci-bench:
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
+
+ci-macro-edge: macro-edge macro-edge-fails
 
 ci-fourstate: fourstate fourstate-fails
 
@@ -238,6 +241,27 @@ fourstate: $(NETLIST)
 # the check must fail on a netlist copy whose slot counter has its reset tied off
 fourstate-fails: $(NETLIST)
 	FOURSTATE_WORK=$(BUILD)/fourstate scripts/fourstate.sh --fault $(NETLIST)
+
+# the SRAM model wrapper's clock-edge check alone, on cases that must pass and cases that must stop it
+MACRO_WRAPPER = tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+macro-edge:
+	MACRO_EDGE_WORK=$(BUILD)/macro_edge scripts/macro_edge.sh
+
+# the cases must fail on a copy of the wrapper whose check never stops a run, and on one that does not ask
+# whether the port is enabled
+macro-edge-fails:
+	mkdir -p $(BUILD)/macro_edge_faults $(LOGS)
+	sed 's/\$$error(/$$display(/' $(MACRO_WRAPPER) > $(BUILD)/macro_edge_faults/silent.v
+	sed "s/if ([AB]_MEN !== 1'b0)/if (1'b1)/" $(MACRO_WRAPPER) > $(BUILD)/macro_edge_faults/any_enable.v
+	! cmp -s $(MACRO_WRAPPER) $(BUILD)/macro_edge_faults/silent.v
+	! cmp -s $(MACRO_WRAPPER) $(BUILD)/macro_edge_faults/any_enable.v
+	MACRO_EDGE_WORK=$(BUILD)/macro_edge_faults/silent scripts/macro_edge.sh $(BUILD)/macro_edge_faults/silent.v \
+	  > $(LOGS)/macro_edge_silent.log 2>&1; status=$$?; cat $(LOGS)/macro_edge_silent.log; test $$status -ne 0
+	grep -q '^FAIL falling_a: must stop' $(LOGS)/macro_edge_silent.log
+	grep -q '^FAIL inverted_b: must stop' $(LOGS)/macro_edge_silent.log
+	MACRO_EDGE_WORK=$(BUILD)/macro_edge_faults/any_enable scripts/macro_edge.sh $(BUILD)/macro_edge_faults/any_enable.v \
+	  > $(LOGS)/macro_edge_any_enable.log 2>&1; status=$$?; cat $(LOGS)/macro_edge_any_enable.log; test $$status -ne 0
+	grep -q '^FAIL reset_at_fall: must pass' $(LOGS)/macro_edge_any_enable.log
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/dfe.toml --early $(BUILD)/3_place.odb

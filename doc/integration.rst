@@ -292,6 +292,18 @@ Run 39 holds 48,894 decap cells, 1.618 nF. That is short of the 2.91 nF that the
 specification derives for a 60 mV droop on VDD at a clock edge, as stated there, so the
 chip's own decoupling near the block counts.
 
+Simulation
+----------
+
+The RTL and the netlists hold ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for each SRAM. To
+simulate them, compile the kit's functional model
+(``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``) with the project's wrapper of that
+name and its access log (``tb/models``). The wrapper stops a simulation when a port's
+inputs change in the time step of a falling edge of its clock and the port is still
+enabled one picosecond later, which is a clock pin or an input register on the wrong
+edge. It needs nothing from the testbench: a core reset at any phase passes, because it
+clears the enables. The check assumes a zero-delay simulation.
+
 Views
 -----
 

@@ -827,13 +827,17 @@ Tests and checks
   initialize and is not produced.
 * The SRAM macros simulate under the bench's wrapper of the kit's functional model. Its
   clock-edge check assumes that every functional input of a macro comes from registers
-  on the rising edge of ``clk`` or from their asynchronous clear by the core reset. It
-  passes the input changes in the time step in which ``rst_n`` falls, which the bench
-  reports to the wrapper, so a register on the falling edge of ``clk`` is caught only at
-  its other edges. Under a bench that does not report the fall, a core reset that falls
-  with ``clk`` fails the check. The access log is checked against the initialization
-  schedule only after a core reset released with ``test_mode`` low. Outside the
-  initialization the log is not checked against a schedule.
+  on the rising edge of ``clk`` or from their asynchronous clear by the core reset,
+  which clears the enables with the rest. It judges a falling clock edge whose time step
+  also changes the port's inputs one picosecond later, and passes it when the port's
+  ``MEN`` is then low. So a register on the falling edge of ``clk``, or a clock pin on
+  the inverted clock, is caught at the first access that it starts or moves, and one
+  whose changes all fall while the port is disabled is not caught. ``make macro-edge``
+  runs the check alone on eight cases, and ``make macro-edge-fails`` shows those cases
+  failing on a copy of the wrapper whose check never stops a run and on one that does
+  not ask for the enable. The access log is checked against the initialization schedule
+  only after a core reset released with ``test_mode`` low. Outside the initialization
+  the log is not checked against a schedule.
 * The forced-blind cases check the coefficients only through the outputs and the
   register readbacks; the model's own tests check the coefficients directly.
 * The case of a core reset released inside a held configuration reset counts the
@@ -843,9 +847,6 @@ Tests and checks
   SRAM pins. No run checks the acknowledge of an access raised after the first
   ``cfg_clk`` cycle but before the reload (by cycle 16 or 12 cycles after the
   request), nor a core reset while ``cfg_clk`` is stopped.
-* The wrapper's clock-edge check passes every input change in the time step in which
-  ``rst_n`` falls, so a driver on the falling edge that changes only in that step is
-  not caught.
 * Release 1.4's forced-blind core-reset case wrote ``CTRL`` during the core reset, and
   that write's take hid a reload that left ``blind`` out: a hand mutant of the new logic
   (``core_blind`` loaded on a take but not on a reload) survived it. The case was

@@ -1386,10 +1386,6 @@ module dfe_tb;
                "STATUS at the end of a core reset released within the configuration reset");
   endtask
 
-  // core reset for the SRAM models
-  always @(negedge rst_n)
-    dfe_macro_reset::fell = $realtime;
-
   localparam int EDGE_RESET_LEAD = 16;
   localparam int EDGE_RESET_PAIRS = 160;
 

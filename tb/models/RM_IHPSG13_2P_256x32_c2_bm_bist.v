@@ -1,8 +1,3 @@
-// last fall of the core reset, noted by the bench
-package dfe_macro_reset;
-  realtime fell = -1.0;
-endpackage
-
 // the kit's functional model of the macro, with a check of its clock edges
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
@@ -81,39 +76,54 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     .B_BIST_BM(B_BIST_BM)
   );
 
-  // Every functional input comes from registers on the rising edge of the core clock, and the macro clocks
-  // on that edge too, so its clocks fall half a cycle away from any input change. An input that changes in the
-  // time step of a falling clock means a clock pin driven from the wrong edge, which captures half a cycle
-  // late and which a zero-delay run of the data path cannot show.
-  // The core reset clears those registers without an edge and may fall as a clock falls, so changes in the time
-  // step of its fall pass, while a register on the falling edge still fails at each of its other edges.
+  // Every functional input comes from registers on the rising edge of the core clock, and the macro clocks on that
+  // edge too, so while a port is enabled its clock falls half a cycle away from any change of its inputs. The core
+  // reset clears those registers without an edge, at any phase, and it clears the enables (MEN) with the rest. So a
+  // falling clock edge whose time step also changes the port's inputs is judged once that time step has settled,
+  // one picosecond later: it fails if the port is then enabled, and passes if it is disabled, since the macro
+  // ignores its other inputs while MEN is low. The check needs nothing from the bench. An input register on the
+  // falling edge, or a clock pin driven from the wrong edge, fails at the first access that it starts or moves.
   realtime a_fell = -1.0;
   realtime a_changed = -2.0;
   realtime b_fell = -1.0;
   realtime b_changed = -2.0;
+  event a_coincide;
+  event b_coincide;
 
   always @(negedge A_CLK) begin
     a_fell = $realtime;
-    if ($realtime > 0 && a_fell == a_changed && $realtime != dfe_macro_reset::fell)
-      $error("%m: port A inputs changed as A_CLK fell at %0.3f ns", $realtime);
+    if (a_fell > 0 && a_fell == a_changed)
+      -> a_coincide;
   end
 
   always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
     a_changed = $realtime;
-    if ($realtime > 0 && a_changed == a_fell && $realtime != dfe_macro_reset::fell)
-      $error("%m: port A inputs changed as A_CLK fell at %0.3f ns", $realtime);
+    if (a_changed > 0 && a_changed == a_fell)
+      -> a_coincide;
+  end
+
+  always @(a_coincide) begin
+    #1ps;
+    if (A_MEN !== 1'b0)
+      $error("%m: port A inputs changed as A_CLK fell at %0.3f ns, and the port is enabled", a_fell);
   end
 
   always @(negedge B_CLK) begin
     b_fell = $realtime;
-    if ($realtime > 0 && b_fell == b_changed && $realtime != dfe_macro_reset::fell)
-      $error("%m: port B inputs changed as B_CLK fell at %0.3f ns", $realtime);
+    if (b_fell > 0 && b_fell == b_changed)
+      -> b_coincide;
   end
 
   always @(B_MEN or B_WEN or B_REN or B_ADDR or B_DIN) begin
     b_changed = $realtime;
-    if ($realtime > 0 && b_changed == b_fell && $realtime != dfe_macro_reset::fell)
-      $error("%m: port B inputs changed as B_CLK fell at %0.3f ns", $realtime);
+    if (b_changed > 0 && b_changed == b_fell)
+      -> b_coincide;
+  end
+
+  always @(b_coincide) begin
+    #1ps;
+    if (B_MEN !== 1'b0)
+      $error("%m: port B inputs changed as B_CLK fell at %0.3f ns, and the port is enabled", b_fell);
   end
 
   // every access goes to the log that the bench checks against the initialization schedule

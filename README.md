@@ -111,13 +111,13 @@ with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the CI test: model checks, `make ci` |
-| `make ci` | model self-checks, vectors up to date, bench, coverage and mutants, flow through global placement, floorplan check and four-state runs (each with its failing case), early sign-off |
+| `make ci` | model self-checks, vectors up to date, bench, coverage and mutants, the SRAM model's clock-edge check alone, flow through global placement, floorplan check and four-state runs (each with its failing case), early sign-off |
 | `make signoff` | the whole flow from a clean checkout to GDS in `build/dfe`, then the `signoff` command and the project's own checks on the final database |
 | `make place`, `make gds` | the flow to placement, or to the final database and GDS |
 | `make handoff` | the hand-off views from the final database, with read-back checks (`make handoff-fails` shows each check failing on a bad view) |
 | `make picture`, `make picture-small`, `make picture-units` | layout pictures of the latest database, of the final one, and of the final one with the units in colour and the clock's top level (`picture-units` is the README's) |
 | `make correlation` | the flow's clock and timing figures at the tree, global-route and routed stages, and the check that the global-route clock latency lies within 0.10 ns of the extraction (`correlation-fails` shows it failing) |
-| `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate`, `make spare-report`, `make decap-report` | the project's own checks; each has a `-fails` target that must fail on a bad input (`clock-report-width-fails` for the top level's width) |
+| `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate`, `make spare-report`, `make decap-report`, `make macro-edge` | the project's own checks; each has a `-fails` target that must fail on a bad input (`clock-report-width-fails` for the top level's width) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 | Folder | Contents |
