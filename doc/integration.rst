@@ -302,7 +302,8 @@ name and its access log (``tb/models``). The wrapper stops a simulation when a p
 inputs change in the time step of a falling edge of its clock and the port is still
 enabled one picosecond later, which is a clock pin or an input register on the wrong
 edge. It needs nothing from the testbench: a core reset at any phase passes, because it
-clears the enables. The check assumes a zero-delay simulation.
+clears the enables. The check assumes a zero-delay simulation with a time precision of
+1 ps or finer.
 
 Views
 -----

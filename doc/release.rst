@@ -1,6 +1,41 @@
 Releases
 ========
 
+Release 2.2.1
+-------------
+
+Release 2.2.1 of ``dfe`` is made. It is release 2.2's design and layout (run 39) with the SRAM
+model wrapper's clock-edge check mended. Its design, constraint and flow files are those
+of 791cbcd, and its bench and wrapper those of 5a0b3c9. Sign-off's command passes on it,
+but the release is not signed off, because the clock report still fails on lane 1's SRAM
+advance (``signoff/pending``, ``sram_advance``).
+
+What changed against release 2.2:
+
+* The wrapper judges a falling clock edge whose time step also changes a port's inputs
+  one picosecond later, once the step has settled, and fails only if the port's ``MEN``
+  is then high. The core reset clears the enables, so a reset at any phase passes under
+  any testbench, and the bench no longer reports the fall of ``rst_n`` to the wrapper.
+  Release 2.2's wrapper passed such a reset only when the testbench reported its time,
+  which only the project's bench did (integration notes, Simulation).
+* ``make macro-edge`` runs the check alone on eight cases, and ``make macro-edge-fails``
+  shows them failing on two broken copies of the wrapper; both are in ``make ci``.
+
+Run 40, ``make -k -j2 signoff THREADS=8`` in a clean clone of 5a0b3c9 on a copy of run
+39's build folder (``runs/r40_model_wrapper.rst``), ran no stage and gave:
+
+* SIGNOFF PASS, 29 checks (bench 16 of 16, gate-level 24 of 24, coverage and mutants
+  passing); ``signoff: 8 passed, 1 failed``, the clock report failing as in run 39.
+  Every figure equals run 39's, and so does ``runs/signoff.csv``.
+* ``signoff run signoff/dfe.toml --release`` on that database from the main checkout with
+  its own ``--out``, at 5a0b3c9: SIGNOFF PASS, 31 checks, ``lock`` and ``record``
+  among them.
+* CI (``bash .ci/run``) with an empty HOME on a clean clone of 5a0b3c9: 9 of 9 steps in
+  about 9 minutes.
+
+The hand-off views, the correlation and the layout checks' failing cases were not run
+again, since the database is run 39's.
+
 Release 2.2
 -----------
 
@@ -21,7 +56,7 @@ What changed against release 2.1:
   ``cfg_rst_n`` held longer every sample after the eighth.
 * The wrapper of the SRAM macro's model passes the input changes in the time step in
   which ``rst_n`` falls, which the bench reports to it, so a core reset that falls with
-  a falling ``clk`` edge no longer stops the simulation.
+  a falling ``clk`` edge no longer stops the project's bench.
 * The bench has a ``power_up`` run (after ``cfg_reset`` in one simulation): power-up with
   ``cfg_rst_n`` released from 200 ns before ``rst_n`` to 5 us after it, with a line-rate
   source from the fourth edge, core resets inside a held configuration reset, and the

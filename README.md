@@ -9,35 +9,40 @@ the averaged error power falls below a threshold. Firmware can force a return to
 mode through `CTRL[3]`. It is hardened in IHP SG13G2 as one flat L-shaped block, `dfe`,
 at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
-![release 2.2, run 39: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run39_final_units.png)
+![releases 2.2 and 2.2.1, run 39: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run39_final_units.png)
 
-**Release 2.2 is commit 676de9a. Sign-off's command passes on it, but it is not
-signed off, because one of the project's own checks misses its bar.** Release 2.2 mends
-the reset sequence: the core now runs on the register reset values while the
-configuration side is in reset, so no sample is lost at power-up in either release
-order, and the SRAM model's clock-edge check passes a core reset that falls with a clock
-edge (specification, Core reset; interface description, Resets). The RTL change needed a
-new layout. `make signoff` in a clean clone of 791cbcd with an empty build folder at
-eight threads (run 39) built the block from synthesis to GDS, and `make signoff` of
-c9a7391, with the bench's new and updated cases, on run 39's folder ran no stage and gave
-SIGNOFF PASS (29 checks). Eight of the nine own steps pass. The clock report fails on
-lane 1's SRAM advance at the fast corner, 40 ps inside its window against the guard of
-50 ps, which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run signoff/dfe.toml --release`
-on that database passed too (31 checks, `lock` and `record` among them, at b567b64), and
-`make handoff` built every view and passed 50 of 50 read-back checks. CI (`bash .ci/run`)
-passed 8 of 8 steps with an empty HOME on a clean clone of 676de9a.
+**Release 2.2.1 is made. Sign-off's command passes on it, but it is not
+signed off, because one of the project's own checks misses its bar.** Release 2.2.1 is
+release 2.2's design and layout with the SRAM model wrapper's clock-edge check mended:
+the check needs nothing from the testbench, and a core reset that falls with a clock
+edge passes it under any testbench (integration notes, Simulation). `make signoff` of
+5a0b3c9 on a copy of run 39's build folder (run 40) ran no stage and gave SIGNOFF PASS
+(29 checks, the gate-level runs under the mended check among them), with every figure
+equal to run 39's. Eight of the nine own steps pass. The clock report fails on lane 1's
+SRAM advance at the fast corner, 40 ps inside its window against the guard of 50 ps,
+which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run
+signoff/dfe.toml --release` on that database passed too (31 checks, `lock` and `record` among them, at 5a0b3c9), and CI
+(`bash .ci/run`) passed 9 of 9 steps with an empty HOME on a clean clone of 5a0b3c9.
+
+Release 2.2 (676de9a) mended the reset sequence: the core runs on the register reset
+values while the configuration side is in reset, so no sample is lost at power-up in
+either release order (specification, Core reset; interface description, Resets). The
+RTL change needed a new layout: `make signoff` in a clean clone of 791cbcd with an empty
+build folder at eight threads (run 39) built the block from synthesis to GDS, and `make
+handoff` on it built every view and passed 50 of 50 read-back checks.
 Release 2.1 (0229dad), which is signed off but loses samples at power-up when
 `cfg_rst_n` is released after `rst_n`, release 2.0 (66487a9) and release 1.4.1 (d77e55d)
 stay buildable from their own commits. `doc/release.rst` gives every release, what it
 changed and what stays open.
 
-## Targets and results of release 2.2
+## Targets and results of release 2.2.1
 
 Figures are from run 39 (791cbcd, `runs/r39_power_up_reset.rst`), on the final
-extracted database of its clean `make signoff`, unless a row says otherwise. Release
+extracted database of its clean `make signoff`, unless a row says otherwise; run 40
+(5a0b3c9) repeated the sign-off on that database and gave the same figures. Release
 2.1's are from run 38 (0df7fd6).
 
-| Target | Bar | Release 2.2 (run 39) | Release 2.1 (run 38) | Status |
+| Target | Bar | Release 2.2.1 (run 39; run 40 repeated its sign-off) | Release 2.1 (run 38) | Status |
 |---|---|---|---|---|
 | Samples at power-up, either release order, 17 Msym/s source from the fourth edge | none dropped, first run slot at edge 27 | none dropped in any `power_up` trial (cfg_rst_n 200 ns before rst_n to 5 us after it, and core resets inside a held cfg_rst_n); symbol 0 at edge 43 | 2 to 5 dropped with cfg_rst_n 100 to 240 ns after rst_n (the same bench on release 2.1's RTL, 9a54be2) | met |
 | Acknowledge after overlapping resets | by cycle 16 after rst_n rises; by cycle 22 after cfg_rst_n rises | cycles 11 to 15; cycles 14 to 17 (528 releases each) | cycles 17 to 24; 20 to 26 (the same bench on 9a54be2) | met |
@@ -72,7 +77,7 @@ Decoupling).
 ## Open items
 
 * Lane 1's SRAM advance at the fast corner is 0.390 ns, 40 ps inside its window against
-  the clock report's guard of 50 ps, so the clock report fails and release 2.2 is not
+  the clock report's guard of 50 ps, so the clock report fails and releases 2.2 and 2.2.1 are not
   signed off (`signoff/pending`, `sram_advance`; `runs/r39_power_up_reset.rst`). The
   trim, delay and buffer masters step the advance too coarsely for the lane's ratio of
   slow to fast advance, and a trial of one more cell in the path predicted no more than
@@ -105,7 +110,7 @@ that ends in SIGNOFF PASS counts as signed off.
 ## Use
 
 `build/` holds every result and can be a link to a cache folder. The commands below
-build the main line, which holds release 2.2's design and flow. Release 1.4.1 is built from its own commit
+build the main line, which holds release 2.2.1's design and flow. Release 1.4.1 is built from its own commit
 with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 
 | Command | Does |
@@ -126,9 +131,9 @@ with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 | `model/` | bit-exact Python model, channel generator and case generator |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit) |
 | `rtl/` | SystemVerilog, one module per file, with release 1.4's `blind` setting |
-| `tb/` | testbenches, the power harness, and the models of the clock gate and the SRAM macro |
+| `tb/` | testbenches, the power harness, the models of the clock gate and the SRAM macro, and the bench of the SRAM model's clock-edge check |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Tcl flow on Yosys and OpenROAD, one script per stage; `flow/dfe/` holds the block's settings |
 | `scripts/` | the project's own checks and the power feed points |
 | `signoff/` | the sign-off configuration, locked limits and the list of open items |
-| `runs/` | table of runs, run records, pictures and `signoff.csv` (sign-off's recorded figures of release 2.2, run 39) |
+| `runs/` | table of runs, run records, pictures and `signoff.csv` (sign-off's recorded figures of run 39, which run 40 wrote again unchanged) |
