@@ -4,7 +4,7 @@ Releases
 Release 2.2.1
 -------------
 
-Release 2.2.1 of ``dfe`` is made. It is release 2.2's design and layout (run 39) with the SRAM
+Release 2.2.1 of ``dfe`` is commit 72253dc. It is release 2.2's design and layout (run 39) with the SRAM
 model wrapper's clock-edge check mended. Its design, constraint and flow files are those
 of 791cbcd, and its bench and wrapper those of 5a0b3c9. Sign-off's command passes on it,
 but the release is not signed off, because the clock report still fails on lane 1's SRAM

@@ -11,7 +11,7 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![releases 2.2 and 2.2.1, run 39: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run39_final_units.png)
 
-**Release 2.2.1 is made. Sign-off's command passes on it, but it is not
+**Release 2.2.1 is commit 72253dc. Sign-off's command passes on it, but it is not
 signed off, because one of the project's own checks misses its bar.** Release 2.2.1 is
 release 2.2's design and layout with the SRAM model wrapper's clock-edge check mended:
 the check needs nothing from the testbench, and a core reset that falls with a clock
