@@ -783,6 +783,18 @@ The mutant check's default draw and the draws with seeds 1 to 7 were run on rele
 survivor of those draws either has a test that catches it or is listed here with the
 reason why no run can show it. Each is named as the check prints it.
 
+* Seed 7, ``u_regfile.core_settings_loaded`` stuck at 1 in ``init_done &&
+  core_settings_loaded``, the input stage's ``ready`` (``rtl/dfe.sv``). On release 1.3's
+  sources ``core_reset`` caught it. On release 2.2.1's sources (RTL of 791cbcd) the
+  seed-7 draw, run on the release's bench (``signoff run signoff/dfe.toml --only mutants
+  --seed 7``), leaves it a survivor. Since 791cbcd the flag rises at the first slot
+  boundary that reloads or finds ``cfg_run_sync`` low, which in every run of the bench
+  comes before the lanes' initialization ends, so ``ready`` equals ``init_done``. The
+  flag stays low after ``init_done`` only when a core reset meets a stopped ``cfg_clk``
+  with the configuration side out of reset: the first slot is then held until
+  ``cfg_clk`` runs again (integration notes, Resets), and the mutant would run it on the
+  reset values. No run has that case (Tests and checks, below), so this survivor stays
+  until one is written.
 * Seed 7, ``u_regfile.u_reload_grant_sync.q`` stuck at 1 (``rtl/dfe_sync.sv``). Without
   the synchronized grant the core reloads at the first slot boundary at which
   ``cfg_run`` has been synchronized and no take request is pending, without waiting for
@@ -881,7 +893,8 @@ Tests and checks
 * ``power_up`` infers the first run slot from the edge of symbol 0, not from the
   SRAM pins. No run checks the acknowledge of an access raised after the first
   ``cfg_clk`` cycle but before the reload (by cycle 16 or 12 cycles after the
-  request), nor a core reset while ``cfg_clk`` is stopped.
+  request), nor a core reset while ``cfg_clk`` is stopped, which leaves a mutant of the
+  seed-7 draw alive (Mutants that no test catches).
 * Release 1.4's forced-blind core-reset case wrote ``CTRL`` during the core reset, and
   that write's take hid a reload that left ``blind`` out: a hand mutant of the new logic
   (``core_blind`` loaded on a take but not on a reload) survived it. The case was

@@ -67,3 +67,18 @@ and passed 16 of 16 under the mended one. A copy with ``LANES`` = 4 that ran the
 core resets at falling ``clk`` edges alone stopped in release 2.2's wrapper at 3025.152
 ns and ran to its end under the mended one; its other checks assume three lanes and
 failed. That copy was made by hand and is not kept.
+
+The seed-7 draw of the mutant check (``signoff run signoff/dfe.toml --only mutants --seed
+7 -j 6``, own ``--out``, on 4fddacd's sources) passed both bars: 29 of the 30 drawn
+mutants and 19 of the 20 control mutants caught. Its mutant 13, lane 0's hold gate
+inverted at ``B_CLK`` of ``u_sram_re``, is still caught by ``stalls`` under the mended
+check. Its two survivors::
+
+  note: survivor 16 (all): rtl/dfe.sv:113: u_regfile.core_settings_loaded stuck at 1 in 'init_done && core_settings_loaded', in the logic of u_input.ready
+  note: survivor 95 (control): rtl/dfe_sync.sv:12: u_regfile.u_reload_grant_sync.q stuck at 1
+
+Survivor 95 was listed already. Survivor 16 is new on release 2.2's RTL; the release
+notes list it (Mutants that no test catches) with the case that no run has.
+
+CI (``bash .ci/run``) passed 9 of 9 steps with an empty HOME on a clean clone of
+72253dc, the release commit, as on 5a0b3c9.
