@@ -22,7 +22,8 @@ equal to run 39's. Eight of the nine own steps pass. The clock report fails on l
 SRAM advance at the fast corner, 40 ps inside its window against the guard of 50 ps,
 which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run
 signoff/dfe.toml --release` on that database passed too (31 checks, `lock` and `record` among them, at 5a0b3c9), and CI
-(`bash .ci/run`) passed 9 of 9 steps with an empty HOME on a clean clone of 5a0b3c9.
+(`bash .ci/run`) passed 9 of 9 steps with an empty HOME on clean clones of 5a0b3c9
+and of 72253dc.
 
 Release 2.2 (676de9a) mended the reset sequence: the core runs on the register reset
 values while the configuration side is in reset, so no sample is lost at power-up in
