@@ -38,8 +38,11 @@ spares. The clock report fails on lane 1's SRAM advance at the fast corner, as i
 ``signoff run signoff/dfe.toml --release`` on this database from the main checkout, with
 its own ``--out``, is recorded in the release notes (Release 2.2.1).
 
-The layout picture is run 39's (``runs/img/run39_final_units.png``), since the database
-is the same.
+The layout picture is ``runs/img/run39_final_units.png``: the picture drawn from run
+40's final database (``flow/picture_units.tcl``, 720 pixels wide) is byte-equal to it,
+since the database is run 39's.
+
+.. image:: img/run39_final_units.png
 
 The wrapper's check alone
 -------------------------
