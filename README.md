@@ -47,7 +47,7 @@ extracted database of its clean `make signoff`, unless a row says otherwise; run
 |---|---|---|---|---|
 | Samples at power-up, either release order, 17 Msym/s source from the fourth edge | none dropped, first run slot at edge 27 | none dropped in any `power_up` trial (cfg_rst_n 200 ns before rst_n to 5 us after it, and core resets inside a held cfg_rst_n); symbol 0 at edge 43 | 2 to 5 dropped with cfg_rst_n 100 to 240 ns after rst_n (the same bench on release 2.1's RTL, 9a54be2) | met |
 | Acknowledge after overlapping resets | by cycle 16 after rst_n rises; by cycle 22 after cfg_rst_n rises | cycles 11 to 15; cycles 14 to 17 (528 releases each) | cycles 17 to 24; 20 to 26 (the same bench on 9a54be2) | met |
-| SRAM model's clock-edge check | a core reset at any phase passes under any testbench; inputs or clock pins on the wrong edge fail | `make macro-edge` 8 of 8 cases and `macro-edge-fails` failing as required (CI on 5a0b3c9 and 72253dc); bench 16 of 16 and gate-level 24 of 24 with nothing reported to the wrapper (run 40, 5a0b3c9) | passes a reset at a falling edge only when the testbench reports it (release 2.2's wrapper: core_reset fails without the report) | met |
+| SRAM model's clock-edge check | a core reset at any phase passes under any testbench; inputs or clock pins on the wrong edge fail | `make macro-edge` 8 of 8 cases and `macro-edge-fails` failing as required (CI on 5a0b3c9 and 72253dc); bench 16 of 16 and gate-level 24 of 24 with nothing reported to the wrapper (run 40, 5a0b3c9) | stops at a core reset that falls with `clk` (release 2.1's wrapper; release 2.2's passes it only when the testbench reports the fall) | met |
 | Clock spread at the registers, clock report | <= 0.40 ns slow, <= 0.25 ns fast | 0.387 ns slow, 0.227 ns fast | 0.335 / 0.163 ns | met |
 | Clock power, sign-off's `clock_power_mw` | <= 15.88 mW | 11.59 mW | 11.60 mW | met |
 | Stalled standard-cell power | <= 15% of full load | 13.03% (8.604 mW) | 13.00% (8.509 mW) | met |
