@@ -24,6 +24,7 @@ LOGS = $(BUILD)/logs
 .PHONY: spare-report spare-report-fails signoff-spare-report
 .PHONY: ci ci-model ci-cases ci-flow ci-floorplan ci-floorplan-fails ci-bench ci-fourstate ci-early fourstate fourstate-fails
 .PHONY: ci-macro-edge macro-edge macro-edge-fails
+.PHONY: ci-antenna-strict antenna-strict antenna-strict-fails signoff-antenna-strict sram-diodes sram-diodes-fails signoff-sram-diodes
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -62,13 +63,13 @@ $(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
 	$(call inputs,$< flow/cts.tcl flow/clock_regions.tcl flow/sram_outputs.tcl flow/clock_placement.tcl flow/dfe/clock.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl flow/spare_clock.tcl)
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.inputs FORCE
-	$(call inputs,$< flow/global_route.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
+	$(call inputs,$< flow/global_route.tcl flow/sram_diodes.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/clock_fanout.tcl flow/dfe/repair.tcl flow/buffer_chains.tcl)
 
 $(BUILD)/route.inputs: $(BUILD)/grt.inputs FORCE
 	$(call inputs,$< flow/route.tcl flow/decap.tcl)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call inputs,$< flow/extract.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/eco_route.tcl flow/eco.tcl flow/decap.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
+	$(call inputs,$< flow/extract.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/eco_route.tcl flow/eco.tcl flow/sram_diodes.tcl flow/decap.tcl flow/dfe/repair.tcl scripts/net_growth.py scripts/net_growth_fault.py)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call inputs,$< flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py)
@@ -189,7 +190,7 @@ picture-units:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_units.tcl 2>&1 | tee $(LOGS)/picture_units.log | grep 'picture:'
 
 # continuous integration: every step runs, and the target fails if any of them failed
-CI_STEPS = model cases flow floorplan floorplan-fails bench macro-edge fourstate early
+CI_STEPS = model cases flow floorplan floorplan-fails bench macro-edge antenna-strict fourstate early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -215,6 +216,8 @@ ci-bench:
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
 
 ci-macro-edge: macro-edge macro-edge-fails
+
+ci-antenna-strict: antenna-strict-fails
 
 ci-fourstate: fourstate fourstate-fails
 
@@ -268,7 +271,7 @@ early: $(BUILD)/3_place.odb
 
 # the whole sign-off from a clean checkout: the command and the project's own checks, each
 # run whatever the others gave
-SIGNOFF_STEPS = command scan-shift fourstate stalled-power stalled-power-tree utilization clock-report decap-report spare-report
+SIGNOFF_STEPS = command antenna-strict sram-diodes scan-shift fourstate stalled-power stalled-power-tree utilization clock-report decap-report spare-report
 signoff: $(BUILD)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -307,6 +310,51 @@ signoff-spare-report: $(BUILD)/6_final.odb
 
 signoff-decap-report: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory decap-report
+
+signoff-antenna-strict: $(BUILD)/6_final.gds
+	$(MAKE) --no-print-directory antenna-strict
+
+signoff-sram-diodes: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory sram-diodes
+
+# the strict antenna check on the final GDS, with the SRAMs' own metal and gates (over half
+# an hour)
+antenna-strict: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) scripts/antenna_strict.sh $(BUILD)/6_final.gds dfe $(BUILD)/antenna_strict > $(LOGS)/antenna_strict.log 2>&1; \
+	  status=$$?; cat $(LOGS)/antenna_strict.log; test $$status -eq 0
+
+# the check must fail without a GDS, and on a layout of one SRAM with a 200 um wire on an
+# address input; a 2 um wire and a 200 um wire with a diode on two other inputs must pass
+ANTENNA_FAULT = $(BUILD)/antenna_strict_fault
+antenna-strict-fails:
+	@mkdir -p $(ANTENNA_FAULT)
+	scripts/antenna_strict.sh $(ANTENNA_FAULT)/no_such.gds dfe $(ANTENNA_FAULT) > $(ANTENNA_FAULT)/missing.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL antenna_strict: no GDS' $(ANTENNA_FAULT)/missing.log
+	klayout -b -r scripts/antenna_strict_fault.py -rd output=$(ANTENNA_FAULT)/fault.gds -rd pins=$(ANTENNA_FAULT)/fault.pins
+	THREADS=$(THREADS) scripts/antenna_strict.sh $(ANTENNA_FAULT)/fault.gds antenna_fault $(ANTENNA_FAULT)/work > $(ANTENNA_FAULT)/fails.log 2>&1; \
+	  status=$$?; cat $(ANTENNA_FAULT)/fails.log; test $$status -ne 0
+	grep -q '^FAIL antenna_strict: ratio 3[0-9][0-9]\.[0-9] from Metal2 up' $(ANTENNA_FAULT)/fails.log
+	grep -q '^antenna_strict: 1 nets over the metal ratio limit of 200 (1 above 220, 0 standing), 0 items of other rules$$' $(ANTENNA_FAULT)/fails.log
+
+# a diode beside every SRAM input that a cell drives and every cell input that an SRAM drives
+SRAM_DIODE_DB ?= $(BUILD)/6_final.odb
+sram-diodes: $(SRAM_DIODE_DB)
+	SRAM_DIODE_DB=$(SRAM_DIODE_DB) $(OPENROAD) scripts/sram_diodes.tcl > $(LOGS)/sram_diodes.log 2>&1; \
+	  status=$$?; grep -E '^(sram diodes|PASS|FAIL)|Error' $(LOGS)/sram_diodes.log; test $$status -eq 0
+
+# the check must fail without a database, and on a copy without the diode of one SRAM input
+# and of one cell that an SRAM drives
+sram-diodes-fails: $(SRAM_DIODE_DB)
+	SRAM_DIODE_DB=$(BUILD)/no_such.odb $(OPENROAD) scripts/sram_diodes.tcl > $(LOGS)/sram_diodes_missing.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL sram_diodes: no database' $(LOGS)/sram_diodes_missing.log
+	SRAM_DIODE_DB=$(SRAM_DIODE_DB) SRAM_DIODE_FAULT_DB=$(BUILD)/sram_diodes_fault.odb $(OPENROAD) scripts/sram_diodes_fault.tcl \
+	  > $(LOGS)/sram_diodes_fault.log 2>&1 || (tail -20 $(LOGS)/sram_diodes_fault.log; exit 1)
+	SRAM_DIODE_DB=$(BUILD)/sram_diodes_fault.odb SRAM_DIODE_REPORT=$(BUILD)/reports/sram_diodes_fault.txt $(OPENROAD) scripts/sram_diodes.tcl \
+	  > $(LOGS)/sram_diodes_fails.log 2>&1; status=$$?; grep FAIL $(LOGS)/sram_diodes_fails.log; test $$status -ne 0
+	while read -r pin; do \
+	  grep -qF "FAIL sram_diodes: $$pin has no diode beside it" $(LOGS)/sram_diodes_fails.log || { echo "$$pin was not named"; exit 1; }; \
+	done < $(BUILD)/sram_diodes_fault.odb.pins
 
 # skew and insertion delay at the registers, and the SRAM clock advance
 CLOCK_DB ?= $(lastword $(wildcard $(BUILD)/4_cts.odb $(BUILD)/6_final.odb))

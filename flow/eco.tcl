@@ -187,6 +187,9 @@ if {$hold_slack < 0} {
 if {[llength $electrical]} {
   mend_electrical $electrical $clock_fanout
 }
+# a new cell between an SRAM pin and its diode leaves the pin without one
+source flow/sram_diodes.tcl
+place_sram_diodes $sram_master sram_diode_eco
 
 # Only the new cells move: the cells of the routed database stay locked while the new
 # ones are legalized. Moved neighbours sent 1,372 nets of run 10 back to the router,

@@ -61,6 +61,24 @@ if {$repair_setup} {
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+# Diodes beside the SRAMs' pins and beside the cells that the SRAMs drive, after the last
+# repair of this stage, so that no buffer comes between a pin and its diode here. Each
+# diode takes the free sites nearest its point, and legalization moves placed cells off
+# them. A diode that legalization moved away from its pin, such as one of the antenna
+# repair's, is replaced in the next pass.
+source flow/sram_diodes.tcl
+global_route -start_incremental
+foreach pass {1 2 3} {
+  set diodes [place_sram_diodes $sram_master sram_diode 1]
+  if {[llength $diodes] == 0} break
+  detailed_placement
+  foreach diode $diodes {
+    $diode setPlacementStatus PLACED
+  }
+}
+global_connect
+global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
