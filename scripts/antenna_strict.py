@@ -1,8 +1,8 @@
 """Judges the report of the strict antenna deck (scripts/antenna_strict.sh).
 
 The deck flags each gate whose net breaks a rule, with the net's ratios as values. Gates
-with equal ratios are taken as one net. Metal ratio rules (Ant.a and Ant.b, limit 200)
-fail above 220, and between 200 and 220 the net is listed as standing, since the kit's
+with equal ratios are taken as one net. The cumulative metal ratio rules (Ant.b, limit
+200) fail above 220, and between 200 and 220 the net is listed as standing, since the kit's
 guidance lets an antenna ratio up to 220 stand against the limit of 200. Any item of any
 other rule fails. A report that lacks a rule's category, or an item that cannot be read,
 fails the check.
@@ -77,10 +77,8 @@ def main():
             if METALS.index(layer) < METALS.index(net["layer"]):
                 net["layer"] = layer
             net["ratio"] = max(net["ratio"], ratios[SUMS[layer]])
-        elif rule == "Ant.a":
-            others.append((category, where, "a poly ratio over %.0f" % LIMIT, ratios))
         else:
-            others.append((category, where, "", ratios))
+            others.append((category, where, ratios))
     failed = 0
     standing = 0
     for net in sorted(nets.values(), key=lambda n: -n["ratio"]):
@@ -92,8 +90,8 @@ def main():
         else:
             print("STANDS antenna_strict: %s, within %.0f" % (line, STANDS))
             standing += 1
-    for category, where, note, ratios in others:
-        print("FAIL antenna_strict: %s at (%.2f, %.2f) %s" % (category, where[0], where[1], note))
+    for category, where, ratios in others:
+        print("FAIL antenna_strict: %s at (%.2f, %.2f)" % (category, where[0], where[1]))
         failed += 1
     print("antenna_strict: %d nets over the metal ratio limit of %.0f (%d above %.0f, %d standing), %d items of other rules"
           % (len(nets), LIMIT, len(nets) - standing, STANDS, standing, len(others)))
