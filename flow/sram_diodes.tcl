@@ -101,7 +101,9 @@ proc sram_diode_name {iterm} {
 }
 
 # Free sites for cells of a width, nearest to a point, among the rows' sites that no fixed,
-# firm or locked cell, and no site taken before, covers. Returns the lower-left corner.
+# firm or locked cell, and no site taken before, covers. Returns the lower-left corner and
+# the row's orientation, which the cell must take so that its rails meet the row's: the
+# legalizer does not turn a LOCKED cell.
 # Placed cells do not block: the legalizer moves them off the reserved sites.
 proc sram_diode_blocked_rows {} {
   set block [ord::get_db_block]
@@ -183,7 +185,7 @@ proc sram_diode_site {rows_name x y width} {
   lassign $best number found bottom
   set item [lindex $rows $number]
   lset rows $number 6 [concat [lindex $item 6] [list [list $found [expr {$found + $width}]]]]
-  return [list $found $bottom]
+  return [list $found $bottom [[lindex $item 0] getOrient]]
 }
 
 # Puts a diode beside each pin that has none and returns the new diodes. With reserve, each
@@ -218,7 +220,8 @@ proc place_sram_diodes {sram_master prefix {reserve 0}} {
     lassign $point x y
     set diode [odb::dbInst_create $block $master ${prefix}_$number]
     if {$reserve} {
-      lassign [sram_diode_site rows $x $y $width] x y
+      lassign [sram_diode_site rows $x $y $width] x y orient
+      $diode setOrient $orient
       $diode setLocation $x $y
       $diode setPlacementStatus LOCKED
     } else {
