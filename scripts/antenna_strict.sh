@@ -25,6 +25,9 @@ decks=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || fail "no GDS at '$gds'"
 command -v klayout >/dev/null || fail "no klayout"
 mkdir -p "$work"
+# the deck reads a relative report path from the GDS's folder, so both paths are made absolute
+gds=$(realpath "$gds")
+work=$(realpath "$work")
 deck=$work/antenna_strict.drc
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$deck" || fail "cannot write $deck"
