@@ -406,5 +406,9 @@ check above to fail on them. The per-corner and per-mode checks share their code
 their faults are placed in one corner or mode each.
 
 The abstract carries no antenna values on its pins, so the top should place an
-antenna diode at each net that enters the block. The fast SRAM model is characterized
+antenna diode at each net that enters the block. Inside the block, the flow places a
+diode beside every SRAM input that a cell drives and every cell that an SRAM drives, and
+``make signoff`` runs the strict antenna check, which counts the SRAMs' own metal and
+gates in the GDS (specification, Antennas). The GDS of releases 2.2 and 2.2.1 predates
+these diodes and breaks the rule at two SRAM address inputs. The fast SRAM model is characterized
 at -55 C, while the cells of the fast corner are at -40 C.

@@ -774,6 +774,17 @@ Layout and flow of release 2.2
   branch's own ratio of late to early arrival, not from a fast-corner report of each pin.
 * The trim's prediction of a lane's SRAM advance missed the extraction by 11 ps at the
   fast corner in run 39's first round.
+* SRAM inputs on a tie cell's net get no diode of their own: the shared tie cells stand
+  within a span of 30 um of their pins, and their diffusion protects the net. The
+  strict antenna check flagged no such net on run 41's layout, which has no diodes at
+  the SRAMs, but no check requires the tie cell to stand near its pins.
+* A diode counts as beside its pin within 40 um (``make sram-diodes``); the strict
+  antenna check on the GDS, not the distance, shows that the diode protects the gate.
+* The strict antenna check lets a net with a cumulative metal ratio from 200 to 220
+  stand, following the kit's guidance, and lists it.
+* The strict antenna check has run on the layouts of runs 41 and 42 and the release's
+  run only. The GDS of releases 2.1, 2.0 and 1.4.1 have not been checked with it;
+  their SRAM edges had no diodes either.
 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1725,6 +1725,67 @@ Check               Passes when
 ``decap_locked`` and ``decap_share`` on a copy of the final database with one decap
 instance unlocked and decap added to about 70% of the free sites.
 
+Antennas
+--------
+
+The SRAM abstract gives each pin's antenna areas at Metal2 only, while the GDS holds
+more of the macro's own metal and gates, and an SRAM output's driver joins its net only
+through the macro's metal. ``check_antennas``, in the route, trim and ECO stages and in
+sign-off, reads the abstract, so it passes nets at the SRAMs' edges that break the kit's
+rule of 200 in the GDS. Which nets break it follows the route, so every such net is
+protected, not only those found.
+
+Diodes at the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+=========================================  ===========================================
+Pin                                        Protection
+=========================================  ===========================================
+SRAM input driven by a logic or clock      an ``sg13g2_antennanp`` within 40 um of the
+cell                                       pin, on the free sites nearest a point 12 um
+                                           outside the SRAM's edge
+cell input driven by an SRAM output        an ``sg13g2_antennanp`` within 40 um of the
+                                           cell's pin
+SRAM input on a tie cell's net             none: the floorplan's shared tie cells stand
+                                           within a span of 30 um of their pins, and the
+                                           tie cell's diffusion joins the net there
+=========================================  ===========================================
+
+The global-route stage places the diodes after its last repair, so that no buffer of
+that stage comes between a pin and its diode (``flow/sram_diodes.tcl``). Each diode is
+LOCKED on its sites while legalization moves the placed cells off them, and a pin whose
+diode legalization moved out of reach gets a new one, in up to three passes. The ECO
+stage gives a diode to any pin that a new cell left without one. The diodes are named
+``sram_diode_<n>`` and ``sram_diode_eco_<n>``.
+
+Strict antenna check
+~~~~~~~~~~~~~~~~~~~~
+
+``make antenna-strict`` runs the kit's antenna deck on the final GDS, with the macros'
+metal and gates, as a step of ``make signoff``. ``scripts/antenna_strict.sh`` copies the
+deck into the build folder at run time with two changes: a net's diode flag is never
+set, and each layer's ratio counts only where no diode or driver is yet joined to the
+gate through that layer and those below it. The kit's deck counts a driver that only a
+higher metal joins, and passes most of the faults at the SRAMs' edges. The run takes
+over half an hour.
+
+``scripts/antenna_strict.py`` judges the report. Gates with equal ratios are one net. A
+net whose cumulative metal ratio (Ant.b) lies above 220 fails; one from 200 to
+220 is listed as standing, since the kit's guidance lets an antenna ratio up to 220
+stand against the limit of 200. Any item of another rule fails, and so does a report
+that lacks a rule's category or holds a value that the script cannot read.
+
+``make sram-diodes`` checks on the final database that each pin of the table above has
+its diode within 40 um (``scripts/sram_diodes.tcl``), as a step of ``make signoff``.
+
+``make antenna-strict-fails`` requires the strict check to fail without a GDS, and on a
+layout of one SRAM that ``scripts/antenna_strict_fault.py`` builds from the kit's views:
+a 200 um Metal2 wire on ``B_ADDR[1]`` must be flagged (ratio 315), while a 2 um wire on
+``B_ADDR[0]`` and a 200 um wire with a diode joined by Metal2 on ``B_ADDR[2]`` must not;
+it runs in ``make ci``. ``make sram-diodes-fails`` requires the database check to fail
+without a database, and to name both pins on a copy of the final database without the
+diode of one SRAM input and of one cell that an SRAM drives.
+
 ECO of release 1.4
 ------------------
 

@@ -25,6 +25,15 @@ signoff/dfe.toml --release` on that database passed too (31 checks, `lock` and `
 (`bash .ci/run`) passed 9 of 9 steps with an empty HOME on clean clones of 5a0b3c9
 and of 72253dc.
 
+**The GDS of releases 2.2 and 2.2.1 breaks the kit's antenna rule at two SRAM address
+inputs, which sign-off's antenna check does not see.** The strict antenna check, which
+reads the SRAMs' own metal and gates in the GDS (specification, Antennas), found lane
+0's `im` SRAM and lane 1's `re` SRAM at cumulative ratios of 229.1 and 225.8 against
+200, and three more nets at 204.0 to 217.2, on run 41, a clean rebuild of 90e0367 whose
+figures equal run 39's (`runs/r41_sram_antennas.rst`). The main line places an antenna
+diode beside every SRAM input that a cell drives and every cell that an SRAM drives, and
+`make signoff` runs the strict check and a check of those diodes.
+
 Release 2.2 (676de9a) mended the reset sequence: the core runs on the register reset
 values while the configuration side is in reset, so no sample is lost at power-up in
 either release order (specification, Core reset; interface description, Resets). The
@@ -67,7 +76,8 @@ extracted database of its clean `make signoff`, unless a row says otherwise; run
 | Worst SRAM input slew, slow | under the macro's 0.595 ns | 0.550 ns (lane 1 `A_ADDR[0]`) | 0.581 ns | met |
 | Clock slew, port skew | <= 150 ps, sign-off's bars | 101.1 ps; 0.203 ns `func` | 88.6 ps; 0.160 ns | met |
 | Static IR drop | <= 3% per rail | 0.145% | 0.134% | met |
-| DRC, LVS, routing, antennas | clean | clean | clean | met |
+| DRC, LVS, routing, antennas | clean | clean in sign-off | clean | met |
+| Antennas at the SRAMs' edges, strict antenna check on the GDS | no net's cumulative metal ratio above 220 (limit 200; up to 220 may stand) | 229.1 and 225.8 (2 nets), 3 nets from 204.0 to 217.2 (run 41, the same layout rebuilt from 90e0367) | not checked | missed |
 | Equivalence, bench, gate-level runs | as the specification | passed in sign-off (bench 16 of 16, gate-level 24 of 24) | passed | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; mutants passing in sign-off | same | met |
 | Cells | about 33,000 (size bar 1.5 times) | 42,748 after synthesis | 42,581 | within the size bar |
@@ -84,6 +94,9 @@ Decoupling).
   trim, delay and buffer masters step the advance too coarsely for the lane's ratio of
   slow to fast advance, and a trial of one more cell in the path predicted no more than
   54 ps.
+* The GDS of releases 2.2 and 2.2.1 breaks the antenna rule at two SRAM address inputs
+  (strict antenna check, run 41). Releases 2.1, 2.0 and 1.4.1 have not been checked
+  with the strict check, and their SRAM edges have no diodes either.
 * Release 2.1's register file drops samples at power-up when `cfg_rst_n` is released
   after `rst_n`; release 2.2 mends it. Release 2.0's GDS draws the clock's top level at
   the default width, while its extraction read the rule's double width (run 32,
@@ -118,13 +131,13 @@ with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the CI test: model checks, `make ci` |
-| `make ci` | model self-checks, vectors up to date, bench, coverage and mutants, the SRAM model's clock-edge check alone, flow through global placement, floorplan check and four-state runs (each with its failing case), early sign-off |
+| `make ci` | model self-checks, vectors up to date, bench, coverage and mutants, the SRAM model's clock-edge check alone, the strict antenna check's failing case, flow through global placement, floorplan check and four-state runs (each with its failing case), early sign-off |
 | `make signoff` | the whole flow from a clean checkout to GDS in `build/dfe`, then the `signoff` command and the project's own checks on the final database |
 | `make place`, `make gds` | the flow to placement, or to the final database and GDS |
 | `make handoff` | the hand-off views from the final database, with read-back checks (`make handoff-fails` shows each check failing on a bad view) |
 | `make picture`, `make picture-small`, `make picture-units` | layout pictures of the latest database, of the final one, and of the final one with the units in colour and the clock's top level (`picture-units` is the README's) |
 | `make correlation` | the flow's clock and timing figures at the tree, global-route and routed stages, and the check that the global-route clock latency lies within 0.10 ns of the extraction (`correlation-fails` shows it failing) |
-| `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate`, `make spare-report`, `make decap-report`, `make macro-edge` | the project's own checks; each has a `-fails` target that must fail on a bad input (`clock-report-width-fails` for the top level's width) |
+| `make clock-report`, `make utilization`, `make scan-shift`, `make stalled-power`, `make fourstate`, `make spare-report`, `make decap-report`, `make macro-edge`, `make antenna-strict`, `make sram-diodes` | the project's own checks; each has a `-fails` target that must fail on a bad input (`clock-report-width-fails` for the top level's width) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 | Folder | Contents |
