@@ -782,8 +782,7 @@ Layout and flow of release 2.2
   antenna check on the GDS, not the distance, shows that the diode protects the gate.
 * The strict antenna check lets a net with a cumulative metal ratio from 200 to 220
   stand, following the kit's guidance, and lists it.
-* The strict antenna check has run on the layouts of runs 41 and 42 and the release's
-  run only. The GDS of releases 2.1, 2.0 and 1.4.1 have not been checked with it;
+* The strict antenna check has run on the layouts of runs 41, 42 and 43 only. The GDS of releases 2.1, 2.0 and 1.4.1 have not been checked with it;
   their SRAM edges had no diodes either.
 
 Mutants that no test catches

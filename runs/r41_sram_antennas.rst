@@ -55,9 +55,40 @@ Run 43: 96c2392 from global routing
 -----------------------------------
 
 ``make -k -j2 gds THREADS=8`` in a clean clone of 96c2392 on a copy of run 42's build
-folder up to the tree stage. The global-route stage placed 391 diodes and then 1, as in
-run 42, and global route ended with no overflow. At the time of this record the run is
-in its trim rounds; its results are not in yet.
+folder up to the tree stage, from 22:12 to 00:46. The global-route stage placed 391
+diodes and then 1, as in run 42, with no diode against its row's orientation, and
+global route ended with no overflow. The route stage ended with no violation. The trim
+rounds made 12, 3 and 0 moves; the ECO stage started from +0.609 ns of setup
+and -0.027 ns of hold, mended three fanouts of 9 and the slew at lane 1's ``im`` SRAM
+``A_ADDR[2]``, gave that pin's new net a diode, and routed 72 nets again. The final stage
+passed its power-grid check on both nets.
+
+The project's steps ran on the final database from 00:47, side by side rather than
+through ``make signoff`` (two of them first stopped on a race between parallel makes
+over a stage's input hash file, and were run again directly)::
+
+  antenna_strict: 0 nets over the metal ratio limit of 200 (0 above 220, 0 standing), 0 items of other rules
+  PASS antenna_strict
+  sram diodes: 252 SRAM inputs driven by cells, 180 cell inputs driven by SRAMs, 0 without a diode within 40.0 um
+  PASS sram_diodes
+  PASS stalled_power: 13.03% of full load, 8.612 mW stalled
+  utilization: 52.73% of the L-shaped core (target 52%, within 1 point)
+  PASS decap
+  PASS spare_reach: 5757 registers, the farthest 144.4 um from a cluster (...), limit 150 um
+
+Scan shift, four-state, stalled power at the tree stage and the spare report passed
+too. ``sram-diodes-fails`` failed as required: on a copy without the diodes of lane 0's
+``im`` SRAM ``B_DIN[16]`` and of ``wire12777/A`` the check named both pins. The clock
+report fails on lane 1's SRAM advance, now at the slow corner::
+
+  FAIL sram_advance u_lanes.g_lane[1].u_lane.u_mem.u_sram_re.u_macro/A_CLK slow: 1.110 ns, 0.040 ns inside the window 0.85 to 1.15 ns, at least 0.050 ns needed
+
+Lane 1's advances are 1.107 and 1.110 ns slow and 0.411 ns fast (run 39: 1.058 ns slow,
+0.390 ns fast), so the miss moved from the fast corner to the slow one with the same
+room, 40 ps against the guard of 50 ps. Clock spread 0.343 ns slow and 0.209 ns fast;
+setup +0.600 ns, hold +0.032 ns on the final database.
+
+.. image:: img/run43_final_units.png
 
 CI (``bash .ci/run``) on a clean clone of 96c2392 with an empty HOME passed 9 of 10
 steps: the strict check's failing case could not save its report under a relative path

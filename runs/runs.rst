@@ -262,6 +262,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
        41's folder, from global     final
        route                        stopped
                                     (PSM-0069)
+43     96c2392 on a copy of run     final,      +0.600    0           +0.032   0         0      --             ``r41_sram_antennas``
+       42's folder, from global     own steps
+       route
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse

@@ -32,7 +32,12 @@ reads the SRAMs' own metal and gates in the GDS (specification, Antennas), found
 200, and three more nets at 204.0 to 217.2, on run 41, a clean rebuild of 90e0367 whose
 figures equal run 39's (`runs/r41_sram_antennas.rst`). The main line places an antenna
 diode beside every SRAM input that a cell drives and every cell that an SRAM drives, and
-`make signoff` runs the strict check and a check of those diodes.
+`make signoff` runs the strict check and a check of those diodes. Run 43 laid the main
+line out again from global routing (96c2392): its GDS passes the strict check with no
+net over 200, every such pin has its diode (432), and the other own steps pass except
+the clock report, whose SRAM advance miss moved to lane 1's slow corner with the same
+40 ps of room. No release has been made from it yet, so release 2.2.1 stays the current
+release, with the antenna faults above.
 
 Release 2.2 (676de9a) mended the reset sequence: the core runs on the register reset
 values while the configuration side is in reset, so no sample is lost at power-up in
@@ -77,7 +82,7 @@ extracted database of its clean `make signoff`, unless a row says otherwise; run
 | Clock slew, port skew | <= 150 ps, sign-off's bars | 101.1 ps; 0.203 ns `func` | 88.6 ps; 0.160 ns | met |
 | Static IR drop | <= 3% per rail | 0.145% | 0.134% | met |
 | DRC, LVS, routing, antennas | clean | clean in sign-off | clean | met |
-| Antennas at the SRAMs' edges, strict antenna check on the GDS | no net's cumulative metal ratio above 220 (limit 200; up to 220 may stand) | 229.1 and 225.8 (2 nets), 3 nets from 204.0 to 217.2 (run 41, the same layout rebuilt from 90e0367) | not checked | missed |
+| Antennas at the SRAMs' edges, strict antenna check on the GDS | no net's cumulative metal ratio above 220 (limit 200; up to 220 may stand) | 229.1 and 225.8 (2 nets), 3 nets from 204.0 to 217.2 (run 41, the same layout rebuilt from 90e0367) | not checked | missed; main line (run 43, 96c2392): 0 nets over 200 |
 | Equivalence, bench, gate-level runs | as the specification | passed in sign-off (bench 16 of 16, gate-level 24 of 24) | passed | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; mutants passing in sign-off | same | met |
 | Cells | about 33,000 (size bar 1.5 times) | 42,748 after synthesis | 42,581 | within the size bar |
@@ -95,7 +100,8 @@ Decoupling).
   slow to fast advance, and a trial of one more cell in the path predicted no more than
   54 ps.
 * The GDS of releases 2.2 and 2.2.1 breaks the antenna rule at two SRAM address inputs
-  (strict antenna check, run 41). Releases 2.1, 2.0 and 1.4.1 have not been checked
+  (strict antenna check, run 41). The main line's layout (run 43) passes the strict
+  check, but is not a release. Releases 2.1, 2.0 and 1.4.1 have not been checked
   with the strict check, and their SRAM edges have no diodes either.
 * Release 2.1's register file drops samples at power-up when `cfg_rst_n` is released
   after `rst_n`; release 2.2 mends it. Release 2.0's GDS draws the clock's top level at
