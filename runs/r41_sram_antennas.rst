@@ -88,6 +88,13 @@ Lane 1's advances are 1.107 and 1.110 ns slow and 0.411 ns fast (run 39: 1.058 n
 room, 40 ps against the guard of 50 ps. Clock spread 0.343 ns slow and 0.209 ns fast;
 setup +0.600 ns, hold +0.032 ns on the final database.
 
+Sign-off's command (``signoff run signoff/dfe.toml -D build=build/dfe -j 8 --out
+build/dfe/signoff --record``, started at 01:24 after the power feed points were found
+equal to ``signoff/dfe.power.toml``) had passed 24 checks and failed none at 02:05,
+antenna, LVS, routing, slack, bench, coverage and gate-level among them; the rest (DRC,
+mutants, IR drop and others) had not finished when this record was written, so run 43
+has no sign-off verdict.
+
 .. image:: img/run43_final_units.png
 
 CI (``bash .ci/run``) on a clean clone of 96c2392 with an empty HOME passed 9 of 10
