@@ -90,7 +90,7 @@ setup +0.600 ns, hold +0.032 ns on the final database.
 
 Sign-off's command (``signoff run signoff/dfe.toml -D build=build/dfe -j 8 --out
 build/dfe/signoff --record``, started at 01:24 after the power feed points were found
-equal to ``signoff/dfe.power.toml``) had passed 24 checks and failed none at 02:05,
+equal to ``signoff/dfe.power.toml``) had passed 26 checks and failed none at 02:10,
 antenna, LVS, routing, slack, bench, coverage and gate-level among them; the rest (DRC,
 mutants, IR drop and others) had not finished when this record was written, so run 43
 has no sign-off verdict.

@@ -36,7 +36,7 @@ diode beside every SRAM input that a cell drives and every cell that an SRAM dri
 line out again from global routing (96c2392): its GDS passes the strict check with no
 net over 200, every such pin has its diode (432), and the other own steps pass except
 the clock report, whose SRAM advance miss moved to lane 1's slow corner with the same
-40 ps of room. Sign-off's command had passed 24 checks and failed none when it was last read, but it had not finished, so run 43 has no verdict. No release has been made from it yet, so release 2.2.1 stays the current
+40 ps of room. Sign-off's command had passed 26 checks and failed none when it was last read (02:10), but it had not finished, so run 43 has no verdict. No release has been made from it yet, so release 2.2.1 stays the current
 release, with the antenna faults above.
 
 Release 2.2 (676de9a) mended the reset sequence: the core runs on the register reset
