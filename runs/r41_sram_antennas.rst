@@ -29,6 +29,8 @@ lane 1's ``re`` SRAM, those of the two address inputs that the fault report on 9
 names; the three standing nets in lane 1's ``im`` SRAM and lane 0's ``im`` SRAM. No net
 on a tie cell was flagged.
 
+.. image:: img/run41_units.png
+
 Run 42: a507a35 from global routing
 -----------------------------------
 
@@ -50,6 +52,10 @@ strict check on that GDS passed::
 
   antenna_strict: 0 nets over the metal ratio limit of 200 (0 above 220, 0 standing), 0 items of other rules
   PASS antenna_strict
+
+The picture is drawn from run 42's ECO database.
+
+.. image:: img/run42_units.png
 
 Run 43: 96c2392 from global routing
 -----------------------------------
