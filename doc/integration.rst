@@ -4,14 +4,16 @@ Integration notes
 The block is delivered as a hard macro for the modem top: GDS, a LEF abstract, the
 gate-level netlist, parasitics, the constraints of both modes and Liberty timing models at the
 slow, typical and fast corners. The top places the timing- and carrier-recovery block
-in the block's northeast notch. The views of release 2.2 come from run 39's final
-database (``make signoff`` of 791cbcd from an empty build folder). Release 2.2 mends the
-reset sequence of release 2.1 and is laid out again from synthesis. The outline,
+in the block's northeast notch. The views of release 2.3 come from run 43's final
+database (96c2392), signed off by run 44 (``make signoff`` of 0e72ef4 on a copy of run
+43's build folder). Release 2.3 is release 2.2's design, whose reset sequence mends
+release 2.1's, laid out again from global routing with an antenna diode beside every
+SRAM input that a cell drives and every cell input that an SRAM drives. The outline,
 pins, pin order, obstructions, SRAM placement, power grid and constraints are release
 1.4.1's, and ``make handoff`` compares the abstract with release 1.4.1's (outline, 152
 pins and 12 obstructions equal), which release 2.0's also equals. The netlist,
 parasitics and timing models are new; the top must take them again, and the figures
-below are run 39's unless a line names another run. Releases 2.0 and 1.4.1 are built
+below are run 43's unless a line names another run. Releases 2.0 and 1.4.1 are built
 from their own commits (Releases, Building release 1.4.1). The README lists what stays
 open.
 The pin positions are run 9's, and the floorplan has not changed since.
@@ -101,15 +103,15 @@ Clock insertion
 The Liberty models give the insertion delay from each clock port to the block's
 registers and SRAM clock pins, written without the block's port drivers (in ns; the
 read-back of ``make handoff`` compares each with the netlist's own timing). The minimum
-of ``clk`` is set by the SRAM clock pins, which are clocked 1.06 to 1.08 ns ahead of
+of ``clk`` is set by the SRAM clock pins, which are clocked 1.056 to 1.110 ns ahead of
 their lane's registers at the slow corner.
 
 ==========  ===========  ===========  ===============  ===============
 Corner      ``clk`` min  ``clk`` max  ``cfg_clk`` min  ``cfg_clk`` max
 ==========  ===========  ===========  ===============  ===============
-slow        2.058        3.326        0.577            0.602
-typical     1.277        2.097        0.354            0.370
-fast        0.840        1.422        0.230            0.239
+slow        2.056        3.286        0.577            0.604
+typical     1.276        2.070        0.355            0.371
+fast        0.840        1.403        0.231            0.240
 ==========  ===========  ===========  ===============  ===============
 
 The clock report on the extracted database gives the arrival at the registers (in ns).
@@ -119,13 +121,13 @@ port budgets count from it.
 ===========  ======  ======  =====  =====  =====  =====
 Clock        Corner  Flops   Min    Mean   Max    Skew
 ===========  ======  ======  =====  =====  =====  =====
-``clk``      slow    5,591   3.137  3.311  3.524  0.387
-``clk``      fast    5,591   1.278  1.365  1.504  0.227
-``cfg_clk``  slow    59      0.643  0.657  0.669  0.026
-``cfg_clk``  fast    59      0.254  0.258  0.263  0.010
+``clk``      slow    5,591   3.140  3.307  3.483  0.343
+``clk``      fast    5,591   1.275  1.362  1.484  0.209
+``cfg_clk``  slow    59      0.644  0.658  0.672  0.028
+``cfg_clk``  fast    59      0.254  0.259  0.264  0.010
 ===========  ======  ======  =====  =====  =====  =====
 
-Sign-off's port skew is 0.203 ns in ``func`` (release 2.1: 0.160 ns).
+Sign-off's port skew is 0.121 ns in ``func`` (release 2.2: 0.203 ns; release 2.1: 0.160 ns).
 
 Supply
 ------
@@ -143,17 +145,17 @@ gives 117 feed points on ``VDD`` and 120 on ``VSS``. The block's static IR drop 
 signed off from those points, and the top must place its TopMetal2 straps and via
 stacks there or closer together.
 
-In run 39 the block's own drop from the feed points was at most 0.145% (1.7 mV), against
-0.134% in run 38, 0.091% in run 31 and 0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop
+In run 43 the block's own drop from the feed points was at most 0.145% (1.7 mV) on ``VDD``
+and 0.094% on ``VSS``, against 0.145% in run 39, 0.134% in run 38, 0.091% in run 31 and 0.213% on ``VDD`` and 0.122% on ``VSS`` in runs 26 to 28. The drop
 of the chip's grid down to the feed points adds to it, so the chip's budget for the path
 from its bumps to the block is the 3% per rail of the specification less the block's
-share, which leaves at least 2.85% on each rail with run 39's figure.
+share, which leaves at least 2.85% on each rail with run 43's figures.
 
 ==========  ==============  ============  ==================
-Rail        Block (run 39)  Limit         Left for the chip
+Rail        Block (run 43)  Limit         Left for the chip
 ==========  ==============  ============  ==================
 ``VDD``     <= 0.145%       3%            >= 2.85%
-``VSS``     <= 0.145%       3%            >= 2.85%
+``VSS``     <= 0.094%       3%            >= 2.90%
 ==========  ==============  ============  ==================
 
 Resets
@@ -202,16 +204,17 @@ tester's 25 MHz shift clock. Every chain ends in a flip-flop that drives its
 ``scan_out`` port directly.
 
 =====  ===========  ===============  ================  ==============
-Chain  Clock port   Input            Output            Flops (run 39)
+Chain  Clock port   Input            Output            Flops (run 43)
 =====  ===========  ===============  ================  ==============
 0-5    ``clk``      ``scan_in[c]``   ``scan_out[c]``   799 each
 6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   797
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   59
 =====  ===========  ===============  ================  ==============
 
-Releases 2.0 to 2.2 stitch their chains again from their own placement (run 39's scan
-shift: 799 x 6, 797 and 59 flops, with the 122 spare flops on no chain). A tester's
-patterns must be generated again for release 2.2's netlist.
+Releases 2.0 to 2.2 stitch their chains again from their own placement; release 2.3
+keeps the placement of run 41, a rebuild of release 2.2's layout from the same stage
+inputs (run 43's scan shift: 799 x 6, 797 and 59 flops, with the 122 spare flops on no
+chain). A tester's patterns must be generated for release 2.3's netlist.
 
 ============  =============  ===========  ======================================
 Operation     ``test_mode``  ``scan_en``  Effect
@@ -250,7 +253,7 @@ Spare cells
 -----------
 
 The base layers carry clusters of spare cells for a metal-only change after tapeout
-(specification, Spare cells). Run 39 has 61 clusters, 854 spare cells and 366 tie
+(specification, Spare cells). Run 43 has 61 clusters, 854 spare cells and 366 tie
 cells, and the farthest register lies 144.4 um from a cluster. Every register lies within 150 um of the middle
 of a cluster, and each cluster holds the same 14 spares, from an inverter to a flop with
 set and reset. ``dfe_spares.txt`` lists every spare cell, tie cell and leaf buffer with
@@ -288,7 +291,7 @@ filler. A metal-only change cuts and draws metal and removes neither fill nor de
 the base layers stay as taped out. A change that needs a new cell belongs to a new base:
 the cell then goes on filler where it can, and removes only the decap that it overlaps.
 
-Run 39 holds 48,894 decap cells, 1.618 nF. That is short of the 2.91 nF that the
+Run 43 holds 48,788 decap cells, 1.614 nF. That is short of the 2.91 nF that the
 specification derives for a 60 mV droop on VDD at a clock edge, as stated there, so the
 chip's own decoupling near the block counts.
 
@@ -409,6 +412,7 @@ The abstract carries no antenna values on its pins, so the top should place an
 antenna diode at each net that enters the block. Inside the block, the flow places a
 diode beside every SRAM input that a cell drives and every cell that an SRAM drives, and
 ``make signoff`` runs the strict antenna check, which counts the SRAMs' own metal and
-gates in the GDS (specification, Antennas). The GDS of releases 2.2 and 2.2.1 predates
-these diodes and breaks the rule at two SRAM address inputs. The fast SRAM model is characterized
+gates in the GDS (specification, Antennas). Release 2.3's GDS passes it with no net over
+200 (run 44). The GDS of releases 2.2 and 2.2.1 predates these diodes and breaks the
+rule at two SRAM address inputs. The fast SRAM model is characterized
 at -55 C, while the cells of the fast corner are at -40 C.

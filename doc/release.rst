@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 of ``dfe`` is made. It is release 2.2.1's design, bench and
+constraints laid out again from global routing with an antenna diode beside every SRAM
+input that a cell drives and every cell input that an SRAM drives. Its design, constraint
+and flow files are those of 96c2392, and its checks' scripts those of 32ea9e0.
+Sign-off's command passes on it, but the release is not signed off, because the clock
+report still fails on lane 1's SRAM advance, now at the slow corner
+(``signoff/pending``, ``sram_advance``).
+
+What changed against release 2.2.1:
+
+* The GDS of release 2.2.1 breaks the kit's antenna rule at two SRAM address inputs,
+  with cumulative metal ratios of 229.1 (lane 0's ``im`` SRAM) and 225.8 (lane 1's
+  ``re`` SRAM) against 200, and three more nets stand at 204.0 to 217.2 (run 41, a
+  clean rebuild of that layout). Sign-off's antenna check reads the SRAM abstract, which
+  leaves out the macro's own metal and gates, and passes them (specification,
+  Antennas).
+* The global-route stage places an ``sg13g2_antennanp`` within 40 um of every SRAM input
+  that a logic or clock cell drives and of every cell input that an SRAM output drives,
+  LOCKED on the nearest free sites in its row's orientation, and the ECO stage gives one
+  to any such pin that a new cell leaves without one (``flow/sram_diodes.tcl``).
+* ``make antenna-strict`` runs the kit's antenna deck on the GDS, copied at run time so
+  that a driver or diode counts only from the metal that joins it; a net above 220
+  fails, one from 200 to 220 is listed as standing. ``make sram-diodes`` checks on the
+  database that every such pin has its diode. Both are steps of ``make signoff``; their
+  failing cases are ``antenna-strict-fails`` (in ``make ci``) and ``sram-diodes-fails``.
+
+Run 43 (96c2392, ``runs/r41_sram_antennas.rst``) laid the block out from global routing
+on run 41's placement and tree (90e0367, whose stage inputs up to the tree equal
+96c2392's). Run 44, ``make -k -j2 signoff THREADS=8`` in a clean clone of 0e72ef4 on a
+copy of run 43's build folder (``runs/r44_release_2_3.rst``), ran no stage and gave:
+
+* SIGNOFF PASS, 29 checks (bench 16 of 16, gate-level 24 of 24, coverage and mutants
+  passing); ``signoff: 10 passed, 1 failed``, the clock report failing on lane 1's SRAM advance at
+  the slow corner (1.107 to 1.110 ns, 40 to 43 ps inside 0.85 to 1.15 ns, against the
+  guard of 50 ps; fast 0.411 to 0.413 ns).
+* The strict antenna check: no net over 200. Every one of the 252 SRAM inputs that cells
+  drive and the 180 cell inputs that SRAMs drive has its diode.
+* ``signoff run signoff/dfe.toml --release`` on that database from a checkout of b4d7ac3
+  beside the main one, with its own ``--out``: SIGNOFF PASS, 31 checks, ``lock`` and
+  ``record`` among them. The command does not run the project's own steps.
+* ``make handoff``: 50 of 50 read-back checks; the abstract equals release 1.4.1's in
+  outline, 152 pins and 12 obstructions, so the top's abstract does not change.
+* ``make correlation``: PASS at both corners, every tap point within 0.019 ns and the
+  mean within 0.014 ns of the extraction.
+* ``handoff-fails``, ``correlation-fails``, ``spare-report-fails``,
+  ``decap-report-fails``, ``clock-report-fails``, ``clock-report-width-fails``,
+  ``scan-shift-fails``, ``utilization-fails``, ``stalled-power-fails``,
+  ``sram-diodes-fails`` and ``net-growth-fails`` each failed on its bad input as
+  required, on run 43's database.
+* CI (``bash .ci/run``) with an empty HOME on a clean clone of b4d7ac3: 10 of 10 steps
+  in about 17 minutes, the strict check's failing case among them.
+
+Figures of run 43 against run 39 (release 2.2.1's layout): clock spread 0.343 / 0.209 ns
+against 0.387 / 0.227 ns, least SRAM advance room 40 ps (lane 1 slow) against 40 ps
+(lane 1 fast), ``clock_power_mw`` 11.60 mW against 11.59 mW, stalled power 13.03%
+(8.612 mW) against 13.03% (8.604 mW), utilization 52.73% against 52.65%, setup +0.600
+ns against +0.452 ns, hold +0.032 ns against +0.022 ns, 203 hold buffers against 207,
+IR drop 0.145% on both, 854 spares in 61 clusters on both. The synthesized netlist is
+release 2.2.1's (42,748 cells, SHA-256 e68ca6b95ca6...). The netlist, parasitics and
+timing models are new, since the diodes and the routes changed.
+
 Release 2.2.1
 -------------
 
@@ -751,19 +815,20 @@ Known weaknesses
 This list holds what the tests, the checks and the flow leave open for the current
 release. Each item stays here until a test or a run closes it.
 
-Layout and flow of release 2.2
+Layout and flow of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Lane 1's SRAM advance is 0.390 ns at the fast corner, 40 ps inside its window against
+* Lane 1's SRAM advance is 1.110 ns at the slow corner, 40 ps inside its window against
   the clock report's guard of 50 ps, so the clock report fails (``signoff/pending``,
-  ``sram_advance``). The trim, delay and buffer masters move the slow advance 2.1 to 2.3
+  ``sram_advance``). In releases 2.2 and 2.2.1 the same lane missed at the fast corner,
+  0.390 ns, by as much. The trim, delay and buffer masters move the slow advance 2.1 to 2.3
   times as far as the fast one, in steps of 83 ps or more, while the lane's two
   advances lie a ratio of 2.7 apart. One more cell in the path was tried on run 39's
   trim database and predicted no more than 54 ps.
-* The decap is 1.618 nF against the 2.91 nF derived, capped at half the free sites, so
+* The decap is 1.614 nF against the 2.91 nF derived, capped at half the free sites, so
   the burst's droop is about 8% of VDD against the 5% that the block allows; the chip's
   supply and decap must carry the rest (specification, Decoupling).
-* The frozen check of a metal-only change on release 2.1's or 2.2's base, which shows
+* The frozen check of a metal-only change on release 2.1's, 2.2's or 2.3's base, which shows
   that no decap or fill is removed, has not run, since no such change has been made.
 * The ECO stage's antenna mend, with the top level's rule lifted for its route, has not
   run in any run: no ECO route has left a violation since it was written. The trim
@@ -782,8 +847,9 @@ Layout and flow of release 2.2
   antenna check on the GDS, not the distance, shows that the diode protects the gate.
 * The strict antenna check lets a net with a cumulative metal ratio from 200 to 220
   stand, following the kit's guidance, and lists it.
-* The strict antenna check has run on the layouts of runs 41, 42 and 43 only. The GDS of releases 2.1, 2.0 and 1.4.1 have not been checked with it;
-  their SRAM edges had no diodes either.
+* The strict antenna check has run on the layouts of runs 41, 42 and 43 only (run 43's
+  is release 2.3's). The GDS of releases 2.1, 2.0 and 1.4.1 have not been checked with
+  it; their SRAM edges had no diodes either.
 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

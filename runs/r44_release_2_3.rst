@@ -45,6 +45,17 @@ chains 0 to 5, 797 in chain 6 and 59 in chain 7; 61 spare clusters hold 854 spar
 and 366 tie cells, with 51 leaves with room and 13 leaf buffers. The decap is 106 cells
 fewer than run 39's (48,894, 1.618 nF); the diodes are placed before the decap.
 
+Release run
+-----------
+
+``signoff run signoff/dfe.toml --release -D build=build/dfe -j 6 --out
+build/dfe/signoff_release`` from a checkout of b4d7ac3 beside the main one, on the same
+build folder, from 04:22 to 04:57::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dfe: 31 passed; not applicable: frozen, levels, faults
+
 Clock report
 ------------
 
@@ -83,3 +94,6 @@ to 03:28, at four threads:
 The layout picture is run 43's, drawn from the same final database.
 
 .. image:: img/run43_final_units.png
+
+CI (``bash .ci/run``) with an empty HOME on a clean clone of b4d7ac3 passed 10 of 10
+steps, from 05:00 to 05:17.

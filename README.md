@@ -9,100 +9,90 @@ the averaged error power falls below a threshold. Firmware can force a return to
 mode through `CTRL[3]`. It is hardened in IHP SG13G2 as one flat L-shaped block, `dfe`,
 at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
-![releases 2.2 and 2.2.1, run 39: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run39_final_units.png)
+![release 2.3, run 43: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run43_final_units.png)
 
-**Release 2.2.1 is commit 72253dc. Sign-off's command passes on it, but it is not
-signed off, because one of the project's own checks misses its bar.** Release 2.2.1 is
-release 2.2's design and layout with the SRAM model wrapper's clock-edge check mended:
-the check needs nothing from the testbench, and a core reset that falls with a clock
-edge passes it under any testbench (integration notes, Simulation). `make signoff` of
-5a0b3c9 on a copy of run 39's build folder (run 40) ran no stage and gave SIGNOFF PASS
-(29 checks, the gate-level runs under the mended check among them), with every figure
-equal to run 39's. Eight of the nine own steps pass. The clock report fails on lane 1's
-SRAM advance at the fast corner, 40 ps inside its window against the guard of 50 ps,
-which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run
-signoff/dfe.toml --release` on that database passed too (31 checks, `lock` and `record` among them, at 5a0b3c9), and CI
-(`bash .ci/run`) passed 9 of 9 steps with an empty HOME on clean clones of 5a0b3c9
-and of 72253dc.
+**Release 2.3 is made. Sign-off's command passes on it, but it is not
+signed off, because one of the project's own checks misses its bar.** Release 2.3 is
+release 2.2.1's design laid out again from global routing with an antenna diode beside
+every SRAM input that a cell drives and every cell input that an SRAM drives, since the
+GDS of releases 2.2 and 2.2.1 breaks the kit's antenna rule at two SRAM address inputs
+that sign-off's antenna check does not see (specification, Antennas). Its layout is run
+43's (96c2392, `runs/r41_sram_antennas.rst`). `make signoff` of 0e72ef4 on a copy of
+run 43's build folder (run 44, `runs/r44_release_2_3.rst`) ran no stage and gave
+SIGNOFF PASS (29 checks), and ten of the eleven own steps pass. The strict antenna check, which
+counts the SRAMs' own metal and gates in the GDS, finds no net over 200, and every one
+of the 432 pins at the SRAMs' edges has its diode. The clock report fails on lane 1's
+SRAM advance, now at the slow corner, 40 ps inside its window against the guard of 50
+ps, which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run
+signoff/dfe.toml --release` on that database passed too (31 checks, `lock` and `record`
+among them, at b4d7ac3). `make handoff` on it built every view and passed 50 of 50
+read-back checks, with the abstract unchanged.
 
-**The GDS of releases 2.2 and 2.2.1 breaks the kit's antenna rule at two SRAM address
-inputs, which sign-off's antenna check does not see.** The strict antenna check, which
-reads the SRAMs' own metal and gates in the GDS (specification, Antennas), found lane
-0's `im` SRAM and lane 1's `re` SRAM at cumulative ratios of 229.1 and 225.8 against
-200, and three more nets at 204.0 to 217.2, on run 41, a clean rebuild of 90e0367 whose
-figures equal run 39's (`runs/r41_sram_antennas.rst`). The main line places an antenna
-diode beside every SRAM input that a cell drives and every cell that an SRAM drives, and
-`make signoff` runs the strict check and a check of those diodes. Run 43 laid the main
-line out again from global routing (96c2392): its GDS passes the strict check with no
-net over 200, every such pin has its diode (432), and the other own steps pass except
-the clock report, whose SRAM advance miss moved to lane 1's slow corner with the same
-40 ps of room. Sign-off's command had passed 26 checks and failed none when it was last read (02:10), but it had not finished, so run 43 has no verdict. No release has been made from it yet, so release 2.2.1 stays the current
-release, with the antenna faults above.
-
-Release 2.2 (676de9a) mended the reset sequence: the core runs on the register reset
-values while the configuration side is in reset, so no sample is lost at power-up in
-either release order (specification, Core reset; interface description, Resets). The
-RTL change needed a new layout: `make signoff` in a clean clone of 791cbcd with an empty
-build folder at eight threads (run 39) built the block from synthesis to GDS, and `make
-handoff` on it built every view and passed 50 of 50 read-back checks.
+Release 2.2.1 (72253dc) and release 2.2 (676de9a) share run 39's layout, whose GDS
+breaks the antenna rule at two SRAM address inputs: 229.1 and 225.8 against 200, on
+run 41, a clean rebuild of that layout (`signoff/pending`, `sram_antennas_2_2_1`).
+Release 2.2 mended the reset sequence: the core runs on the register reset values while
+the configuration side is in reset, so no sample is lost at power-up in either release
+order (specification, Core reset; interface description, Resets); release 2.2.1 mended
+the SRAM model wrapper's clock-edge check (integration notes, Simulation).
 Release 2.1 (0229dad), which is signed off but loses samples at power-up when
 `cfg_rst_n` is released after `rst_n`, release 2.0 (66487a9) and release 1.4.1 (d77e55d)
 stay buildable from their own commits. `doc/release.rst` gives every release, what it
 changed and what stays open.
 
-## Targets and results of release 2.2.1
+## Targets and results of release 2.3
 
-Figures are from run 39 (791cbcd, `runs/r39_power_up_reset.rst`), on the final
-extracted database of its clean `make signoff`, unless a row says otherwise; run 40
-(5a0b3c9) repeated the sign-off on that database and gave the same figures. Release
-2.1's are from run 38 (0df7fd6).
+Figures are from run 44 (0e72ef4, `runs/r44_release_2_3.rst`), the sign-off of run 43's
+final extracted database (96c2392), unless a row says otherwise. Release 2.2.1's are
+from run 39 (791cbcd), which run 40 (5a0b3c9) signed off again with the same figures.
 
-| Target | Bar | Release 2.2.1 (run 39; run 40 repeated its sign-off) | Release 2.1 (run 38) | Status |
+| Target | Bar | Release 2.3 (run 43's layout, run 44's sign-off) | Release 2.2.1 (run 39) | Status |
 |---|---|---|---|---|
-| Samples at power-up, either release order, 17 Msym/s source from the fourth edge | none dropped, first run slot at edge 27 | none dropped in any `power_up` trial (cfg_rst_n 200 ns before rst_n to 5 us after it, and core resets inside a held cfg_rst_n); symbol 0 at edge 43 | 2 to 5 dropped with cfg_rst_n 100 to 240 ns after rst_n (the same bench on release 2.1's RTL, 9a54be2) | met |
-| Acknowledge after overlapping resets | by cycle 16 after rst_n rises; by cycle 22 after cfg_rst_n rises | cycles 11 to 15; cycles 14 to 17 (528 releases each) | cycles 17 to 24; 20 to 26 (the same bench on 9a54be2) | met |
-| SRAM model's clock-edge check | a core reset at any phase passes under any testbench; inputs or clock pins on the wrong edge fail | `make macro-edge` 8 of 8 cases and `macro-edge-fails` failing as required (CI on 5a0b3c9 and 72253dc); bench 16 of 16 and gate-level 24 of 24 with nothing reported to the wrapper (run 40, 5a0b3c9) | stops at a core reset that falls with `clk` (release 2.1's wrapper; release 2.2's passes it only when the testbench reports the fall) | met |
-| Clock spread at the registers, clock report | <= 0.40 ns slow, <= 0.25 ns fast | 0.387 ns slow, 0.227 ns fast | 0.335 / 0.163 ns | met |
-| Clock power, sign-off's `clock_power_mw` | <= 15.88 mW | 11.59 mW | 11.60 mW | met |
-| Stalled standard-cell power | <= 15% of full load | 13.03% (8.604 mW) | 13.00% (8.509 mW) | met |
-| Stalled window's standard-cell power | <= 10.398 mW, at the tree stage and on the final database | 8.864 mW, 13.66% (tree stage), 8.604 mW (final) | 8.781 / 8.509 mW | met |
-| SRAM clock advance | every lane at least 50 ps inside 0.85 to 1.15 ns slow and 0.35 to 0.65 ns fast | 1.067/1.058/1.077 ns slow, 0.423/0.390/0.421 ns fast (lanes 0/1/2); lane 1 40 ps inside at the fast corner | lane 2 52 ps inside | missed by 10 ps, in `signoff/pending` |
+| Antennas at the SRAMs' edges, strict antenna check on the GDS | no net's cumulative metal ratio above 220 (limit 200; up to 220 may stand) | 0 nets over 200 | 229.1 and 225.8 (2 nets), 3 nets from 204.0 to 217.2 (run 41, the same layout rebuilt from 90e0367) | met |
+| Diodes at the SRAMs' edges, `make sram-diodes` | a diode within 40 um of every SRAM input that a cell drives and every cell input that an SRAM drives | 252 SRAM inputs and 180 cell inputs, none without | none placed | met |
+| Samples at power-up, either release order, 17 Msym/s source from the fourth edge | none dropped, first run slot at edge 27 | none dropped in any `power_up` trial; symbol 0 at edge 43 (bench 16 of 16 in run 44's sign-off) | the same (run 39) | met |
+| Acknowledge after overlapping resets | by cycle 16 after rst_n rises; by cycle 22 after cfg_rst_n rises | cycles 11 to 15; cycles 14 to 17 (528 releases each, release 2.2's bench, which release 2.3 keeps) | the same | met |
+| SRAM model's clock-edge check | a core reset at any phase passes under any testbench; inputs or clock pins on the wrong edge fail | `make macro-edge` 8 of 8 cases and `macro-edge-fails` failing as required (CI); bench 16 of 16 and gate-level 24 of 24 with nothing reported to the wrapper | the same (run 40) | met |
+| Clock spread at the registers, clock report | <= 0.40 ns slow, <= 0.25 ns fast | 0.343 ns slow, 0.209 ns fast | 0.387 / 0.227 ns | met |
+| Clock power, sign-off's `clock_power_mw` | <= 15.88 mW | 11.60 mW | 11.59 mW | met |
+| Stalled standard-cell power | <= 15% of full load | 13.03% (8.612 mW) | 13.03% (8.604 mW) | met |
+| Stalled window's standard-cell power | <= 10.398 mW, at the tree stage and on the final database | 8.864 mW, 13.66% (tree stage, which run 43 shares with run 41), 8.612 mW (final) | 8.864 mW (tree stage), 8.604 mW (final) | met |
+| SRAM clock advance | every lane at least 50 ps inside 0.85 to 1.15 ns slow and 0.35 to 0.65 ns fast | 1.056 to 1.060/1.107 to 1.110/1.083 ns slow, 0.418 to 0.421/0.411 to 0.413/0.423 ns fast (lanes 0/1/2); lane 1 40 ps inside at the slow corner | lane 1 40 ps inside at the fast corner | missed by 10 ps, in `signoff/pending` |
 | Top-level clock wire at the default width | none on the final database | 0.0 um | 0.0 um | met |
-| Spare cells | about 2%, every register within 150 um, inputs tied, a leaf with room for each cluster | 854 in 61 clusters (2.00%), farthest register 144.4 um, all tied, 51 leaves with room and 13 leaf buffers | 868 in 62 clusters (2.04%) | met |
-| Decap | as derived, capped, locked, counted on the final database, DRC clean | 48,894 cells, 1.618 nF of 2.91 nF derived (capped at half the free sites), all locked, 3 removed after routing | 49,005 cells, 1.619 nF | met, shortfall stated in `signoff/pending` |
-| Global-route against extracted clock latency, `make correlation` | within 0.10 ns, mean and every tap point, both corners | within 0.026 ns at every tap point, mean -0.017 ns slow and -0.021 ns fast | within 0.018 ns | met |
-| Utilization over the L, spares in, decap and filler out | 52% within one point | 52.65% | 52.56% | met |
-| Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF PASS (29 checks), 8 of 9 own steps (the clock report fails); `--release` 31 checks | SIGNOFF PASS, 9 of 9 | missed (clock report) |
-| Core clock, setup at the slow corner | slack >= 0 | +0.452 ns (34,667 timed endpoints) | +0.695 ns | met |
-| Hold, both modes, every corner | slack >= 0 | +0.022 ns (fast) | +0.030 ns | met |
-| Mean register latency, slow / fast | reported | 3.311 / 1.365 ns | 3.306 / 1.363 ns | reported |
-| Clock-tree cells | reported | top level 7, tap roots 7, fan-out 21, gates 72 and clones 35, subtree buffers 1,493, balancing 461, SRAM clock cells 9 | 7, 7, 20, 72 and 33, 1,556, 443, 9 | reported |
-| Hold buffers (clock report's count) | reported | 207 | 171 | reported |
-| Worst SRAM input slew, slow | under the macro's 0.595 ns | 0.550 ns (lane 1 `A_ADDR[0]`) | 0.581 ns | met |
-| Clock slew, port skew | <= 150 ps, sign-off's bars | 101.1 ps; 0.203 ns `func` | 88.6 ps; 0.160 ns | met |
-| Static IR drop | <= 3% per rail | 0.145% | 0.134% | met |
+| Spare cells | about 2%, every register within 150 um, inputs tied, a leaf with room for each cluster | 854 in 61 clusters, farthest register 144.4 um, all tied, 51 leaves with room and 13 leaf buffers | the same | met |
+| Decap | as derived, capped, locked, counted on the final database, DRC clean | 48,788 cells, 1.614 nF of 2.91 nF derived (capped at half the free sites), all locked, 3 removed after routing | 48,894 cells, 1.618 nF | met, shortfall stated in `signoff/pending` |
+| Global-route against extracted clock latency, `make correlation` | within 0.10 ns, mean and every tap point, both corners | within 0.019 ns at every tap point, mean -0.014 ns slow | within 0.026 ns | met |
+| Utilization over the L, spares in, decap and filler out | 52% within one point | 52.73% | 52.65% | met |
+| Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF PASS (29 checks), 10 of 11 own steps (the clock report fails); `--release` 31 checks | SIGNOFF PASS (29 checks), 8 of 9 own steps; `--release` 31 checks | missed (clock report) |
+| Core clock, setup at the slow corner | slack >= 0 | +0.600 ns (34,667 timed endpoints) | +0.452 ns | met |
+| Hold, both modes, every corner | slack >= 0 | +0.032 ns (fast) | +0.022 ns | met |
+| Mean register latency, slow / fast | reported | 3.307 / 1.362 ns | 3.311 / 1.365 ns | reported |
+| Clock-tree cells | reported | top level 7, tap roots 7, fan-out 21, gates 72 and clones 35, subtree buffers 1,493, balancing 461, SRAM clock cells 9 | the same counts | reported |
+| Hold buffers (clock report's count) | reported | 203 | 207 | reported |
+| Worst SRAM input slew, slow | under the macro's 0.595 ns | 0.587 ns (lane 1 `re` `B_DIN[21]`) | 0.550 ns | met |
+| Clock slew, port skew | <= 150 ps, sign-off's bars | 100.0 ps; 0.121 ns `func` | 101.1 ps; 0.203 ns | met |
+| Static IR drop | <= 3% per rail | 0.145% | 0.145% | met |
 | DRC, LVS, routing, antennas | clean | clean in sign-off | clean | met |
-| Antennas at the SRAMs' edges, strict antenna check on the GDS | no net's cumulative metal ratio above 220 (limit 200; up to 220 may stand) | 229.1 and 225.8 (2 nets), 3 nets from 204.0 to 217.2 (run 41, the same layout rebuilt from 90e0367) | not checked | missed; main line (run 43, 96c2392): 0 nets over 200 |
 | Equivalence, bench, gate-level runs | as the specification | passed in sign-off (bench 16 of 16, gate-level 24 of 24) | passed | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; mutants passing in sign-off | same | met |
-| Cells | about 33,000 (size bar 1.5 times) | 42,748 after synthesis | 42,581 | within the size bar |
-| Hand-off | every view built and read back, abstract equal to release 2.1's | 50 of 50 checks, spare list included, abstract equal in outline, 152 pins and 12 obstructions | 50 of 50 | met |
+| Cells | about 33,000 (size bar 1.5 times) | 42,748 after synthesis (release 2.2.1's netlist) | 42,748 | within the size bar |
+| Hand-off | every view built and read back, abstract equal to release 2.2.1's | 50 of 50 checks, spare list included, abstract equal in outline, 152 pins and 12 obstructions | 50 of 50 | met |
 
 The derived decap figure (2.91 nF) comes from run 31's final netlist (specification,
 Decoupling).
 
 ## Open items
 
-* Lane 1's SRAM advance at the fast corner is 0.390 ns, 40 ps inside its window against
-  the clock report's guard of 50 ps, so the clock report fails and releases 2.2 and 2.2.1 are not
-  signed off (`signoff/pending`, `sram_advance`; `runs/r39_power_up_reset.rst`). The
-  trim, delay and buffer masters step the advance too coarsely for the lane's ratio of
-  slow to fast advance, and a trial of one more cell in the path predicted no more than
-  54 ps.
+* Lane 1's SRAM advance at the slow corner is 1.110 ns, 40 ps inside its window against
+  the clock report's guard of 50 ps, so the clock report fails and release 2.3 is not
+  signed off (`signoff/pending`, `sram_advance`; `runs/r44_release_2_3.rst`). Releases
+  2.2 and 2.2.1 miss it by as much at the fast corner. The trim, delay and buffer
+  masters step the advance too coarsely for the lane's ratio of slow to fast advance,
+  and a trial of one more cell in the path predicted no more than 54 ps.
 * The GDS of releases 2.2 and 2.2.1 breaks the antenna rule at two SRAM address inputs
-  (strict antenna check, run 41). The main line's layout (run 43) passes the strict
-  check, but is not a release. Releases 2.1, 2.0 and 1.4.1 have not been checked
-  with the strict check, and their SRAM edges have no diodes either.
+  (strict antenna check, run 41; `signoff/pending`, `sram_antennas_2_2_1`); release 2.3
+  mends it. Releases 2.1, 2.0 and 1.4.1 have not been checked with the strict check,
+  and their SRAM edges have no diodes either.
 * Release 2.1's register file drops samples at power-up when `cfg_rst_n` is released
   after `rst_n`; release 2.2 mends it. Release 2.0's GDS draws the clock's top level at
   the default width, while its extraction read the rule's double width (run 32,
@@ -113,7 +103,7 @@ Decoupling).
 * The decap is 1.618 nF against the 2.91 nF derived, since it is capped at half the free
   sites, so the burst's droop is about 8% of VDD against 5% (specification, Decoupling;
   `signoff/pending`).
-* No metal-only change has been made on release 2.1's or 2.2's base yet, so the frozen
+* No metal-only change has been made on release 2.1's, 2.2's or 2.3's base yet, so the frozen
   check of one has not run (design review, row 28).
 * Mutants that no test catches, each with its argument, and the other known weaknesses
   of the tests and the flow are listed in `doc/release.rst` (Known weaknesses).
@@ -131,7 +121,7 @@ that ends in SIGNOFF PASS counts as signed off.
 ## Use
 
 `build/` holds every result and can be a link to a cache folder. The commands below
-build the main line, which holds release 2.2.1's design and flow. Release 1.4.1 is built from its own commit
+build the main line, which holds release 2.3's design and flow. Release 1.4.1 is built from its own commit
 with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 
 | Command | Does |
@@ -157,4 +147,4 @@ with its own commands, which `doc/release.rst` gives (Building release 1.4.1).
 | `flow/` | Tcl flow on Yosys and OpenROAD, one script per stage; `flow/dfe/` holds the block's settings |
 | `scripts/` | the project's own checks and the power feed points |
 | `signoff/` | the sign-off configuration, locked limits and the list of open items |
-| `runs/` | table of runs, run records, pictures and `signoff.csv` (sign-off's recorded figures of run 39, which run 40 wrote again unchanged) |
+| `runs/` | table of runs, run records, pictures and `signoff.csv` (sign-off's recorded figures of run 44, on run 43's layout) |
