@@ -4,7 +4,7 @@ Releases
 Release 2.3
 -----------
 
-Release 2.3 of ``dfe`` is made. It is release 2.2.1's design, bench and
+Release 2.3 of ``dfe`` is commit cfe8bfa. It is release 2.2.1's design, bench and
 constraints laid out again from global routing with an antenna diode beside every SRAM
 input that a cell drives and every cell input that an SRAM drives. Its design, constraint
 and flow files are those of 96c2392, and its checks' scripts those of 32ea9e0.
@@ -41,9 +41,9 @@ copy of run 43's build folder (``runs/r44_release_2_3.rst``), ran no stage and g
   guard of 50 ps; fast 0.411 to 0.413 ns).
 * The strict antenna check: no net over 200. Every one of the 252 SRAM inputs that cells
   drive and the 180 cell inputs that SRAMs drive has its diode.
-* ``signoff run signoff/dfe.toml --release`` on that database from a checkout of b4d7ac3
-  beside the main one, with its own ``--out``: SIGNOFF PASS, 31 checks, ``lock`` and
-  ``record`` among them. The command does not run the project's own steps.
+* ``signoff run signoff/dfe.toml --release`` on that database from a checkout beside the
+  main one, with its own ``--out``, at b4d7ac3 and again at cfe8bfa, the release commit:
+  SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among them, both times. The command does not run the project's own steps.
 * ``make handoff``: 50 of 50 read-back checks; the abstract equals release 1.4.1's in
   outline, 152 pins and 12 obstructions, so the top's abstract does not change.
 * ``make correlation``: PASS at both corners, every tap point within 0.019 ns and the
@@ -53,8 +53,15 @@ copy of run 43's build folder (``runs/r44_release_2_3.rst``), ran no stage and g
   ``scan-shift-fails``, ``utilization-fails``, ``stalled-power-fails``,
   ``sram-diodes-fails`` and ``net-growth-fails`` each failed on its bad input as
   required, on run 43's database.
-* CI (``bash .ci/run``) with an empty HOME on a clean clone of b4d7ac3: 10 of 10 steps
-  in about 17 minutes, the strict check's failing case among them.
+* CI (``bash .ci/run``) with an empty HOME on clean clones of b4d7ac3 and of cfe8bfa:
+  10 of 10 steps in about 17 and 19 minutes, the strict check's failing case among
+  them.
+* Run 45, ``make -k -j2 signoff THREADS=8`` in a clean clone of 0e72ef4 with an empty
+  build folder, built every stage in 2 hours 24 minutes. Its synthesized netlist, final
+  database, netlist and DEF are byte-equal to run 43's, and so are its GDS and
+  parasitics once their date stamps are cleared. Its sign-off
+  gave SIGNOFF PASS, 29 checks, and ``signoff: 10 passed, 1 failed`` (the clock report),
+  with run 44's figures and record.
 
 Figures of run 43 against run 39 (release 2.2.1's layout): clock spread 0.343 / 0.209 ns
 against 0.387 / 0.227 ns, least SRAM advance room 40 ps (lane 1 slow) against 40 ps

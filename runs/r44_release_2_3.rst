@@ -1,5 +1,5 @@
-Run 44: release 2.3, sign-off of run 43's layout
-================================================
+Runs 44 and 45: release 2.3
+===========================
 
 Release 2.3 is the main line's layout with an antenna diode beside every SRAM input
 that a cell drives and every cell input that an SRAM drives (specification, Antennas).
@@ -56,6 +56,9 @@ build folder, from 04:22 to 04:57::
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS dfe: 31 passed; not applicable: frozen, levels, faults
 
+The same command at cfe8bfa, the release commit, with ``--out
+build/dfe/signoff_release2``, from 05:42 to 06:17, gave the same verdict, 31 checks.
+
 Clock report
 ------------
 
@@ -96,4 +99,31 @@ The layout picture is run 43's, drawn from the same final database.
 .. image:: img/run43_final_units.png
 
 CI (``bash .ci/run``) with an empty HOME on a clean clone of b4d7ac3 passed 10 of 10
-steps, from 05:00 to 05:17.
+steps, from 05:00 to 05:17, and on a clean clone of cfe8bfa, from 05:20 to 05:39.
+
+Run 45: release 2.3 from an empty build folder
+----------------------------------------------
+
+``make -k -j2 signoff THREADS=8`` in a clean clone of 0e72ef4 with an empty build
+folder, from 02:44. Stage times: synthesis 60 s, floorplan 4 s, global placement 195 s,
+detailed placement 96 s, tree 315 s, global route 218 and 584 s, detailed route 3,177
+s, the three trim rounds (12, 3 and 0 moves) and the ECO about 61 minutes, final 145 s
+and GDS 17 s; the GDS was written at 05:08, 2 hours 24 minutes after the start. Setup
++0.600 ns, hold +0.032 ns.
+
+Against run 43, by SHA-256: the synthesized netlist (e68ca6b95ca6...), the final
+database, netlist and DEF are byte-equal. The three parasitics files are equal once the
+``*DATE`` line is left out, and the GDS is equal once the date fields of its BGNLIB and
+BGNSTR records (243 records) are cleared, by a short Python script that is not kept.
+Run 43's layout, built across runs 41 and 43 from the same stage inputs, is what
+``make`` builds from 0e72ef4 alone.
+
+Its sign-off, from 05:10 to 06:58, ran on that database::
+
+  SIGNOFF PASS dfe: 29 passed; not applicable: lock, frozen, levels, faults, record
+  signoff: 10 passed, 1 failed
+
+The own steps gave run 44's figures (strict check 0 nets over 200, 432 pins with their
+diodes, clock report failing on lane 1's ``re`` SRAM at 1.110 ns slow, decap 1.614 nF,
+utilization 52.73%, stalled power 8.612 and 8.864 mW), and ``runs/signoff.csv`` came out
+equal to run 44's.

@@ -268,6 +268,9 @@ Run    RTL and flow                 Stage       WNS (ns)  TNS (ns)    Hold     O
 44     0e72ef4 on a copy of run     sign-off,   +0.600    0           +0.032   --        0      1.395          ``r44_release_2_3``
        43's folder; no stage ran    make
        (release 2.3)                signoff
+45     0e72ef4 from an empty build  sign-off,   +0.600    0           +0.032   0         0      1.395          ``r44_release_2_3``
+       folder (release 2.3 again)   make
+                                    signoff
 =====  ===========================  ==========  ========  ==========  =======  ========  =====  =============  =========================
 
 Slack at global routing comes from global-route parasitics, which read far worse
@@ -309,7 +312,7 @@ routed database, with the top level's rule given back in the ECO stage
 (ec5fd3a and 3355b5f, ``r33_release_2_1_first`` and ``r34_release_2_1_candidate``). Run 35
 is a trial of the trim by window on run 34's routed database (``r35_trim_window``), and
 runs 36 and 37 are 322f1bf and 21185c9 from an empty build folder (``r36_trim_new_cell_antenna``).
-Run 38 is release 2.1, 0df7fd6 from an empty build folder (``r38_release_2_1``). Run 39 is release 2.2, the power-up reset repair, 791cbcd from an empty build folder (``r39_power_up_reset``). Run 40 is release 2.2.1, the sign-off of the SRAM model wrapper's mend (5a0b3c9) on a copy of run 39's folder, where no stage ran (``r40_model_wrapper``). Run 41 is 90e0367 from an empty build folder, on whose GDS the strict antenna check found the SRAM antenna faults; runs 42 and 43 are a507a35 and 96c2392 from global routing on copies of its folder, with the SRAM diodes (``r41_sram_antennas``). Run 44 is release 2.3, the sign-off of run 43's layout at 0e72ef4 on a copy of its folder, where no stage ran (``r44_release_2_3``).
+Run 38 is release 2.1, 0df7fd6 from an empty build folder (``r38_release_2_1``). Run 39 is release 2.2, the power-up reset repair, 791cbcd from an empty build folder (``r39_power_up_reset``). Run 40 is release 2.2.1, the sign-off of the SRAM model wrapper's mend (5a0b3c9) on a copy of run 39's folder, where no stage ran (``r40_model_wrapper``). Run 41 is 90e0367 from an empty build folder, on whose GDS the strict antenna check found the SRAM antenna faults; runs 42 and 43 are a507a35 and 96c2392 from global routing on copies of its folder, with the SRAM diodes (``r41_sram_antennas``). Run 44 is release 2.3, the sign-off of run 43's layout at 0e72ef4 on a copy of its folder, where no stage ran, and run 45 is 0e72ef4 from an empty build folder, which built the same layout (``r44_release_2_3``).
 
 CI (``bash .ci/run``) passed with an empty HOME on
 clean clones of 647fd24 and bef97c6 (11 of 11 steps in 8 minutes 50 seconds and 9

@@ -11,8 +11,8 @@ at a 137.5 MHz core clock, with six 256x32 two-port SRAMs.
 
 ![release 2.3, run 43: lanes 0, 1 and 2 in green, orange and cyan, the lane sum magenta, the feedback section red, the slicer and error pink, the input stage blue, the output stage turquoise, the register file lime, the spare clusters brown, the SRAMs as outlines and the clock's top level in yellow](runs/img/run43_final_units.png)
 
-**Release 2.3 is made. Sign-off's command passes on it, but it is not
-signed off, because one of the project's own checks misses its bar.** Release 2.3 is
+**Release 2.3 is commit cfe8bfa. Sign-off's command passes on it, but it is
+not signed off, because one of the project's own checks misses its bar.** Release 2.3 is
 release 2.2.1's design laid out again from global routing with an antenna diode beside
 every SRAM input that a cell drives and every cell input that an SRAM drives, since the
 GDS of releases 2.2 and 2.2.1 breaks the kit's antenna rule at two SRAM address inputs
@@ -25,8 +25,13 @@ of the 432 pins at the SRAMs' edges has its diode. The clock report fails on lan
 SRAM advance, now at the slow corner, 40 ps inside its window against the guard of 50
 ps, which `signoff/pending` lists (`sram_advance`) with its cause. `signoff run
 signoff/dfe.toml --release` on that database passed too (31 checks, `lock` and `record`
-among them, at b4d7ac3). `make handoff` on it built every view and passed 50 of 50
-read-back checks, with the abstract unchanged.
+among them, at b4d7ac3 and at cfe8bfa). `make handoff` on it built every view and passed 50 of 50
+read-back checks, with the abstract unchanged. `make signoff` of 0e72ef4 from an empty
+build folder at eight threads (run 45) built the same final database, netlist and DEF,
+byte for byte, and the same GDS and parasitics but for their date stamps, in 2 hours 24
+minutes, and its sign-off gave the same verdicts and figures. CI (`bash
+.ci/run`) passed 10 of 10 steps with an empty HOME on clean clones of b4d7ac3 and of
+cfe8bfa.
 
 Release 2.2.1 (72253dc) and release 2.2 (676de9a) share run 39's layout, whose GDS
 breaks the antenna rule at two SRAM address inputs: 229.1 and 225.8 against 200, on
