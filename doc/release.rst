@@ -36,19 +36,20 @@ on run 41's placement and tree (90e0367, whose stage inputs up to the tree equal
 copy of run 43's build folder (``runs/r44_release_2_3.rst``), ran no stage and gave:
 
 * SIGNOFF PASS, 29 checks (bench 16 of 16, gate-level 24 of 24, coverage and mutants
-  passing); ``signoff: 10 passed, 1 failed``, the clock report failing on lane 1's SRAM advance at
-  the slow corner (1.107 to 1.110 ns, 40 to 43 ps inside 0.85 to 1.15 ns, against the
-  guard of 50 ps; fast 0.411 to 0.413 ns).
+  passing); ``signoff: 10 passed, 1 failed``, the clock report failing on lane 1's SRAM
+  advance at the slow corner (1.107 to 1.110 ns, 40 to 43 ps inside 0.85 to 1.15 ns,
+  against the guard of 50 ps; fast 0.411 to 0.413 ns).
 * The strict antenna check: no net over 200. Every one of the 252 SRAM inputs that cells
   drive and the 180 cell inputs that SRAMs drive has its diode.
 * ``signoff run signoff/dfe.toml --release`` on that database from a checkout beside the
   main one, with its own ``--out``, at b4d7ac3 and again at cfe8bfa, the release commit:
-  SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among them, both times. The command does not run the project's own steps.
+  SIGNOFF PASS, 31 checks, ``lock`` and ``record`` among them, both times. The command
+  does not run the project's own steps.
 * ``make handoff``: 50 of 50 read-back checks; the abstract equals release 1.4.1's in
   outline, 152 pins and 12 obstructions, so the top's abstract does not change.
 * ``make correlation``: PASS at both corners, every tap point within 0.019 ns and the
-  mean within 0.014 ns of the extraction.
-* ``handoff-fails``, ``correlation-fails``, ``spare-report-fails``,
+  mean within 0.018 ns of the extraction (-0.014 ns slow, -0.018 ns fast).
+* ``handoff-fails``, ``handoff-lef-fails``, ``correlation-fails``, ``spare-report-fails``,
   ``decap-report-fails``, ``clock-report-fails``, ``clock-report-width-fails``,
   ``scan-shift-fails``, ``utilization-fails``, ``stalled-power-fails``,
   ``sram-diodes-fails`` and ``net-growth-fails`` each failed on its bad input as
@@ -59,16 +60,17 @@ copy of run 43's build folder (``runs/r44_release_2_3.rst``), ran no stage and g
 * Run 45, ``make -k -j2 signoff THREADS=8`` in a clean clone of 0e72ef4 with an empty
   build folder, built every stage in 2 hours 24 minutes. Its synthesized netlist, final
   database, netlist and DEF are byte-equal to run 43's, and so are its GDS and
-  parasitics once their date stamps are cleared. Its sign-off
-  gave SIGNOFF PASS, 29 checks, and ``signoff: 10 passed, 1 failed`` (the clock report),
-  with run 44's figures and record.
+  parasitics once their date stamps are cleared. Its sign-off gave SIGNOFF PASS, 29
+  checks, and ``signoff: 10 passed, 1 failed`` (the clock report), with run 44's
+  figures and record.
 
 Figures of run 43 against run 39 (release 2.2.1's layout): clock spread 0.343 / 0.209 ns
 against 0.387 / 0.227 ns, least SRAM advance room 40 ps (lane 1 slow) against 40 ps
 (lane 1 fast), ``clock_power_mw`` 11.60 mW against 11.59 mW, stalled power 13.03%
 (8.612 mW) against 13.03% (8.604 mW), utilization 52.73% against 52.65%, setup +0.600
 ns against +0.452 ns, hold +0.032 ns against +0.022 ns, 203 hold buffers against 207,
-IR drop 0.145% on both, 854 spares in 61 clusters on both. The synthesized netlist is
+IR drop 0.145% on both, 854 spares in 61 clusters on both, decap 48,788 cells, 1.614
+nF, against 48,894 cells, 1.618 nF. The synthesized netlist is
 release 2.2.1's (42,748 cells, SHA-256 e68ca6b95ca6...). The netlist, parasitics and
 timing models are new, since the diodes and the routes changed.
 

@@ -87,7 +87,7 @@ to 03:28, at four threads:
   (outline, 152 pins and 12 obstructions), 1,233 spare instances in 61 clusters in the
   spare list.
 * ``make correlation``: PASS, the global-route clock latency within 0.019 ns of the
-  extraction at every tap point, mean -0.014 ns slow.
+  extraction at every tap point, mean -0.014 ns slow and -0.018 ns fast.
 * ``handoff-fails``, ``handoff-lef-fails``, ``correlation-fails``,
   ``spare-report-fails``, ``decap-report-fails``, ``clock-report-fails``,
   ``clock-report-width-fails``, ``scan-shift-fails``, ``utilization-fails``,

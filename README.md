@@ -66,7 +66,7 @@ from run 39 (791cbcd), which run 40 (5a0b3c9) signed off again with the same fig
 | Top-level clock wire at the default width | none on the final database | 0.0 um | 0.0 um | met |
 | Spare cells | about 2%, every register within 150 um, inputs tied, a leaf with room for each cluster | 854 in 61 clusters, farthest register 144.4 um, all tied, 51 leaves with room and 13 leaf buffers | the same | met |
 | Decap | as derived, capped, locked, counted on the final database, DRC clean | 48,788 cells, 1.614 nF of 2.91 nF derived (capped at half the free sites), all locked, 3 removed after routing | 48,894 cells, 1.618 nF | met, shortfall stated in `signoff/pending` |
-| Global-route against extracted clock latency, `make correlation` | within 0.10 ns, mean and every tap point, both corners | within 0.019 ns at every tap point, mean -0.014 ns slow | within 0.026 ns | met |
+| Global-route against extracted clock latency, `make correlation` | within 0.10 ns, mean and every tap point, both corners | within 0.019 ns at every tap point, mean -0.014 ns slow and -0.018 ns fast | within 0.026 ns | met |
 | Utilization over the L, spares in, decap and filler out | 52% within one point | 52.73% | 52.65% | met |
 | Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF PASS (29 checks), 10 of 11 own steps (the clock report fails); `--release` 31 checks | SIGNOFF PASS (29 checks), 8 of 9 own steps; `--release` 31 checks | missed (clock report) |
 | Core clock, setup at the slow corner | slack >= 0 | +0.600 ns (34,667 timed endpoints) | +0.452 ns | met |
