@@ -127,3 +127,6 @@ The own steps gave run 44's figures (strict check 0 nets over 200, 432 pins with
 diodes, clock report failing on lane 1's ``re`` SRAM at 1.110 ns slow, decap 1.614 nF,
 utilization 52.73%, stalled power 8.612 and 8.864 mW), and ``runs/signoff.csv`` came out
 equal to run 44's.
+
+Run 45's final database is byte-equal to run 43's, so its layout picture is the one
+above (``img/run43_final_units.png``), drawn from run 43's database.

@@ -56,15 +56,15 @@ from run 39 (791cbcd), which run 40 (5a0b3c9) signed off again with the same fig
 | Antennas at the SRAMs' edges, strict antenna check on the GDS | no net's cumulative metal ratio above 220 (limit 200; up to 220 may stand) | 0 nets over 200 | 229.1 and 225.8 (2 nets), 3 nets from 204.0 to 217.2 (run 41, the same layout rebuilt from 90e0367) | met |
 | Diodes at the SRAMs' edges, `make sram-diodes` | a diode within 40 um of every SRAM input that a cell drives and every cell input that an SRAM drives | 252 SRAM inputs and 180 cell inputs, none without | none placed | met |
 | Samples at power-up, either release order, 17 Msym/s source from the fourth edge | none dropped, first run slot at edge 27 | none dropped in any `power_up` trial; symbol 0 at edge 43 (bench 16 of 16 in run 44's sign-off) | the same (run 39) | met |
-| Acknowledge after overlapping resets | by cycle 16 after rst_n rises; by cycle 22 after cfg_rst_n rises | cycles 11 to 15; cycles 14 to 17 (528 releases each, release 2.2's bench, which release 2.3 keeps) | the same | met |
-| SRAM model's clock-edge check | a core reset at any phase passes under any testbench; inputs or clock pins on the wrong edge fail | `make macro-edge` 8 of 8 cases and `macro-edge-fails` failing as required (CI); bench 16 of 16 and gate-level 24 of 24 with nothing reported to the wrapper | the same (run 40) | met |
+| Acknowledge after overlapping resets | by cycle 16 after rst_n rises; by cycle 22 after cfg_rst_n rises | cycles 11 to 15; cycles 14 to 17 (528 releases each, measured on release 2.2's RTL and bench, c9a7391, which release 2.3 keeps; run 44's bench passed its bars) | the same (c9a7391) | met |
+| SRAM model's clock-edge check | a core reset at any phase passes under any testbench; inputs or clock pins on the wrong edge fail | `make macro-edge` 8 of 8 cases and `macro-edge-fails` failing as required (CI on b4d7ac3, cfe8bfa and 6f71685); bench 16 of 16 and gate-level 24 of 24 with nothing reported to the wrapper (run 44) | the same (run 40, 5a0b3c9) | met |
 | Clock spread at the registers, clock report | <= 0.40 ns slow, <= 0.25 ns fast | 0.343 ns slow, 0.209 ns fast | 0.387 / 0.227 ns | met |
 | Clock power, sign-off's `clock_power_mw` | <= 15.88 mW | 11.60 mW | 11.59 mW | met |
 | Stalled standard-cell power | <= 15% of full load | 13.03% (8.612 mW) | 13.03% (8.604 mW) | met |
 | Stalled window's standard-cell power | <= 10.398 mW, at the tree stage and on the final database | 8.864 mW, 13.66% (tree stage, which run 43 shares with run 41), 8.612 mW (final) | 8.864 mW (tree stage), 8.604 mW (final) | met |
 | SRAM clock advance | every lane at least 50 ps inside 0.85 to 1.15 ns slow and 0.35 to 0.65 ns fast | 1.056 to 1.060/1.107 to 1.110/1.083 ns slow, 0.418 to 0.421/0.411 to 0.413/0.423 ns fast (lanes 0/1/2); lane 1 40 ps inside at the slow corner | lane 1 40 ps inside at the fast corner | missed by 10 ps, in `signoff/pending` |
 | Top-level clock wire at the default width | none on the final database | 0.0 um | 0.0 um | met |
-| Spare cells | about 2%, every register within 150 um, inputs tied, a leaf with room for each cluster | 854 in 61 clusters, farthest register 144.4 um, all tied, 51 leaves with room and 13 leaf buffers | the same | met |
+| Spare cells | about 2%, every register within 150 um, inputs tied, a leaf with room for each cluster | 854 in 61 clusters, farthest register 144.4 um, all tied, 51 leaves with room and 13 leaf buffers | the same (run 39) | met |
 | Decap | as derived, capped, locked, counted on the final database, DRC clean | 48,788 cells, 1.614 nF of 2.91 nF derived (capped at half the free sites), all locked, 3 removed after routing | 48,894 cells, 1.618 nF | met, shortfall stated in `signoff/pending` |
 | Global-route against extracted clock latency, `make correlation` | within 0.10 ns, mean and every tap point, both corners | within 0.019 ns at every tap point, mean -0.014 ns slow and -0.018 ns fast | within 0.026 ns | met |
 | Utilization over the L, spares in, decap and filler out | 52% within one point | 52.73% | 52.65% | met |
@@ -72,7 +72,7 @@ from run 39 (791cbcd), which run 40 (5a0b3c9) signed off again with the same fig
 | Core clock, setup at the slow corner | slack >= 0 | +0.600 ns (34,667 timed endpoints) | +0.452 ns | met |
 | Hold, both modes, every corner | slack >= 0 | +0.032 ns (fast) | +0.022 ns | met |
 | Mean register latency, slow / fast | reported | 3.307 / 1.362 ns | 3.311 / 1.365 ns | reported |
-| Clock-tree cells | reported | top level 7, tap roots 7, fan-out 21, gates 72 and clones 35, subtree buffers 1,493, balancing 461, SRAM clock cells 9 | the same counts | reported |
+| Clock-tree cells | reported | top level 7, tap roots 7, fan-out 21, gates 72 and clones 35, subtree buffers 1,493, balancing 461, SRAM clock cells 9 | the same counts (run 39) | reported |
 | Hold buffers (clock report's count) | reported | 203 | 207 | reported |
 | Worst SRAM input slew, slow | under the macro's 0.595 ns | 0.587 ns (lane 1 `re` `B_DIN[21]`) | 0.550 ns | met |
 | Clock slew, port skew | <= 150 ps, sign-off's bars | 100.0 ps; 0.121 ns `func` | 101.1 ps; 0.203 ns | met |
